@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
+plan. They worked concrete cases through it and reported the faults they could show. The plan was then fixed. A
+second reading of the plan and the requirements added the cases R2-1 to R2-5. Each row names the testbench run
+(``+test=NAME``) or the flow run that covers it. A row whose test does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 16 KB record followed by minimum-length records on one lane. The short record's last block left staging at
+       once but its tail waited about 470 cycles for a hash engine, so its verdict came about 870 cycles late.
+     - high
+     - Staging releases a record's last ciphertext block only when its bulk is done and a hash engine is free.
+     - ``short`` run, with ``HASH_ENGINES`` 2. Every latency equals the suite's fixed count.
+   * - DR-2
+     - The status beat queued after the held tail, whose length depends on the pad, so the verdict time showed the
+       pad and pad 15 broke 480 cycles.
+     - high
+     - Egress sends released plaintext, then the status beat at the fixed cycle, then the held tail.
+     - ``suites`` run, pads 0, 15 and 255 with good and bad tags at equal length.
+   * - DR-3
+     - Back-to-back records on one lane. The next record's pad values and context arrived while the current tail still
+       needed its own, so one register set either broke the MAC check or stalled the bulk by 400 to 575 cycles.
+     - medium
+     - Two record slots per lane, selected by a slot bit that travels with the data.
+     - ``short`` run (different pads, two suites on one lane) and ``workload`` (``lane_record_cycles``).
+   * - DR-4
+     - A pad-255 record with one altered padding byte passed, and a 48-byte record with pad byte 200 had no data
+       length.
+     - medium
+     - The tail unit checks every padding byte and clamps an out-of-range pad to a data length of zero. Both fail at
+       the fixed count with the one verdict code.
+     - ``suites`` run (bad padding byte, out-of-range pad) and the tail unit's own bench.
+   * - DR-5
+     - TDO launched on the falling edge against a 10 ns output delay, and ``scan_out`` launched by an end-of-chain
+       latch against 5 ns, each missed at SS.
+     - high
+     - The host samples TDO on the next falling edge and the output delay is set against that edge. Each block chain
+       ends on a rising-edge flop beside its ``scan_out`` pin.
+     - Timing in ``scan_shift`` and ``func`` at SS, from the early sign-off run on the synthesized netlist on.
+   * - DR-6
+     - Valid and tag bits in the cache SRAM read X after power-up, and a reset during a refill left a half-written
+       row valid.
+     - high
+     - 256 valid flops, cleared by the core reset and set after the last refill beat. A core reset drops every entry
+       without write-back, and the interface specification says what the manager assumes.
+     - Four-state reset simulation with SRAM models at X (not built yet). ``resets`` run, reset after each refill beat.
+   * - DR-7
+     - With TCK stopped, TRST left the TAP unknown, and a core reset left ``rx_ready`` high for one more edge while
+       the dispatcher dropped the beat.
+     - high
+     - TAP flops clear asynchronously from ``jtag_trst_n``. Every port's valid and ready outputs are low while the
+       domain's synchronized reset is asserted, and assertion is synchronized too (R2-3).
+     - ``resets`` run with the port monitor. Four-state simulation with TCK held low through TRST (not built yet).
+   * - DR-8
+     - MBIST started during traffic overwrote cache rows and corrupted a lane's record.
+     - medium
+     - BIST control refuses a start unless the dispatcher and lanes are idle and no entry is valid, and reports the
+       refusal in the TAP status.
+     - ``mbist`` run: start refused mid-record, accepted after stop and flush.
+   * - DR-9
+     - A ring invalidate between the dispatcher's sequence read and write wrote back the old number, and an
+       invalidate during an outstanding refill found nothing.
+     - medium
+     - One pipeline for lookups, refills, write-backs and invalidates, and an operation waits while another is in
+       flight on its set.
+     - Murphi pipeline model with both races. ``cache`` run sweeping the invalidate over every cycle of a lookup and a
+       refill.
+   * - DR-10
+     - An IR split of 1.8% top and 0.6% lane could not be met at the estimated power density.
+     - high
+     - 2.0% top and 0.4% lane, full-width M8 and M9 straps under every bump, bumps entered as pad footprints.
+     - Grid-only static IR run on the top floorplan, then the sign-off IR check at both levels.
+   * - DR-11
+     - 1,064 context SRAM inputs needing 50 ps of hold took 11 to 23% of the top's cell area in buffers.
+     - medium
+     - SRAM clock pins off the macro tree and hung early on the register tree, hold buffers budgeted per level.
+     - Hold repair on the placed top at FF and SS with the hold-buffer count (not run yet).
+   * - DR-12
+     - Each 16 KB record sent as one segment held the stream on one lane for about 12,500 cycles, so the block gave
+       8.6 Gb/s.
+     - medium
+     - A segment holds at most 64 blocks, a sender rule.
+     - ``workload`` run with 64-block segments, and ``protocol`` run (oversized segment).
+   * - DR-13
+     - TAP, BIST control and ring node squeezed into a 6 um band under the SRAMs where the buses also run.
+     - low
+     - The strip takes the full 100 um and the SRAM pairs stand either side of the centre line with the three units
+       between them.
+     - The floorplan check and global-route overflow in that band.
+   * - R2-1
+     - After a core reset, refill beats still in flight for the old request were stored as the next connection's row,
+       and every later refill was shifted.
+     - high
+     - After each core reset the cache sends a resync request and discards every response beat until the first
+       marked reply, and ignores later marked replies. Lookups start only after it.
+     - Murphi message model (misalignment shown without the resync). ``resets`` run, reset after each refill beat.
+   * - R2-2
+     - After a core reset in mid-segment, the next ciphertext beat was parsed as a descriptor and opened a false
+       record.
+     - high
+     - The receive stream marks descriptor beats with ``rx_first``. After reset the dispatcher discards beats until
+       one, and discards continuation segments with no open record. Egress marks headers with ``tx_first``.
+     - ``resets`` run, core reset in mid-segment.
+   * - R2-3
+     - A reset that asserted asynchronously dropped ``tx_valid`` inside the DMA's setup window.
+     - medium
+     - Core and ring resets are synchronized for assertion as well as release, so port outputs change on clock edges
+       only.
+     - ``resets`` run, and the structure of the reset synchronizer in the crossing check.
+   * - R2-4
+     - One unfinished record made a lane drop every later first segment until a core reset.
+     - high
+     - A first segment for a lane with an open record aborts that record: the dispatcher completes it with filler
+       blocks marked ``fail``, the lane reports it aborted, and the new record is accepted.
+     - ``protocol`` run.
+   * - R2-5
+     - With ``tx_ready`` low, the status beat waited behind released data and missed its fixed cycle.
+     - high
+     - The last ciphertext block is also held back until every earlier beat has left the lane, and the merger's
+       per-lane buffer keeps ready high until the lane sends.
+     - ``stall`` run, ``tx_ready`` low for 1,000 cycles around a record's end.

@@ -1,0 +1,368 @@
+Cedar-TLSRX specification and plan
+==================================
+
+Cedar-TLSRX decrypts and verifies TLS 1.2 records of the CBC suites on the receive path of a SmartNIC. It takes a
+128-bit stream of record segments, pins each connection to one of four lanes, decrypts with AES-128 or AES-256 in CBC
+mode, checks HMAC-SHA-1 or HMAC-SHA-256 and the padding in constant time, and sends plaintext and a verdict to the
+DMA. It is built in ASAP7 at 850 MHz as the block top ``tlsrx_top`` with four instances of the hardened lane
+partition ``tlsrx_lane``. The planned size is 118,000 cells (top 14,000, each lane 26,000) and 20 SRAMs. Its path
+carries a quarter of a 100 Gb/s port, so the four lanes together must sustain 27 Gb/s of 16 KB records.
+
+What is seen at the ports and registers is specified in the interface specification. This document gives the
+structure, the clocking, the budgets and the floorplan, and derives the main sizes and margins. The context cache
+protocol has its own section, Context cache, and each unit has a short section of its own (hash engine, tail unit,
+AES, lane, top, test and registers).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - Block top
+     - ``tlsrx_top``
+     - one
+     - 14,000
+     - four ``fakeram7_256x256`` (context rows)
+   * - Lane partition
+     - ``tlsrx_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 26,000 each
+     - four ``fakeram_256x64`` each (two staging, two plaintext)
+
+The lanes are instantiated one by one so that constraints, scan scripts and parasitics can name them plainly. The lane
+is hardened once and placed four times.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func, mbist
+     - scan_shift, scan_capture
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.176 ns
+     - 10 ns
+     - core, top and lanes
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 5 ns
+     - 10 ns
+     - register ring node
+   * - ``jtag_tck``
+     - ``jtag_tck``
+     - 20 ns
+     - 20 ns
+     - TAP
+
+The three clocks are asynchronous to each other in ``func`` and ``mbist``. In the scan modes the tester drives ``clk``
+and ``ring_clk`` from one source, so they are timed together, and a chain may pass from one to the other through a
+lockup latch. The TAP stays on ``jtag_tck`` in every mode and is not scanned. Uncertainty is 35 ps for setup and 8 ps
+for hold on every clock. Every corner carries 5% on-chip variation on cells and nets, and the SRAMs carry 10% because
+the kit gives them a typical view only.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - BIST
+   * - ``func``
+     - 0
+     - 0
+     - idle
+   * - ``scan_shift``
+     - 1
+     - 1
+     - idle
+   * - ``scan_capture``
+     - 1
+     - 0
+     - idle
+   * - ``mbist``
+     - 0
+     - 0
+     - running
+
+The constraints hold ``test_mode``, ``scan_en`` and the BIST select of the SRAM wrappers at the mode's values by case
+analysis.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The external delays are the specification's. Each is counted from the mean clock arrival at the port registers, and
+every port has its register next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - External delay
+     - Left inside at 1,176 ps
+   * - ``rx_*``
+     - west
+     - 530 ps in and out
+     - 611 ps after uncertainty
+   * - ``tx_*``
+     - east
+     - 590 ps in and out
+     - 551 ps
+   * - ``cm_*``
+     - north
+     - 640 ps in and out
+     - 501 ps
+   * - ``ring_*``
+     - south
+     - 2.0 ns against ``ring_clk``
+     - 2,965 ps
+   * - ``jtag_*``
+     - north, west end
+     - 10 ns against ``jtag_tck``
+     - see below
+   * - ``scan_*``
+     - north, west end
+     - 5 ns in the scan modes
+     - 4,965 ps
+
+``jtag_tdo`` changes on the falling edge of ``jtag_tck``. With a 10 ns output delay against a 20 ns clock, a
+falling-edge launch leaves no room before the next rising edge, so the host samples TDO one full period after it
+changes, on the next falling edge. The constraints apply the output delay against that falling edge, which leaves
+10 ns for the path from the TDO register to the pin. The integration notes state the host requirement. ``jtag_tms``
+and ``jtag_tdi`` are sampled on the rising edge with 10 ns of the 20 ns outside.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane's own constraints give every lane port 60% of the period outside the lane, that is 706 ps of 1,176 ps, which
+leaves 435 ps inside after the 35 ps uncertainty. Every lane port is registered inside the lane and on the top's side,
+so each crossing path is one flop-to-flop path with a register at each end, and the 60% covers the top's register,
+its wire to the lane edge and the skew between the two trees. Flat timing of the whole block checks the real paths.
+
+Resets
+------
+
+Each domain has its own reset input. The core and ring resets are synchronized for assertion and release, two flops
+deep in their own clock, so a domain enters and leaves reset on its own clock edge and a neighbour that is still
+running never sees a port output change between edges. The TAP takes an asynchronous clear from ``jtag_trst_n``, as
+IEEE 1149.1 requires, so it resets with ``jtag_tck`` stopped. Control registers reset synchronously from the
+synchronized reset. Datapath registers have no reset, because the kit's scan flops have none.
+
+While a domain's synchronized reset is asserted, every valid and ready output of its ports is low, so no port
+accepts a transfer while the logic behind it is in reset. The interface specification, section Resets, gives what
+each reset alone does.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for 16 ``clk`` cycles. The synchronizer takes two cycles to assert and the lane registers its
+reset once more at its edge, so the last lane register is in reset three cycles after ``rst_n`` falls. Every control
+register resets in one cycle of the synchronized reset. The rest of the 16 cycles is margin for the core side of the
+ring and TAP crossings, whose synchronizers reset with the core. ``ring_rst_n`` must stay low for 4 ``ring_clk``
+cycles, two for its synchronizer and two for the node's registers. ``jtag_trst_n`` clears asynchronously and must stay
+low for 10 ns. The test and registers section derives how each crossing recovers when only one side is reset.
+
+Record flow
+-----------
+
+A connection is pinned to lane ``conn_id[1:0]``. The sender keeps at most one record open per lane and sends the
+records of one connection in order, so segments of up to four records interleave and every lane stays fed. A segment
+holds at most 64 blocks, so that a lane with a quarter of its staging free takes a whole segment and the stream never
+waits long on one lane.
+
+The MAC covers the plaintext length, and only the pad byte in the last block gives that length, so the first inner
+hash block cannot be hashed before the pad byte is known. A record's first segment therefore carries a copy of the
+record's last two ciphertext blocks after its descriptor. The lane decrypts them first and knows the pad byte before
+the bulk hash starts.
+
+A lane holds two records at once, the one in its tail and the next one in its bulk. Each of its two record slots keeps
+the context row and the values derived from the pad byte, selected by a slot bit that travels with the data.
+
+Cycle budgets
+-------------
+
+Hash engines
+~~~~~~~~~~~~
+
+Each hash core computes one round a cycle. It precomputes ``h + K[t] + W[t]`` (SHA-1: ``e + K[t] + W[t]``) a cycle
+ahead and expands the message one round ahead of compression, as in the reference papers on the fast MD5 round and the
+dual-pipeline SM3 core. A 512-bit block takes 65 cycles for SHA-256 and 81 for SHA-1, the rounds and one cycle for the
+feed-forward addition.
+
+Lane period
+~~~~~~~~~~~
+
+A 16 KB record of AES-256 and HMAC-SHA-256 has 1,024 data blocks of plaintext, plus the MAC and padding of at least
+33 bytes, so ``n`` is 1,027 blocks. The inner message is 13 + 16,384 bytes, 257 blocks with the length padding. The
+last six are the tail's candidates, so the bulk engine hashes 251 blocks, 251 x 65 = 16,315 cycles. AES-256 takes 15
+cycles a block, 1,027 x 15 = 15,405 cycles, under the hash. With two engines the tail of one record runs on the second
+engine while the bulk of the next runs on the first, so the period is the bulk plus the time to start the next
+record's bulk (its key preparation and pad-byte decryption, about 40 cycles, overlap the tail), which leaves 385 cycles
+of margin against the 16,700 target. With one engine the tail's 473 cycles come on top, about 16,800 against 17,200.
+
+Verdict
+~~~~~~~
+
+The verdict count is fixed for each MAC algorithm and is measured at the lane's ``out_`` port from the cycle in which
+the record's last ciphertext block is read from staging.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - SHA-256
+     - SHA-1
+   * - decrypt the last block (AES-128 waits as long)
+     - 15
+     - 15
+   * - six candidate blocks
+     - 390
+     - 486
+   * - masked select
+     - 1
+     - 1
+   * - outer hash
+     - 65
+     - 81
+   * - compare
+     - 2
+     - 2
+   * - total, plan
+     - 473
+     - 585
+   * - limit
+     - 480
+     - 590
+
+The lane's own registers at staging, the tail's read latency and the status beat's egress register take the few
+cycles between the plan and the limit. The lane section states the exact count as built.
+
+Staging holds back a record's last ciphertext block until the bulk engine has finished every block ahead of the
+candidate window, a hash engine is free for the candidates and every earlier beat of the lane has left its ``out_``
+port. The count then never depends on the pad length, the tag, the record length, the record ahead or the egress
+stream. A run of short records is paced at one per tail, about 480 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Size
+     - Count
+     - Use
+   * - top
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0 um
+     - 4
+     - context rows, 256 x 1,024 bits
+   * - each lane
+     - ``fakeram_256x64``
+     - 16.72 x 42.0 um
+     - 2
+     - ciphertext staging, 256 blocks of 128 bits
+   * - each lane
+     - ``fakeram_256x64``
+     - 16.72 x 42.0 um
+     - 2
+     - plaintext buffer, egress and the held tail
+
+Every SRAM sits behind a wrapper that holds its BIST multiplexer. The kit gives these macros typical timing only, so
+their paths carry a 10% derate and every figure that rests on them is an estimate. The macros' pins all lie on their
+west edge on M4 and need about 50 ps of hold at every corner.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane's outline is set for 54% utilization, counted as standard cells (taps included, fill and decap excluded)
+plus macros over the core, on the routed lane. The planned figure is this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - four ``fakeram_256x64``
+     - 4 x 702.2 = 2,809 um2
+   * - 26,000 cells, about 5,000 of them scan flops at 0.36 um2 and the rest at 0.10 um2
+     - about 3,900 um2
+   * - total
+     - about 6,700 um2
+   * - core at 54%
+     - about 12,400 um2, 80 x 158 um
+
+The outline is fixed at RTL freeze from the synthesized and placed area. All lane pins lie on the north edge, which
+faces the shared logic. The ``rec_`` and ``ctx_`` pins lie over the staging SRAMs at the north-west corner (MY, pins
+east), the ``out_`` pins over the plaintext SRAMs at the north-east corner (R0, pins west), and the AES core between
+them. The hash engines and the tail unit take the south half. The lane routes signals on M1 to M6 and brings its
+supplies out on M6.
+
+Top
+~~~
+
+The top is a 3:2 rectangle of about 390 x 260 um, set at RTL freeze. The four lanes sit in one row along the south
+edge, lane 0 at the west, with channels of at most 12 um between them. Four lanes of 80 um and three channels of
+12 um take 356 um, and the 25 x 25 um fuse keep-out takes the south-west corner west of lane 0 on every layer through
+M7, so the row needs 381 um plus a margin to the east edge. A shared strip takes the whole height above the lanes,
+about 100 um, along the north edge. The dispatcher is at its west end beside the ``rx_`` pins and the merger at the
+east end beside the ``tx_`` pins. The four context SRAMs stand under the ``cm_`` pins in two mirrored pairs, one each
+side of the die's centre line, so that each pair's pins face one logic channel. The TAP, BIST control and ring node sit
+between the pairs, above the channel between lanes 1 and 2, and the ``ring_`` pins enter at the south end of that
+channel. A band of about 16 um below the SRAMs carries the east-west buses between the dispatcher, the lanes and the
+merger.
+
+The lanes sit south because the three tight interfaces (530, 590 and 640 ps) then all land on the strip, and only the
+ring, with 3 ns to spare, crosses the lane row. The keep-out then lies under the west end of the lane row, clear of the
+receive pins and the TAP.
+
+The top routes signals on M1 to M7. M8 and M9 form the power mesh from bumps on a 50 um pitch, with VDD and VSS
+alternating, and M7 straps reach down to the lanes' M6 supply pins.
+
+Power
+-----
+
+The static drop limit is 3% per rail at 1.25 times the power of the sustained four-lane AES-256/SHA-256 workload.
+Static drop scales with current, so this is 2.4% at the workload's own power. The two levels' drops add, so the top
+takes 2.0% and each lane 0.4%. The lane grid is short and fed from above over its whole area, so it takes the small
+share. A first estimate of the workload power is 200 to 250 mW: the SRAMs take 16 x 4 + 4 x 9 = 100 mW and the logic
+100 to 150 mW. That is about 2.5 W/mm2 over the die and nearer 3 W/mm2 over the lane row, so the M8 and M9 straps are
+full width under every bump, with each bump entered as its pad footprint. A grid-only static IR run on the first top
+floorplan checks the split.
+
+Test
+----
+
+Flops become scan flops by a database script after the floorplan and are stitched by placement after global
+placement. Each lane has four chains within 1% of each other, each ending in a lockup latch. The block has sixteen
+chains within 2%. Chain ``i`` runs from ``scan_in[i]`` through the first part of the ``i``-th equal share of the top's
+scan flops and a lockup latch, then lane ``i/4`` chain ``i%4``, then the rest of that share, and ends on a
+rising-edge flop beside ``scan_out[i]``. A lockup latch sits on the launching side of a crossing and is clocked by the
+launching clock. Ring-domain flops join top segments with a lockup latch at each domain change. No chain ends on a
+synchronizer's first stage. ``scan_en`` is buffered as a tree. Clock gates are the kit's ICG cells behind a wrapper,
+with their test enable driven by ``scan_en``.
+
+With the planned 5,000 flops a lane, each lane chain holds about 1,250 flops, and with about 2,500 top flops each block
+chain holds about 1,250 + 160 = 1,410. The 1% and 2% limits then allow 12 and 28 flops of difference.
+
+The SRAM inputs need about 50 ps of hold at every corner, and the top alone has 1,064 of them. Buffering each one
+would break the 8% hold-buffer limit, so the SRAM clock pins are taken off the macro tree and hung on the register tree
+a set amount early, and the hold-buffer area is budgeted per level.
+
+MBIST runs March C- on all 20 SRAMs at once at 850 MHz, started and read through the TAP. March C- makes ten passes of
+256 operations, 2,560 cycles for each macro with all engines in parallel, against the limit of 5,000.
