@@ -1,0 +1,56 @@
+// Sending end of a valid/ready port, with the beat in a register at the port and a second register that takes the
+// beat in flight when the port stalls. The ready toward the logic is a register, so the port's ready input drives
+// only the port register's load enable.
+
+module tlsrx_top_port_out #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push_valid,
+  output logic             push_ready,
+  input  logic [WIDTH-1:0] push_data,
+  output logic             port_valid,
+  input  logic             port_ready,
+  output logic [WIDTH-1:0] port_data
+);
+
+  logic             main_valid;
+  logic             skid_valid;
+  logic [WIDTH-1:0] main_data;
+  logic [WIDTH-1:0] skid_data;
+  logic             advance;
+  logic             push;
+
+  // Valid is forced low by the synchronized reset in the cycle it asserts.
+  assign port_valid = main_valid & rst_n;
+  assign port_data = main_data;
+  assign push_ready = ~skid_valid;
+  assign push = push_valid & ~skid_valid;
+  assign advance = port_ready | ~main_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (advance) begin
+      main_valid <= skid_valid | push;
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      main_data <= skid_valid ? skid_data : push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!advance && push) begin
+      skid_data <= push_data;
+    end
+  end
+
+endmodule
