@@ -1,0 +1,389 @@
+Lane partition
+==============
+
+The lane ``tlsrx_lane`` takes the segments and context rows of one quarter of the connections, decrypts each record
+with AES in CBC mode, hashes the bulk of its inner HMAC message, hands the last six candidate blocks to the tail unit
+and sends released plaintext, the status beat and the held tail on its ``out_`` port. It is hardened once and placed
+four times. Its ports and the formats on ``rec_``, ``ctx_`` and ``out_`` are given in the interface specification,
+section Lane ports. This section describes the lane as built: its units, the two record slots, the schedules of the
+AES core and the hash engines, how the two buffers are managed, and the exact verdict count.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_ingress``
+     - ``tlsrx_lane_ingress``
+     - parses ``rec_`` segments, writes ciphertext into staging, loads context rows into the slots
+   * - ``u_slots``
+     - ``tlsrx_lane_slots``
+     - the two record slots and their flags
+   * - ``u_cipher``
+     - ``tlsrx_lane_cipher``
+     - reads staging in order, runs key preparation, the pad-byte decryption and the CBC chain, applies the hold-back
+       rule
+   * - ``u_aes``
+     - ``tlsrx_aes_dec``
+     - AES-128/256 inverse cipher, one round a cycle
+   * - ``u_bulk``
+     - ``tlsrx_lane_bulk``
+     - builds the inner message words and feeds the bulk hash engine
+   * - ``u_hash0``, ``u_hash1``
+     - ``tlsrx_hash_core``
+     - SHA-1/SHA-256 compression, ``u_hash1`` only when ``HASH_ENGINES`` is 2
+   * - ``u_verdict``
+     - ``tlsrx_lane_verdict``
+     - starts the tail unit at its fixed cycle, counts the verdict latency, forms the status beat
+   * - ``u_tail``
+     - ``tlsrx_tail``
+     - candidate blocks, masked select, outer hash, padding check and tag compare
+   * - ``u_plain``
+     - ``tlsrx_lane_plain``
+     - arbitrates the plaintext buffer and keeps its free pointer
+   * - ``u_egress``
+     - ``tlsrx_lane_egress``
+     - data segments, status beat and tail segment, with the ``out_`` port register
+   * - ``u_stage_lo``, ``u_stage_hi``
+     - ``tlsrx_sram_256x64``
+     - ciphertext staging, bytes 0 to 7 and 8 to 15 of each block
+   * - ``u_plain_lo``, ``u_plain_hi``
+     - ``tlsrx_sram_256x64``
+     - plaintext buffer, bytes 0 to 7 and 8 to 15 of each block
+   * - ``u_march``
+     - ``tlsrx_march``
+     - March C- on the four SRAMs
+
+Every unit works on the records in arrival order and keeps a one-bit pointer to the slot of the record it is on. The
+pointers move on when the unit is finished with a record, so no slot number travels on a bus. The parameter
+``HASH_ENGINES`` (1 or 2, default 2) sets the number of hash cores. With two, ``u_hash0`` hashes the bulk and
+``u_hash1`` runs the tail. With one, the tail takes ``u_hash0`` from the release of a record's last block until its
+verdict, and the hold-back rule makes sure that the bulk has finished by then.
+
+Ports and resets
+----------------
+
+Every input port is caught in a register at the lane edge, and every output comes from a register. The ready output of
+each input port counts the beat that may arrive in the same cycle, so a beat is never lost. ``out_ready`` drives only
+the load enable of the ``out_`` port register and its second register, as in the top's port stages, and is also
+registered for the hold-back rule.
+
+``rst_n`` is the top's synchronized core reset. The lane registers it once more at its edge and resets its control
+registers synchronously from that copy. ``rec_ready``, ``ctx_ready`` and ``out_valid`` are also gated by ``rst_n``
+itself, so they fall in the cycle the reset asserts. ``bist_done`` and ``bist_fail`` come from registers.
+``scan_out`` is tied low, since the chains are stitched in the layout flow, and ``scan_in``, ``scan_en`` and
+``test_mode`` have no load in the RTL.
+
+Record slots
+------------
+
+A record owns a slot from its context row until its verdict. The slot holds what the record's later steps need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Written by
+     - Notes
+   * - key
+     - 256
+     - context beats 0 to 3, then key preparation
+     - the cipher key, replaced by the last round keys (``key_last``) when key preparation ends
+   * - inner state
+     - 256
+     - context beats 4 to 7
+     - HMAC inner chaining state
+   * - outer state
+     - 256
+     - context beats 8 to 11
+     - HMAC outer chaining state
+   * - sequence number
+     - 64
+     - context beat 12
+     -
+   * - suite
+     - 2
+     - context beat 13
+     - AES-256 and SHA-256 flags
+   * - connection
+     - 16
+     - first descriptor
+     -
+   * - type and version
+     - 24
+     - first descriptor
+     - header bytes 0 to 2 in wire order
+   * - ``n``
+     - 11
+     - first descriptor
+     - ``length / 16 - 1``
+   * - base
+     - 12
+     - first descriptor
+     - plaintext block counter of the record's first block
+   * - fail
+     - 1
+     - any descriptor
+     - set when a descriptor of the record has ``fail``
+   * - pad byte, ``d``, range flag
+     - 8, 16, 1
+     - pad-byte decryption
+     - registered two cycles after the pad block is decrypted
+   * - first candidate ``c0``, tail start block
+     - 12, 11
+     - pad-byte decryption
+     - from ``n`` and the suite
+
+A slot also has flags that the units wait on: allocated, context loaded, key ready, descriptor seen, pad known and bulk
+done. The verdict frees the slot and clears them all.
+
+The next slot for a context row is free when ``ctx_ready`` rises. Rows are taken in order and a record's first segment
+is bound to the slot that took its row, which the dispatcher guarantees by sending the row before the segment.
+
+Ingress
+-------
+
+A segment arrives as a descriptor (two beats), on a first segment two copy blocks (four beats), then its record blocks
+(two beats each). The ingress counts the beats still to come from the descriptor's ``blocks`` field. The low half of
+every block waits in a 64-bit register, and the block is written to both staging SRAMs in the cycle its high half
+arrives. The descriptor's low half waits in the same register.
+
+``rec_ready`` stays high through a segment, because its space was reserved when the descriptor came. It may rise for a
+descriptor only when staging has room for the largest segment, 64 blocks and two copies, plus the block that may be
+completing in the same cycle, so at most 189 of 256 entries are in use. Staging writes win over reads, and since a
+write takes two beats, a read waits at most one cycle.
+
+Staging
+-------
+
+Staging is a ring of 256 entries of 128 bits with a write and a read pointer. Each record takes ``n + 3`` entries in
+this order: the copy of ``C(n-1)``, the copy of ``Cn``, then ``C0``, ``C1`` to ``Cn``. The cipher reads them in the same
+order, so every entry is read once and freed at once, and records never overtake each other.
+
+Cipher sequencing
+-----------------
+
+The cipher works on one record at a time, in these steps.
+
+#. Key preparation, as soon as the record's row is loaded and the AES core is idle. ``key_last`` replaces the key in
+   the slot. It takes 14 cycles for AES-256 and 11 for AES-128.
+#. Pad-byte decryption. The copy of ``C(n-1)`` is read as chaining value and the copy of ``Cn`` is decrypted. Two
+   cycles after the core's done the pad byte ``pb``, ``d``, the range flag, ``c0`` and the tail start block are
+   registered in the slot. The pad byte itself drives only this one subtraction.
+#. ``C0`` is read as chaining value, then ``C1`` to ``C(n-1)`` are decrypted one after the other. Each plaintext block
+   goes to a write register and from there into the plaintext buffer at the record's base plus its index.
+#. The last block ``Cn`` waits in staging for the hold-back rule.
+
+Two registers hold the chain, the block now in the core and the one before it. A staging read is issued only when its
+data arrives in a cycle where the core is idle or gives its result, so the chain never moves under a running block.
+The next block is read one cycle before the core's done and starts in the done cycle, so AES-256 takes 15 cycles a
+block and AES-128 11. A block also needs room for its plaintext and an empty write register.
+
+The values derived from the pad byte follow the record semantics of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - SHA-256 (``maclen`` 32)
+     - SHA-1 (``maclen`` 20)
+   * - range flag
+     - ``16n >= maclen + 1 + pb``
+     - the same
+   * - ``d``
+     - ``16n - maclen - 1 - pb``, or 0 out of range
+     - the same
+   * - last inner block ``f_max``
+     - ``floor((4n - 3) / 16)``
+     - ``floor(n / 4)``
+   * - first candidate ``c0``
+     - ``f_max - 5``
+     - ``f_max - 5``
+   * - tail start block
+     - ``4 c0 - 1`` if ``c0 > 0``, else 0
+     - the same
+
+Bulk hash
+---------
+
+The inner message is the sequence number, the type, the version, ``d`` (two bytes) and then the plaintext, so the
+plaintext sits 13 bytes into it. Inner word ``g`` (big-endian) for ``g >= 4`` holds plaintext bytes ``4g - 13`` to
+``4g - 10``. Each plaintext block ``q`` therefore gives four whole words, ``4q + 3`` to ``4q + 6``, if the last byte
+of block ``q - 1`` is kept. The first three words come from the header, and the header's last byte, the low byte of
+``d``, takes the place of that kept byte for block 0.
+
+The feeder keeps a ring of 20 words, five groups of four. A plaintext read fills one group, and the header fills the
+first group of a record, with an unused word in front so that word ``g`` always sits at ring position
+``(g + 1) mod 20``. A block starts when 16 words are in the ring and the engine is free, and its words then leave one
+a cycle from a register in front of the engine, as the engine requires. The next block starts in the done cycle of
+the one before, so the engine runs back to back whenever the plaintext is there. Block ``b`` needs plaintext blocks up
+to ``4b + 3``, so the bulk reads blocks 0 to ``4 c0 - 1``. A record with ``c0 <= 0`` has no bulk.
+
+The first block starts from the slot's inner state and every later one from the engine's own result. The result of
+block ``c0 - 1`` stays on the engine's output until the tail unit takes it at its start. The bulk does not start the
+next record while a released record waits for its tail to start, and with one engine not before the verdict.
+
+Plaintext buffer
+----------------
+
+The plaintext buffer is a ring of 256 blocks. Blocks are counted by 12-bit pointers that run over the records, and a
+record's plaintext block ``i`` (from 0) lies at its base plus ``i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pointer
+     - Kept by
+     - Meaning
+   * - ``W``
+     - cipher
+     - blocks reserved for the core's results
+   * - written
+     - plaintext port
+     - blocks written into the SRAMs
+   * - ``E``
+     - egress
+     - next block egress will read, or the record's end once its egress is over
+   * - ``B``
+     - bulk
+     - next block the bulk will read, or the record's end once its bulk is done
+   * - ``T``
+     - verdict
+     - tail start block of the oldest record whose verdict is still to come
+   * - ``F``
+     - plaintext port
+     - oldest block still in use
+
+``F`` moves on by one block a cycle while it differs from the written pointer, ``E``, ``B`` and ``T``. Each of these
+only moves forward and never passes a block it still needs, so a block is overwritten only when egress has read it,
+the bulk has read it and the tail has finished with it. The cipher starts a block only while ``W - F`` is under 256.
+A tail segment reads held blocks after the verdict, and a bad or aborted record's held blocks are dropped at the
+status beat when ``E`` jumps to the record's end.
+
+Every cycle the plaintext port serves one access to both SRAMs at once, in this order of priority.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Access
+     - Notes
+   * - 1
+     - tail read
+     - requested in cycle ``q``, issued in ``q + 1``, data on ``read_data`` in ``q + 2``, never refused
+   * - 2
+     - plaintext write
+     - from the cipher's write register
+   * - 3
+     - bulk read
+     - one block into the word ring
+   * - 4
+     - egress read
+     - one block into the egress queue
+
+The tail's read of block ``n - 1`` is served from a register that the cipher loads with ``Pn`` when it is decrypted,
+so the tail can start before ``Pn`` reaches the SRAMs.
+
+Hold-back rule and verdict count
+--------------------------------
+
+The cipher reads ``Cn`` from staging (this is the cycle ``r`` in which it leaves staging) only when all of these hold:
+
+* the bulk of the record is done (its slot flag),
+* no tail is pending or running, and with one engine the bulk engine is idle,
+* egress has finished the record's data segments and is waiting for its status, its queue and its port registers are
+  empty and were empty in the cycle before, and ``out_ready`` was high in the cycle before,
+* the AES core is free in ``r + 1``, the write register is empty and the plaintext buffer has room,
+* no staging write takes the port in cycle ``r``.
+
+Then the schedule is fixed. The core starts on ``Cn`` in ``r + 1`` and gives ``Pn`` in ``r + 16`` with AES-256 (``r +
+12`` with AES-128, which waits the same). The tail unit starts in ``r + 15``, so that a read of block ``n - 1`` in its
+first cycle finds ``Pn`` in the bypass register in ``r + 17``. The tail's done comes ``TAIL_CYCLES`` later, the status
+beat enters the ``out_`` port register in that cycle and transfers in the next.
+
+.. list-table:: Verdict count ``V``
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - ``Cn`` read from staging to tail start
+     - 15
+   * - tail unit, start to done
+     - ``TAIL_CYCLES``
+   * - status beat in the port register
+     - 1
+   * - total
+     - ``V = TAIL_CYCLES + 16``
+
+Nothing can hold the status beat back. Egress sends nothing between ``r`` and the status beat, and the merger's queue
+keeps its ready high until the lane sends a beat, and it was high in ``r - 1`` with nothing sent since. The lane
+counts the cycles from ``r`` and puts the count in the status header's latency field.
+
+Egress
+------
+
+Egress handles one record at a time in this order.
+
+#. Data segments of released plaintext, blocks 0 to ``n - 19``. A segment starts when 64 released blocks are written
+   or when every released block of the record is written. It has a header beat and two beats a block.
+#. The status beat alone, pushed in the tail unit's done cycle: verdict (0 good, 1 bad, 2 aborted when the slot's fail
+   flag is set), suite flags, ``d`` and the measured count.
+#. For a good record, the tail segment with the held data bytes, ``d - 16 max(0, n - 18)`` of them, from block
+   ``max(0, n - 18)`` on. Bytes past the count are zero. A count of zero gives the header beat alone.
+
+Reads go through the plaintext port into a queue of two blocks, and the queue feeds the ``out_`` port register one
+beat a cycle. With two queue entries a block is read every two cycles, so a segment leaves at one beat a cycle while
+``out_ready`` is high.
+
+Throughput
+----------
+
+A 16 KB AES-256/SHA-256 record has ``n = 1027`` and ``c0 = 251``. The bulk engine is the slowest part at
+251 x 65 = 16,315 cycles, against 1,027 x 15 = 15,405 for the AES core, and the AES core runs ahead of the bulk by as
+much as the plaintext buffer allows. Between two records the bulk engine waits for the release of the last block,
+then for the next record's key preparation (14), pad-byte decryption (about 20) and its first four plaintext blocks
+(60), about 110 cycles in all. With one engine the tail's ``V`` cycles come on top. A run of short records is paced by
+the tail: the next release waits for the verdict and the tail segment, about ``V`` plus 40 cycles.
+
+MBIST
+-----
+
+``u_march`` (``WIDTH`` 64, ``COUNT`` 4) drives the BIST ports of the four SRAM wrappers and compares their read data.
+Memory 0 is ``u_stage_lo``, 1 ``u_stage_hi``, 2 ``u_plain_lo`` and 3 ``u_plain_hi``, which is the order of
+``bist_fail``. ``bist_start`` is registered before it reaches the engine, and ``bist_done`` and ``bist_fail`` are
+registered after it. The top starts MBIST only when the lane is idle.
+
+Worked timeline
+---------------
+
+Take a 16 KB AES-256/SHA-256 record ``R`` in slot 0 with ``R + 1`` behind it in slot 1, and two hash engines. The
+numbers are cycles from the release ``r`` of ``Cn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - before ``r``
+     - the bulk engine finishes block 250, egress has sent blocks 0 to 1,008 and waits, ``P1`` to ``P1026`` are written
+   * - ``r``
+     - ``C1027`` read from staging
+   * - ``r + 1``
+     - AES starts on ``C1027``
+   * - ``r + 15``
+     - tail unit starts and takes the bulk state from ``u_hash0``
+   * - ``r + 16``
+     - ``P1027`` in the write register and the bypass register, key preparation of ``R + 1`` starts
+   * - ``r + 30``
+     - key ready, copies of ``R + 1`` read, pad block decrypted by ``r + 47``
+   * - about ``r + 110``
+     - ``u_hash0`` starts block 0 of ``R + 1``
+   * - ``r + 15 + TAIL_CYCLES``
+     - tail done, status beat into the port register, slot 0 freed
+   * - ``r + V``
+     - status beat transfers, then the tail segment (blocks 1,009 to 1,026)
