@@ -1,0 +1,257 @@
+// Combined SHA-1 and SHA-256 compression engine that runs one round a cycle.
+// The start cycle loads the chaining value and precomputes h + K[0] + W[0] (SHA-1: e + K[0] + W[0]). Every later
+// cycle runs one round on that precomputed sum and prepares the sum for the next round, so a round is one
+// carry-save tree and one carry-propagate adder. The last round also adds the chaining value, so the working
+// registers hold the result from the done cycle until the next start.
+
+module tlsrx_hash_core (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic         sha256,
+  input  logic [255:0] state_in,
+  input  logic [31:0]  word,
+  output logic         busy,
+  output logic         done,
+  output logic [255:0] state_out
+);
+
+  localparam logic [6:0]  LAST_ROUND_256     = 7'd64;
+  localparam logic [6:0]  LAST_ROUND_1       = 7'd80;
+  localparam logic [6:0]  FIRST_EXPANDED     = 7'd16;
+  localparam logic [31:0] FIRST_CONSTANT_256 = 32'h428a_2f98;
+  localparam logic [31:0] FIRST_CONSTANT_1   = 32'h5a82_7999;
+
+  // Carry word of a 3:2 compressor
+  function automatic logic [31:0] carry_of(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    carry_of = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  logic       mode_256;
+  logic [6:0] round;
+  logic       last;
+  logic       expand;
+  logic [1:0] quarter;
+
+  logic       active;
+  logic       mode_next;
+  logic [6:0] round_next;
+  logic [6:0] last_round_next;
+  logic [1:0] quarter_next;
+
+  logic [7:0][31:0] working;
+  logic [7:0][31:0] chain;
+  logic [31:0]      partial;
+  logic [31:0]      constant_next;
+  logic [31:0]      constant_reg;
+  logic [31:0]      schedule_word;
+
+  // Round control
+  assign active          = start | busy;
+  assign mode_next       = start ? sha256 : mode_256;
+  assign round_next      = (active & !last) ? round + 7'd1 : 7'd0;
+  assign last_round_next = mode_next ? LAST_ROUND_256 : LAST_ROUND_1;
+
+  // SHA-1 function of the round that runs next cycle
+  always_comb begin
+    if (round < 7'd20) begin
+      quarter_next = 2'd0;
+    end else if (round < 7'd40) begin
+      quarter_next = 2'd1;
+    end else if (round < 7'd60) begin
+      quarter_next = 2'd2;
+    end else begin
+      quarter_next = 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode_256 <= 1'b0;
+      round    <= 7'd0;
+      busy     <= 1'b0;
+      done     <= 1'b0;
+      last     <= 1'b0;
+      expand   <= 1'b0;
+      quarter  <= 2'd0;
+    end else begin
+      mode_256 <= mode_next;
+      round    <= round_next;
+      busy     <= active & !last;
+      done     <= last;
+      last     <= round_next == last_round_next;
+      expand   <= round_next >= FIRST_EXPANDED;
+      quarter  <= quarter_next;
+    end
+  end
+
+  // Constant for next cycle's precompute
+  tlsrx_hash_constants u_constants (
+    .sha256   (mode_next),
+    .round    (round_next),
+    .constant (constant_next)
+  );
+
+  tlsrx_hash_schedule u_schedule (
+    .clk     (clk),
+    .enable  (active),
+    .sha256  (mode_256),
+    .expand  (expand),
+    .word    (word),
+    .current (schedule_word)
+  );
+
+  // Working variables
+  logic [31:0] a;
+  logic [31:0] b;
+  logic [31:0] c;
+  logic [31:0] d;
+  logic [31:0] e;
+  logic [31:0] f;
+  logic [31:0] g;
+
+  assign a = working[0];
+  assign b = working[1];
+  assign c = working[2];
+  assign d = working[3];
+  assign e = working[4];
+  assign f = working[5];
+  assign g = working[6];
+
+  // Round functions
+  logic [31:0] big_sigma0;
+  logic [31:0] big_sigma1;
+  logic [31:0] choose;
+  logic [31:0] majority;
+  logic [31:0] function_1;
+  logic [31:0] rotated_a;
+  logic [31:0] rotated_b;
+
+  assign big_sigma0 = {a[1:0], a[31:2]} ^ {a[12:0], a[31:13]} ^ {a[21:0], a[31:22]};
+  assign big_sigma1 = {e[5:0], e[31:6]} ^ {e[10:0], e[31:11]} ^ {e[24:0], e[31:25]};
+  assign choose     = (e & f) | (~e & g);
+  assign majority   = (a & b) | (a & c) | (b & c);
+  assign rotated_a  = {a[26:0], a[31:27]};
+  assign rotated_b  = {b[1:0], b[31:2]};
+
+  always_comb begin
+    case (quarter)
+      2'd0:    function_1 = (b & c) | (~b & d);
+      2'd2:    function_1 = (b & c) | (b & d) | (c & d);
+      default: function_1 = b ^ c ^ d;
+    endcase
+  end
+
+  // Sum terms, with the chaining value as a term in the last round
+  logic [31:0] term_shift;
+  logic [31:0] term_logic;
+  logic [31:0] term_sigma0;
+  logic [31:0] term_majority;
+  logic [31:0] feed_a;
+  logic [31:0] feed_e;
+
+  assign term_shift    = mode_256 ? big_sigma1 : rotated_a;
+  assign term_logic    = mode_256 ? choose : function_1;
+  assign term_sigma0   = mode_256 ? big_sigma0 : 32'h0;
+  assign term_majority = mode_256 ? majority : 32'h0;
+  assign feed_a        = last ? chain[0] : 32'h0;
+  assign feed_e        = last ? chain[4] : 32'h0;
+
+  // New a as a carry-save tree of six terms
+  logic [31:0] t1_sum;
+  logic [31:0] t1_carry;
+  logic [31:0] t2_sum;
+  logic [31:0] t2_carry;
+  logic [31:0] join_sum;
+  logic [31:0] join_carry;
+  logic [31:0] a_tree_sum;
+  logic [31:0] a_tree_carry;
+  logic [31:0] new_a;
+
+  assign t1_sum       = partial ^ term_shift ^ term_logic;
+  assign t1_carry     = carry_of(partial, term_shift, term_logic);
+  assign t2_sum       = term_sigma0 ^ term_majority ^ feed_a;
+  assign t2_carry     = carry_of(term_sigma0, term_majority, feed_a);
+  assign join_sum     = t1_sum ^ t1_carry ^ t2_sum;
+  assign join_carry   = carry_of(t1_sum, t1_carry, t2_sum);
+  assign a_tree_sum   = join_sum ^ join_carry ^ t2_carry;
+  assign a_tree_carry = carry_of(join_sum, join_carry, t2_carry);
+  assign new_a        = a_tree_sum + a_tree_carry;
+
+  // New e is d + T1 (SHA-256) or d alone (SHA-1)
+  logic [31:0] t1_sum_256;
+  logic [31:0] t1_carry_256;
+  logic [31:0] e_join_sum;
+  logic [31:0] e_join_carry;
+  logic [31:0] e_tree_sum;
+  logic [31:0] e_tree_carry;
+  logic [31:0] new_e;
+
+  assign t1_sum_256   = mode_256 ? t1_sum : 32'h0;
+  assign t1_carry_256 = mode_256 ? t1_carry : 32'h0;
+  assign e_join_sum   = t1_sum_256 ^ t1_carry_256 ^ d;
+  assign e_join_carry = carry_of(t1_sum_256, t1_carry_256, d);
+  assign e_tree_sum   = e_join_sum ^ e_join_carry ^ feed_e;
+  assign e_tree_carry = carry_of(e_join_sum, e_join_carry, feed_e);
+  assign new_e        = e_tree_sum + e_tree_carry;
+
+  // Shifted variables, with the feed-forward in the last round
+  logic [31:0] shifted_c;
+  logic [31:0] new_b;
+  logic [31:0] new_c;
+  logic [31:0] new_d;
+  logic [31:0] new_f;
+  logic [31:0] new_g;
+  logic [31:0] new_h;
+
+  assign shifted_c = mode_256 ? b : rotated_b;
+  assign new_b     = last ? a + chain[1] : a;
+  assign new_c     = last ? shifted_c + chain[2] : shifted_c;
+  assign new_d     = last ? c + chain[3] : c;
+  assign new_f     = last ? e + chain[5] : e;
+  assign new_g     = last ? f + chain[6] : f;
+  assign new_h     = last ? g + chain[7] : g;
+
+  // SHA-1 leaves words 5 to 7 as they were loaded
+  always_ff @(posedge clk) begin
+    if (start) begin
+      working <= state_in;
+      chain   <= state_in;
+    end else if (busy) begin
+      working[0] <= new_a;
+      working[1] <= new_b;
+      working[2] <= new_c;
+      working[3] <= new_d;
+      working[4] <= new_e;
+      if (mode_256) begin
+        working[5] <= new_f;
+        working[6] <= new_g;
+        working[7] <= new_h;
+      end
+    end
+  end
+
+  assign state_out = working;
+
+  // Precompute h + K + W (SHA-1: e + K + W) of the next round
+  logic [31:0] next_h;
+  logic [31:0] next_constant;
+  logic [31:0] precompute_sum;
+  logic [31:0] precompute_carry;
+
+  assign next_h           = start ? (sha256 ? state_in[255:224] : state_in[159:128])
+                                  : (mode_256 ? g : d);
+  assign next_constant    = start ? (sha256 ? FIRST_CONSTANT_256 : FIRST_CONSTANT_1) : constant_reg;
+  assign precompute_sum   = next_h ^ next_constant ^ schedule_word;
+  assign precompute_carry = carry_of(next_h, next_constant, schedule_word);
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      partial      <= precompute_sum + precompute_carry;
+      constant_reg <= constant_next;
+    end
+  end
+
+  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
+
+endmodule
