@@ -9,7 +9,8 @@ BENCHES  := march sync leaf tap ring
 RTL_march := tlsrx_march tlsrx_sram_256x64 tlsrx_sram_256x256
 RTL_sync  := tlsrx_sync2 tlsrx_reset_sync
 RTL_leaf  := tlsrx_clock_gate tlsrx_sram_256x64 tlsrx_sram_256x256
-RTL_tap   := tlsrx_tap tlsrx_bist_ctrl tlsrx_march tlsrx_sync2 tlsrx_sram_256x64 tlsrx_sram_256x256
+RTL_tap   := tlsrx_tap tlsrx_bist_ctrl tlsrx_march tlsrx_sync2 tlsrx_reset_sync tlsrx_sram_256x64 tlsrx_sram_256x256
+BENCH_tap := tb_lane_bist.sv
 RTL_ring  := tlsrx_ring_node tlsrx_ring_core tlsrx_sync2
 
 .PHONY: all lint $(BENCHES)
@@ -28,7 +29,7 @@ $(BENCHES): %: $(BUILD)/%/bench
 	$(BUILD)/$@/bench $(PLUSARGS)
 
 .SECONDEXPANSION:
-$(BUILD)/%/bench: tb_%.sv $$(addsuffix .sv,$$(addprefix $(ROOT)/rtl/,$$(RTL_$$*))) $(MODELS)
+$(BUILD)/%/bench: tb_%.sv $$(BENCH_$$*) $$(addsuffix .sv,$$(addprefix $(ROOT)/rtl/,$$(RTL_$$*))) $(MODELS)
 	mkdir -p $(BUILD)/$*
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$* --top-module tb_$* -o bench \
 	  $(filter %.sv,$^) $(MODELS) $(if $(filter tlsrx_clock_gate,$(RTL_$*)),$(CELLS))
