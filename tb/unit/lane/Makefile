@@ -1,0 +1,57 @@
+# Lane partition unit testbench
+
+ROOT := $(abspath ../../..)
+OUT ?= $(ROOT)/build/lane/unit
+SEED ?= 1
+MIX ?= mixed
+ENGINES ?= 2
+GAP ?= 20
+READY_RISE ?= 60
+READY_DROP ?= 10
+
+export PYTHONDONTWRITEBYTECODE := 1
+
+RTL := \
+  $(ROOT)/rtl/tlsrx_aes_sbox.sv \
+  $(ROOT)/rtl/tlsrx_aes_inv_sbox.sv \
+  $(ROOT)/rtl/tlsrx_aes_inv_mix_column.sv \
+  $(ROOT)/rtl/tlsrx_aes_dec.sv \
+  $(ROOT)/rtl/tlsrx_hash_constants.sv \
+  $(ROOT)/rtl/tlsrx_hash_schedule.sv \
+  $(ROOT)/rtl/tlsrx_hash_core.sv \
+  $(ROOT)/rtl/tlsrx_tail.sv \
+  $(ROOT)/rtl/tlsrx_sram_256x64.sv \
+  $(ROOT)/rtl/tlsrx_march.sv \
+  $(ROOT)/rtl/tlsrx_lane_slots.sv \
+  $(ROOT)/rtl/tlsrx_lane_ingress.sv \
+  $(ROOT)/rtl/tlsrx_lane_cipher.sv \
+  $(ROOT)/rtl/tlsrx_lane_bulk.sv \
+  $(ROOT)/rtl/tlsrx_lane_verdict.sv \
+  $(ROOT)/rtl/tlsrx_lane_plain.sv \
+  $(ROOT)/rtl/tlsrx_lane_out_stage.sv \
+  $(ROOT)/rtl/tlsrx_lane_egress.sv \
+  $(ROOT)/rtl/tlsrx_lane.sv \
+  $(ROOT)/tb/models/fakeram_256x64.v
+
+BENCH := $(OUT)/engines$(ENGINES)/Vtlsrx_lane_tb
+CASES := $(OUT)/$(MIX)_$(SEED)
+
+.PHONY: sim lint
+
+sim: $(BENCH) $(CASES).stimulus
+	$(BENCH) +stimulus=$(CASES).stimulus +expected=$(CASES).expected +gap=$(GAP) \
+	  +ready_rise=$(READY_RISE) +ready_drop=$(READY_DROP) +verilator+seed+$(SEED)
+
+$(BENCH): $(RTL) tlsrx_lane_tb.sv
+	mkdir -p $(dir $@)
+	verilator --binary --timing --assert -j 4 --threads 1 --timescale 1ns/1ps -Wno-fatal \
+	  -GHASH_ENGINES=$(ENGINES) --top-module tlsrx_lane_tb -Mdir $(dir $@) -o Vtlsrx_lane_tb \
+	  $(RTL) tlsrx_lane_tb.sv
+
+# Records are generated for each run and stay in the build folder
+$(CASES).stimulus: make_lane_records.py
+	mkdir -p $(OUT)
+	python3 make_lane_records.py --mix $(MIX) --seed $(SEED) --stimulus $@ --expected $(CASES).expected
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-DECLFILENAME --top-module tlsrx_lane $(RTL)
