@@ -110,10 +110,11 @@ module tb_tap;
   int   start_cycle;
   int   done_cycle;
   logic done_seen;
+  logic powered_up;
 
   always @(posedge clk) begin
     core_cycle++;
-    if (core_rst_n && lane_bist_start != 4'd0) begin
+    if (powered_up && core_rst_n && lane_bist_start != 4'd0) begin
       if (lane_bist_start != 4'hF) begin
         $display("ERROR: lanes started apart (%b)", lane_bist_start);
         errors++;
@@ -121,7 +122,7 @@ module tb_tap;
       start_pulses++;
       start_cycle = core_cycle;
     end
-    if (core_rst_n && u_bist.done && !done_seen) begin
+    if (powered_up && core_rst_n && u_bist.done && !done_seen) begin
       done_cycle = core_cycle;
     end
     done_seen <= u_bist.done;
@@ -129,8 +130,16 @@ module tb_tap;
 
   // The context SRAMs take the BIST port only while the cache engine runs
   always @(posedge clk) begin
-    if (core_rst_n && cache_bist_active && !bist_running) begin
+    if (powered_up && core_rst_n && cache_bist_active && !bist_running) begin
       $display("ERROR: cache engine active without bist_running");
+      errors++;
+    end
+  end
+
+  // TDO changes only on the falling edge of TCK
+  always @(jtag_tdo) begin
+    if (powered_up && jtag_trst_n && tck !== 1'b0) begin
+      $display("ERROR: TDO changed while TCK is high at %0t", $time);
       errors++;
     end
   end
@@ -239,6 +248,7 @@ module tb_tap;
     core_cycle    = 0;
     start_pulses  = 0;
     done_seen     = 1'b0;
+    powered_up    = 1'b0;
     worst_latency = 0;
     if (!$value$plusargs("expect_fail=%h", expect_fail)) begin
       expect_fail = '0;
@@ -263,6 +273,7 @@ module tb_tap;
     repeat (4) @(posedge clk);
     check(!$isunknown({start_ack, status_ack, bist_running, lane_bist_start, cache_bist_active}),
           "BIST control outputs known after reset");
+    powered_up = 1'b1;
     tck_run = 1'b1;
     @(negedge tck);
 
