@@ -10,9 +10,11 @@ module tlsrx_lane_ingress (
   // rec_ and ctx_ beats from the port registers
   input  logic          rec_beat,
   input  logic [63:0]   rec_word,
+  input  logic          rec_ready_now,
   output logic          rec_ready_next,
   input  logic          ctx_beat,
   input  logic [63:0]   ctx_word,
+  input  logic          ctx_ready_now,
   output logic          ctx_ready_next,
 
   // staging ring
@@ -149,10 +151,11 @@ module tlsrx_lane_ingress (
   end
 
   // rec_ready for the next cycle
-  // A beat may arrive in this cycle unseen. With two or more beats still due, the next beat is surely inside the
-  // segment. Otherwise it may be a descriptor, which needs room for the largest segment.
+  // A beat may arrive in this cycle unseen. With two or more beats still due, or one due and ready low now, the next
+  // beat is surely inside the segment. Otherwise it may be a descriptor, which needs room for the largest segment.
   assign staged = write_pointer_next - stage_read_pointer;
-  assign rec_ready_next = (beats_left_next >= 8'd2) || (staged <= STAGE_LIMIT);
+  assign rec_ready_next = (beats_left_next >= 8'd2) || (beats_left_next == 8'd1 && !rec_ready_now)
+                          || (staged <= STAGE_LIMIT);
 
   // Context rows
   assign ctx_count_next = ctx_count + 4'(ctx_beat);
@@ -174,12 +177,13 @@ module tlsrx_lane_ingress (
   assign slot_ctx_word = ctx_word;
 
   // ctx_ready for the next cycle
-  // The beat in flight may be the row's last, and then the next one opens the other slot.
+  // With 15 beats in, the beat in flight may be the row's last, and then the next one opens the other slot. With
+  // ready low now nothing is in flight, so the next beat is surely the row's last.
   always_comb begin
     if (ctx_count_next == 4'd0) begin
       ctx_ready_next = !slot_allocated[ctx_slot_next];
     end else if (ctx_count_next == 4'd15) begin
-      ctx_ready_next = !slot_allocated[!ctx_slot_next];
+      ctx_ready_next = !slot_allocated[!ctx_slot_next] || !ctx_ready_now;
     end else begin
       ctx_ready_next = 1'b1;
     end
