@@ -41,8 +41,8 @@ LINT_RTL := tlsrx_sync2 tlsrx_reset_sync tlsrx_sram_256x64 tlsrx_sram_256x256 tl
             tlsrx_bist_ctrl tlsrx_ring_core tlsrx_ring_node
 lint:
 	for module in $(LINT_RTL); do \
-	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN --top-module $$module $(ROOT)/rtl/*.sv \
-	    $(ROOT)/tb/models/*.v || exit 1; \
+	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN --top-module $$module \
+	    $(addsuffix .sv,$(addprefix $(ROOT)/rtl/,$(LINT_RTL))) $(MODELS) || exit 1; \
 	done
 
 $(BENCHES): %: $(BUILD)/%/bench
