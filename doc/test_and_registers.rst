@@ -111,7 +111,7 @@ the raw ``jtag_trst_n`` as an asynchronous clear.
    * - ``cache_bist_ce``, ``cache_bist_we``, ``cache_bist_addr``, ``cache_bist_wdata``
      - out
      - 1, 1, 8, 256
-     - BIST port of the four context SRAM wrappers, shared by all four
+     - BIST port of the four context SRAM wrappers, common to all four
    * - ``cache_bist_rdata``
      - in
      - 1,024

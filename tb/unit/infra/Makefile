@@ -1,4 +1,4 @@
-# Unit benches of the shared leaf modules, the TAP, the BIST control and the ring node
+# Unit benches of the leaf modules, the TAP, the BIST control and the ring node
 ROOT     := ../../..
 BUILD    ?= $(ROOT)/build/infra/unit
 CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
