@@ -459,8 +459,10 @@ Registers
      - RO
      - Snapshot
 
-A read of an unlisted address returns zero. Commands (``CONTROL`` changes, ``INVALIDATE``, ``SNAPSHOT``) reach the
-core through a handshake that takes a few ring cycles. The busy bits stay high until the core has finished.
+A read of an unlisted address returns zero. ``INVALIDATE`` and ``SNAPSHOT`` reach the core through a handshake that
+takes a few ring cycles, and their busy bits stay high until the core has finished. The dispatch enable of ``CONTROL``
+is a level that reaches the core two to three core cycles after the write and has no busy bit. While the core is in
+reset both busy bits read 1.
 ``RECORDS_GOOD`` to ``CACHE_MISSES`` count in the core domain from its reset and wrap. The snapshot holds their
 values from the last ``SNAPSHOT`` command.
 
@@ -538,6 +540,10 @@ integration assigns one.
      - Start refused
    * - ``[23]``
      - Running
+
+The status register is a copy that the TAP refreshes from the core through a handshake, so it can lag the core by up
+to 12 ``jtag_tck`` cycles. A host waits that long after a start request, or after done could have risen, before it
+trusts a read. An Update-DR of ``MBIST_CTRL`` while the core is in reset is ignored.
 
 A start is refused unless the dispatcher and every lane are idle and no cache entry is valid. Software stops traffic
 and flushes the cache through the ring first, because March C- overwrites every row. A refused start sets bit 22
