@@ -1,0 +1,112 @@
+// Reset models and the port monitor
+
+// The bench mirrors each two-flop reset synchronizer. At a clock edge, sync2 is the domain's reset during the
+// cycle that ends at the edge and sync1 is its reset during the cycle that starts there.
+logic core_sync1 = 1'b0;
+logic core_sync2 = 1'b0;
+logic ring_sync1 = 1'b0;
+logic ring_sync2 = 1'b0;
+bit   core_reset_done_once = 1'b0;
+bit   ring_reset_done_once = 1'b0;
+int   core_resets = 0;
+real  core_leave_time = 0.0;
+real  ring_leave_time = 0.0;
+
+always @(posedge clk) begin
+  core_sync1 <= rst_n;
+  core_sync2 <= core_sync1;
+  if (core_sync1 && !core_sync2) begin
+    core_reset_done_once <= 1'b1;
+    core_leave_time <= $realtime;
+  end
+  if (!core_sync1 && core_sync2) begin
+    core_resets <= core_resets + 1;
+  end
+end
+
+always @(posedge ring_clk) begin
+  ring_sync1 <= ring_rst_n;
+  ring_sync2 <= ring_sync1;
+  if (ring_sync1 && !ring_sync2) begin
+    ring_reset_done_once <= 1'b1;
+    ring_leave_time <= $realtime;
+  end
+end
+
+// No transfer completes on a core port while the core is in reset
+always @(posedge clk) begin
+  if (!core_sync2) begin
+    if (rx_valid === 1'b1 && rx_ready === 1'b1) begin
+      fail("receive beat taken while the core is in reset");
+    end
+    if (tx_valid === 1'b1 && tx_ready === 1'b1) begin
+      fail("egress beat sent while the core is in reset");
+    end
+    if (cm_req_valid === 1'b1 && cm_req_ready === 1'b1) begin
+      fail("context request sent while the core is in reset");
+    end
+    if (cm_rsp_valid === 1'b1 && cm_rsp_ready === 1'b1) begin
+      fail("refill beat taken while the core is in reset");
+    end
+  end
+  if (core_reset_done_once) begin
+    if ($isunknown({rx_ready, tx_valid, cm_req_valid, cm_rsp_ready})) begin
+      fail($sformatf("unknown control output: rx_ready %b tx_valid %b cm_req_valid %b cm_rsp_ready %b",
+                     rx_ready, tx_valid, cm_req_valid, cm_rsp_ready));
+    end
+    if (tx_valid === 1'b1 && $isunknown({tx_first, tx_last})) begin
+      fail("unknown tx_first or tx_last on a valid egress beat");
+    end
+    if (cm_req_valid === 1'b1 && $isunknown({cm_req_kind, cm_req_wb_valid})) begin
+      fail("unknown request kind on a valid context request");
+    end
+  end
+end
+
+always @(posedge ring_clk) begin
+  if (ring_reset_done_once && $isunknown(ring_out_valid)) begin
+    fail("unknown ring_out_valid");
+  end
+end
+
+// Reset pulses, asserted and released at a random point within a cycle
+task automatic core_reset_pulse(input int cycles);
+  #(clk_period * real'(random_range(0, 5, 95)) / 100.0);
+  rst_n = 1'b0;
+  #(clk_period * real'(cycles));
+  rst_n = 1'b1;
+endtask
+
+task automatic ring_reset_pulse(input int cycles);
+  #(ring_period * real'(random_range(0, 5, 95)) / 100.0);
+  ring_rst_n = 1'b0;
+  #(ring_period * real'(cycles));
+  ring_rst_n = 1'b1;
+endtask
+
+task automatic tap_reset_pulse(input real length_ns);
+  jtag_trst_n = 1'b0;
+  #(length_ns);
+  jtag_trst_n = 1'b1;
+endtask
+
+// Wait until the core has left reset in the bench's model of its synchronizer
+task automatic wait_core_live();
+  while (!(core_sync1 && core_sync2)) begin
+    @(posedge clk);
+  end
+endtask
+
+task automatic wait_ring_live();
+  while (!(ring_sync1 && ring_sync2)) begin
+    @(posedge ring_clk);
+  end
+endtask
+
+task automatic clocks(input int count);
+  repeat (count) @(posedge clk);
+endtask
+
+task automatic ring_clocks(input int count);
+  repeat (count) @(posedge ring_clk);
+endtask

@@ -1,0 +1,723 @@
+// The runs, selected by +test=NAME
+
+function automatic longint run_watchdog_cycles(input string name);
+  case (name)
+    "workload":    return 90000;
+    "suites":      return 40000;
+    "short":       return 60000;
+    "stall":       return 60000;
+    "cache":       return 120000;
+    "protocol":    return 40000;
+    "resets":      return 120000;
+    "reset_sweep": return 120000;
+    "ring":        return 40000;
+    "mbist":       return 60000;
+    "mbist_fault": return 30000;
+    default:       return 1000;
+  endcase
+endfunction
+
+function automatic string run_vector_set(input string name);
+  if (name == "mbist_fault") begin
+    return "mbist";
+  end
+  return name;
+endfunction
+
+task automatic run_selected(input string name);
+  case (name)
+    "workload":    run_workload();
+    "suites":      run_suites();
+    "short":       run_short();
+    "stall":       run_stall();
+    "cache":       run_cache();
+    "protocol":    run_protocol();
+    "resets":      run_resets();
+    "reset_sweep": run_reset_sweep();
+    "ring":        run_ring();
+    "mbist":       run_mbist();
+    "mbist_fault": run_mbist_fault();
+    default:       fail({"unknown run ", name});
+  endcase
+endtask
+
+// Power-up: all three resets low from time zero, released at their own times
+task automatic power_up();
+  fork
+    begin
+      #(clk_period * real'(random_range(0, 20, 40)) + 0.31);
+      rst_n = 1'b1;
+    end
+    begin
+      #(ring_period * real'(random_range(0, 5, 9)) + 0.77);
+      ring_rst_n = 1'b1;
+    end
+    begin
+      #(10.0 + real'(random_range(0, 0, 30)));
+      jtag_trst_n = 1'b1;
+    end
+  join
+  wait_core_live();
+  wait_ring_live();
+  tap_idle();
+endtask
+
+task automatic wait_traffic_done();
+  while (!(sender_idle() && egress_idle())) begin
+    @(posedge clk);
+  end
+endtask
+
+task automatic finish_checks();
+  wait_traffic_done();
+  if (manager_holding) begin
+    fail("refill still held at the end of the run");
+  end
+endtask
+
+task automatic print_latency_figures();
+  if (verdict_latency[0] >= 0) begin
+    $display("FIGURE verdict_sha1_cycles %0d", verdict_latency[0]);
+  end
+  if (verdict_latency[1] >= 0) begin
+    $display("FIGURE verdict_sha256_cycles %0d", verdict_latency[1]);
+  end
+endtask
+
+// Sustained four-lane AES-256/SHA-256 traffic of 16 KB records in 1 KB segments
+task automatic run_workload();
+  longint period;
+  longint gap;
+  longint start;
+  start = cycle;
+  send_group(0);
+  wait_traffic_done();
+  period = 0;
+  for (int lane = 0; lane < 4; lane++) begin
+    if (status_cycle[lane].size() < 3) begin
+      fail($sformatf("lane %0d gave %0d statuses, expected 3", lane, status_cycle[lane].size()));
+    end
+    gap = status_cycle[lane][2] - status_cycle[lane][1];
+    $display("tlsrx_tb: lane %0d statuses at cycles %0d, %0d, %0d", lane, status_cycle[lane][0],
+             status_cycle[lane][1], status_cycle[lane][2]);
+    if (gap > period) begin
+      period = gap;
+    end
+  end
+  $display("tlsrx_tb: %0d records in %0d cycles, rx_ready low in %0d of them with a beat offered",
+           records_good, cycle - start, rx_wait_cycles);
+  $display("FIGURE lane_record_cycles %0d", period);
+  $display("FIGURE rx_wait_cycles %0d", rx_wait_cycles);
+  print_latency_figures();
+  ring_check_counters();
+endtask
+
+// Every suite with pads 0, 15 and 255, good and bad tags, bad padding bytes and pads out of range
+task automatic run_suites();
+  send_group(0);
+  wait_traffic_done();
+  if (verdict_latency[0] < 0 || verdict_latency[1] < 0) begin
+    fail("no latency seen for one of the MAC algorithms");
+  end
+  print_latency_figures();
+  ring_check_counters();
+endtask
+
+// Short records after 16 KB ones on one connection, and two suites alternating on one lane
+task automatic run_short();
+  send_group(0);
+  wait_traffic_done();
+  print_latency_figures();
+  ring_check_counters();
+endtask
+
+// Egress stalls, with tx_ready low for 1,000 cycles around the ends of records
+task automatic run_stall();
+  int windows;
+  int seen;
+  tx_stall_percent = 30;
+  send_gap_percent = 15;
+  send_random_lane = 1'b1;
+  manager_ready_percent = 70;
+  manager_gap_percent = 20;
+  send_group(0);
+  windows = 0;
+  seen = releases_complete;
+  while (windows < 4 && !(sender_idle() && egress_idle())) begin
+    @(posedge clk);
+    if (releases_complete != seen) begin
+      seen = releases_complete;
+      clocks(random_range(0, 0, 100));
+      tx_force_low = 1'b1;
+      clocks(1000);
+      tx_force_low = 1'b0;
+      windows++;
+    end
+  end
+  wait_traffic_done();
+  if (windows < 4) begin
+    fail($sformatf("only %0d stall windows", windows));
+  end
+  print_latency_figures();
+  ring_check_counters();
+endtask
+
+// One step of an invalidate sweep: the record's descriptor is offered 40 cycles after the start and the
+// invalidate leaves the bench offset cycles after it
+task automatic sweep_step(input int record, input int offset);
+  logic [31:0] command;
+  command = {16'h0, record_conn[record][15:0]};
+  @(posedge clk);
+  fork
+    begin
+      clocks(40);
+      send_record(record);
+    end
+    begin
+      clocks(offset);
+      ring_write(REG_INVALIDATE, command);
+    end
+  join
+  ring_wait_clear(32'h1, 400, "invalidate sweep");
+endtask
+
+task automatic sweep_records(input int group, input bit warm);
+  int record;
+  int step;
+  int lane;
+  record = first_of_group(group);
+  step = 0;
+  while (record >= 0 && record < record_total && record_group[record] == group) begin
+    lane = record_lane(record);
+    while (lane_busy(lane) || expect_queue[lane].size() != 0) begin
+      @(posedge clk);
+    end
+    if (warm) begin
+      send_record(record);
+      record++;
+      while (lane_busy(lane)) begin
+        @(posedge clk);
+      end
+      clocks(30);
+    end else begin
+      ring_invalidate(record_conn[record], 1'b0);
+    end
+    sweep_step(record, step);
+    record++;
+    step++;
+  end
+  wait_traffic_done();
+  $display("tlsrx_tb: invalidate sweep of group %0d done in %0d steps", group, step);
+endtask
+
+function automatic int cached_count();
+  int total;
+  total = 0;
+  foreach (manager_cached[conn]) begin
+    if (manager_cached[conn]) begin
+      total++;
+    end
+  end
+  return total;
+endfunction
+
+// Misses, evictions, invalidates at every offset of a lookup and of a refill, other tags and a flush
+task automatic run_cache();
+  int requests;
+  int write_backs;
+  int held;
+  manager_ready_percent = 80;
+  manager_gap_percent = 10;
+  tx_stall_percent = 10;
+
+  send_group(0);
+  wait_traffic_done();
+  if (manager_write_backs == 0) begin
+    fail("no eviction wrote back");
+  end
+
+  sweep_records(1, 1'b0);
+  sweep_records(2, 1'b1);
+
+  // Set 05 holds 0305 now: an invalidate of 0105 finds another tag and does nothing
+  clocks(50);
+  requests = manager_requests;
+  ring_invalidate(16'h0105, 1'b0);
+  clocks(100);
+  if (manager_requests != requests) begin
+    fail("invalidate of a tag that is not cached sent a request");
+  end
+  write_backs = manager_write_backs;
+  ring_invalidate(16'h0305, 1'b0);
+  clocks(100);
+  if (manager_write_backs != write_backs + 1 || last_write_back_conn != 16'h0305) begin
+    fail("invalidate of a cached connection did not write it back once");
+  end
+
+  // Flush: every valid entry is written back
+  held = cached_count();
+  write_backs = manager_write_backs;
+  ring_invalidate(0, 1'b1);
+  clocks(100);
+  if (cached_count() != 0 || manager_write_backs != write_backs + held) begin
+    fail($sformatf("flush wrote back %0d of %0d entries", manager_write_backs - write_backs, held));
+  end
+  $display("tlsrx_tb: flush wrote back %0d entries", held);
+
+  send_group(3);
+  wait_traffic_done();
+  ring_check_counters();
+endtask
+
+// Sender rule violations and protocol errors
+task automatic run_protocol();
+  send_gap_percent = 20;
+  tx_stall_percent = 20;
+  send_random_lane = 1'b1;
+  send_group(0);
+  wait_traffic_done();
+  if (records_aborted == 0) begin
+    fail("no record was aborted");
+  end
+  ring_check_counters();
+endtask
+
+// A burst of ID reads on the ring, one a cycle, across a ring reset
+task automatic ring_read_burst(input int count);
+  for (int i = 0; i < count; i++) begin
+    ring_send_queue.push_back(ring_frame(1'b0, 1'b0, NODE, REG_ID, 32'h0));
+  end
+endtask
+
+// After a TAP reset, hold TMS high for the two edges of the synchronized release, then read IDCODE at once
+task automatic tap_after_reset(input string when);
+  bit tdo;
+  wait (jtag_trst_n);
+  @(negedge jtag_tck);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  tap_check_idcode(when);
+endtask
+
+// Shift some bits of a data register and stay in Shift-DR
+task automatic tap_shift_partial(input int length);
+  bit tdo;
+  @(negedge jtag_tck);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  for (int i = 0; i < length; i++) begin
+    tck_cycle(1'b0, 1'b1, tdo);
+  end
+endtask
+
+task automatic check_core_in_reset_bit(input bit expected, input string when);
+  logic [31:0] status;
+  ring_read(REG_STATUS, status);
+  if (status[3] !== expected) begin
+    fail($sformatf("STATUS %h %s: core in reset bit is not %0d", status, when, expected));
+  end
+endtask
+
+// One random reset event in mid-traffic: a random set of resets, lengths and phases
+task automatic random_reset_event(input int background, input int after);
+  int mask;
+  int core_cycles;
+  int ring_cycles_low;
+  real tap_ns;
+  send_group(background);
+  clocks(random_range(0, 200, 2500));
+  mask = random_range(0, 1, 7);
+  core_cycles = random_range(0, 16, 64);
+  ring_cycles_low = random_range(0, 4, 12);
+  tap_ns = real'(random_range(0, 10, 60));
+  $display("tlsrx_tb: reset event: core %0d, ring %0d, tap %0d", mask[0] ? core_cycles : 0,
+           mask[1] ? ring_cycles_low : 0, mask[2] ? int'(tap_ns) : 0);
+  ring_read_burst(24);
+  fork
+    begin
+      if (mask[0]) begin
+        #(real'(random_range(0, 0, 30)));
+        core_reset_pulse(core_cycles);
+      end
+    end
+    begin
+      if (mask[1]) begin
+        #(real'(random_range(0, 0, 30)));
+        ring_reset_pulse(ring_cycles_low);
+      end
+    end
+    begin
+      if (mask[2]) begin
+        #(real'(random_range(0, 0, 30)));
+        tap_reset_pulse(tap_ns);
+      end
+    end
+  join
+  send_group(after);
+  if (mask[2]) begin
+    tap_after_reset("after a random TAP reset");
+  end
+  wait_traffic_done();
+  wait_ring_live();
+  ring_expect(REG_CONTROL, 32'h1, "CONTROL");
+endtask
+
+task automatic run_resets();
+  int resyncs;
+
+  // Core reset alone, at its minimum length in mid-traffic, and the rest of the segment in flight afterwards
+  send_finish_after_reset = 1'b1;
+  send_group(0);
+  clocks(random_range(0, 400, 1500));
+  resyncs = manager_resyncs;
+  core_reset_pulse(16);
+  send_group(1);
+  wait_traffic_done();
+  send_finish_after_reset = 1'b0;
+  if (manager_resyncs != resyncs + 1) begin
+    fail("no resync after the core reset");
+  end
+  $display("tlsrx_tb: core reset alone done, %0d orphan segments so far", orphan_segments);
+
+  // Ring reset alone, at its minimum length, with a frame every cycle across it; traffic runs on
+  send_group(2);
+  clocks(random_range(0, 300, 1200));
+  ring_read_burst(24);
+  @(posedge ring_clk);
+  ring_clocks(random_range(0, 2, 8));
+  ring_reset_pulse(4);
+  wait_ring_live();
+  ring_expect(REG_CONTROL, 32'h1, "CONTROL after the ring reset");
+  wait_traffic_done();
+
+  // TAP reset alone, in the middle of a shift, with the instruction not IDCODE
+  send_group(3);
+  tap_instruction(IR_BYPASS);
+  clocks(random_range(0, 100, 800));
+  tap_shift_partial(random_range(0, 1, 20));
+  #(real'(random_range(0, 0, 19)));
+  tap_reset_pulse(10.0);
+  tap_after_reset("after the TAP reset");
+  wait_traffic_done();
+
+  // A long core reset: the ring and the TAP keep working and STATUS shows the reset
+  send_group(16);
+  clocks(random_range(0, 300, 1000));
+  fork
+    core_reset_pulse(1200);
+    begin
+      ring_clocks(30);
+      check_core_in_reset_bit(1'b1, "during a core reset");
+      tap_check_idcode("during a core reset");
+    end
+  join
+  send_group(17);
+  wait_traffic_done();
+  check_core_in_reset_bit(1'b0, "after a core reset");
+
+  // All resets together at their minimum lengths, with a snapshot in flight
+  send_group(4);
+  clocks(random_range(0, 300, 1500));
+  ring_send_queue.push_back(ring_frame(1'b0, 1'b1, NODE, REG_SNAPSHOT, 32'h1));
+  ring_read_burst(16);
+  @(posedge ring_clk);
+  ring_clocks(3);
+  fork
+    core_reset_pulse(16);
+    ring_reset_pulse(4);
+    tap_reset_pulse(10.0);
+  join
+  send_group(5);
+  tap_after_reset("after all resets together");
+  wait_traffic_done();
+  ring_wait_clear(32'h3, 50, "busy bits after all resets");
+
+  // Random resets from random states
+  for (int event_index = 0; event_index < 5; event_index++) begin
+    random_reset_event(6 + 2 * event_index, 7 + 2 * event_index);
+  end
+  ring_check_counters();
+endtask
+
+// Core reset after each beat of a refill in turn, then the manager's numbers must still hold
+task automatic refill_reset_step(input int beat);
+  int lost;
+  int resyncs;
+  lost = first_of_group(10 + beat);
+  resyncs = manager_resyncs;
+  hold_conn = record_conn[lost];
+  hold_after_beat = beat;
+  send_record(lost);
+  while (!manager_holding) begin
+    @(posedge clk);
+  end
+  core_reset_pulse(16);
+  hold_conn = -1;
+  hold_after_beat = -1;
+  manager_holding = 1'b0;
+  wait_core_live();
+  send_record(lost + 1);
+  wait_traffic_done();
+  send_record(lost + 2);
+  wait_traffic_done();
+  if (manager_resyncs != resyncs + 1) begin
+    fail("no resync after the core reset");
+  end
+endtask
+
+// Core reset in each cycle of a ring command's crossing: busy falls within 8 ring cycles after the core is back
+task automatic crossing_core_reset_step(input int offset, input bit flush);
+  logic [31:0] status;
+  real deadline;
+  ring_send_queue.push_back(ring_frame(1'b0, 1'b1, NODE, flush ? REG_INVALIDATE : REG_SNAPSHOT,
+                                       flush ? 32'h8000_0000 : 32'h1));
+  @(posedge ring_clk);
+  @(posedge ring_clk);
+  clocks(offset);
+  core_reset_pulse(16);
+  wait_core_live();
+  deadline = core_leave_time + 8.0 * ring_period;
+  status = 32'hFFFF_FFFF;
+  while (status[1:0] != 2'b00) begin
+    ring_read(REG_STATUS, status);
+    // The node sampled STATUS one ring cycle before the response
+    if (status[1:0] != 2'b00 && ring_response_time - ring_period > deadline) begin
+      fail($sformatf("STATUS %h busy %0.1f ns after the core left reset (offset %0d)", status,
+                     ring_response_time - ring_period - core_leave_time, offset));
+    end
+  end
+endtask
+
+// Ring reset in each ring cycle of a command's crossing; the node answers in the first cycle after it
+task automatic crossing_ring_reset_step(input int offset, input bit flush);
+  ring_send_queue.push_back(ring_frame(1'b0, 1'b1, NODE, flush ? REG_INVALIDATE : REG_SNAPSHOT,
+                                       flush ? 32'h8000_0000 : 32'h1));
+  @(posedge ring_clk);
+  @(posedge ring_clk);
+  ring_clocks(offset);
+  ring_reset_pulse(4);
+  @(posedge ring_clk);
+  @(negedge ring_clk);
+  ring_expect(REG_ID, RING_ID, "ID in the first cycle after a ring reset");
+  ring_wait_clear(32'h3, 64, "busy bits after a ring reset");
+endtask
+
+task automatic run_reset_sweep();
+  for (int beat = 0; beat < 8; beat++) begin
+    refill_reset_step(beat);
+  end
+  $display("tlsrx_tb: core reset after each refill beat done");
+
+  for (int offset = 0; offset < 48; offset++) begin
+    crossing_core_reset_step(offset, offset % 2 == 1);
+  end
+  ring_check_counters();
+  send_group(20);
+  wait_traffic_done();
+  ring_check_counters();
+  $display("tlsrx_tb: core reset across a ring command's crossing done");
+
+  for (int offset = 0; offset < 10; offset++) begin
+    crossing_ring_reset_step(offset, offset % 2 == 1);
+  end
+  send_group(21);
+  wait_traffic_done();
+  ring_check_counters();
+  $display("tlsrx_tb: ring reset across a ring command's crossing done");
+endtask
+
+// Every register, frames for other nodes, and the counters against the bench's counts
+task automatic run_ring();
+  logic [31:0] status;
+  int unlisted [8] = '{8'h14, 8'h18, 8'h1C, 8'h30, 8'h34, 8'h40, 8'h80, 8'hFC};
+  int others [5] = '{0, 1, 4, 6, 63};
+  longint taken;
+  int statuses;
+
+  ring_expect(REG_ID, RING_ID, "ID");
+  ring_expect(REG_CONTROL, 32'h1, "CONTROL after reset");
+  ring_write(REG_CONTROL, 32'h0);
+  ring_expect(REG_CONTROL, 32'h0, "CONTROL");
+  ring_write(REG_CONTROL, 32'h1);
+  ring_expect(REG_CONTROL, 32'h1, "CONTROL");
+  foreach (unlisted[i]) begin
+    ring_expect(unlisted[i], 32'h0, "an unlisted address");
+  end
+  ring_read(REG_STATUS, status);
+  if (status[3:0] != 4'b0100) begin
+    fail($sformatf("STATUS %h when idle, expected bits 3 to 0 at 0100", status));
+  end
+  ring_check_counters();
+
+  // Read-only registers ignore writes
+  ring_write(REG_ID, 32'hFFFF_FFFF);
+  ring_write(REG_STATUS, 32'hFFFF_FFFF);
+  ring_write(REG_RECORDS_GOOD, 32'h1234_5678);
+  ring_write(REG_CACHE_MISSES, 32'h1234_5678);
+  ring_expect(REG_ID, RING_ID, "ID after a write");
+  ring_expect(REG_RECORDS_GOOD, 32'h0, "RECORDS_GOOD after a write");
+  ring_expect(REG_CACHE_MISSES, 32'h0, "CACHE_MISSES after a write");
+
+  // Frames for other nodes and responses pass unchanged, back to back with requests
+  for (int i = 0; i < 40; i++) begin
+    if (i % 3 == 0) begin
+      ring_send_queue.push_back(ring_frame(1'b0, 1'b0, NODE, REG_ID, random_draw(0)));
+    end else if (i % 3 == 1) begin
+      ring_send_queue.push_back(ring_frame(1'b1, random_draw(0) % 2, NODE, random_draw(0) % 256, random_draw(0)));
+    end else begin
+      ring_send_queue.push_back(ring_frame(1'b0, random_draw(0) % 2, others[i % 5], random_draw(0) % 256,
+                                           random_draw(0)));
+    end
+  end
+  while (ring_send_queue.size() != 0) begin
+    @(posedge ring_clk);
+  end
+  ring_clocks(3);
+  $display("tlsrx_tb: %0d ring frames passed through", ring_passed);
+
+  // Traffic: good, bad and a stray segment
+  send_group(0);
+  wait_traffic_done();
+  ring_check_counters();
+
+  // The snapshot holds until the next SNAPSHOT; STATUS shows a busy core while a record is in flight
+  send_group(1);
+  while (records_accepted == 0 || expect_queue[0].size() + expect_queue[1].size() + expect_queue[2].size()
+         + expect_queue[3].size() == 0) begin
+    @(posedge clk);
+  end
+  clocks(40);
+  ring_read(REG_STATUS, status);
+  if (status[2] !== 1'b0) begin
+    fail($sformatf("STATUS %h shows an idle core with records in flight", status));
+  end
+  ring_expect(REG_RECORDS_GOOD, 32'd8, "RECORDS_GOOD before the next snapshot");
+  wait_traffic_done();
+  clocks(100);
+  ring_read(REG_STATUS, status);
+  if (status[3:0] != 4'b0100) begin
+    fail($sformatf("STATUS %h after traffic, expected bits 3 to 0 at 0100", status));
+  end
+  ring_check_counters();
+
+  // Dispatch disabled: no record starts until CONTROL bit 0 is set again. The receive port may fill its own
+  // queue of three beats (block top section, port registers) and no more.
+  ring_write(REG_CONTROL, 32'h0);
+  ring_clocks(20);
+  taken = rx_taken;
+  statuses = statuses_seen;
+  send_group(2);
+  clocks(600);
+  if (rx_taken > taken + 3 || statuses_seen != statuses || segment_open) begin
+    fail($sformatf("with dispatch disabled, %0d receive beats were taken and %0d records finished",
+                   rx_taken - taken, statuses_seen - statuses));
+  end
+  ring_write(REG_CONTROL, 32'h1);
+  wait_traffic_done();
+  ring_check_counters();
+endtask
+
+// MBIST through the TAP: IDCODE, BYPASS, a start refused during traffic, and a run after stop and flush
+task automatic run_mbist();
+  logic [63:0] captured;
+  logic [63:0] pattern;
+  logic [23:0] status;
+  longint start;
+  longint running_capture;
+  int fetches;
+
+  tap_check_idcode("after reset");
+  for (int pass = 0; pass < 2; pass++) begin
+    tap_instruction(pass == 0 ? IR_BYPASS : 4'h5);
+    pattern = 64'h0000_0000_0000_01B5;
+    tap_shift_dr(10, pattern, captured);
+    if (captured[0] !== 1'b0 || captured[9:1] !== pattern[8:0]) begin
+      fail($sformatf("bypass register gave %b for %b", captured[9:0], pattern[9:0]));
+    end
+  end
+  tap_instruction(IR_IDCODE);
+  tap_check_idcode("after the IDCODE instruction");
+
+  // A start during traffic is refused and the traffic goes on
+  send_group(0);
+  while (rx_taken < 300) begin
+    @(posedge clk);
+  end
+  mbist_start();
+  mbist_status(status);
+  if (status[22] !== 1'b1 || status[23] !== 1'b0 || status[20] !== 1'b0) begin
+    fail($sformatf("MBIST_STATUS %h after a start during traffic, expected refused", status));
+  end
+  wait_traffic_done();
+
+  // Stop, flush, start
+  ring_write(REG_CONTROL, 32'h0);
+  ring_clocks(20);
+  ring_invalidate(0, 1'b1);
+  clocks(100);
+  if (cached_count() != 0) begin
+    fail("flush left entries in the cache");
+  end
+  ring_write(REG_CONTROL, 32'h1);
+  ring_clocks(20);
+  fetches = manager_fetches;
+  mbist_start();
+  start = tap_update_cycle;
+  mbist_status(status);
+  if (status[23] !== 1'b1 || status[22] !== 1'b0 || status[20] !== 1'b0) begin
+    fail($sformatf("MBIST_STATUS %h after an accepted start, expected running", status));
+  end
+  running_capture = tap_capture_cycle;
+
+  // A descriptor waits while MBIST runs; its lookup marks the end
+  send_group(1);
+  while (status[20] !== 1'b1) begin
+    mbist_poll(status);
+    if (status[23] === 1'b1) begin
+      running_capture = tap_capture_cycle;
+    end
+    if (cycle - start > 20000) begin
+      fail("MBIST did not finish");
+    end
+  end
+  if (status[21] !== 1'b1 || status[19:0] !== 20'h0 || status[22] !== 1'b0 || status[23] !== 1'b0) begin
+    fail($sformatf("MBIST_STATUS %h at the end, expected done and pass", status));
+  end
+  while (manager_fetches == fetches) begin
+    @(posedge clk);
+  end
+  // A status copy that read running may lag the core by 12 TCK cycles
+  if (real'(fetch_cycles[fetches]) < real'(running_capture) - 12.0 * tck_period / clk_period) begin
+    fail("the dispatcher looked up a connection while MBIST ran");
+  end
+  $display("FIGURE mbist_cycles %0d", fetch_cycles[fetches] - start);
+  wait_traffic_done();
+  ring_check_counters();
+endtask
+
+// MBIST with a stuck-at fault in one SRAM model: pass is 0 and the fail map names that macro
+task automatic run_mbist_fault();
+  int fault_bit;
+  logic [23:0] status;
+  longint start;
+  if (!$value$plusargs("fault_map_bit=%d", fault_bit)) begin
+    fail("mbist_fault needs +fault_map_bit=N, the fail map bit of the faulty macro");
+  end
+  mbist_start();
+  start = tap_update_cycle;
+  tap_instruction(IR_MBIST_STATUS);
+  status = '0;
+  while (status[20] !== 1'b1) begin
+    mbist_poll(status);
+    if (cycle - start > 20000) begin
+      fail("MBIST did not finish");
+    end
+  end
+  if (status[21] !== 1'b0 || status[19:0] !== 20'(1 << fault_bit)) begin
+    fail($sformatf("MBIST_STATUS %h with a fault in macro %0d, expected fail map %h and no pass", status,
+                   fault_bit, 20'(1 << fault_bit)));
+  end
+  $display("tlsrx_tb: MBIST found the fault in macro %0d", fault_bit);
+endtask
