@@ -52,9 +52,10 @@ module tlsrx_lane #(
   logic        rec_ready_next;
   logic        ctx_ready_next;
 
-  // Ready and valid outputs fall in the cycle the reset asserts
-  assign rec_ready = rec_ready_register & rst_n;
-  assign ctx_ready = ctx_ready_register & rst_n;
+  // Ready and valid outputs are low while the lane's own reset register is, so every output comes from flops. In
+  // the one cycle between rst_n and that register the top's port stages, reset by rst_n, take no beat.
+  assign rec_ready = rec_ready_register & lane_rst_n;
+  assign ctx_ready = ctx_ready_register & lane_rst_n;
 
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
@@ -146,7 +147,6 @@ module tlsrx_lane #(
   logic         cipher_aes256;
   logic         cipher_sha256;
   logic [10:0]  cipher_blocks;
-  logic         key_write;
   logic         pad_write;
   logic [7:0]   pad_byte;
   logic [15:0]  pad_length;
@@ -205,9 +205,6 @@ module tlsrx_lane #(
     .begin_fail           (begin_fail),
     .fail_write           (fail_write),
     .fail_slot            (fail_slot),
-    .key_write            (key_write),
-    .key_slot             (cipher_slot),
-    .key_value            (key_last),
     .pad_write            (pad_write),
     .pad_slot             (cipher_slot),
     .pad_byte             (pad_byte),
@@ -338,7 +335,6 @@ module tlsrx_lane #(
     .slot_aes256         (cipher_aes256),
     .slot_sha256         (cipher_sha256),
     .slot_blocks         (cipher_blocks),
-    .key_write           (key_write),
     .pad_write           (pad_write),
     .pad_byte            (pad_byte),
     .pad_length          (pad_length),
@@ -355,6 +351,7 @@ module tlsrx_lane #(
     .aes_key_aes256      (aes_key_aes256),
     .aes_key             (aes_key),
     .aes_key_done        (aes_key_done),
+    .aes_key_last        (key_last),
     .aes_start           (aes_start),
     .aes_aes256          (aes_aes256),
     .aes_round_key_last  (aes_round_key_last),
@@ -523,15 +520,28 @@ module tlsrx_lane #(
   assign bulk_hash_state_out = hash0_state_out;
 
   if (HASH_ENGINES == 1) begin : g_one_engine
-    logic tail_owner;
+    // The owner follows the tail's pending flag a cycle late, which is well inside the gaps between the bulk's last
+    // block, the tail's first block and the bulk's next record. Each state word has its own select register.
+    logic [7:0] tail_owner;
 
-    assign tail_owner = !tail_free;
-    assign hash0_start = tail_owner ? tail_hash_start : bulk_hash_start;
-    assign hash0_sha256 = tail_owner ? tail_hash_sha256 : bulk_hash_sha256;
-    assign hash0_state_in = tail_owner ? tail_hash_state_in : bulk_hash_state_in;
-    assign hash0_word = tail_owner ? tail_hash_word : bulk_hash_word;
-    assign tail_hash_done = hash0_done & tail_owner;
+    always_ff @(posedge clk) begin
+      if (!lane_rst_n) begin
+        tail_owner <= 8'd0;
+      end else begin
+        tail_owner <= {8{!tail_free}};
+      end
+    end
+
+    assign hash0_start = tail_owner[0] ? tail_hash_start : bulk_hash_start;
+    assign hash0_sha256 = tail_owner[0] ? tail_hash_sha256 : bulk_hash_sha256;
+    assign hash0_word = tail_owner[0] ? tail_hash_word : bulk_hash_word;
+    assign tail_hash_done = hash0_done & tail_owner[0];
     assign tail_hash_state_out = hash0_state_out;
+
+    for (genvar j = 0; j < 8; j++) begin : g_state_word
+      assign hash0_state_in[32*j +: 32] = tail_owner[j] ? tail_hash_state_in[32*j +: 32]
+                                                         : bulk_hash_state_in[32*j +: 32];
+    end
   end else begin : g_two_engines
     logic hash1_busy;
 
@@ -658,14 +668,14 @@ module tlsrx_lane #(
     .status_good           (status_good),
     .status_header         (status_header),
     .port_valid            (egress_port_valid),
-    .port_ready            (out_ready & rst_n),
+    .port_ready            (out_ready),
     .port_ready_registered (out_ready_registered),
     .port_last             (out_last),
     .port_data             (out_data),
     .clear                 (egress_clear_record)
   );
 
-  assign out_valid = egress_port_valid & rst_n;
+  assign out_valid = egress_port_valid & lane_rst_n;
   assign egress_clear = egress_clear_record && egress_slot == cipher_slot;
 
   // MBIST

@@ -51,7 +51,7 @@ module tlsrx_lane_bulk (
   logic [7:0]   carry;
   logic [3:0]   feed_left;
   logic         feeding;
-  logic         first_block;
+  logic [7:0]   first_block;
   logic         last_block;
   logic [6:0]   engine_left;
   logic         engine_last;
@@ -165,7 +165,7 @@ module tlsrx_lane_bulk (
       read_position <= 5'd0;
       reads_left <= 11'd0;
       blocks_left <= 9'd0;
-      first_block <= 1'b0;
+      first_block <= 8'd0;
       last_block <= 1'b0;
       bulk_pointer <= 12'd0;
     end else begin
@@ -178,7 +178,7 @@ module tlsrx_lane_bulk (
         read_position <= 5'd1;
         reads_left <= {slot_first_candidate[8:0], 2'b00};
         blocks_left <= slot_first_candidate[8:0];
-        first_block <= 1'b1;
+        first_block <= 8'hff;
       end else begin
         words <= words + (group_write ? 5'd4 : 5'd0) - (load_word ? 5'd1 : 5'd0);
         if (group_write) begin
@@ -195,7 +195,7 @@ module tlsrx_lane_bulk (
           last_block <= blocks_left == 9'd1;
         end
         if (hash_start) begin
-          first_block <= 1'b0;
+          first_block <= 8'd0;
         end
       end
 
@@ -228,7 +228,11 @@ module tlsrx_lane_bulk (
     end
   end
 
+  // The engine adds a state word in its start cycle, so each word's select has a register of its own
   assign hash_sha256 = slot_sha256;
-  assign hash_state_in = first_block ? slot_inner : hash_state_out;
+
+  for (genvar j = 0; j < 8; j++) begin : g_state_word
+    assign hash_state_in[32*j +: 32] = first_block[j] ? slot_inner[32*j +: 32] : hash_state_out[32*j +: 32];
+  end
 
 endmodule

@@ -15,7 +15,6 @@ module tlsrx_lane_cipher (
   input  logic          slot_aes256,
   input  logic          slot_sha256,
   input  logic [10:0]   slot_blocks,
-  output logic          key_write,
   output logic          pad_write,
   output logic [7:0]    pad_byte,
   output logic [15:0]   pad_length,
@@ -36,6 +35,7 @@ module tlsrx_lane_cipher (
   output logic          aes_key_aes256,
   output logic [255:0]  aes_key,
   input  logic          aes_key_done,
+  input  logic [255:0]  aes_key_last,
   output logic          aes_start,
   output logic          aes_aes256,
   output logic [255:0]  aes_round_key_last,
@@ -79,6 +79,8 @@ module tlsrx_lane_cipher (
   logic [10:0]   bulk_left;
   logic         read_valid;
   op_t          read_op;
+  logic         start_next;
+  logic         record_aes256;
   op_t          core_op;
   logic [3:0]   core_left;
   logic [7:0]   core_address;
@@ -102,7 +104,7 @@ module tlsrx_lane_cipher (
   // A staging read is issued only if its data arrives in a cycle where the core is idle or gives its result, since
   // that data moves the chain registers.
   assign entry_ready = stage_write_pointer != read_pointer;
-  assign core_start = read_valid && read_op != OP_LOAD;
+  assign core_start = start_next;
   assign core_free_next = core_left <= 4'd1 && !core_start && phase != KEY_RUN;
   assign plain_used = reserved_pointer - free_pointer;
   assign plain_room = plain_used[11:8] == 4'd0;
@@ -208,18 +210,27 @@ module tlsrx_lane_cipher (
   end
 
   // Key preparation
+  // The core keeps key_last until the next preparation, which starts only after this record's last block, so the
+  // round keys are taken from the core itself and the slot keeps the cipher key.
   assign aes_key_start = phase == KEY_WAIT && slot_ctx_done[slot] && core_left == 4'd0 && !core_start;
   assign aes_key_aes256 = slot_aes256;
   assign aes_key = slot_key;
-  assign key_write = phase == KEY_RUN && aes_key_done;
 
   // Read data and core start
+  // The start is a register, since it selects the core's key and state inputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      start_next <= 1'b0;
     end else begin
       read_valid <= issue;
+      start_next <= issue && issue_op != OP_LOAD;
     end
+  end
+
+  // The suite of the record in the cipher, steady long before its first start
+  always_ff @(posedge clk) begin
+    record_aes256 <= slot_aes256;
   end
 
   always_ff @(posedge clk) begin
@@ -229,8 +240,8 @@ module tlsrx_lane_cipher (
   end
 
   assign aes_start = core_start;
-  assign aes_aes256 = slot_aes256;
-  assign aes_round_key_last = slot_key;
+  assign aes_aes256 = record_aes256;
+  assign aes_round_key_last = aes_key_last;
   assign aes_block_in = stage_read_data;
 
   // Chain registers
@@ -247,7 +258,7 @@ module tlsrx_lane_cipher (
       core_left <= 4'd0;
       reserved_pointer <= 12'd0;
     end else if (core_start) begin
-      core_left <= slot_aes256 ? 4'd14 : 4'd10;
+      core_left <= record_aes256 ? 4'd14 : 4'd10;
       if (read_op != OP_PAD) begin
         reserved_pointer <= reserved_pointer + 12'd1;
       end

@@ -65,6 +65,10 @@ module tlsrx_lane_egress (
   logic [1:0]   entries;
   logic         high_half;
   logic         empty_before;
+  logic [11:0]  written_before;
+  logic [15:0]  held_bytes;
+  logic [4:0]   held_blocks;
+  logic         held_empty;
 
   logic         stage_ready;
   logic         stage_empty;
@@ -79,22 +83,36 @@ module tlsrx_lane_egress (
   logic         segment_start;
   logic         read_issue;
   logic [15:0]  tail_bytes;
-  logic [15:0]  tail_count;
-  logic [4:0]   tail_blocks;
   logic [127:0] landed;
   logic [127:0] byte_mask;
 
   // Segment progress
+  // A segment starts on the written count of the cycle before. The count only grows, and the egress pointer never
+  // moves in the cycle before a segment can start, so the older figure is safe.
   assign segment_idle = !header_pending && reads_left == 7'd0 && !read_pending && entries == 2'd0;
   assign written_ahead = written_pointer - egress_pointer;
   assign segment_blocks = (released_left > 11'd64) ? 11'd64 : released_left;
-  assign segment_start = state == DATA && segment_idle && released_left != 11'd0 && !written_ahead[11]
-                         && written_ahead[10:0] >= segment_blocks;
+  assign segment_start = state == DATA && segment_idle && released_left != 11'd0 && !written_before[11]
+                         && written_before[10:0] >= segment_blocks;
+
+  always_ff @(posedge clk) begin
+    written_before <= written_ahead;
+  end
 
   // Tail segment size, from d and the first held block
+  // d is known long before the verdict, so the size and the byte mask wait in registers for the status beat.
   assign tail_bytes = status_header[47:32] - {1'b0, held_start, 4'b0000};
-  assign tail_count = status_good ? tail_bytes : 16'd0;
-  assign tail_blocks = 5'((tail_count + 16'd15) >> 4);
+
+  always_ff @(posedge clk) begin
+    if (state == STATUS) begin
+      held_bytes <= tail_bytes;
+      held_blocks <= 5'((tail_bytes + 16'd15) >> 4);
+      held_empty <= tail_bytes == 16'd0;
+      for (int i = 0; i < 16; i++) begin
+        tail_mask[i] <= (tail_bytes[3:0] == 4'd0) || (4'(i) < tail_bytes[3:0]);
+      end
+    end
+  end
 
   // Record sequencing
   always_ff @(posedge clk) begin
@@ -134,7 +152,7 @@ module tlsrx_lane_egress (
           if (status_valid && status_good) begin
             state <= TAIL;
             header_pending <= 1'b1;
-            reads_left <= 7'(tail_blocks);
+            reads_left <= 7'(held_blocks);
           end else if (status_valid) begin
             state <= WAIT_RECORD;
             slot <= !slot;
@@ -170,17 +188,8 @@ module tlsrx_lane_egress (
       header_word <= {16'd0, 1'b0, segment_blocks, 4'b0000, 12'd0, 4'd0, record_conn};
       header_last <= 1'b0;
     end else if (state == STATUS && status_valid) begin
-      header_word <= {16'd0, tail_count, 12'd0, 4'd2, record_conn};
-      header_last <= tail_count == 16'd0;
-    end
-  end
-
-  // Bytes past the tail's count are sent as zeros
-  always_ff @(posedge clk) begin
-    if (state == STATUS && status_valid) begin
-      for (int i = 0; i < 16; i++) begin
-        tail_mask[i] <= (tail_count[3:0] == 4'd0) || (4'(i) < tail_count[3:0]);
-      end
+      header_word <= {16'd0, held_bytes, 12'd0, 4'd2, record_conn};
+      header_last <= held_empty;
     end
   end
 
@@ -205,6 +214,7 @@ module tlsrx_lane_egress (
     end
   end
 
+  // Bytes past the tail's count are sent as zeros
   for (genvar i = 0; i < 16; i++) begin : g_byte_mask
     assign byte_mask[8*i +: 8] = {8{!pending_masked || tail_mask[i]}};
   end

@@ -45,8 +45,9 @@ module tlsrx_lane_out_stage (
     end
   end
 
+  // The second register copies every push, so out_ready does not reach its enables
   always_ff @(posedge clk) begin
-    if (!advance && push) begin
+    if (push) begin
       skid_last <= push_last;
       skid_data <= push_data;
     end

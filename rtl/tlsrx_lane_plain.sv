@@ -45,13 +45,12 @@ module tlsrx_lane_plain (
 );
 
   logic         tail_request;
+  logic [10:0]  tail_block;
   logic [7:0]   tail_address;
   logic         tail_bypass;
   logic         tail_bypass_data;
-  logic [11:0]  tail_block;
 
-  // Tail read request, registered, then issued in the next cycle
-  assign tail_block = tail_base + 12'(tail_read_block);
+  // Tail read request, registered, then issued in the next cycle at the record's base plus the block
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,10 +62,12 @@ module tlsrx_lane_plain (
 
   // Block n-1 comes from the cipher's register, since Pn may still be on its way into the SRAMs
   always_ff @(posedge clk) begin
-    tail_address <= tail_block[7:0];
-    tail_bypass <= tail_read_block == tail_blocks - 11'd1;
+    tail_block <= tail_read_block;
     tail_bypass_data <= tail_bypass;
   end
+
+  assign tail_address = tail_base[7:0] + tail_block[7:0];
+  assign tail_bypass = tail_block == tail_blocks - 11'd1;
 
   assign tail_read_data = tail_bypass_data ? last_plain : ram_read_data;
   assign read_data = ram_read_data;

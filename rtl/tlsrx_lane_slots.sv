@@ -1,5 +1,5 @@
-// The lane's two record slots. A slot is taken by a context row, filled in by the descriptor, key preparation and
-// the pad-byte decryption, and freed by the verdict. Each unit reads the slot its own pointer selects.
+// The lane's two record slots. A slot is taken by a context row, filled in by the descriptor and the pad-byte
+// decryption, and freed by the verdict. Each unit reads the slot its own pointer selects.
 
 module tlsrx_lane_slots (
   input  logic         clk,
@@ -21,11 +21,6 @@ module tlsrx_lane_slots (
   input  logic         begin_fail,
   input  logic         fail_write,
   input  logic         fail_slot,
-
-  // key preparation
-  input  logic         key_write,
-  input  logic         key_slot,
-  input  logic [255:0] key_value,
 
   // pad-derived values
   input  logic         pad_write,
@@ -111,7 +106,6 @@ module tlsrx_lane_slots (
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic         ctx_here;
     logic         begin_here;
-    logic         key_here;
     logic         pad_here;
     logic         allocated_flag;
     logic         ctx_flag;
@@ -137,7 +131,6 @@ module tlsrx_lane_slots (
 
     assign ctx_here = ctx_write && ctx_slot == 1'(s);
     assign begin_here = begin_write && begin_slot == 1'(s);
-    assign key_here = key_write && key_slot == 1'(s);
     assign pad_here = pad_write && pad_slot == 1'(s);
 
     // Flags
@@ -176,9 +169,7 @@ module tlsrx_lane_slots (
     // Context row, 64 bits a beat
     for (genvar k = 0; k < 4; k++) begin : g_word
       always_ff @(posedge clk) begin
-        if (key_here) begin
-          key_field[64*k +: 64] <= key_value[64*k +: 64];
-        end else if (ctx_here && ctx_index == 4'(k)) begin
+        if (ctx_here && ctx_index == 4'(k)) begin
           key_field[64*k +: 64] <= ctx_word;
         end
       end

@@ -8,6 +8,7 @@ ENGINES ?= 2
 GAP ?= 20
 READY_RISE ?= 60
 READY_DROP ?= 10
+RESET_AT ?= 0
 
 export PYTHONDONTWRITEBYTECODE := 1
 
@@ -40,7 +41,7 @@ CASES := $(OUT)/$(MIX)_$(SEED)
 
 sim: $(BENCH) $(CASES).stimulus
 	$(BENCH) +stimulus=$(CASES).stimulus +expected=$(CASES).expected +gap=$(GAP) \
-	  +ready_rise=$(READY_RISE) +ready_drop=$(READY_DROP) +verilator+seed+$(SEED)
+	  +ready_rise=$(READY_RISE) +ready_drop=$(READY_DROP) +reset_at=$(RESET_AT) +verilator+seed+$(SEED)
 
 $(BENCH): $(RTL) tlsrx_lane_tb.sv
 	mkdir -p $(dir $@)

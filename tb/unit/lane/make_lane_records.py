@@ -201,7 +201,7 @@ class Record:
             # Random plaintext whose last byte leaves no room for the MAC
             self.blocks = max(1, (data_bytes + 15) // 16)
             plain = bytearray(rng.randrange(256) for _ in range(16 * self.blocks))
-            plain[-1] = min(255, 16 * self.blocks - maclen + rng.randrange(1, 40))
+            plain[-1] = min(255, max(0, 16 * self.blocks - maclen) + rng.randrange(40))
             data = b""
         else:
             data_bytes += -(data_bytes + maclen + 1 + pad) % 16

@@ -60,6 +60,7 @@ module tlsrx_lane_tb;
   int          gap_percent;
   int          ready_rise_percent;
   int          ready_drop_percent;
+  int          reset_at;
   string       stimulus_file;
   string       expected_file;
 
@@ -84,6 +85,9 @@ module tlsrx_lane_tb;
     if (!$value$plusargs("ready_drop=%d", ready_drop_percent)) begin
       ready_drop_percent = 10;
     end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 0;
+    end
     $readmemh(stimulus_file, stimulus);
     $readmemh(expected_file, expected);
     beat_count = int'(stimulus[0]);
@@ -91,16 +95,36 @@ module tlsrx_lane_tb;
   end
 
   // Reset and cycle count
+  // A second reset of the minimum length may come in mid-traffic, after which every record is sent again.
   initial begin
     rst_n = 1'b0;
     bist_start = 1'b0;
     repeat (16) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    if (reset_at != 0) begin
+      wait (cycle == reset_at);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (16) @(negedge clk);
+      rst_n = 1'b1;
+      $display("reset from cycle %0d to %0d", reset_at, cycle);
+    end
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // No ready or valid output while the lane's reset register is low, which trails rst_n by a cycle
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    reset_seen <= rst_n;
+    if (!reset_seen && (rec_ready || ctx_ready || out_valid)) begin
+      $display("BENCH FAIL cycle %0d: a ready or valid output is high in reset", cycle);
+      $finish;
+    end
   end
 
   // Dispatcher model: context rows and segments in file order, one beat at a time, with random gaps
@@ -148,7 +172,9 @@ module tlsrx_lane_tb;
   int unsigned release_cycle [$];
 
   always @(posedge clk) begin
-    if (rst_n && dut.release_block) begin
+    if (!rst_n) begin
+      release_cycle.delete();
+    end else if (dut.release_block) begin
       release_cycle.push_back(cycle);
     end
   end
@@ -208,7 +234,12 @@ module tlsrx_lane_tb;
   end
 
   always @(posedge clk) begin
-    if (expecting == RECORD_START && record_count != 0) begin
+    if (!rst_n) begin
+      record = 0;
+      word_base = 1;
+      quiet <= 0;
+      expecting = RECORD_START;
+    end else if (expecting == RECORD_START && record_count != 0) begin
       open_record();
     end
 
