@@ -116,13 +116,22 @@ module tlsrx_lane_tb;
     cycle <= cycle + 1;
   end
 
-  // No ready or valid output while the lane's reset register is low, which trails rst_n by a cycle
+  // No ready or valid output while the lane's reset register is low, which trails rst_n by a cycle, and no unknown
+  // control output once it is high
   logic reset_seen;
 
   always @(posedge clk) begin
     reset_seen <= rst_n;
     if (!reset_seen && (rec_ready || ctx_ready || out_valid)) begin
       $display("BENCH FAIL cycle %0d: a ready or valid output is high in reset", cycle);
+      $finish;
+    end
+    if (reset_seen && cycle > 16 && $isunknown({rec_ready, ctx_ready, out_valid, bist_done, bist_fail, scan_out})) begin
+      $display("BENCH FAIL cycle %0d: a control output is unknown", cycle);
+      $finish;
+    end
+    if (reset_seen && out_valid && $isunknown({out_last, out_data})) begin
+      $display("BENCH FAIL cycle %0d: an egress beat is unknown", cycle);
       $finish;
     end
   end
