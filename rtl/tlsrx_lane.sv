@@ -270,7 +270,7 @@ module tlsrx_lane #(
   logic [63:0]  bist_write_data;
   logic [255:0] bist_read_data;
 
-  // Writes come first, so a read is only issued in a cycle without one
+  // Writes come first, so a read only goes out in a cycle without one
   assign stage_ce = stage_write | stage_read;
   assign stage_address = stage_write ? stage_write_address : stage_read_address;
 

@@ -62,7 +62,7 @@ module tlsrx_lane_bulk (
   logic [11:0]  available;
   logic         block_written;
   logic [4:0]   words_reserved;
-  logic         read_issue;
+  logic         read_taken;
   logic         engine_free_next;
   logic         launch;
   logic         load_word;
@@ -83,14 +83,14 @@ module tlsrx_lane_bulk (
   assign block_written = available != 12'd0 && !available[11];
   assign words_reserved = words + (read_pending ? 5'd4 : 5'd0) - (load_word ? 5'd1 : 5'd0);
   assign read_request = active && reads_left != 11'd0 && block_written && words_reserved <= 5'd16;
-  assign read_issue = read_request && read_grant;
+  assign read_taken = read_request && read_grant;
   assign read_address = bulk_pointer[7:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= read_issue;
+      read_pending <= read_taken;
     end
   end
 
@@ -187,7 +187,7 @@ module tlsrx_lane_bulk (
         if (load_word) begin
           read_position <= (read_position == 5'd19) ? 5'd0 : read_position + 5'd1;
         end
-        if (read_issue) begin
+        if (read_taken) begin
           reads_left <= reads_left - 11'd1;
         end
         if (launch) begin
@@ -208,7 +208,7 @@ module tlsrx_lane_bulk (
       end
 
       // Pointer to the next block to read, or the record's end once its bulk is done
-      if (read_issue) begin
+      if (read_taken) begin
         bulk_pointer <= bulk_pointer + 12'd1;
       end else if ((record_ready && no_bulk) || record_done) begin
         bulk_pointer <= slot_base + 12'(slot_blocks);

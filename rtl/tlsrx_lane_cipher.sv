@@ -95,13 +95,13 @@ module tlsrx_lane_cipher (
   logic         plain_room;
   logic [11:0]  plain_used;
   logic         read_ok;
-  logic         issue;
-  op_t          issue_op;
+  logic         read_now;
+  op_t          read_kind;
   logic         core_start;
   logic [127:0] result;
 
   // Read conditions
-  // A staging read is issued only if its data arrives in a cycle where the core is idle or gives its result, since
+  // A staging read goes out only if its data arrives in a cycle where the core is idle or gives its result, since
   // that data moves the chain registers.
   assign entry_ready = stage_write_pointer != read_pointer;
   assign core_start = start_next;
@@ -111,38 +111,38 @@ module tlsrx_lane_cipher (
   assign read_ok = entry_ready && !stage_write && core_free_next;
 
   always_comb begin
-    issue = 1'b0;
-    issue_op = OP_LOAD;
+    read_now = 1'b0;
+    read_kind = OP_LOAD;
     case (phase)
       COPY_PREVIOUS: begin
-        issue = read_ok;
+        read_now = read_ok;
       end
       COPY_LAST: begin
-        issue = read_ok;
-        issue_op = OP_PAD;
+        read_now = read_ok;
+        read_kind = OP_PAD;
       end
       IV: begin
-        issue = read_ok;
+        read_now = read_ok;
       end
       BULK: begin
-        issue = read_ok && !write_valid && plain_room;
-        issue_op = OP_BULK;
+        read_now = read_ok && !write_valid && plain_room;
+        read_kind = OP_BULK;
       end
       LAST: begin
-        issue = read_ok && !read_valid && !write_valid && plain_room && slot_bulk_done[slot] && tail_free
+        read_now = read_ok && !read_valid && !write_valid && plain_room && slot_bulk_done[slot] && tail_free
                 && egress_clear;
-        issue_op = OP_LAST;
+        read_kind = OP_LAST;
       end
       default: begin
-        issue = 1'b0;
+        read_now = 1'b0;
       end
     endcase
   end
 
-  assign release_block = issue && phase == LAST;
+  assign release_block = read_now && phase == LAST;
 
   // Staging port
-  assign stage_read = issue;
+  assign stage_read = read_now;
   assign stage_read_address = read_pointer[7:0];
   assign stage_read_pointer = read_pointer;
 
@@ -153,7 +153,7 @@ module tlsrx_lane_cipher (
       slot <= 1'b0;
       read_pointer <= 9'd0;
     end else begin
-      if (issue) begin
+      if (read_now) begin
         read_pointer <= read_pointer + 9'd1;
       end
       case (phase)
@@ -168,22 +168,22 @@ module tlsrx_lane_cipher (
           end
         end
         COPY_PREVIOUS: begin
-          if (issue) begin
+          if (read_now) begin
             phase <= COPY_LAST;
           end
         end
         COPY_LAST: begin
-          if (issue) begin
+          if (read_now) begin
             phase <= IV;
           end
         end
         IV: begin
-          if (issue) begin
+          if (read_now) begin
             phase <= (slot_blocks == 11'd1) ? LAST : BULK;
           end
         end
         BULK: begin
-          if (issue && bulk_left == 11'd1) begin
+          if (read_now && bulk_left == 11'd1) begin
             phase <= LAST;
           end
         end
@@ -202,9 +202,9 @@ module tlsrx_lane_cipher (
   end
 
   always_ff @(posedge clk) begin
-    if (phase == IV && issue) begin
+    if (phase == IV && read_now) begin
       bulk_left <= slot_blocks - 11'd1;
-    end else if (phase == BULK && issue) begin
+    end else if (phase == BULK && read_now) begin
       bulk_left <= bulk_left - 11'd1;
     end
   end
@@ -223,8 +223,8 @@ module tlsrx_lane_cipher (
       read_valid <= 1'b0;
       start_next <= 1'b0;
     end else begin
-      read_valid <= issue;
-      start_next <= issue && issue_op != OP_LOAD;
+      read_valid <= read_now;
+      start_next <= read_now && read_kind != OP_LOAD;
     end
   end
 
@@ -234,8 +234,8 @@ module tlsrx_lane_cipher (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      read_op <= issue_op;
+    if (read_now) begin
+      read_op <= read_kind;
     end
   end
 

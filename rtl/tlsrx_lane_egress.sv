@@ -81,7 +81,7 @@ module tlsrx_lane_egress (
   logic [11:0]  written_ahead;
   logic [10:0]  segment_blocks;
   logic         segment_start;
-  logic         read_issue;
+  logic         read_taken;
   logic [15:0]  tail_bytes;
   logic [127:0] landed;
   logic [127:0] byte_mask;
@@ -124,7 +124,7 @@ module tlsrx_lane_egress (
       header_pending <= 1'b0;
       reads_left <= 7'd0;
     end else begin
-      if (read_issue) begin
+      if (read_taken) begin
         egress_pointer <= egress_pointer + 12'd1;
         reads_left <= reads_left - 7'd1;
       end
@@ -196,19 +196,19 @@ module tlsrx_lane_egress (
   // Block reads into the queue
   assign read_request = reads_left != 7'd0 && (entries + 2'(read_pending)) < 2'd2 && !written_ahead[11]
                         && written_ahead != 12'd0;
-  assign read_issue = read_request && read_grant;
+  assign read_taken = read_request && read_grant;
   assign read_address = egress_pointer[7:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= read_issue;
+      read_pending <= read_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue) begin
+    if (read_taken) begin
       pending_last <= reads_left == 7'd1;
       pending_masked <= reads_left == 7'd1 && state == TAIL;
     end

@@ -50,7 +50,7 @@ module tlsrx_lane_plain (
   logic         tail_bypass;
   logic         tail_bypass_data;
 
-  // Tail read request, registered, then issued in the next cycle at the record's base plus the block
+  // Tail read request, registered, then sent in the next cycle to the record's base plus the block
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
