@@ -76,10 +76,9 @@ module tlsrx_lane_cipher (
 
   phase_t       phase;
   logic [8:0]   read_pointer;
-  logic [10:0]   bulk_left;
+  logic [10:0]  bulk_left;
   logic         read_valid;
   op_t          read_op;
-  logic         start_next;
   logic         record_aes256;
   op_t          core_op;
   logic [3:0]   core_left;
@@ -99,12 +98,17 @@ module tlsrx_lane_cipher (
   op_t          read_kind;
   logic         core_start;
   logic [127:0] result;
+  logic [14:0]  plain_bytes;
+  logic [8:0]   pad_need;
+  logic [14:0]  pad_rest;
+  logic [12:0]  four_blocks;
+  logic [8:0]   last_inner;
+  logic [11:0]  candidate;
 
   // Read conditions
   // A staging read goes out only if its data arrives in a cycle where the core is idle or gives its result, since
   // that data moves the chain registers.
   assign entry_ready = stage_write_pointer != read_pointer;
-  assign core_start = start_next;
   assign core_free_next = core_left <= 4'd1 && !core_start && phase != KEY_RUN;
   assign plain_used = reserved_pointer - free_pointer;
   assign plain_room = plain_used[11:8] == 4'd0;
@@ -188,7 +192,7 @@ module tlsrx_lane_cipher (
           end
         end
         LAST: begin
-          // The slot moves on once Cn has started, since the core takes the slot's key in that cycle
+          // The slot moves on once Cn is in the core
           if (core_start && read_op == OP_LAST) begin
             phase <= KEY_WAIT;
             slot <= !slot;
@@ -221,10 +225,10 @@ module tlsrx_lane_cipher (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      start_next <= 1'b0;
+      core_start <= 1'b0;
     end else begin
       read_valid <= read_now;
-      start_next <= read_now && read_kind != OP_LOAD;
+      core_start <= read_now && read_kind != OP_LOAD;
     end
   end
 
@@ -311,13 +315,6 @@ module tlsrx_lane_cipher (
   end
 
   // Pad-derived values
-  logic [14:0] plain_bytes;
-  logic [8:0]  pad_need;
-  logic [14:0] pad_rest;
-  logic [12:0] four_blocks;
-  logic [8:0]  last_inner;
-  logic [11:0] candidate;
-
   assign plain_bytes = {slot_blocks, 4'b0000};
   assign pad_need = (slot_sha256 ? 9'd33 : 9'd21) + 9'(pad_value);
   assign pad_rest = plain_bytes - 15'(pad_need);
