@@ -69,6 +69,7 @@ module tlsrx_lane_bulk (
   logic         group_write;
   logic [31:0]  group_word [4];
   logic         record_done;
+  logic [31:0]  ring_word;
 
   // Record start
   // The slot may still hold the record before last, in its tail, so its bulk flag tells the two apart.
@@ -106,7 +107,6 @@ module tlsrx_lane_bulk (
   // The header group puts an unused word in front, so inner word g sits at position (g + 1) mod 20.
   always_ff @(posedge clk) begin
     if (initialize) begin
-      ring[0] <= 32'd0;
       ring[1] <= slot_seq[63:32];
       ring[2] <= slot_seq[31:0];
       ring[3] <= {slot_type_version[7:0], slot_type_version[15:8], slot_type_version[23:16], slot_length[15:8]};
@@ -222,9 +222,18 @@ module tlsrx_lane_bulk (
   end
 
   // Word register in front of the engine
+  always_comb begin
+    ring_word = ring[0];
+    for (int i = 1; i < 20; i++) begin
+      if (read_position == 5'(i)) begin
+        ring_word = ring[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_word) begin
-      hash_word <= ring[read_position];
+      hash_word <= ring_word;
     end
   end
 
