@@ -452,7 +452,7 @@ and in the four-state simulator.
      - 477
      -
    * - cells, synthesis estimate at SS
-     - 44,500
+     - 43,800
      - 37,500
      - 52,000 ceiling
    * - registers, synthesis estimate
@@ -461,5 +461,5 @@ and in the four-state simulator.
      -
 
 The cell counts rest on the synthesis tool's layout estimate with the SRAMs as black boxes, and both variants meet
-the 1,176 ps clock by that estimate. Of the 44,500 cells with two engines, the AES core takes about 10,300, each hash
+the 1,176 ps clock by that estimate. Of the 43,800 cells with two engines, the AES core takes about 10,300, each hash
 engine 6,300, the tail unit 4,800 and the slots 7,200. Layout has not been run on the lane.
