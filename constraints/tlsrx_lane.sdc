@@ -1,0 +1,56 @@
+# Lane partition constraints, in ps and fF. TLSRX_MODE picks the mode (func by default).
+
+set mode func
+if {[info exists ::env(TLSRX_MODE)]} {
+    set mode $::env(TLSRX_MODE)
+}
+if {$mode ni {func scan_shift scan_capture mbist}} {
+    error "tlsrx_lane.sdc: unknown mode $mode"
+}
+set scan_mode [expr {$mode in {scan_shift scan_capture}}]
+
+# Core clock
+set period [expr {$scan_mode ? 10000.0 : 1176.0}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Mode pins
+# test_mode and scan_en are static in every mode and set the scan multiplexers
+set_case_analysis $scan_mode [get_ports test_mode]
+# scan_en is high only while the chains shift
+set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports scan_en]
+
+# BIST select of the SRAM wrappers, a register output that is high only while March C- runs. The flop has an
+# inverting output, so its QN pin is held at the complement.
+set bist_select_register {u_march.active*}
+if {$bist_select_register ne "" && [llength [get_pins -quiet $bist_select_register/QN]]} {
+    # The SRAM address, data and enable multiplexers follow the BIST engine only in mbist
+    set_case_analysis [expr {$mode eq "mbist" ? 0 : 1}] [get_pins $bist_select_register/QN]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has a typical view only, so its paths take 10% at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Drivers and loads. The partition's timing views are written without the drivers (TLSRX_VIEWS), because a
+# driver would be counted into every arc of the view.
+if {![info exists ::env(TLSRX_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5.0 [all_outputs]
+
+# Port budgets: 60% of the period lies outside the lane, counted from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {round(0.6 * $period)}]
+set lane_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $budget $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
