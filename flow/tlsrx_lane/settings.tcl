@@ -1,0 +1,38 @@
+# Lane partition: floorplan and routing settings, read by the layout stages and the floorplan check
+
+# Utilization of the routed lane (cells with taps, plus macros, over the core) and the core's height over width
+set target_utilization 0.54
+set core_aspect 2.0
+# Cells that placement repair, the clock tree and hold repair add after the floorplan, as a share of its cells
+set later_growth 0.04
+# Margin between core and die, in rows and sites
+set core_margin_rows 4
+set core_margin_sites 20
+
+# SRAM groups by instance name: staging at the north-west (pins east), plaintext at the north-east (pins west)
+set staging_sram_pattern {u_stage_*}
+set plaintext_sram_pattern {u_plain_*}
+set staging_orientation MY
+set plaintext_orientation R0
+# Space between the two SRAMs of a column, and the halo that keeps rows off their edges
+set sram_gap 1.08
+set sram_halo 1.08
+
+# Pins, all on the north edge
+set pin_edge top
+set staging_pins {rec_* ctx_*}
+set plaintext_pins {out_*}
+
+# Routing: signals on M2 to M6 (M1 holds the cells' own pins and rails), supplies brought out on M6
+set signal_layers M2-M6
+set top_routing_layer M6
+set supply_pin_layer M6
+
+# Taps
+set tap_distance 25
+
+# Flops left out of the scan swap, by instance name
+set scan_excluded {}
+
+# Global placement: target density of the standard cells between the SRAMs
+set placement_density 0.60

@@ -1,0 +1,43 @@
+# Block top: floorplan and routing settings, read by the layout stages and the floorplan check
+
+# Die of about 390 x 260 um (3:2), fixed at RTL freeze
+set die_width 390.0
+set die_height 260.0
+set core_margin_rows 4
+set core_margin_sites 20
+
+# Lanes in one row along the south edge, lane 0 at the west, with equal channels between them
+set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
+set lane_channel 10.0
+set lane_orientation R0
+
+# Fuse keep-out at the south-west corner of the die, on every layer through M7
+set keepout_box {0 0 25 25}
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Context SRAMs under the cm_ pins: two mirrored pairs either side of the centre line, each pair's pins facing the
+# logic channel between its two SRAMs, and the TAP, BIST control and ring node between the pairs
+set context_sram_master fakeram7_256x256
+set sram_pair_channel 20.0
+set sram_pair_gap 40.0
+set sram_halo 1.08
+
+# Pins by edge; ring pins at the south end of the channel between lanes 1 and 2
+set west_pins {rx_*}
+set east_pins {tx_*}
+set north_west_pins {jtag_* scan_*}
+set north_middle_pins {clk rst_n test_mode}
+set north_pins {cm_*}
+set south_pins {ring_*}
+
+# Routing: signals on M2 to M7, supplies on M8 and M9 from bumps on a 50 um pitch
+set signal_layers M2-M7
+set top_routing_layer M7
+set bump_pitch 50.0
+
+# Taps and placement
+set tap_distance 25
+set placement_density 0.60
+
+# Flops left out of the scan swap, by instance name: the TAP is not scanned
+set scan_excluded {u_tap.*}
