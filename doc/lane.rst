@@ -424,7 +424,9 @@ Measured figures
 The unit testbench drives the lane alone with generated records and checks every egress beat, the latency field and
 its own count of the cycles from each release to the status beat. Its records cover every suite with pads 0, 15 and
 255, good and bad tags, a long record followed by short ones, one-block records, a bad padding byte, pads out of
-range, an aborted record, and segments of 1 to 64 blocks. It runs with random gaps on ``rec_`` and ``ctx_``, with
+range, an aborted record, and segments of 1 to 64 blocks. A second set sends on one connection a 16 KB record, a
+100-byte record, a close_notify alert and 20 of the shortest records of each suite, and a third four 16 KB
+AES-256/SHA-256 records back to back. It runs with random gaps on ``rec_`` and ``ctx_``, with
 ``out_ready`` falling after beats as the merger may let it, and with a reset of 16 cycles in mid-traffic, in Verilator
 and in the four-state simulator.
 
@@ -447,9 +449,9 @@ and in the four-state simulator.
      - 16,430
      - 16,791
      - 16,700 (two), 17,200 (one)
-   * - shortest period between status beats (short records)
-     - 477
-     - 477
+   * - period of the shortest good records, SHA-256 and SHA-1
+     - 482, 594
+     - 482, 594
      -
    * - cells, synthesis estimate at SS
      - 43,800

@@ -181,12 +181,15 @@ def check_hmac_states(mac_key, sha256, message):
 # Records
 
 TYPE_APPLICATION = 23
+TYPE_ALERT = 21
 VERSION = 0x0303
 
 
 class Record:
-    def __init__(self, rng, conn, seq, aes256, sha256, data_bytes, pad, defect, segment_blocks):
+    def __init__(self, rng, conn, seq, aes256, sha256, data_bytes, pad, defect, segment_blocks,
+                 content_type=TYPE_APPLICATION):
         self.conn = conn
+        self.content_type = content_type
         self.seq = seq
         self.aes256 = aes256
         self.sha256 = sha256
@@ -206,7 +209,7 @@ class Record:
         else:
             data_bytes += -(data_bytes + maclen + 1 + pad) % 16
             data = bytes(rng.randrange(256) for _ in range(data_bytes))
-            header = struct.pack(">QBHH", seq, TYPE_APPLICATION, VERSION, len(data))
+            header = struct.pack(">QBHH", seq, content_type, VERSION, len(data))
             mac = hmac.new(self.mac_key, header + data, hashlib.sha256 if sha256 else hashlib.sha1).digest()
             check_hmac_states(self.mac_key, sha256, header + data)
             plain = bytearray(data + mac + bytes([pad]) * (pad + 1))
@@ -264,7 +267,7 @@ class Record:
             last = not remaining
             fail = self.defect == "abort" and last
             descriptor = (self.conn | int(first) << 16 | int(last) << 17 | int(fail) << 18 | count << 24
-                          | TYPE_APPLICATION << 32 | (VERSION >> 8) << 40 | (VERSION & 0xFF) << 48
+                          | self.content_type << 32 | (VERSION >> 8) << 40 | (VERSION & 0xFF) << 48
                           | (length >> 8) << 56 | (length & 0xFF) << 64)
             wide = [descriptor]
             if first:
@@ -300,16 +303,27 @@ def build(mix, seed):
     records = []
     seq = rng.randrange(1 << 40)
 
-    def add(aes256, sha256, data_bytes, pad, defect="none", segment=64, conn=None):
+    def add(aes256, sha256, data_bytes, pad, defect="none", segment=64, conn=None, content_type=TYPE_APPLICATION):
         nonlocal seq
         conn = conn if conn is not None else (rng.randrange(1 << 14) << 2) | 1
-        records.append(Record(rng, conn, seq, aes256, sha256, data_bytes, pad, defect, segment))
+        records.append(Record(rng, conn, seq, aes256, sha256, data_bytes, pad, defect, segment, content_type))
         seq += 1
 
     if mix == "long":
         # 16 KB of data, a 32-byte MAC and 16 bytes of padding make the plan's 1,027 blocks
         for _ in range(4):
             add(True, True, 16384, 15)
+    elif mix == "short":
+        # One connection: a 16 KB record, a 100-byte record, a close_notify alert, then 20 of the shortest records
+        # of each suite
+        conn = 0x0101
+        add(True, True, 16384, 15, conn=conn)
+        add(True, True, 100, 0, conn=conn)
+        add(True, True, 2, 0, conn=conn, content_type=TYPE_ALERT)
+        for aes256 in (False, True):
+            for sha256 in (False, True):
+                for _ in range(20):
+                    add(aes256, sha256, 0, 0, conn=conn)
     elif mix == "mixed":
         # Every suite with pads 0, 15 and 255, good and bad tags
         for aes256 in (False, True):
@@ -335,7 +349,7 @@ def build(mix, seed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--mix", choices=("mixed", "long"), default="mixed")
+    parser.add_argument("--mix", choices=("mixed", "long", "short"), default="mixed")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--stimulus", required=True)
     parser.add_argument("--expected", required=True)
