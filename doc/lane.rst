@@ -377,8 +377,8 @@ A 16 KB AES-256/SHA-256 record has ``n = 1027`` and ``c0 = 251``. The bulk engin
 only about 80 blocks ahead of the bulk by its end, which leaves egress ample time to send the released blocks before
 the release. Between two records the bulk engine waits for the release of the last block, then for the next record's
 key preparation, its pad-byte decryption and its first four plaintext blocks, 114 cycles in all. With one engine the
-tail's ``V`` cycles come on top. A run of short records is paced by the tail: the next release waits for the verdict
-and the tail segment, about ``V`` plus the tail segment's beats.
+tail's ``V`` cycles come on top. A run of short records is paced by the tail, since the next release waits for the
+verdict and the tail segment, about ``V`` plus the tail segment's beats.
 
 MBIST
 -----
