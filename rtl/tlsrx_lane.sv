@@ -4,7 +4,7 @@
 // later. Two record slots let the next record's bulk run while the current one is in its tail.
 
 module tlsrx_lane #(
-  parameter int HASH_ENGINES = 2
+  parameter int HASH_ENGINES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
