@@ -697,9 +697,10 @@ begin
   now.resets_left := now.resets_left - 1;
 end;
 
-invariant "one request of each source in the FIFO"
+invariant "at most one fetch and one walker write-back in the FIFO"
   (forall i: 0..FIFO-1 do forall j: 0..FIFO-1 do
-    (i < j & j < now.fifo_count) -> now.fifo[i].walker != now.fifo[j].walker
+    (i < j & j < now.fifo_count) ->
+      !(now.fifo[i].walker & now.fifo[j].walker) & !(now.fifo[i].kind = Fetch & now.fifo[j].kind = Fetch)
   endforall endforall);
 
 invariant "one owner of each next number"
