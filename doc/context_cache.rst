@@ -435,7 +435,7 @@ Both models check these properties:
    * - Message
      - 3 connections, 2 sets, 2 lanes, 2 beats a row, manager queue 2, 3 resets
      - 1,027,044
-     - 17 s
+     - about 20 s
      - no error
    * - Pipeline
      - 3 connections, 2 sets, 8 beats a row, manager queue 2, FIFO 2, 3 resets
