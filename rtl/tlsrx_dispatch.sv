@@ -376,8 +376,9 @@ module tlsrx_dispatch (
   assign lookup_valid = state == LOOKUP;
   assign lookup_conn = descriptor_conn;
 
+  // The row is taken in every ROW cycle, so the hit only moves the state machine on.
   always_ff @(posedge clk) begin
-    if (state == ROW && row_valid) begin
+    if (state == ROW) begin
       row <= row_data;
       context_count <= '0;
     end else if (state == CONTEXT && push) begin
