@@ -105,6 +105,7 @@ module tlsrx_tb;
   longint cycle = 0;
   longint ring_cycle = 0;
   bit    bench_done = 1'b0;
+  bit    verbose = 1'b0;
 
   // Failure report of the first fault only, since other processes may still run in the same time step
   bit failed = 1'b0;
@@ -115,6 +116,8 @@ module tlsrx_tb;
     end
     failed = 1'b1;
     $finish;
+    // The simulation ends after this time step, and the failing process goes no further
+    wait (1'b0);
   endtask
 
   // Seeded random streams: 0 scenario, 1 sender, 2 egress, 3 manager, 4 ring
@@ -196,6 +199,7 @@ module tlsrx_tb;
     end
     if ($value$plusargs("seed=%d", seed)) begin
     end
+    verbose = $test$plusargs("verbose");
     for (int s = 0; s < 5; s++) begin
       random_state[s] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (s + 1);
       if (random_state[s] == 0) begin
@@ -207,7 +211,13 @@ module tlsrx_tb;
     fork
       begin
         #(watchdog_cycles * clk_period);
-        fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+        fail({$sformatf("watchdog after %0d cycles: %0d receive beats and %0d records taken, %0d statuses, ",
+                        watchdog_cycles, rx_taken, records_accepted, statuses_seen),
+              $sformatf("%0d requests, %0d refill beats queued, lane queues %0d %0d %0d %0d, ", manager_requests,
+                        response_queue.size(), lane_queue[0].size(), lane_queue[1].size(), lane_queue[2].size(),
+                        lane_queue[3].size()),
+              $sformatf("expected %0d %0d %0d %0d", expect_queue[0].size(), expect_queue[1].size(),
+                        expect_queue[2].size(), expect_queue[3].size())});
       end
     join_none
     load_vectors(run_vector_set(test_name));
@@ -215,8 +225,10 @@ module tlsrx_tb;
     run_selected(test_name);
     finish_checks();
     bench_done = 1'b1;
-    $display("tlsrx_tb: run %s finished at cycle %0d", test_name, cycle);
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("tlsrx_tb: run %s finished at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

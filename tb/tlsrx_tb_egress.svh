@@ -71,6 +71,9 @@ task automatic egress_header(input logic [127:0] header, input bit last);
   kind = int'(header[19:16]);
   count = int'(header[47:32]);
   where = $sformatf("egress header %h", header[63:0]);
+  if (verbose) begin
+    $display("tlsrx_tb: cycle %0d egress header %h", cycle, header[63:0]);
+  end
   if (header[127:64] != 64'h0) begin
     fail({where, ": bits 127 to 64 are not zero"});
   end
@@ -121,6 +124,7 @@ task automatic egress_header(input logic [127:0] header, input bit last);
       if (!last) begin
         fail({where, ": a status segment is its header alone"});
       end
+      segment_beats = 0;
       if (expect_tail[lane]) begin
         fail({where, ": second status for one record"});
       end

@@ -78,6 +78,10 @@ task automatic manager_request();
   logic [1023:0] row;
   kind = int'(cm_req_kind);
   manager_requests++;
+  if (verbose) begin
+    $display("tlsrx_tb: cycle %0d request kind %0d connection %04h write-back %0d of %04h number %0d", cycle, kind,
+             cm_req_conn, cm_req_wb_valid, cm_req_wb_conn, cm_req_wb_seq);
+  end
   if (manager_await_resync && kind != REQUEST_RESYNC) begin
     fail($sformatf("context request of kind %0d before the resync that must follow a core reset", kind));
   end
@@ -146,7 +150,7 @@ always @(posedge clk) begin : manager
 
   // Refill beat taken at this edge
   if (response_holding && cm_rsp_ready === 1'b1 && core_sync2) begin
-    if (response_conn[0] == hold_conn && response_beat[0] == hold_after_beat) begin
+    if (hold_conn >= 0 && response_conn[0] == hold_conn && response_beat[0] == hold_after_beat) begin
       manager_holding = 1'b1;
     end
     void'(response_queue.pop_front());
@@ -157,12 +161,14 @@ always @(posedge clk) begin : manager
 
   // Core reset: the cache drops every entry and asks for a resync before anything else. The manager does not
   // see the reset and keeps answering in order.
+  if (core_sync2 && !core_sync1) begin
+    conn_floor.delete();
+    conn_ceiling.delete();
+  end
   if (!core_sync1) begin
     foreach (manager_cached[conn]) begin
       manager_cached[conn] = 1'b0;
     end
-    conn_floor.delete();
-    conn_ceiling.delete();
     manager_await_resync = 1'b1;
     epoch_fetches = 0;
   end

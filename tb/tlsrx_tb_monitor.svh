@@ -84,7 +84,9 @@ task automatic ring_reset_pulse(input int cycles);
   ring_rst_n = 1'b1;
 endtask
 
+// The host holds TMS high across a TAP reset, so the TAP stays in Test-Logic-Reset until it is driven out
 task automatic tap_reset_pulse(input real length_ns);
+  jtag_tms = 1'b1;
   jtag_trst_n = 1'b0;
   #(length_ns);
   jtag_trst_n = 1'b1;

@@ -80,6 +80,9 @@ task automatic record_accepted(input int record);
   int conn;
   conn = record_conn[record];
   egress_expect(record);
+  if (verbose) begin
+    $display("tlsrx_tb: cycle %0d record %0d of connection %04h taken", cycle, record, conn);
+  end
   expected_protocol_errors += record_errors[record];
   records_accepted++;
   if (record_seq_use[record] == SEQ_UNKNOWN) begin

@@ -14,6 +14,11 @@ localparam int REG_CACHE_MISSES = 8'h2C;
 localparam logic [31:0] RING_ID = 32'h7C5A_0001;
 
 logic [47:0] ring_send_queue [$];
+int          ring_send_tags [$];
+int          ring_previous_tag = 0;
+logic [31:0] ring_tag_data [int];
+int          ring_driven_tag = 0;
+int          ring_next_tag = 1;
 bit          ring_previous_valid = 1'b0;
 logic [47:0] ring_previous_frame = '0;
 bit          ring_previous_live = 1'b0;
@@ -62,6 +67,9 @@ always @(posedge ring_clk) begin : ring_master
           fail($sformatf("ring read of unlisted address %h gives %h", frame[39:32], ring_out_data[31:0]));
         end
         ring_read_data = ring_out_data[31:0];
+        if (ring_previous_tag != 0) begin
+          ring_tag_data[ring_previous_tag] = ring_out_data[31:0];
+        end
         ring_response_time = $realtime;
         ring_responses++;
       end else begin
@@ -76,27 +84,39 @@ always @(posedge ring_clk) begin : ring_master
   end
   ring_previous_valid = ring_in_valid;
   ring_previous_frame = ring_in_data;
+  ring_previous_tag = ring_driven_tag;
   ring_previous_live = ring_sync1 && ring_sync2;
 
   // Next frame, one a cycle
   if (ring_send_queue.size() != 0) begin
     ring_in_valid <= 1'b1;
     ring_in_data <= ring_send_queue.pop_front();
+    ring_driven_tag = ring_send_tags.pop_front();
   end else begin
     ring_in_valid <= 1'b0;
     ring_in_data <= {random_draw(4), random_draw(4)};
+    ring_driven_tag = 0;
   end
 end
 
+// Frames that nobody waits for carry tag 0
+task automatic ring_push(input logic [47:0] frame);
+  ring_send_queue.push_back(frame);
+  ring_send_tags.push_back(0);
+endtask
+
 task automatic ring_access(input bit write, input int address, input logic [31:0] data,
                            output logic [31:0] read_data);
-  int responses_before;
-  responses_before = ring_responses;
+  int tag;
+  tag = ring_next_tag;
+  ring_next_tag++;
   ring_send_queue.push_back(ring_frame(1'b0, write, NODE, address, data));
-  while (ring_responses == responses_before) begin
+  ring_send_tags.push_back(tag);
+  while (!ring_tag_data.exists(tag)) begin
     @(posedge ring_clk);
   end
-  read_data = ring_read_data;
+  read_data = ring_tag_data[tag];
+  ring_tag_data.delete(tag);
 endtask
 
 task automatic ring_write(input int address, input logic [31:0] data);

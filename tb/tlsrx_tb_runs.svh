@@ -285,7 +285,7 @@ endtask
 // A burst of ID reads on the ring, one a cycle, across a ring reset
 task automatic ring_read_burst(input int count);
   for (int i = 0; i < count; i++) begin
-    ring_send_queue.push_back(ring_frame(1'b0, 1'b0, NODE, REG_ID, 32'h0));
+    ring_push(ring_frame(1'b0, 1'b0, NODE, REG_ID, 32'h0));
   end
 endtask
 
@@ -320,7 +320,8 @@ task automatic check_core_in_reset_bit(input bit expected, input string when);
   end
 endtask
 
-// One random reset event in mid-traffic: a random set of resets, lengths and phases
+// One random reset event in mid-traffic: a random set of resets, lengths and phases. The records after it are
+// offered from the first cycle after rst_n rises when the core was reset.
 task automatic random_reset_event(input int background, input int after);
   int mask;
   int core_cycles;
@@ -332,7 +333,7 @@ task automatic random_reset_event(input int background, input int after);
   core_cycles = random_range(0, 16, 64);
   ring_cycles_low = random_range(0, 4, 12);
   tap_ns = real'(random_range(0, 10, 60));
-  $display("tlsrx_tb: reset event: core %0d, ring %0d, tap %0d", mask[0] ? core_cycles : 0,
+  $display("tlsrx_tb: reset event: core %0d cycles, ring %0d cycles, TAP %0d ns", mask[0] ? core_cycles : 0,
            mask[1] ? ring_cycles_low : 0, mask[2] ? int'(tap_ns) : 0);
   ring_read_burst(24);
   fork
@@ -340,6 +341,7 @@ task automatic random_reset_event(input int background, input int after);
       if (mask[0]) begin
         #(real'(random_range(0, 0, 30)));
         core_reset_pulse(core_cycles);
+        send_group(after);
       end
     end
     begin
@@ -355,13 +357,16 @@ task automatic random_reset_event(input int background, input int after);
       end
     end
   join
-  send_group(after);
+  if (!mask[0]) begin
+    send_group(after);
+  end
   if (mask[2]) begin
     tap_after_reset("after a random TAP reset");
   end
   wait_traffic_done();
   wait_ring_live();
   ring_expect(REG_CONTROL, 32'h1, "CONTROL");
+  tap_check_idcode("after a random reset event");
 endtask
 
 task automatic run_resets();
@@ -420,16 +425,29 @@ task automatic run_resets();
   // All resets together at their minimum lengths, with a snapshot in flight
   send_group(4);
   clocks(random_range(0, 300, 1500));
-  ring_send_queue.push_back(ring_frame(1'b0, 1'b1, NODE, REG_SNAPSHOT, 32'h1));
+  ring_push(ring_frame(1'b0, 1'b1, NODE, REG_SNAPSHOT, 32'h1));
   ring_read_burst(16);
   @(posedge ring_clk);
   ring_clocks(3);
+  jtag_tms = 1'b1;
   fork
-    core_reset_pulse(16);
-    ring_reset_pulse(4);
-    tap_reset_pulse(10.0);
+    begin
+      rst_n = 1'b0;
+      #(16.0 * clk_period);
+      rst_n = 1'b1;
+      send_group(5);
+    end
+    begin
+      ring_rst_n = 1'b0;
+      #(4.0 * ring_period);
+      ring_rst_n = 1'b1;
+    end
+    begin
+      jtag_trst_n = 1'b0;
+      #(10.0);
+      jtag_trst_n = 1'b1;
+    end
   join
-  send_group(5);
   tap_after_reset("after all resets together");
   wait_traffic_done();
   ring_wait_clear(32'h3, 50, "busy bits after all resets");
@@ -471,7 +489,7 @@ endtask
 task automatic crossing_core_reset_step(input int offset, input bit flush);
   logic [31:0] status;
   real deadline;
-  ring_send_queue.push_back(ring_frame(1'b0, 1'b1, NODE, flush ? REG_INVALIDATE : REG_SNAPSHOT,
+  ring_push(ring_frame(1'b0, 1'b1, NODE, flush ? REG_INVALIDATE : REG_SNAPSHOT,
                                        flush ? 32'h8000_0000 : 32'h1));
   @(posedge ring_clk);
   @(posedge ring_clk);
@@ -492,7 +510,7 @@ endtask
 
 // Ring reset in each ring cycle of a command's crossing; the node answers in the first cycle after it
 task automatic crossing_ring_reset_step(input int offset, input bit flush);
-  ring_send_queue.push_back(ring_frame(1'b0, 1'b1, NODE, flush ? REG_INVALIDATE : REG_SNAPSHOT,
+  ring_push(ring_frame(1'b0, 1'b1, NODE, flush ? REG_INVALIDATE : REG_SNAPSHOT,
                                        flush ? 32'h8000_0000 : 32'h1));
   @(posedge ring_clk);
   @(posedge ring_clk);
@@ -563,11 +581,11 @@ task automatic run_ring();
   // Frames for other nodes and responses pass unchanged, back to back with requests
   for (int i = 0; i < 40; i++) begin
     if (i % 3 == 0) begin
-      ring_send_queue.push_back(ring_frame(1'b0, 1'b0, NODE, REG_ID, random_draw(0)));
+      ring_push(ring_frame(1'b0, 1'b0, NODE, REG_ID, random_draw(0)));
     end else if (i % 3 == 1) begin
-      ring_send_queue.push_back(ring_frame(1'b1, random_draw(0) % 2, NODE, random_draw(0) % 256, random_draw(0)));
+      ring_push(ring_frame(1'b1, random_draw(0) % 2, NODE, random_draw(0) % 256, random_draw(0)));
     end else begin
-      ring_send_queue.push_back(ring_frame(1'b0, random_draw(0) % 2, others[i % 5], random_draw(0) % 256,
+      ring_push(ring_frame(1'b0, random_draw(0) % 2, others[i % 5], random_draw(0) % 256,
                                            random_draw(0)));
     end
   end
