@@ -207,7 +207,9 @@ module tlsrx_dispatch (
             state <= FILL;
           end else if (descriptor_first && !check_length_ok) begin
             error_pulse <= 1'b1;
-            drop[lane] <= !descriptor_last;
+            if (!descriptor_last) begin
+              drop[lane] <= 1'b1;
+            end
             state <= IDLE;
           end else if (descriptor_first || (check_open && check_match)) begin
             error_pulse <= abort;
@@ -315,7 +317,7 @@ module tlsrx_dispatch (
       open_conn[lane] <= descriptor_conn;
       open_left[lane] <= check_left_normal;
     end
-    if (state == DECIDE && descriptor_first && !check_open && !check_length_ok) begin
+    if (state == DECIDE && descriptor_first && !check_open && !check_length_ok && !descriptor_last) begin
       drop_conn[lane] <= descriptor_conn;
     end
   end
