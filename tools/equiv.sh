@@ -1,24 +1,29 @@
 #!/bin/sh
-# Proves a layout netlist of one level equal to its RTL: gatesyn writes the word-level reference and eqcheck
-# compares the netlist with it, guided by the synthesis stages. Scan is held off (scan_en low).
+# Proves a layout netlist of one level equal to its RTL in two steps. gatesyn writes the word-level reference and
+# eqcheck proves the synthesized netlist against it, guided by the synthesis stages. eqcheck then proves the layout
+# netlist against the synthesized one register by register. Scan is held off (scan_en low) in both.
 #
-#   tools/equiv.sh LEVEL NETLIST FOLDER "RTL FILES" "LIBERTY FILES"
+#   tools/equiv.sh LEVEL SYNTH_NETLIST LAYOUT_NETLIST FOLDER "RTL FILES" "LIBERTY FILES"
 #
-# eqcheck refuses paths through a symbolic link and inputs in its working folder, so the job runs in the real
-# folder with its inputs in in/ below it.
+# eqcheck refuses paths through a symbolic link and inputs in its working folder, so each job runs in the real
+# folder with its inputs in in/ below it. The lane has one clock, so the second job leaves out the rule on pulses
+# between clock domains.
 set -eu
 
 level=$1
-netlist=$2
-folder=$3
-rtl=$4
-libs=$5
+synth=$2
+layout=$3
+folder=$4
+rtl=$5
+libs=$6
 threads=${THREADS:-4}
+wall=${EQUIV_WALL:-1800}
+clocks=${EQUIV_CLOCKS:-clk}
 
 mkdir -p "$folder"
 work=$(realpath "$folder")
-rm -rf "$work/in"
-mkdir -p "$work/in"
+rm -rf "$work/in" "$work/rtl" "$work/layout"
+mkdir -p "$work/in" "$work/rtl/in" "$work/layout/in"
 
 lib_words=""
 lib_list=""
@@ -26,42 +31,54 @@ for lib in $libs; do
     lib_words="$lib_words --lib $lib"
     lib_list="$lib_list'$(realpath "$lib")', "
 done
+lib_list=${lib_list%, }
 boxes=""
 for box in ${EQUIV_BLACKBOXES:-}; do
     boxes="$boxes --blackbox $box"
 done
 
-gatesyn ref --top "$level" $lib_words $boxes --threads "$threads" --findings "$work/in/ref.findings" \
-    -o "$work/in/ref.v" $rtl
-cp "$netlist" "$work/in/netlist.v"
-stages=$(dirname "$(realpath "${EQUIV_STAGES:-$netlist}")")/stages
-hints=""
-if [ -d "$stages" ]; then
-    cp -r "$stages" "$work/in/stages"
-    hints="hints: ['in/stages']"
-fi
-
-cat > "$work/job.yaml" <<EOF
+# Step 1: the RTL against the synthesized netlist
+gatesyn ref --top "$level" $lib_words $boxes --threads "$threads" --findings "$work/rtl/in/ref.findings" \
+    -o "$work/rtl/in/ref.v" $rtl
+cp "$synth" "$work/rtl/in/synth.v"
+cp -r "$(dirname "$synth")/stages" "$work/rtl/in/stages"
+cat > "$work/rtl/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/netlist.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
-liberty_files: [${lib_list%, }]
+liberty_files: [$lib_list]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: [${EQUIV_CLOCKS:-clk}]
+clock: [$clocks]
 constants: {scan_en: 0}
-$hints
+hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
-budget_wall_s: ${EQUIV_WALL:-1800}
+budget_wall_s: $wall
 EOF
-if [ -n "${EQUIV_EXTRA:-}" ]; then
-    printf '%s\n' "$EQUIV_EXTRA" >> "$work/job.yaml"
-fi
+(cd "$work/rtl" && eqcheck --config job.yaml)
 
-cd "$work"
-eqcheck --config job.yaml
+# Step 2: the synthesized netlist against the layout netlist, register by register
+cp "$synth" "$work/layout/in/synth.v"
+cp "$layout" "$work/layout/in/layout.v"
+cat > "$work/layout/job.yaml" <<EOF
+input_paths:
+  - ['in/synth.v']
+  - ['in/layout.v']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [$lib_list]
+registers: paired
+clock: [$clocks]
+constants: {scan_en: 0}
+control_rule: off
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: $threads
+budget_wall_s: $wall
+EOF
+(cd "$work/layout" && eqcheck --config job.yaml)

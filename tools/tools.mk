@@ -14,7 +14,8 @@ SYNTHESIZE = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl
 # One layout stage: $(call LAYOUT_STAGE,script,log)
 LAYOUT_STAGE = laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
-# Equivalence of a netlist with the RTL: $(call PROVE_EQUAL,level,netlist,folder,rtl files,macro libs)
-PROVE_EQUAL = tools/equiv.sh $(1) $(2) $(3) "$(4)" "$(5)"
+# Equivalence of a layout netlist with the RTL, through the synthesized netlist:
+# $(call PROVE_EQUAL,level,synthesized netlist,layout netlist,folder,rtl files,liberty files)
+PROVE_EQUAL = tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
 
 SIMULATE = poppy
