@@ -28,3 +28,4 @@ source flow/checks.tcl
 check_endpoints
 check_macros
 check_supplies
+puts "SRAM clock pins for the clock tree stage: [llength [sram_clock_pins]]"

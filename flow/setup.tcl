@@ -106,3 +106,17 @@ proc save_stage {name} {
     global results
     write_db $results/$name.odb
 }
+
+# SRAM clock pins. The clock tree stage takes these off the tree that the builder would give the macros and hangs
+# them on the register tree early by the level's sram_clock_advance, so that the SRAM inputs meet their hold time
+# without a buffer on each input (DR-11 of the plan).
+proc sram_clock_pins {} {
+    global macro_masters
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $macro_masters} {
+            lappend pins [$inst findITerm clk]
+        }
+    }
+    return $pins
+}

@@ -36,3 +36,7 @@ set scan_excluded {}
 
 # Global placement: target density of the standard cells between the SRAMs
 set placement_density 0.60
+
+# SRAM clock pins hang on the register tree this much before the registers' mean arrival, in ps; set with the
+# clock tree
+set sram_clock_advance 0.0

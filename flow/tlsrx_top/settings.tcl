@@ -41,3 +41,7 @@ set placement_density 0.60
 
 # Flops left out of the scan swap, by instance name: the TAP is not scanned
 set scan_excluded {u_tap.*}
+
+# SRAM clock pins hang on the register tree this much before the registers' mean arrival, in ps; set with the
+# clock tree
+set sram_clock_advance 0.0
