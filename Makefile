@@ -1,0 +1,135 @@
+# Cedar-TLSRX: synthesis and layout of the lane partition and the block top, and the checks that CI runs.
+# The tool commands are in tools/tools.mk; the layout stages are OpenROAD Tcl scripts in flow/.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+include tools/tools.mk
+
+# Kit views, slow corner. Synthesis maps to RVT and LVT; placement repair may also take SLVT.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM)/lib/NLDM
+KIT_LEF := $(PLATFORM)/lef
+slow_libs = $(foreach vt,$(1),$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_CELL_LIBS := $(call slow_libs,RVT LVT)
+LAYOUT_CELL_LIBS := $(call slow_libs,RVT LVT SLVT)
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
+LANE_SRAM := fakeram_256x64
+TOP_SRAM := fakeram7_256x256
+# Barred in synthesis: the smallest drives and the flops without a scan twin; scan flops and clock gates come only
+# from the scan swap and the RTL's wrappers
+SYNTH_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# Sources, from the design descriptions
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+LANE_RTL := $(call design_files,tlsrx_lane)
+TOP_RTL := $(call design_files,tlsrx_top)
+
+LANE := $(BUILD)/tlsrx_lane
+TOP := $(BUILD)/tlsrx_top
+LAYOUT_SCRIPTS := flow/setup.tcl flow/checks.tcl
+
+.PHONY: all lane top synth-lane synth-top place-lane place-top abstract-lane reports equiv-lane \
+    signoff-quick early check-floorplan ci clean
+
+all: place-lane place-top
+
+# Lane partition
+synth-lane: $(LANE)/synth.v
+place-lane: $(LANE)/placed.def
+abstract-lane: $(LANE)/tlsrx_lane.lef
+
+$(LANE)/synth.v: $(LANE_RTL) constraints/tlsrx_lane.sdc tools/synth.tcl designs/tlsrx_lane.json
+	@mkdir -p $(LANE)/logs
+	SYNTH_TOP=tlsrx_lane SYNTH_OUT=$(LANE) SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC=constraints/tlsrx_lane.sdc \
+	SYNTH_BLACKBOXES="" SYNTH_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(KIT_LIB)/$(LANE_SRAM).lib" \
+	SYNTH_LEFS="$(CELL_LEFS) $(KIT_LEF)/$(LANE_SRAM).lef" SYNTH_DONT_USE="$(SYNTH_BARRED)" \
+	$(call SYNTHESIZE,$(LANE)) > $(LANE)/logs/synth.log 2>&1 || { tail -30 $(LANE)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LANE)/logs/synth.log
+
+$(LANE)/%: export FLOW_LEVEL := tlsrx_lane
+$(LANE)/%: export FLOW_RESULTS := $(LANE)
+$(LANE)/%: export FLOW_NETLIST := $(LANE)/synth.v
+
+$(LANE)/1_floorplan.odb: $(LANE)/synth.v flow/tlsrx_lane/floorplan.tcl flow/tlsrx_lane/settings.tcl $(LAYOUT_SCRIPTS)
+	$(call LAYOUT_STAGE,flow/tlsrx_lane/floorplan.tcl,$(LANE)/logs/1_floorplan.log)
+$(LANE)/2_power.odb: $(LANE)/1_floorplan.odb flow/tlsrx_lane/power.tcl
+	$(call LAYOUT_STAGE,flow/tlsrx_lane/power.tcl,$(LANE)/logs/2_power.log)
+$(LANE)/3_scan.odb: $(LANE)/2_power.odb flow/scan_swap.tcl
+	$(call LAYOUT_STAGE,flow/scan_swap.tcl,$(LANE)/logs/3_scan.log)
+$(LANE)/placed.def: $(LANE)/3_scan.odb flow/place.tcl constraints/tlsrx_lane.sdc
+	$(call LAYOUT_STAGE,flow/place.tcl,$(LANE)/logs/4_place.log)
+	@grep -h "^Check:" $(LANE)/logs/4_place.log
+$(LANE)/tlsrx_lane.lef: $(LANE)/placed.def flow/abstract.tcl
+	$(call LAYOUT_STAGE,flow/abstract.tcl,$(LANE)/logs/abstract.log)
+
+# Block top, with the lane's placed abstract
+synth-top: $(TOP)/synth.v
+place-top: $(TOP)/placed.def
+
+$(TOP)/synth.v: $(TOP_RTL) constraints/tlsrx_top.sdc tools/synth.tcl designs/tlsrx_top.json
+	@mkdir -p $(TOP)/logs
+	SYNTH_TOP=tlsrx_top SYNTH_OUT=$(TOP) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/tlsrx_top.sdc \
+	SYNTH_BLACKBOXES="tlsrx_lane" SYNTH_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(KIT_LIB)/$(TOP_SRAM).lib" \
+	SYNTH_LEFS="$(CELL_LEFS) $(KIT_LEF)/$(TOP_SRAM).lef" SYNTH_DONT_USE="$(SYNTH_BARRED)" \
+	$(call SYNTHESIZE,$(TOP)) > $(TOP)/logs/synth.log 2>&1 || { tail -30 $(TOP)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(TOP)/logs/synth.log
+
+$(TOP)/%: export FLOW_LEVEL := tlsrx_top
+$(TOP)/%: export FLOW_RESULTS := $(TOP)
+$(TOP)/%: export FLOW_NETLIST := $(TOP)/synth.v
+$(TOP)/%: export FLOW_BLOCK_LEFS := $(LANE)/tlsrx_lane.lef
+$(TOP)/%: export FLOW_BLOCK_LIBS := $(LANE)/tlsrx_lane_ss.lib
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(LANE)/tlsrx_lane.lef flow/tlsrx_top/floorplan.tcl flow/tlsrx_top/settings.tcl \
+    $(LAYOUT_SCRIPTS)
+	$(call LAYOUT_STAGE,flow/tlsrx_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+$(TOP)/2_power.odb: $(TOP)/1_floorplan.odb flow/tlsrx_top/power.tcl
+	$(call LAYOUT_STAGE,flow/tlsrx_top/power.tcl,$(TOP)/logs/2_power.log)
+$(TOP)/3_scan.odb: $(TOP)/2_power.odb flow/scan_swap.tcl
+	$(call LAYOUT_STAGE,flow/scan_swap.tcl,$(TOP)/logs/3_scan.log)
+$(TOP)/placed.def: $(TOP)/3_scan.odb flow/place.tcl constraints/tlsrx_top.sdc
+	$(call LAYOUT_STAGE,flow/place.tcl,$(TOP)/logs/4_place.log)
+	@grep -h "^Check:" $(TOP)/logs/4_place.log
+
+# Worst paths, cells and utilization at placement, in func and mbist
+reports: $(LANE)/placed.def $(TOP)/placed.def
+	for level in tlsrx_lane tlsrx_top; do \
+	    for mode in func mbist; do \
+	        FLOW_MODE=$$mode FLOW_STAGE=5_placed FLOW_LEVEL=$$level FLOW_RESULTS=$(BUILD)/$$level \
+	        FLOW_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef FLOW_BLOCK_LIBS=$(LANE)/tlsrx_lane_ss.lib \
+	        $(call LAYOUT_STAGE,flow/report.tcl,$(BUILD)/$$level/logs/report_$$mode.log); \
+	        head -4 $(BUILD)/$$level/reports/5_placed_$$mode.txt; \
+	    done; \
+	done
+
+# Equivalence of the lane's placed netlist with its RTL
+equiv-lane: $(LANE)/placed.def
+	$(call PROVE_EQUAL,tlsrx_lane,$(LANE)/synth.v,$(LANE)/placed.v,$(LANE)/equiv,$(LANE_RTL),\
+	    $(LAYOUT_CELL_LIBS) $(KIT_LIB)/$(LANE_SRAM).lib)
+
+# Sign-off: the lock, the design descriptions and the bench at both levels
+signoff-quick:
+	signoff run signoff/tlsrx_lane.toml --only lock,design,bench
+	signoff run signoff/tlsrx_top.toml --only lock,design,bench
+
+# Constraints and taps of both levels, the lane on its placed DEF and the top on its synthesized netlist
+early: $(LANE)/placed.def $(TOP)/synth.v
+	signoff run signoff/tlsrx_lane.toml --early $(LANE)/placed.def
+	signoff run signoff/tlsrx_top.toml --early $(TOP)/synth.v
+
+# The placed designs and the flow's settings against the floorplan targets
+check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
+	CHECK_LEVEL=tlsrx_lane CHECK_DEF=$(LANE)/placed.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=tlsrx_top CHECK_DEF=$(TOP)/placed.def CHECK_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+ci: signoff-quick place-lane equiv-lane early place-top check-floorplan
+
+clean:
+	rm -rf $(LANE) $(TOP)

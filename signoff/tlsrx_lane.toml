@@ -1,0 +1,57 @@
+# Lane partition: sign-off configuration of the implementation
+include = "signoff/tlsrx_lane.limits.toml"
+design = "designs/tlsrx_lane.json"
+
+[files]
+synth = "build/tlsrx_lane/synth.v"
+def = "build/tlsrx_lane/final.def"
+gds = "build/tlsrx_lane/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# Port budgets: 60% of the period outside the lane, with the top's register and wire behind it
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Modes, each from the lane's constraints with the mode's case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/tlsrx_lane.sdc"]
+vars = { TLSRX_MODE = "func" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/tlsrx_lane.sdc"]
+vars = { TLSRX_MODE = "scan_shift" }
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/tlsrx_lane.sdc"]
+vars = { TLSRX_MODE = "scan_capture" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tlsrx_lane.sdc"]
+vars = { TLSRX_MODE = "mbist" }
+
+# The scan flops come from the swap after the floorplan and the chains from placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,51 @@
+# Block top: sign-off configuration of the implementation
+include = "signoff/tlsrx_top.limits.toml"
+design = "designs/tlsrx_top.json"
+
+[files]
+synth = "build/tlsrx_top/synth.v"
+def = "build/tlsrx_top/final.def"
+gds = "build/tlsrx_top/final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# The lane is hardened once and placed four times; its views come from its own flow
+[[macro]]
+name = "tlsrx_lane"
+lef = "build/tlsrx_lane/tlsrx_lane.lef"
+gds = "build/tlsrx_lane/final.gds"
+lib = { slow = "build/tlsrx_lane/tlsrx_lane_ss.lib" }
+
+# Modes, each from the top's constraints with the mode's case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/tlsrx_top.sdc"]
+vars = { TLSRX_MODE = "func" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/tlsrx_top.sdc"]
+vars = { TLSRX_MODE = "scan_shift" }
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/tlsrx_top.sdc"]
+vars = { TLSRX_MODE = "scan_capture" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tlsrx_top.sdc"]
+vars = { TLSRX_MODE = "mbist" }
+
+# The scan flops come from the swap after the floorplan and the chains from placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
