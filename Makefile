@@ -133,3 +133,21 @@ ci: signoff-quick place-lane equiv-lane early place-top check-floorplan
 
 clean:
 	rm -rf $(LANE) $(TOP)
+
+# Four-state reset check on the RTL, or with XCHECK_NETLIST on the netlists of the top and the lane
+include tools/sim.mk
+XCHECK_FOLDER ?= $(BUILD)/xcheck/rtl
+XCHECK_SEED ?= 1
+XCHECK_NETLIST ?=
+XCHECK_CELLS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(if $(XCHECK_NETLIST),$(addprefix \
+    $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v))
+XCHECK_DESIGN ?= $(if $(XCHECK_NETLIST),$(XCHECK_NETLIST),$(TOP_RTL))
+XCHECK_FILES = $(XCHECK_CELLS) $(XCHECK_DESIGN) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
+    tb/xcheck/tlsrx_xcheck_tb.sv
+XCHECK_RUN = $(call FOUR_STATE_SIM,$(XCHECK_FOLDER)/files.f,tlsrx_xcheck_tb,$(XCHECK_SEED),$(if \
+    $(XCHECK_NETLIST),XCHECK_NETLIST),$(XCHECK_PLUSARGS))
+
+.PHONY: xcheck
+xcheck:
+	scripts/xcheck.sh $(XCHECK_FOLDER) "$(XCHECK_RUN)" $(XCHECK_FILES)
