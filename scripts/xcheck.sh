@@ -39,7 +39,8 @@ status=$?
 
 failures=$(grep -c 'XCHECK FAIL' "$log")
 passed=$(grep -c '^XCHECK PASS' "$log")
-grep 'XCHECK' "$log" | head -60
+grep '^XCHECK' "$log"
+grep 'XCHECK FAIL' "$log" | grep -v '^XCHECK' | head -20
 
 if [ "$status" -eq 0 ] && [ "$passed" -eq 1 ] && [ "$failures" -eq 0 ]; then
     echo "xcheck: pass ($log)"
