@@ -81,7 +81,7 @@ together, because the lanes are instances of the lane module in the top's netlis
 
 .. code-block:: sh
 
-   make xcheck XCHECK_NETLIST="top_routed.v lane_routed.v" XCHECK_FOLDER=build/xcheck/routed
+   make xcheck XCHECK_NETLIST="build/tlsrx_top/placed.v build/tlsrx_lane/placed.v" XCHECK_FOLDER=build/xcheck/placed
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +114,15 @@ fail. Without the core reset every lane's valid and ready, ``rx_ready``, ``tx_va
 are reported unknown from the first checked cycle. Without the ring reset ``dispatch_enable`` stays unknown in the
 core, so ``rx_ready`` does too and no record is taken. Without TRST the TAP state, its instruction and ``jtag_tdo``
 stay unknown.
+
+Runs so far
+~~~~~~~~~~~
+
+The check was run on the first RTL of the block top and on its synthesized and placed netlists, with the lane's
+netlist of the same stage. All three gave the same result. Every checked signal was known except ``tx_last``, which
+was unknown in every cycle from the end of the core reset on (1,668 samples), so the check fails. The merger's port
+register loads its first and last bits without a reset, and while the port is idle it keeps loading the last bit of
+an empty lane buffer. With ``tx_last`` gated by ``tx_valid`` in a copy of the merger, the RTL passed with seeds 1, 2
+and 3. Each lane's status left 475 cycles (SHA-256) or 587 cycles (SHA-1) after its last block, and the TAP and ring
+reads returned known values. A run takes about one second on the RTL and two on the placed netlists. The routed
+netlists have not been run yet.
