@@ -113,7 +113,9 @@ Showing that it fails
 fail. Without the core reset every lane's valid and ready, ``rx_ready``, ``tx_valid`` and the BIST control's outputs
 are reported unknown from the first checked cycle. Without the ring reset ``dispatch_enable`` stays unknown in the
 core, so ``rx_ready`` does too and no record is taken. Without TRST the TAP state, its instruction and ``jtag_tdo``
-stay unknown.
+stay unknown. On the placed netlists the same run also turns every lane port and the top's valid and ready outputs
+unknown, because the TAP's unknown start request reaches the BIST control, whose RTL takes an unknown condition as
+false.
 
 Runs so far
 ~~~~~~~~~~~
