@@ -154,7 +154,8 @@ module tlsrx_merge (
 
   // Egress port register
   tlsrx_top_port_out #(
-    .WIDTH (130)
+    .WIDTH     (130),
+    .FLAG_BITS (2)
   ) u_tx (
     .clk        (clk),
     .rst_n      (rst_n),
