@@ -492,8 +492,12 @@ and ready output of its ports is low, so no transfer completes while the logic b
 
 A reset of one domain alone leaves the other domains running. A ring command in flight when the core is reset is
 dropped, and the ring's busy bit falls within 8 ring cycles after the core leaves reset. A core reset while MBIST
-runs stops it, and the status reads not done. After any reset the first access in the first cycle after it ends is
-served normally.
+runs stops it, and the status reads not done.
+
+A core or ring reset ends when its synchronizer releases it, on the second edge of its clock after the pin rises. Until
+then the domain is in reset, its valid and ready outputs are low, and the ring passes no frames, so a ring master
+sends its first frame no earlier than the third ``ring_clk`` edge after ``ring_rst_n`` rises. The first access in the
+first cycle after a reset ends is served normally.
 
 TAP and MBIST
 -------------
