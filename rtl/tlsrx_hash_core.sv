@@ -1,8 +1,9 @@
 // Combined SHA-1 and SHA-256 compression engine that runs one round a cycle.
-// The start cycle loads the chaining value and precomputes h + K[0] + W[0] (SHA-1: e + K[0] + W[0]). Every later
-// cycle runs one round on that precomputed sum and prepares the sum for the next round, so a round is one
-// carry-save tree and one carry-propagate adder. The last round also adds the chaining value, so the working
-// registers hold the result from the done cycle until the next start.
+// The start cycle loads the chaining value and precomputes K[0] + W[0], and the first round takes h (SHA-1: e) from
+// the loaded chaining value as an extra term, so state_in reaches only registers. Every later cycle runs one round on
+// the precomputed sum and prepares h + K[t] + W[t] for the next round, so a round is one carry-save tree and one
+// carry-propagate adder. The last round adds the chaining value, into a and e as a tree term and into the other six
+// words in the chain registers, so state_out holds the result from the done cycle until the next start.
 
 module tlsrx_hash_core (
   input  logic         clk,
@@ -28,8 +29,11 @@ module tlsrx_hash_core (
   endfunction
 
   logic       mode_256;
+  logic [4:0] mode_copy;
   logic [6:0] round;
+  logic       first;
   logic       last;
+  logic       last_copy;
   logic       expand;
   logic [1:0] quarter;
 
@@ -42,6 +46,8 @@ module tlsrx_hash_core (
   logic [7:0][31:0] working;
   logic [7:0][31:0] chain;
   logic [31:0]      partial;
+  logic             constant_mode;
+  logic [6:0]       constant_round;
   logic [31:0]      constant_next;
   logic [31:0]      constant_reg;
   logic [31:0]      schedule_word;
@@ -65,30 +71,43 @@ module tlsrx_hash_core (
     end
   end
 
+  // mode_copy and last_copy repeat mode_256 and last for the round's selects, so that no select drives more than
+  // about 64 cells
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mode_256 <= 1'b0;
-      round    <= 7'd0;
-      busy     <= 1'b0;
-      done     <= 1'b0;
-      last     <= 1'b0;
-      expand   <= 1'b0;
-      quarter  <= 2'd0;
+      mode_256  <= 1'b0;
+      mode_copy <= 5'd0;
+      round     <= 7'd0;
+      busy      <= 1'b0;
+      done      <= 1'b0;
+      first     <= 1'b0;
+      last      <= 1'b0;
+      last_copy <= 1'b0;
+      expand    <= 1'b0;
+      quarter   <= 2'd0;
     end else begin
-      mode_256 <= mode_next;
-      round    <= round_next;
-      busy     <= active & !last;
-      done     <= last;
-      last     <= round_next == last_round_next;
-      expand   <= round_next >= FIRST_EXPANDED;
-      quarter  <= quarter_next;
+      mode_256  <= mode_next;
+      mode_copy <= {5{mode_next}};
+      round     <= round_next;
+      busy      <= active & !last;
+      done      <= last;
+      first     <= start;
+      last      <= round_next == last_round_next;
+      last_copy <= round_next == last_round_next;
+      expand    <= round_next >= FIRST_EXPANDED;
+      quarter   <= quarter_next;
     end
   end
 
   // Constant for next cycle's precompute
+  // round is 0 whenever the engine is not busy, so round + 1 is the next round in a start cycle as well. Its value
+  // after the last round is never used.
+  assign constant_mode  = busy ? mode_256 : sha256;
+  assign constant_round = round + 7'd1;
+
   tlsrx_hash_constants u_constants (
-    .sha256   (mode_next),
-    .round    (round_next),
+    .sha256   (constant_mode),
+    .round    (constant_round),
     .constant (constant_next)
   );
 
@@ -142,20 +161,34 @@ module tlsrx_hash_core (
     endcase
   end
 
-  // Sum terms, with the chaining value as a term in the last round
+  // Sum terms. The feed terms carry h of the first round and the chaining value in the last. SHA-1 overwrites e
+  // before it reads it, so its first round takes the term into e as well.
   logic [31:0] term_shift;
   logic [31:0] term_logic;
   logic [31:0] term_sigma0;
   logic [31:0] term_majority;
+  logic [31:0] first_h;
   logic [31:0] feed_a;
   logic [31:0] feed_e;
 
-  assign term_shift    = mode_256 ? big_sigma1 : rotated_a;
-  assign term_logic    = mode_256 ? choose : function_1;
-  assign term_sigma0   = mode_256 ? big_sigma0 : 32'h0;
-  assign term_majority = mode_256 ? majority : 32'h0;
-  assign feed_a        = last ? chain[0] : 32'h0;
-  assign feed_e        = last ? chain[4] : 32'h0;
+  assign term_shift    = mode_copy[0] ? big_sigma1 : rotated_a;
+  assign term_logic    = mode_copy[1] ? choose : function_1;
+  assign term_sigma0   = mode_copy[2] ? big_sigma0 : 32'h0;
+  assign term_majority = mode_copy[2] ? majority : 32'h0;
+  assign first_h       = mode_copy[4] ? chain[7] : chain[4];
+
+  always_comb begin
+    if (last_copy) begin
+      feed_a = chain[0];
+      feed_e = chain[4];
+    end else if (first) begin
+      feed_a = first_h;
+      feed_e = first_h;
+    end else begin
+      feed_a = 32'h0;
+      feed_e = 32'h0;
+    end
+  end
 
   // New a as a carry-save tree of six terms
   logic [31:0] t1_sum;
@@ -187,69 +220,62 @@ module tlsrx_hash_core (
   logic [31:0] e_tree_carry;
   logic [31:0] new_e;
 
-  assign t1_sum_256   = mode_256 ? t1_sum : 32'h0;
-  assign t1_carry_256 = mode_256 ? t1_carry : 32'h0;
+  assign t1_sum_256   = mode_copy[3] ? t1_sum : 32'h0;
+  assign t1_carry_256 = mode_copy[3] ? t1_carry : 32'h0;
   assign e_join_sum   = t1_sum_256 ^ t1_carry_256 ^ d;
   assign e_join_carry = carry_of(t1_sum_256, t1_carry_256, d);
   assign e_tree_sum   = e_join_sum ^ e_join_carry ^ feed_e;
   assign e_tree_carry = carry_of(e_join_sum, e_join_carry, feed_e);
   assign new_e        = e_tree_sum + e_tree_carry;
 
-  // Shifted variables, with the feed-forward in the last round
+  // Shifted variables
   logic [31:0] shifted_c;
-  logic [31:0] new_b;
-  logic [31:0] new_c;
-  logic [31:0] new_d;
-  logic [31:0] new_f;
-  logic [31:0] new_g;
-  logic [31:0] new_h;
 
-  assign shifted_c = mode_256 ? b : rotated_b;
-  assign new_b     = last ? a + chain[1] : a;
-  assign new_c     = last ? shifted_c + chain[2] : shifted_c;
-  assign new_d     = last ? c + chain[3] : c;
-  assign new_f     = last ? e + chain[5] : e;
-  assign new_g     = last ? f + chain[6] : f;
-  assign new_h     = last ? g + chain[7] : g;
+  assign shifted_c = mode_copy[4] ? b : rotated_b;
 
-  // SHA-1 leaves words 5 to 7 as they were loaded
+  // Rounds update the working registers only. SHA-1 leaves f, g and h unused.
   always_ff @(posedge clk) begin
     if (start) begin
       working <= state_in;
-      chain   <= state_in;
     end else if (busy) begin
-      working[0] <= new_a;
-      working[1] <= new_b;
-      working[2] <= new_c;
-      working[3] <= new_d;
-      working[4] <= new_e;
+      working <= {g, f, e, new_e, c, shifted_c, a, new_a};
+    end
+  end
+
+  // Feed-forward of the six shifted words, into the chain registers. SHA-1 keeps words 5 to 7 as they were loaded.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      chain <= state_in;
+    end else if (last) begin
+      chain[1] <= a + chain[1];
+      chain[2] <= shifted_c + chain[2];
+      chain[3] <= c + chain[3];
       if (mode_256) begin
-        working[5] <= new_f;
-        working[6] <= new_g;
-        working[7] <= new_h;
+        chain[5] <= e + chain[5];
+        chain[6] <= f + chain[6];
+        chain[7] <= g + chain[7];
       end
     end
   end
 
-  assign state_out = working;
+  assign state_out = {chain[7:5], working[4], chain[3:1], working[0]};
 
-  // Precompute h + K + W (SHA-1: e + K + W) of the next round
+  // Precompute h + K + W (SHA-1: e + K + W) of the next round, without h in the start cycle. A start comes only
+  // while the engine is not busy, so busy selects the start terms and start itself stays off the adder. The two
+  // registers load in idle cycles too, where their values are never used.
   logic [31:0] next_h;
   logic [31:0] next_constant;
   logic [31:0] precompute_sum;
   logic [31:0] precompute_carry;
 
-  assign next_h           = start ? (sha256 ? state_in[255:224] : state_in[159:128])
-                                  : (mode_256 ? g : d);
-  assign next_constant    = start ? (sha256 ? FIRST_CONSTANT_256 : FIRST_CONSTANT_1) : constant_reg;
+  assign next_h           = busy ? (mode_256 ? g : d) : 32'h0;
+  assign next_constant    = busy ? constant_reg : (sha256 ? FIRST_CONSTANT_256 : FIRST_CONSTANT_1);
   assign precompute_sum   = next_h ^ next_constant ^ schedule_word;
   assign precompute_carry = carry_of(next_h, next_constant, schedule_word);
 
   always_ff @(posedge clk) begin
-    if (active) begin
-      partial      <= precompute_sum + precompute_carry;
-      constant_reg <= constant_next;
-    end
+    partial      <= precompute_sum + precompute_carry;
+    constant_reg <= constant_next;
   end
 
   start_when_idle : assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
