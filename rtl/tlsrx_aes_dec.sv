@@ -1,7 +1,8 @@
 // AES-128/256 inverse cipher of FIPS-197 on one block, one round a cycle, with the round keys computed backwards
 // on the fly from the last round keys. A key preparation runs the forward key expansion once per key, one schedule
 // step a cycle, and hands those last round keys back on key_last, so the caller stores 256 bits per key.
-// Preparation and decryption never overlap, so they share the four S-boxes of the key schedule.
+// Preparation and decryption never overlap, so they share the four S-boxes of the key schedule. While the core is
+// busy, the S-box input comes from a register loaded a cycle ahead.
 
 module tlsrx_aes_dec (
   input  logic         clk,
@@ -54,14 +55,17 @@ module tlsrx_aes_dec (
   logic [3:0]   step_index;
   logic [255:0] key_source;
   logic [127:0] current_key;
-  logic [31:0]  decrypt_word;
-  logic [31:0]  prepare_word;
+  logic         sbox_registered;
+  logic [31:0]  sbox_word;
+  logic [31:0]  next_decrypt_word;
+  logic [31:0]  idle_word;
   logic [31:0]  sbox_in;
   logic [31:0]  sbox_out;
   logic         rotate;
   logic [7:0]   round_constant;
   logic [31:0]  schedule_term;
   logic [127:0] previous_key;
+  logic [127:0] schedule_prefix;
   logic [127:0] next_key;
 
   // round
@@ -85,9 +89,11 @@ module tlsrx_aes_dec (
       key_index <= 4'd0;
       done <= 1'b0;
       key_done <= 1'b0;
+      sbox_registered <= 1'b0;
     end else begin
       done <= decrypting & last_round;
       key_done <= preparing & last_step;
+      sbox_registered <= start | key_start | (decrypting & !last_round) | (preparing & !last_step);
       if (start) begin
         decrypting <= 1'b1;
         mode_aes256 <= aes256;
@@ -116,9 +122,23 @@ module tlsrx_aes_dec (
   assign current_key = step_aes256 ? key_source[255:128] : key_source[127:0];
 
   // Shared S-boxes
-  assign decrypt_word = step_aes256 ? key_source[127:96] : current_key[127:96] ^ current_key[95:64];
-  assign prepare_word = mode_aes256 ? schedule[255:224] : schedule[127:96];
-  assign sbox_in = preparing ? prepare_word : decrypt_word;
+  // The S-box takes the newest key word (AES-256) or the XOR of the two newest (AES-128). Idle and start cycles
+  // take it from the port. In a busy cycle it comes from sbox_word, which the cycle before loads with the newest
+  // word of the key it makes: the forward step's top word, or for decryption a word that needs XORs alone.
+  assign idle_word = aes256 ? round_key_last[127:96] : round_key_last[127:96] ^ round_key_last[95:64];
+  assign next_decrypt_word = step_aes256 ? current_key[127:96] ^ current_key[95:64]
+                                         : current_key[127:96] ^ current_key[63:32];
+  assign sbox_in = sbox_registered ? sbox_word : idle_word;
+
+  always_ff @(posedge clk) begin
+    if (key_start) begin
+      sbox_word <= key_aes256 ? key[255:224] : key[127:96];
+    end else if (preparing) begin
+      sbox_word <= next_key[127:96];
+    end else begin
+      sbox_word <= next_decrypt_word;
+    end
+  end
 
   for (genvar i = 0; i < 4; i++) begin : g_schedule_sbox
     tlsrx_aes_sbox u_sbox (
@@ -140,11 +160,12 @@ module tlsrx_aes_dec (
   assign previous_key[95:64] = current_key[95:64] ^ current_key[63:32];
   assign previous_key[127:96] = current_key[127:96] ^ current_key[95:64];
 
-  // Forward step
-  assign next_key[31:0] = schedule[31:0] ^ schedule_term;
-  assign next_key[63:32] = schedule[63:32] ^ schedule[31:0] ^ schedule_term;
-  assign next_key[95:64] = schedule[95:64] ^ schedule[63:32] ^ schedule[31:0] ^ schedule_term;
-  assign next_key[127:96] = schedule[127:96] ^ schedule[95:64] ^ schedule[63:32] ^ schedule[31:0] ^ schedule_term;
+  // Forward step, with the S-box term added last
+  assign schedule_prefix[31:0] = schedule[31:0];
+  assign schedule_prefix[63:32] = schedule[63:32] ^ schedule_prefix[31:0];
+  assign schedule_prefix[95:64] = schedule[95:64] ^ schedule_prefix[63:32];
+  assign schedule_prefix[127:96] = schedule[127:96] ^ schedule_prefix[95:64];
+  assign next_key = schedule_prefix ^ {4{schedule_term}};
 
   // Key registers
   // round_key needs no enable. While no block is in flight it follows the port, and a start finds it ready.
