@@ -82,9 +82,6 @@ module tlsrx_tail (
   logic       read_mac_last;
   logic       arrive_pad;
 
-  assign hash_start       = running & (beat == 7'd0) & (slot <= OUTER_SLOT);
-  assign select_event     = running & (beat == 7'd0) & (slot >= 4'd1) & (slot <= OUTER_SLOT);
-  assign compare_event    = running & (beat == 7'd0) & (slot == COMPARE_SLOT);
   assign build_first      = running & (beat == last_beat) & slot_feeds_next;
   assign build_rest       = running & (beat <= 7'd14) & slot_candidate;
   assign build_candidate  = build_first | build_rest;
@@ -175,6 +172,44 @@ module tlsrx_tail (
     end
   end
 
+  // Events of a slot's first beat, registered in the cycle before. The engine's start and its state and word
+  // selects then come from registers.
+  logic       slot_ending;
+  logic [3:0] next_slot;
+  logic       outer_first;
+  logic       select_final;
+  logic       state_outer;
+  logic       state_inner;
+  logic       state_saved;
+  logic       state_engine;
+
+  assign slot_ending = running & (beat == last_beat);
+  assign next_slot   = slot + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hash_start    <= 1'b0;
+      select_event  <= 1'b0;
+      compare_event <= 1'b0;
+      outer_first   <= 1'b0;
+      select_final  <= 1'b0;
+    end else begin
+      hash_start    <= slot_ending & (next_slot <= OUTER_SLOT);
+      select_event  <= slot_ending & (next_slot >= 4'd1) & (next_slot <= OUTER_SLOT);
+      compare_event <= slot_ending & (next_slot == COMPARE_SLOT);
+      outer_first   <= slot_ending & (next_slot == OUTER_SLOT);
+      select_final  <= slot_ending & (next_slot >= 4'd1) & (next_slot <= OUTER_SLOT) & final_block;
+    end
+  end
+
+  // Only read in start cycles, whose slot is next_slot of the cycle before
+  always_ff @(posedge clk) begin
+    state_outer  <= next_slot == OUTER_SLOT;
+    state_inner  <= (next_slot != OUTER_SLOT) & (build_block <= 12'sd0);
+    state_saved  <= (next_slot != OUTER_SLOT) & (build_block > 12'sd0) & (next_slot == 4'd0);
+    state_engine <= (next_slot != OUTER_SLOT) & (build_block > 12'sd0) & (next_slot != 4'd0);
+  end
+
   // Word 0 of a candidate is built from the block arriving now, word 4k+3 from the held block and the arriving one
   logic [127:24] held_block;
   logic [95:0]  source_bytes;
@@ -246,12 +281,12 @@ module tlsrx_tail (
   always_ff @(posedge clk) begin
     if (start) begin
       saved <= bulk_state;
-    end else if (select_event & final_block) begin
+    end else if (select_final) begin
       saved <= hash_state_out;
     end
   end
 
-  assign digest_view = (select_event & final_block) ? hash_state_out : saved;
+  assign digest_view = select_final ? hash_state_out : saved;
 
   // Outer block: digest, 0x80, zeros and the length of key block plus digest
   logic [3:0]  digest_words;
@@ -284,20 +319,13 @@ module tlsrx_tail (
     end
   end
 
-  assign hash_word   = (slot_outer & (beat == 7'd0)) ? digest_view[31:0] : word_reg;
+  assign hash_word   = outer_first ? digest_view[31:0] : word_reg;
   assign hash_sha256 = sha256;
 
-  always_comb begin
-    if (slot_outer) begin
-      hash_state_in = outer_state;
-    end else if (build_block <= 12'sd0) begin
-      hash_state_in = inner_state;
-    end else if (slot_zero) begin
-      hash_state_in = saved;
-    end else begin
-      hash_state_in = hash_state_out;
-    end
-  end
+  assign hash_state_in = ({256{state_outer}} & outer_state)
+                       | ({256{state_inner}} & inner_state)
+                       | ({256{state_saved}} & saved)
+                       | ({256{state_engine}} & hash_state_out);
 
   // Received MAC: three blocks from byte 16 floor(d / 16), then shifted down one byte a cycle in 15 fixed cycles,
   // of which the first d mod 16 shift
@@ -307,9 +335,17 @@ module tlsrx_tail (
   logic         shift_now;
 
   assign mac_step   = beat - MAC_ARRIVE_FIRST;
-  assign shift_step = 4'(beat - SHIFT_FIRST);
-  assign shift_now  = running & slot_zero & (beat >= SHIFT_FIRST) & (beat <= SHIFT_LAST)
-                    & (shift_step < data_length[3:0]);
+  assign shift_step = 4'(beat + 7'd1 - SHIFT_FIRST);
+
+  // The shift enable is registered, decided on the beat before
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_now <= 1'b0;
+    end else begin
+      shift_now <= running & slot_zero & (beat >= SHIFT_FIRST - 7'd1) & (beat <= SHIFT_LAST - 7'd1)
+                 & (shift_step < data_length[3:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (running & slot_zero & (mac_step == 7'd0)) begin
