@@ -619,16 +619,24 @@ def set_resets():
 def set_reset_sweep():
     vectors = VectorSet("reset_sweep", 108)
     # Core reset after each refill beat: groups 10 to 17 hold a record of X that is lost, a record of Y on the
-    # same set and X again with the number that the manager still holds
-    for beat in range(8):
+    # same set and X again with the number that the manager still holds. Groups 30 to 37 repeat this for the
+    # resets that land while the manager goes on sending beats.
+    for group in list(range(10, 18)) + list(range(30, 38)):
+        beat = group % 10
         aes256, sha256 = SUITES[beat % 4]
         lane = beat % 4
-        x = vectors.connection(0x0A00 + 0x10 * beat + lane, aes256, sha256)
-        y = vectors.connection(0x1A00 + 0x10 * beat + lane, not aes256, sha256)
+        x = vectors.connection(0x0A00 + 0x100 * (group // 10) + 0x10 * beat + lane, aes256, sha256)
+        y = vectors.connection(0x1A00 + 0x100 * (group // 10) + 0x10 * beat + lane, not aes256, sha256)
         lost = vectors.record(x, blocks=3)
-        vectors.add(lost, group=10 + beat)
-        short_record(vectors, y, 10 + beat)
-        vectors.add(vectors.record(x, blocks=4, seq=lost.seq), group=10 + beat)
+        vectors.add(lost, group=group)
+        short_record(vectors, y, group)
+        vectors.add(vectors.record(x, blocks=4, seq=lost.seq), group=group)
+    # Core resets at the start of receive and egress streaming, one record of 40 blocks a step on a fresh connection
+    for step in range(24):
+        lane = step % 4
+        aes256, sha256 = SUITES[step % 4]
+        connection = vectors.connection(0x2C00 + 0x10 * step + lane, aes256, sha256)
+        vectors.add(vectors.record(connection, blocks=40), group=23)
     # Traffic after the crossing sweeps
     for group in (20, 21, 22):
         for lane in range(4):

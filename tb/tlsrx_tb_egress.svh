@@ -33,6 +33,7 @@ int     last_status_conn = -1;
 int     last_status_verdict = -1;
 int     last_status_latency = -1;
 int     releases_complete = 0;
+longint tx_beats = 0;
 
 // Counts since the last core reset, to compare with the ring's counters
 int     epoch_good = 0;
@@ -241,6 +242,7 @@ endtask
 
 always @(posedge clk) begin : dma
   if (tx_valid === 1'b1 && tx_ready && core_sync2) begin
+    tx_beats++;
     if (segment_open) begin
       if (tx_first) begin
         fail("tx_first inside a segment");

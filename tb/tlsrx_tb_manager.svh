@@ -29,6 +29,8 @@ int  last_write_back_conn = -1;
 int  hold_conn = -1;
 int  hold_after_beat = -1;
 bit  manager_holding = 1'b0;
+bit  hold_stops = 1'b1;
+bit  hold_reached = 1'b0;
 
 function automatic logic [1023:0] manager_row(input int conn);
   logic [1023:0] row;
@@ -151,7 +153,8 @@ always @(posedge clk) begin : manager
   // Refill beat taken at this edge
   if (response_holding && cm_rsp_ready === 1'b1 && core_sync2) begin
     if (hold_conn >= 0 && response_conn[0] == hold_conn && response_beat[0] == hold_after_beat) begin
-      manager_holding = 1'b1;
+      manager_holding = hold_stops;
+      hold_reached = 1'b1;
     end
     void'(response_queue.pop_front());
     void'(response_conn.pop_front());

@@ -14,6 +14,7 @@ int  send_gap_percent = 0;
 // in flight, whose beats the dispatcher must discard.
 bit  send_finish_after_reset = 1'b0;
 bit  send_orphan = 1'b0;
+bit  send_stale = 1'b0;
 int  orphan_record = -1;
 int  orphan_beat = 0;
 int  orphan_segments = 0;
@@ -45,7 +46,7 @@ endfunction
 
 function automatic bit sender_idle();
   bit idle;
-  idle = !send_holding && send_lane < 0 && !send_orphan;
+  idle = !send_holding && send_lane < 0 && !send_orphan && !send_stale;
   for (int lane = 0; lane < 4; lane++) begin
     if (lane_busy(lane)) begin
       idle = 1'b0;
@@ -127,7 +128,8 @@ always @(posedge clk) begin : sender
     end
   end
 
-  // Core reset starts: forget every record in flight
+  // Core reset starts: forget every record in flight. The sender does not see the reset, so the beat on the port
+  // stays there until rst_n rises, and then it is dropped or, with send_finish_after_reset, sent on.
   if (core_sync2 && !core_sync1 && !send_orphan) begin
     if (send_lane >= 0 && lane_record[send_lane] >= 0 && send_finish_after_reset
         && !record_beat_first(lane_record[send_lane], lane_beat[send_lane])) begin
@@ -136,7 +138,7 @@ always @(posedge clk) begin : sender
       send_orphan = 1'b1;
       orphan_segments++;
     end else begin
-      send_holding = 1'b0;
+      send_stale = send_holding;
       send_lane = -1;
     end
     for (int lane = 0; lane < 4; lane++) begin
@@ -145,6 +147,11 @@ always @(posedge clk) begin : sender
       lane_queue[lane].delete();
     end
     expected_protocol_errors = 0;
+  end
+
+  if (send_stale && rst_n) begin
+    send_stale = 1'b0;
+    send_holding = 1'b0;
   end
 
   // Next beat, offered from the first cycle that rst_n is high
@@ -158,7 +165,7 @@ always @(posedge clk) begin : sender
         rx_data <= record_beat(orphan_record, orphan_beat);
         send_holding = 1'b1;
       end
-    end else if (rst_n) begin
+    end else if (!send_stale) begin
       if (send_lane < 0 && !send_pause) begin
         choice = send_random_lane ? random_range(1, 0, 3) : send_turn;
         for (int k = 0; k < 4; k++) begin

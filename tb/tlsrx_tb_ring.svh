@@ -151,6 +151,21 @@ task automatic ring_wait_clear(input logic [31:0] mask, input int limit, input s
   end
 endtask
 
+// Poll STATUS until the core reports idle
+task automatic ring_wait_idle();
+  logic [31:0] status;
+  int polls;
+  polls = 0;
+  ring_read(REG_STATUS, status);
+  while (status[2] !== 1'b1) begin
+    polls++;
+    if (polls > 400) begin
+      fail($sformatf("STATUS %h: the core is not idle after %0d reads", status, polls));
+    end
+    ring_read(REG_STATUS, status);
+  end
+endtask
+
 task automatic ring_snapshot();
   ring_write(REG_SNAPSHOT, 32'h1);
   ring_wait_clear(32'h2, 200, "snapshot");

@@ -459,16 +459,19 @@ task automatic run_resets();
   ring_check_counters();
 endtask
 
-// Core reset after each beat of a refill in turn, then the manager's numbers must still hold
-task automatic refill_reset_step(input int beat);
+// Core reset after each beat of a refill in turn, then the manager's numbers must still hold. With stop set the
+// manager sends no more beats until the reset is over, otherwise it goes on offering them into the reset.
+task automatic refill_reset_step(input int group, input int beat, input bit stop);
   int lost;
   int resyncs;
-  lost = first_of_group(10 + beat);
+  lost = first_of_group(group);
   resyncs = manager_resyncs;
   hold_conn = record_conn[lost];
   hold_after_beat = beat;
+  hold_stops = stop;
+  hold_reached = 1'b0;
   send_record(lost);
-  while (!manager_holding) begin
+  while (!hold_reached) begin
     @(posedge clk);
   end
   core_reset_pulse(16);
@@ -483,6 +486,28 @@ task automatic refill_reset_step(input int beat);
   if (manager_resyncs != resyncs + 1) begin
     fail("no resync after the core reset");
   end
+endtask
+
+// Core reset while beats stream in on the receive port, or out on the egress port
+task automatic reset_onset_step(input int record, input bit egress, input int delay);
+  int accepted;
+  longint beats;
+  accepted = records_accepted;
+  beats = tx_beats;
+  send_record(record);
+  if (egress) begin
+    while (tx_beats == beats) begin
+      @(posedge clk);
+    end
+  end else begin
+    while (records_accepted == accepted) begin
+      @(posedge clk);
+    end
+  end
+  clocks(delay);
+  core_reset_pulse(16);
+  wait_core_live();
+  wait_traffic_done();
 endtask
 
 // Core reset in each cycle of a ring command's crossing: busy falls within 8 ring cycles after the core is back
@@ -524,9 +549,19 @@ endtask
 
 task automatic run_reset_sweep();
   for (int beat = 0; beat < 8; beat++) begin
-    refill_reset_step(beat);
+    refill_reset_step(10 + beat, beat, 1'b1);
+  end
+  for (int beat = 0; beat < 8; beat++) begin
+    refill_reset_step(30 + beat, beat, 1'b0);
   end
   $display("tlsrx_tb: core reset after each refill beat done");
+
+  for (int step = 0; step < 24; step++) begin
+    // The receive steps land from the lookup through the 42 beats of the record, the egress steps within its first
+    // data segment
+    reset_onset_step(first_of_group(23) + step, step >= 12, (step < 12) ? 20 + 7 * step : 2 * (step - 12));
+  end
+  $display("tlsrx_tb: core reset at the start of streaming done");
 
   for (int offset = 0; offset < 48; offset++) begin
     crossing_core_reset_step(offset, offset % 2 == 1);
@@ -670,9 +705,20 @@ task automatic run_mbist();
   end
   wait_traffic_done();
 
-  // Stop, flush, start
+  // Stop: the core is idle, but the cache still holds entries, so a start is refused again
   ring_write(REG_CONTROL, 32'h0);
   ring_clocks(20);
+  ring_wait_idle();
+  if (cached_count() == 0) begin
+    fail("no cache entry is valid before the flush");
+  end
+  mbist_start();
+  mbist_status(status);
+  if (status[22] !== 1'b1 || status[23] !== 1'b0) begin
+    fail($sformatf("MBIST_STATUS %h after a start with valid cache entries, expected refused", status));
+  end
+
+  // Flush and start
   ring_invalidate(0, 1'b1);
   clocks(100);
   if (cached_count() != 0) begin
