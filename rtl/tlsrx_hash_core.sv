@@ -1,8 +1,8 @@
 // Combined SHA-1 and SHA-256 compression engine that runs one round a cycle.
-// The start cycle loads the chaining value and precomputes K[0] + W[0], and the first round takes h (SHA-1: e) from
-// the loaded chaining value as an extra term, so state_in reaches only registers. Every later cycle runs one round on
-// the precomputed sum and prepares h + K[t] + W[t] for the next round, so a round is one carry-save tree and one
-// carry-propagate adder. The last round adds the chaining value, into a and e as a tree term and into the other six
+// The start cycle loads the chaining value and precomputes K[0] + W[0], and the first round takes h (SHA-1: e) of
+// the chaining value as an extra term, so state_in reaches only registers. Every later cycle runs one round on the
+// precomputed sum and prepares h + K[t] + W[t] for the next round, so a round is one carry-save tree and one
+// carry-propagate adder. The last round adds the chaining value, into a and e as a tree term and into the other
 // words in the chain registers, so state_out holds the result from the done cycle until the next start.
 
 module tlsrx_hash_core (
@@ -29,19 +29,19 @@ module tlsrx_hash_core (
   endfunction
 
   logic       mode_256;
-  logic [4:0] mode_copy;
+  logic [2:0] mode_copy;
   logic [6:0] round;
-  logic       first;
   logic       last;
-  logic       last_copy;
   logic       expand;
-  logic [1:0] quarter;
+  logic [3:0] logic_select;
 
   logic       active;
   logic       mode_next;
   logic [6:0] round_next;
   logic [6:0] last_round_next;
+  logic       last_next;
   logic [1:0] quarter_next;
+  logic [3:0] logic_select_next;
 
   logic [7:0][31:0] working;
   logic [7:0][31:0] chain;
@@ -57,6 +57,7 @@ module tlsrx_hash_core (
   assign mode_next       = start ? sha256 : mode_256;
   assign round_next      = (active & !last) ? round + 7'd1 : 7'd0;
   assign last_round_next = mode_next ? LAST_ROUND_256 : LAST_ROUND_1;
+  assign last_next       = round_next == last_round_next;
 
   // SHA-1 function of the round that runs next cycle
   always_comb begin
@@ -71,31 +72,39 @@ module tlsrx_hash_core (
     end
   end
 
-  // mode_copy and last_copy repeat mode_256 and last for the round's selects, so that no select drives more than
-  // about 64 cells
+  // One-hot select of the logic function: SHA-256 Ch, then SHA-1 Ch, Maj and parity
+  always_comb begin
+    if (mode_next) begin
+      logic_select_next = 4'b0001;
+    end else if (quarter_next == 2'd0) begin
+      logic_select_next = 4'b0010;
+    end else if (quarter_next == 2'd2) begin
+      logic_select_next = 4'b0100;
+    end else begin
+      logic_select_next = 4'b1000;
+    end
+  end
+
+  // mode_copy repeats mode_256 for the round's selects, so that no select drives more than about 64 cells
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_256  <= 1'b0;
-      mode_copy <= 5'd0;
+      mode_copy <= 3'd0;
       round     <= 7'd0;
       busy      <= 1'b0;
       done      <= 1'b0;
-      first     <= 1'b0;
       last      <= 1'b0;
-      last_copy <= 1'b0;
       expand    <= 1'b0;
-      quarter   <= 2'd0;
+      logic_select <= 4'd0;
     end else begin
       mode_256  <= mode_next;
-      mode_copy <= {5{mode_next}};
+      mode_copy <= {3{mode_next}};
       round     <= round_next;
       busy      <= active & !last;
       done      <= last;
-      first     <= start;
-      last      <= round_next == last_round_next;
-      last_copy <= round_next == last_round_next;
+      last      <= last_next;
       expand    <= round_next >= FIRST_EXPANDED;
-      quarter   <= quarter_next;
+      logic_select <= logic_select_next;
     end
   end
 
@@ -142,7 +151,9 @@ module tlsrx_hash_core (
   logic [31:0] big_sigma1;
   logic [31:0] choose;
   logic [31:0] majority;
-  logic [31:0] function_1;
+  logic [31:0] choose_1;
+  logic [31:0] majority_1;
+  logic [31:0] parity_1;
   logic [31:0] rotated_a;
   logic [31:0] rotated_b;
 
@@ -153,40 +164,39 @@ module tlsrx_hash_core (
   assign rotated_a  = {a[26:0], a[31:27]};
   assign rotated_b  = {b[1:0], b[31:2]};
 
-  always_comb begin
-    case (quarter)
-      2'd0:    function_1 = (b & c) | (~b & d);
-      2'd2:    function_1 = (b & c) | (b & d) | (c & d);
-      default: function_1 = b ^ c ^ d;
-    endcase
-  end
+  assign choose_1   = (b & c) | (~b & d);
+  assign majority_1 = (b & c) | (b & d) | (c & d);
+  assign parity_1   = b ^ c ^ d;
 
-  // Sum terms. The feed terms carry h of the first round and the chaining value in the last. SHA-1 overwrites e
-  // before it reads it, so its first round takes the term into e as well.
+  // Sum terms
   logic [31:0] term_shift;
   logic [31:0] term_logic;
   logic [31:0] term_sigma0;
   logic [31:0] term_majority;
-  logic [31:0] first_h;
+
+  assign term_shift    = mode_copy[0] ? big_sigma1 : rotated_a;
+  assign term_logic    = ({32{logic_select[0]}} & choose)
+                       | ({32{logic_select[1]}} & choose_1)
+                       | ({32{logic_select[2]}} & majority_1)
+                       | ({32{logic_select[3]}} & parity_1);
+  assign term_sigma0   = mode_copy[1] ? big_sigma0 : 32'h0;
+  assign term_majority = mode_copy[1] ? majority : 32'h0;
+
+  // Feed terms of the round that runs next cycle: h of the chaining value (SHA-1: e) for the first round, H0 and
+  // H4 for the last, else zero. They are registers, so no select reaches the trees.
   logic [31:0] feed_a;
   logic [31:0] feed_e;
 
-  assign term_shift    = mode_copy[0] ? big_sigma1 : rotated_a;
-  assign term_logic    = mode_copy[1] ? choose : function_1;
-  assign term_sigma0   = mode_copy[2] ? big_sigma0 : 32'h0;
-  assign term_majority = mode_copy[2] ? majority : 32'h0;
-  assign first_h       = mode_copy[4] ? chain[7] : chain[4];
-
-  always_comb begin
-    if (last_copy) begin
-      feed_a = chain[0];
-      feed_e = chain[4];
-    end else if (first) begin
-      feed_a = first_h;
-      feed_e = first_h;
+  always_ff @(posedge clk) begin
+    if (start) begin
+      feed_a <= sha256 ? state_in[255:224] : state_in[159:128];
+      feed_e <= state_in[255:224];
+    end else if (last_next) begin
+      feed_a <= chain[0];
+      feed_e <= chain[4];
     end else begin
-      feed_a = 32'h0;
-      feed_e = 32'h0;
+      feed_a <= 32'h0;
+      feed_e <= 32'h0;
     end
   end
 
@@ -211,19 +221,16 @@ module tlsrx_hash_core (
   assign a_tree_carry = carry_of(join_sum, join_carry, t2_carry);
   assign new_a        = a_tree_sum + a_tree_carry;
 
-  // New e is d + T1 (SHA-256) or d alone (SHA-1)
-  logic [31:0] t1_sum_256;
-  logic [31:0] t1_carry_256;
+  // New e is d + T1. SHA-1 never reads e in a round, so its e register holds noise, and its result word 4 is
+  // formed in the chain registers.
   logic [31:0] e_join_sum;
   logic [31:0] e_join_carry;
   logic [31:0] e_tree_sum;
   logic [31:0] e_tree_carry;
   logic [31:0] new_e;
 
-  assign t1_sum_256   = mode_copy[3] ? t1_sum : 32'h0;
-  assign t1_carry_256 = mode_copy[3] ? t1_carry : 32'h0;
-  assign e_join_sum   = t1_sum_256 ^ t1_carry_256 ^ d;
-  assign e_join_carry = carry_of(t1_sum_256, t1_carry_256, d);
+  assign e_join_sum   = t1_sum ^ t1_carry ^ d;
+  assign e_join_carry = carry_of(t1_sum, t1_carry, d);
   assign e_tree_sum   = e_join_sum ^ e_join_carry ^ feed_e;
   assign e_tree_carry = carry_of(e_join_sum, e_join_carry, feed_e);
   assign new_e        = e_tree_sum + e_tree_carry;
@@ -231,7 +238,7 @@ module tlsrx_hash_core (
   // Shifted variables
   logic [31:0] shifted_c;
 
-  assign shifted_c = mode_copy[4] ? b : rotated_b;
+  assign shifted_c = mode_copy[2] ? b : rotated_b;
 
   // Rounds update the working registers only. SHA-1 leaves f, g and h unused.
   always_ff @(posedge clk) begin
@@ -242,7 +249,8 @@ module tlsrx_hash_core (
     end
   end
 
-  // Feed-forward of the six shifted words, into the chain registers. SHA-1 keeps words 5 to 7 as they were loaded.
+  // Feed-forward of the shifted words, into the chain registers. SHA-1 adds its word 4, the d of its last round, and
+  // keeps words 5 to 7 as they were loaded.
   always_ff @(posedge clk) begin
     if (start) begin
       chain <= state_in;
@@ -254,11 +262,13 @@ module tlsrx_hash_core (
         chain[5] <= e + chain[5];
         chain[6] <= f + chain[6];
         chain[7] <= g + chain[7];
+      end else begin
+        chain[4] <= d + chain[4];
       end
     end
   end
 
-  assign state_out = {chain[7:5], working[4], chain[3:1], working[0]};
+  assign state_out = {chain[7:5], mode_256 ? working[4] : chain[4], chain[3:1], working[0]};
 
   // Precompute h + K + W (SHA-1: e + K + W) of the next round, without h in the start cycle. A start comes only
   // while the engine is not busy, so busy selects the start terms and start itself stays off the adder. The two
