@@ -74,6 +74,7 @@ module tlsrx_ctx_cache (
 
   // S1
   logic                      s1_full;
+  logic                      s1_valid;
   operation_t                s1_kind;
   logic [7:0]                s1_set;
   logic [7:0]                s1_tag;
@@ -95,7 +96,8 @@ module tlsrx_ctx_cache (
   logic [127:0]              refill_high;
 
   // requests and resync
-  logic [1:0]                request_count;
+  logic                      request_valid;
+  logic                      request_next_valid;
   logic [REQUEST_BITS-1:0]   request_head;
   logic [REQUEST_BITS-1:0]   request_next;
   logic                      discarding;
@@ -146,6 +148,7 @@ module tlsrx_ctx_cache (
   // request FIFO
   logic                      push;
   logic                      pop;
+  logic                      advance;
   logic [REQUEST_BITS-1:0]   push_request;
 
   // refill beats
@@ -213,7 +216,6 @@ module tlsrx_ctx_cache (
 
   // S0 stalls
   assign s1_lookup = s1_kind == OP_LOOKUP || s1_kind == OP_RETRY;
-  assign walker_in_fifo = (request_count != 2'd0 && request_head[0]) || (request_count == 2'd2 && request_next[0]);
   assign lookup_stalled = discarding || (s1_full && s1_set == lookup_conn[7:0]) || (hold && hold_set == lookup_conn[7:0]);
   assign retry_stalled = discarding || (s1_full && s1_set == hold_set);
   assign walk_wanted = (walk == WALK_SINGLE || walk == WALK_FLUSH) && !walk_in_s1 && !walker_in_fifo;
@@ -254,12 +256,20 @@ module tlsrx_ctx_cache (
   assign ram_wdata3 = seq_full ? seq_word : ram_wdata_refill;
 
   // S1 decisions on the read data
-  assign set_valid = valid[s1_set];
+  assign set_valid = s1_valid;
   assign tag_equal = word3[79:72] == s1_tag;
   assign hit = s1_full && s1_lookup && set_valid && tag_equal;
   assign miss = s1_full && s1_lookup && !(set_valid && tag_equal);
   assign match = s1_full && !s1_lookup && set_valid && (s1_kind == OP_FLUSH || tag_equal);
-  assign next_seq = word3[63:0] + 64'd1;
+  // Number plus one, as eight byte increments whose carries come from the bytes below being all ones
+  always_comb begin
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      next_seq[8*i +: 8] = word3[8*i +: 8] + {7'd0, carry};
+      carry = carry & (word3[8*i +: 8] == 8'hff);
+    end
+  end
 
   assign row_valid = hit;
   assign row_data = ram_rdata;
@@ -277,6 +287,21 @@ module tlsrx_ctx_cache (
       end else if (grant_walk) begin
         s1_kind <= walk == WALK_SINGLE ? OP_INVALIDATE : OP_FLUSH;
       end
+    end
+  end
+
+  // The set's valid flop is read at the grant, one look-up for each source so that the grant does not feed the
+  // 256-way select, and carried into S1. No update can reach the flop in between: S0 makes no refill write in a
+  // read's cycle, and the stalls keep the operation in S1 off the set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else if (grant_retry) begin
+      s1_valid <= valid[hold_set];
+    end else if (grant_lookup) begin
+      s1_valid <= valid[lookup_conn[7:0]];
+    end else if (grant_walk) begin
+      s1_valid <= valid[walk_set];
     end
   end
 
@@ -331,8 +356,9 @@ module tlsrx_ctx_cache (
     end
   end
 
+  // The word is taken from every lookup in S1 and used only after a hit.
   always_ff @(posedge clk) begin
-    if (hit) begin
+    if (s1_full && s1_lookup) begin
       seq_word <= {word3[255:64], next_seq};
     end
   end
@@ -410,10 +436,13 @@ module tlsrx_ctx_cache (
     end
   end
 
-  // Request FIFO, the head is the cm_req port register
-  assign cm_req_valid = request_count != 2'd0 && rst_n;
+  // Request FIFO of two registers. The head is the cm_req port register, and the port's ready input drives only
+  // its load enable. The stalls allow at most one request from the lookups and one from the walker.
+  assign cm_req_valid = request_valid && rst_n;
   assign pop = cm_req_valid && cm_req_ready;
+  assign advance = cm_req_ready || !request_valid;
   assign push = miss || match;
+  assign walker_in_fifo = (request_valid && request_head[0]) || (request_next_valid && request_next[0]);
   assign {cm_req_kind, cm_req_conn, cm_req_wb_valid, cm_req_wb_conn, cm_req_wb_seq} = request_head[REQUEST_BITS-1:1];
 
   always_comb begin
@@ -427,42 +456,29 @@ module tlsrx_ctx_cache (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_count <= 2'd1;
+      request_valid <= 1'b1;
       request_head <= {KIND_RESYNC, 98'd0};
+      request_next_valid <= 1'b0;
       request_next <= '0;
       resync_accepted <= 1'b0;
     end else begin
       if (pop && request_head[REQUEST_BITS-1 -: 2] == KIND_RESYNC) begin
         resync_accepted <= 1'b1;
       end
-      case (request_count)
-        2'd0: begin
-          if (push) begin
-            request_head <= push_request;
-            request_count <= 2'd1;
-          end
+      if (advance) begin
+        request_valid <= request_next_valid || push;
+        request_next_valid <= request_next_valid && push;
+        if (request_next_valid || push) begin
+          request_head <= request_next_valid ? request_next : push_request;
         end
-        2'd1: begin
-          if (pop && push) begin
-            request_head <= push_request;
-          end else if (pop) begin
-            request_count <= 2'd0;
-          end else if (push) begin
-            request_next <= push_request;
-            request_count <= 2'd2;
-          end
-        end
-        default: begin
-          if (pop) begin
-            request_head <= request_next;
-            if (push) begin
-              request_next <= push_request;
-            end else begin
-              request_count <= 2'd1;
-            end
-          end
-        end
-      endcase
+      end else if (push) begin
+        request_next_valid <= 1'b1;
+      end
+      // The second register takes S1's request whenever it is free, so only its valid flag waits for the S1
+      // decision and the port's ready
+      if (s1_full && !request_next_valid) begin
+        request_next <= push_request;
+      end
     end
   end
 

@@ -38,9 +38,10 @@ module tlsrx_dispatch (
   output logic [63:0]   lane_data
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     CHECK,
+    COMPARE,
     DECIDE,
     FILL,
     LOOKUP,
@@ -98,7 +99,7 @@ module tlsrx_dispatch (
   logic [6:0]    check_need_capped;
   logic [11:0]   check_left_normal;
   logic [11:0]   check_left_abort;
-  logic [11:0]   need;
+  logic [11:0]   check_need;
   logic [6:0]    blocks_capped;
   logic          abort;
 
@@ -115,6 +116,7 @@ module tlsrx_dispatch (
 
   // context row
   logic [1023:0] row;
+  logic          row_capture;
   logic [3:0]    context_count;
 
   // lane port
@@ -144,8 +146,7 @@ module tlsrx_dispatch (
   assign lane = descriptor_conn[1:0];
   assign descriptor_length = {descriptor_header[31:24], descriptor_header[39:32]};
 
-  // Checks on the registered descriptor
-  assign need = descriptor_first ? descriptor_length[15:4] : open_left[lane];
+  // Checks on the registered descriptor, the lane's state in CHECK and the block counts in COMPARE
   assign blocks_capped = descriptor_blocks[6] ? 7'd64 : descriptor_blocks;
 
   always_ff @(posedge clk) begin
@@ -156,12 +157,18 @@ module tlsrx_dispatch (
       check_length_ok <= descriptor_length[3:0] == 4'd0 && descriptor_length >= LENGTH_MIN
                          && descriptor_length <= LENGTH_MAX;
       check_open_left <= open_left[lane];
-      check_blocks_bad <= descriptor_blocks == 7'd0 || descriptor_blocks > 7'd64 || 12'(descriptor_blocks) > need;
-      check_short <= descriptor_last && 12'(descriptor_blocks) < need;
-      check_take <= 12'(blocks_capped) > need ? need[6:0] : blocks_capped;
-      check_need_capped <= need > 12'd64 ? 7'd64 : need[6:0];
-      check_left_normal <= need - 12'(descriptor_blocks);
-      check_left_abort <= need > 12'd64 ? need - 12'd64 : 12'd0;
+      check_need <= descriptor_first ? descriptor_length[15:4] : open_left[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == COMPARE) begin
+      check_blocks_bad <= descriptor_blocks == 7'd0 || descriptor_blocks > 7'd64 || 12'(descriptor_blocks) > check_need;
+      check_short <= descriptor_last && 12'(descriptor_blocks) < check_need;
+      check_take <= 12'(blocks_capped) > check_need ? check_need[6:0] : blocks_capped;
+      check_need_capped <= check_need > 12'd64 ? 7'd64 : check_need[6:0];
+      check_left_normal <= check_need - 12'(descriptor_blocks);
+      check_left_abort <= check_need > 12'd64 ? check_need - 12'd64 : 12'd0;
     end
   end
 
@@ -194,6 +201,10 @@ module tlsrx_dispatch (
         end
 
         CHECK: begin
+          state <= COMPARE;
+        end
+
+        COMPARE: begin
           state <= DECIDE;
         end
 
@@ -378,13 +389,28 @@ module tlsrx_dispatch (
   assign lookup_valid = state == LOOKUP;
   assign lookup_conn = descriptor_conn;
 
-  // The row is taken in every ROW cycle, so the hit only moves the state machine on.
+  // The row is taken in every ROW cycle, so the hit only moves the state machine on. row_capture is a register
+  // of its own because it enables 1,024 flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_capture <= 1'b0;
+    end else if (state == LOOKUP && lookup_ready) begin
+      row_capture <= 1'b1;
+    end else if (row_valid) begin
+      row_capture <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_capture) begin
+      row <= row_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == ROW) begin
-      row <= row_data;
       context_count <= '0;
     end else if (state == CONTEXT && push) begin
-      row <= {64'd0, row[1023:64]};
       context_count <= context_count + 1'b1;
     end
   end
@@ -403,7 +429,7 @@ module tlsrx_dispatch (
       CONTEXT: begin
         push_valid = 1'b1;
         push_context = 1'b1;
-        push_data = row[63:0];
+        push_data = row[64*context_count +: 64];
       end
       BEAT: begin
         if (!descriptor_sent) begin

@@ -55,12 +55,19 @@ module tlsrx_dispatch_lane_port (
     if (!rst_n) begin
       main_valid <= '0;
       skid_valid <= 1'b0;
-      skid_target <= '0;
     end else if (advance) begin
       main_valid <= skid_valid ? skid_target : (push ? push_target : '0);
       skid_valid <= 1'b0;
     end else if (push) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  // The second register takes every pushed beat, so only its valid flag waits for the lanes' ready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_target <= '0;
+    end else if (push) begin
       skid_target <= push_target;
     end
   end
@@ -73,7 +80,7 @@ module tlsrx_dispatch_lane_port (
   end
 
   always_ff @(posedge clk) begin
-    if (!advance && push) begin
+    if (push) begin
       skid_last <= push_last;
       skid_data <= push_data;
     end

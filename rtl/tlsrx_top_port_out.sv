@@ -52,8 +52,9 @@ module tlsrx_top_port_out #(
     end
   end
 
+  // The second register takes every pushed beat, so only its valid flag waits for the port's ready.
   always_ff @(posedge clk) begin
-    if (!advance && push) begin
+    if (push) begin
       skid_data <= push_data[DATA_BITS-1:0];
     end
   end
@@ -73,7 +74,7 @@ module tlsrx_top_port_out #(
         if (advance && (skid_valid || push)) begin
           main_flags <= skid_valid ? skid_flags : push_data[WIDTH-1:DATA_BITS];
         end
-        if (!advance && push) begin
+        if (push) begin
           skid_flags <= push_data[WIDTH-1:DATA_BITS];
         end
       end
