@@ -151,3 +151,41 @@ XCHECK_RUN = $(call FOUR_STATE_SIM,$(XCHECK_FOLDER)/files.f,tlsrx_xcheck_tb,$(XC
 .PHONY: xcheck
 xcheck:
 	scripts/xcheck.sh $(XCHECK_FOLDER) "$(XCHECK_RUN)" $(XCHECK_FILES)
+
+# Murphi models of the context cache, run outside CI. The variants each take one protection away and must fail
+# with the counterexample that the specification section Context cache names.
+MODEL_DIR      := model/murphi
+MODEL_BUILD    := $(BUILD)/murphi
+MODEL_RUMUR    := rumur --deadlock-detection off --threads 2
+MODEL_CC       := cc -O2 -mcx16 -pthread
+MODEL_PASS     := cache_messages cache_pipeline
+MODEL_VARIANTS := cache_messages:HOLD_REFILL=0 cache_messages:RESYNC=0 cache_messages:RESYNC=1,ABANDON=0 \
+                  cache_messages:RESYNC=2,ABANDON=0 cache_messages:RESYNC=1 cache_messages:BUSY_TO_ACCEPT=0 \
+                  cache_pipeline:SET_STALL=1 cache_pipeline:SET_STALL=0 cache_pipeline:HOLD_REFILL=0 \
+                  cache_pipeline:WRITE_FIRST=0 cache_pipeline:BUSY_TO_ACCEPT=0 cache_pipeline:FIFO=1 \
+                  cache_pipeline:RESYNC=0 cache_pipeline:RESYNC=1,ABANDON=0 cache_pipeline:RESYNC=2,ABANDON=0 \
+                  cache_pipeline:RESYNC=1
+
+.PHONY: model
+model:
+	@command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	@mkdir -p $(MODEL_BUILD)
+	@set -e; for name in $(MODEL_PASS); do \
+	  $(MODEL_RUMUR) --output $(MODEL_BUILD)/$$name.c $(MODEL_DIR)/$$name.m; \
+	  $(MODEL_CC) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c; \
+	  if ! $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then \
+	    tail -n 40 $(MODEL_BUILD)/$$name.log; echo "model $$name: FAIL"; exit 1; fi; \
+	  echo "model $$name: pass, $$(grep -o '[0-9]* states' $(MODEL_BUILD)/$$name.log | tail -n 1)"; \
+	done
+	@set -e; for variant in $(MODEL_VARIANTS); do \
+	  name=$${variant%%:*}; settings=$${variant#*:}; tag=$$name-$$(echo $$settings | tr ',=' '-_'); \
+	  cp $(MODEL_DIR)/$$name.m $(MODEL_BUILD)/$$tag.m; \
+	  for setting in $$(echo $$settings | tr ',' ' '); do \
+	    sed -i "s/^  $${setting%%=*}: [0-9]*;/  $${setting%%=*}: $${setting#*=};/" $(MODEL_BUILD)/$$tag.m; done; \
+	  $(MODEL_RUMUR) --output $(MODEL_BUILD)/$$tag.c $(MODEL_BUILD)/$$tag.m; \
+	  $(MODEL_CC) -o $(MODEL_BUILD)/$$tag $(MODEL_BUILD)/$$tag.c; \
+	  if $(MODEL_BUILD)/$$tag > $(MODEL_BUILD)/$$tag.log 2>&1; then \
+	    echo "variant $$name $$settings: FAIL, no counterexample"; exit 1; fi; \
+	  echo "variant $$name $$settings: counterexample, $$(grep -A 2 'trace for the error' $(MODEL_BUILD)/$$tag.log \
+	    | tail -n 1 | sed 's/^[[:space:]]*//; s/Assertion failed: [^:]*:[^:]*: //')"; \
+	done
