@@ -58,7 +58,8 @@ puts $channel [format "cell area %.1f um2, macro area %.1f um2, core %.1f um2, u
     $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $channel [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 close $channel
-report_checks -path_delay max -group_path_count 5 -format full -fields {slew capacitance fanout} -digits 1 >> $file
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1 >> $file
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full -fields {slew capacitance fanout} -digits 1 >> $file
 report_checks -path_delay min -group_path_count 3 -format full -digits 1 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 puts [exec head -4 $file]

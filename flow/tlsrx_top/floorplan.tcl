@@ -15,11 +15,22 @@ set site [$tap_master getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# Die and core
-set die_width [snap_down $die_width $site_width]
-set die_height [snap_down $die_height $row_height]
+# Die and core, grown from the plan's die where the lane row and the shared strip need more
+set lane_master [[ord::get_db] findMaster tlsrx_lane]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set lane_count [llength $lane_instances]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
+lassign $keepout_box keepout_left keepout_bottom keepout_right keepout_top
+set row_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel}]
+set needed_width [expr {$keepout_right + 2 * $lane_channel + $row_width + $margin_x}]
+set needed_height [expr {$lane_height + $strip_height + 2 * $margin_y}]
+set die_width [expr {max($die_width, $needed_width, 1.5 * max($die_height, $needed_height))}]
+set die_height [expr {max($die_height, $needed_height)}]
+set die_width [snap_down [expr {$die_width + $site_width - 1e-6}] $site_width]
+set die_height [snap_down [expr {$die_height + $row_height - 1e-6}] $row_height]
+puts [format "Top outline: die %.3f x %.3f um, lanes %.3f x %.3f um" $die_width $die_height $lane_width $lane_height]
 set core_right [expr {$die_width - $margin_x}]
 set core_top [expr {$die_height - $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
@@ -28,7 +39,6 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Fuse keep-out: no cell, and no wire or via of this block on M1 to M7
-lassign $keepout_box keepout_left keepout_bottom keepout_right keepout_top
 create_blockage -region $keepout_box
 foreach layer_name $keepout_layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -57,9 +67,6 @@ foreach name $lane_instances {
     }
     lappend lanes $inst
 }
-set lane_width [microns [[[lindex $lanes 0] getMaster] getWidth]]
-set lane_height [microns [[[lindex $lanes 0] getMaster] getHeight]]
-set row_width [expr {[llength $lanes] * $lane_width + ([llength $lanes] - 1) * $lane_channel}]
 set room_left [expr {$keepout_right + $lane_channel}]
 if {$room_left + $row_width > $core_right} {
     error [format "lane row of %.1f um does not fit between the keep-out and the east edge" $row_width]

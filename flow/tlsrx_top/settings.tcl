@@ -1,8 +1,10 @@
 # Block top: floorplan and routing settings, read by the layout stages and the floorplan check
 
-# Die of about 390 x 260 um (3:2), fixed at RTL freeze
+# Die of the plan, about 390 x 260 um (3:2), fixed at RTL freeze. Until then the die grows where the lane row
+# and the shared strip above it need more, and keeps 3:2 or wider.
 set die_width 390.0
 set die_height 260.0
+set strip_height 100.0
 set core_margin_rows 4
 set core_margin_sites 20
 
