@@ -52,21 +52,21 @@ $(LANE)/synth.v: $(LANE_RTL) constraints/tlsrx_lane.sdc tools/synth.tcl designs/
 	$(call SYNTHESIZE,$(LANE)) > $(LANE)/logs/synth.log 2>&1 || { tail -30 $(LANE)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LANE)/logs/synth.log
 
-$(LANE)/%: export FLOW_LEVEL := tlsrx_lane
-$(LANE)/%: export FLOW_RESULTS := $(LANE)
-$(LANE)/%: export FLOW_NETLIST := $(LANE)/synth.v
+LANE_STAGE = FLOW_LEVEL=tlsrx_lane FLOW_RESULTS=$(LANE) FLOW_NETLIST=$(LANE)/synth.v $(call LAYOUT_STAGE,$(1),$(2))
 
 $(LANE)/1_floorplan.odb: $(LANE)/synth.v flow/tlsrx_lane/floorplan.tcl flow/tlsrx_lane/settings.tcl $(LAYOUT_SCRIPTS)
-	$(call LAYOUT_STAGE,flow/tlsrx_lane/floorplan.tcl,$(LANE)/logs/1_floorplan.log)
+	$(call LANE_STAGE,flow/tlsrx_lane/floorplan.tcl,$(LANE)/logs/1_floorplan.log)
 $(LANE)/2_power.odb: $(LANE)/1_floorplan.odb flow/tlsrx_lane/power.tcl
-	$(call LAYOUT_STAGE,flow/tlsrx_lane/power.tcl,$(LANE)/logs/2_power.log)
+	$(call LANE_STAGE,flow/tlsrx_lane/power.tcl,$(LANE)/logs/2_power.log)
 $(LANE)/3_scan.odb: $(LANE)/2_power.odb flow/scan_swap.tcl
-	$(call LAYOUT_STAGE,flow/scan_swap.tcl,$(LANE)/logs/3_scan.log)
+	$(call LANE_STAGE,flow/scan_swap.tcl,$(LANE)/logs/3_scan.log)
 $(LANE)/placed.def: $(LANE)/3_scan.odb flow/place.tcl constraints/tlsrx_lane.sdc
-	$(call LAYOUT_STAGE,flow/place.tcl,$(LANE)/logs/4_place.log)
+	$(call LANE_STAGE,flow/place.tcl,$(LANE)/logs/4_place.log)
 	@grep -h "^Check:" $(LANE)/logs/4_place.log
 $(LANE)/tlsrx_lane.lef: $(LANE)/placed.def flow/abstract.tcl
-	$(call LAYOUT_STAGE,flow/abstract.tcl,$(LANE)/logs/abstract.log)
+	for corner in SS TT FF; do \
+	    FLOW_CORNER=$$corner $(call LANE_STAGE,flow/abstract.tcl,$(LANE)/logs/abstract_$$corner.log); \
+	done
 
 # Block top, with the lane's placed abstract
 synth-top: $(TOP)/synth.v
@@ -80,21 +80,18 @@ $(TOP)/synth.v: $(TOP_RTL) constraints/tlsrx_top.sdc tools/synth.tcl designs/tls
 	$(call SYNTHESIZE,$(TOP)) > $(TOP)/logs/synth.log 2>&1 || { tail -30 $(TOP)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(TOP)/logs/synth.log
 
-$(TOP)/%: export FLOW_LEVEL := tlsrx_top
-$(TOP)/%: export FLOW_RESULTS := $(TOP)
-$(TOP)/%: export FLOW_NETLIST := $(TOP)/synth.v
-$(TOP)/%: export FLOW_BLOCK_LEFS := $(LANE)/tlsrx_lane.lef
-$(TOP)/%: export FLOW_BLOCK_LIBS := $(LANE)/tlsrx_lane_ss.lib
+TOP_STAGE = FLOW_LEVEL=tlsrx_top FLOW_RESULTS=$(TOP) FLOW_NETLIST=$(TOP)/synth.v FLOW_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
+    FLOW_BLOCK_LIBS=$(LANE)/tlsrx_lane_ss.lib $(call LAYOUT_STAGE,$(1),$(2))
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(LANE)/tlsrx_lane.lef flow/tlsrx_top/floorplan.tcl flow/tlsrx_top/settings.tcl \
     $(LAYOUT_SCRIPTS)
-	$(call LAYOUT_STAGE,flow/tlsrx_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+	$(call TOP_STAGE,flow/tlsrx_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
 $(TOP)/2_power.odb: $(TOP)/1_floorplan.odb flow/tlsrx_top/power.tcl
-	$(call LAYOUT_STAGE,flow/tlsrx_top/power.tcl,$(TOP)/logs/2_power.log)
+	$(call TOP_STAGE,flow/tlsrx_top/power.tcl,$(TOP)/logs/2_power.log)
 $(TOP)/3_scan.odb: $(TOP)/2_power.odb flow/scan_swap.tcl
-	$(call LAYOUT_STAGE,flow/scan_swap.tcl,$(TOP)/logs/3_scan.log)
+	$(call TOP_STAGE,flow/scan_swap.tcl,$(TOP)/logs/3_scan.log)
 $(TOP)/placed.def: $(TOP)/3_scan.odb flow/place.tcl constraints/tlsrx_top.sdc
-	$(call LAYOUT_STAGE,flow/place.tcl,$(TOP)/logs/4_place.log)
+	$(call TOP_STAGE,flow/place.tcl,$(TOP)/logs/4_place.log)
 	@grep -h "^Check:" $(TOP)/logs/4_place.log
 
 # Worst paths, cells and utilization at placement, in func and mbist
@@ -119,7 +116,7 @@ signoff-quick:
 	signoff run signoff/tlsrx_top.toml --only lock,design,bench
 
 # Constraints and taps of both levels, the lane on its placed DEF and the top on its synthesized netlist
-early: $(LANE)/placed.def $(TOP)/synth.v
+early: $(LANE)/placed.def $(LANE)/tlsrx_lane.lef $(TOP)/synth.v
 	signoff run signoff/tlsrx_lane.toml --early $(LANE)/placed.def
 	signoff run signoff/tlsrx_top.toml --early $(TOP)/synth.v
 

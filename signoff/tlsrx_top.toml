@@ -20,7 +20,61 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "tlsrx_lane"
 lef = "build/tlsrx_lane/tlsrx_lane.lef"
 gds = "build/tlsrx_lane/final.gds"
-lib = { slow = "build/tlsrx_lane/tlsrx_lane_ss.lib" }
+lib = { slow = "build/tlsrx_lane/tlsrx_lane_ss.lib", typical = "build/tlsrx_lane/tlsrx_lane_tt.lib", fast = "build/tlsrx_lane/tlsrx_lane_ff.lib" }
+
+# Port budgets that the specification leaves to the implementation: the functional ports keep their budgets in the
+# scan modes, the scan ports have half the core period outside in func and mbist, and every other port (clocks,
+# resets, test_mode) has the same driver and load
+[[timing.port]]
+name = "rx_*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "tx_*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cm_*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # Modes, each from the top's constraints with the mode's case analysis
 [[mode]]
