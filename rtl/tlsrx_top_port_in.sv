@@ -15,8 +15,17 @@ module tlsrx_top_port_in #(
   input  logic             head_pop
 );
 
-  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  function automatic int bits_for(input int count);
+    int bits;
+    bits = 1;
+    while ((1 << bits) < count) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  localparam int POINTER_BITS = bits_for(DEPTH);
+  localparam int COUNT_BITS = bits_for(DEPTH + 1);
 
   logic                    ready;
   logic                    arrive;
