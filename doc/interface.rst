@@ -363,9 +363,13 @@ with the row in eight beats. Requests are applied and answered in order.
      - No data. Answer after every earlier answer
      - One beat with ``cm_rsp_sync`` high, data ignored
 
-After a core reset the cache sends one resync request before any other, and discards every response beat until
-the first beat with ``cm_rsp_sync`` high. Later ``cm_rsp_sync`` beats are ignored. Rows that were requested before
-the reset are therefore discarded. A core reset drops every cached entry without a write-back, so after an
+After a core reset the cache sends one resync request before any other, and discards every response beat until it
+takes a beat with ``cm_rsp_sync`` high after its resync request was accepted on ``cm_req``. Later ``cm_rsp_sync``
+beats are ignored. When the manager accepts a resync request, it still applies the write-backs of every earlier
+request, but it sends no further beat of a row that was requested before the resync, apart from a beat already
+waiting on ``cm_rsp``. Rows that were requested before the reset are therefore never taken as a later row, however
+close together core resets come. Without the manager's rule, three core resets within one resync round trip could
+misalign a refill (section Context cache). A core reset drops every cached entry without a write-back, so after an
 unplanned core reset the manager must take each connection's next sequence number from its own copy. Numbers handed
 out since the last write-back are lost, and software must renegotiate those connections. Software avoids this
 before a planned reset by flushing the cache through the ring.
