@@ -674,9 +674,133 @@ def set_mbist():
     return vectors
 
 
+# Directed cache cases: each file of tests/cases/cache becomes step words that the bench interprets, and each
+# connection gets one short record for every number that the cases may hand out
+
+TAG_STEP = 5
+TAG_CASE = 6
+TAG_CASE_VALUE = 7
+CASE_DIRECTORY = "tests/cases/cache"
+
+EVENTS = {"fetch": 1, "writeback": 2, "resync": 3, "beat": 4, "sync": 5, "status": 6, "done": 7}
+ACTIONS = {"record": 1, "invalidate": 2, "flush": 3, "dispatch": 4, "wait_clear": 5, "core_reset": 6,
+           "manager": 7, "expect": 8}
+MANAGER_VERBS = {"hold": 1, "release": 2, "step": 3, "accept": 4, "abandon": 5}
+EXPECT_VERBS = {"busy": 1, "request": 2, "writeback": 3, "quiet": 4, "manager": 5}
+CASE_SUITES = {0x0105: (False, True), 0x0305: (True, False), 0x0006: (True, True)}
+
+
+def parse_case(path):
+    """The steps of one case file, once for each value of its sweep."""
+    sweep = None
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("#", 1)[0].split()
+            if not text:
+                continue
+            if text[0] == "sweep":
+                sweep = (text[1], int(text[2]), int(text[3]))
+            else:
+                lines.append(text)
+    values = [None] if sweep is None else list(range(sweep[1], sweep[2] + 1))
+    runs = []
+    for value in values:
+        steps = []
+        for text in lines:
+            if sweep is not None:
+                text = [str(value) if token == sweep[0] else ("+%d" % value if token == "+" + sweep[0] else token)
+                        for token in text]
+            steps.append(compile_step(text, path))
+        runs.append((value, steps))
+    return runs
+
+
+def compile_step(text, path):
+    event = 0
+    event_conn = 0
+    event_index = 0
+    position = 0
+    if text[0].startswith("@"):
+        event = EVENTS[text[0][1:]]
+        position = 1
+        if text[0][1:] in ("fetch", "writeback", "status"):
+            event_conn = int(text[1], 16)
+            position = 2
+        elif text[0][1:] == "beat":
+            event_conn = int(text[1], 16)
+            event_index = int(text[2])
+            position = 3
+    if not text[position].startswith("+"):
+        raise ValueError("%s: step without a delay: %s" % (path, " ".join(text)))
+    delay = int(text[position][1:])
+    action = text[position + 1]
+    arguments = text[position + 2:]
+    verb = 0
+    conn = 0
+    number = 0
+    if action in ("record", "invalidate"):
+        conn = int(arguments[0], 16)
+    elif action in ("dispatch", "wait_clear", "core_reset"):
+        number = int(arguments[0])
+    elif action == "manager":
+        verb = MANAGER_VERBS[arguments[0]]
+        number = int(arguments[1]) if len(arguments) > 1 else 0
+    elif action == "expect":
+        verb = EXPECT_VERBS[arguments[0]]
+        if arguments[0] == "busy" or arguments[0] == "quiet":
+            number = int(arguments[1])
+        elif arguments[0] == "request":
+            number = EVENTS[arguments[1]]
+            conn = int(arguments[2], 16) if len(arguments) > 2 else 0
+        else:
+            conn = int(arguments[1], 16)
+            number = int(arguments[2])
+    elif action != "flush":
+        raise ValueError("%s: unknown action %s" % (path, action))
+    value = int(event != 0)
+    value |= (delay & 0xFFFF) << 8
+    value |= event << 24
+    value |= event_conn << 32
+    value |= event_index << 48
+    value |= ACTIONS[action] << 56
+    value |= conn << 64
+    value |= (number & 0xFFFFFFFF) << 80
+    value |= verb << 112
+    return value
+
+
+def set_cache_cases():
+    vectors = VectorSet("cache_cases", 111)
+    names = sorted(f for f in os.listdir(CASE_DIRECTORY) if f.endswith(".txt"))
+    cases = [(name[:-4], parse_case(os.path.join(CASE_DIRECTORY, name))) for name in names]
+    # Every record step may take a new number, so this many records bound what a connection can need
+    needed = {}
+    for name, runs in cases:
+        for value, steps in runs:
+            for step in steps:
+                if (step >> 56) & 0xFF == ACTIONS["record"]:
+                    conn = (step >> 64) & 0xFFFF
+                    needed[conn] = needed.get(conn, 0) + 1
+    for conn in sorted(needed):
+        aes256, sha256 = CASE_SUITES.get(conn, (True, True))
+        connection = vectors.connection(conn, aes256, sha256)
+        for index in range(needed[conn]):
+            vectors.add(vectors.record(connection, blocks=3), group=40)
+    for name, runs in cases:
+        label = name.encode()[:16]
+        for value, steps in runs:
+            vectors.entries.append(word(TAG_CASE, int.from_bytes(label.rjust(16, b"\0"), "big")))
+            vectors.entries.append(word(TAG_CASE_VALUE, 0xFFFFFFFF if value is None else value))
+            for step in steps:
+                vectors.entries.append(word(TAG_STEP, step))
+    vectors.summary["cases"] = sum(len(runs) for name, runs in cases)
+    return vectors
+
+
 SETS = {"workload": set_workload, "suites": set_suites, "short": set_short, "stall": set_stall,
         "cache": set_cache, "protocol": set_protocol, "resets": set_resets, "reset_sweep": set_reset_sweep,
-        "ring": set_ring, "mbist": set_mbist}
+        "ring": set_ring, "mbist": set_mbist, "cache_cases": set_cache_cases}
 
 
 def cross_check():

@@ -152,6 +152,7 @@ module tlsrx_tb;
   `include "tlsrx_tb_manager.svh"
   `include "tlsrx_tb_ring.svh"
   `include "tlsrx_tb_jtag.svh"
+  `include "tlsrx_tb_cases.svh"
   `include "tlsrx_tb_runs.svh"
 
   // Clocks at their own phases, drawn from the seed

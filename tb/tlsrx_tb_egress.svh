@@ -162,6 +162,8 @@ task automatic egress_header(input logic [127:0] header, input bit last);
       end
       statuses_seen++;
       status_cycle[lane].push_back(cycle);
+      record_status_cycle[record] = cycle;
+      log_event(LOG_STATUS, verdict, conn, 1'b0, 0, 0, 0);
       last_status_conn = conn;
       last_status_verdict = verdict;
       last_status_latency = latency;

@@ -30,6 +30,8 @@ int  hold_conn = -1;
 int  hold_after_beat = -1;
 bit  manager_holding = 1'b0;
 bit  hold_stops = 1'b1;
+int  manager_step_budget = 0;
+bit  manager_abandon = 1'b0;
 bit  hold_reached = 1'b0;
 
 function automatic logic [1023:0] manager_row(input int conn);
@@ -80,6 +82,7 @@ task automatic manager_request();
   logic [1023:0] row;
   kind = int'(cm_req_kind);
   manager_requests++;
+  log_event(LOG_REQUEST, kind, int'(cm_req_conn), cm_req_wb_valid, int'(cm_req_wb_conn), cm_req_wb_seq, 0);
   if (verbose) begin
     $display("tlsrx_tb: cycle %0d request kind %0d connection %04h write-back %0d of %04h number %0d", cycle, kind,
              cm_req_conn, cm_req_wb_valid, cm_req_wb_conn, cm_req_wb_seq);
@@ -133,6 +136,14 @@ task automatic manager_request();
       manager_write_back(int'(cm_req_wb_conn), cm_req_wb_seq);
     end
     REQUEST_RESYNC: begin
+      // A manager that abandons drops every row it still owes, but the beat already on the port
+      if (manager_abandon) begin
+        while (response_queue.size() > (response_holding ? 1 : 0)) begin
+          void'(response_queue.pop_back());
+          void'(response_conn.pop_back());
+          void'(response_beat.pop_back());
+        end
+      end
       response_queue.push_back({1'b1, {4{random_draw(3)}}});
       response_conn.push_back(-1);
       response_beat.push_back(-1);
@@ -152,6 +163,14 @@ always @(posedge clk) begin : manager
 
   // Refill beat taken at this edge
   if (response_holding && cm_rsp_ready === 1'b1 && core_sync2) begin
+    if (response_queue[0][128]) begin
+      log_event(LOG_SYNC, 0, 0, 1'b0, 0, 0, 0);
+    end else begin
+      log_event(LOG_BEAT, 0, response_conn[0], 1'b0, 0, 0, response_beat[0]);
+    end
+    if (manager_holding && manager_step_budget > 0) begin
+      manager_step_budget--;
+    end
     if (hold_conn >= 0 && response_conn[0] == hold_conn && response_beat[0] == hold_after_beat) begin
       manager_holding = hold_stops;
       hold_reached = 1'b1;
@@ -179,7 +198,8 @@ always @(posedge clk) begin : manager
   // Next refill beat, held until taken
   if (!response_holding) begin
     cm_rsp_valid <= 1'b0;
-    if (response_queue.size() != 0 && !manager_holding && !random_percent(3, manager_gap_percent)) begin
+    if (response_queue.size() != 0 && (!manager_holding || manager_step_budget > 0)
+        && !random_percent(3, manager_gap_percent)) begin
       cm_rsp_valid <= 1'b1;
       cm_rsp_sync <= response_queue[0][128];
       cm_rsp_data <= response_queue[0][127:0];

@@ -13,6 +13,7 @@ function automatic longint run_watchdog_cycles(input string name);
     "ring":        return 40000;
     "mbist":       return 60000;
     "mbist_fault": return 30000;
+    "cache_cases": return 400000;
     default:       return 1000;
   endcase
 endfunction
@@ -37,6 +38,7 @@ task automatic run_selected(input string name);
     "ring":        run_ring();
     "mbist":       run_mbist();
     "mbist_fault": run_mbist_fault();
+    "cache_cases": run_cache_cases();
     default:       fail({"unknown run ", name});
   endcase
 endtask

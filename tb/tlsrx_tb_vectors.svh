@@ -8,6 +8,9 @@ localparam int TAG_RECORD = 1;
 localparam int TAG_CONTEXT = 2;
 localparam int TAG_ROW = 3;
 localparam int TAG_SEQ = 4;
+localparam int TAG_STEP = 5;
+localparam int TAG_CASE = 6;
+localparam int TAG_CASE_VALUE = 7;
 localparam int TAG_END = 15;
 
 localparam int VERDICT_GOOD = 0;
@@ -36,6 +39,7 @@ int          record_seq_use [MAX_RECORDS];
 int          record_errors [MAX_RECORDS];
 int          record_group [MAX_RECORDS];
 logic [63:0] record_seq [MAX_RECORDS];
+longint      record_status_cycle [MAX_RECORDS];
 
 logic [1023:0] context_row [int];
 
@@ -97,8 +101,22 @@ task automatic load_vectors(input string set_name);
         record_group[record_total] = int'(entry[103:96]);
         record_seq[record_total] = vectors[position + 1][63:0];
         record_first_beat[record_total] = position + 2;
+        record_status_cycle[record_total] = -1;
         position += 2 + record_beats[record_total];
         record_total++;
+      end
+      TAG_CASE: begin
+        case_first_step.push_back(case_steps.size());
+        case_label.push_back(entry[127:0]);
+        position++;
+      end
+      TAG_CASE_VALUE: begin
+        case_value.push_back(int'(entry[31:0]));
+        position++;
+      end
+      TAG_STEP: begin
+        case_steps.push_back(entry[127:0]);
+        position++;
       end
       TAG_END: begin
         ended = 1'b1;
@@ -140,3 +158,35 @@ endfunction
 function automatic bit record_beat_last(input int record, input int beat);
   return vectors[record_first_beat[record] + beat][129];
 endfunction
+
+// Port events that the directed cache cases wait on
+
+localparam int LOG_REQUEST = 1;
+localparam int LOG_BEAT = 2;
+localparam int LOG_SYNC = 3;
+localparam int LOG_STATUS = 4;
+
+// Port events, logged while a case runs
+bit          case_logging = 1'b0;
+int          log_type [$];
+int          log_kind [$];
+int          log_conn [$];
+bit          log_wb_valid [$];
+int          log_wb_conn [$];
+longint unsigned log_wb_seq [$];
+int          log_index [$];
+longint      log_cycle [$];
+
+task automatic log_event(input int kind_of_log, input int kind, input int conn, input bit wb_valid,
+                         input int wb_conn, input longint unsigned wb_seq, input int index);
+  if (case_logging) begin
+    log_type.push_back(kind_of_log);
+    log_kind.push_back(kind);
+    log_conn.push_back(conn);
+    log_wb_valid.push_back(wb_valid);
+    log_wb_conn.push_back(wb_conn);
+    log_wb_seq.push_back(wb_seq);
+    log_index.push_back(index);
+    log_cycle.push_back(cycle);
+  end
+endtask
