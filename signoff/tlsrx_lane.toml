@@ -11,6 +11,11 @@ gds = "build/tlsrx_lane/final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# The lane is tested where it stands in the top's bench, which also holds the context SRAMs
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
 # Port budgets: 60% of the period outside the lane, with the top's register and wire behind it
 [[timing.port]]
 name = "*"
