@@ -631,5 +631,10 @@ The dispatcher checks each descriptor. Each of the following is a protocol error
      - The open record is aborted as above, and the segment's surplus beats are discarded
    * - A last segment that leaves the record short of ``n + 1`` blocks
      - The open record is aborted as above
+   * - A segment that ends (``rx_last``, or a new descriptor) before the blocks its descriptor counts
+     - The missing blocks reach the lane as zero blocks. The record is not aborted, so it fails its MAC check
 
-A non-descriptor beat after a core reset (``rx_first`` low) is discarded until the next descriptor.
+A first segment whose ``blocks`` field is bad still opens its record, which is then aborted as above. A record ends
+on its lane when its ``n + 1`` blocks have arrived, whatever the ``last`` flag says, so a later segment of that record
+is a continuation with no open record. A non-descriptor beat after a core reset (``rx_first`` low) is discarded until
+the next descriptor.
