@@ -186,3 +186,30 @@ model:
 	  echo "variant $$name $$settings: counterexample, $$(grep -A 2 'trace for the error' $(MODEL_BUILD)/$$tag.log \
 	    | tail -n 1 | sed 's/^[[:space:]]*//; s/Assertion failed: [^:]*:[^:]*: //')"; \
 	done
+
+# Reference model vectors, and the top testbench built in Verilator with every run and its time
+BENCH_BUILD  ?= $(BUILD)/verif/bench
+BENCH_FILES  := $(TOP_RTL) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v tb/tlsrx_tb.sv
+BENCH_RUNS   ?= workload suites short stall cache protocol resets reset_sweep ring mbist mbist_fault cache_cases
+BENCH_SEED   ?= 1
+BENCH_FAULT  := +sram_fault=u_lane2.u_plain_hi.u_ram +sram_fault_addr=77 +sram_fault_bit=13 +sram_fault_value=1 \
+    +fault_map_bit=11
+
+.PHONY: vectors bench
+vectors:
+	python3 model/tlsrx_model.py selftest
+	python3 model/tlsrx_model.py vectors
+
+$(BENCH_BUILD)/tlsrx_tb: $(BENCH_FILES) $(wildcard tb/tlsrx_tb_*.svh)
+	@mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb --top-module tlsrx_tb -Mdir $(BENCH_BUILD) \
+	    -j 2 -o tlsrx_tb $(BENCH_FILES) > $(BENCH_BUILD)/verilate.log 2>&1 || { tail -20 $(BENCH_BUILD)/verilate.log; exit 1; }
+
+bench: $(BENCH_BUILD)/tlsrx_tb
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  extra=$$([ $$run = mbist_fault ] && echo "$(BENCH_FAULT)" || true); start=$$(date +%s%N); \
+	  $(BENCH_BUILD)/tlsrx_tb +test=$$run $$extra +seed=$(BENCH_SEED) +period_ns=1.176 > $(BENCH_BUILD)/$$run.log 2>&1 || true; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/$$run.log | head -n 1 || true); \
+	  printf '%-12s %6d ms  %s\n' $$run $$(( ($$(date +%s%N) - start) / 1000000 )) "$${result:-BENCH FAIL no verdict}"; \
+	  if ! grep -q '^BENCH PASS' $(BENCH_BUILD)/$$run.log || grep -q '^BENCH FAIL' $(BENCH_BUILD)/$$run.log; then failed=1; fi; \
+	done; exit $$failed
