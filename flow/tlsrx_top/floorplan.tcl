@@ -80,6 +80,13 @@ foreach inst $lanes {
 }
 set lane_top [expr {$lane_bottom + $lane_height}]
 
+# The channels beside the lanes stay plain: no rows, so no cells, in the lane row's band
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] < [dbu [expr {$lane_top + $sram_halo}]]} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Context SRAMs in two mirrored pairs under the north edge. In each pair the west SRAM is mirrored (pins east) and
 # the east one is not (pins west), so both face the logic channel between them.
 set srams {}
