@@ -361,6 +361,22 @@ if {$level eq "tlsrx_lane"} {
             fault "lanes: lane 0 reaches into the keep-out's columns"
         }
         pass "lanes: channels of [join $widths {, }] um"
+        set band_top [[[lindex $lanes 0] getBBox] yMax]
+        set band_left [[[lindex $lanes 0] getBBox] xMin]
+        set band_right [[[lindex $lanes end] getBBox] xMax]
+        set in_channels 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+            set box [$inst getBBox]
+            if {[$box yMin] < $band_top && [$box xMax] > $band_left && [$box xMin] < $band_right} {
+                incr in_channels
+            }
+        }
+        if {$in_channels} {
+            fault "lanes: $in_channels cells stand in the channels between the lanes"
+        } else {
+            pass "lanes: the channels are plain"
+        }
         set lane1_right [um [[[lindex $lanes 1] getBBox] xMax]]
         set lane2_left [um [[[lindex $lanes 2] getBBox] xMin]]
         set lane_top [um [[[lindex $lanes 0] getBBox] yMax]]
