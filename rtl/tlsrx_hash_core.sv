@@ -29,7 +29,8 @@ module tlsrx_hash_core (
   endfunction
 
   logic       mode_256;
-  logic [2:0] mode_copy;
+  logic [3:0] mode_copy;
+  logic       busy_copy;
   logic [6:0] round;
   logic       last;
   logic       expand;
@@ -38,12 +39,11 @@ module tlsrx_hash_core (
   logic       active;
   logic       mode_next;
   logic [6:0] round_next;
-  logic [6:0] last_round_next;
   logic       last_next;
   logic [1:0] quarter_next;
   logic [3:0] logic_select_next;
 
-  logic [7:0][31:0] working;
+  logic [6:0][31:0] working;
   logic [7:0][31:0] chain;
   logic [31:0]      partial;
   logic             constant_mode;
@@ -56,8 +56,8 @@ module tlsrx_hash_core (
   assign active          = start | busy;
   assign mode_next       = start ? sha256 : mode_256;
   assign round_next      = (active & !last) ? round + 7'd1 : 7'd0;
-  assign last_round_next = mode_next ? LAST_ROUND_256 : LAST_ROUND_1;
-  assign last_next       = round_next == last_round_next;
+  // The round after a start is never the last, so the next cycle's last round needs no start
+  assign last_next       = busy & (round == (mode_256 ? LAST_ROUND_256 - 7'd1 : LAST_ROUND_1 - 7'd1));
 
   // SHA-1 function of the round that runs next cycle
   always_comb begin
@@ -85,22 +85,25 @@ module tlsrx_hash_core (
     end
   end
 
-  // mode_copy repeats mode_256 for the round's selects, so that no select drives more than about 64 cells
+  // mode_copy and busy_copy repeat mode_256 and busy for the round's and the precompute's selects, so that no select
+  // drives more than about 64 cells
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_256  <= 1'b0;
-      mode_copy <= 3'd0;
+      mode_copy <= 4'd0;
       round     <= 7'd0;
       busy      <= 1'b0;
+      busy_copy <= 1'b0;
       done      <= 1'b0;
       last      <= 1'b0;
       expand    <= 1'b0;
       logic_select <= 4'd0;
     end else begin
       mode_256  <= mode_next;
-      mode_copy <= {3{mode_next}};
+      mode_copy <= {4{mode_next}};
       round     <= round_next;
       busy      <= active & !last;
+      busy_copy <= active & !last;
       done      <= last;
       last      <= last_next;
       expand    <= round_next >= FIRST_EXPANDED;
@@ -122,7 +125,6 @@ module tlsrx_hash_core (
 
   tlsrx_hash_schedule u_schedule (
     .clk     (clk),
-    .enable  (active),
     .sha256  (mode_256),
     .expand  (expand),
     .word    (word),
@@ -240,12 +242,13 @@ module tlsrx_hash_core (
 
   assign shifted_c = mode_copy[2] ? b : rotated_b;
 
-  // Rounds update the working registers only. SHA-1 leaves f, g and h unused.
+  // Rounds update the working registers only. No round reads h, since the precompute takes g, so the working
+  // registers stop at g. SHA-1 leaves f and g unused.
   always_ff @(posedge clk) begin
     if (start) begin
-      working <= state_in;
+      working <= state_in[223:0];
     end else if (busy) begin
-      working <= {g, f, e, new_e, c, shifted_c, a, new_a};
+      working <= {f, e, new_e, c, shifted_c, a, new_a};
     end
   end
 
@@ -278,8 +281,8 @@ module tlsrx_hash_core (
   logic [31:0] precompute_sum;
   logic [31:0] precompute_carry;
 
-  assign next_h           = busy ? (mode_256 ? g : d) : 32'h0;
-  assign next_constant    = busy ? constant_reg : (sha256 ? FIRST_CONSTANT_256 : FIRST_CONSTANT_1);
+  assign next_h           = busy_copy ? (mode_copy[3] ? g : d) : 32'h0;
+  assign next_constant    = busy_copy ? constant_reg : (sha256 ? FIRST_CONSTANT_256 : FIRST_CONSTANT_1);
   assign precompute_sum   = next_h ^ next_constant ^ schedule_word;
   assign precompute_carry = carry_of(next_h, next_constant, schedule_word);
 

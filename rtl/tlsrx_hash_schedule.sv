@@ -1,10 +1,10 @@
 // Message schedule of the hash engine. The feeder gives words 0 to 15 and the schedule expands every later word
 // one cycle before the precompute needs it, so the expansion adder never sits in series with the round sum. The
-// SHA-256 terms that do not depend on W[t-1] are added a cycle earlier still.
+// SHA-256 terms that do not depend on W[t-1] are added a cycle earlier still. The registers shift in every cycle:
+// from the start on, words of an earlier block have left the window before an expanded word is used.
 
 module tlsrx_hash_schedule (
   input  logic        clk,
-  input  logic        enable,
   input  logic        sha256,
   input  logic        expand,
   input  logic [31:0] word,
@@ -46,11 +46,9 @@ module tlsrx_hash_schedule (
   assign next_1  = {mixed_1[30:0], mixed_1[31]};
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      window      <= {window[13:0], current};
-      early_terms <= early_sum + early_carry;
-      expanded    <= sha256 ? next_256 : next_1;
-    end
+    window      <= {window[13:0], current};
+    early_terms <= early_sum + early_carry;
+    expanded    <= sha256 ? next_256 : next_1;
   end
 
 endmodule
