@@ -418,9 +418,10 @@ def min_blocks(sha256):
     return -(-(mac_length(sha256) + 1) // BLOCK)
 
 
-def full_record(vectors, connection, group=0):
-    """A record of 16 KB of data, with a pad byte that fills the last block."""
-    pad = vectors.rng.choice([p for p in range(256) if (16384 + mac_length(connection.sha256) + 1 + p) % 16 == 0])
+def full_record(vectors, connection, group=0, shortest=False):
+    """A record of 16 KB of data, with a pad byte that fills the last block, the smallest such pad if asked."""
+    pads = [p for p in range(256) if (16384 + mac_length(connection.sha256) + 1 + p) % 16 == 0]
+    pad = pads[0] if shortest else vectors.rng.choice(pads)
     vectors.add(vectors.record(connection, d=16384, pad=pad), group=group)
 
 
@@ -430,10 +431,11 @@ def set_workload():
     for lane in range(4):
         connections.append((vectors.connection(0x0A10 + lane, True, True),
                             vectors.connection(0x1B20 + lane, True, True)))
+    # The smallest pad, as a sender would choose, so the lane period is that of the plain 16 KB record
     for index in range(3):
         for lane in range(4):
             first, second = connections[lane]
-            full_record(vectors, second if index == 1 else first)
+            full_record(vectors, second if index == 1 else first, shortest=True)
     return vectors
 
 

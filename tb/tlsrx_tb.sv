@@ -193,9 +193,24 @@ module tlsrx_tb;
     ring_cycle <= ring_cycle + 1;
   end
 
+  // Watchdog, armed once the run is known
+  bit     watchdog_armed = 1'b0;
+  longint watchdog_cycles = 0;
+
+  initial begin
+    wait (watchdog_armed);
+    #(watchdog_cycles * clk_period);
+    fail({$sformatf("watchdog after %0d cycles: %0d receive beats and %0d records taken, %0d statuses, ",
+                    watchdog_cycles, rx_taken, records_accepted, statuses_seen),
+          $sformatf("%0d requests, %0d refill beats queued, lane queues %0d %0d %0d %0d, ", manager_requests,
+                    response_queue.size(), lane_queue[0].size(), lane_queue[1].size(), lane_queue[2].size(),
+                    lane_queue[3].size()),
+          $sformatf("expected %0d %0d %0d %0d", expect_queue[0].size(), expect_queue[1].size(),
+                    expect_queue[2].size(), expect_queue[3].size())});
+  end
+
   // Main sequence
   initial begin
-    longint watchdog_cycles;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
@@ -209,18 +224,7 @@ module tlsrx_tb;
     end
     watchdog_cycles = run_watchdog_cycles(test_name);
     $display("tlsrx_tb: run %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period);
-    fork
-      begin
-        #(watchdog_cycles * clk_period);
-        fail({$sformatf("watchdog after %0d cycles: %0d receive beats and %0d records taken, %0d statuses, ",
-                        watchdog_cycles, rx_taken, records_accepted, statuses_seen),
-              $sformatf("%0d requests, %0d refill beats queued, lane queues %0d %0d %0d %0d, ", manager_requests,
-                        response_queue.size(), lane_queue[0].size(), lane_queue[1].size(), lane_queue[2].size(),
-                        lane_queue[3].size()),
-              $sformatf("expected %0d %0d %0d %0d", expect_queue[0].size(), expect_queue[1].size(),
-                        expect_queue[2].size(), expect_queue[3].size())});
-      end
-    join_none
+    watchdog_armed = 1'b1;
     load_vectors(run_vector_set(test_name));
     power_up();
     run_selected(test_name);

@@ -92,6 +92,61 @@ task automatic tap_reset_pulse(input real length_ns);
   jtag_trst_n = 1'b1;
 endtask
 
+// Reset pins changed from one process at given times from now, in time order. Overlapping pulses of several resets
+// are built from these events, and a record group can be queued at the moment rst_n rises.
+localparam int PIN_CORE_LOW = 0;
+localparam int PIN_CORE_HIGH = 1;
+localparam int PIN_RING_LOW = 2;
+localparam int PIN_RING_HIGH = 3;
+localparam int PIN_TAP_LOW = 4;
+localparam int PIN_TAP_HIGH = 5;
+
+real pin_time [$];
+int  pin_action [$];
+int  pin_group [$];
+
+task automatic pin_event(input real delay, input int action, input int group);
+  pin_time.push_back(delay);
+  pin_action.push_back(action);
+  pin_group.push_back(group);
+endtask
+
+task automatic run_pin_events();
+  real now_offset;
+  int next;
+  now_offset = 0.0;
+  while (pin_time.size() != 0) begin
+    next = 0;
+    foreach (pin_time[i]) begin
+      if (pin_time[i] < pin_time[next]) begin
+        next = i;
+      end
+    end
+    #(pin_time[next] - now_offset);
+    now_offset = pin_time[next];
+    case (pin_action[next])
+      PIN_CORE_LOW: rst_n = 1'b0;
+      PIN_CORE_HIGH: begin
+        rst_n = 1'b1;
+        if (pin_group[next] >= 0) begin
+          send_group(pin_group[next]);
+        end
+      end
+      PIN_RING_LOW: ring_rst_n = 1'b0;
+      PIN_RING_HIGH: ring_rst_n = 1'b1;
+      PIN_TAP_LOW: begin
+        jtag_tms = 1'b1;
+        jtag_trst_n = 1'b0;
+      end
+      PIN_TAP_HIGH: jtag_trst_n = 1'b1;
+      default: fail("unknown pin event");
+    endcase
+    pin_time.delete(next);
+    pin_action.delete(next);
+    pin_group.delete(next);
+  end
+endtask
+
 // Wait until the core has left reset in the bench's model of its synchronizer
 task automatic wait_core_live();
   while (!(core_sync1 && core_sync2)) begin

@@ -45,20 +45,10 @@ endtask
 
 // Power-up: all three resets low from time zero, released at their own times
 task automatic power_up();
-  fork
-    begin
-      #(clk_period * real'(random_range(0, 20, 40)) + 0.31);
-      rst_n = 1'b1;
-    end
-    begin
-      #(ring_period * real'(random_range(0, 5, 9)) + 0.77);
-      ring_rst_n = 1'b1;
-    end
-    begin
-      #(10.0 + real'(random_range(0, 0, 30)));
-      jtag_trst_n = 1'b1;
-    end
-  join
+  pin_event(clk_period * real'(random_range(0, 20, 40)) + 0.31, PIN_CORE_HIGH, -1);
+  pin_event(ring_period * real'(random_range(0, 5, 9)) + 0.77, PIN_RING_HIGH, -1);
+  pin_event(10.0 + real'(random_range(0, 0, 30)), PIN_TAP_HIGH, -1);
+  run_pin_events();
   wait_core_live();
   wait_ring_live();
   tap_idle();
@@ -170,16 +160,15 @@ task automatic sweep_step(input int record, input int offset);
   logic [31:0] command;
   command = {16'h0, record_conn[record][15:0]};
   @(posedge clk);
-  fork
-    begin
-      clocks(40);
+  for (int step = 0; step <= 40 || step <= offset; step++) begin
+    if (step == offset) begin
+      ring_push(ring_frame(1'b0, 1'b1, NODE, REG_INVALIDATE, command));
+    end
+    if (step == 40) begin
       send_record(record);
     end
-    begin
-      clocks(offset);
-      ring_write(REG_INVALIDATE, command);
-    end
-  join
+    @(posedge clk);
+  end
   ring_wait_clear(32'h1, 400, "invalidate sweep");
 endtask
 
@@ -329,6 +318,7 @@ task automatic random_reset_event(input int background, input int after);
   int core_cycles;
   int ring_cycles_low;
   real tap_ns;
+  real delay;
   send_group(background);
   clocks(random_range(0, 200, 2500));
   mask = random_range(0, 1, 7);
@@ -338,27 +328,22 @@ task automatic random_reset_event(input int background, input int after);
   $display("tlsrx_tb: reset event: core %0d cycles, ring %0d cycles, TAP %0d ns", mask[0] ? core_cycles : 0,
            mask[1] ? ring_cycles_low : 0, mask[2] ? int'(tap_ns) : 0);
   ring_read_burst(24);
-  fork
-    begin
-      if (mask[0]) begin
-        #(real'(random_range(0, 0, 30)));
-        core_reset_pulse(core_cycles);
-        send_group(after);
-      end
-    end
-    begin
-      if (mask[1]) begin
-        #(real'(random_range(0, 0, 30)));
-        ring_reset_pulse(ring_cycles_low);
-      end
-    end
-    begin
-      if (mask[2]) begin
-        #(real'(random_range(0, 0, 30)));
-        tap_reset_pulse(tap_ns);
-      end
-    end
-  join
+  if (mask[0]) begin
+    delay = real'(random_range(0, 0, 30)) + clk_period * real'(random_range(0, 5, 95)) / 100.0;
+    pin_event(delay, PIN_CORE_LOW, -1);
+    pin_event(delay + clk_period * real'(core_cycles), PIN_CORE_HIGH, after);
+  end
+  if (mask[1]) begin
+    delay = real'(random_range(0, 0, 30)) + ring_period * real'(random_range(0, 5, 95)) / 100.0;
+    pin_event(delay, PIN_RING_LOW, -1);
+    pin_event(delay + ring_period * real'(ring_cycles_low), PIN_RING_HIGH, -1);
+  end
+  if (mask[2]) begin
+    delay = real'(random_range(0, 0, 30));
+    pin_event(delay, PIN_TAP_LOW, -1);
+    pin_event(delay + tap_ns, PIN_TAP_HIGH, -1);
+  end
+  run_pin_events();
   if (!mask[0]) begin
     send_group(after);
   end
@@ -373,6 +358,7 @@ endtask
 
 task automatic run_resets();
   int resyncs;
+  real start;
 
   // Core reset alone, at its minimum length in mid-traffic, and the rest of the segment in flight afterwards
   send_finish_after_reset = 1'b1;
@@ -412,14 +398,14 @@ task automatic run_resets();
   // A long core reset: the ring and the TAP keep working and STATUS shows the reset
   send_group(16);
   clocks(random_range(0, 300, 1000));
-  fork
-    core_reset_pulse(1200);
-    begin
-      ring_clocks(30);
-      check_core_in_reset_bit(1'b1, "during a core reset");
-      tap_check_idcode("during a core reset");
-    end
-  join
+  #(clk_period * 0.4);
+  rst_n = 1'b0;
+  start = $realtime;
+  ring_clocks(30);
+  check_core_in_reset_bit(1'b1, "during a core reset");
+  tap_check_idcode("during a core reset");
+  #(1200.0 * clk_period - ($realtime - start));
+  rst_n = 1'b1;
   send_group(17);
   wait_traffic_done();
   check_core_in_reset_bit(1'b0, "after a core reset");
@@ -431,25 +417,13 @@ task automatic run_resets();
   ring_read_burst(16);
   @(posedge ring_clk);
   ring_clocks(3);
-  jtag_tms = 1'b1;
-  fork
-    begin
-      rst_n = 1'b0;
-      #(16.0 * clk_period);
-      rst_n = 1'b1;
-      send_group(5);
-    end
-    begin
-      ring_rst_n = 1'b0;
-      #(4.0 * ring_period);
-      ring_rst_n = 1'b1;
-    end
-    begin
-      jtag_trst_n = 1'b0;
-      #(10.0);
-      jtag_trst_n = 1'b1;
-    end
-  join
+  pin_event(0.0, PIN_CORE_LOW, -1);
+  pin_event(0.0, PIN_RING_LOW, -1);
+  pin_event(0.0, PIN_TAP_LOW, -1);
+  pin_event(16.0 * clk_period, PIN_CORE_HIGH, 5);
+  pin_event(4.0 * ring_period, PIN_RING_HIGH, -1);
+  pin_event(10.0, PIN_TAP_HIGH, -1);
+  run_pin_events();
   tap_after_reset("after all resets together");
   wait_traffic_done();
   ring_wait_clear(32'h3, 50, "busy bits after all resets");
