@@ -1,0 +1,272 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``tlsrx_tb``, which instantiates ``tlsrx_top`` as
+``dut`` and never looks inside it. It was written from the interface specification, the plan and the design review,
+and it takes every expected value from the reference model in ``model/``. The lanes are tested where they stand,
+inside the top. The unit testbenches of the AES core, the hash engine and the tail unit are described with those
+units.
+
+Reference model and vectors
+---------------------------
+
+The reference model builds TLS 1.2 CBC records of the four suites as a sender would: MAC over the sequence number,
+header and data, then padding, then CBC encryption under a random explicit IV. It cuts each record into receive
+segments of at most 64 blocks, with the copy of the last two ciphertext blocks in the first one, and decides the
+record as a lane must. It also builds bad records (a wrong tag, a wrong padding byte, a pad byte out of range) and
+the broken segment sequences of the protocol error cases. Every record is decided again by the model's own lane
+function before it is written, so each vector carries a verdict that the model has checked.
+
+``make vectors`` writes one vector set per run into tests/cases/records. A set holds the context row of each
+connection, and for each record a header word (connection, data length, verdict, suite, the sequence number it must
+take, the protocol errors it causes) followed by the receive beats that the sender sends. Record data is a byte
+pattern that the bench recomputes, so the expected plaintext is not stored. The committed sets take about 1.3 MB, and
+the workload's twelve 16 KB records take 440 kB of it.
+
+Testbench
+---------
+
+The bench plays every party at the ports. Each part runs on its own clock and drives the DUT with nonblocking
+assignments after the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Role
+     - Checks
+   * - Sender
+     - Sends each lane's records in order and interleaves lanes at segment boundaries, in round robin or at random,
+       with random gaps in some runs
+     - Counts the records and protocol errors that it caused
+   * - DMA
+     - Takes the egress stream, with random ``tx_ready`` stalls in some runs and forced stalls of 1,000 cycles
+     - Every header, data byte, byte count, zero fill, ``tx_first`` and ``tx_last`` of every segment, the order of
+       each lane's records, the verdict, suite bits and data length of each status, and the latency field
+   * - Context manager
+     - Answers requests in order with the row and the connection's next sequence number, applies write-backs,
+       answers resync with one ``cm_rsp_sync`` beat, with random stalls and gaps in some runs
+     - Resync first after every core reset, no fetch of a connection that the cache holds, no eviction without a
+       write-back, write-backs only of held connections and within the bounds below
+   * - Ring master
+     - Sends frames one a cycle at most
+     - Every frame leaves one ring cycle later, as a response for node 5 and unchanged otherwise. ID and unlisted
+       addresses read their fixed values
+   * - JTAG host
+     - Drives TMS and TDI after the falling edge and samples TDO at the next falling edge
+     - Instruction capture ``xx01``, IDCODE, BYPASS, MBIST status
+   * - Monitor
+     - Mirrors each domain's two-flop reset synchronizer
+     - No transfer on a core port while the core is in reset, no ring frame while the ring node is in reset, no
+       unknown control output after the first reset
+
+The latency field of every status must equal one fixed count for its MAC algorithm, across both AES key sizes, every
+pad length, tag result, record length and stall. The first good or bad record of each algorithm sets the count, and
+the count may not exceed 480 for SHA-256 or 590 for SHA-1.
+
+The bench cannot see when the cache hands out a sequence number, because a descriptor can wait in the receive queue
+before its lookup. A write-back of a connection must therefore lie between the number after the last of its records
+that has reached its status and the number after the last of its records offered on the receive stream, and never
+below the number the manager holds. A reused number shows as a write-back below that floor or as a bad MAC on a later
+record, whose vectors use the next number.
+
+After a core reset the bench forgets every record in flight and sends the next records on new connections, because
+the numbers handed out since the last write-back are lost. The counters are compared with the bench's own counts
+since the last core reset, after a ``SNAPSHOT``.
+
+Runs
+----
+
+A run is selected with ``+test=NAME`` and ``+seed=N``, and ``+period_ns`` sets the ``clk`` period (1.176 by default).
+``ring_clk`` runs at 5 ns and ``jtag_tck`` at 20 ns, with phases drawn from the seed. Every run has a watchdog and
+prints ``BENCH PASS`` as its last line when it passes, and ``BENCH FAIL`` with the reason and the cycle of the first
+fault otherwise. ``+verbose`` traces requests, records and egress headers. ``make bench`` builds the bench in
+Verilator and runs all twelve with their times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Design review
+     - Figures
+   * - ``workload``
+     - Three back-to-back 16 KB AES-256/SHA-256 records per lane in 1 KB segments, all four lanes fed together.
+       Each record has 16,384 bytes of data and the smallest pad, as a sender would choose
+     - DR-3, DR-12
+     - ``lane_record_cycles`` (the gap between a lane's second and third status, the largest of the four lanes),
+       ``rx_wait_cycles`` (cycles with a beat offered and ``rx_ready`` low), ``verdict_sha256_cycles``
+   * - ``suites``
+     - Every suite with pads 0, 15 and 255 at equal record length, each with a good and a bad tag. Bad padding bytes,
+       pads out of range by one and by far, empty data, and records of 18 and 19 blocks around the release boundary
+     - DR-2, DR-4
+     - ``verdict_sha1_cycles``, ``verdict_sha256_cycles``
+   * - ``short``
+     - On one connection of each suite, a 16 KB record, a 100-byte record, a close_notify alert and 20 minimum
+       records with varying pads. Two connections of different suites alternate on one lane
+     - DR-1, DR-3
+     -
+   * - ``stall``
+     - Random ``tx_ready``, receive and manager stalls, and ``tx_ready`` low for 1,000 cycles from the end of a
+       record's released data, around its verdict, four times. The latency field keeps its fixed count
+     - DR-2
+     -
+   * - ``cache``
+     - Misses and evictions on one set, an invalidate swept over 64 cycle offsets of a lookup that misses and its
+       refill and of a lookup that hits, an invalidate of another tag, a flush, and misses after it
+     - DR-9
+     -
+   * - ``protocol``
+     - A second first segment on a lane with an open record (from another connection and from the same one), a
+       segment of 65 blocks, a segment with more blocks than the record has left, a short last segment, a segment
+       of zero blocks, a continuation with no open record, and record lengths out of range. Each is followed by a
+       good record on the lane, and the counters are checked
+     - DR-12
+     -
+   * - ``resets``
+     - Each reset alone in mid-traffic at its minimum length, with an access in the first cycle after it. A core
+       reset in mid-segment with the rest of the segment sent after it, which the dispatcher must discard. A long
+       core reset with the ring and TAP in use and ``STATUS`` bit 3 read. All resets together with a snapshot in
+       flight. Five random resets of random set, length and phase from random traffic
+     - DR-6, DR-7
+     -
+   * - ``reset_sweep``
+     - A core reset after each of the eight refill beats in turn, once with the manager holding the rest of the row
+       and once with it offering beats into the reset, then a record on the same set and the first connection
+       again. Core resets landing while beats stream on the receive and egress ports. A core reset at each of 48
+       cycle offsets of a ring command's crossing, with the busy bits falling within 8 ring cycles after the core
+       leaves reset. A ring reset at each of 10 ring cycles of a crossing
+     - DR-6, DR-7
+     -
+   * - ``ring``
+     - Every register read and written, unlisted addresses, frames for other nodes and responses passing, the
+       snapshot holding until the next ``SNAPSHOT``, ``STATUS`` idle and busy, dispatch disabled and enabled
+     -
+     -
+   * - ``mbist``
+     - IDCODE, BYPASS and an unused instruction, a start refused during a 16 KB record, a start refused with the
+       core idle but entries still cached, then a flush and a start that runs to pass. A descriptor waits during
+       the run and its lookup marks the end
+     - DR-8
+     - ``mbist_cycles`` (from the start's Update-DR to that lookup, so a few cycles over the run itself)
+   * - ``mbist_fault``
+     - MBIST with a stuck-at bit in one SRAM model. Pass must be 0 and the fail map must name exactly that macro,
+       given to the bench as ``+fault_map_bit``
+     - DR-8
+     -
+   * - ``cache_cases``
+     - The directed cases of the context cache specification, each counterexample of its models, every sweep value
+       run from a fresh start (102 case runs)
+     - DR-6, DR-9
+     -
+
+The fault run takes ``+sram_fault=u_lane2.u_plain_hi.u_ram +sram_fault_addr=77 +sram_fault_bit=13
++sram_fault_value=1 +fault_map_bit=11`` in ``make bench``, lane 2's fourth SRAM. With the fault in context SRAM 3
+(``u_ctx_cache.u_ctx3.u_ram`` and bit 19) it passes as well.
+
+The directed cache cases are written by hand in a small language of timed port events, described at the top of each
+file. ``make vectors`` compiles them with the model into step words, expanding the sweeps, and gives each connection
+one short record for every number it may need. The bench carries out the steps and keeps the log of port events
+that they wait on.
+
+Results
+-------
+
+These are the figures and times of one pass with seed 1 at 1.176 ns, on the RTL of this commit. The times are wall
+clock on the shared machine, including the start of the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk`` cycles
+     - Verilator, s
+     - Four-state simulator, s
+     - Figures
+   * - ``workload``
+     - 51,400
+     - 0.7
+     - 1.4
+     - ``lane_record_cycles`` 16,791, ``verdict_sha256_cycles`` 475
+   * - ``suites``
+     - 9,800
+     - 0.2
+     - 0.7
+     - ``verdict_sha1_cycles`` 587, ``verdict_sha256_cycles`` 475
+   * - ``short``
+     - 40,300
+     - 0.7
+     - 1.3
+     -
+   * - ``stall``
+     - 14,700
+     - 0.2
+     - 0.6
+     -
+   * - ``cache``
+     - 41,100
+     - 0.5
+     - 1.4
+     -
+   * - ``protocol``
+     - 11,200
+     - 0.2
+     - 0.9
+     -
+   * - ``resets``
+     - 38,300
+     - 0.6
+     - 1.4
+     -
+   * - ``reset_sweep``
+     - 35,900
+     - 0.5
+     - 1.2
+     -
+   * - ``ring``
+     - 5,800
+     - 0.1
+     - 0.6
+     -
+   * - ``mbist``
+     - 25,600
+     - 0.4
+     - 0.9
+     - ``mbist_cycles`` 2,592
+   * - ``mbist_fault``
+     - 3,900
+     - 0.1
+     - 0.7
+     -
+   * - ``cache_cases``
+     - 246,500
+     - 4.4
+     - 2.6
+     -
+
+All twelve runs pass in both simulators, and in Verilator also on seeds 2 and 3 and with random initial values. The
+whole set takes about 9 s in Verilator. The lane period of 16,791 cycles is that of one hash engine, which is what
+the RTL's ``HASH_ENGINES`` is set to, and it is over the 16,700 of the two-engine target that the sign-off limits
+hold. With pads drawn at random up to 255, which lengthen a record by up to 14 blocks, the period was 16,986.
+
+Each check was seen to fail on a bad input. A copy of the RTL with the sequence number no longer incremented failed
+``cache`` and ``short``, one with the padding check taken out of the verdict failed ``suites``, one without the reset
+gate on ``rx_ready`` or on ``tx_valid`` failed ``reset_sweep``, one that let MBIST start with entries cached failed
+``mbist``, and one with a wrong IDCODE failed ``mbist`` and ``resets``. A vector set with one good record marked bad
+failed ``suites``, a fault run told the wrong macro failed, and cache cases with an altered expected number, request,
+busy bit, manager number or quiet window failed ``cache_cases``.
+
+Reading of the specification
+----------------------------
+
+Two points of the interface specification were read as follows. The receive port holds a small queue, so with dispatch
+disabled or MBIST running up to three beats may still be taken, and the checks ask instead that no record is looked
+up or finishes. The verdict count is fixed per MAC algorithm, so records of both AES key sizes must give the same
+count.
+
+Not covered
+-----------
+
+The bench cannot set ``HASH_ENGINES``, so DR-1 runs at the parameter's value in the RTL only. The four-state check of
+the reset with TCK stopped and the SRAM models at X belongs to the project's own four-state script. Scan is not
+exercised here.
