@@ -141,10 +141,19 @@ path.
 Sharing of the S-boxes
 ----------------------
 
-The forward and backward key steps use the same four S-boxes, and the register that marks a preparation in
-progress selects between them. This is safe because the two never run at once, since ``start`` and ``key_start`` are
-accepted only while ``busy`` is low and never together. Two assertions in the RTL check both rules in simulation.
-The lane issues ``key_start`` only when ``busy`` is low, and no ``start`` before ``key_done``.
+The forward and backward key steps use the same four S-boxes. This is safe because the two never run at once, since
+``start`` and ``key_start`` are accepted only while ``busy`` is low and never together. Two assertions in the RTL
+check both rules in simulation. The lane issues ``key_start`` only when ``busy`` is low, and no ``start`` before
+``key_done``.
+
+In a busy cycle the S-box word comes from a register, ``sbox_word``, which the cycle before loads with the word that
+the next step needs. During a preparation that is the top word of the round key being made, so the register takes
+it from the same forward step that makes the key. During decryption the word of the next backward step is an XOR of
+words of the current key, for AES-128 ``w[4r-5] = w[4r+3] xor w[4r+1]``, and needs no S-box. A ``key_start``
+loads the top word of the new cipher key. In idle and start cycles the S-boxes read ``round_key_last`` and
+``aes256`` as described above. A register that is high in exactly the busy cycles selects between the two, so
+neither the wide select between ``round_key`` and ``round_key_last`` nor the preparation flag lies in front of the
+S-boxes.
 
 Reset
 -----
@@ -158,10 +167,10 @@ Timing and size
 ---------------
 
 The longest paths of one cycle are the round (state register, InvSubBytes, AddRoundKey, InvMixColumns, the register
-enable) and the key step (the source select, SubWord, Rcon and the XOR of the new word). Both are near 20 cell
-levels. The core was synthesized alone against the ASAP7 SS libraries (0.63 V, 100 C, RVT), with 150 ps input and
-300 ps output delay and 35 ps setup uncertainty. The figures rest on the synthesis estimate of wires and clock tree,
-without a layout.
+enable) and the key step (the S-box word select, SubWord, Rcon and the XOR of the new word). Both are near 20 cell
+levels. The core was synthesized alone against the ASAP7 SS libraries (0.63 V, 100 C) with the synthesis tool's own
+clock of 1,176 ps, which puts every input and output at a fifth of the period. The speed builds seek their own period.
+The figures rest on the synthesis estimate of wires and clock tree, without a layout.
 
 .. list-table::
    :header-rows: 1
@@ -171,21 +180,28 @@ without a layout.
      - Registers
      - Area (um2)
      - Result
-   * - At 1,176 ps, area recovered
-     - 10,282
-     - 649
-     - 1,179
-     - met, worst path 5 ps inside the period
-   * - For speed
-     - 12,451
-     - 649
-     - 1,415
-     - least period 843 ps
+   * - At 1,176 ps, area recovered, RVT and LVT
+     - 10,504
+     - 682
+     - 1,204
+     - met, worst path 4 ps inside the period
+   * - For speed, RVT and LVT
+     - 12,235
+     - 682
+     - 1,392
+     - least period 607 ps
+   * - For speed, RVT only
+     - 11,738
+     - 682
+     - 1,354
+     - least period 816 ps
 
-The least period leaves 333 ps (28%) of margin at 1,176 ps. Synthesis spends the spare time on area at the real
-clock, which is why the first build has almost no slack left. The ports ``aes256`` and ``round_key_last`` lead through
-the start-cycle key step into the key registers. With their input delay raised to 300 ps the core still met
-1,176 ps, in 1% more area, so a slot select in front of them is affordable.
+Synthesis spends the spare time on area at the real clock, which is why the first build has almost no slack left.
+The worst path of the speed builds is the key step from the S-box word select into the forward schedule. Before the
+S-box word became a register, the same speed build of the core (RVT and LVT) reached 717 ps, with its worst path from
+the decryption flag through the key source select and the S-boxes into the schedule. The ports ``aes256`` and
+``round_key_last`` still lead through the start-cycle key step into the key registers, so the lane drives them from
+registers.
 
 The S-boxes are tables of 256 entries, written by a generator from the FIPS-197 S-box. A composite-field inverse
 S-box over GF((2^4)^2) was compared with them. Alone between registers and built for speed, the table reached a

@@ -65,10 +65,11 @@ Cycle 0 is the cycle in which ``start`` is high, and ``B`` is 65 for SHA-256 and
    * - Cycle
      - What happens
    * - 0
-     - The chaining value is loaded into the working and chain registers. The partial sum of round 0 is formed from
-       ``state_in``, ``K[0]`` and word 0
+     - The chaining value is loaded into the working and chain registers, and its ``h`` (SHA-1 ``e``) into the feed
+       registers. The partial sum of round 0 is formed from ``K[0]`` and word 0 alone
    * - 1 to 15
-     - Round ``t - 1`` runs and word ``t`` enters the partial sum of round ``t``
+     - Round ``t - 1`` runs and word ``t`` enters the partial sum of round ``t``. Round 0 takes ``h`` from the feed
+       registers as one more term
    * - 16 to ``B - 1``
      - Round ``t - 1`` runs on words that the schedule expanded in the cycle before
    * - ``B - 1``
@@ -91,22 +92,31 @@ In SHA-256 the value of ``h`` in round ``t`` is the value of ``g`` in round ``t 
 
 and registers it as ``partial``. Round ``t`` is then
 
-   ``a' = p + Σ1(e) + Ch(e, f, g) + Σ0(a) + Maj(a, b, c)``
+   ``a' = p + Σ1(e) + Ch(e, f, g) + Σ0(a) + Maj(a, b, c) + x``
 
-   ``e' = p + Σ1(e) + Ch(e, f, g) + d``
+   ``e' = p + Σ1(e) + Ch(e, f, g) + d + y``
 
-with the other words shifting as usual. In SHA-1 ``e`` of round ``t`` is ``d`` of round ``t - 1``, so
-``p = d + K[t] + W[t]`` and ``a' = p + ROTL5(a) + f_t(b, c, d)``, where ``e' = d`` and ``c' = ROTL30(b)``.
+with the other words shifting as usual. The feed terms ``x`` and ``y`` are zero in every round but the first and the
+last. In SHA-1 ``e`` of round ``t`` is ``d`` of round ``t - 1``, so ``p = d + K[t] + W[t]`` and
+``a' = p + ROTL5(a) + f_t(b, c, d) + x``, where ``c' = ROTL30(b)``.
 
 Each of ``a'`` and ``e'`` is built as a carry-save tree of 3:2 compressors, three levels deep, and one 32-bit
 carry-propagate adder. The suites share the tree for ``a'``. In SHA-1 mode the ``Σ0`` and ``Maj`` terms are zero and
-the places of ``Σ1`` and ``Ch`` carry ``ROTL5(a)`` and ``f_t``. The ``e'`` tree takes the first compressor's outputs
-in SHA-256 mode and zeros in SHA-1 mode, so it gives ``d`` alone there.
+the places of ``Σ1`` and ``Ch`` carry ``ROTL5(a)`` and ``f_t``. A one-hot register, set with the round count, picks
+``Ch`` of SHA-256 or the SHA-1 function of the quarter, so no encoded select lies in front of the tree. The ``e'``
+tree is not switched off in SHA-1 mode. A SHA-1 round never reads ``e``, because the next ``e`` enters through
+``p``, so the ``e`` register carries meaningless values through a SHA-1 block.
 
-The last round adds the chaining value. ``H0`` and ``H4`` enter the two trees as one more term, which keeps them at
-three levels. The other words get a 32-bit adder each, which only works in the last round and is off the critical
-path. The working registers thus hold the result from the done cycle on, and no cycle is spent on the feed-forward
-beyond the precompute cycle at the start.
+The start cycle has no ``g`` to add, since ``state_in`` only arrives in that cycle and would put the chaining value's
+multiplexers in front of the adder. It registers ``p = K[0] + W[0]``, and round 0 takes ``h`` (SHA-1 ``e``) of the
+chaining value as the feed terms ``x`` and ``y``. The last round takes ``H0`` and ``H4`` as ``x`` and ``y``. The feed
+terms are registers, loaded a cycle ahead, so the trees stay three levels deep and no select reaches them.
+
+The other words of the result are formed in the chain registers. In the last round each of them gets the matching
+word of the chaining value added by its own 32-bit adder, which works from registers and is off the critical path.
+SHA-1 also forms word 4 there, as ``d + H4``. ``state_out`` takes words 0 and 4 from the working registers (SHA-1
+word 4 from the chain registers) and the rest from the chain registers, so it holds the result from the done cycle
+on, and no cycle is spent on the feed-forward.
 
 Message schedule
 ----------------
@@ -120,9 +130,14 @@ round ``t``, ``window[k]`` holds ``W[t - 1 - k]``, and the schedule computes ``W
 
 The current word is ``word`` in cycles 0 to 15 and ``expanded`` from cycle 16 on, and it is shifted into the window
 every cycle. The expansion adder ends in a register, so it never lies in series with the round or the precompute.
+For SHA-256 the three terms that do not depend on ``W[t - 1]`` are added a cycle earlier still, into
+``early_terms``, so the expansion itself is ``σ1`` and one adder.
 
-The round constants are ROM logic, indexed by the next cycle's round count and registered, so ``p`` takes them
-from a register. In the start cycle ``K[0]`` of the suite on ``sha256`` is used directly.
+The round constants are ROM logic, indexed by the round count plus one and registered, so ``p`` takes them from a
+register. The round count is zero whenever the engine is not busy, so the same index serves a start cycle. There
+``K[0]`` of the suite on ``sha256`` is used directly. The precompute picks its start terms with ``busy`` and not with
+``start``, which is allowed because a start only comes while ``busy`` is low. ``start`` therefore only enables
+registers.
 
 Registers
 ---------
@@ -135,13 +150,18 @@ Registers
      - Reset
      - Contents
    * - ``working``
-     - 256
+     - 224
      - no
-     - ``a`` to ``h`` (SHA-1 ``a`` to ``e``), then the result
+     - ``a`` to ``g`` (SHA-1 ``a`` to ``d``), then words 0 and 4 of the SHA-256 result and word 0 of SHA-1. No round
+       reads ``h``, since the precompute takes it from ``g`` a cycle earlier
    * - ``chain``
      - 256
      - no
-     - chaining value of the block, for the feed-forward
+     - chaining value of the block, then the other words of the result
+   * - ``feed_a``, ``feed_e``
+     - 64
+     - no
+     - feed terms ``x`` and ``y`` of the running round
    * - ``partial``
      - 32
      - no
@@ -150,14 +170,16 @@ Registers
      - 32
      - no
      - ``K`` of the next partial sum
-   * - ``window``, ``expanded``
-     - 480, 32
+   * - ``window``, ``early_terms``, ``expanded``
+     - 480, 32, 32
      - no
      - message schedule
-   * - ``mode_256``, ``round``, ``busy``, ``done``, ``last``, ``expand``, ``quarter``
-     - 14
+   * - ``mode_256``, ``mode_copy``, ``round``, ``busy``, ``busy_copy``, ``done``, ``last``, ``expand``,
+       ``logic_select``
+     - 21
      - yes
-     - suite, round count, status and the SHA-1 function of the running round
+     - suite and four copies of it for the round's and the precompute's selects, round count, status with a copy of
+       ``busy`` for the precompute, and the logic function of the running round
 
 Worked example
 --------------
@@ -173,7 +195,7 @@ zero and word 15 as ``00000018``.
      - ``partial`` after the cycle
      - ``a`` and ``e`` after the cycle
    * - 0
-     - ``5be0cd19 + 428a2f98 + 61626380 = ffcd6031``
+     - ``428a2f98 + 61626380 = a3ec9318``, and ``5be0cd19`` in the feed registers
      - ``6a09e667`` and ``510e527f`` (loaded)
    * - 1
      - ``1f83d9ab + 71374491 + 0 = 90bb1e3c``
@@ -208,13 +230,17 @@ drives noise on every input in the cycles where it must be ignored, and checks `
      - 206 passed, 2 failed (that block and the held-result check after it)
    * - an engine whose last SHA-256 round comes one cycle late
      - fails from the first vector on ``done``'s cycle and the result
+   * - an engine whose SHA-1 first round takes ``H7`` in place of ``H4``
+     - fails
+   * - an engine whose SHA-1 word 4 adds ``c`` in place of ``d``
+     - fails
 
 Synthesis
 ---------
 
-The engine was synthesized alone against the ASAP7 slow corner (SS, 0.63 V, 100 C) at 1,176 ps with 35 ps of
-uncertainty, 300 ps of input delay on ``state_in``, ``word`` and ``sha256`` and 200 ps on the rest. The figures rest
-on the synthesis estimate of wires and clock tree, before any layout.
+The engine was synthesized alone against the ASAP7 slow corner (SS, 0.63 V, 100 C) with the synthesis tool's own
+clock of 1,176 ps, which puts every input and output at a fifth of the period. The speed builds seek their own period.
+The figures rest on the synthesis estimate of wires and clock tree, before any layout.
 
 .. list-table::
    :header-rows: 1
@@ -224,23 +250,23 @@ on the synthesis estimate of wires and clock tree, before any layout.
      - Registers
      - Timing
    * - area for the clock, RVT and LVT
-     - 6,275
-     - 1,102
+     - 6,088
+     - 1,171
      - 1,176 ps met
    * - area for the clock, RVT only
-     - 6,523
-     - 1,102
+     - 6,346
+     - 1,171
      - 1,176 ps met
    * - speed, RVT and LVT
-     - 8,307
-     - 1,102
-     - 614 ps reached
+     - 7,947
+     - 1,171
+     - 599 ps reached
    * - speed, RVT only
-     - 8,586
-     - 1,102
-     - 816 ps reached
+     - 8,022
+     - 1,171
+     - 789 ps reached
 
-The worst path of the speed builds is the round itself, from ``e`` through ``Σ1``, the tree and the adder back to
-``e``. It is 18 cells deep, inside the budget of 25 to 30 levels a cycle. With one engine and the tail unit together
-the worst path runs from the tail's counters through its word multiplexer into ``partial``, and the pair reaches
-635 ps (RVT and LVT).
+The worst path of the speed builds is the round itself, from the suite select of the ``Σ1`` term through the tree
+and the adder back to ``e``. The engine before its feed terms, logic select and start sums were moved into registers
+reached 624 ps in the same speed build. In the lane the engine's paths are covered by the lane's synthesis, which the
+lane document reports.

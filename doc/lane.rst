@@ -239,7 +239,7 @@ back whenever the plaintext is there. Block ``b`` needs plaintext blocks up to `
 to ``4 c0 - 1``. A record with ``c0 <= 0`` has no bulk.
 
 The first block starts from the slot's inner state and every later one from the engine's own result. Each 32-bit word
-of that choice has its own select register, because the engine adds a state word in its start cycle. The result of
+of that choice has its own select register, so that no select drives the whole 256-bit input. The result of
 block ``c0 - 1`` stays on the engine's output until the tail unit takes it at its start. The bulk does not start a
 block while a released record waits for its tail to start, and with one engine not before the verdict.
 
@@ -455,13 +455,45 @@ and in the four-state simulator.
      -
    * - cells, synthesis estimate at SS
      - 43,800
-     - 37,500
+     - 37,600
      - 52,000 ceiling
    * - registers, synthesis estimate
-     - 7,865
-     - 6,771
+     - 8,049
+     - 6,884
      -
 
 The cell counts rest on the synthesis tool's layout estimate with the SRAMs as black boxes, and both variants meet
-the 1,176 ps clock by that estimate. Of the 43,800 cells with two engines, the AES core takes about 10,300, each hash
-engine 6,300, the tail unit 4,800 and the slots 7,200. Layout has not been run on the lane.
+the 1,176 ps clock by that estimate. Synthesized alone, the AES core takes about 10,500 cells, a hash engine 6,100
+and the tail unit 4,900. Layout has not been run on the lane.
+
+Timing at synthesis
+-------------------
+
+The synthesis report times the lane's netlist at SS with wires by fan-out, before any buffering, and with the
+constraints' 5% OCV derate, which the synthesis estimate leaves out. Synthesis trades time for area on every path
+until its own estimate just meets the clock, so a path that it can make smaller ends about the derate, some 55 ps,
+below the period in the report, and further below where it drives a wide net. The RTL therefore keeps wide selects
+and adders of the start cycles off the long paths: the hash engine takes its start terms, feed terms and logic
+function from registers, the tail unit decides the engine's start and selects a cycle ahead, and the AES key
+S-boxes take a registered word in busy cycles. The table gives the worst paths of the last runs, with the estimate
+aimed at the period as the flow's synthesis does, and with it told the derate and aimed at less than the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis aimed at
+     - One engine
+     - Two engines
+   * - 1,176 ps, no derate
+     - -54 ps, AES key S-box select into the key schedule
+     - -33 ps, message schedule of the second engine
+   * - 93% of 1,176 ps, 5% derate
+     - +54 ps, the same AES path, then +72 ps in the hash round
+     - -16 ps, ``out_ready`` into the port register, then +84 ps
+   * - 90% of 1,176 ps, 5% derate
+     - +61 ps, the bulk feeder's record start
+     - +70 ps, the hash round
+
+The paths under +80 ps in the aimed runs drive wide nets that the report leaves unbuffered. ``out_ready`` reaches the
+65 load enables of the port register, and each input bit of the key S-boxes drives over 100 gates, so their figures
+move by some 60 ps from one run to the next of nearly the same RTL. The aimed runs cost under 1% in cells.

@@ -198,11 +198,19 @@ The outer block is the inner digest (8 words with SHA-256, 5 with SHA-1), then `
 build of its word 1 take the engine's result directly in that cycle when candidate 5 was final, since the saved
 register only holds it from the next cycle.
 
+Everything the unit gives the engine at a start comes from registers or through one AND-OR level whose selects are
+registers. The cycle before a slot's first beat decides ``hash_start``, the select and compare events, the select of
+the outer block's word 0, and the four one-hot selects of ``hash_state_in`` (``outer_state``, ``inner_state``, the
+saved state or the engine's result). The candidate's block index cannot change in that cycle, so the selects match
+the ones of the start cycle.
+
 MAC and padding
 ---------------
 
 The received MAC is plaintext ``[d, d + maclen)``. The unit reads the three blocks from ``floor(d / 16)`` into a
-window of 47 bytes and shifts it down by ``d mod 16`` bytes, so MAC byte ``i`` lands in window byte ``i``. The
+window of 47 bytes and shifts it down by ``d mod 16`` bytes, so MAC byte ``i`` lands in window byte ``i``. The shift
+enable is a register decided on the beat before, so ``d`` never reaches the window's 376 load enables in the same
+cycle. The
 computed tag byte ``i`` is byte ``3 - i mod 4`` of result word ``floor(i / 4)``. The compare is the OR of the XORs of
 the ``maclen`` byte pairs, taken in the outer hash's done cycle.
 
@@ -281,9 +289,10 @@ bulk state as the lane does. There are 577 records, in each suite:
 Synthesis
 ---------
 
-The figures come from synthesis at the ASAP7 slow corner (SS, 0.63 V, 100 C) at 1,176 ps with 35 ps of
-uncertainty, before any layout. Inputs had 300 ps of delay (450 ps on ``read_data``, 150 ps on the engine's outputs)
-and the engine port outputs 650 ps of output delay, which leaves the engine's precompute adder its time.
+The figures come from synthesis at the ASAP7 slow corner (SS, 0.63 V, 100 C) with the synthesis tool's own clock of
+1,176 ps, which puts every input and output at a fifth of the period, before any layout. The speed builds seek their
+own period. For the builds with an engine, a wrapper outside the repository joins the unit to one
+``tlsrx_hash_core``.
 
 .. list-table::
    :header-rows: 1
@@ -293,24 +302,25 @@ and the engine port outputs 650 ps of output delay, which leaves the engine's pr
      - Registers
      - Timing
    * - tail unit alone, area for the clock, RVT and LVT
-     - 4,576
-     - 842
+     - 4,862
+     - 851
      - 1,176 ps met
    * - tail unit with one engine, area for the clock, RVT and LVT
-     - 10,554
-     - 1,943
+     - 10,745
+     - 2,021
      - 1,176 ps met
    * - tail unit with one engine, speed, RVT and LVT
-     - 13,246
-     - 1,943
-     - 635 ps reached
+     - 13,190
+     - 2,021
+     - 594 ps reached
    * - tail unit with one engine, speed, RVT only
-     - 13,259
-     - 1,943
-     - 825 ps reached
+     - 12,942
+     - 2,021
+     - 793 ps reached
 
 Most of the unit's logic is wide multiplexing: the engine's chaining input (256 bits from four sources), the saved
-state, the 47-byte MAC window and the tag compare.
+state, the 47-byte MAC window and the tag compare. Before its engine selects and MAC shift enable became registers,
+the unit with one engine reached 604 ps and 802 ps in the same two speed builds.
 
 Integration
 -----------
@@ -319,5 +329,5 @@ Integration
   until ``done``.
 * ``hash_state_in`` and ``hash_word`` depend combinationally on ``hash_state_out`` in the done cycles of the
   candidates, so the lane's path from the engine's result through its engine multiplexer back to the engine's input
-  carries one multiplexer level of the tail.
+  carries one AND-OR level of the tail, with registered selects. ``hash_start`` is a register.
 * ``read_request`` and ``read_block`` depend combinationally on ``start`` in the start cycle.
