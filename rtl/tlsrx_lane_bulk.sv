@@ -237,7 +237,7 @@ module tlsrx_lane_bulk (
     end
   end
 
-  // The engine adds a state word in its start cycle, so each word's select has a register of its own
+  // Each state word's select has a register of its own, so that no select drives all 256 bits
   assign hash_sha256 = slot_sha256;
 
   for (genvar j = 0; j < 8; j++) begin : g_state_word
