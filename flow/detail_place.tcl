@@ -1,19 +1,22 @@
-# Global and detailed placement with port buffers and electrical repair, then the stage checks
+# Port buffers, electrical repair and detailed placement, then the stage checks. The input is the globally placed
+# database, or the stage that FLOW_DETAIL_FROM names after it.
 
 source flow/setup.tcl
 source flow/$level/settings.tcl
-load_design $results/3_scan.odb
+set start 4_global
+if {[info exists ::env(FLOW_DETAIL_FROM)] && $::env(FLOW_DETAIL_FROM) ne ""} {
+    set start $::env(FLOW_DETAIL_FROM)
+}
+load_design $results/$start.odb
 set_routing_layers -signal $signal_layers
 read_mode_constraints func
 
-# Global placement, timing- and routability-driven, from the scan netlist
-global_placement -timing_driven -routability_driven -density $placement_density
-save_stage 4_global
-
-# Port buffers and electrical repair, then legal sites
+# Port buffers and repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# Legal sites
 detailed_placement
 optimize_mirroring
 check_placement -verbose
