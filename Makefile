@@ -60,9 +60,11 @@ $(LANE)/2_power.odb: $(LANE)/1_floorplan.odb flow/tlsrx_lane/power.tcl
 	$(call LANE_STAGE,flow/tlsrx_lane/power.tcl,$(LANE)/logs/2_power.log)
 $(LANE)/3_scan.odb: $(LANE)/2_power.odb flow/scan_swap.tcl
 	$(call LANE_STAGE,flow/scan_swap.tcl,$(LANE)/logs/3_scan.log)
-$(LANE)/placed.def: $(LANE)/3_scan.odb flow/place.tcl constraints/tlsrx_lane.sdc
-	$(call LANE_STAGE,flow/place.tcl,$(LANE)/logs/4_place.log)
-	@grep -h "^Check:" $(LANE)/logs/4_place.log
+$(LANE)/4_global.odb: $(LANE)/3_scan.odb flow/global_place.tcl constraints/tlsrx_lane.sdc
+	$(call LANE_STAGE,flow/global_place.tcl,$(LANE)/logs/4_global.log)
+$(LANE)/placed.def: $(LANE)/4_global.odb flow/detail_place.tcl constraints/tlsrx_lane.sdc
+	$(call LANE_STAGE,flow/detail_place.tcl,$(LANE)/logs/5_placed.log)
+	@grep -h "^Check:" $(LANE)/logs/5_placed.log
 $(LANE)/tlsrx_lane.lef: $(LANE)/placed.def flow/abstract.tcl
 	for corner in SS TT FF; do \
 	    FLOW_CORNER=$$corner $(call LANE_STAGE,flow/abstract.tcl,$(LANE)/logs/abstract_$$corner.log); \
@@ -90,9 +92,11 @@ $(TOP)/2_power.odb: $(TOP)/1_floorplan.odb flow/tlsrx_top/power.tcl
 	$(call TOP_STAGE,flow/tlsrx_top/power.tcl,$(TOP)/logs/2_power.log)
 $(TOP)/3_scan.odb: $(TOP)/2_power.odb flow/scan_swap.tcl
 	$(call TOP_STAGE,flow/scan_swap.tcl,$(TOP)/logs/3_scan.log)
-$(TOP)/placed.def: $(TOP)/3_scan.odb flow/place.tcl constraints/tlsrx_top.sdc
-	$(call TOP_STAGE,flow/place.tcl,$(TOP)/logs/4_place.log)
-	@grep -h "^Check:" $(TOP)/logs/4_place.log
+$(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/global_place.tcl constraints/tlsrx_top.sdc
+	$(call TOP_STAGE,flow/global_place.tcl,$(TOP)/logs/4_global.log)
+$(TOP)/placed.def: $(TOP)/4_global.odb flow/detail_place.tcl constraints/tlsrx_top.sdc
+	$(call TOP_STAGE,flow/detail_place.tcl,$(TOP)/logs/5_placed.log)
+	@grep -h "^Check:" $(TOP)/logs/5_placed.log
 
 # Worst paths, cells and utilization at placement, in func and mbist
 reports: $(LANE)/placed.def $(TOP)/placed.def
