@@ -31,7 +31,7 @@ longint unsigned conn_floor [int];
 longint unsigned conn_ceiling [int];
 
 // Cycle at which each record's last beat was taken
-longint record_sent_cycle [MAX_RECORDS];
+longint record_sent_cycle [MAX_RECORDS] = '{default: -1};
 
 
 task automatic raise_bound(ref longint unsigned bound [int], input int conn, input longint unsigned value);

@@ -127,6 +127,8 @@ endtask
 task automatic run_stall();
   int windows;
   int seen;
+  int held;
+  longint window_end [$];
   tx_stall_percent = 30;
   send_gap_percent = 15;
   send_random_lane = 1'b1;
@@ -143,12 +145,26 @@ task automatic run_stall();
       tx_force_low = 1'b1;
       clocks(1000);
       tx_force_low = 1'b0;
+      window_end.push_back(cycle);
       windows++;
     end
   end
   wait_traffic_done();
   if (windows < 4) begin
     fail($sformatf("only %0d stall windows", windows));
+  end
+
+  // Every window lies between some record's last receive beat and its status
+  foreach (window_end[w]) begin
+    held = 0;
+    for (int r = 0; r < record_total; r++) begin
+      if (record_sent_cycle[r] < window_end[w] && record_status_cycle[r] > window_end[w] - 1000) begin
+        held++;
+      end
+    end
+    if (held == 0) begin
+      fail($sformatf("stall window %0d covered no record between its end and its status", w));
+    end
   end
   print_latency_figures();
   ring_check_counters();
