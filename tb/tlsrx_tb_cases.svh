@@ -19,11 +19,7 @@ localparam int ACTION_EXPECT = 8;
 
 localparam longint CASE_WAIT_LIMIT = 20000;
 
-// Cases and their steps
-logic [127:0] case_steps [$];
-int           case_first_step [$];
-logic [127:0] case_label [$];
-int           case_value [$];
+// Records of each connection by their number's distance from the row's number
 int           case_record [longint];
 
 // Records of the case in the order they were offered

@@ -43,6 +43,12 @@ longint      record_status_cycle [MAX_RECORDS];
 
 logic [1023:0] context_row [int];
 
+// Directed cache cases and their steps
+logic [127:0] case_steps [$];
+int           case_first_step [$];
+logic [127:0] case_label [$];
+int           case_value [$];
+
 // Connections whose records may or may not take a sequence number, and the protocol errors the records cause
 bit            loose_conn [int];
 int            expected_protocol_errors = 0;
