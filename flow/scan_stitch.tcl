@@ -21,7 +21,7 @@ set second_stage_names {q rst_n_out}
 # Sinks on one scan_en buffer at most
 set scan_enable_fanout 20
 
-# Netlist helpers
+# Netlist access
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
