@@ -1,13 +1,6 @@
 #!/bin/sh
-# Proves a layout netlist of one level equal to its RTL in two steps. gatesyn writes the word-level reference and
-# eqcheck proves the synthesized netlist against it, guided by the synthesis stages. eqcheck then proves the layout
-# netlist against the synthesized one register by register. Scan is held off (scan_en low) in both.
-#
+# Equivalence of a layout netlist with the RTL, through the synthesized netlist
 #   tools/equiv.sh LEVEL SYNTH_NETLIST LAYOUT_NETLIST FOLDER "RTL FILES" "LIBERTY FILES"
-#
-# eqcheck refuses paths through a symbolic link and inputs in its working folder, so each job runs in the real
-# folder with its inputs in in/ below it. The lane has one clock, so the second job leaves out the rule on pulses
-# between clock domains.
 set -eu
 
 level=$1
@@ -20,6 +13,8 @@ threads=${THREADS:-4}
 wall=${EQUIV_WALL:-1800}
 clocks=${EQUIV_CLOCKS:-clk}
 
+# eqcheck refuses paths through a symbolic link and inputs in its working folder, so each job runs in the real
+# folder with its inputs in in/ below it
 mkdir -p "$folder"
 work=$(realpath "$folder")
 rm -rf "$work/in" "$work/rtl" "$work/layout"
@@ -37,7 +32,7 @@ for box in ${EQUIV_BLACKBOXES:-}; do
     boxes="$boxes --blackbox $box"
 done
 
-# Step 1: the RTL against the synthesized netlist
+# RTL against the synthesized netlist, guided by the synthesis stages, scan held off
 gatesyn ref --top "$level" $lib_words $boxes --threads "$threads" --findings "$work/rtl/in/ref.findings" \
     -o "$work/rtl/in/ref.v" $rtl
 cp "$synth" "$work/rtl/in/synth.v"
@@ -62,7 +57,8 @@ budget_wall_s: $wall
 EOF
 (cd "$work/rtl" && eqcheck --config job.yaml)
 
-# Step 2: the synthesized netlist against the layout netlist, register by register
+# Synthesized against layout netlist, register by register. The lane has one clock, so the rule on pulses
+# between clock domains is left out.
 cp "$synth" "$work/layout/in/synth.v"
 cp "$layout" "$work/layout/in/layout.v"
 cat > "$work/layout/job.yaml" <<EOF

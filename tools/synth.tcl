@@ -1,9 +1,4 @@
-# Synthesis of one level at the slow corner, run by gatesyn from the project's root.
-#
-# The make include sets the environment: SYNTH_TOP (module), SYNTH_OUT (result folder), SYNTH_RTL (sources),
-# SYNTH_SDC (constraints), SYNTH_BLACKBOXES (hardened blocks), SYNTH_LIBS (cell Liberty, slow corner, first one
-# sets the units), SYNTH_MACRO_LIBS (SRAM Liberty, read last), SYNTH_LEFS (technology, cells and macros) and
-# SYNTH_DONT_USE (barred cells).
+# Synthesis of one level at the slow corner, from the SYNTH_ variables that the Makefile sets
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
@@ -11,7 +6,7 @@ file mkdir $out
 
 set_thread_count 4
 
-# Libraries and layout views
+# Libraries and layout views. The first cell library sets the units, and the SRAM views come last.
 foreach lib [concat $::env(SYNTH_LIBS) $::env(SYNTH_MACRO_LIBS)] {
     read_liberty $lib
 }
