@@ -1,10 +1,9 @@
-# Placed abstract of a partition for its parent: LEF from the placed database and a timing model of the corner
-# that FLOW_CORNER names, one corner a session. The model's constraints leave out the port drivers, which would
-# count the driver into every arc.
+# Placed abstract of a partition for its parent, one corner a session
 
 source flow/setup.tcl
 source flow/$level/settings.tcl
 load_design $results/5_placed.odb
+# The model's constraints leave out the port drivers, which would be counted into every arc
 set ::env(TLSRX_VIEWS) 1
 read_mode_constraints func
 estimate_parasitics -placement

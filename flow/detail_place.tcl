@@ -1,8 +1,8 @@
-# Port buffers, electrical repair and detailed placement, then the stage checks. The input is the globally placed
-# database, or the stage that FLOW_DETAIL_FROM names after it.
+# Detailed placement and the stage checks
 
 source flow/setup.tcl
 source flow/$level/settings.tcl
+# The globally placed database, or the stage that FLOW_DETAIL_FROM names after it
 set start 4_global
 if {[info exists ::env(FLOW_DETAIL_FROM)] && $::env(FLOW_DETAIL_FROM) ne ""} {
     set start $::env(FLOW_DETAIL_FROM)

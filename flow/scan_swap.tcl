@@ -1,5 +1,4 @@
-# Scan flop swap: every plain flop that has a scan twin becomes that twin, with its scan enable on scan_en. Each
-# scan input is tied to the flop's own output until the chains are stitched by placement.
+# Scan flop swap after the power grid
 
 source flow/setup.tcl
 source flow/$level/settings.tcl
@@ -42,7 +41,8 @@ foreach inst [$block getInsts] {
         continue
     }
 
-    # Same nets on the twin's pins, then the old flop goes and the twin takes its name
+    # Same nets on the twin's pins, then the old flop goes and the twin takes its name. The scan input is tied to
+    # the flop's own output until the chains are stitched by placement.
     set twin [$db findMaster [dict get $scan_twins $plain]_ASAP7_75t_$vt]
     set nets {}
     foreach iterm [$inst getITerms] {

@@ -1,7 +1,4 @@
-# Holds a placed level and the flow's settings to the floorplan targets of the plan: lane utilization, the fuse
-# keep-out, pin sides, SRAM and lane placement and orientation, channel widths and routing layers.
-# Run in OpenROAD from the project's root with CHECK_LEVEL (tlsrx_lane or tlsrx_top), CHECK_DEF and, at the top,
-# CHECK_BLOCK_LEFS. Exits 1 on the first missing input and on any target that is missed.
+# Floorplan targets of the plan, held against a placed level and the flow's settings
 
 set faults {}
 proc fault {text} {
@@ -25,7 +22,7 @@ set keepout_size 25.0
 set keepout_top_layer M7
 set max_channel 12.0
 
-# Inputs
+# Inputs: CHECK_LEVEL, CHECK_DEF and at the top CHECK_BLOCK_LEFS. A missing or unreadable one fails the check.
 foreach name {CHECK_LEVEL CHECK_DEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"

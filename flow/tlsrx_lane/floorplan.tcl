@@ -1,4 +1,4 @@
-# Lane floorplan: outline from the synthesized area, SRAM columns at the north corners, taps and north-edge pins
+# Lane floorplan
 
 source flow/setup.tcl
 source flow/$level/settings.tcl

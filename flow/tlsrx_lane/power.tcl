@@ -1,4 +1,4 @@
-# Lane power grid: M1 and M2 rails, M5 and M6 straps, the SRAMs' M4 pins joined from M5, supply pins on M6
+# Lane power grid
 
 source flow/setup.tcl
 source flow/$level/settings.tcl
@@ -7,7 +7,7 @@ load_design $results/1_floorplan.odb
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails under the cell rows, with M6 straps brought out as the lane's supply pins for the top's M7 straps
+# Rails, M5 and M6 straps, and the M6 straps brought out as the lane's supply pins for the top's M7 straps
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

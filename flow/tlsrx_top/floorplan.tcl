@@ -1,5 +1,4 @@
-# Top floorplan: lanes along the south edge, the fuse keep-out at the south-west corner, context SRAM pairs under
-# the north pins, taps and pins by edge
+# Top floorplan
 
 source flow/setup.tcl
 source flow/$level/settings.tcl

@@ -1,5 +1,4 @@
-# Top power grid: rails and M5/M6 straps where the top's own cells stand, M7 straps over the whole die down to the
-# lanes' M6 supply pins, and the M8/M9 mesh under the bumps, VDD and VSS alternating on the bump pitch
+# Top power grid
 
 source flow/setup.tcl
 source flow/$level/settings.tcl
@@ -8,6 +7,8 @@ load_design $results/1_floorplan.odb
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Rails and M5/M6 straps where the top's cells stand, M7 straps over the whole die down to the lanes' M6 pins, and
+# the M8/M9 mesh under the bumps with its M9 straps as the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
