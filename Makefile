@@ -35,7 +35,7 @@ TOP := $(BUILD)/tlsrx_top
 LAYOUT_SCRIPTS := flow/setup.tcl flow/checks.tcl
 
 .PHONY: all lane top synth-lane synth-top place-lane place-top abstract-lane reports equiv-lane \
-    signoff-quick early check-floorplan ci clean
+    signoff-quick early check-floorplan ci ci-checks clean
 
 all: place-lane place-top
 
@@ -130,7 +130,10 @@ check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
 	CHECK_LEVEL=tlsrx_top CHECK_DEF=$(TOP)/placed.def CHECK_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-ci: signoff-quick place-lane equiv-lane early place-top check-floorplan
+CI_CHECKS := signoff-quick place-lane equiv-lane early place-top check-floorplan
+ci: $(CI_CHECKS)
+ci-checks:
+	@echo $(CI_CHECKS)
 
 clean:
 	rm -rf $(LANE) $(TOP)
