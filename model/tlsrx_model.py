@@ -673,6 +673,11 @@ def set_mbist():
     for lane in range(4):
         connection = vectors.connection(0x0C10 + lane, lane % 2 == 0, True)
         short_record(vectors, connection, 1)
+    # Records offered at each cycle offset of a start request, one on a fresh connection each
+    for step in range(16):
+        aes256, sha256 = SUITES[step % 4]
+        connection = vectors.connection(0x0D00 + 0x10 * step + step % 4, aes256, sha256)
+        short_record(vectors, connection, 2)
     return vectors
 
 

@@ -103,3 +103,49 @@ task automatic mbist_poll(output logic [23:0] status);
   tap_shift_dr(24, 64'h0, captured);
   status = captured[23:0];
 endtask
+
+// A shift that leaves Shift-xR after pause_at bits, waits in Pause-xR and comes back through Exit2-xR. With
+// update_from_exit2 the shift ends through Pause-xR and Exit2-xR into Update-xR as well.
+task automatic tap_shift_paused(input bit instruction, input int length, input logic [63:0] value, input int pause_at,
+                                input bit update_from_exit2, output logic [63:0] captured);
+  bit tdo;
+  captured = '0;
+  @(negedge jtag_tck);
+  tck_cycle(1'b1, 1'b0, tdo);
+  if (instruction) begin
+    tck_cycle(1'b1, 1'b0, tdo);
+  end
+  tck_cycle(1'b0, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  for (int i = 0; i < length; i++) begin
+    tck_cycle(i == pause_at - 1 || i == length - 1, value[i], tdo);
+    captured[i] = tdo;
+    if (i == pause_at - 1 && i != length - 1) begin
+      tck_cycle(1'b0, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+    end
+  end
+  if (update_from_exit2) begin
+    tck_cycle(1'b0, 1'b0, tdo);
+    tck_cycle(1'b1, 1'b0, tdo);
+  end
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+endtask
+
+// A start request whose Update-DR is the last thing done, so the caller can act in the cycles after it. TMS is
+// left low, so the TAP goes on to Run-Test/Idle.
+task automatic mbist_request();
+  bit tdo;
+  tap_instruction(IR_MBIST_CTRL);
+  @(negedge jtag_tck);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  tck_cycle(1'b1, 1'b1, tdo);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tap_update_cycle = cycle;
+  jtag_tms = 1'b0;
+endtask

@@ -11,7 +11,7 @@ function automatic longint run_watchdog_cycles(input string name);
     "resets":      return 120000;
     "reset_sweep": return 120000;
     "ring":        return 40000;
-    "mbist":       return 60000;
+    "mbist":       return 150000;
     "mbist_fault": return 30000;
     "cache_cases": return 400000;
     default:       return 1000;
@@ -61,9 +61,16 @@ task automatic wait_traffic_done();
 endtask
 
 task automatic finish_checks();
+  logic [31:0] status;
   wait_traffic_done();
   if (manager_holding) begin
     fail("refill still held at the end of the run");
+  end
+  // Once every record has left, STATUS shows an idle core out of reset with no command busy
+  ring_clocks(6);
+  ring_read(REG_STATUS, status);
+  if (status[3:0] !== 4'b0100) begin
+    fail($sformatf("STATUS %h at the end of the run, expected bits 3 to 0 at 0100", status));
   end
 endtask
 
@@ -672,6 +679,8 @@ task automatic run_mbist();
   longint start;
   longint running_capture;
   int fetches;
+  int record;
+  int refused;
 
   tap_check_idcode("after reset");
   for (int pass = 0; pass < 2; pass++) begin
@@ -684,6 +693,22 @@ task automatic run_mbist();
   end
   tap_instruction(IR_IDCODE);
   tap_check_idcode("after the IDCODE instruction");
+
+  // Shifts through Pause and Exit2: BYPASS set with a pause in the instruction, IDCODE read with a pause
+  tap_shift_paused(1'b1, 4, {60'h0, IR_BYPASS}, 2, 1'b0, captured);
+  if (captured[1:0] !== 2'b01) begin
+    fail($sformatf("instruction register captured %b across a pause", captured[3:0]));
+  end
+  pattern = 64'h0000_0000_0000_0165;
+  tap_shift_paused(1'b0, 10, pattern, 5, 1'b1, captured);
+  if (captured[0] !== 1'b0 || captured[9:1] !== pattern[8:0]) begin
+    fail($sformatf("bypass register gave %b for %b across a pause", captured[9:0], pattern[9:0]));
+  end
+  tap_shift_paused(1'b1, 4, {60'h0, IR_IDCODE}, 3, 1'b1, captured);
+  tap_shift_paused(1'b0, 32, 64'h0, 16, 1'b0, captured);
+  if (captured[31:0] !== IDCODE) begin
+    fail($sformatf("IDCODE %h read across a pause", captured[31:0]));
+  end
 
   // A start during traffic is refused and the traffic goes on
   send_group(0);
@@ -749,7 +774,36 @@ task automatic run_mbist();
     fail("the dispatcher looked up a connection while MBIST ran");
   end
   $display("FIGURE mbist_cycles %0d", fetch_cycles[fetches] - start);
+  if (fetch_cycles[fetches] - start < 2560 || fetch_cycles[fetches] - start >= 5000) begin
+    fail($sformatf("MBIST took %0d cycles, and March C- on 256 words needs 2,560 and may take under 5,000",
+                   fetch_cycles[fetches] - start));
+  end
   wait_traffic_done();
+
+  // A descriptor at each cycle offset of a start request: either the start is refused and the record goes
+  // through, or the run passes and the record waits for it
+  record = first_of_group(2);
+  refused = 0;
+  for (int offset = 0; offset < 16; offset++) begin
+    ring_invalidate(0, 1'b1);
+    clocks(20);
+    mbist_request();
+    clocks(offset);
+    send_record(record + offset);
+    repeat (12) @(posedge jtag_tck);
+    mbist_status(status);
+    while (status[23] === 1'b1) begin
+      mbist_poll(status);
+    end
+    if (status[22] === 1'b1) begin
+      refused++;
+    end else if (status[21] !== 1'b1) begin
+      fail($sformatf("MBIST_STATUS %h after a start %0d cycles ahead of a descriptor", status, offset));
+    end
+    wait_traffic_done();
+  end
+  $display("tlsrx_tb: starts with a descriptor 0 to 15 cycles behind: %0d refused, %0d ran", refused,
+           16 - refused);
   ring_check_counters();
 endtask
 
