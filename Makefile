@@ -199,8 +199,8 @@ BENCH_BUILD  ?= $(BUILD)/verif/bench
 BENCH_FILES  := $(TOP_RTL) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v tb/tlsrx_tb.sv
 BENCH_RUNS   ?= workload suites short stall cache protocol resets reset_sweep ring mbist mbist_fault cache_cases
 BENCH_SEED   ?= 1
-BENCH_FAULT  := +sram_fault=u_lane2.u_plain_hi.u_ram +sram_fault_addr=77 +sram_fault_bit=13 +sram_fault_value=1 \
-    +fault_map_bit=11
+BENCH_FAULT  := +sram_fault=u_ctx_cache.u_ctx2.u_ram +sram_fault_addr=200 +sram_fault_bit=100 +sram_fault_value=1 \
+    +fault_map_bit=18
 
 .PHONY: vectors bench
 vectors:
