@@ -22,9 +22,10 @@ set_case_analysis $scan_mode [get_ports test_mode]
 set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports scan_en]
 
 # BIST select of the SRAM wrappers, a register output that is high only while March C- runs. The flop has an
-# inverting output, so its QN pin is held at the complement.
+# inverting output, so its QN pin is held at the complement. Synthesis reads these constraints before the flops
+# are mapped, when the register has no QN pin yet.
 set bist_select_register {u_march.active*}
-if {$bist_select_register ne "" && [llength [get_pins -quiet $bist_select_register/QN]]} {
+if {[llength [get_pins -quiet $bist_select_register/QN]]} {
     # The SRAM address, data and enable multiplexers follow the BIST engine only in mbist
     set_case_analysis [expr {$mode eq "mbist" ? 0 : 1}] [get_pins $bist_select_register/QN]
 }
