@@ -108,7 +108,8 @@ Verilator and runs all twelve with their times.
      -
    * - ``stall``
      - Random ``tx_ready``, receive and manager stalls, and ``tx_ready`` low for 1,000 cycles from the end of a
-       record's released data, around its verdict, four times. The latency field keeps its fixed count
+       record's released data, four times. Each window must lie between some record's last receive beat and its
+       status, so the lane holds back that record's last block, and the latency field keeps its fixed count
      - DR-2
      -
    * - ``cache``
@@ -144,9 +145,11 @@ Verilator and runs all twelve with their times.
      -
      -
    * - ``mbist``
-     - IDCODE, BYPASS and an unused instruction, a start refused during a 16 KB record, a start refused with the
-       core idle but entries still cached, then a flush and a start that runs to pass. A descriptor waits during
-       the run and its lookup marks the end
+     - IDCODE, BYPASS and an unused instruction, shifts through Pause and Exit2, a start refused during a 16 KB
+       record, a start refused with the core idle but entries still cached, then a flush and a start that runs to
+       pass in 2,560 to 4,999 cycles. A descriptor waits during the run and its lookup marks the end. Then a
+       descriptor at each of 16 cycles after a start request, where either the start is refused and the record goes
+       through, or the run passes and the record waits
      - DR-8
      - ``mbist_cycles`` (from the start's Update-DR to that lookup, so a few cycles over the run itself)
    * - ``mbist_fault``
@@ -160,9 +163,13 @@ Verilator and runs all twelve with their times.
      - DR-6, DR-9
      -
 
-The fault run takes ``+sram_fault=u_lane2.u_plain_hi.u_ram +sram_fault_addr=77 +sram_fault_bit=13
-+sram_fault_value=1 +fault_map_bit=11`` in ``make bench``, lane 2's fourth SRAM. With the fault in context SRAM 3
-(``u_ctx_cache.u_ctx3.u_ram`` and bit 19) it passes as well.
+The fault run takes ``+sram_fault=u_ctx_cache.u_ctx2.u_ram +sram_fault_addr=200 +sram_fault_bit=100
++sram_fault_value=1 +fault_map_bit=18`` in ``make bench``, context SRAM 2 at a high address, so a March element that
+ends early misses it. With the fault in lane 2's fourth SRAM (``u_lane2.u_plain_hi.u_ram`` and bit 11) it passes as
+well.
+
+Every run ends by reading ``STATUS`` once all its records have left, which must show an idle core out of reset with
+no command busy.
 
 The directed cache cases are written by hand in a small language of timed port events, described at the top of each
 file. ``make vectors`` compiles them with the model into step words, expanding the sweeps, and gives each connection
@@ -184,70 +191,71 @@ clock on the shared machine, including the start of the simulator.
      - Four-state simulator, s
      - Figures
    * - ``workload``
-     - 51,400
+     - 51,300
      - 0.7
-     - 1.4
+     - 1.7
      - ``lane_record_cycles`` 16,791, ``verdict_sha256_cycles`` 475
    * - ``suites``
      - 9,800
-     - 0.2
+     - 0.1
      - 0.7
      - ``verdict_sha1_cycles`` 587, ``verdict_sha256_cycles`` 475
    * - ``short``
-     - 40,300
-     - 0.7
-     - 1.3
+     - 40,400
+     - 0.5
+     - 1.2
      -
    * - ``stall``
-     - 14,700
+     - 14,800
      - 0.2
-     - 0.6
+     - 0.8
      -
    * - ``cache``
-     - 41,100
+     - 41,200
      - 0.5
-     - 1.4
+     - 1.1
      -
    * - ``protocol``
-     - 11,200
+     - 11,300
      - 0.2
-     - 0.9
+     - 0.6
      -
    * - ``resets``
-     - 38,300
-     - 0.6
-     - 1.4
+     - 35,300
+     - 0.4
+     - 1.1
      -
    * - ``reset_sweep``
      - 35,900
-     - 0.5
-     - 1.2
+     - 0.4
+     - 1.0
      -
    * - ``ring``
      - 5,800
      - 0.1
-     - 0.6
+     - 0.5
      -
    * - ``mbist``
-     - 25,600
-     - 0.4
-     - 0.9
+     - 70,400
+     - 0.7
+     - 1.3
      - ``mbist_cycles`` 2,592
    * - ``mbist_fault``
      - 3,900
      - 0.1
-     - 0.7
+     - 0.4
      -
    * - ``cache_cases``
-     - 246,500
-     - 4.4
-     - 2.6
+     - 246,600
+     - 2.1
+     - 2.4
      -
 
 All twelve runs pass in both simulators, and in Verilator also on seeds 2 and 3 and with random initial values. The
-whole set takes about 9 s in Verilator. The lane period of 16,791 cycles is that of one hash engine, which is what
+whole set takes about 6 s in Verilator. The lane period of 16,791 cycles is that of one hash engine, which is what
 the RTL's ``HASH_ENGINES`` is set to, and it is over the 16,700 of the two-engine target that the sign-off limits
-hold. With pads drawn at random up to 255, which lengthen a record by up to 14 blocks, the period was 16,986.
+hold. With pads drawn at random up to 255, which lengthen a record by up to 14 blocks, the period was 16,986. In the
+start race of the ``mbist`` run, 9 of the 16 starts were refused and 7 ran.
 
 Each check was seen to fail on a bad input. A copy of the RTL with the sequence number no longer incremented failed
 ``cache`` and ``short``, one with the padding check taken out of the verdict failed ``suites``, one without the reset
@@ -255,6 +263,11 @@ gate on ``rx_ready`` or on ``tx_valid`` failed ``reset_sweep``, one that let MBI
 ``mbist``, and one with a wrong IDCODE failed ``mbist`` and ``resets``. A vector set with one good record marked bad
 failed ``suites``, a fault run told the wrong macro failed, and cache cases with an altered expected number, request,
 busy bit, manager number or quiet window failed ``cache_cases``.
+
+The sign-off mutant check, run on all twelve runs with the fault plusargs above, caught 28 of 30 mutants over all
+modules and 16 of 20 in control logic. The survivors are an early flag one beat ahead of a row's unused last beat, a
+high pointer bit of the plaintext buffer, the reset value of the invalidate request's synchronizer, the settle count
+of the BIST decision, the BIST status synchronizer, and one lane's slot flag in its ``ctx_ready``.
 
 Reading of the specification
 ----------------------------
