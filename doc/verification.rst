@@ -26,8 +26,8 @@ the workload's twelve 16 KB records take 440 kB of it.
 Testbench
 ---------
 
-The bench plays every party at the ports. Each part runs on its own clock and drives the DUT with nonblocking
-assignments after the edge.
+The bench plays every party at the ports. Each part runs on its own clock and changes its outputs just after the
+edge of that clock, the JTAG host after the falling edge of ``jtag_tck``.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +70,11 @@ that has reached its status and the number after the last of its records offered
 below the number the manager holds. A reused number shows as a write-back below that floor or as a bad MAC on a later
 record, whose vectors use the next number.
 
-After a core reset the bench forgets every record in flight and sends the next records on new connections, because
-the numbers handed out since the last write-back are lost. The counters are compared with the bench's own counts
+The sender does not see a core reset, so the beat it offers stays on the port through the reset and is dropped only
+when ``rst_n`` rises, or in one case sent on with the rest of its segment. After a core reset the bench forgets every
+record in flight and sends the next records on new connections, because the numbers handed out since the last
+write-back are lost. Only a record whose refill the reset cut, or a record of a cache case, is sent again with the
+number that the manager still holds. The counters are compared with the bench's own counts
 since the last core reset, after a ``SNAPSHOT``.
 
 Runs
