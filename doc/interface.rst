@@ -229,8 +229,10 @@ Throughput
 ~~~~~~~~~~
 
 The dispatcher passes one 128-bit beat to a lane as two 64-bit ``rec_`` beats, so within a segment ``rx_ready`` is
-high about every other cycle. It holds ``rx_ready`` low on a descriptor while it looks up the connection's context,
-and while the addressed lane has less than a whole segment of staging free. Four lanes together sustain the stated
+high about every other cycle. Its receive register and two-beat queue can take up to three beats ahead of the
+dispatcher, after which ``rx_ready`` stays low while a descriptor waits for its context lookup, for the addressed lane
+to have a whole segment of staging free, for dispatch to be enabled or for MBIST to end. A descriptor taken into
+the queue in such a wait is looked up only when the wait ends. Four lanes together sustain the stated
 27 Gb/s with room to spare.
 
 Egress stream
@@ -432,7 +434,8 @@ Registers
    * - 0x04
      - ``CONTROL``
      - RW
-     - Bit 0: dispatch enable, reset value 1. When 0 the dispatcher takes no new descriptor from the receive stream
+     - Bit 0: dispatch enable, reset value 1. When 0 the dispatcher starts no new segment, and the receive stream
+       stops after at most three beats
    * - 0x08
      - ``INVALIDATE``
      - WO
@@ -556,7 +559,7 @@ trusts a read. An Update-DR of ``MBIST_CTRL`` while the core is in reset is igno
 A start is refused unless the dispatcher and every lane are idle and no cache entry is valid. Software stops traffic
 and flushes the cache through the ring first, because March C- overwrites every row. A refused start sets bit 22
 until the next start request. An accepted start runs March C- on all 20 SRAMs together at ``clk`` speed and ends in
-under 5,000 cycles. While it runs, the dispatcher takes no descriptor. After it, the SRAM contents are unknown and
+under 5,000 cycles. While it runs, the dispatcher starts no segment. After it, the SRAM contents are unknown and
 every cache entry stays invalid.
 
 Lane ports
