@@ -59,8 +59,26 @@ EOF
 
 # Synthesized against layout netlist, register by register. The lane has one clock, so the rule on pulses
 # between clock domains is left out.
-cp "$synth" "$work/layout/in/synth.v"
-cp "$layout" "$work/layout/in/layout.v"
+# The stitched chains drive scan_out, which the RTL and the synthesized netlist tie low, so both copies lose the
+# scan outputs and keep them as inner wires
+drop_scan_outputs() {
+    python3 - "$1" "$2" "$level" <<'PYTHON'
+import re, sys
+source, target, top = sys.argv[1:]
+text = open(source).read()
+start = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\(", text).start()
+end = text.index("endmodule", start)
+body = text[start:end]
+header_end = body.index(");")
+header = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", body[:header_end], count=1)
+rest = re.sub(r"\boutput(\s+\[\d+:\d+\])?\s+scan_out\s*;", r"wire\1 scan_out;", body[header_end:], count=1)
+if header == body[:header_end] or rest == body[header_end:]:
+    sys.exit("equiv.sh: no scan_out port in " + source)
+open(target, "w").write(text[:start] + header + rest + text[end:])
+PYTHON
+}
+drop_scan_outputs "$synth" "$work/layout/in/synth.v"
+drop_scan_outputs "$layout" "$work/layout/in/layout.v"
 cat > "$work/layout/job.yaml" <<EOF
 input_paths:
   - ['in/synth.v']
