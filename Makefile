@@ -62,8 +62,11 @@ $(LANE)/3_scan.odb: $(LANE)/2_power.odb flow/scan_swap.tcl
 	$(call LANE_STAGE,flow/scan_swap.tcl,$(LANE)/logs/3_scan.log)
 $(LANE)/4_global.odb: $(LANE)/3_scan.odb flow/global_place.tcl constraints/tlsrx_lane.sdc
 	$(call LANE_STAGE,flow/global_place.tcl,$(LANE)/logs/4_global.log)
-$(LANE)/placed.def: $(LANE)/4_global.odb flow/detail_place.tcl constraints/tlsrx_lane.sdc
-	$(call LANE_STAGE,flow/detail_place.tcl,$(LANE)/logs/5_placed.log)
+$(LANE)/4_stitched.odb $(LANE)/scan_chains.txt &: $(LANE)/4_global.odb flow/scan_stitch.tcl
+	$(call LANE_STAGE,flow/scan_stitch.tcl,$(LANE)/logs/4_stitch.log)
+	@grep -h "^Stitch: [0-9]* chains" $(LANE)/logs/4_stitch.log
+$(LANE)/placed.def: $(LANE)/4_stitched.odb flow/detail_place.tcl constraints/tlsrx_lane.sdc
+	FLOW_DETAIL_FROM=4_stitched $(call LANE_STAGE,flow/detail_place.tcl,$(LANE)/logs/5_placed.log)
 	@grep -h "^Check:" $(LANE)/logs/5_placed.log
 $(LANE)/tlsrx_lane.lef: $(LANE)/placed.def flow/abstract.tcl
 	for corner in SS TT FF; do \
@@ -94,8 +97,11 @@ $(TOP)/3_scan.odb: $(TOP)/2_power.odb flow/scan_swap.tcl
 	$(call TOP_STAGE,flow/scan_swap.tcl,$(TOP)/logs/3_scan.log)
 $(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/global_place.tcl constraints/tlsrx_top.sdc
 	$(call TOP_STAGE,flow/global_place.tcl,$(TOP)/logs/4_global.log)
-$(TOP)/placed.def: $(TOP)/4_global.odb flow/detail_place.tcl constraints/tlsrx_top.sdc
-	$(call TOP_STAGE,flow/detail_place.tcl,$(TOP)/logs/5_placed.log)
+$(TOP)/4_stitched.odb $(TOP)/scan_chains.txt &: $(TOP)/4_global.odb $(LANE)/scan_chains.txt flow/scan_stitch.tcl
+	FLOW_BLOCK_CHAINS=$(LANE)/scan_chains.txt $(call TOP_STAGE,flow/scan_stitch.tcl,$(TOP)/logs/4_stitch.log)
+	@grep -h "^Stitch: [0-9]* chains" $(TOP)/logs/4_stitch.log
+$(TOP)/placed.def: $(TOP)/4_stitched.odb flow/detail_place.tcl constraints/tlsrx_top.sdc
+	FLOW_DETAIL_FROM=4_stitched $(call TOP_STAGE,flow/detail_place.tcl,$(TOP)/logs/5_placed.log)
 	@grep -h "^Check:" $(TOP)/logs/5_placed.log
 
 # Worst paths, cells and utilization at placement, in func and mbist
@@ -130,7 +136,22 @@ check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
 	CHECK_LEVEL=tlsrx_top CHECK_DEF=$(TOP)/placed.def CHECK_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-CI_CHECKS := signoff-quick place-lane equiv-lane early place-top check-floorplan
+# Shift through every chain of the placed netlists, a flush and a walking pattern in and out
+SCAN_FOLDER ?= $(BUILD)/scan_shift
+SCAN_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+.PHONY: scan-shift
+scan-shift: $(LANE)/placed.def $(TOP)/placed.def
+	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_lane -chains $(LANE)/scan_chains.txt \
+	    -simulate "$(call FOUR_STATE_SIM,$(SCAN_FOLDER)/tlsrx_lane/files.f,tlsrx_scan_lane_tb,1,,)" \
+	    $(SCAN_CELLS) $(LANE)/placed.v tb/models/$(LANE_SRAM).v tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_lane_tb.sv
+	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_top -chains $(TOP)/scan_chains.txt \
+	    -block-chains $(LANE)/scan_chains.txt \
+	    -simulate "$(call FOUR_STATE_SIM,$(SCAN_FOLDER)/tlsrx_top/files.f,tlsrx_scan_top_tb,1,,)" \
+	    $(SCAN_CELLS) $(TOP)/placed.v $(LANE)/placed.v tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
+	    tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_top_tb.sv
+
+CI_CHECKS := signoff-quick xcheck place-lane equiv-lane early place-top check-floorplan scan-shift
 ci: $(CI_CHECKS)
 ci-checks:
 	@echo $(CI_CHECKS)

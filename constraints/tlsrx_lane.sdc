@@ -55,3 +55,13 @@ set_input_delay {*}$outside -max $budget $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan outputs
+# Each chain ends in a lockup latch that is open while clk is low, so scan_out launches from the falling edge. In
+# the scan modes the top's next flop takes it on the following rising edge, which leaves 30% of the period outside.
+# In func and mbist no register takes it, because scan_en holds every receiving scan flop on its D input.
+if {$scan_mode} {
+    set_output_delay {*}$outside -max [expr {round(0.3 * $period)}] [get_ports scan_out*]
+} else {
+    set_false_path -to [get_ports scan_out*]
+}

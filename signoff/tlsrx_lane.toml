@@ -16,7 +16,16 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
 
-# Port budgets: 60% of the period outside the lane, with the top's register and wire behind it
+# Port budgets: 60% of the period outside the lane, with the top's register and wire behind it. The scan outputs
+# come from the chains' lockup latches on the falling edge and keep 30% outside in the scan modes; this entry comes
+# first so that it binds ahead of the general one.
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
@@ -57,6 +66,12 @@ vars = { TLSRX_MODE = "mbist" }
 # The scan flops come from the swap after the floorplan and the chains from placement
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Lockup latches of the scan chains, placed by the stitch stage at each partition and clock-domain crossing
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold shift data for half a cycle where a chain crosses a partition or clock domain"

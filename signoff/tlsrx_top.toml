@@ -100,6 +100,12 @@ vars = { TLSRX_MODE = "mbist" }
 # The scan flops come from the swap after the floorplan and the chains from placement
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Lockup latches of the scan chains, placed by the stitch stage at each partition and clock-domain crossing
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold shift data for half a cycle where a chain crosses a partition or clock domain"
