@@ -142,10 +142,10 @@ SCAN_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_22
     asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 .PHONY: scan-shift
 scan-shift: $(LANE)/placed.def $(TOP)/placed.def
-	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_lane -chains $(LANE)/scan_chains.txt \
+	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_lane -chains $(LANE)/scan_chains.txt -count 4 -spread 1 \
 	    -simulate "$(call FOUR_STATE_SIM,$(SCAN_FOLDER)/tlsrx_lane/files.f,tlsrx_scan_lane_tb,1,,)" \
 	    $(SCAN_CELLS) $(LANE)/placed.v tb/models/$(LANE_SRAM).v tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_lane_tb.sv
-	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_top -chains $(TOP)/scan_chains.txt \
+	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_top -chains $(TOP)/scan_chains.txt -count 16 -spread 2 \
 	    -block-chains $(LANE)/scan_chains.txt \
 	    -simulate "$(call FOUR_STATE_SIM,$(SCAN_FOLDER)/tlsrx_top/files.f,tlsrx_scan_top_tb,1,,)" \
 	    $(SCAN_CELLS) $(TOP)/placed.v $(LANE)/placed.v tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \

@@ -18,11 +18,11 @@ proc readable {file} {
 }
 
 # Arguments
-set options [dict create -block-chains ""]
+set options [dict create -block-chains "" -count 0 -spread 100]
 set files {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
-    if {$word in {-folder -simulate -chains -block-chains}} {
+    if {$word in {-folder -simulate -chains -block-chains -count -spread}} {
         dict set options $word [lindex $argv [incr i]]
     } else {
         lappend files $word
@@ -112,8 +112,17 @@ dict for {index chain} $chains {
 close $expect
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts [format "scan shift: %d chains of %d to %d flops (spread %.2f%%)" [llength $lengths] $shortest $longest \
-    [expr {100.0 * ($longest - $shortest) / $longest}]]
+set spread [expr {100.0 * ($longest - $shortest) / $longest}]
+puts [format "scan shift: %d chains of %d to %d flops (spread %.2f%%)" [llength $lengths] $shortest $longest $spread]
+
+# Chain targets: the number of chains, and their lengths within the given spread of each other
+set count [dict get $options -count]
+if {$count && [llength $lengths] != $count} {
+    fail "[llength $lengths] chains, the target is $count"
+}
+if {$spread > [dict get $options -spread]} {
+    fail [format "chain lengths spread %.2f%%, the target is at most %s%%" $spread [dict get $options -spread]]
+}
 
 # File list. The kit models only its regular-threshold cells, and the netlists also use the low and super-low
 # threshold ones, so each such file gets two renamed copies without the primitives it already defines.
