@@ -120,10 +120,17 @@ equiv-lane: $(LANE)/placed.def
 	$(call PROVE_EQUAL,tlsrx_lane,$(LANE)/synth.v,$(LANE)/placed.v,$(LANE)/equiv,$(LANE_RTL),\
 	    $(LAYOUT_CELL_LIBS) $(KIT_LIB)/$(LANE_SRAM).lib)
 
-# Sign-off: the lock, the design descriptions and the bench at both levels
+# Sign-off: the lock, the design descriptions, the bench and its mutants at both levels, the two levels side by
+# side with their own output folders
+SIGNOFF_FUNCTION := lock,design,bench,mutants
 signoff-quick:
-	signoff run signoff/tlsrx_lane.toml --only lock,design,bench
-	signoff run signoff/tlsrx_top.toml --only lock,design,bench
+	signoff run signoff/tlsrx_lane.toml --only $(SIGNOFF_FUNCTION) -j 6 --out $(BUILD)/signoff/tlsrx_lane.quick \
+	    > $(BUILD)/signoff-quick-lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/tlsrx_top.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/tlsrx_top.quick \
+	    > $(BUILD)/signoff-quick-top.log 2>&1 & top=$$!; \
+	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
+	cat $(BUILD)/signoff-quick-lane.log $(BUILD)/signoff-quick-top.log; \
+	test $$lane_status -eq 0 -a $$top_status -eq 0
 
 # Constraints and taps of both levels, the lane on its placed DEF and the top on its synthesized netlist
 early: $(LANE)/placed.def $(LANE)/tlsrx_lane.lef $(TOP)/synth.v

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup slack at the slow corner (SS, 0.63 V,
+100 C) in ``func``, with 5% on-chip variation, 35 ps of uncertainty and the SRAMs' 10% derate. At placement the
+clocks are ideal and the parasitics are the placer's estimate. Hold, overflow and DRC figures need a clock tree and
+routing, which no run has reached yet. The records beside this table give the paths and the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - lane
+     - placement
+     - -361
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - ``first_synthesis.rst``
+   * - first synthesis
+     - top
+     - synthesis
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - ``first_synthesis.rst``
+   * - trial placement, chains stitched
+     - lane
+     - detailed placement
+     - +65.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,855 plus 2,809 of SRAM
+     - ``trial_placement.rst``
+   * - trial placement, chains stitched
+     - top
+     - detailed placement
+     - +89.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,025 plus 77,974 of SRAM and lanes
+     - ``trial_placement.rst``

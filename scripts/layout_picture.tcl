@@ -1,0 +1,30 @@
+# Picture of a placed or routed level, for the README and the run records
+#   PICTURE_DEF, PICTURE_PNG, and at the top PICTURE_BLOCK_LEFS; run with QT_QPA_PLATFORM=offscreen
+
+foreach name {PICTURE_DEF PICTURE_PNG} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "layout_picture: $name is not set"
+        exit 1
+    }
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lefs $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x256.lef
+if {[info exists ::env(PICTURE_BLOCK_LEFS)]} {
+    set lefs [concat $lefs $::env(PICTURE_BLOCK_LEFS)]
+}
+foreach lef $lefs {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros only, with the power grid and routing hidden, at about 4 pixels a micron
+set die [[ord::get_db_block] getDieArea]
+set width_um [expr {[$die dx] / 1000.0}]
+save_image -width [expr {int(min(1600, 4 * $width_um))}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    [file normalize $::env(PICTURE_PNG)]
