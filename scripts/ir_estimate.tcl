@@ -5,7 +5,8 @@ source flow/$level/settings.tcl
 load_design $::env(IR_DATABASE)
 set block [ord::get_db_block]
 
-# Layer resistances: the kit's values from load_design, which leave M8 and M9 without any
+# Layer resistances: the kit's wire values from load_design, which leave M8 and M9 without any, and the values of
+# the kit's extraction rules for those two
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
