@@ -143,6 +143,18 @@ check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
 	CHECK_LEVEL=tlsrx_top CHECK_DEF=$(TOP)/placed.def CHECK_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Grid-only static IR estimate of both levels at the workload's estimated power
+IR := $(BUILD)/ir
+IR_STAGE = FLOW_CORNER=TT FLOW_RESULTS=$(IR) IR_LANE_DEF=$(LANE)/placed.def IR_TOP_DEF=$(TOP)/placed.def \
+    $(call LAYOUT_STAGE,scripts/ir_estimate.tcl,$(1))
+.PHONY: ir-estimate
+ir-estimate: $(TOP)/placed.def $(LANE)/placed.def $(LANE)/tlsrx_lane.lef scripts/ir_estimate.tcl
+	@mkdir -p $(IR)/logs
+	FLOW_LEVEL=tlsrx_top IR_DATABASE=$(TOP)/2_power.odb FLOW_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
+	    $(call IR_STAGE,$(IR)/logs/tlsrx_top.log)
+	FLOW_LEVEL=tlsrx_lane IR_DATABASE=$(LANE)/5_placed.odb $(call IR_STAGE,$(IR)/logs/tlsrx_lane.log)
+	@grep -h "^Drop:" $(IR)/logs/tlsrx_top.log $(IR)/logs/tlsrx_lane.log
+
 # Shift through every chain of the placed netlists, a flush and a walking pattern in and out
 SCAN_FOLDER ?= $(BUILD)/scan_shift
 SCAN_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \

@@ -1,4 +1,5 @@
-# Lane partition constraints, in ps and fF. TLSRX_MODE picks the mode (func by default).
+# Lane partition constraints for every mode, in ps and fF. Each mode has its own file, which sets TLSRX_MODE and
+# sources this one. The flow reads this file alone, in func.
 
 set mode func
 if {[info exists ::env(TLSRX_MODE)]} {

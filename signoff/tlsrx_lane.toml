@@ -45,23 +45,19 @@ load_ff = 5.0
 # Modes, each from the lane's constraints with the mode's case analysis
 [[mode]]
 name = "func"
-sdc = ["constraints/tlsrx_lane.sdc"]
-vars = { TLSRX_MODE = "func" }
+sdc = ["constraints/tlsrx_lane_func.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/tlsrx_lane.sdc"]
-vars = { TLSRX_MODE = "scan_shift" }
+sdc = ["constraints/tlsrx_lane_scan_shift.sdc"]
 
 [[mode]]
 name = "scan_capture"
-sdc = ["constraints/tlsrx_lane.sdc"]
-vars = { TLSRX_MODE = "scan_capture" }
+sdc = ["constraints/tlsrx_lane_scan_capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/tlsrx_lane.sdc"]
-vars = { TLSRX_MODE = "mbist" }
+sdc = ["constraints/tlsrx_lane_mbist.sdc"]
 
 # The scan flops come from the swap after the floorplan and the chains from placement
 [[inserted]]

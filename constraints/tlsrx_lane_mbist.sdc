@@ -1,0 +1,3 @@
+# Lane partition constraints in the MBIST mode: the mode's clocks and case analysis are chosen in the level's common file
+set ::env(TLSRX_MODE) mbist
+source constraints/tlsrx_lane.sdc
