@@ -9,6 +9,10 @@ BUILD := build
 include tools/tools.mk
 
 # Kit views, slow corner. Synthesis maps to RVT and LVT; placement repair may also take SLVT.
+# The kit and flow installation of this machine, unless the environment names another
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM)/lib/NLDM
 KIT_LEF := $(PLATFORM)/lef
