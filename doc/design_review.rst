@@ -53,14 +53,14 @@ second reading of the plan and the requirements added the cases R2-1 to R2-5. Ea
      - high
      - 256 valid flops, cleared by the core reset and set after the last refill beat. A core reset drops every entry
        without write-back, and the interface specification says what the manager assumes.
-     - Four-state reset simulation with SRAM models at X (not built yet). ``resets`` run, reset after each refill beat.
+     - Four-state reset check (``make xcheck``) with SRAM models at X. ``resets`` run, reset after each refill beat.
    * - DR-7
      - With TCK stopped, TRST left the TAP unknown, and a core reset left ``rx_ready`` high for one more edge while
        the dispatcher dropped the beat.
      - high
      - TAP flops clear asynchronously from ``jtag_trst_n``. Every port's valid and ready outputs are low while the
        domain's synchronized reset is asserted, and assertion is synchronized too (R2-3).
-     - ``resets`` run with the port monitor. Four-state simulation with TCK held low through TRST (not built yet).
+     - ``resets`` run with the port monitor. Four-state reset check (``make xcheck``) with TCK held low through TRST.
    * - DR-8
      - MBIST started during traffic overwrote cache rows and corrupted a lane's record.
      - medium
@@ -79,7 +79,9 @@ second reading of the plan and the requirements added the cases R2-1 to R2-5. Ea
      - An IR split of 1.8% top and 0.6% lane could not be met at the estimated power density.
      - high
      - 2.0% top and 0.4% lane, full-width M8 and M9 straps under every bump, bumps entered as pad footprints.
-     - Grid-only static IR run on the top floorplan, then the sign-off IR check at both levels.
+     - Grid-only static IR estimate (``make ir-estimate``, run record IR grid estimate). The first top grid dropped
+       14.2% against the top's 2.0% and the lane 0.30% against 0.4%, so the top's M8 and M9 mesh is made denser.
+       Then the sign-off IR check at both levels.
    * - DR-11
      - 1,064 context SRAM inputs needing 50 ps of hold took 11 to 23% of the top's cell area in buffers.
      - medium
