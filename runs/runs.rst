@@ -28,7 +28,7 @@ routing, which no run has reached yet. The records beside this table give the pa
      - not run
      - not run
      - not kept
-     - ``first_synthesis.rst``
+     - First synthesis of each level
    * - first synthesis
      - top
      - synthesis
@@ -38,7 +38,7 @@ routing, which no run has reached yet. The records beside this table give the pa
      - not run
      - not run
      - not kept
-     - ``first_synthesis.rst``
+     - First synthesis of each level
    * - trial placement, chains stitched
      - lane
      - detailed placement
@@ -48,7 +48,7 @@ routing, which no run has reached yet. The records beside this table give the pa
      - not run
      - not run
      - 5,855 plus 2,809 of SRAM
-     - ``trial_placement.rst``
+     - Trial placement of both levels
    * - trial placement, chains stitched
      - top
      - detailed placement
@@ -58,4 +58,4 @@ routing, which no run has reached yet. The records beside this table give the pa
      - not run
      - not run
      - 4,025 plus 77,974 of SRAM and lanes
-     - ``trial_placement.rst``
+     - Trial placement of both levels
