@@ -681,6 +681,10 @@ task automatic run_mbist();
   int fetches;
   int record;
   int refused;
+  bit ran [16];
+  longint offered;
+  longint lookup_wait [16];
+  int boundary;
 
   tap_check_idcode("after reset");
   for (int pass = 0; pass < 2; pass++) begin
@@ -787,8 +791,10 @@ task automatic run_mbist();
   for (int offset = 0; offset < 16; offset++) begin
     ring_invalidate(0, 1'b1);
     clocks(20);
+    fetches = manager_fetches;
     mbist_request();
     clocks(offset);
+    offered = cycle;
     send_record(record + offset);
     repeat (12) @(posedge jtag_tck);
     mbist_status(status);
@@ -800,10 +806,35 @@ task automatic run_mbist();
     end else if (status[21] !== 1'b1) begin
       fail($sformatf("MBIST_STATUS %h after a start %0d cycles ahead of a descriptor", status, offset));
     end
+    ran[offset] = status[22] !== 1'b1;
     wait_traffic_done();
+    if (manager_fetches == fetches) begin
+      fail($sformatf("no lookup of the descriptor %0d cycles behind a start", offset));
+    end
+    lookup_wait[offset] = fetch_cycles[fetches] - offered;
   end
   $display("tlsrx_tb: starts with a descriptor 0 to 15 cycles behind: %0d refused, %0d ran", refused,
            16 - refused);
+
+  // The first descriptor that a run held reached the dispatcher with the hold, one cycle after the last one that
+  // was taken ahead of it. It waits for the check eight cycles after the hold and the 2,567-cycle run (BIST
+  // control section), so its lookup comes that much later than the one before, less a cycle for the crossing.
+  boundary = -1;
+  for (int offset = 1; offset < 16; offset++) begin
+    if (boundary < 0 && ran[offset] && !ran[offset - 1]) begin
+      boundary = offset;
+    end
+  end
+  if (boundary < 0) begin
+    fail("the starts 0 to 15 cycles ahead of a descriptor did not go from refused to run");
+  end
+  $display("tlsrx_tb: descriptor %0d cycles behind the start waited %0d cycles for its lookup, the one before %0d",
+           boundary, lookup_wait[boundary], lookup_wait[boundary - 1]);
+  if (lookup_wait[boundary] < lookup_wait[boundary - 1] + 8 + 2567 - 1) begin
+    fail($sformatf("the first descriptor held by MBIST was looked up after %0d cycles, %0d cycles before the check %s",
+                   lookup_wait[boundary], lookup_wait[boundary - 1] + 8 + 2567 - 1 - lookup_wait[boundary],
+                   "eight cycles into the hold and the 2,567-cycle run could have ended"));
+  end
   ring_check_counters();
 endtask
 
