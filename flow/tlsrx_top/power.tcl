@@ -7,21 +7,32 @@ load_design $results/1_floorplan.odb
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and M5/M6 straps where the top's cells stand, M7 straps over the whole die down to the lanes' M6 pins, and
-# the M8/M9 mesh under the bumps with its M9 straps as the supply pins
+# Rails and M5/M6 straps where the top's cells stand, with the M8/M9 mesh's M9 straps as the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.608 -pitch 5.4 -offset 1.0
-# VDD and VSS alternate every half pitch, so each bump of the 50 um grid sits on a strap of its own net
-set mesh_width 1.6
-set mesh_spacing [expr {$bump_pitch - $mesh_width}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch [expr {2 * $bump_pitch}] \
-    -offset [expr {$bump_pitch / 2.0 - $mesh_width / 2.0}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch [expr {2 * $bump_pitch}] \
-    -offset [expr {$bump_pitch / 2.0 - $mesh_width / 2.0}]
+
+# M7 straps over the whole die, each net every 5.4 um. They are the kit's widest M7 width and take about a
+# quarter of the M7 tracks, which the top's signals need in the strip.
+set m7_width 0.544
+set m7_pitch 5.4
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.608 -pitch $m7_pitch -offset 1.0
+
+# M8/M9 mesh, five straps of each net per bump pitch at the kit's widest M8 width. The bump sites stand half a
+# pitch in from the die's south-west corner, and each site's centre line lies midway between a VDD and a VSS
+# strap, so a 16 um pad covers two straps of its own net whichever net the checkerboard gives the site.
+set mesh_width 2.0
+set mesh_pitch [expr {$bump_pitch / 5.0}]
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set first_site [expr {$bump_pitch / 2.0}]
+set mesh_offset [expr {fmod($first_site - $mesh_pitch / 4.0, $mesh_pitch) - $mesh_width / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset $mesh_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset $mesh_offset -starts_with POWER
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,9 +45,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $context_sram_master -halo 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# Lanes: the M7 straps land on the lanes' M6 supply pins
+# Lanes: M7 straps twice as dense as the core's over each lane, landing on the lane's M6 supply pins
+# The lane row draws about 2.9 W/mm2, against 2.0 for the block as a whole. Of the top's signals only the ring
+# crosses the lane row, in the channel between lanes 1 and 2, so the denser straps take no room that it needs.
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells tlsrx_lane
+set lane_m7_pitch [expr {$m7_pitch / 2.0}]
+add_pdn_stripe -grid lane -layer M7 -width $m7_width -spacing [expr {$lane_m7_pitch / 2.0 - $m7_width}] \
+    -pitch $lane_m7_pitch -offset 0.5
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lane -layers {M7 M8}
 
 pdngen
 save_stage 2_power
