@@ -137,35 +137,45 @@ proc strap_centres {layer_name} {
     return [lsort -real -index 0 $centres]
 }
 
-# Bumps: a grid at the bump pitch from the first M9 strap and the first M8 strap, each bump on the M9 strap
-# under it. A bump feeds every M9 node under its pad, so its width counts. The chip's pad size is not known yet,
-# and 16 um square is assumed.
+# Bumps: one on each site of the chip's grid, the sites at the bump pitch from half a pitch in from the die's
+# south-west corner, with VDD on that corner's site and the nets alternating along every row and column. A bump
+# feeds every M9 node of its net under its pad, so its width counts. The chip's pad size is not known yet, and
+# 16 um square is assumed.
 set pad_size 16.0
 if {[info exists ::env(IR_PAD_SIZE)]} {
     set pad_size $::env(IR_PAD_SIZE)
 }
 if {[info exists bump_pitch]} {
     set columns [strap_centres M9]
-    set rows [strap_centres M8]
     set die [$block getDieArea]
-    set first_row [lindex $rows 0 0]
-    set first_column [lindex $columns 0 0]
     foreach net_name {VDD VSS} {
         set bumps($net_name) {}
+        set fewest_straps($net_name) ""
     }
-    for {set x $first_column} {$x < [microns [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
-        set net_name ""
-        foreach column $columns {
-            if {abs([lindex $column 0] - $x) < 0.01} {
-                set net_name [lindex $column 1]
+    set column 0
+    for {set x [expr {$bump_pitch / 2.0}]} {$x < [microns [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
+        set row 0
+        for {set y [expr {$bump_pitch / 2.0}]} {$y < [microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
+            set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+
+            # Straps of its net under the pad
+            set straps 0
+            foreach strap $columns {
+                lassign $strap centre strap_net
+                if {$strap_net eq $net_name && abs($centre - $x) <= $pad_size / 2.0} {
+                    incr straps
+                }
             }
-        }
-        if {$net_name eq ""} {
-            error "no M9 strap under the bump column at x $x"
-        }
-        for {set y $first_row} {$y < [microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
+            if {$straps == 0} {
+                error [format "no %s M9 strap under the bump at %.2f %.2f" $net_name $x $y]
+            }
+            if {$fewest_straps($net_name) eq "" || $straps < $fewest_straps($net_name)} {
+                set fewest_straps($net_name) $straps
+            }
             lappend bumps($net_name) [list $x $y]
+            incr row
         }
+        incr column
     }
     foreach net_name {VDD VSS} {
         set volts [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
@@ -174,7 +184,8 @@ if {[info exists bump_pitch]} {
             puts $file [format "%.3f, %.3f, %.1f, %.3f" {*}$bump $pad_size $volts]
         }
         close $file
-        puts "Bumps: [llength $bumps($net_name)] on $net_name, pad $pad_size um"
+        puts "Bumps: [llength $bumps($net_name)] on $net_name, pad $pad_size um, at least $fewest_straps($net_name) M9 straps\
+            of the net under each"
     }
 }
 
