@@ -49,8 +49,8 @@ power. The drops of the two levels add. The top takes 2.0% (14 mV at 0.7 V) and 
 lane's grid is short and fed from above over its whole area. Every figure below is at the workload's own power and
 in percent of the 0.7 V typical supply.
 
-Grids as built
---------------
+Grids
+-----
 
 .. list-table::
    :header-rows: 1
@@ -69,30 +69,71 @@ Grids as built
      - as the lane, where the top's cells stand
    * - M7
      - none
-     - 0.544 um straps, each net every 5.4 um, over the whole die and down to the lanes' M6 pins
+     - 0.544 um straps, each net every 5.4 um, and every 2.7 um over the lanes, landing on the lanes' M6 pins
    * - M8, M9
      - none
-     - 1.6 um straps under the bump rows and columns, each net every 100 um
+     - 2.0 um straps, each net every 10 um, VDD and VSS 5 um apart
+
+The mesh is derived from the bump pitch. Each net has five M8 and five M9 straps per 50 um, at 2.0 um, the widest
+M8 strap that the kit allows. Every bump site's centre line lies midway between a VDD and a VSS strap in both
+directions, with VDD 2.5 um to its south and west. A 16 um pad then covers two M9 straps of its own net whichever
+net the site has, one in full and one in part. M8 and M9 take 40% of their area and no signal routes on them.
+
+M7 is a signal layer of the top, so its straps are kept to the kit's widest M7 width of 0.544 um (the kit's width
+table has no wider M7 wire) and to a pitch that leaves three quarters of the tracks free. Over the lanes the top
+puts a second strap of each net midway between the first. The lane row draws 2.9 W/mm2, and the top routes no
+signal across it except the ring, which crosses in the channel between lanes 1 and 2, so the denser straps there
+cost no routing that the top needs. The channels keep the 5.4 um pitch. A signal wire needs 0.072 um to a wide strap,
+so each M7 strap takes the tracks of 0.72 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Region
+     - Metal
+     - Tracks taken
+   * - M7
+     - strip and channels
+     - 20.1%
+     - 26.3%
+   * - M7
+     - over each lane
+     - 40.2%
+     - 53.3%
+   * - M8
+     - whole die
+     - 40.1%
+     - 80.9% (no signals)
+   * - M9
+     - whole die
+     - 40.1%
+     - 80.9% (no signals)
+
+The tracks taken count every track whose wire would come within the spacing rule of a strap, 0.072 um on M7 and
+1.0 um beside the wide M8 and M9 straps.
 
 Bump plan
 ---------
 
-The bumps stand on a 50 um grid that starts 25.3 um in from the die's south-west corner, so the top has nine columns
-of six bumps. Each bump lands on the M9 strap under it, and the M9 straps alternate between VDD and VSS from one
-column to the next. VDD then has 24 bumps in four columns and VSS 30 in five, and at the workload a VDD bump carries
-about 15 mA. The M8 straps run along the bump rows and alternate in the same way. The chip has not yet given the pad
-size. We enter each bump as a 16 um square pad footprint, which feeds every M9 node under it.
+The bumps stand on a 50 um grid that starts 25 um in from the die's south-west corner, so the top has nine columns
+of six sites. VDD and VSS alternate along every row and every column, like the squares of a chessboard, with VDD on
+the south-west site, so each net has 27 bumps and at the workload a bump carries about 13 mA. The chip has not yet
+given the pad size. We enter each bump as a 16 um square pad footprint, which feeds every M9 node of its net under
+it. The estimate stops with an error when a pad covers no M9 strap of its net, as it does with a 1 um pad on this
+mesh or with the checkerboard on the earlier mesh, which had each net's straps 100 um apart.
 
 Grid-only estimate
 ------------------
 
-The estimate that the design review asks for (DR-10) ran on the top after its power grid, with the lanes as placed
+The estimate that the design review asks for (DR-10) runs on the top after its power grid, with the lanes as placed
 macros, and on the placed lane. Each lane instance at the top draws its 48.1 mW over its M6 pins, each context SRAM
 draws 9 mW over its M4 pins, and the top's logic is spread over its taps, the only cells placed at that stage. In the
 lane the logic is spread over the placed cells by area, and the lane is fed along its whole M6 pins, as the top's M7
 straps will feed it. The layers have the kit's resistances, with M8 and M9 taken from its extraction rules because its
-wire values leave them out. The script is ``scripts/ir_estimate.tcl``, and the run record Grid-only IR estimate of the
-first top floorplan gives its inputs and output.
+wire values leave them out. The script is ``scripts/ir_estimate.tcl``, and ``make ir-estimate`` runs it on both
+levels. The run records Grid-only IR estimate of the first top floorplan and Dense top mesh give the inputs and
+output of each grid.
 
 .. list-table::
    :header-rows: 1
@@ -105,16 +146,16 @@ first top floorplan gives its inputs and output.
      - Worst at
    * - Top
      - VDD
-     - 99.4
-     - 14.19%
+     - 5.48
+     - 0.78%
      - 2.0%
-     - ``u_lane3``
+     - a tap in the logic channel of the west SRAM pair
    * - Top
      - VSS
-     - 67.1
-     - 9.58%
+     - 6.15
+     - 0.88%
      - 2.0%
-     - ``u_lane1``
+     - ``u_lane3``
    * - Lane
      - VDD
      - 2.1
@@ -128,87 +169,47 @@ first top floorplan gives its inputs and output.
      - 0.4%
      - the same rows
 
-The lane's grid meets its share with 0.7 mV to spare. The top's grid misses its share seven times over on VDD and
-almost five times on VSS, and the two levels together reach 14.5% against 2.4%, or 18.1% against 3% at 1.25 times the
-power. Even the taps in the top's own rows see up to 6.6% on VDD.
+Both levels meet their shares. The two levels together reach 1.16% against 2.4%, or 1.45% against 3% at 1.25 times
+the power. The first top grid, with each net's M8 and M9 straps 100 um apart and single M7 straps over the lanes,
+dropped 14.19% on VDD and 9.58% on VSS.
 
 Where the top's drop lies
 -------------------------
 
-Each rail's M8 and M9 straps are 100 um apart, so a point in the lane row can lie more than 50 um across and 75 um
-along from the nearest crossing of its rail's straps. In between, the current runs on the M7 straps and the lanes' M6
-pins. To find which layers carry the drop, the same run was repeated with some layers given almost no resistance.
+The same run was repeated with some layers given almost no resistance, and with other pad sizes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layers without resistance
+   * - Change
      - VDD
      - VSS
-   * - none (the grid as built)
-     - 14.19%
-     - 9.58%
-   * - M9 and its vias
-     - 13.94%
-     - 9.39%
-   * - M8, M9 and their vias
-     - 6.66%
-     - 3.23%
-   * - M7 and its vias
-     - 4.21%
-     - 3.80%
-   * - M7, M8 and their vias
-     - 0.48%
+   * - none (the grid as built, 16 um pads)
+     - 0.78%
+     - 0.88%
+   * - M9 and its vias without resistance
      - 0.45%
-   * - M1 to M6 and their vias
-     - 9.48%
-     - 5.41%
+     - 0.44%
+   * - M8, M9 and their vias without resistance
+     - 0.36%
+     - 0.36%
+   * - M7 and its vias without resistance
+     - 0.44%
+     - 0.41%
+   * - M1 to M6 and their vias without resistance
+     - 0.27%
+     - 0.24%
+   * - 6 um pads, one strap of the net under each
+     - 1.22%
+     - 1.36%
+   * - 25 um pads
+     - 0.62%
+     - 0.64%
 
-M7 and M8 carry nearly all of the drop. The pad size makes no difference on this grid (14.21% with a 1 um source,
-14.19% with 16 um or 25 um), because an M9 strap meets its own rail's M8 only at every other bump.
-
-What the top's grid needs
--------------------------
-
-Three changed grids were built on the same top floorplan from a copy of the top's grid script, and estimated in the
-same way. They are not the flow's grid. A checkerboard puts VDD and VSS bumps alternately along each row and each
-column, which needs straps of both rails under every pad. Each pad then feeds only the straps of its own rail.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Grid
-     - Bumps
-     - Pad (um)
-     - VDD
-     - VSS
-   * - M8 and M9 2.0 um wide, each net every 20 um
-     - by column
-     - 16
-     - 4.80%
-     - 3.23%
-   * - M8 and M9 2.0 um wide, each net every 10 um
-     - by column
-     - 16
-     - 2.65%
-     - 2.32%
-   * - M8 and M9 2.0 um wide, each net every 10 um
-     - checkerboard
-     - 1, 16, 25
-     - 3.56%, 1.98%, 1.85%
-     - 2.50%, 2.10%, 1.50%
-   * - as above, with M7 straps 1.088 um wide
-     - checkerboard
-     - 1, 16, 25
-     - 2.84%, 1.32%, 1.21%
-     - 1.85%, 1.50%, 0.96%
-
-The dense mesh and the checkerboard together bring the top to about its share. M8 and M9 then cover 40% of their area,
-and 2.0 um is the widest M8 strap that the kit allows. With 16 um pads the share is met with margin only when the M7
-straps are widened as well. Without that, a 25 um pad gives 1.85% and 1.50%. Wider M7 straps take signal tracks from
-the top, whose highest routing layer is M7. Few of the top's signals cross the lane row, so the wider straps could be
-kept to the lane row, which has not been tried. The pad size now counts, so the chip's real pad size must replace the
-assumed 16 um.
+No single layer now carries most of the drop. The pad size counts, because a pad feeds only the straps under it, so
+the chip's real pad size must replace the assumed 16 um. A pad of 6 um still meets the share. Without the second M7
+strap over the lanes the same mesh gave 0.84% and 1.04%, and with it over the whole die 0.73% and 0.87%, so the
+denser straps are kept where the current is and the strip keeps its tracks.
 
 Limits of the estimate
 ----------------------
@@ -217,5 +218,6 @@ These figures are estimates. The power is the plan's upper estimate with no acti
 typical views only, and the logic's power follows cell area, so a lane's hash engines and AES core may draw more than
 their area's share. The top's logic sits on its taps in lumps, and each lane is a uniform load on its M6 pins. The
 bumps have no resistance of their own and the package is left out. The grid is the one built before placement, so
-decaps and the top's final cell placement are not in it. The static IR check at both levels after routing, with the
+decaps and the top's final cell placement are not in it. The grid has not yet been routed around or checked for
+design rules, although every strap width is one that the kit's width rules allow. The static IR check at both levels after routing, with the
 workload's activity, replaces these figures.
