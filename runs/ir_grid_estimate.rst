@@ -38,9 +38,40 @@ put a whole stretch of a row's current into one point of the rails, so that figu
 The top's grid misses its share by seven times on VDD. Repeating the run with some layers made nearly ideal showed
 that M7 and M8 carry nearly all of it, and the pad size made no difference (14.21% with 1 um sources, 14.19% with
 25 um). Three changed grids, built from a copy of the top's grid script on the same floorplan and not part of the
-flow, showed what brings it down. They are listed in the power plan (section What the top's grid needs). With M8 and
-M9 straps 2.0 um wide every 10 um of each rail, M7 straps of 1.088 um and a checkerboard of 16 um bumps, the top came
-to 1.32% on VDD and 1.50% on VSS.
+flow, showed what brings it down. A checkerboard puts VDD and VSS bumps alternately along each row and each column,
+which needs straps of both rails under every pad, and each pad then feeds only the straps of its own rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Bumps
+     - Pad (um)
+     - VDD
+     - VSS
+   * - M8 and M9 2.0 um wide, each net every 20 um
+     - by column
+     - 16
+     - 4.80%
+     - 3.23%
+   * - M8 and M9 2.0 um wide, each net every 10 um
+     - by column
+     - 16
+     - 2.65%
+     - 2.32%
+   * - M8 and M9 2.0 um wide, each net every 10 um
+     - checkerboard
+     - 1, 16, 25
+     - 3.56%, 1.98%, 1.85%
+     - 2.50%, 2.10%, 1.50%
+   * - as above, with M7 straps 1.088 um wide
+     - checkerboard
+     - 1, 16, 25
+     - 2.84%, 1.32%, 1.21%
+     - 1.85%, 1.50%, 0.96%
+
+With M8 and M9 straps 2.0 um wide every 10 um of each rail, M7 straps of 1.088 um and a checkerboard of 16 um bumps,
+the top came to 1.32% on VDD and 1.50% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -63,5 +94,6 @@ to 1.32% on VDD and 1.50% on VSS.
 
 The figures are estimates. No simulation gave activity, the SRAMs draw the stated power and have typical views
 only, and each SRAM and lane is a uniform load on its supply pins. The bumps' and the package's resistance, decaps and
-the top's final cell placement are left out, and the real pad size is not known. The flow's grid has not been
-changed, and the static IR check at both levels after routing has not been run.
+the top's final cell placement are left out, and the real pad size is not known. The flow's grid was not changed in
+this run, and the static IR check at both levels after routing has not been run. The run record Dense top mesh gives
+the grid that later replaced the first one.
