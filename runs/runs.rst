@@ -59,3 +59,23 @@ routing, which no run has reached yet. The records beside this table give the pa
      - not run
      - 4,025 plus 77,974 of SRAM and lanes
      - Trial placement of both levels
+   * - grid-only IR estimate, first top grid
+     - both
+     - power grid
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - IR grid estimate (top 14.2%, lane 0.30%)
+   * - grid-only IR estimate, dense top mesh
+     - top
+     - detailed placement
+     - +91.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - as the trial placement
+     - IR estimate with the dense mesh (top 0.78% and 0.88%)
