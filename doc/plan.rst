@@ -96,7 +96,8 @@ the kit gives them a typical view only.
      - running
 
 The constraints hold ``test_mode``, ``scan_en`` and the BIST select of the SRAM wrappers at the mode's values by case
-analysis.
+analysis. The BIST select is the ``active`` register of the March C- engine, ``u_march.active`` in the lane and
+``u_bist_ctrl.u_march.active`` at the top.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
@@ -211,6 +212,10 @@ engine while the bulk of the next runs on the first, so the period is the bulk p
 record's bulk (its key preparation and pad-byte decryption, about 40 cycles, overlap the tail), which leaves 385 cycles
 of margin against the 16,700 target. With one engine the tail's 473 cycles come on top, about 16,800 against 17,200.
 
+The lane has one engine, because its first synthesis gave 37,469 cells with one and 43,844 with two, and the plan
+takes whichever count lies nearer the planned 26,000. The workload run measures 16,791 cycles a record with one
+engine.
+
 Verdict
 ~~~~~~~
 
@@ -241,12 +246,16 @@ the record's last ciphertext block is read from staging.
    * - total, plan
      - 473
      - 585
+   * - as built
+     - 475
+     - 587
    * - limit
      - 480
      - 590
 
-The lane's own registers at staging, the tail's read latency and the status beat's egress register take the few
-cycles between the plan and the limit. The lane section states the exact count as built.
+As built, the tail starts 15 cycles after the last block leaves staging, takes 459 cycles for SHA-256 and 571 for
+SHA-1 (three cycles of read lead-in, seven blocks and one cycle of compare, with the select folded into the outer
+hash's first word), and the status register adds one. The lane section gives the timeline.
 
 Staging holds back a record's last ciphertext block until the bulk engine has finished every block ahead of the
 candidate window, a hash engine is free for the candidates and every earlier beat of the lane has left its ``out_``
@@ -307,7 +316,8 @@ plus macros over the core, on the routed lane. The planned figure is this.
    * - core at 54%
      - about 12,400 um2, 80 x 158 um
 
-The outline is fixed at RTL freeze from the synthesized and placed area. All lane pins lie on the north edge, which
+The outline is fixed at RTL freeze from the synthesized and placed area. The trial placement, with 37,631 cells at
+synthesis, gave a core of 89.7 x 179.6 um at 53.8%. All lane pins lie on the north edge, which
 faces the shared logic. The ``rec_`` and ``ctx_`` pins lie over the staging SRAMs at the north-west corner (MY, pins
 east), the ``out_`` pins over the plaintext SRAMs at the north-east corner (R0, pins west), and the AES core between
 them. The hash engines and the tail unit take the south half. The lane routes signals on M1 to M6 and brings its
@@ -327,6 +337,9 @@ between the pairs, above the channel between lanes 1 and 2, and the ``ring_`` pi
 channel. A band of about 16 um below the SRAMs carries the east-west buses between the dispatcher, the lanes and the
 merger.
 
+The trial placement's lanes of 91.9 x 181.7 um do not fit that outline with the keep-out and the channels, so the
+floorplan grows the die to 443.7 x 284.0 um until the outline is fixed at RTL freeze.
+
 The lanes sit south because the three tight interfaces (530, 590 and 640 ps) then all land on the strip, and only the
 ring, with 3 ns to spare, crosses the lane row. The keep-out then lies under the west end of the lane row, clear of the
 receive pins and the TAP.
@@ -345,6 +358,11 @@ share. A first estimate of the workload power is 200 to 250 mW: the SRAMs take 1
 full width under every bump, with each bump entered as its pad footprint. A grid-only static IR run on the first top
 floorplan checks the split.
 
+That run found 14.2% of drop at the top with M8 and M9 straps under the bump rows alone, so the top's mesh is now
+dense: 2.0 um M8 and M9 straps with each net every 10 um, bumps in a checkerboard on the 50 um sites, and a second M7
+strap of each net over the lanes. The estimate then gives 0.78% (VDD) and 0.88% (VSS) at the top and 0.30% in a
+lane. The power section gives the grid and the estimate in full.
+
 Test
 ----
 
@@ -358,7 +376,9 @@ synchronizer's first stage. ``scan_en`` is buffered as a tree. Clock gates are t
 with their test enable driven by ``scan_en``.
 
 With the planned 5,000 flops a lane, each lane chain holds about 1,250 flops, and with about 2,500 top flops each block
-chain holds about 1,250 + 160 = 1,410. The 1% and 2% limits then allow 12 and 28 flops of difference.
+chain holds about 1,250 + 160 = 1,410. The 1% and 2% limits then allow 12 and 28 flops of difference. As built, the
+lane has 6,884 scan flops in four chains of 1,721, and the top 5,611 (the 75 TAP flops are not scanned), so each block
+chain holds 2,071 or 2,072 flops.
 
 The SRAM inputs need about 50 ps of hold at every corner, and the top alone has 1,064 of them. Buffering each one
 would break the 8% hold-buffer limit, so the SRAM clock pins are taken off the macro tree and hung on the register tree
