@@ -60,7 +60,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # Scan outputs
 # Each chain ends in a lockup latch that is open while clk is low, so scan_out launches from the falling edge. In
 # the scan modes the top's next flop takes it on the following rising edge, which leaves 30% of the period outside.
-# In func and mbist no register takes it, because scan_en holds every receiving scan flop on its D input.
+# In func and mbist no register takes it, because scan_en holds every receiving scan flop on its D input. The
+# equivalence check of the placed lane proves this, since it finds the lane equal to its scan-free RTL with scan_en
+# held low and scan_out taken off.
 if {$scan_mode} {
     set_output_delay {*}$outside -max [expr {round(0.3 * $period)}] [get_ports scan_out*]
 } else {
