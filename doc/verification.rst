@@ -152,7 +152,8 @@ Verilator and runs all twelve with their times.
        record, a start refused with the core idle but entries still cached, then a flush and a start that runs to
        pass in 2,560 to 4,999 cycles. A descriptor waits during the run and its lookup marks the end. Then a
        descriptor at each of 16 cycles after a start request, where either the start is refused and the record goes
-       through, or the run passes and the record waits
+       through, or the run passes and the record waits. The first descriptor that a run holds must be looked up at
+       least 2,574 cycles later, counted from its offer, than the last one taken ahead of the hold
      - DR-8
      - ``mbist_cycles`` (from the start's Update-DR to that lookup, so a few cycles over the run itself)
    * - ``mbist_fault``
@@ -258,19 +259,91 @@ All twelve runs pass in both simulators, and in Verilator also on seeds 2 and 3 
 whole set takes about 6 s in Verilator. The lane period of 16,791 cycles is that of one hash engine, which is what
 the RTL's ``HASH_ENGINES`` is set to, and it is over the 16,700 of the two-engine target that the sign-off limits
 hold. With pads drawn at random up to 255, which lengthen a record by up to 14 blocks, the period was 16,986. In the
-start race of the ``mbist`` run, 9 of the 16 starts were refused and 7 ran.
+start race of the ``mbist`` run, 10 of the 16 starts were refused and 6 ran.
+
+The start race also times the hold. A descriptor offered one cycle later than the last one taken ahead of a start
+reaches the dispatcher with ``bist_running`` already high. The BIST control decides eight cycles after the hold begins
+and the run then takes 2,567 cycles to done (Test access, memory BIST and the register ring, sections BIST control and
+March C- engine). That descriptor's lookup must therefore come at least 8 + 2,567 cycles later, counted from its
+offer, than the lookup of the descriptor before it. One cycle is allowed for the two descriptors' different crossing
+phases. On seeds 1 to 5 the held descriptor waited 2,584 cycles and the one before 9, one cycle over the bound.
 
 Each check was seen to fail on a bad input. A copy of the RTL with the sequence number no longer incremented failed
 ``cache`` and ``short``, one with the padding check taken out of the verdict failed ``suites``, one without the reset
 gate on ``rx_ready`` or on ``tx_valid`` failed ``reset_sweep``, one that let MBIST start with entries cached failed
-``mbist``, and one with a wrong IDCODE failed ``mbist`` and ``resets``. A vector set with one good record marked bad
+``mbist``, one whose BIST decision came in the fourth cycle of the hold instead of the eighth failed ``mbist`` by
+3 cycles, and one with a wrong IDCODE failed ``mbist`` and ``resets``. A vector set with one good record marked bad
 failed ``suites``, a fault run told the wrong macro failed, and cache cases with an altered expected number, request,
 busy bit, manager number or quiet window failed ``cache_cases``.
 
-The sign-off mutant check, run on all twelve runs with the fault plusargs above, caught 28 of 30 mutants over all
-modules and 16 of 20 in control logic. The survivors are an early flag one beat ahead of a row's unused last beat, a
-high pointer bit of the plaintext buffer, the reset value of the invalidate request's synchronizer, the settle count
-of the BIST decision, the BIST status synchronizer, and one lane's slot flag in its ``ctx_ready``.
+Mutants
+-------
+
+The sign-off mutant check runs all twelve runs, with the fault plusargs above, against mutants drawn in the lane's RTL
+(the lane configuration, which the bench meets in all four lanes) and in the whole block (the top configuration). The
+counts of the last runs are in the table below. The timed hold of the ``mbist`` run now catches two former survivors.
+One took the BIST decision in the fourth cycle of the hold instead of the eighth. The other let a lane's March engine
+raise done again two cycles into a second run, so that run ended with the cache engine, 3 cycles before the lanes had
+finished. The other survivors change nothing that the specification defines at the block ports, or change only
+throughput inside its target, for the reasons given after the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All modules
+     - Control logic
+     - Bar
+   * - Lane
+     - 27 of 30
+     - 19 of 20
+     - 26 of 30, 14 of 20
+   * - Top
+     - 28 of 30
+     - 17 of 20
+     - 26 of 30, 14 of 20
+
+.. list-table:: Survivors and why they stay
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - Lane egress, the output stage's ``empty`` ignores its port register
+     - The hold-back rule may then read the last block one cycle after the last data beat leaves ``out_`` instead of
+       two. The latency field still reads the fixed count, and the status beat reaches ``tx_`` when the merger and
+       ``tx_ready`` let it, so the one-cycle shift has no fixed relation to any block port.
+   * - Lane ingress, ``rec_ready`` loses its term for one beat due with ready low
+     - The term matters only when nothing arrives on ``rec_`` in the cycle after the low half of a segment's last
+       block. The dispatcher sends the two halves of a block in consecutive cycles, with ``rec_ready`` high for both
+       because it was computed with two beats due, so this never happens in the block. A trial workload with the
+       sender idling 12 cycles before every segment's last beat gave the same figures with and without the mutant.
+   * - Lane cipher, the AES core's cycle count runs on below zero
+     - The count wraps, so a key start or a block read can wait up to 15 cycles. The verdict count is counted from the
+       last block's read and stays fixed. The workload's period went from 16,791 to 16,793 cycles, inside the
+       one-engine target of 17,200.
+   * - Lane egress, a segment starts without the sign bit of the written count
+     - Egress moves its pointer to the record's end only at the status, and the status follows the write of the
+       record's last block, aborted records included. The written count is therefore never negative.
+   * - Top, ``ctx_done`` of lane 0's second slot set on row beat 14
+     - Beat 15 carries row bits 1023 to 960, which are reserved and zero. The dispatcher sends a row's sixteen beats
+       back to back and the descriptor after them, so nothing reads the slot between the two beats.
+   * - Top, lane 2's free pointer compared with the tail pointer's bit 6 inverted
+     - While a tail runs, egress waits at the record's first held block, which as we read the RTL lies at or before
+       every block the tail reads, so the egress comparison already stops the free pointer there. Otherwise the
+       mutant can only stop the pointer early, which costs buffer room. No figure of any run changed.
+   * - Top, the first stage of the invalidate synchronizer resets to 0
+     - The command would run after a core reset only if the ring's request were still high two cycles after the
+       core left reset. The ring lowers it within three ring cycles of the acknowledge, which is high from the start
+       of the reset, so this needs a core reset shorter than its 16-cycle minimum. With a 4-cycle reset in the
+       crossing sweep the mutant failed ``reset_sweep`` (busy 52.8 ns after the core left reset).
+   * - Top, the BIST status synchronizer's output inverted
+     - The status handshake then runs as an oscillation that still copies a status value every three TCK cycles,
+       well within the 12-cycle lag. What it loses is the hold of ``status_data`` during the TAP's copy, which only
+       a real crossing with a changing status could show, not a zero-delay simulation.
+   * - Top, lane 3's ``ctx_ready`` term for the row's last beat reads the other slot inverted
+     - It matters only if a beat of the next row could follow a row's last beat in the next cycle. The dispatcher
+       sends a record's descriptor and first segment between any two rows for one lane, so that never happens.
 
 Reading of the specification
 ----------------------------
