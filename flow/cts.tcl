@@ -1,0 +1,129 @@
+# Clock tree, SRAM clock pins and timing repair behind the tree
+
+source flow/route_setup.tcl
+load_design $results/5_placed.odb
+define_corner_scenes
+set_routing_layers -signal $signal_layers
+read_mode_constraints func
+set start [clock seconds]
+
+# SRAM clock pins off the clock net
+# The tree builder would give the SRAMs a macro tree of their own, balanced apart from the registers. They are
+# taken off the net here and hung on the register tree below, at a chosen arrival.
+set sram_pins [sram_clock_pins]
+set clock_net [[lindex $sram_pins 0] getNet]
+foreach iterm $sram_pins {
+    $iterm disconnect
+}
+
+# Register tree
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew
+read_built_constraints
+estimate_parasitics -placement
+
+# Arrival at a pin in one scene, midway between early and late
+proc pin_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_full_name $pin]]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a clock buffer of its own beside its clock pin. The buffer's input tries the tree's nets whose
+# drivers arrive early enough, nearest first, and keeps the one on which the SRAM's clock pin arrives closest to
+# the registers' mean arrival less the advance.
+set target [expr {[mean_clock_arrival clk ss] - $sram_clock_advance}]
+set drivers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_buffer} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [get_pins [$iterm getName]]
+            if {[sta::is_clock $pin]} {
+                lappend drivers [list [$iterm getNet] $iterm [pin_arrival $pin ss]]
+            }
+        }
+    }
+}
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set tries 8
+set index 0
+set sram_buffers {}
+foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block sram_clock_$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    lappend sram_buffers $buffer
+    incr index
+
+    set candidates {}
+    foreach driver $drivers {
+        lassign $driver net driver_pin arrival
+        if {$arrival > $target - 15.0 || $arrival < $target - 150.0} {
+            continue
+        }
+        lassign [$driver_pin getAvgXY] found driver_x driver_y
+        lappend candidates [list $net [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    set pin_name [$iterm getName]
+    set best ""
+    set best_error 1e9
+    foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 [expr {$tries - 1}]] {
+        set net [lindex $candidate 0]
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [pin_arrival [get_pins $pin_name] ss]
+        if {abs($arrival - $target) < $best_error} {
+            set best_error [expr {abs($arrival - $target)}]
+            set best $net
+        }
+        [$buffer findITerm A] disconnect
+    }
+    if {$best eq ""} {
+        error "no clock net arrives early enough for [[$iterm getInst] getName]"
+    }
+    [$buffer findITerm A] connect $best
+    set_dont_touch [get_cells [$buffer getName]]
+}
+estimate_parasitics -placement
+foreach iterm $sram_pins buffer $sram_buffers {
+    set pin [get_pins [$iterm getName]]
+    set buffer_input [$buffer findITerm A]
+    puts [format "SRAM clock %s behind %s: arrival %.1f ps, target %.1f ps" [[$iterm getInst] getName] \
+        [[$buffer_input getNet] getName] [pin_arrival $pin ss] $target]
+}
+puts "Time clock tree: [expr {[clock seconds] - $start}] s"
+report_stage_figures tree
+
+# Setup and hold repair at both corners
+repair_timing -setup
+foreach inst [[ord::get_db_block] getInsts] {
+    set before([$inst getName]) 1
+}
+repair_timing -hold -hold_margin $hold_margin
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![info exists before([$inst getName])]} {
+        lappend added [$inst getName]
+    }
+}
+file delete [hold_buffer_file]
+add_hold_buffers $added
+detailed_placement
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+puts "Time clock tree and repair: [expr {[clock seconds] - $start}] s"
+report_stage_figures 6_cts
+save_stage 6_cts

@@ -1,0 +1,149 @@
+# Settings and procedures of the clock tree, global route, detailed route and finishing stages
+
+source flow/setup.tcl
+source flow/$level/settings.tcl
+
+# Clock tree cells and limits, in ps. The clock wires are estimated on M5, where the router puts the trunks.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+# Hold is repaired this far past the uncertainty at both corners, for the change from estimated to extracted wires
+set hold_margin 10
+# The lane's settings leave the SRAM clock advance at zero until the tree is built. The SRAM inputs need about
+# 50 ps of hold, so the SRAM clock pins hang this much ahead of the registers' mean arrival.
+if {$level eq "tlsrx_lane"} {
+    set sram_clock_advance 50.0
+}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+
+# The fast corner beside the slow one that setup.tcl reads, for hold. The SRAMs' typical view serves both.
+proc define_corner_scenes {} {
+    global lib_dir macro_masters
+    set slow_libs [lmap lib [get_libs *] {get_name $lib}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+    }
+    set fast_libs $macro_masters
+    foreach lib [get_libs *] {
+        if {[get_name $lib] ni $slow_libs} {
+            lappend fast_libs [get_name $lib]
+        }
+    }
+    define_scene ss -liberty $slow_libs
+    define_scene ff -liberty $fast_libs
+}
+
+# Constraints after the tree: the port budgets then count from the registers' mean arrival
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_mode_constraints func
+    set_propagated_clock [all_clocks]
+}
+
+# Loads a saved stage with both corners and the constraints of a built tree
+proc load_routed_stage {odb} {
+    load_design $odb
+    define_corner_scenes
+    read_built_constraints
+}
+
+# Hold buffers: the cells that hold repair added, kept in a list from stage to stage
+proc hold_buffer_file {} {
+    global results
+    return $results/hold_buffers.txt
+}
+
+proc add_hold_buffers {names} {
+    set channel [open [hold_buffer_file] a]
+    foreach name $names {
+        puts $channel $name
+    }
+    close $channel
+}
+
+# Hold buffers that still stand, with their area and whether they feed an SRAM input
+proc report_hold_buffers {} {
+    global macro_masters
+    set block [ord::get_db_block]
+    set names {}
+    if {[file exists [hold_buffer_file]]} {
+        set channel [open [hold_buffer_file]]
+        set names [lsort -unique [split [string trim [read $channel]] "\n"]]
+        close $channel
+    }
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+            continue
+        }
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set counts [dict create sram 0 other 0]
+    set areas [dict create sram 0.0 other 0.0]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set master [$inst getMaster]
+        set kind other
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[[[$load getInst] getMaster] getName] in $macro_masters} {
+                    set kind sram
+                }
+            }
+        }
+        dict incr counts $kind
+        dict set areas $kind [expr {[dict get $areas $kind] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set total [expr {[dict get $areas sram] + [dict get $areas other]}]
+    puts [format "Hold buffers: %d on SRAM input nets (%.2f um2), %d elsewhere (%.2f um2), %.2f%% of cell area %.1f um2" \
+        [dict get $counts sram] [dict get $areas sram] [dict get $counts other] [dict get $areas other] \
+        [expr {100.0 * $total / $cell_area}] $cell_area]
+}
+
+# Clock pin slew, worst over the registers and macros, in one scene
+proc worst_clock_pin_slew {scene} {
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+        foreach kind {slew_max_rise slew_max_fall} {
+            set value [get_property -scene $scene $pin $kind]
+            if {$value ne "" && $value > $worst} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+
+# Figures of a stage: slack at both corners, skew, latency, slew at clock pins and cells
+proc report_stage_figures {stage} {
+    foreach scene {ss ff} {
+        puts [format "Slack %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps" $stage $scene \
+            [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+            [sta::worst_slack -min -scene $scene]]
+    }
+    foreach scene {ss ff} {
+        puts "Clock $stage $scene: mean register arrival [format %.1f [mean_clock_arrival clk $scene]] ps"
+    }
+    report_clock_skew -setup
+    report_clock_skew -hold
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match TAPCELL* $name] && ![string match FILLER* $name] && ![[$inst getMaster] isBlock]} {
+            incr cells
+        }
+    }
+    puts "Cells $stage: $cells"
+    report_hold_buffers
+}
