@@ -1,0 +1,37 @@
+# Global route, and timing repair on its wires
+
+source flow/route_setup.tcl
+load_routed_stage $results/6_cts.odb
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set start [clock seconds]
+
+# Routes without overflow, or the stage fails
+global_route -congestion_iterations 50 -congestion_report_file $results/reports/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "Time global route: [expr {[clock seconds] - $start}] s"
+report_stage_figures routed
+
+# Repair on the routes' wires
+global_route -start_incremental
+repair_timing -setup
+foreach inst [[ord::get_db_block] getInsts] {
+    set before([$inst getName]) 1
+}
+repair_timing -hold -hold_margin $hold_margin
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![info exists before([$inst getName])]} {
+        lappend added [$inst getName]
+    }
+}
+add_hold_buffers $added
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+connect_supplies
+
+estimate_parasitics -global_routing
+puts "Time global route and repair: [expr {[clock seconds] - $start}] s"
+report_stage_figures 7_groute
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+save_stage 7_groute
