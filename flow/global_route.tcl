@@ -13,6 +13,7 @@ report_stage_figures routed
 
 # Repair on the routes' wires
 global_route -start_incremental
+repair_design
 repair_timing -setup
 foreach inst [[ord::get_db_block] getInsts] {
     set before([$inst getName]) 1

@@ -111,12 +111,12 @@ proc report_hold_buffers {} {
         [expr {100.0 * $total / $cell_area}] $cell_area]
 }
 
-# Clock pin slew, worst over the registers and macros, in one scene
-proc worst_clock_pin_slew {scene} {
+# Clock pin slew, worst over the registers and macros and over both corners
+proc worst_clock_pin_slew {} {
     set worst 0.0
     foreach pin [all_registers -clock_pins] {
         foreach kind {slew_max_rise slew_max_fall} {
-            set value [get_property -scene $scene $pin $kind]
+            set value [get_property $pin $kind]
             if {$value ne "" && $value > $worst} {
                 set worst $value
             }
@@ -132,9 +132,12 @@ proc report_stage_figures {stage} {
             [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
             [sta::worst_slack -min -scene $scene]]
     }
-    foreach scene {ss ff} {
-        puts "Clock $stage $scene: mean register arrival [format %.1f [mean_clock_arrival clk $scene]] ps"
+    dict for {scene latencies} [::clock_arrival::sinks clk] {
+        set values [dict values $latencies]
+        puts [format "Clock %s %s: register arrival %.1f to %.1f ps, mean %.1f ps" $stage $scene \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [::clock_arrival::mean $latencies]]
     }
+    puts [format "Clock %s: clock pin slew up to %.1f ps" $stage [worst_clock_pin_slew]]
     report_clock_skew -setup
     report_clock_skew -hold
     set cells 0
