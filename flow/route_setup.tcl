@@ -14,7 +14,11 @@ set hold_margin 10
 if {$level eq "tlsrx_lane"} {
     set sram_clock_advance 50.0
 }
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Fillers of each threshold voltage, since a gap takes the implant of its neighbours
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # The fast corner beside the slow one that setup.tcl reads, for hold. The SRAMs' typical view serves both.
 proc define_corner_scenes {} {
