@@ -77,6 +77,27 @@ $(LANE)/tlsrx_lane.lef: $(LANE)/placed.def flow/abstract.tcl
 	    FLOW_CORNER=$$corner $(call LANE_STAGE,flow/abstract.tcl,$(LANE)/logs/abstract_$$corner.log); \
 	done
 
+# Lane clock tree, routing and final views, from the placed lane
+ROUTE_SCRIPTS := flow/route_setup.tcl $(LAYOUT_SCRIPTS)
+.PHONY: cts-lane route-lane finish-lane
+cts-lane: $(LANE)/6_cts.odb
+route-lane: $(LANE)/8_route.odb
+finish-lane: $(LANE)/final.gds
+
+$(LANE)/6_cts.odb: $(LANE)/placed.def flow/cts.tcl $(ROUTE_SCRIPTS) constraints/tlsrx_lane.sdc
+	$(call LANE_STAGE,flow/cts.tcl,$(LANE)/logs/6_cts.log)
+	@grep -h "^Slack 6_cts\|^Hold buffers" $(LANE)/logs/6_cts.log
+$(LANE)/7_groute.odb: $(LANE)/6_cts.odb flow/global_route.tcl
+	@mkdir -p $(LANE)/reports
+	$(call LANE_STAGE,flow/global_route.tcl,$(LANE)/logs/7_groute.log)
+	@grep -h "^Slack 7_groute\|^Hold buffers" $(LANE)/logs/7_groute.log
+$(LANE)/8_route.odb: $(LANE)/7_groute.odb flow/detail_route.tcl
+	$(call LANE_STAGE,flow/detail_route.tcl,$(LANE)/logs/8_route.log)
+	@grep -h "^Slack 8_route\|Number of violations" $(LANE)/logs/8_route.log | tail -3
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.gds &: $(LANE)/8_route.odb flow/finish.tcl
+	$(call LANE_STAGE,flow/finish.tcl,$(LANE)/logs/9_finish.log)
+	@grep -h "^Stream:" $(LANE)/logs/9_finish.log
+
 # Block top, with the lane's placed abstract
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/placed.def
