@@ -136,10 +136,20 @@ proc report_stage_figures {stage} {
             [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
             [sta::worst_slack -min -scene $scene]]
     }
+    global macro_masters
     dict for {scene latencies} [::clock_arrival::sinks clk] {
-        set values [dict values $latencies]
-        puts [format "Clock %s %s: register arrival %.1f to %.1f ps, mean %.1f ps" $stage $scene \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [::clock_arrival::mean $latencies]]
+        set registers {}
+        set srams {}
+        dict for {pin latency} $latencies {
+            if {[get_property [get_property $pin instance] ref_name] in $macro_masters} {
+                lappend srams [format "%s %.1f" [get_full_name [$pin instance]] $latency]
+            } else {
+                lappend registers $latency
+            }
+        }
+        puts [format "Clock %s %s: register arrival %.1f to %.1f ps, mean %.1f ps, SRAMs %s" $stage $scene \
+            [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+            [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [join $srams ", "]]
     }
     puts [format "Clock %s: clock pin slew up to %.1f ps" $stage [worst_clock_pin_slew]]
     report_clock_skew -setup
