@@ -9,7 +9,8 @@ check_placement -verbose
 connect_supplies
 save_stage final
 write_def $results/final.def
-write_verilog $results/final.v
+# The fillers hold no logic, so the netlist leaves them out
+write_verilog -remove_cells $fill_cells $results/final.v
 puts "Time fill and views: [expr {[clock seconds] - $start}] s"
 
 # GDS, streamed by KLayout from the DEF with the platform's layer map and the cells' GDS merged in
