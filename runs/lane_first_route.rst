@@ -1,10 +1,10 @@
 First route of the lane
 =======================
 
-The run was made from commit 89d7837, on the lane placed from commit cf39465. It takes the placed lane through the
+The run was made from commit 32e3dc3, on the lane placed from commit cf39465. It takes the placed lane through the
 clock tree, timing repair, global and detailed routing, fill and the final DEF, netlist and GDS (``make finish-lane``).
 Each stage times the lane at the slow corner (SS) and the fast corner (FF) in one session, with the SRAMs' typical
-view at both. The stages before detailed routing use estimated wires, the last one extracted wires.
+view at both. The stages before detailed routing use estimated wires, the detailed route extracted wires.
 
 Clock tree
 ----------
@@ -80,14 +80,27 @@ The run time is the stage's wall time up to each row, on 4 threads.
      - 40,351
      - 405
      - 18 s
+   * - hold round on extracted wires
+     - +65.1
+     - +40.0
+     - +14.6
+     - 40,502
+     - 556
+     - 29 s
 
-Hold is repaired to 10 ps past the uncertainty at both corners. The 405 hold buffers take 36.2 um2, 0.62% of the
-lane's cell area of 5,843 um2 against the 8% limit, and none of them sits on an SRAM input net. SLVT cells are 2.7% of
-all cells. Fill and the stream to GDS took another 88 s, most of it in KLayout.
+Hold is repaired to 10 ps past the uncertainty at both corners. Extraction took 6 ps of hold from the global
+route's estimate at FF, so the detailed route stage repairs hold once more on extracted wires and routes the touched
+nets again. That round added 151 buffers and left 8 violations after its first pass, which the router cleared. The
+556 hold buffers take 47.6 um2, 0.81% of the lane's cell area of 5,854 um2 against the 8% limit, and none of them sits
+on an SRAM input net. SLVT cells are 2.7% of all cells. Fill and the stream to GDS took another 96 s, most of it in
+KLayout.
+
+A try with a hold margin of 15 ps before detailed routing gave +7.7 ps at FF after routing, and setup fell to
++28.1 ps at SS, because the setup repair on the global routes resized far fewer cells in that run.
 
 The first global routes overflowed 874 tracks, and after two extra rounds no gcell edge overflowed. The tightest
 area is full to 117% of what detailed routing can fill, on 1.6% of the die. Detailed routing on M2 to M6 ended
-with no violations after 8 rounds and 288,341 um of wire. Global routing uses 19.8% of the tracks.
+with no violations after 8 rounds and 288,441 um of wire. Global routing uses 19.8% of the tracks.
 
 .. code-block:: text
 
@@ -103,9 +116,8 @@ because none of the eight nets tried near them brought the pin closer to the tar
 Sign-off checks
 ---------------
 
-The sign-off command's slack and electrical checks read the final DEF and GDS of this run. Every timing and
-electrical item passed in all four modes at SS, TT and FF. Both checks still fail on the pending rows for slack and
-electrical, which have nothing left to cover.
+The sign-off command's slack and electrical checks read the final DEF and GDS of this run and passed, with every
+item in all four modes at SS, TT and FF. They took 11 minutes on 4 threads.
 
 .. list-table:: Sign-off slack of the routed lane (ns)
    :header-rows: 1
@@ -117,23 +129,27 @@ electrical, which have nothing left to cover.
      - Hold FF
    * - func and mbist
      - +0.075
-     - +0.016
-     - +0.009
-     - +0.004
+     - +0.040
+     - +0.025
+     - +0.014
    * - scan_shift and scan_capture
      - +1.838
-     - +0.016
-     - +0.009
-     - +0.004
+     - +0.040
+     - +0.025
+     - +0.014
 
-The worst hold path at every corner runs from the input ``ctx_data[54]`` to ``ctx_word[54]``, whose input delay is
-0 ps from the mean clock arrival. The worst setup path is in the hash schedule
-(``u_hash0.u_schedule.window[387]`` to ``early_terms[24]``). The worst slew is 213 ps against 320 ps and the worst load
-7.3 fF against 23 fF. Paths through the SRAMs rest on their typical view and are estimates.
+The worst setup path is in the hash schedule (``u_hash0.u_schedule.window[387]`` to ``early_terms[24]``), 10 ps
+better than the flow's own figure. The worst hold path at every corner is a scan shift step in the hash engine
+(``u_hash0.chain[192]`` to the scan input of ``chain[185]``), which is timed in every mode. The worst slew is 213 ps
+against 320 ps and the worst load 7.3 fF against 23 fF. Paths through the SRAMs rest on their typical view and are
+estimates.
+
+Before the hold round on extracted wires, the same checks gave +3.7 ps of hold at FF, on the input ``ctx_data[54]``
+to ``ctx_word[54]``, and the same setup slack.
 
 Not run or weak
 ---------------
 
-The final FF hold of +3.7 ps is under the 10 ps margin that the flow aimed for, because hold was last repaired on
-estimated wires. The clock, routing, antenna, DRC and LVS checks were not run on this layout. The SRAMs have no GDS in
-the kit and stream as empty cells. The netlist of the final stage still holds the fillers.
+Hold at FF is +14.4 ps at sign-off, only a few ps over the margin, and flat timing at the top can read hold inside
+a block a few ps worse. The clock, routing, antenna, DRC and LVS checks were not run on this layout. The SRAMs have
+no GDS in the kit and stream as empty cells. The staging SRAMs' clocks are further ahead than the 50 ps aimed for.
