@@ -11,7 +11,6 @@ set start [clock seconds]
 # The tree builder would give the SRAMs a macro tree of their own, balanced apart from the registers. They are
 # taken off the net here and hung on the register tree below, at a chosen arrival.
 set sram_pins [sram_clock_pins]
-set clock_net [[lindex $sram_pins 0] getNet]
 foreach iterm $sram_pins {
     $iterm disconnect
 }
@@ -108,18 +107,8 @@ report_stage_figures tree
 
 # Setup and hold repair at both corners
 repair_timing -setup
-foreach inst [[ord::get_db_block] getInsts] {
-    set before([$inst getName]) 1
-}
-repair_timing -hold -hold_margin $hold_margin
-set added {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![info exists before([$inst getName])]} {
-        lappend added [$inst getName]
-    }
-}
 file delete [hold_buffer_file]
-add_hold_buffers $added
+repair_hold
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -21,17 +21,7 @@ report_stage_figures routed
 # repair runs once more and the touched nets are routed again.
 if {[sta::worst_slack -min -scene ff] < $hold_margin || [sta::worst_slack -min -scene ss] < $hold_margin} {
     global_route -start_incremental
-    foreach inst [[ord::get_db_block] getInsts] {
-        set before([$inst getName]) 1
-    }
-    repair_timing -hold -hold_margin $hold_margin
-    set added {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![info exists before([$inst getName])]} {
-            lappend added [$inst getName]
-        }
-    }
-    add_hold_buffers $added
+    repair_hold
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -61,10 +61,19 @@ proc hold_buffer_file {} {
     return $results/hold_buffers.txt
 }
 
-proc add_hold_buffers {names} {
+# Hold repair to the margin at both corners, with the cells that it adds kept in the list
+proc repair_hold {} {
+    global hold_margin
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set before([$inst getName]) 1
+    }
+    repair_timing -hold -hold_margin $hold_margin
     set channel [open [hold_buffer_file] a]
-    foreach name $names {
-        puts $channel $name
+    foreach inst [$block getInsts] {
+        if {![info exists before([$inst getName])]} {
+            puts $channel [$inst getName]
+        }
     }
     close $channel
 }
