@@ -1,7 +1,8 @@
 First route of the lane
 =======================
 
-The run was made from commit 32e3dc3, on the lane placed from commit cf39465. It takes the placed lane through the
+The run was made from commit 32e3dc3, on the lane placed from commit cf39465, and commit 6abe634 rebuilds the same
+DEF. It takes the placed lane through the
 clock tree, timing repair, global and detailed routing, fill and the final DEF, netlist and GDS (``make finish-lane``).
 Each stage times the lane at the slow corner (SS) and the fast corner (FF) in one session, with the SRAMs' typical
 view at both. The stages before detailed routing use estimated wires, the detailed route extracted wires.
@@ -13,7 +14,8 @@ The tree is built on ``clk`` alone, from ``BUFx12`` LVT buffers with its wires e
 30 ps. The four SRAM clock pins are taken off the clock net before the tree is built, so that the tree builder gives
 them no macro tree of their own. Each SRAM then gets a clock buffer beside its clock pin, fed from the tree's net on
 which the SRAM's clock arrives closest to 50 ps ahead of the registers' mean arrival. ``scan_en`` keeps the buffer
-tree that placement gave it.
+tree that placement and repair gave it. In the final layout the port drives 4 buffers, and more than 370 buffers in 8
+or more levels reach the 6,884 scan enable pins.
 
 The first tries hung the SRAM clock pins straight onto the nearest nets of the tree. Near the SRAMs these are leaf
 nets, which arrive with the registers, so the SRAM inputs still needed hold buffers.
