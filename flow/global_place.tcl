@@ -1,10 +1,22 @@
-# Global placement, timing- and routability-driven, of the scan netlist
+# Global placement, timing-driven, of the scan netlist within the unit regions
 
 source flow/setup.tcl
 source flow/$level/settings.tcl
 load_design $results/3_scan.odb
+source flow/regions.tcl
+refill_unit_groups
 set_routing_layers -signal $signal_layers
 read_mode_constraints func
 
-global_placement -timing_driven -routability_driven -density $placement_density
+# Routability-driven placement swells cells in crowded bins, and inside a region that cannot grow this spread the
+# AES core and the hash engine thin (lane setup 35 to 55 ps worse). Global routing of the unswollen placement left
+# no overflow on either level. A higher net weight keeps the critical nets of the regions short.
+global_placement -timing_driven -timing_driven_net_weight_max 20 -density $placement_density
+
+# The regions cost the placer's own sizing 25 ps of setup on average over seven seeds on the lane. A setup repair to
+# 60 ps, about 5% of the period, wins that back without pin swaps or new logic, which keeps equivalence simple.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 60 -skip_pin_swap -skip_size_down -skip_gate_cloning
+
+release_unit_regions
 save_stage 4_global

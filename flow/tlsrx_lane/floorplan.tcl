@@ -136,5 +136,51 @@ set_io_pin_constraint -pin_names $plaintext_names \
 set_io_pin_constraint -pin_names $middle_names -region [format "%s:%.3f-%.3f" $pin_edge $staging_right $plaintext_left]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
+# Unit regions, each sized for its cells at the region density
+source flow/regions.tcl
+set unit_members [unit_cells [concat {u_ingress u_aes u_egress u_tail} $hash_units]]
+set channel_left [expr {$staging_right + $sram_halo}]
+set channel_right [expr {$plaintext_left - $sram_halo}]
+set channel_width [expr {$channel_right - $channel_left}]
+set core_bottom [microns [$core yMin]]
+set middle [expr {[microns [[$block getDieArea] yMax]] / 2.0}]
+
+# North half: the AES core fills the channel between the SRAM columns from the middle of the lane up. Ingress takes
+# the channel's north-west corner beside the record and context pins, and egress a strip along the plaintext column
+# up to the out_ pins, with room between them for the cipher control.
+set aes_bottom [snap_up $middle $row_height]
+set aes_top [snap_up [expr {$aes_bottom + [room_of u_aes] / $channel_width}] $row_height]
+set ingress_side [expr {sqrt([room_of u_ingress])}]
+set ingress_bottom [snap_down [expr {$core_top - $ingress_side}] $row_height]
+set egress_width [expr {[room_of u_egress] / ($core_top - $aes_top)}]
+if {$egress_width + $ingress_side > $channel_width} {
+    error [format "the AES region reaches up to %.1f um, leaving no room for ingress and egress" $aes_top]
+}
+unit_region [list [list $channel_left $aes_bottom $channel_right $aes_top]] [units_of u_aes]
+unit_region [list [list $channel_left $ingress_bottom [expr {$channel_left + $ingress_side}] $core_top]] \
+    [units_of u_ingress]
+unit_region [list [list [expr {$channel_right - $egress_width}] $aes_top $channel_right $core_top]] [units_of u_egress]
+
+# South half: the hash engines side by side on the south edge about the middle, the tail unit above them
+set hash_width 0.0
+set hash_height 0.0
+dict for {name insts} [units_of $hash_units] {
+    set hash_width [expr {$hash_width + sqrt([room_of $name])}]
+    set hash_height [expr {max($hash_height, sqrt([room_of $name]))}]
+}
+set hash_top [snap_up [expr {$core_bottom + $hash_height}] $row_height]
+set hash_left [expr {($core_left + $core_right - $hash_width) / 2.0}]
+set x $hash_left
+dict for {name insts} [units_of $hash_units] {
+    set right [expr {$x + [room_of $name] / ($hash_top - $core_bottom)}]
+    unit_region [list [list $x $core_bottom $right $hash_top]] [units_of $name]
+    set x $right
+}
+set tail_top [snap_up [expr {$hash_top + [room_of u_tail] / $hash_width}] $row_height]
+if {$tail_top > $middle || $hash_width > $core_right - $core_left} {
+    error "the hash engines and the tail unit do not fit in the south half"
+}
+unit_region [list [list $hash_left $hash_top [expr {$hash_left + $hash_width}] $tail_top]] [units_of u_tail]
+
 set_routing_layers -signal $signal_layers
 save_stage 1_floorplan

@@ -40,3 +40,11 @@ set placement_density 0.60
 # SRAM clock pins hang on the register tree this much before the registers' mean arrival, in ps; set with the
 # clock tree
 set sram_clock_advance 0.0
+
+# Placement regions of the units that the plan places: ingress, AES core and egress in the north half, the hash
+# engines and the tail unit in the south half. A region holds its unit's cells, counted with their scan twins, at
+# the region density. Above the placement density it keeps the AES byte slices and the hash datapath compact. At
+# 0.42 to 0.60 the placer spread them evenly over their regions, and setup before the repair that follows global
+# placement came out 20 to 40 ps worse.
+set region_density 0.70
+set hash_units {u_hash0 g_two_engines.u_hash1}
