@@ -87,7 +87,9 @@ foreach row [$block getRows] {
 }
 
 # Context SRAMs in two mirrored pairs under the north edge. In each pair the west SRAM is mirrored (pins east) and
-# the east one is not (pins west), so both face the logic channel between them.
+# the east one is not (pins west), so both face the logic channel between them. The gap between the pairs stands
+# over the channel between lanes 1 and 2, where the ring pins enter, and each pair stays on its side of the die's
+# centre line.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $context_sram_master} {
@@ -102,8 +104,15 @@ set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
 set pair_width [expr {2 * $sram_width + $sram_pair_channel}]
 set centre [expr {$die_width / 2.0}]
+set lane1_right [microns [[[lindex $lanes 1] getBBox] xMax]]
+set lane2_left [microns [[[lindex $lanes 2] getBBox] xMin]]
+set gap_centre [expr {($lane1_right + $lane2_left) / 2.0}]
 set sram_bottom [snap_down [expr {$core_top - $sram_height}] $row_height]
-set pair_lefts [list [expr {$centre - $sram_pair_gap / 2.0 - $pair_width}] [expr {$centre + $sram_pair_gap / 2.0}]]
+set pair_lefts [list [expr {$gap_centre - $sram_pair_gap / 2.0 - $pair_width}] \
+    [expr {$gap_centre + $sram_pair_gap / 2.0}]]
+if {[lindex $pair_lefts 0] + $pair_width > $centre || [lindex $pair_lefts 1] < $centre} {
+    error "the SRAM pairs centred over the channel between lanes 1 and 2 cross the die's centre line"
+}
 foreach {west east} $srams pair_left $pair_lefts {
     set west_x [snap_down $pair_left $site_width]
     set east_x [snap_down [expr {$pair_left + $sram_width + $sram_pair_channel}] $site_width]
@@ -129,8 +138,6 @@ proc port_names {patterns} {
     }
     return $names
 }
-set lane1_right [microns [[[lindex $lanes 1] getBBox] xMax]]
-set lane2_left [microns [[[lindex $lanes 2] getBBox] xMin]]
 set_io_pin_constraint -pin_names [port_names $west_pins] -region [format "left:%.3f-%.3f" $lane_top $core_top]
 set_io_pin_constraint -pin_names [port_names $east_pins] -region [format "right:%.3f-%.3f" $lane_top $core_top]
 set_io_pin_constraint -pin_names [port_names $north_west_pins] -region [format "top:%.3f-%.3f" $margin_x [expr {$strip_left - 10.0}]]
@@ -140,6 +147,49 @@ foreach name [port_names $north_middle_pins] {
     set_io_pin_constraint -pin_names $name -region [format "top:%.3f-%.3f" [expr {$centre - 5.0}] [expr {$centre + 5.0}]]
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Unit regions, each sized for its cells at the region density. The band between the lanes and the SRAMs
+# holds none, to keep room for the buses between the dispatcher, the lanes and the merger.
+source flow/regions.tcl
+set unit_members [unit_cells {u_dispatch.u_rx u_dispatch u_merge u_ctx_cache u_tap u_bist_ctrl u_ring_node \
+    u_core_reset_sync u_ring_reset_sync}]
+set strip_bottom [expr {$lane_top + $sram_halo}]
+set strip_height [expr {$core_top - $strip_bottom}]
+
+# Dispatcher at the strip's west end and merger at its east end, each the strip's full height. The merger stands
+# against the east edge beside the tx_ pins. Of the dispatcher only the receive stage stands against the west edge
+# beside the rx_ pins. The rest, with the 1,024-bit context row register, stands against the west SRAM pair, because
+# the row comes from the cache between the pairs. The whole dispatcher at the edge took 1,400 more buffers and 8%
+# more wire.
+set receive_right [expr {$margin_x + [room_of u_dispatch.u_rx] / $strip_height}]
+set dispatch_right [expr {$strip_left - $sram_halo}]
+set dispatch_left [expr {$dispatch_right - [room_of u_dispatch] / $strip_height}]
+set merge_left [expr {$core_right - [room_of u_merge] / $strip_height}]
+if {$dispatch_left < $receive_right || $merge_left < $strip_right} {
+    error "the dispatcher or the merger does not fit beside the SRAMs"
+}
+unit_region [list [list $margin_x $strip_bottom $receive_right $core_top]] [units_of u_dispatch.u_rx]
+unit_region [list [list $dispatch_left $strip_bottom $dispatch_right $core_top]] [units_of u_dispatch]
+unit_region [list [list $merge_left $strip_bottom $core_right $core_top]] [units_of u_merge]
+
+# The gap between the SRAM pairs: the context cache control at its north end under the cm_ pins, and the ring
+# node, BIST control and TAP stacked in that order from its south end, above the channel where the ring pins enter.
+# The core reset synchronizer gates every port's valid and ready, so it joins the ring node in the middle of the
+# strip, and the ring reset synchronizer with it.
+set gap_left [expr {[lindex $pair_lefts 0] + $pair_width + $sram_halo}]
+set gap_right [expr {[lindex $pair_lefts 1] - $sram_halo}]
+set gap_width [expr {$gap_right - $gap_left}]
+set cache_bottom [snap_down [expr {$core_top - [room_of u_ctx_cache] / $gap_width}] $row_height]
+unit_region [list [list $gap_left $cache_bottom $gap_right $core_top]] [units_of u_ctx_cache]
+set y $sram_bottom
+foreach units {{u_ring_node u_core_reset_sync u_ring_reset_sync} u_bist_ctrl u_tap} {
+    set top [snap_up [expr {$y + [room_of $units] / $gap_width}] $row_height]
+    unit_region [list [list $gap_left $y $gap_right $top]] [units_of $units]
+    set y $top
+}
+if {$y > $cache_bottom} {
+    error "the units between the SRAM pairs do not fit in the gap"
+}
 
 set_routing_layers -signal $signal_layers
 save_stage 1_floorplan

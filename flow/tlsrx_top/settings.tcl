@@ -47,3 +47,9 @@ set scan_excluded {u_tap.*}
 # SRAM clock pins hang on the register tree this much before the registers' mean arrival, in ps; set with the
 # clock tree
 set sram_clock_advance 0.0
+
+# Placement regions of the units that the plan places. A region holds its unit's cells, counted with their scan
+# twins, at the region density. The strip has room to spare, and at 0.50 the placer buffered the long nets of the
+# dispatcher, the cache and the reset more evenly than at 0.70. Before the setup repair that follows global
+# placement, setup ranged from 39 to 93 ps over four seeds at 0.50, against -70 to 74 ps at 0.70.
+set region_density 0.50
