@@ -21,6 +21,8 @@ set top_top_layer M7
 set keepout_size 25.0
 set keepout_top_layer M7
 set max_channel 12.0
+# Share of the band between the lanes and the SRAMs that cells may take, so that the buses keep their tracks
+set band_utilization 0.10
 
 # Inputs: CHECK_LEVEL, CHECK_DEF and at the top CHECK_BLOCK_LEFS. A missing or unreadable one fails the check.
 foreach name {CHECK_LEVEL CHECK_DEF} {
@@ -167,6 +169,43 @@ proc span_of {insts} {
     list $low $high
 }
 
+# Unit centroids. A unit's cells are found as the floorplan finds them (its registers by name and the logic that
+# feeds them alone), and their centroid, weighted by cell area, must lie in the unit's planned area. Each area is
+# {unit description left bottom right top} in microns; a unit in the optional list may have no cells.
+source flow/regions.tcl
+proc check_units {areas {optional {}}} {
+    set members [unit_cells [lmap area $areas {lindex $area 0}]]
+    foreach area $areas {
+        lassign $area unit what left bottom right top
+        set insts [dict get $members $unit]
+        if {![llength $insts]} {
+            if {$unit ni $optional} {
+                fault "$unit: no cells found"
+            }
+            continue
+        }
+        set sum 0.0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $insts {
+            set master [$inst getMaster]
+            set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+            set box [$inst getBBox]
+            set sum [expr {$sum + $cell_area}]
+            set sum_x [expr {$sum_x + $cell_area * [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+            set sum_y [expr {$sum_y + $cell_area * [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+        }
+        set x [expr {$sum_x / $sum}]
+        set y [expr {$sum_y / $sum}]
+        set text [format "%s: %d cells, centroid (%.1f, %.1f) um" $unit [llength $insts] $x $y]
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+            fault [format "%s, outside %s (%.1f to %.1f by %.1f to %.1f um)" $text $what $left $right $bottom $top]
+        } else {
+            pass "$text, $what"
+        }
+    }
+}
+
 # Routing layers: the flow's top signal layer and every supply pin within the level's limit
 proc check_layers {limit} {
     set top_signal [lindex [split $::signal_layers -] 1]
@@ -237,6 +276,23 @@ if {$level eq "tlsrx_lane"} {
         check_pins "lane pins" {*} top
         check_pins "record and context pins" $staging_pins top $staging_left $staging_right
         check_pins "egress pins" $plaintext_pins top $plaintext_left $plaintext_right
+
+        # Units: AES core between the SRAM columns in the north half, ingress and egress at the north corners
+        # beside their pins, the hash engines and the tail unit in the south half
+        set left [um [$die xMin]]
+        set right [um [$die xMax]]
+        set bottom [um [$die yMin]]
+        set top [um [$die yMax]]
+        set north_quarter [expr {$bottom + 0.75 * ($top - $bottom)}]
+        set areas [list \
+            [list u_aes "between the SRAM columns in the north half" $staging_right $half $plaintext_left $top] \
+            [list u_ingress "the north-west corner" $left $north_quarter $middle $top] \
+            [list u_egress "the north-east corner" $middle $north_quarter $right $top] \
+            [list u_tail "the south half" $left $bottom $right $half]]
+        foreach unit $hash_units {
+            lappend areas [list $unit "the south half" $left $bottom $right $half]
+        }
+        check_units $areas [lrange $hash_units 1 end]
     }
     check_layers $lane_top_layer
     foreach net {VDD VSS} {
@@ -415,6 +471,56 @@ if {$level eq "tlsrx_lane"} {
             pass "context SRAMs: two mirrored pairs either side of the centre line"
         }
         lassign [span_of $srams] sram_left sram_right
+        lassign [span_of [lindex $pairs 0]] west_pair_left west_pair_right
+        lassign [span_of [lindex $pairs 1]] east_pair_left east_pair_right
+        set sram_bottom [um [[[lindex $srams 0] getBBox] yMin]]
+    }
+
+    # Units: dispatcher and merger at the west and east ends of the strip, the cache control, TAP, BIST control
+    # and ring node between the SRAM pairs, whose gap stands over the channel between lanes 1 and 2
+    if {[info exists lane_top] && [info exists sram_left]} {
+        set gap [format "the gap between the SRAM pairs (%.1f to %.1f um)" $west_pair_right $east_pair_left]
+        if {$lane1_right < $west_pair_right || $lane2_left > $east_pair_left} {
+            fault [format "%s is not over the channel between lanes 1 and 2 (%.1f to %.1f um)" $gap $lane1_right \
+                $lane2_left]
+        } else {
+            pass "$gap stands over the channel between lanes 1 and 2"
+        }
+        set left [um [$die xMin]]
+        set right [um [$die xMax]]
+        set top [um [$die yMax]]
+        set between "between the SRAM pairs"
+        check_units [list \
+            [list u_dispatch "the strip's west end" $left $lane_top $west_pair_left $top] \
+            [list u_merge "the strip's east end" $east_pair_right $lane_top $right $top] \
+            [list u_ctx_cache $between $west_pair_right $lane_top $east_pair_left $top] \
+            [list u_tap $between $west_pair_right $lane_top $east_pair_left $top] \
+            [list u_bist_ctrl $between $west_pair_right $lane_top $east_pair_left $top] \
+            [list u_ring_node $between $west_pair_right $lane_top $east_pair_left $top]]
+
+        # Bus band between the lanes and the SRAMs: cells there take the tracks that the buses need
+        set band [odb::Rect]
+        $band init [expr {round($sram_left * $dbu)}] [expr {round($lane_top * $dbu)}] \
+            [expr {round($sram_right * $dbu)}] [expr {round($sram_bottom * $dbu)}]
+        set taken 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$inst isPlaced]} continue
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x > [$band xMin] && $x < [$band xMax] && $y > [$band yMin] && $y < [$band yMax]} {
+                set taken [expr {$taken + [um [$master getWidth]] * [um [$master getHeight]]}]
+            }
+        }
+        set share [expr {$taken / ([um [$band dx]] * [um [$band dy]])}]
+        set text [format "bus band under the SRAMs (%.1f to %.1f um by %.1f to %.1f um): cells take %.1f%%" $sram_left \
+            $sram_right $lane_top $sram_bottom [expr {100 * $share}]]
+        if {$share > $band_utilization} {
+            fault [format "%s, over %.0f%%" $text [expr {100 * $band_utilization}]]
+        } else {
+            pass $text
+        }
     }
 
     # Pins by edge
