@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow that decided something. Slack is setup slack at the slow corner (SS, 0.63 V,
 100 C) in ``func``, with 5% on-chip variation, 35 ps of uncertainty and the SRAMs' 10% derate. At placement the
 clocks are ideal and the parasitics are the placer's estimate. Hold, overflow and DRC figures need a clock tree and
-routing, which no run has reached yet. The records beside this table give the paths and the reasons.
+routing, which only the lane has reached so far. The records beside this table give the paths and the reasons.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +79,13 @@ routing, which no run has reached yet. The records beside this table give the pa
      - not run
      - as the trial placement
      - IR estimate with the dense mesh (top 0.78% and 0.88%)
+   * - first route
+     - lane
+     - GDS
+     - +75.4 (sign-off)
+     - 0
+     - +14.4 at FF
+     - 0
+     - 0 (router)
+     - 5,843 plus 2,809 of SRAM
+     - First route of the lane
