@@ -36,7 +36,7 @@ TOP_RTL := $(call design_files,tlsrx_top)
 
 LANE := $(BUILD)/tlsrx_lane
 TOP := $(BUILD)/tlsrx_top
-LAYOUT_SCRIPTS := flow/setup.tcl flow/checks.tcl
+LAYOUT_SCRIPTS := flow/setup.tcl flow/checks.tcl flow/regions.tcl
 
 .PHONY: all lane top synth-lane synth-top place-lane place-top abstract-lane reports equiv-lane \
     signoff-quick early check-floorplan ci ci-checks clean
@@ -64,7 +64,7 @@ $(LANE)/2_power.odb: $(LANE)/1_floorplan.odb flow/tlsrx_lane/power.tcl
 	$(call LANE_STAGE,flow/tlsrx_lane/power.tcl,$(LANE)/logs/2_power.log)
 $(LANE)/3_scan.odb: $(LANE)/2_power.odb flow/scan_swap.tcl
 	$(call LANE_STAGE,flow/scan_swap.tcl,$(LANE)/logs/3_scan.log)
-$(LANE)/4_global.odb: $(LANE)/3_scan.odb flow/global_place.tcl constraints/tlsrx_lane.sdc
+$(LANE)/4_global.odb: $(LANE)/3_scan.odb flow/global_place.tcl flow/regions.tcl constraints/tlsrx_lane.sdc
 	$(call LANE_STAGE,flow/global_place.tcl,$(LANE)/logs/4_global.log)
 $(LANE)/4_stitched.odb $(LANE)/scan_chains.txt &: $(LANE)/4_global.odb flow/scan_stitch.tcl
 	$(call LANE_STAGE,flow/scan_stitch.tcl,$(LANE)/logs/4_stitch.log)
@@ -120,7 +120,7 @@ $(TOP)/2_power.odb: $(TOP)/1_floorplan.odb flow/tlsrx_top/power.tcl
 	$(call TOP_STAGE,flow/tlsrx_top/power.tcl,$(TOP)/logs/2_power.log)
 $(TOP)/3_scan.odb: $(TOP)/2_power.odb flow/scan_swap.tcl
 	$(call TOP_STAGE,flow/scan_swap.tcl,$(TOP)/logs/3_scan.log)
-$(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/global_place.tcl constraints/tlsrx_top.sdc
+$(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/global_place.tcl flow/regions.tcl constraints/tlsrx_top.sdc
 	$(call TOP_STAGE,flow/global_place.tcl,$(TOP)/logs/4_global.log)
 $(TOP)/4_stitched.odb $(TOP)/scan_chains.txt &: $(TOP)/4_global.odb $(LANE)/scan_chains.txt flow/scan_stitch.tcl
 	FLOW_BLOCK_CHAINS=$(LANE)/scan_chains.txt $(call TOP_STAGE,flow/scan_stitch.tcl,$(TOP)/logs/4_stitch.log)
@@ -179,6 +179,24 @@ ir-estimate: $(TOP)/placed.def $(LANE)/placed.def $(LANE)/tlsrx_lane.lef scripts
 	    $(call IR_STAGE,$(IR)/logs/tlsrx_top.log)
 	FLOW_LEVEL=tlsrx_lane IR_DATABASE=$(LANE)/5_placed.odb $(call IR_STAGE,$(IR)/logs/tlsrx_lane.log)
 	@grep -h "^Drop:" $(IR)/logs/tlsrx_top.log $(IR)/logs/tlsrx_lane.log
+
+# Pictures of the placed levels for the README and the run records: the floorplan with its macros, and a map of
+# the units' cells (lane: ingress, AES, egress, tail, hash engine; top: receive stage, dispatcher, merger, cache,
+# TAP, BIST control, ring node)
+PICTURES := runs/pictures
+LANE_MAP_UNITS := u_ingress u_aes u_egress u_tail u_hash0
+TOP_MAP_UNITS := u_dispatch.u_rx u_dispatch u_merge u_ctx_cache u_tap u_bist_ctrl u_ring_node
+UNIT_MAP = FLOW_HOME=$(FLOW_HOME) UNIT_MAP_DEF=$(1) UNIT_MAP_BOXES=$(BUILD)/$(2).boxes UNIT_MAP_UNITS="$(3)" $(4) \
+    openroad -no_init -no_splash -exit scripts/unit_map.tcl > $(BUILD)/$(2).log 2>&1 && \
+    python3 scripts/unit_map.py $(BUILD)/$(2).boxes $(PICTURES)/$(2).png $(5)
+.PHONY: pictures
+pictures: $(LANE)/placed.def $(TOP)/placed.def
+	@mkdir -p $(PICTURES)
+	$(call UNIT_MAP,$(LANE)/placed.def,lane_units,$(LANE_MAP_UNITS),,4)
+	$(call UNIT_MAP,$(TOP)/placed.def,top_units,$(TOP_MAP_UNITS),UNIT_MAP_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef,3)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$(PICTURES)/top_placed.png \
+	    PICTURE_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+	    > $(BUILD)/top_placed_picture.log 2>&1
 
 # Shift through every chain of the placed netlists, a flush and a walking pattern in and out
 SCAN_FOLDER ?= $(BUILD)/scan_shift

@@ -89,3 +89,13 @@ routing, which only the lane has reached so far. The records beside this table g
      - 0 (router)
      - 5,843 plus 2,809 of SRAM
      - First route of the lane
+   * - units steered
+     - lane and top
+     - detailed placement
+     - +66.0 and +104.2
+     - 0
+     - not run
+     - 0 (global route)
+     - not run
+     - top 4,300
+     - Units steered to the plan's floorplan
