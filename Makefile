@@ -72,9 +72,10 @@ $(LANE)/4_stitched.odb $(LANE)/scan_chains.txt &: $(LANE)/4_global.odb flow/scan
 $(LANE)/placed.def: $(LANE)/4_stitched.odb flow/detail_place.tcl constraints/tlsrx_lane.sdc
 	FLOW_DETAIL_FROM=4_stitched $(call LANE_STAGE,flow/detail_place.tcl,$(LANE)/logs/5_placed.log)
 	@grep -h "^Check:" $(LANE)/logs/5_placed.log
-$(LANE)/tlsrx_lane.lef: $(LANE)/placed.def flow/abstract.tcl
+$(LANE)/tlsrx_lane.lef: $(LANE)/final.gds flow/abstract.tcl
 	for corner in SS TT FF; do \
 	    FLOW_CORNER=$$corner $(call LANE_STAGE,flow/abstract.tcl,$(LANE)/logs/abstract_$$corner.log); \
+	    grep -h "^Abstract" $(LANE)/logs/abstract_$$corner.log; \
 	done
 
 # Lane clock tree, routing and final views, from the placed lane
@@ -128,6 +129,26 @@ $(TOP)/4_stitched.odb $(TOP)/scan_chains.txt &: $(TOP)/4_global.odb $(LANE)/scan
 $(TOP)/placed.def: $(TOP)/4_stitched.odb flow/detail_place.tcl constraints/tlsrx_top.sdc
 	FLOW_DETAIL_FROM=4_stitched $(call TOP_STAGE,flow/detail_place.tcl,$(TOP)/logs/5_placed.log)
 	@grep -h "^Check:" $(TOP)/logs/5_placed.log
+
+# Top clock tree, routing and final views, from the placed top with the routed lane's abstract
+.PHONY: cts-top route-top finish-top
+cts-top: $(TOP)/6_cts.odb
+route-top: $(TOP)/8_route.odb
+finish-top: $(TOP)/final.gds
+
+$(TOP)/6_cts.odb: $(TOP)/placed.def flow/cts.tcl $(ROUTE_SCRIPTS) constraints/tlsrx_top.sdc
+	$(call TOP_STAGE,flow/cts.tcl,$(TOP)/logs/6_cts.log)
+	@grep -h "^Slack 6_cts\|^Hold buffers" $(TOP)/logs/6_cts.log
+$(TOP)/7_groute.odb: $(TOP)/6_cts.odb flow/global_route.tcl
+	@mkdir -p $(TOP)/reports
+	$(call TOP_STAGE,flow/global_route.tcl,$(TOP)/logs/7_groute.log)
+	@grep -h "^Slack 7_groute\|^Hold buffers" $(TOP)/logs/7_groute.log
+$(TOP)/8_route.odb: $(TOP)/7_groute.odb flow/detail_route.tcl
+	$(call TOP_STAGE,flow/detail_route.tcl,$(TOP)/logs/8_route.log)
+	@grep -h "^Slack 8_route\|Number of violations" $(TOP)/logs/8_route.log | tail -3
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds &: $(TOP)/8_route.odb $(LANE)/final.gds flow/finish.tcl
+	FLOW_BLOCK_GDS=$(LANE)/final.gds $(call TOP_STAGE,flow/finish.tcl,$(TOP)/logs/9_finish.log)
+	@grep -h "^Stream:" $(TOP)/logs/9_finish.log
 
 # Worst paths, cells and utilization at placement, in func and mbist
 reports: $(LANE)/placed.def $(TOP)/placed.def

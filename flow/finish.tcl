@@ -23,6 +23,12 @@ foreach vt {R L SL} {
 foreach macro $macro_masters {
     lappend lefs $platform/lef/$macro.lef
 }
+# A hardened partition comes as its abstract and its own final GDS, which is read ahead of the cells' GDS
+set block_gds {}
+if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
+    lappend lefs {*}$::env(FLOW_BLOCK_LEFS)
+    set block_gds $::env(FLOW_BLOCK_GDS)
+}
 set cell_gds [glob $platform/gds/asap7sc7p5t_28_*.gds]
 set stream_script $results/stream_gds.py
 set channel [open $stream_script w]
@@ -32,7 +38,8 @@ import klayout.db as db
 
 technology_file, def_file, gds_file, top_name = sys.argv[1:5]
 lefs = sys.argv[5].split()
-cell_gds = sys.argv[6].split()
+block_gds = sys.argv[6].split()
+cell_gds = sys.argv[7].split()
 
 technology = db.Technology()
 technology.load(technology_file)
@@ -42,8 +49,13 @@ options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
 layout.read(def_file, options)
-for file in cell_gds:
-    layout.read(file)
+
+# The DEF leaves each cell and partition as an empty cell of its name, which the GDS files fill. A partition's GDS
+# also holds the cells that it uses; a cell that an earlier file has filled is kept as it is.
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for file in block_gds + cell_gds:
+    layout.read(file, merge)
 
 # Library cells that the design does not use
 top = layout.cell(top_name)
@@ -57,5 +69,5 @@ print("Stream: top cell %s, %d cells, empty cells: %s" % (top_name, layout.cells
 }
 close $channel
 puts [exec python3 $stream_script $platform/KLayout/asap7.lyt $results/final.def $results/final.gds \
-    [[ord::get_db_block] getName] [join $lefs] [join $cell_gds]]
+    [[ord::get_db_block] getName] [join $lefs] [join $block_gds] [join $cell_gds]]
 puts "Time fill, views and GDS: [expr {[clock seconds] - $start}] s"

@@ -9,11 +9,6 @@ set clock_wire_layer M5
 set clock_max_skew 30
 # Hold is repaired this far past the uncertainty at both corners, for the change from estimated to extracted wires
 set hold_margin 10
-# The lane's settings leave the SRAM clock advance at zero until the tree is built. The SRAM inputs need about
-# 50 ps of hold, so the SRAM clock pins hang this much ahead of the registers' mean arrival.
-if {$level eq "tlsrx_lane"} {
-    set sram_clock_advance 50.0
-}
 # Fillers of each threshold voltage, since a gap takes the implant of its neighbours
 set fill_cells {}
 foreach vt {R L SL} {

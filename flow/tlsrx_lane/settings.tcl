@@ -37,9 +37,9 @@ set scan_excluded {}
 # Global placement: target density of the standard cells between the SRAMs
 set placement_density 0.60
 
-# SRAM clock pins hang on the register tree this much before the registers' mean arrival, in ps; set with the
-# clock tree
-set sram_clock_advance 0.0
+# SRAM clock pins hang on the register tree this much before the registers' mean arrival, in ps. The SRAM inputs
+# need about 50 ps of hold at every corner, which the early clock gives them without a buffer on each input.
+set sram_clock_advance 50.0
 
 # Placement regions of the units that the plan places: ingress, AES core and egress in the north half, the hash
 # engines and the tail unit in the south half. A region holds its unit's cells, counted with their scan twins, at

@@ -44,9 +44,9 @@ set placement_density 0.60
 # Flops left out of the scan swap, by instance name: the TAP is not scanned
 set scan_excluded {u_tap.*}
 
-# SRAM clock pins hang on the register tree this much before the registers' mean arrival, in ps; set with the
-# clock tree
-set sram_clock_advance 0.0
+# SRAM clock pins hang on the register tree this much before the registers' mean arrival, in ps. The SRAM inputs
+# need about 50 ps of hold at every corner, which the early clock gives them without a buffer on each input.
+set sram_clock_advance 50.0
 
 # Placement regions of the units that the plan places. A region holds its unit's cells, counted with their scan
 # twins, at the region density. The strip has room to spare, and at 0.50 the placer buffered the long nets of the
