@@ -578,9 +578,9 @@ All lane pins lie on the north edge. Every lane port is registered inside the la
      - in
      - 1, 1
      - Core clock and the top's synchronized core reset (synchronous, active low)
-   * - ``rec_valid``, ``rec_ready``, ``rec_last``, ``rec_data``
-     - in, out, in, in
-     - 1, 1, 1, 64
+   * - ``rec_valid``, ``rec_ready``, ``rec_data``
+     - in, out, in
+     - 1, 1, 64
      - Record segments from the dispatcher
    * - ``ctx_valid``, ``ctx_ready``, ``ctx_data``
      - in, out, in
@@ -603,8 +603,8 @@ All lane pins lie on the north edge. Every lane port is registered inside the la
      - 4, 4, 1, 1
      - Scan
 
-A segment on ``rec_`` is the receive segment with each 128-bit beat split into two 64-bit beats, low half first, and
-``rec_last`` on the last half. The dispatcher sets the descriptor's ``fail`` bit on filler it sends for an aborted
+A segment on ``rec_`` is the receive segment with each 128-bit beat split into two 64-bit beats, low half first. The
+lane counts a segment's beats from its descriptor, so no end marker crosses the partition's edge. The dispatcher sets the descriptor's ``fail`` bit on filler it sends for an aborted
 record. A record's context row arrives on ``ctx_`` before its first segment. The lane holds two record slots, so it
 takes the next record's row while the current record is in its tail. ``ctx_ready`` is high when a slot is free.
 ``rec_ready`` is high on a descriptor only when staging can take the whole segment.

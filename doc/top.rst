@@ -274,7 +274,7 @@ ports (``rx_ready``, ``tx_valid``, ``cm_req_valid``, ``cm_rsp_ready``) is low wh
 asserted.
 
 The lanes are instantiated one by one as ``u_lane0`` to ``u_lane3``. Lane ``k`` takes ``scan_in[4k+3:4k]``,
-``scan_en`` and ``test_mode``, which in the RTL reach only its clock-gate test enables, and its ``scan_out`` is left
+``scan_en`` and ``test_mode``, which the lane's RTL does not read, and its ``scan_out`` is left
 open. The top's ``scan_out`` is tied low, because the chains are stitched in the layout flow. The BIST control gets
 the dispatcher's ``idle`` as ``core_idle`` and the inverse of the cache's ``any_valid`` as ``cache_empty``, and its
 ``bist_running`` holds the dispatcher. The ring node gets the same ``core_idle`` for ``STATUS`` bit 2, drives the

@@ -55,7 +55,7 @@ unknown before any reset, so a run that started from known values cannot pass. I
    * - ``rec_valid``, ``rec_ready``, ``ctx_valid``, ``ctx_ready``, ``out_valid``, ``out_ready``, ``bist_start``,
        ``bist_done`` of ``u_lane0`` to ``u_lane3``
      - every ``clk`` cycle
-   * - ``rec_last`` and ``rec_data``, ``ctx_data``, ``out_last`` and ``out_data``
+   * - ``rec_data``, ``ctx_data``, ``out_last`` and ``out_data``
      - while the port's valid is high
    * - ``ring_out_valid``, and ``ring_out_data`` while it is high
      - every ``ring_clk`` cycle

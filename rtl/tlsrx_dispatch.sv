@@ -34,7 +34,6 @@ module tlsrx_dispatch (
   input  logic [3:0]    rec_ready,
   output logic [3:0]    ctx_valid,
   input  logic [3:0]    ctx_ready,
-  output logic          lane_last,
   output logic [63:0]   lane_data
 );
 
@@ -123,7 +122,6 @@ module tlsrx_dispatch (
   logic          push_valid;
   logic          push_ready;
   logic          push_context;
-  logic          push_last;
   logic [63:0]   push_data;
   logic          push;
   logic          take_real;
@@ -419,7 +417,6 @@ module tlsrx_dispatch (
   always_comb begin
     push_valid = 1'b0;
     push_context = 1'b0;
-    push_last = 1'b0;
     push_data = '0;
     head_pop = 1'b0;
     case (state)
@@ -444,7 +441,6 @@ module tlsrx_dispatch (
           end
         end else begin
           push_valid = 1'b1;
-          push_last = segment_beats == 7'd1;
           push_data = beat_real ? head_data[127:64] : 64'd0;
           head_pop = beat_real && push_ready;
         end
@@ -463,13 +459,11 @@ module tlsrx_dispatch (
     .push_ready   (push_ready),
     .push_context (push_context),
     .push_lane    (segment_lane),
-    .push_last    (push_last),
     .push_data    (push_data),
     .rec_valid    (rec_valid),
     .rec_ready    (rec_ready),
     .ctx_valid    (ctx_valid),
     .ctx_ready    (ctx_ready),
-    .lane_last    (lane_last),
     .lane_data    (lane_data)
   );
 

@@ -12,7 +12,6 @@ module tlsrx_dispatch_lane_port (
   output logic        push_ready,
   input  logic        push_context,
   input  logic [1:0]  push_lane,
-  input  logic        push_last,
   input  logic [63:0] push_data,
 
   // to the lanes
@@ -20,16 +19,13 @@ module tlsrx_dispatch_lane_port (
   input  logic [3:0]  rec_ready,
   output logic [3:0]  ctx_valid,
   input  logic [3:0]  ctx_ready,
-  output logic        lane_last,
   output logic [63:0] lane_data
 );
 
   logic [7:0]  main_valid;
-  logic        main_last;
   logic [63:0] main_data;
   logic        skid_valid;
   logic [7:0]  skid_target;
-  logic        skid_last;
   logic [63:0] skid_data;
   logic [7:0]  push_target;
   logic        push;
@@ -38,7 +34,6 @@ module tlsrx_dispatch_lane_port (
   // Valids are forced low by the synchronized reset in the cycle it asserts.
   assign rec_valid = main_valid[3:0] & {4{rst_n}};
   assign ctx_valid = main_valid[7:4] & {4{rst_n}};
-  assign lane_last = main_last;
   assign lane_data = main_data;
 
   assign push_ready = ~skid_valid;
@@ -74,14 +69,12 @@ module tlsrx_dispatch_lane_port (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      main_last <= skid_valid ? skid_last : push_last;
       main_data <= skid_valid ? skid_data : push_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      skid_last <= push_last;
       skid_data <= push_data;
     end
   end

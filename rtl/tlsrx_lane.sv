@@ -11,7 +11,6 @@ module tlsrx_lane #(
 
   input  logic        rec_valid,
   output logic        rec_ready,
-  input  logic        rec_last,
   input  logic [63:0] rec_data,
 
   input  logic        ctx_valid,

@@ -76,7 +76,6 @@ module tlsrx_top (
   logic [3:0]    rec_ready;
   logic [3:0]    ctx_valid;
   logic [3:0]    ctx_ready;
-  logic          lane_last;
   logic [63:0]   lane_data;
   logic [3:0]    out_valid;
   logic [3:0]    out_ready;
@@ -154,7 +153,6 @@ module tlsrx_top (
     .rec_ready       (rec_ready),
     .ctx_valid       (ctx_valid),
     .ctx_ready       (ctx_ready),
-    .lane_last       (lane_last),
     .lane_data       (lane_data)
   );
 
@@ -199,7 +197,6 @@ module tlsrx_top (
     .rst_n      (core_rst_n),
     .rec_valid  (rec_valid[0]),
     .rec_ready  (rec_ready[0]),
-    .rec_last   (lane_last),
     .rec_data   (lane_data),
     .ctx_valid  (ctx_valid[0]),
     .ctx_ready  (ctx_ready[0]),
@@ -222,7 +219,6 @@ module tlsrx_top (
     .rst_n      (core_rst_n),
     .rec_valid  (rec_valid[1]),
     .rec_ready  (rec_ready[1]),
-    .rec_last   (lane_last),
     .rec_data   (lane_data),
     .ctx_valid  (ctx_valid[1]),
     .ctx_ready  (ctx_ready[1]),
@@ -245,7 +241,6 @@ module tlsrx_top (
     .rst_n      (core_rst_n),
     .rec_valid  (rec_valid[2]),
     .rec_ready  (rec_ready[2]),
-    .rec_last   (lane_last),
     .rec_data   (lane_data),
     .ctx_valid  (ctx_valid[2]),
     .ctx_ready  (ctx_ready[2]),
@@ -268,7 +263,6 @@ module tlsrx_top (
     .rst_n      (core_rst_n),
     .rec_valid  (rec_valid[3]),
     .rec_ready  (rec_ready[3]),
-    .rec_last   (lane_last),
     .rec_data   (lane_data),
     .ctx_valid  (ctx_valid[3]),
     .ctx_ready  (ctx_ready[3]),

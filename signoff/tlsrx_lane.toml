@@ -71,3 +71,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold shift data for half a cycle where a chain crosses a partition or clock domain"
+
+# test_mode is a lane port of the plan, but the lane has no clock gate and no asynchronous reset for it to bypass
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a lane port of the plan with no load: the lane holds no test-only logic"

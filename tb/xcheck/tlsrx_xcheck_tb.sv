@@ -188,7 +188,7 @@ module tlsrx_xcheck_tb;
     end
   end
 
-  task automatic check_lane(input int lane, input logic rec_valid, input logic rec_ready, input logic rec_last,
+  task automatic check_lane(input int lane, input logic rec_valid, input logic rec_ready,
                             input logic [63:0] rec_data, input logic ctx_valid, input logic ctx_ready,
                             input logic [63:0] ctx_data, input logic out_valid, input logic out_ready,
                             input logic out_last, input logic [63:0] out_data, input logic bist_start,
@@ -204,7 +204,6 @@ module tlsrx_xcheck_tb;
     expect_known({prefix, "bist_start"}, bist_start);
     expect_known({prefix, "bist_done"}, bist_done);
     if (rec_valid === 1'b1) begin
-      expect_known({prefix, "rec_last"}, rec_last);
       expect_known({prefix, "rec_data"}, rec_data);
     end
     if (ctx_valid === 1'b1) begin
@@ -217,19 +216,19 @@ module tlsrx_xcheck_tb;
   endtask
 
   task automatic check_lane_ports();
-    check_lane(0, dut.u_lane0.rec_valid, dut.u_lane0.rec_ready, dut.u_lane0.rec_last, dut.u_lane0.rec_data,
+    check_lane(0, dut.u_lane0.rec_valid, dut.u_lane0.rec_ready, dut.u_lane0.rec_data,
                dut.u_lane0.ctx_valid, dut.u_lane0.ctx_ready, dut.u_lane0.ctx_data, dut.u_lane0.out_valid,
                dut.u_lane0.out_ready, dut.u_lane0.out_last, dut.u_lane0.out_data, dut.u_lane0.bist_start,
                dut.u_lane0.bist_done);
-    check_lane(1, dut.u_lane1.rec_valid, dut.u_lane1.rec_ready, dut.u_lane1.rec_last, dut.u_lane1.rec_data,
+    check_lane(1, dut.u_lane1.rec_valid, dut.u_lane1.rec_ready, dut.u_lane1.rec_data,
                dut.u_lane1.ctx_valid, dut.u_lane1.ctx_ready, dut.u_lane1.ctx_data, dut.u_lane1.out_valid,
                dut.u_lane1.out_ready, dut.u_lane1.out_last, dut.u_lane1.out_data, dut.u_lane1.bist_start,
                dut.u_lane1.bist_done);
-    check_lane(2, dut.u_lane2.rec_valid, dut.u_lane2.rec_ready, dut.u_lane2.rec_last, dut.u_lane2.rec_data,
+    check_lane(2, dut.u_lane2.rec_valid, dut.u_lane2.rec_ready, dut.u_lane2.rec_data,
                dut.u_lane2.ctx_valid, dut.u_lane2.ctx_ready, dut.u_lane2.ctx_data, dut.u_lane2.out_valid,
                dut.u_lane2.out_ready, dut.u_lane2.out_last, dut.u_lane2.out_data, dut.u_lane2.bist_start,
                dut.u_lane2.bist_done);
-    check_lane(3, dut.u_lane3.rec_valid, dut.u_lane3.rec_ready, dut.u_lane3.rec_last, dut.u_lane3.rec_data,
+    check_lane(3, dut.u_lane3.rec_valid, dut.u_lane3.rec_ready, dut.u_lane3.rec_data,
                dut.u_lane3.ctx_valid, dut.u_lane3.ctx_ready, dut.u_lane3.ctx_data, dut.u_lane3.out_valid,
                dut.u_lane3.out_ready, dut.u_lane3.out_last, dut.u_lane3.out_data, dut.u_lane3.bist_start,
                dut.u_lane3.bist_done);

@@ -14,7 +14,6 @@ module tlsrx_lane_tb;
   logic        rst_n;
   logic        rec_valid;
   logic        rec_ready;
-  logic        rec_last;
   logic [63:0] rec_data;
   logic        ctx_valid;
   logic        ctx_ready;
@@ -35,7 +34,6 @@ module tlsrx_lane_tb;
     .rst_n      (rst_n),
     .rec_valid  (rec_valid),
     .rec_ready  (rec_ready),
-    .rec_last   (rec_last),
     .rec_data   (rec_data),
     .ctx_valid  (ctx_valid),
     .ctx_ready  (ctx_ready),
@@ -146,7 +144,6 @@ module tlsrx_lane_tb;
 
   assign rec_valid = send_valid && !send_context;
   assign ctx_valid = send_valid && send_context;
-  assign rec_last = send_last;
   assign rec_data = send_data;
   assign ctx_data = send_data;
   assign sent = (rec_valid && rec_ready) || (ctx_valid && ctx_ready);

@@ -24,7 +24,6 @@ module dispatch_tb;
   logic [3:0]    rec_ready;
   logic [3:0]    ctx_valid;
   logic [3:0]    ctx_ready;
-  logic          lane_last;
   logic [63:0]   lane_data;
 
   always #5 clk = ~clk;
@@ -33,7 +32,7 @@ module dispatch_tb;
 
   // Stimulus and expectations
   logic [129:0] rx_beats [$];
-  logic [65:0]  expected [4][$];
+  logic [64:0]  expected [4][$];
   int           expected_errors;
   int           started [4];
   int           segments = 3000;
@@ -55,8 +54,8 @@ module dispatch_tb;
     return row;
   endfunction
 
-  function automatic void expect_beat(int lane, bit context_beat, bit last, logic [63:0] data);
-    expected[lane].push_back({context_beat, last, data});
+  function automatic void expect_beat(int lane, bit context_beat, logic [63:0] data);
+    expected[lane].push_back({context_beat, data});
   endfunction
 
   function automatic void expect_filler(int lane, logic [15:0] conn, int left);
@@ -70,11 +69,11 @@ module dispatch_tb;
       low[17] = left == 0;
       low[18] = 1'b1;
       low[30:24] = 7'(blocks);
-      expect_beat(lane, 0, 0, low);
-      expect_beat(lane, 0, 0, 64'd0);
+      expect_beat(lane, 0, low);
+      expect_beat(lane, 0, 64'd0);
       for (int i = 0; i < blocks; i++) begin
-        expect_beat(lane, 0, 0, 64'd0);
-        expect_beat(lane, 0, i == blocks - 1, 64'd0);
+        expect_beat(lane, 0, 64'd0);
+        expect_beat(lane, 0, 64'd0);
       end
     end
   endfunction
@@ -126,7 +125,7 @@ module dispatch_tb;
         count = model_lookups.exists(int'(conn)) ? model_lookups[int'(conn)] : 0;
         model_lookups[int'(conn)] = count + 1;
         row = row_of(conn, count);
-        for (int k = 0; k < 16; k++) expect_beat(lane, 1, 0, row[64*k +: 64]);
+        for (int k = 0; k < 16; k++) expect_beat(lane, 1, row[64*k +: 64]);
       end
     end else if (model_open[lane] && model_conn[lane] == conn) begin
       need = model_left[lane];
@@ -153,13 +152,13 @@ module dispatch_tb;
     low[30:24] = 7'(segment_blocks);
     low[31] = 1'b0;
     low[23:19] = '0;
-    expect_beat(lane, 0, 0, low);
-    expect_beat(lane, 0, 0, {56'd0, descriptor[71:64]});
+    expect_beat(lane, 0, low);
+    expect_beat(lane, 0, {56'd0, descriptor[71:64]});
     for (int i = 0; i < total; i++) begin
       logic [127:0] beat;
       beat = (i < real_beats && i < available) ? beats[i] : 128'd0;
-      expect_beat(lane, 0, 0, beat[63:0]);
-      expect_beat(lane, 0, i == total - 1, beat[127:64]);
+      expect_beat(lane, 0, beat[63:0]);
+      expect_beat(lane, 0, beat[127:64]);
     end
     model_conn[lane] = conn;
     if (abort) begin
@@ -329,8 +328,8 @@ module dispatch_tb;
       rec_ready[lane] <= $urandom_range(0, 3) != 0;
       ctx_ready[lane] <= $urandom_range(0, 3) != 0;
       if (rst_n && ((rec_valid[lane] && rec_ready[lane]) || (ctx_valid[lane] && ctx_ready[lane]))) begin
-        logic [65:0] beat;
-        beat = {ctx_valid[lane], rec_valid[lane] && lane_last, lane_data};
+        logic [64:0] beat;
+        beat = {ctx_valid[lane], lane_data};
         if (rec_valid[lane] && ctx_valid[lane]) begin
           errors++;
           $display("lane %0d rec and ctx together", lane);
