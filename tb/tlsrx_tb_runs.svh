@@ -285,6 +285,7 @@ endtask
 
 // Sender rule violations and protocol errors
 task automatic run_protocol();
+  int bad;
   send_gap_percent = 20;
   tx_stall_percent = 20;
   send_random_lane = 1'b1;
@@ -292,6 +293,18 @@ task automatic run_protocol();
   wait_traffic_done();
   if (records_aborted == 0) begin
     fail("no record was aborted");
+  end
+  ring_check_counters();
+
+  // Segments that end before the blocks their descriptors count, by rx_last or by the next descriptor. The
+  // missing blocks reach the lane as zeros, so each such record is bad, not aborted, and counts one error. Then a
+  // record with a length off the 16-byte grid in three segments, discarded with one error.
+  append_vectors("protocol_segments");
+  bad = records_bad;
+  send_group(1);
+  wait_traffic_done();
+  if (records_bad != bad + 4) begin
+    fail($sformatf("%0d records with cut segments were bad, expected 4", records_bad - bad));
   end
   ring_check_counters();
 endtask

@@ -53,22 +53,36 @@ int           case_value [$];
 bit            loose_conn [int];
 int            expected_protocol_errors = 0;
 
+// Word after the end word of the sets loaded so far, where another set of the same run may follow
+int vector_end = 0;
+
 task automatic load_vectors(input string set_name);
+  for (int i = 0; i < VECTOR_WORDS; i++) begin
+    vectors[i] = '0;
+  end
+  record_total = 0;
+  read_vector_set(set_name, 0);
+endtask
+
+// A second set of the same run, whose records follow those loaded before
+task automatic append_vectors(input string set_name);
+  read_vector_set(set_name, vector_end);
+endtask
+
+task automatic read_vector_set(input string set_name, input int base);
   string path;
   int position;
   bit ended;
   logic [135:0] entry;
   logic [1023:0] row;
   int conn;
+  int first_record;
   path = {"tests/cases/records/", set_name, ".hex"};
-  for (int i = 0; i < VECTOR_WORDS; i++) begin
-    vectors[i] = '0;
-  end
-  vectors[0] = {136{1'bx}};
-  $readmemh(path, vectors);
-  position = 0;
+  first_record = record_total;
+  vectors[base] = {136{1'bx}};
+  $readmemh(path, vectors, base);
+  position = base;
   ended = 1'b0;
-  record_total = 0;
   while (position < VECTOR_WORDS && !ended) begin
     entry = vectors[position];
     if ($isunknown(entry)) begin
@@ -126,6 +140,7 @@ task automatic load_vectors(input string set_name);
       end
       TAG_END: begin
         ended = 1'b1;
+        vector_end = position + 1;
       end
       default: begin
         fail($sformatf("vector file %s: unexpected word %h at %0d", path, entry, position));
@@ -135,7 +150,8 @@ task automatic load_vectors(input string set_name);
   if (!ended) begin
     fail({"vector file ", path, " has no end word"});
   end
-  $display("tlsrx_tb: %s holds %0d records and %0d connections", path, record_total, context_row.num());
+  $display("tlsrx_tb: %s holds %0d records, %0d connections known", path, record_total - first_record,
+           context_row.num());
 endtask
 
 // Record data is the model's pattern, so the bench recomputes every byte
