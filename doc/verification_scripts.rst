@@ -16,6 +16,22 @@ passes only when the simulator exits without an error and the bench prints its p
      - ``make xcheck``
      - From an unknown start, no control output of ``tlsrx_top`` or of the lane ports is unknown after the resets or
        while one record per lane runs (DR-6, DR-7)
+   * - MBIST on the netlists
+     - ``gate-mbist``, ``gate-mbist-each``
+     - March C- runs on all 20 SRAMs at once, started and read through the TAP alone, passes in under 5,000 cycles,
+       and fails with the right macro named when one SRAM model carries a stuck-at bit
+   * - TAP on the netlists
+     - ``gate-tap``
+     - IDCODE, the instruction register, BYPASS under every unlisted code, and the lengths, captures and effects of
+       ``MBIST_CTRL`` and ``MBIST_STATUS``
+   * - Reset check on the netlists
+     - ``gate-xcheck``
+     - The four-state reset check with the layout netlists in place of the RTL
+
+The last three are targets of a make fragment that is read after the main makefile, for example
+``make -f Makefile -f make/gate.mk gate-mbist``. The MBIST and TAP bench was written from the interface
+specification, section TAP and MBIST, and from Test access, memory BIST and the register ring, sections TAP and BIST
+control.
 
 Four-state reset check
 ----------------------
@@ -126,5 +142,200 @@ was unknown in every cycle from the end of the core reset on (1,668 samples), so
 register loads its first and last bits without a reset, and while the port is idle it keeps loading the last bit of
 an empty lane buffer. With ``tx_last`` gated by ``tx_valid`` in a copy of the merger, the RTL passed with seeds 1, 2
 and 3. Each lane's status left 475 cycles (SHA-256) or 587 cycles (SHA-1) after its last block, and the TAP and ring
-reads returned known values. A run takes about one second on the RTL and two on the placed netlists. The routed
-netlists have not been run yet.
+reads returned known values. A run takes about one second on the RTL and two on the placed netlists. The runs on
+the layout netlists are given under Simulations of the layout netlists below.
+
+Simulations of the layout netlists
+----------------------------------
+
+The three gate-level checks read the top's netlist and the lane's netlist, which the top instantiates four times.
+``GATE_TOP_NETLIST`` and ``GATE_LANE_NETLIST`` name them, and they default to the final netlists of both levels.
+The kit's cell models come with renamed copies for the low and super-low threshold cells, as in the reset check,
+and the SRAMs use the behavioural models of the testbench tree, whose arrays start unknown. Every register starts
+unknown too.
+
+A driver script writes the file list and runs the simulator. It fails before the run when an input is missing,
+unreadable or empty, when a netlist does not define its module exactly once or leaves a module without its end, or
+when the top netlist lacks its four lane instances or four context SRAMs or the lane netlist its four SRAMs. After
+the run it fails unless the simulator exited 0, the bench printed its pass line exactly once and no failure line,
+every figure that the target names was printed as a whole number, and the SRAM models reported the injected fault
+in exactly the macro that was asked for (or no fault in a run without one). Each run keeps its file list and log
+in its own folder under ``build/gate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Variable
+     - Meaning
+   * - ``GATE_TOP_NETLIST``, ``GATE_LANE_NETLIST``
+     - The two netlists, ``build/tlsrx_top/final.v`` and ``build/tlsrx_lane/final.v`` by default
+   * - ``GATE_FOLDER``
+     - Folder of the runs, ``build/gate`` by default
+   * - ``GATE_MBIST_RUNS``
+     - Runs of ``gate-mbist``, ``pass lane_fault top_fault`` by default
+   * - ``GATE_LANE_FAULT``, ``GATE_TOP_FAULT``
+     - Macro of each fault run, ``u_lane1.u_stage_hi.u_ram`` and ``u_ctx_cache.u_ctx3.u_ram`` by default
+   * - ``GATE_LANE_FAULT_AT``, ``GATE_TOP_FAULT_AT``
+     - Word, bit and stuck value of each fault run, as SRAM model plusargs
+   * - ``GATE_PLUSARGS``
+     - Extra plusargs for every run
+
+The bench ``tlsrx_gate_tb`` drives the TAP as a host does. TMS and TDI change while TCK is low at 50 MHz, and TDO
+is read just before the rising edge, where it has been stable since the falling edge. In every TCK cycle outside
+Shift-IR and Shift-DR, TDO must read 0, and it must never be unknown. The receive, egress and ring ports stay idle,
+and a small context manager answers the resync request that follows the core reset.
+
+TRST is held low while the core and ring resets go by and for three TCK cycles after them, with TMS high. The TAP's
+synchronizers of the start and status acknowledges have no reset, so they must sample a known acknowledge before
+TRST releases the requesters. With TCK stopped during TRST (``GATE_PLUSARGS=+trst=tck_stopped``) the first TCK
+edges read them unknown, and the status handshake carries that unknown from then on. In the netlists the status
+copy then reads ``X00000`` after a start, since running, done and pass go unknown, and it never recovers. The RTL
+does not show this, because an unknown condition counts as false there, and in silicon the synchronizers settle to
+0 or 1, either of which the handshake survives. The reset check does not show it either, because the status it
+reads never changes. A host that reads ``MBIST_STATUS`` in a four-state simulation of the netlists must therefore
+clock TCK during TRST.
+
+MBIST on the netlists
+~~~~~~~~~~~~~~~~~~~~~
+
+``gate-mbist`` makes three runs. Each reads ``MBIST_STATUS`` after the resets, which must show the BIST control idle,
+not refused and not done. It then writes 1 into ``MBIST_CTRL``, waits 12 TCK cycles and reads the status, which must
+show running and neither done nor refused. It polls ``MBIST_STATUS`` until done, at most 40 times. At done the status
+must show neither running nor refused. A run without a fault must read pass with a zero fail map, and a fault run must
+read no pass with the fault's fail map bit alone. The bench takes the expected bit from the macro's name, with the
+order of the interface specification, section TAP and MBIST, and of Lane partition, section MBIST. The
+``+fault_expect`` plusarg names another macro for the bench to expect.
+
+While the run is watched, the bench also counts the operations at the chip enable of each of the 20 macros in the
+netlists. Every macro must take exactly 2,560 operations, 1,280 of them writes, with its enable and write enable
+never unknown, and the first operations of all 20 must lie within 8 cycles of each other. This shows that every
+SRAM takes one whole March C- run and that the runs go side by side.
+
+.. list-table:: Figures of the MBIST runs
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Figure
+     - Meaning
+   * - ``mbist_tap_cycles``
+     - ``clk`` cycles from the TCK edge that enters Update-DR of the start to the TCK edge of the Capture-DR that
+       first reads done. It must be under 5,000. It includes the status copy's lag and the polling interval, so it
+       is an upper bound of what a host sees
+   * - ``mbist_sram_cycles``
+     - ``clk`` cycles from the first SRAM operation of the run to the last, over all 20 macros
+   * - ``mbist_start_spread``
+     - Cycles between the first operation of the earliest and the latest macro
+
+``gate-mbist-each`` puts a stuck-at bit into each of the 20 macros in turn, at word ``(97 i + 13) mod 256``, bit
+``(29 i + 5) mod 64`` and value ``i mod 2`` for macro ``i`` of the fail map, and each run must name exactly that
+macro.
+
+TAP on the netlists
+~~~~~~~~~~~~~~~~~~~
+
+``gate-tap`` checks the TAP in this order. A register's length is shown by shifting a pattern 16 bits longer than
+the register and finding it again delayed by exactly the register's length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Must hold
+   * - Data scan right after TRST
+     - 0x0C5A_1001, 32 bits long (``+idcode=HEX`` sets another expected value)
+   * - Instruction scan of 8 bits
+     - 0001 captured, then the first four bits shifted in, so the instruction register is 4 bits long
+   * - ``IDCODE`` (0x1)
+     - 0x0C5A_1001, 32 bits long
+   * - 0x0, 0x2 to 0x7, 0xA to 0xF
+     - Each is ``BYPASS``, captures 0 and is 1 bit long
+   * - Five TMS-high edges from Shift-DR
+     - Test-Logic-Reset, after which a data scan reads IDCODE again
+   * - ``MBIST_STATUS`` (0x9)
+     - 24 bits long, known, and idle, not refused and not done after the resets
+   * - ``MBIST_CTRL`` (0x8) updated with 0
+     - 1 bit long, captures 0, and no run starts
+   * - ``MBIST_CTRL`` updated with 1
+     - Captures 1 on the shortest path to the next Capture-DR, and 0 again 8 cycles later
+   * - A second start 8 cycles later, during the run
+     - Running and refused, and the run goes on to done and pass with the refusal kept
+   * - A start after done
+     - Running, with done, pass and refused clear
+
+Runs
+~~~~
+
+The top's final netlist did not exist yet. The runs below used the top's placed netlist with the lane's routed netlist
+(``build/tlsrx_lane/final.v``), both built from the same RTL. The times are wall clock on the shared machine with two
+simulator threads, compile included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Target
+     - Result
+     - Time
+   * - ``gate-mbist``, no fault
+     - Status 0x300000 (done and pass), ``mbist_tap_cycles`` 2,789, ``mbist_sram_cycles`` 2,561,
+       ``mbist_start_spread`` 1, 2,560 operations at each of the 20 macros
+     - 4 s
+   * - ``gate-mbist``, lane fault
+     - Bit 37 of word 201 of ``u_lane1.u_stage_hi.u_ram`` stuck at 0. Status 0x100020, fail map bit 5 names that
+       macro
+     - 4 s
+   * - ``gate-mbist``, top fault
+     - Bit 250 of word 254 of ``u_ctx_cache.u_ctx3.u_ram`` stuck at 1. Status 0x180000, fail map bit 19 names that
+       macro
+     - 4 s
+   * - ``gate-mbist-each``
+     - Each of the 20 macros named by its own fault, every run with the same three figures
+     - 3 to 6 s each, 2 minutes in all
+   * - ``gate-tap``
+     - Every step passes. After the refused second start the status reads 0xC00000, at done 0x700000, after a new
+       start 0x800000
+     - 8 s
+   * - ``gate-xcheck``
+     - Pass. No unknown sample in 1,672 core, 393 ring and 94 TCK samples, and each lane gave its status (latency
+       475 or 587 cycles)
+     - 3 s
+
+The MBIST figures match Test access, memory BIST and the register ring, section March C- engine. The engines start
+within one cycle of each other and take 2,560 cycles, and a host that polls through the TAP sees done 2,789 cycles
+after its start, well under the limit of 5,000.
+
+Showing that they fail
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a bad input and failed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Bad input
+     - Result
+   * - ``GATE_TOP_NETLIST`` naming a file that does not exist
+     - The driver stops before the run with ``missing, unreadable or empty input``
+   * - Top netlist without its last ``endmodule``
+     - The driver stops with ``has a module without its endmodule``
+   * - Top netlist with a stray word in one line
+     - The simulator reports a syntax error and exits 1, and no pass line is printed
+   * - Lane netlist with the chip enable of ``u_plain_lo.u_ram`` tied low
+     - ``u_laneK.u_plain_lo.u_ram took 0 operations`` for each lane, and the fail map reads ``0XXXX``
+   * - Top netlist with bits 0 and 1 of lane 1's ``bist_fail`` swapped, lane fault run
+     - ``fail map 00010, expected 00020``, so the fault is located in the wrong macro
+   * - ``GATE_PLUSARGS=+fault_expect=u_lane1.u_stage_lo.u_ram``, lane fault run
+     - ``fail map 00020, expected 00010``
+   * - ``GATE_LANE_FAULT=u_lane1.u_stage_high.u_ram``, which names no macro
+     - The bench reports that the path names none of the 20 macros, the run reads pass, and the driver reports that
+       no SRAM model took the fault
+   * - ``GATE_PLUSARGS=+idcode=0C5A1002`` with ``gate-tap``
+     - ``IDCODE 0c5a1001 after TRST, expected 0c5a1002``, and the same after the instruction scan and the TMS reset
+   * - ``XCHECK_PLUSARGS=+omit_reset=core`` or ``+omit_reset=trst`` with ``gate-xcheck``
+     - Without the core reset the top's valid and ready outputs and the lane ports read unknown (120 failure
+       lines), and without TRST ``jtag_tdo`` and each lane's ``bist_start`` do (123 failure lines)
+   * - ``GATE_PLUSARGS=+trst=tck_stopped`` with ``gate-mbist``
+     - ``MBIST_STATUS X00000 has unknown bits`` from the first read after the start, and done is never seen
