@@ -149,3 +149,35 @@ task automatic mbist_request();
   tap_update_cycle = cycle;
   jtag_tms = 1'b0;
 endtask
+
+// An instruction scan with no shift: Capture-IR, Exit1-IR and Update-IR, which loads the captured 0001
+task automatic tap_ir_capture_update();
+  bit tdo;
+  @(negedge jtag_tck);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+endtask
+
+// A data scan that leaves Capture-DR for Exit1-DR, waits in Pause-DR and shifts the whole register from Exit2-DR
+task automatic tap_shift_dr_after_pause(input int length, output logic [63:0] captured);
+  bit tdo;
+  captured = '0;
+  @(negedge jtag_tck);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+  for (int i = 0; i < length; i++) begin
+    tck_cycle(i == length - 1, 1'b0, tdo);
+    captured[i] = tdo;
+  end
+  tck_cycle(1'b1, 1'b0, tdo);
+  tck_cycle(1'b0, 1'b0, tdo);
+endtask

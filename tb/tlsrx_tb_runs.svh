@@ -849,6 +849,57 @@ task automatic run_mbist();
                    "eight cycles into the hold and the 2,567-cycle run could have ended"));
   end
   ring_check_counters();
+  mbist_start_in_run();
+  tap_scans_without_shift();
+endtask
+
+// A second start while a run is in progress is refused, and the run goes on to pass at its own time (test access
+// section, BIST control). A run restarted by the second request would still be running at the last read.
+task automatic mbist_start_in_run();
+  logic [23:0] status;
+  longint start;
+  longint second;
+  ring_invalidate(0, 1'b1);
+  clocks(20);
+  mbist_start();
+  start = tap_update_cycle;
+  mbist_status(status);
+  if (status[23] !== 1'b1 || status[22] !== 1'b0) begin
+    fail($sformatf("MBIST_STATUS %h after a start with the core idle and the cache flushed, expected running", status));
+  end
+  mbist_start();
+  second = tap_update_cycle;
+  mbist_status(status);
+  if (status[23] !== 1'b1 || status[22] !== 1'b1 || status[20] !== 1'b0) begin
+    fail($sformatf("MBIST_STATUS %h after a start during a run, expected running and refused", status));
+  end
+
+  // The run ends 8 + 2,567 cycles after the first request and its status reaches the TAP within 12 TCK cycles
+  while (real'(cycle) < real'(start + 8 + 2567) + 12.0 * tck_period / clk_period) begin
+    @(posedge clk);
+  end
+  mbist_poll(status);
+  if (tap_capture_cycle >= second + 8 + 2567) begin
+    fail("the status read after a refused start came too late to tell a restarted run");
+  end
+  if (status[23:20] !== 4'b0111 || status[19:0] !== 20'h0) begin
+    fail($sformatf("MBIST_STATUS %h at the end of a run with a start refused in it, expected done, pass and refused",
+                   status));
+  end
+  $display("tlsrx_tb: a start %0d cycles into a run was refused and the run passed", second - start);
+endtask
+
+// Scans with no shift: Update-IR right after Capture-IR loads IDCODE, and a data scan paused before its first
+// shift still gives the whole captured IDCODE
+task automatic tap_scans_without_shift();
+  logic [63:0] captured;
+  tap_instruction(IR_BYPASS);
+  tap_ir_capture_update();
+  tap_check_idcode("after an instruction scan with no shift");
+  tap_shift_dr_after_pause(32, captured);
+  if (captured[31:0] !== IDCODE) begin
+    fail($sformatf("IDCODE %h from a scan paused before its first shift, expected %h", captured[31:0], IDCODE));
+  end
 endtask
 
 // MBIST with a stuck-at fault in one SRAM model: pass is 0 and the fail map names that macro
