@@ -69,7 +69,7 @@ $(LANE)/4_global.odb: $(LANE)/3_scan.odb flow/global_place.tcl flow/regions.tcl 
 $(LANE)/4_stitched.odb $(LANE)/scan_chains.txt &: $(LANE)/4_global.odb flow/scan_stitch.tcl
 	$(call LANE_STAGE,flow/scan_stitch.tcl,$(LANE)/logs/4_stitch.log)
 	@grep -h "^Stitch: [0-9]* chains" $(LANE)/logs/4_stitch.log
-$(LANE)/placed.def: $(LANE)/4_stitched.odb flow/detail_place.tcl constraints/tlsrx_lane.sdc
+$(LANE)/placed.def $(LANE)/placed.v &: $(LANE)/4_stitched.odb flow/detail_place.tcl constraints/tlsrx_lane.sdc
 	FLOW_DETAIL_FROM=4_stitched $(call LANE_STAGE,flow/detail_place.tcl,$(LANE)/logs/5_placed.log)
 	@grep -h "^Check:" $(LANE)/logs/5_placed.log
 $(LANE)/tlsrx_lane.lef: $(LANE)/final.gds flow/abstract.tcl
@@ -112,7 +112,7 @@ $(TOP)/synth.v: $(TOP_RTL) constraints/tlsrx_top.sdc tools/synth.tcl designs/tls
 	@grep -h "FLOW-040" $(TOP)/logs/synth.log
 
 TOP_STAGE = FLOW_LEVEL=tlsrx_top FLOW_RESULTS=$(TOP) FLOW_NETLIST=$(TOP)/synth.v FLOW_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
-    FLOW_BLOCK_LIBS=$(LANE)/tlsrx_lane_ss.lib $(call LAYOUT_STAGE,$(1),$(2))
+    FLOW_BLOCK_LIBS=$(LANE)/tlsrx_lane_ss.lib FLOW_BLOCK_FAST_LIBS=$(LANE)/tlsrx_lane_ff.lib $(call LAYOUT_STAGE,$(1),$(2))
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(LANE)/tlsrx_lane.lef flow/tlsrx_top/floorplan.tcl flow/tlsrx_top/settings.tcl \
     $(LAYOUT_SCRIPTS)
@@ -126,7 +126,7 @@ $(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/global_place.tcl flow/regions.tcl co
 $(TOP)/4_stitched.odb $(TOP)/scan_chains.txt &: $(TOP)/4_global.odb $(LANE)/scan_chains.txt flow/scan_stitch.tcl
 	FLOW_BLOCK_CHAINS=$(LANE)/scan_chains.txt $(call TOP_STAGE,flow/scan_stitch.tcl,$(TOP)/logs/4_stitch.log)
 	@grep -h "^Stitch: [0-9]* chains" $(TOP)/logs/4_stitch.log
-$(TOP)/placed.def: $(TOP)/4_stitched.odb flow/detail_place.tcl constraints/tlsrx_top.sdc
+$(TOP)/placed.def $(TOP)/placed.v &: $(TOP)/4_stitched.odb flow/detail_place.tcl constraints/tlsrx_top.sdc
 	FLOW_DETAIL_FROM=4_stitched $(call TOP_STAGE,flow/detail_place.tcl,$(TOP)/logs/5_placed.log)
 	@grep -h "^Check:" $(TOP)/logs/5_placed.log
 
@@ -149,6 +149,12 @@ $(TOP)/8_route.odb: $(TOP)/7_groute.odb flow/detail_route.tcl
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds &: $(TOP)/8_route.odb $(LANE)/final.gds flow/finish.tcl
 	FLOW_BLOCK_GDS=$(LANE)/final.gds $(call TOP_STAGE,flow/finish.tcl,$(TOP)/logs/9_finish.log)
 	@grep -h "^Stream:" $(TOP)/logs/9_finish.log
+
+# Feed points of the block's bumps for the sign-off IR check, from the top's power grid: 16 um pads on the plan's
+# 50 um bump pitch. The output is committed; run this after a change to the top's grid.
+.PHONY: bump-sources
+bump-sources: $(TOP)/placed.def
+	python3 scripts/bump_sources.py $(TOP)/placed.def 50 16 signoff/tlsrx_top.sources.toml
 
 # Worst paths, cells and utilization at placement, in func and mbist
 reports: $(LANE)/placed.def $(TOP)/placed.def
@@ -223,15 +229,17 @@ pictures: $(LANE)/placed.def $(TOP)/placed.def
 SCAN_FOLDER ?= $(BUILD)/scan_shift
 SCAN_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
     asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+# SCAN_STAGE = final takes the routed netlists, which have the same chains with hold buffers on some links
+SCAN_STAGE ?= placed
 .PHONY: scan-shift
-scan-shift: $(LANE)/placed.def $(TOP)/placed.def
+scan-shift: $(LANE)/$(SCAN_STAGE).v $(TOP)/$(SCAN_STAGE).v
 	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_lane -chains $(LANE)/scan_chains.txt -count 4 -spread 1 \
 	    -simulate "$(call FOUR_STATE_SIM,$(SCAN_FOLDER)/tlsrx_lane/files.f,tlsrx_scan_lane_tb,1,,)" \
-	    $(SCAN_CELLS) $(LANE)/placed.v tb/models/$(LANE_SRAM).v tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_lane_tb.sv
+	    $(SCAN_CELLS) $(LANE)/$(SCAN_STAGE).v tb/models/$(LANE_SRAM).v tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_lane_tb.sv
 	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_top -chains $(TOP)/scan_chains.txt -count 16 -spread 2 \
 	    -block-chains $(LANE)/scan_chains.txt \
 	    -simulate "$(call FOUR_STATE_SIM,$(SCAN_FOLDER)/tlsrx_top/files.f,tlsrx_scan_top_tb,1,,)" \
-	    $(SCAN_CELLS) $(TOP)/placed.v $(LANE)/placed.v tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
+	    $(SCAN_CELLS) $(TOP)/$(SCAN_STAGE).v $(LANE)/$(SCAN_STAGE).v tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
 	    tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_top_tb.sv
 
 CI_CHECKS := signoff-quick xcheck place-lane equiv-lane early place-top check-floorplan scan-shift

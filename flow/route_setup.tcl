@@ -26,6 +26,12 @@ proc define_corner_scenes {} {
         read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
         read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
     }
+    # A hardened partition's fast view
+    if {[info exists ::env(FLOW_BLOCK_FAST_LIBS)]} {
+        foreach block_lib $::env(FLOW_BLOCK_FAST_LIBS) {
+            read_liberty $block_lib
+        }
+    }
     set fast_libs $macro_masters
     foreach lib [get_libs *] {
         if {[get_name $lib] ni $slow_libs} {

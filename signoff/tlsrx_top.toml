@@ -1,5 +1,5 @@
 # Block top: sign-off configuration of the implementation
-include = "signoff/tlsrx_top.limits.toml"
+include = ["signoff/tlsrx_top.limits.toml", "signoff/tlsrx_top.sources.toml"]
 design = "designs/tlsrx_top.json"
 
 [files]
