@@ -267,9 +267,9 @@ the register and finding it again delayed by exactly the register's length.
 Runs
 ~~~~
 
-The top's final netlist did not exist yet. The runs below used the top's placed netlist with the lane's routed netlist
-(``build/tlsrx_lane/final.v``), both built from the same RTL. The times are wall clock on the shared machine with two
-simulator threads, compile included.
+The runs below used the final netlists of both levels (``build/tlsrx_top/final.v`` and ``build/tlsrx_lane/final.v``),
+both built from the same RTL. The top's placed netlist with the lane's final netlist gave the same results and
+figures. The times are wall clock on the shared machine with two simulator threads, compile included.
 
 .. list-table::
    :header-rows: 1
@@ -289,10 +289,10 @@ simulator threads, compile included.
    * - ``gate-mbist``, top fault
      - Bit 250 of word 254 of ``u_ctx_cache.u_ctx3.u_ram`` stuck at 1. Status 0x180000, fail map bit 19 names that
        macro
-     - 4 s
+     - 5 s
    * - ``gate-mbist-each``
      - Each of the 20 macros named by its own fault, every run with the same three figures
-     - 3 to 6 s each, 2 minutes in all
+     - 3 to 5 s each
    * - ``gate-tap``
      - Every step passes. After the refused second start the status reads 0xC00000, at done 0x700000, after a new
        start 0x800000
@@ -300,7 +300,7 @@ simulator threads, compile included.
    * - ``gate-xcheck``
      - Pass. No unknown sample in 1,672 core, 393 ring and 94 TCK samples, and each lane gave its status (latency
        475 or 587 cycles)
-     - 3 s
+     - 4 s
 
 The MBIST figures match Test access, memory BIST and the register ring, section March C- engine. The engines start
 within one cycle of each other and take 2,560 cycles, and a host that polls through the TAP sees done 2,789 cycles
@@ -309,7 +309,8 @@ after its start, well under the limit of 5,000.
 Showing that they fail
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each check was run once on a bad input and failed as listed.
+Each check was run once on a bad input, made from the final netlists where the input is a netlist, and failed as
+listed.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,7 @@ Each check was run once on a bad input and failed as listed.
    * - Top netlist without its last ``endmodule``
      - The driver stops with ``has a module without its endmodule``
    * - Top netlist with a stray word in one line
-     - The simulator reports a syntax error and exits 1, and no pass line is printed
+     - The simulator rejects the netlist and exits 1, and no pass line is printed
    * - Lane netlist with the chip enable of ``u_plain_lo.u_ram`` tied low
      - ``u_laneK.u_plain_lo.u_ram took 0 operations`` for each lane, and the fail map reads ``0XXXX``
    * - Top netlist with bits 0 and 1 of lane 1's ``bist_fail`` swapped, lane fault run
