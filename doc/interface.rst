@@ -495,7 +495,13 @@ and ready output of its ports is low, so no transfer completes while the logic b
      - Ring node registers and its side of the crossing. The ring passes no frames while in reset
    * - ``jtag_trst_n``
      - 10 ns
-     - TAP controller (to Test-Logic-Reset), instruction (IDCODE), TCK side of the BIST crossing
+     - TAP controller (to Test-Logic-Reset), instruction (IDCODE), the requests and status copy on the TCK side of
+       the BIST crossing
+
+The two acknowledge synchronizers on the TCK side of the BIST crossing have no reset and take their value from the
+core within two TCK edges. A host clocks TCK for at least two edges after ``jtag_trst_n`` rises before it moves the
+TAP out of Test-Logic-Reset; the five TMS-high edges of a TAP reset give this. In a four-state simulation that holds
+TCK still through the reset, the synchronizers stay unknown and the status handshake with them.
 
 A reset of one domain alone leaves the other domains running. A ring command in flight when the core is reset is
 dropped, and the ring's busy bit falls within 8 ring cycles after the core leaves reset. A core reset while MBIST
