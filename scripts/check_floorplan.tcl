@@ -461,8 +461,10 @@ if {$level eq "tlsrx_lane"} {
             }
             lassign [span_of $pair] low high
             lappend sides [expr {$high <= $centre ? "west" : ($low >= $centre ? "east" : "across")}]
-            if {[um [[$west getBBox] yMax]] < [um [[$block getCoreArea] yMax]] - 1.0} {
-                fault "context SRAMs: [$west getName] is not under the north edge"
+            foreach inst $pair {
+                if {[um [[$inst getBBox] yMax]] < [um [[$block getCoreArea] yMax]] - 1.0} {
+                    fault "context SRAMs: [$inst getName] is not under the north edge"
+                }
             }
         }
         if {[lsort $sides] ne {east west}} {
@@ -505,7 +507,8 @@ if {$level eq "tlsrx_lane"} {
         set taken 0.0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || ![$inst isPlaced]} continue
+            # Fill of a final layout takes no tracks
+            if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} continue
             set box [$inst getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -535,6 +538,11 @@ if {$level eq "tlsrx_lane"} {
         check_pins "clock, reset and test mode pins" $north_middle_pins top [expr {$centre - 20}] [expr {$centre + 20}]
     }
     check_layers $top_top_layer
+}
+
+# The final layout's check goes on from here
+if {[info exists final_layout]} {
+    return
 }
 
 if {[llength $faults]} {
