@@ -1,0 +1,41 @@
+# Flat timing of the block, read after the main Makefile:
+#   make -f Makefile -f make/flat.mk flat-timing
+
+ifndef LAYOUT_STAGE
+$(error make/flat.mk needs the main Makefile read first, for the layout command and the kit paths)
+endif
+
+FLAT_TOP_NETLIST ?= $(BUILD)/tlsrx_top/final.v
+FLAT_LANE_NETLIST ?= $(BUILD)/tlsrx_lane/final.v
+# Folders with one SPEF a corner (SS.spef, FF.spef), as the sign-off command writes them. FLAT_TOP_PARASITICS=estimated
+# times the top without parasitics and with an ideal clock tree, and marks every figure as an estimate.
+FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/tlsrx_top/parasitics
+FLAT_LANE_PARASITICS ?= $(BUILD)/signoff/tlsrx_lane/parasitics
+# The lane's own sign-off report, whose hold figures the lanes' inner hold is set against; empty for none
+FLAT_LANE_REPORT ?= $(wildcard $(BUILD)/signoff/tlsrx_lane/report.json)
+FLAT_CORNERS ?= SS FF
+FLAT_FOLDER ?= $(BUILD)/flat
+# Loaded nets that may lack parasitics, and the paths printed across the lane edges on each side
+FLAT_UNANNOTATED_LIMIT ?= 0
+FLAT_PATHS ?= 3
+# Only with estimated top parasitics: the slew at each lane's clock tree root, in ps
+FLAT_LANE_CLOCK_SLEW ?= 50
+
+FLAT_STAGE = FLAT_CORNER=$(1) FLAT_RESULTS=$(FLAT_FOLDER) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+    FLAT_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) FLAT_LANE_REPORT=$(FLAT_LANE_REPORT) \
+    FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_PATHS=$(FLAT_PATHS) FLAT_LANE_CLOCK_SLEW=$(FLAT_LANE_CLOCK_SLEW) \
+    $(call LAYOUT_STAGE,scripts/flat_timing.tcl,$(FLAT_FOLDER)/$(1).log)
+
+# Each corner in a session of its own, one after the other on four threads. Both corners run even when the first
+# fails, and the target fails if either does.
+.PHONY: flat-timing
+flat-timing: override THREADS = 4
+flat-timing:
+	@mkdir -p $(FLAT_FOLDER)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    ( $(call FLAT_STAGE,$$corner) ) > /dev/null || failed=1; \
+	    grep -h "^Flat\|^Error" $(FLAT_FOLDER)/$$corner.log; \
+	done; \
+	exit $$failed
