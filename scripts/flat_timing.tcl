@@ -60,6 +60,7 @@ if {$corner ni {SS TT FF}} {
     fail "corner $corner is none of SS, TT and FF"
     finish
 }
+set role [dict get {SS slow TT typical FF fast} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
 foreach vt {RVT LVT SLVT} {
@@ -288,6 +289,8 @@ proc lane_clocks {} {
     return $clocks
 }
 
+set exception_commands {set_false_path set_max_delay set_min_delay set_multicycle_path}
+
 proc estimate_clock_tree {} {
     rename ::create_clock ::flat_create_clock
     proc ::create_clock {args} {
@@ -313,8 +316,6 @@ proc estimate_clock_tree {} {
         }]
     }
 }
-
-set exception_commands {set_false_path set_max_delay set_min_delay set_multicycle_path}
 
 proc with_lane_clocks {argument} {
     set clock [get_clocks -quiet clk]
@@ -398,8 +399,6 @@ proc constrain {mode} {
     # were all set, so the parasitics are read again
     read_parasitics
 }
-set role [dict get {SS slow TT typical FF fast} $corner]
-
 proc figure {value what} {
     if {![string is double -strict $value] || abs($value) > 1e9} {
         fail "$what cannot be read ($value)"
@@ -481,7 +480,7 @@ proc time_mode {mode} {
         set line "$mode: hold inside the lanes [ps $slack] ps ($lane)"
         if {[dict exists $::lane_hold $mode]} {
             set alone [dict get $::lane_hold $mode]
-            append line ", lane sign-off [ps $alone] ps, so [ps [expr {$slack - $alone}]] ps flat"
+            append line ", [ps $alone] ps in the lane's sign-off, a difference of [ps [expr {$slack - $alone}]] ps"
         } else {
             append line ", no lane sign-off figure given"
         }
