@@ -340,3 +340,155 @@ listed.
        lines), and without TRST ``jtag_tdo`` and each lane's ``bist_start`` do (123 failure lines)
    * - ``GATE_PLUSARGS=+trst=tck_stopped`` with ``gate-mbist``
      - ``MBIST_STATUS X00000 has unknown bits`` from the first read after the start, and done is never seen
+
+Flat timing of the block
+------------------------
+
+Sign-off times each level alone, and the top sees each lane only through the lane's timing views. Flat timing
+reads the top's netlist with the lane's netlist linked under each of ``u_lane0`` to ``u_lane3`` and times the
+block as one design. The paths across the lane edges then see the real cells and wires on both sides, and each
+lane's clock tree hangs on the top's tree. ``make -f Makefile -f make/flat.mk flat-timing`` runs
+``scripts/flat_timing.tcl`` in the router's Tcl shell, on four threads, once for SS and once for FF, each corner in
+a session of its own. Both corners run even when the first fails, and the target fails if either does.
+
+The script reads the kit's Liberty files of the corner for the regular, low and super-low threshold cells and the
+views of both SRAMs. The top's parasitics are read as they are, and the lane's once for each lane with
+``read_spef -path``. Each mode starts from a fresh link and reads the top's constraints of that mode
+(``tlsrx_top_func.sdc`` and so on) as sign-off reads them on a finished layout. The clock tree counts as built, so
+the port budgets count from the mean register arrival, clocks are propagated, on-chip variation and the recovery,
+removal and clock gating checks are on, and the parasitics are read again after the constraints.
+
+For each corner and mode it prints these lines, each starting with ``Flat`` and the corner, and writes the worst
+paths of every group and the worst path through each lane's pins to ``build/flat/CORNER/MODE.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line
+     - Meaning
+   * - ``setup``, ``hold``
+     - Worst slack and total negative slack over the whole block, with the endpoint of the worst path
+   * - ``crossing setup``, ``crossing hold``
+     - The worst paths through the pins of any lane, with start and end points (``FLAT_PATHS`` on each side)
+   * - ``hold inside the lanes``
+     - The worst hold from a lane's register to a register of the same lane, set against the lane's own sign-off
+       figure of that mode and corner when ``FLAT_LANE_REPORT`` names the lane's sign-off report
+
+The run fails on any negative slack, on a missing input, on a parasitics file that is not of its level, on a lane
+instance that does not hold the lane's netlist, on a lane input that the top leaves open, on a cell with pins but no
+timing view, on more loaded nets without parasitics than ``FLAT_UNANNOTATED_LIMIT`` (0), on a lane report without
+the hold figure of a mode, and on a figure or an annotation report that cannot be read. Cells without a timing view
+and without pins, the taps, are counted and allowed. Nets that drive nothing, such as unused carry outputs, need no
+parasitics.
+
+Until the top is routed and signed off, ``FLAT_TOP_PARASITICS=estimated`` times the top without parasitics. The
+top's clock port then drives every top register directly, which no tree will do, so each lane's tree is timed from
+its root with a slew of ``FLAT_LANE_CLOCK_SLEW`` (50 ps), as a clock derived from ``clk`` that the constraints'
+path exceptions on ``clk`` also cover. The top's registers and ports wait at the lanes' mean register latency, as
+a balanced top tree would make them. Every line then says ``estimated``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Meaning
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_LANE_NETLIST``
+     - The netlists, ``build/tlsrx_top/final.v`` and ``build/tlsrx_lane/final.v`` by default
+   * - ``FLAT_TOP_PARASITICS``, ``FLAT_LANE_PARASITICS``
+     - Folders with one SPEF a corner as sign-off writes them, ``build/signoff/tlsrx_top/parasitics`` and
+       ``build/signoff/tlsrx_lane/parasitics`` by default, or ``estimated`` for the top
+   * - ``FLAT_LANE_REPORT``
+     - The lane's sign-off report, ``build/signoff/tlsrx_lane/report.json`` when it exists
+   * - ``FLAT_CORNERS``, ``FLAT_FOLDER``
+     - ``SS FF`` and ``build/flat`` by default
+   * - ``FLAT_UNANNOTATED_LIMIT``, ``FLAT_PATHS``, ``FLAT_LANE_CLOCK_SLEW``
+     - 0 nets, 3 paths and 50 ps by default
+
+Runs
+~~~~
+
+The estimated run took the top's placed netlist, and the lane's final netlist with the parasitics and the
+sign-off report of the same lane layout. A second run took a routed top whose layout still had 2,479 shorts, with
+parasitics that we extracted ourselves with the kit's rules, so its top figures are only a first look. All figures
+are in ps and hold for every lane, since the four lanes are equal. A corner took 48 to 73 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Run, corner
+     - Setup
+     - Hold
+     - Crossing setup
+     - Crossing hold
+     - Hold in lanes
+     - Result
+   * - Estimated, SS
+     - +45.2
+     - +3.7
+     - +190.9
+     - +109.9
+     - +43.7
+     - Pass
+   * - Estimated, FF
+     - +346.6
+     - -3.4
+     - +393.0
+     - +55.8
+     - +15.0
+     - Fail
+   * - Routed top, SS
+     - -65.9
+     - -193.5
+     - +145.4
+     - +119.2
+     - +43.7
+     - Fail
+   * - Routed top, FF
+     - +303.0
+     - -135.2
+     - +348.7
+     - +64.2
+     - +15.0
+     - Fail
+
+The lane's own sign-off of the same layout gave setup +45.2 ps at SS and hold +42.3 ps at SS and +15.0 ps at FF.
+Flat timing found the same worst setup path with the same slack, in the hash engine's chaining register, and hold
+inside the lanes of +43.7 ps and +15.0 ps, so the block costs the lanes nothing here. The lane's worst hold at SS
+alone starts at the ``ctx_data`` input, whose path in the block starts at a top register and has over 100 ps.
+
+The worst crossing setup is a scan path from a top lockup latch into a lane scan input. The worst crossing hold
+runs from a lane's ``bist_fail`` register into the BIST control in the estimated run, and from a lane's egress port
+register into the merger on the routed top. The estimated hold misses at FF are scan inputs of the top's own
+registers, which have neither wires nor a tree yet. On the routed top, hold fails in the scan modes at the ring
+node's enable synchronizer, where the scan modes time ``ring_clk`` and ``clk`` together, and setup fails in mbist
+at the write data of the context SRAMs. Both lie inside the top.
+
+Two gaps of the top's constraints show in flat timing. They derate only the context SRAMs by 10%, so the lane
+SRAMs' paths are timed without their derate, which left the paths out of them 10.9 ps better at SS and FF than with
+it. They also hold no lane's BIST select by case analysis, which only adds the other selection's paths. The port
+budgets count from the mean arrival of all registers, lanes included, which on the routed top lay 5.8 ps (SS) and
+1.0 ps (FF) before the mean of the top's own registers.
+
+Showing that it fails
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Bad input
+     - Result
+   * - The default inputs before the top has sign-off parasitics
+     - ``FAIL missing input build/signoff/tlsrx_top/parasitics/SS.spef``, before any timing
+   * - The lane's netlist of an older build, which still has ``rec_last``
+     - ``FAIL u_lane0/rec_last is an input of the lane's netlist that the top leaves open``, and the same for the
+       other three lanes
+   * - The lane's parasitics of an older build with the current lane netlist
+     - ``FAIL 45544 loaded nets have no parasitics``, and setup at SS falls to -564.8 ps at a lane SRAM
+   * - The lane's parasitics in place of the top's
+     - ``FAIL ... holds no parasitics of tlsrx_top``, before any timing
+   * - The testbench's sign-off report as ``FLAT_LANE_REPORT``
+     - ``FAIL ... gives no hold figure of mode func at SS``, and the same for the other modes
