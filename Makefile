@@ -95,9 +95,12 @@ $(LANE)/7_groute.odb: $(LANE)/6_cts.odb flow/global_route.tcl
 $(LANE)/8_route.odb: $(LANE)/7_groute.odb flow/detail_route.tcl
 	$(call LANE_STAGE,flow/detail_route.tcl,$(LANE)/logs/8_route.log)
 	@grep -h "^Slack 8_route\|Number of violations" $(LANE)/logs/8_route.log | tail -3
-$(LANE)/final.def $(LANE)/final.v $(LANE)/final.gds &: $(LANE)/8_route.odb flow/finish.tcl
-	$(call LANE_STAGE,flow/finish.tcl,$(LANE)/logs/9_finish.log)
-	@grep -h "^Stream:" $(LANE)/logs/9_finish.log
+$(LANE)/9_eco.odb: $(LANE)/8_route.odb flow/eco.tcl
+	$(call LANE_STAGE,flow/eco.tcl,$(LANE)/logs/9_eco.log)
+	@grep -h "^ECO\|^Slack 9_eco" $(LANE)/logs/9_eco.log
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.gds &: $(LANE)/9_eco.odb flow/finish.tcl
+	$(call LANE_STAGE,flow/finish.tcl,$(LANE)/logs/10_finish.log)
+	@grep -h "^Stream:" $(LANE)/logs/10_finish.log
 
 # Block top, with the lane's placed abstract
 synth-top: $(TOP)/synth.v
@@ -146,9 +149,12 @@ $(TOP)/7_groute.odb: $(TOP)/6_cts.odb flow/global_route.tcl
 $(TOP)/8_route.odb: $(TOP)/7_groute.odb flow/detail_route.tcl
 	$(call TOP_STAGE,flow/detail_route.tcl,$(TOP)/logs/8_route.log)
 	@grep -h "^Slack 8_route\|Number of violations" $(TOP)/logs/8_route.log | tail -3
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds &: $(TOP)/8_route.odb $(LANE)/final.gds flow/finish.tcl
-	FLOW_BLOCK_GDS=$(LANE)/final.gds $(call TOP_STAGE,flow/finish.tcl,$(TOP)/logs/9_finish.log)
-	@grep -h "^Stream:" $(TOP)/logs/9_finish.log
+$(TOP)/9_eco.odb: $(TOP)/8_route.odb flow/eco.tcl
+	$(call TOP_STAGE,flow/eco.tcl,$(TOP)/logs/9_eco.log)
+	@grep -h "^ECO\|^Slack 9_eco" $(TOP)/logs/9_eco.log
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds &: $(TOP)/9_eco.odb $(LANE)/final.gds flow/finish.tcl
+	FLOW_BLOCK_GDS=$(LANE)/final.gds $(call TOP_STAGE,flow/finish.tcl,$(TOP)/logs/10_finish.log)
+	@grep -h "^Stream:" $(TOP)/logs/10_finish.log
 
 # Feed points of the block's bumps for the sign-off IR check, from the top's power grid: 16 um pads on the plan's
 # 50 um bump pitch. The output is committed; run this after a change to the top's grid.

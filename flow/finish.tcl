@@ -1,7 +1,7 @@
 # Fill, and the final database, DEF, netlist and GDS
 
 source flow/route_setup.tcl
-load_design $results/8_route.odb
+load_design $results/9_eco.odb
 set start [clock seconds]
 
 filler_placement $fill_cells
@@ -26,8 +26,12 @@ foreach macro $macro_masters {
 # A hardened partition comes as its abstract and its own final GDS, which is read ahead of the cells' GDS
 set block_gds {}
 if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
-    lappend lefs {*}$::env(FLOW_BLOCK_LEFS)
-    set block_gds $::env(FLOW_BLOCK_GDS)
+    foreach file $::env(FLOW_BLOCK_LEFS) {
+        lappend lefs [file normalize $file]
+    }
+    foreach file $::env(FLOW_BLOCK_GDS) {
+        lappend block_gds [file normalize $file]
+    }
 }
 set cell_gds [glob $platform/gds/asap7sc7p5t_28_*.gds]
 set stream_script $results/stream_gds.py
@@ -50,8 +54,12 @@ options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(def_file, options)
 
-# The DEF leaves each cell and partition as an empty cell of its name, which the GDS files fill. A partition's GDS
-# also holds the cells that it uses; a cell that an earlier file has filled is kept as it is.
+# The DEF leaves each cell and partition as an empty cell of its name, which the GDS files fill: marked as ghost
+# cells, they take the first file's layout of their name. A partition's GDS also holds the cells that it uses, and
+# a cell that an earlier file has filled is kept as it is.
+for cell in layout.each_cell():
+    if cell.cell_index() != layout.cell(top_name).cell_index() and cell.is_empty():
+        cell.ghost_cell = True
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for file in block_gds + cell_gds:
@@ -63,7 +71,11 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() or cell.is_ghost_cell())
+# Cells that no file fills, the SRAMs, stay in the GDS as empty cells
+for cell in layout.each_cell():
+    if cell.is_ghost_cell():
+        cell.ghost_cell = False
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
 layout.write(gds_file)
 print("Stream: top cell %s, %d cells, empty cells: %s" % (top_name, layout.cells(), " ".join(empty) or "none"))
 }

@@ -5,10 +5,11 @@ proc clocked {master} {
     expr {[$master findMTerm CLK] ne "NULL"}
 }
 
-# Cells of each unit by instance-name prefix. Synthesis flattens the logic and keeps names only on registers, so a
-# gate joins a unit when the registers that its output reaches through logic all belong to that unit. Gates that
-# also reach another unit, the level's own registers, an output port or a macro's input join none, so that the
-# logic at a lane's or an SRAM's pins stays free to sit beside them. Macros and taps join none either.
+# Cells of each unit by instance-name prefix, where a unit is a module instance or one register bus of it
+# (u_dispatch.row takes u_dispatch.row[0] and the rest). Synthesis flattens the logic and keeps names only on
+# registers, so a gate joins a unit when the registers that its output reaches through logic all belong to that
+# unit. Gates that also reach another unit, the level's own registers, an output port or a macro's input join none,
+# so that the logic at a lane's or an SRAM's pins stays free to sit beside them. Macros and taps join none either.
 proc unit_cells {units} {
     set block [ord::get_db_block]
     set owners [concat $units [list ""]]
@@ -30,8 +31,11 @@ proc unit_cells {units} {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         set owner ""
+        set name [$inst getName]
         foreach unit $units {
-            if {[string match $unit.* [$inst getName]] && [string length $unit] > [string length $owner]} {
+            # A bus's bits, whose brackets the database may keep escaped
+            set bus [expr {[string first "$unit\\\[" $name] == 0 || [string first "$unit\[" $name] == 0}]
+            if {([string match $unit.* $name] || $bus) && [string length $unit] > [string length $owner]} {
                 set owner $unit
             }
         }

@@ -496,6 +496,8 @@ if {$level eq "tlsrx_lane"} {
             [list u_dispatch "the strip's west end" $left $lane_top $west_pair_left $top] \
             [list u_merge "the strip's east end" $east_pair_right $lane_top $right $top] \
             [list u_ctx_cache $between $west_pair_right $lane_top $east_pair_left $top] \
+            [list u_dispatch.row $between $west_pair_right $lane_top $east_pair_left $top] \
+            [list u_dispatch.u_lane_port $between $west_pair_right $lane_top $east_pair_left $top] \
             [list u_tap $between $west_pair_right $lane_top $east_pair_left $top] \
             [list u_bist_ctrl $between $west_pair_right $lane_top $east_pair_left $top] \
             [list u_ring_node $between $west_pair_right $lane_top $east_pair_left $top]]

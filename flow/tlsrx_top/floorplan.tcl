@@ -25,8 +25,9 @@ lassign $keepout_box keepout_left keepout_bottom keepout_right keepout_top
 set row_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel}]
 set needed_width [expr {$keepout_right + 2 * $lane_channel + $row_width + $margin_x}]
 set needed_height [expr {$lane_height + $strip_height + 2 * $margin_y}]
+# The outline keeps the plan's 3:2: the lane row sets the width, and the strip takes the height that 3:2 leaves
 set die_width [expr {max($die_width, $needed_width, 1.5 * max($die_height, $needed_height))}]
-set die_height [expr {max($die_height, $needed_height)}]
+set die_height [expr {max($die_height, $needed_height, $die_width / 1.5)}]
 set die_width [snap_down [expr {$die_width + $site_width - 1e-6}] $site_width]
 set die_height [snap_down [expr {$die_height + $row_height - 1e-6}] $row_height]
 puts [format "Top outline: die %.3f x %.3f um, lanes %.3f x %.3f um" $die_width $die_height $lane_width $lane_height]
@@ -141,7 +142,11 @@ proc port_names {patterns} {
 set_io_pin_constraint -pin_names [port_names $west_pins] -region [format "left:%.3f-%.3f" $lane_top $core_top]
 set_io_pin_constraint -pin_names [port_names $east_pins] -region [format "right:%.3f-%.3f" $lane_top $core_top]
 set_io_pin_constraint -pin_names [port_names $north_west_pins] -region [format "top:%.3f-%.3f" $margin_x [expr {$strip_left - 10.0}]]
-set_io_pin_constraint -pin_names [port_names $north_pins] -region [format "top:%.3f-%.3f" $strip_left $strip_right]
+# The context manager's pins stand over the gap between the SRAM pairs, where the cache control takes them. Spread
+# over both pairs, the far refill data pins were 200 ps of wire from their register.
+set north_left [expr {[lindex $pair_lefts 0] + $pair_width + $sram_halo}]
+set north_right [expr {[lindex $pair_lefts 1] - $sram_halo}]
+set_io_pin_constraint -pin_names [port_names $north_pins] -region [format "top:%.3f-%.3f" $north_left $north_right]
 set_io_pin_constraint -pin_names [port_names $south_pins] -region [format "bottom:%.3f-%.3f" $lane1_right $lane2_left]
 foreach name [port_names $north_middle_pins] {
     set_io_pin_constraint -pin_names $name -region [format "top:%.3f-%.3f" [expr {$centre - 5.0}] [expr {$centre + 5.0}]]
@@ -151,16 +156,16 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -mi
 # Unit regions, each sized for its cells at the region density. The band between the lanes and the SRAMs
 # holds none, to keep room for the buses between the dispatcher, the lanes and the merger.
 source flow/regions.tcl
-set unit_members [unit_cells {u_dispatch.u_rx u_dispatch u_merge u_ctx_cache u_tap u_bist_ctrl u_ring_node \
-    u_core_reset_sync u_ring_reset_sync}]
+set unit_members [unit_cells {u_dispatch.u_rx u_dispatch u_dispatch.row u_dispatch.u_lane_port u_merge u_ctx_cache \
+    u_tap u_bist_ctrl u_ring_node u_core_reset_sync u_ring_reset_sync}]
 set strip_bottom [expr {$lane_top + $sram_halo}]
 set strip_height [expr {$core_top - $strip_bottom}]
 
 # Dispatcher at the strip's west end and merger at its east end, each the strip's full height. The merger stands
 # against the east edge beside the tx_ pins. Of the dispatcher only the receive stage stands against the west edge
-# beside the rx_ pins. The rest, with the 1,024-bit context row register, stands against the west SRAM pair, because
-# the row comes from the cache between the pairs. The whole dispatcher at the edge took 1,400 more buffers and 8%
-# more wire.
+# beside the rx_ pins, and the rest against the west SRAM pair. The whole dispatcher at the edge took 1,400 more
+# buffers and 8% more wire. The dispatcher's 1,024-bit context row register and its lane port stand between the
+# pairs (below): against the west pair, the row crossed three SRAMs on M6 and the first route left 8,839 faults.
 set receive_right [expr {$margin_x + [room_of u_dispatch.u_rx] / $strip_height}]
 set dispatch_right [expr {$strip_left - $sram_halo}]
 set dispatch_left [expr {$dispatch_right - [room_of u_dispatch] / $strip_height}]
@@ -173,7 +178,9 @@ unit_region [list [list $dispatch_left $strip_bottom $dispatch_right $core_top]]
 unit_region [list [list $merge_left $strip_bottom $core_right $core_top]] [units_of u_merge]
 
 # The gap between the SRAM pairs: the context cache control at its north end under the cm_ pins, and the ring
-# node, BIST control and TAP stacked in that order from its south end, above the channel where the ring pins enter.
+# node, the dispatcher's row register and lane port, the BIST control and the TAP stacked in that order from its
+# south end, above the channel where the ring pins enter. Each SRAM's read data then crosses one SRAM to reach the
+# row register and the BIST compare, and one 64-bit bus leaves for the lanes.
 # The core reset synchronizer gates every port's valid and ready, so it joins the ring node in the middle of the
 # strip, and the ring reset synchronizer with it.
 set gap_left [expr {[lindex $pair_lefts 0] + $pair_width + $sram_halo}]
@@ -182,7 +189,8 @@ set gap_width [expr {$gap_right - $gap_left}]
 set cache_bottom [snap_down [expr {$core_top - [room_of u_ctx_cache] / $gap_width}] $row_height]
 unit_region [list [list $gap_left $cache_bottom $gap_right $core_top]] [units_of u_ctx_cache]
 set y $sram_bottom
-foreach units {{u_ring_node u_core_reset_sync u_ring_reset_sync} u_bist_ctrl u_tap} {
+foreach units {{u_ring_node u_core_reset_sync u_ring_reset_sync} {u_dispatch.row u_dispatch.u_lane_port} u_bist_ctrl \
+    u_tap} {
     set top [snap_up [expr {$y + [room_of $units] / $gap_width}] $row_height]
     unit_region [list [list $gap_left $y $gap_right $top]] [units_of $units]
     set y $top

@@ -56,4 +56,72 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid lane -layers {M7 M8}
 
 pdngen
+
+# No M6 straps over the context SRAMs. Over an SRAM, which blocks M1 to M4, M6 is the only east-west layer, and the
+# read data, write data and addresses of the pairs cross the inner SRAMs on it: with the straps, the first route
+# left thousands of M6 faults over them. The SRAMs keep their M5 straps, which reach the M6 straps beside them.
+set m6 [[ord::get_db_tech] findLayer M6]
+set block [ord::get_db_block]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $context_sram_master} {
+        lappend sram_boxes [$inst getBBox]
+    }
+}
+set split 0
+set removed_vias 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            # Vias to and from M6 over an SRAM
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
+                }
+                if {$m6 ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                foreach box $sram_boxes {
+                    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                        odb::dbSBox_destroy $sbox
+                        incr removed_vias
+                        break
+                    }
+                }
+                continue
+            }
+
+            # M6 straps, cut where they cross an SRAM
+            if {[$sbox getTechLayer] ne $m6} continue
+            set spans [list [list [$sbox xMin] [$sbox xMax]]]
+            foreach box $sram_boxes {
+                if {[$sbox yMax] <= [$box yMin] || [$sbox yMin] >= [$box yMax]} continue
+                set kept {}
+                foreach span $spans {
+                    lassign $span left right
+                    if {$right <= [$box xMin] || $left >= [$box xMax]} {
+                        lappend kept $span
+                        continue
+                    }
+                    if {$left < [$box xMin]} {
+                        lappend kept [list $left [$box xMin]]
+                    }
+                    if {$right > [$box xMax]} {
+                        lappend kept [list [$box xMax] $right]
+                    }
+                }
+                set spans $kept
+            }
+            if {$spans eq [list [list [$sbox xMin] [$sbox xMax]]]} continue
+            foreach span $spans {
+                odb::dbSBox_create $swire $m6 [lindex $span 0] [$sbox yMin] [lindex $span 1] [$sbox yMax] \
+                    [$sbox getWireShapeType]
+            }
+            odb::dbSBox_destroy $sbox
+            incr split
+        }
+    }
+}
+puts "Power: $split M6 straps cut at the context SRAMs, $removed_vias M6 vias over them removed"
 save_stage 2_power

@@ -1,7 +1,7 @@
 # Block top: floorplan and routing settings, read by the layout stages and the floorplan check
 
 # Die of the plan, about 390 x 260 um (3:2), fixed at RTL freeze. Until then the die grows where the lane row
-# and the shared strip above it need more, and keeps 3:2 or wider.
+# and the shared strip above it need more, and keeps 3:2.
 set die_width 390.0
 set die_height 260.0
 set strip_height 100.0
@@ -18,10 +18,12 @@ set keepout_box {0 0 25 25}
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # Context SRAMs under the cm_ pins: two mirrored pairs either side of the centre line, each pair's pins facing the
-# logic channel between its two SRAMs, and the TAP, BIST control and ring node between the pairs
+# logic channel between its two SRAMs, and the TAP, BIST control and ring node between the pairs. Each channel takes
+# 525 pins on either side and the SRAM wrappers' multiplexers; at 20 um its pin edges were the most crowded places of
+# the first routes.
 set context_sram_master fakeram7_256x256
-set sram_pair_channel 20.0
-set sram_pair_gap 40.0
+set sram_pair_channel 28.0
+set sram_pair_gap 60.0
 set sram_halo 1.08
 
 # Pins by edge; ring pins at the south end of the channel between lanes 1 and 2

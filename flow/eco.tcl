@@ -1,0 +1,124 @@
+# ECO on the routed database: slew, capacitance and hold repaired on extracted wires, and only the touched nets
+# routed again
+# The estimates of global routing miss some long nets, chiefly those that cross an SRAM where no buffer can stand,
+# and the router leaves them over the Liberty slew limit. This stage repairs them on the extracted wires of the
+# routed layout, in rounds. Each round gives the cell that drives a net over the limit the strongest drive of its
+# kind, or a strong buffer beside it where it has that already. The general repair of the design inserted weak
+# buffers that missed the limit again and cost 70 ps of setup on an SRAM's address. With nothing to repair the stage
+# copies the routed database.
+
+source flow/route_setup.tcl
+load_routed_stage $results/8_route.odb
+set_routing_layers -signal $signal_layers -clock $signal_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+set start [clock seconds]
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage_figures routed
+
+# Pins over the slew or capacitance limit on the extracted wires
+proc electrical_misses {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    return [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text]
+}
+
+proc hold_short {} {
+    global hold_margin
+    expr {[sta::worst_slack -min -scene ff] < $hold_margin || [sta::worst_slack -min -scene ss] < $hold_margin}
+}
+
+# For the driver of each missed pin's net, the strongest drive of the same cell and threshold voltage. A driver
+# that has it already, such as a gate whose family stops at x2, gets the strongest buffer beside it instead.
+proc drive_repairs {misses} {
+    set swaps [dict create]
+    set buffered [dict create]
+    foreach {line pin_name} $misses {
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} continue
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [get_cells -of_objects $driver]
+            set master [get_property $inst ref_name]
+            set flavour R
+            set strongest $master
+            if {[regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> base flavour]} {
+                set best_drive 0
+                foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+                    set name [get_name $cell]
+                    if {[regexp "^${base}x(\\d+)f?_ASAP7_75t_$flavour\$" $name -> drive] && $drive > $best_drive} {
+                        set best_drive $drive
+                        set strongest $name
+                    }
+                }
+            }
+            if {$strongest ne $master} {
+                dict set swaps [get_full_name $inst] $strongest
+            } elseif {![string match BUFx16f* $master]} {
+                dict set buffered [get_full_name $net] [list [get_full_name $driver] BUFx16f_ASAP7_75t_$flavour]
+            }
+        }
+    }
+    return [list $swaps $buffered]
+}
+
+set misses [electrical_misses]
+puts "ECO: [expr {[llength $misses] / 2}] slew and capacitance misses on extracted wires, hold under the margin:\
+    [hold_short]"
+if {![llength $misses] && ![hold_short]} {
+    file copy -force $results/8_route.odb $results/9_eco.odb
+}
+
+set block [ord::get_db_block]
+set round 0
+while {([llength $misses] || [hold_short]) && $round < 6} {
+    incr round
+    foreach inst [$block getInsts] {
+        set before([$inst getName]) [[$inst getMaster] getName]
+    }
+    lassign [drive_repairs $misses] swaps buffered
+    global_route -start_incremental
+    dict for {name master} $swaps {
+        replace_cell $name $master
+    }
+    set index 0
+    dict for {net_name repair} $buffered {
+        lassign $repair driver_name buffer_cell
+        lassign [[[ord::get_db_block] findITerm $driver_name] getAvgXY] found x y
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name eco_drive_${round}_$index -net_name eco_drive_net_${round}_$index
+        incr index
+    }
+    if {[hold_short]} {
+        repair_hold
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    connect_supplies
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {![info exists before([$inst getName])]} {
+            incr added
+        } elseif {$before([$inst getName]) ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    puts "ECO round $round: $added cells added, $resized resized, [dict size $swaps] drivers given the strongest drive,\
+        [dict size $buffered] nets buffered at their drivers"
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $results/reports/9_eco_drc.rpt -verbose 1
+    # Saved ahead of the extraction, which drops the router's patches
+    save_stage 9_eco
+    extract_parasitics -for_timing
+    set misses [electrical_misses]
+    puts "ECO round $round: [expr {[llength $misses] / 2}] slew and capacitance misses left"
+    foreach {line pin_name} $misses {
+        puts "ECO round $round: $line"
+    }
+}
+puts "Time ECO: [expr {[clock seconds] - $start}] s"
+report_stage_figures 9_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators
