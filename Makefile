@@ -274,6 +274,23 @@ XCHECK_RUN = $(call FOUR_STATE_SIM,$(XCHECK_FOLDER)/files.f,tlsrx_xcheck_tb,$(XC
 xcheck:
 	scripts/xcheck.sh $(XCHECK_FOLDER) "$(XCHECK_RUN)" $(XCHECK_FILES)
 
+# Project checks on the layout netlists and final layouts: flat timing, gate-level MBIST, TAP and reset simulations
+include make/flat.mk make/gate.mk
+
+# Whole sign-off of both levels from the sources: the lane and the top to GDS with the lane's views, the sign-off
+# command at each level, then the project's own checks on the final layouts. A failed build stops it. After that
+# every check runs, and the target fails if any did. SIGNOFF OPEN, with every miss on the pending list, exits 0.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-lane abstract-lane finish-top
+	@failed=0; \
+	signoff run signoff/tlsrx_lane.toml -j 4 || failed=1; \
+	signoff run signoff/tlsrx_top.toml -j 4 || failed=1; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "make signoff: $$check failed"; failed=1; }; done; \
+	$(MAKE) scan-shift SCAN_STAGE=final || { echo "make signoff: scan-shift on the final netlists failed"; failed=1; }; \
+	exit $$failed
+SIGNOFF_SCRIPTS := flat-timing gate-mbist gate-tap gate-xcheck
+
 # Murphi models of the context cache, run outside CI. The variants each take one protection away and must fail
 # with the counterexample that the specification section Context cache names.
 MODEL_DIR      := model/murphi

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow that decided something. Slack is setup slack at the slow corner (SS, 0.63 V,
 100 C) in ``func``, with 5% on-chip variation, 35 ps of uncertainty and the SRAMs' 10% derate. At placement the
 clocks are ideal and the parasitics are the placer's estimate. Hold, overflow and DRC figures need a clock tree and
-routing, which only the lane has reached so far. The records beside this table give the paths and the reasons.
+routing. The records beside this table give the paths and the reasons.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,23 @@ routing, which only the lane has reached so far. The records beside this table g
      - not run
      - top 4,300
      - Units steered to the plan's floorplan
+   * - first routes, runs A to D
+     - top
+     - detailed route
+     - -58.7 (A, global route) to +38.6 (D)
+     - -192.8 (A) to 0 (D)
+     - +14.2 at FF (D)
+     - 0 after rounds
+     - 8,839 (B) to 0 (D)
+     - 4,354 (D, global route)
+     - First routes of the top
+   * - ECO of the slew misses
+     - top
+     - GDS
+     - +73.6
+     - 0
+     - +14.2 at FF
+     - 0
+     - 0 (router)
+     - as run D with 5 buffers and 23 larger drivers
+     - First routes of the top

@@ -391,6 +391,16 @@ proc constrain {mode} {
     if {$failed} {
         error "constraints of mode $mode: $message"
     }
+
+    # What the lane's own constraints add inside it and the top's cannot name, since the top sees the lane as a
+    # block: the 10% derate of the lane's typical-only SRAM views, and the case analysis of its BIST select
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+    set lane_selects [get_pins -quiet u_lane*/u_march.active*/QN]
+    if {![llength $lane_selects]} {
+        error "constraints of mode $mode: the lanes' BIST select registers are not found"
+    }
+    set_case_analysis [expr {$mode eq "mbist" ? 0 : 1}] $lane_selects
     set_operating_conditions -analysis_type on_chip_variation
     set ::sta_recovery_removal_checks_enabled 1
     set ::sta_gated_clock_checks_enabled 1
