@@ -62,11 +62,11 @@ Grids
      - rails on every row
      - rails on every row of the top's cells
    * - M5
-     - 0.12 um straps, each net every 5.4 um
-     - as the lane, where the top's cells stand
+     - 0.12 um straps, each net every 2.7 um
+     - 0.12 um straps, each net every 5.4 um, where the top's cells stand
    * - M6
      - 0.288 um straps, each net every 5.4 um, the supply pins
-     - as the lane, where the top's cells stand
+     - as the lane, where the top's cells stand, and none over the context SRAMs
    * - M7
      - none
      - 0.544 um straps, each net every 5.4 um, and every 2.7 um over the lanes, landing on the lanes' M6 pins

@@ -7,12 +7,15 @@ logic core_sync2 = 1'b0;
 logic ring_sync1 = 1'b0;
 logic ring_sync2 = 1'b0;
 bit   core_reset_done_once = 1'b0;
+// Clock edges seen, since the core's own synchronizer holds whatever it powered up with for its first two edges
+int   core_edges = 0;
 bit   ring_reset_done_once = 1'b0;
 int   core_resets = 0;
 real  core_leave_time = 0.0;
 real  ring_leave_time = 0.0;
 
 always @(posedge clk) begin
+  core_edges <= core_edges + 1;
   core_sync1 <= rst_n;
   core_sync2 <= core_sync1;
   if (core_sync1 && !core_sync2) begin
@@ -33,9 +36,10 @@ always @(posedge ring_clk) begin
   end
 end
 
-// No transfer completes on a core port while the core is in reset
+// No transfer completes on a core port while the core is in reset. The model starts in reset, but until the first
+// reset has passed the core's synchronizer, after two edges, the core's ports hold its power-up state.
 always @(posedge clk) begin
-  if (!core_sync2) begin
+  if (!core_sync2 && core_edges >= 2) begin
     if (rx_valid === 1'b1 && rx_ready === 1'b1) begin
       fail("receive beat taken while the core is in reset");
     end
