@@ -5,7 +5,6 @@ import argparse
 import hashlib
 import json
 import math
-import os
 import re
 import sys
 
@@ -56,7 +55,8 @@ def level_drops(path, level, def_path, faults):
         raise Fault(f"{path} is not a sign-off report")
     if contents.get("top") != level:
         raise Fault(f"{path} is a report of {contents.get('top')}, not of {level}")
-    if contents.get("inputs", {}).get(os.path.normpath(def_path)) != file_hash(def_path):
+    layouts = [digest for name, digest in contents.get("inputs", {}).items() if name.endswith(".def")]
+    if file_hash(def_path) not in layouts:
         raise Fault(f"{path} was not made on {def_path} as it stands")
     check = contents["checks"].get("ir")
     if not isinstance(check, dict):
