@@ -231,6 +231,16 @@ pictures: $(LANE)/placed.def $(TOP)/placed.def
 	    PICTURE_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	    > $(BUILD)/top_placed_picture.log 2>&1
 
+# Pictures of the routed levels, with their signal and clock wires
+.PHONY: pictures-final
+pictures-final: $(LANE)/final.def $(TOP)/final.def
+	@mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=$(PICTURES)/lane_routed.png PICTURE_ROUTING=1 \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/lane_routed_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(PICTURES)/top_routed.png PICTURE_ROUTING=1 \
+	    PICTURE_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+	    > $(BUILD)/top_routed_picture.log 2>&1
+
 # Shift through every chain of the placed netlists, a flush and a walking pattern in and out
 SCAN_FOLDER ?= $(BUILD)/scan_shift
 SCAN_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \

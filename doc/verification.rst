@@ -124,7 +124,10 @@ Verilator and runs all twelve with their times.
      - A second first segment on a lane with an open record (from another connection and from the same one), a
        segment of 65 blocks, a segment with more blocks than the record has left, a short last segment, a segment
        of zero blocks, a continuation with no open record, and record lengths out of range. Each is followed by a
-       good record on the lane, and the counters are checked
+       good record on the lane, and the counters are checked. Then four records whose first segment is cut short by
+       ``rx_last`` or by the next descriptor, each of which must come back bad with its data length, at the fixed
+       latency and with one protocol error, and a record of a length off the 16-byte grid in three segments, which
+       is dropped with one error
      - DR-12
      -
    * - ``resets``
@@ -153,7 +156,10 @@ Verilator and runs all twelve with their times.
        pass in 2,560 to 4,999 cycles. A descriptor waits during the run and its lookup marks the end. Then a
        descriptor at each of 16 cycles after a start request, where either the start is refused and the record goes
        through, or the run passes and the record waits. The first descriptor that a run holds must be looked up at
-       least 2,574 cycles later, counted from its offer, than the last one taken ahead of the hold
+       least 2,574 cycles later, counted from its offer, than the last one taken ahead of the hold. After its
+       figure the run checks that a second start during a run is refused while the run still passes at its own
+       time, that an instruction scan with no shift loads IDCODE, and that a data scan paused before its first shift
+       still reads the whole IDCODE
      - DR-8
      - ``mbist_cycles`` (from the start's Update-DR to that lookup, so a few cycles over the run itself)
    * - ``mbist_fault``
@@ -274,7 +280,15 @@ gate on ``rx_ready`` or on ``tx_valid`` failed ``reset_sweep``, one that let MBI
 ``mbist``, one whose BIST decision came in the fourth cycle of the hold instead of the eighth failed ``mbist`` by
 3 cycles, and one with a wrong IDCODE failed ``mbist`` and ``resets``. A vector set with one good record marked bad
 failed ``suites``, a fault run told the wrong macro failed, and cache cases with an altered expected number, request,
-busy bit, manager number or quiet window failed ``cache_cases``.
+busy bit, manager number or quiet window failed ``cache_cases``. For the cut segments, expectations of a cut
+record marked good or of one error fewer failed ``protocol``, and so did copies of the RTL that cleared the dropped
+record's flag on a middle segment, did not count the cut as an error, or missed the cut (by the watchdog). Copies
+that did not set the refusal of a second MBIST start, or that turned two TAP state transitions wrong, failed
+``mbist``.
+
+The port monitor judges the core's ports only from the third clock edge on. Before that the core's own reset
+synchronizer holds its power-up state, which the gate-level runs of the sign-off command start at random or at all
+ones, and a transfer in those two cycles says nothing of the design.
 
 Mutants
 -------

@@ -21,10 +21,13 @@ foreach lef $lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, with the power grid and routing hidden, at about 4 pixels a micron
+# Cells and macros, with the power grid hidden, at about 4 pixels a micron. PICTURE_ROUTING=1 shows the signal and
+# clock wires of a routed level; without it they are hidden.
+set wires [expr {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING) eq "1"}]
 set die [[ord::get_db_block] getDieArea]
 set width_um [expr {[$die dx] / 1000.0}]
 save_image -width [expr {int(min(1600, 4 * $width_um))}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option [list Nets/Signal [expr {$wires ? "true" : "false"}]] \
+    -display_option [list Nets/Clock [expr {$wires ? "true" : "false"}]] \
     [file normalize $::env(PICTURE_PNG)]
