@@ -21,7 +21,6 @@ module tlsrx_scan_lane_tb;
     .scan_out   (scan_out),
     .rec_valid  (1'b0),
     .rec_ready  (),
-    .rec_last   (1'b0),
     .rec_data   (64'd0),
     .ctx_valid  (1'b0),
     .ctx_ready  (),
