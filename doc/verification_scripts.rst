@@ -16,6 +16,15 @@ passes only when the simulator exits without an error and the bench prints its p
      - ``make xcheck``
      - From an unknown start, no control output of ``tlsrx_top`` or of the lane ports is unknown after the resets or
        while one record per lane runs (DR-6, DR-7)
+   * - Layout check
+     - ``check-layout``
+     - On the final layout of each level, the floorplan targets again, then the SLVT share, the hold-buffer area,
+       the macro halos, the channels at the core edges, the pin groups and, at the top, no signal wire in the fuse
+       keep-out
+   * - IR sum
+     - ``ir-sum``
+     - The lane's and the top's worst static drop added per rail against the block's limit, and a full-width M8 and
+       M9 strap of the right net under every bump site (DR-10)
    * - MBIST on the netlists
      - ``gate-mbist``, ``gate-mbist-each``
      - March C- runs on all 20 SRAMs at once, started and read through the TAP alone, passes in under 5,000 cycles,
@@ -32,6 +41,11 @@ The last three are targets of a make fragment that is read after the main makefi
 ``make -f Makefile -f make/gate.mk gate-mbist``. The MBIST and TAP bench was written from the interface
 specification, section TAP and MBIST, and from Test access, memory BIST and the register ring, sections TAP and BIST
 control.
+
+The layout check and the IR sum are not simulations. They are an OpenROAD script and a Python script that judge
+the final layouts and the sign-off reports, and they are targets of their own fragment, for example
+``make -f Makefile -f make/phys.mk check-layout``. Neither builds a layout, so a missing final DEF or report fails
+them.
 
 Four-state reset check
 ----------------------
@@ -492,3 +506,218 @@ Showing that it fails
      - ``FAIL ... holds no parasitics of tlsrx_top``, before any timing
    * - The testbench's sign-off report as ``FLAT_LANE_REPORT``
      - ``FAIL ... gives no hold figure of mode func at SS``, and the same for the other modes
+
+Layout check
+------------
+
+``scripts/check_layout.tcl`` holds the final layout of one level against the physical targets of the plan. It reads
+the kit's LEFs and the level's final DEF (and at the top the lane's abstract) and first runs the whole floorplan check
+on it, so utilization, macro orientation, pin edges and spans, unit areas, the lane channels, the keep-out and the
+routing layers are judged again on the routed level. It then adds the targets below. A fault, an input that is
+missing or cannot be read, or a cell whose threshold voltage cannot be told from its name fails the run, which ends
+with ``check_layout LEVEL: all targets met`` only when nothing failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - How it is judged
+   * - Routed level
+     - The DEF must hold routed signal nets, so that a placed DEF given by mistake fails.
+   * - SLVT, at most 28% of cells
+     - The logic cells are every standard cell except fill, decap and taps. SLVT cells (masters ending in ``_SL``) are
+       counted by number and by area, and both shares must be 28% or less.
+   * - Hold buffers, under 8% of cell area
+     - Hold repair names each buffer that it adds ``hold`` and a number, and the check finds them by that name in
+       the DEF. Their area over the logic cell area must be under 8%. A hold buffer that drives an SRAM input,
+       directly or through further hold buffers, is counted apart, since the SRAM inputs have a hold budget of
+       their own (DR-11).
+   * - Lane utilization, 54%
+     - From the floorplan check, counted as the plan counts it: standard cells with taps, without fill and decap,
+       plus the macros, over the core. The plan gives no tolerance, so the floorplan check's 2 percentage points are
+       kept. The standard cells alone over the core less the macros are printed beside it.
+   * - Halo
+     - No cell, fill included, lies within the flow's halo of 1.08 um around an SRAM or a lane.
+   * - Channels at the core edges
+     - In the lane, each SRAM stands against its side of the core and each column's upper SRAM within one row of
+       the north edge, so no strip too narrow for a row is left beside them. At the top no cell lies in the lane
+       row's band, up to the halo above the lanes, which covers the channels between the lanes and at both ends of
+       the row, and the widths of the end channels are printed. The plan gives the pair channels, the bus band and
+       the strip as approximate sizes only, so they are printed and not judged.
+   * - Pin sides
+     - The flow's pin groups keep the edges of the plan's table of top port budgets: ``rx_`` west, ``tx_`` east,
+       ``cm_``, ``jtag_`` and ``scan_`` north, ``ring_`` south. Every top signal pin falls in a group, and the
+       floorplan check holds each pin to its group's edge and span. Every lane pin lies on the north edge, as the
+       interface specification states.
+   * - Fuse keep-out
+     - No signal wire or via of the top on M1 to M7 lies in the south-west 25 x 25 um.
+
+``make -f Makefile -f make/phys.mk check-layout`` runs both levels on ``build/tlsrx_lane/final.def`` and
+``build/tlsrx_top/final.def``, and fails if either fails. ``LAYOUT_LANE_DEF`` and ``LAYOUT_TOP_DEF`` name other
+layouts. A run takes about 30 s on the lane and 2.5 minutes on the top.
+
+Showing that it fails
+~~~~~~~~~~~~~~~~~~~~~
+
+Each bad input below is a copy of a final DEF with one change, and each run failed as listed. The floorplan check's
+own faults are shown with that check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Bad input
+     - Result
+   * - Lane with every logic cell's master changed to its SLVT twin
+     - ``SLVT: 40948 of 40948 logic cells (100.00%)``
+   * - Lane with every unnamed gate renamed ``hold`` and a number
+     - Hold buffers take 53.59% of the cell area, 617 of them on SRAM input nets
+   * - Lane with one fill cell moved to 0.1 um from a staging SRAM
+     - ``halo: 1 cells within 1.08 um of a macro``
+   * - Lane with the upper staging SRAM moved 2.16 um east
+     - ``2.16 um from the west edge``, and 2,281 cells in its halo
+   * - Lane DEF cut off after 30 MB
+     - ``cannot read`` the DEF
+   * - The placed top in place of the routed one
+     - ``holds no routed signal net``
+   * - Top with one M3 segment added to a net inside the keep-out
+     - ``keep-out: 1 signal wires inside, first {_00003_ on M3}``
+
+In one more copy of the lane, the gate that drives a data input of a staging SRAM and the gate ahead of it were
+renamed as hold buffers. The run passed and counted exactly those two on SRAM input nets, which shows the walk back
+through a chain of hold buffers.
+
+Runs so far
+~~~~~~~~~~~
+
+Both levels met every target on their final layouts, the lane as routed with 41,991 signal nets and the top with
+its row register between the SRAM pairs and 30,375 signal nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Lane
+     - Top
+   * - SLVT cells
+     - 529 of 40,938 (1.29%)
+     - 369 of 28,691 (1.29%)
+   * - SLVT area
+     - 37.0 of 5,905.8 um2 (0.63%)
+     - 36.8 of 4,384.9 um2 (0.84%)
+   * - Hold buffers
+     - 953, 78.2 um2 (1.32%), none on SRAM inputs
+     - 1,587, 140.9 um2 (3.21%), none on SRAM inputs
+   * - Utilization
+     - 54.4% of an 89.8 x 179.6 um core (standard cells alone over the core less the macros 44.8%)
+     - not a target
+   * - Channels
+     - SRAM columns flush with the west and east edges and 0.10 um below the north edge, AES channel 56.4 um
+     - lane channels 9.99 um, row 38.90 um from the west edge (14.98 um from the keep-out) and 5.05 um from the
+       east edge, pair channels 27.99 um, bus band 28.1 um, strip 112.3 um
+
+The bus band and the strip are wider than the plan's 16 and 100 um because the top is now 443.9 x 296.2 um.
+
+IR sum
+------
+
+``scripts/ir_sum.py`` adds the static IR drops of the two levels. A lane's drop adds to the top's drop at the lane's
+supply pins, so the block's drop on a rail is at most the lane's worst plus the top's worst. The script reads the
+``ir`` section of each level's sign-off report, takes each rail's worst drop in percent of the supply, and judges the
+sum against 2.4% at the workload's power and 1.25 times the sum against 3% (the plan, section Power). A report must
+be of the right level and must list the level's final DEF among its inputs with the hash that the DEF has now, so a
+report left from an earlier layout fails. A rail without a figure, such as one where the check stopped on an error,
+fails too.
+
+It then checks the bump feed that DR-10 asks for on the top's DEF. It reads the VDD and VSS straps on M8 and M9 from
+the special nets, and every one must be 2.0 um wide, the full width of the power plan. The bump sites are placed as
+the power plan places them, on a 50 um grid from 25 um in at the south-west corner with VDD on that site and the
+nets alternating along every row and column. Each site's pad, a 16 um square until the chip gives its pad size
+(``--pad-size``), must cover at least one strap of its own net on M8 and one on M9 across the strap's whole width,
+running under the site's centre. A line of the special nets that the script cannot parse fails the run.
+
+``make -f Makefile -f make/phys.mk ir-sum`` reads ``build/signoff/tlsrx_lane/report.json`` and
+``build/signoff/tlsrx_top/report.json``, which a whole sign-off run or ``signoff run ... --only ir`` writes.
+``IR_LANE_REPORT`` and ``IR_TOP_REPORT`` name other reports. The script takes a second.
+
+Showing that it fails
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Bad input
+     - Result
+   * - The lane's report with the lane's DEF rebuilt since
+     - ``was not made on build/tlsrx_lane/final.def as it stands``
+   * - The top's report given as the lane's
+     - ``is a report of tlsrx_top, not of tlsrx_lane``
+   * - A top report whose VSS item is an error of the check
+     - ``cannot read the ir item drop/VSS`` and ``no drop of VSS``, while VDD is still added
+   * - A copy of the top's report with its VDD drop raised to 2.1%
+     - ``VDD: lane 0.415% + top 2.100% = 2.515%``, over 2.4%, and 3.143% over 3%
+   * - Top DEF with the VSS straps on M9 narrowed to 1.0 um
+     - ``44 M8 or M9 straps under 2.0 um``
+   * - Top DEF without the two VDD straps on M9 near x = 25 um
+     - ``3 pads cover no full strap of their net``, the VDD sites of the first column
+   * - Top DEF with one M8 strap's point misspelt
+     - ``cannot parse`` with the line number
+
+Runs so far
+~~~~~~~~~~~
+
+The drops below come from ``signoff run ... --only ir`` on the routed lane of the build before the current one (963
+hold buffers, the same core and SRAMs) and on two routed tops, the earlier one of 443.9 x 284.0 um and the current
+one of 443.9 x 296.2 um, whose core M6 straps are cut over the context SRAMs. All rest on the workload's simulated
+activity and on the SRAMs' stated power, and the SRAMs' typical views make them estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 16 20 20
+
+   * - Top
+     - Rail
+     - Lane
+     - Top
+     - Sum (limit 2.4%)
+     - At 1.25 times (limit 3%)
+   * - earlier
+     - VDD
+     - 0.415%
+     - 1.334%
+     - 1.749%
+     - 2.186%
+   * - earlier
+     - VSS
+     - 0.423%
+     - 1.230%
+     - 1.653%
+     - 2.066%
+   * - current
+     - VDD
+     - 0.415%
+     - 13.970%
+     - 14.385% (fails)
+     - 17.981% (fails)
+   * - current
+     - VSS
+     - 0.423%
+     - 13.303%
+     - 13.726% (fails)
+     - 17.157% (fails)
+
+With the earlier top the sum meets the block's limit on both rails, although the lane alone is over its 0.4% share,
+at a cell beside its north edge. The current top fails by far. Its worst drops, 98 mV on VDD and 93 mV on VSS, lie at
+the four context SRAMs, which now draw their current over the 0.12 um M5 straps from the M6 straps beside them. The
+earlier top, with M6 straps over the SRAMs, was worst at ``u_lane3``.
+
+The lane drew 41.6 mW in its own run, and both top runs took each lane instance at that power, about 221 mW over the
+whole block. Without the lane's own whole sign-off run the top's check gives the lane instances no power, and the
+earlier top then dropped only 0.894% on VDD. On the earlier top the bump feed points of the committed configuration
+put the VSS sites of the top row at y = 283.0 um, beyond the end of the VSS straps on M9 at 282.969 um, so its VSS drop
+stopped on an error, and that run used the points moved onto the straps. On the current top the straps reach
+295.1 um. Every bump site of the plan's checkerboard (27 VDD and 27 VSS) had at least one full-width strap of its net
+on M8 and on M9 under its pad, on both tops.
