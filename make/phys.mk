@@ -17,4 +17,5 @@ check-layout:
 	exit $$status
 
 ir-sum:
-	python3 scripts/ir_sum.py --lane $(IR_LANE_REPORT) --top $(IR_TOP_REPORT) --top-def $(LAYOUT_TOP_DEF)
+	python3 scripts/ir_sum.py --lane $(IR_LANE_REPORT) --top $(IR_TOP_REPORT) --lane-def $(LAYOUT_LANE_DEF) \
+	    --top-def $(LAYOUT_TOP_DEF)
