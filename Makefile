@@ -284,11 +284,13 @@ XCHECK_RUN = $(call FOUR_STATE_SIM,$(XCHECK_FOLDER)/files.f,tlsrx_xcheck_tb,$(XC
 xcheck:
 	scripts/xcheck.sh $(XCHECK_FOLDER) "$(XCHECK_RUN)" $(XCHECK_FILES)
 
-# Project checks on the layout netlists and final layouts: flat timing, gate-level MBIST, TAP and reset simulations
-include make/flat.mk make/gate.mk
+# Project checks on the layout netlists and final layouts: flat timing, gate-level MBIST, TAP and reset simulations,
+# the final layout check and the IR sum of both levels
+include make/flat.mk make/gate.mk make/phys.mk
 
 # Whole sign-off of both levels from the sources: the lane and the top to GDS with the lane's views, the sign-off
-# command at each level, then the project's own checks on the final layouts. A failed build stops it. After that
+# command at each level (the lane first, since the top takes the lane's power from its run), then the project's own
+# checks on the final layouts. A failed build stops it. After that
 # every check runs, and the target fails if any did. SIGNOFF OPEN, with every miss on the pending list, exits 0.
 .PHONY: signoff
 signoff:
@@ -299,7 +301,7 @@ signoff:
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "make signoff: $$check failed"; failed=1; }; done; \
 	$(MAKE) scan-shift SCAN_STAGE=final || { echo "make signoff: scan-shift on the final netlists failed"; failed=1; }; \
 	exit $$failed
-SIGNOFF_SCRIPTS := flat-timing gate-mbist gate-tap gate-xcheck
+SIGNOFF_SCRIPTS := flat-timing gate-mbist gate-tap gate-xcheck check-layout ir-sum
 
 # Murphi models of the context cache, run outside CI. The variants each take one protection away and must fail
 # with the counterexample that the specification section Context cache names.

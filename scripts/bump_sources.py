@@ -5,8 +5,9 @@ bump_sources.py DEF PITCH PAD OUTPUT
 
 The bump sites stand on the chip's grid at PITCH um from half a pitch in from the die's south-west corner, VDD on
 that corner's site and the nets alternating along every row and column, as the power plan places them. Each bump
-feeds its net's M9 straps under its PAD um square pad, at three points along each strap. The script fails when a
-site has no strap of its net under its pad, or when the DEF has no die area or no M9 straps of either net.
+feeds its net's M9 straps under its PAD um square pad, at three points along each strap and within its ends. The
+script fails when a site has no strap of its net under its pad, or when the DEF has no die area or no M9 straps of
+either net.
 """
 
 import re
@@ -33,7 +34,7 @@ def read_straps(def_file):
     width = (int(die.group(3)) - int(die.group(1))) / scale
     height = (int(die.group(4)) - int(die.group(2))) / scale
 
-    straps = {"VDD": [], "VSS": []}
+    straps = {"VDD": {}, "VSS": {}}
     net = None
     stripe = re.compile(r"(?:ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
     for line in special.group(1).splitlines():
@@ -44,12 +45,14 @@ def read_straps(def_file):
         if found and net in straps:
             x1 = int(found.group(2))
             x2 = x1 if found.group(4) == "*" else int(found.group(4))
+            y1 = int(found.group(3))
+            y2 = y1 if found.group(5) == "*" else int(found.group(5))
             if x1 == x2:
-                straps[net].append(x1 / scale)
+                straps[net][x1 / scale] = (min(y1, y2) / scale, max(y1, y2) / scale)
     for net_name, centres in straps.items():
         if not centres:
             fail("%s has no vertical M9 strap of %s" % (def_file, net_name))
-    return width, height, {net_name: sorted(set(centres)) for net_name, centres in straps.items()}
+    return width, height, straps
 
 
 def main():
@@ -67,12 +70,14 @@ def main():
         y = pitch / 2.0
         while y < height:
             net_name = "VSS" if (column + row) % 2 else "VDD"
-            under = [centre for centre in straps[net_name] if abs(centre - x) <= pad / 2.0]
+            under = sorted(centre for centre in straps[net_name] if abs(centre - x) <= pad / 2.0)
             if not under:
                 fail("no %s M9 strap under the bump at %.2f %.2f" % (net_name, x, y))
+            # Three points along each strap under the pad, kept on the strap where it ends under the pad
             for centre in under:
+                bottom, top = straps[net_name][centre]
                 for offset in (-pad / 2.0, 0.0, pad / 2.0):
-                    points[net_name].append((centre, min(max(y + offset, 0.0), height)))
+                    points[net_name].append((centre, min(max(y + offset, bottom), top)))
             bumps[net_name] += 1
             y += pitch
             row += 1

@@ -57,9 +57,10 @@ add_pdn_connect -grid lane -layers {M7 M8}
 
 pdngen
 
-# No M6 straps over the context SRAMs. Over an SRAM, which blocks M1 to M4, M6 is the only east-west layer, and the
-# read data, write data and addresses of the pairs cross the inner SRAMs on it: with the straps, the first route
-# left thousands of M6 faults over them. The SRAMs keep their M5 straps, which reach the M6 straps beside them.
+# Thin M6 over the context SRAMs: one strap of each net in four. Over an SRAM, which blocks M1 to M4, M6 is the only
+# east-west layer, and the read data, write data and addresses of the pairs cross the inner SRAMs on it. With every
+# strap, the first route left thousands of M6 faults over them. With none, the SRAMs' M4 pins reached M6 only over
+# their M5 straps, up to 84 um away, and the SRAMs dropped 14%. One strap in four keeps the M5 runs under 22 um.
 set m6 [[ord::get_db_tech] findLayer M6]
 set block [ord::get_db_block]
 set sram_boxes {}
@@ -68,60 +69,89 @@ foreach inst [$block getInsts] {
         lappend sram_boxes [$inst getBBox]
     }
 }
-set split 0
-set removed_vias 0
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach sbox [$swire getWires] {
-            # Vias to and from M6 over an SRAM
-            if {[$sbox isVia]} {
-                set via [$sbox getBlockVia]
-                if {$via eq "NULL"} {
-                    set via [$sbox getTechVia]
-                }
-                if {$m6 ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
-                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-                foreach box $sram_boxes {
-                    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-                        odb::dbSBox_destroy $sbox
-                        incr removed_vias
-                        break
-                    }
-                }
-                continue
-            }
-
-            # M6 straps, cut where they cross an SRAM
-            if {[$sbox getTechLayer] ne $m6} continue
-            set spans [list [list [$sbox xMin] [$sbox xMax]]]
-            foreach box $sram_boxes {
-                if {[$sbox yMax] <= [$box yMin] || [$sbox yMin] >= [$box yMax]} continue
-                set kept {}
-                foreach span $spans {
-                    lassign $span left right
-                    if {$right <= [$box xMin] || $left >= [$box xMax]} {
-                        lappend kept $span
-                        continue
-                    }
-                    if {$left < [$box xMin]} {
-                        lappend kept [list $left [$box xMin]]
-                    }
-                    if {$right > [$box xMax]} {
-                        lappend kept [list [$box xMax] $right]
-                    }
-                }
-                set spans $kept
-            }
-            if {$spans eq [list [list [$sbox xMin] [$sbox xMax]]]} continue
-            foreach span $spans {
-                odb::dbSBox_create $swire $m6 [lindex $span 0] [$sbox yMin] [lindex $span 1] [$sbox yMax] \
-                    [$sbox getWireShapeType]
-            }
-            odb::dbSBox_destroy $sbox
-            incr split
+proc crosses_sram {sbox} {
+    foreach box $::sram_boxes {
+        if {[$sbox yMax] > [$box yMin] && [$sbox yMin] < [$box yMax] && [$sbox xMax] > [$box xMin] &&
+            [$sbox xMin] < [$box xMax]} {
+            return 1
         }
     }
+    return 0
 }
-puts "Power: $split M6 straps cut at the context SRAMs, $removed_vias M6 vias over them removed"
+
+# The straps of each net that cross an SRAM, south to north; all but every fourth are cut
+set cut_spans {}
+foreach net_name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [$sbox getTechLayer] eq $m6 && [crosses_sram $sbox]} {
+                lappend straps [list [$sbox yMin] $swire $sbox]
+            }
+        }
+    }
+    set index 0
+    foreach strap [lsort -integer -index 0 $straps] {
+        lassign $strap y swire sbox
+        if {$index % 4 != 0} {
+            lappend cut_spans [list $swire $sbox]
+        }
+        incr index
+    }
+}
+
+set split 0
+set removed_vias 0
+foreach cut $cut_spans {
+    lassign $cut swire sbox
+    set bottom [$sbox yMin]
+    set top [$sbox yMax]
+
+    # Vias to and from M6 on the cut part of the strap
+    foreach via_box [$swire getWires] {
+        if {![$via_box isVia]} continue
+        set via [$via_box getBlockVia]
+        if {$via eq "NULL"} {
+            set via [$via_box getTechVia]
+        }
+        if {$m6 ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+        set x [expr {([$via_box xMin] + [$via_box xMax]) / 2}]
+        set y [expr {([$via_box yMin] + [$via_box yMax]) / 2}]
+        if {$y < $bottom || $y > $top} continue
+        foreach box $sram_boxes {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                odb::dbSBox_destroy $via_box
+                incr removed_vias
+                break
+            }
+        }
+    }
+
+    # The strap itself, kept only beside the SRAMs
+    set spans [list [list [$sbox xMin] [$sbox xMax]]]
+    foreach box $sram_boxes {
+        if {$top <= [$box yMin] || $bottom >= [$box yMax]} continue
+        set kept {}
+        foreach span $spans {
+            lassign $span left right
+            if {$right <= [$box xMin] || $left >= [$box xMax]} {
+                lappend kept $span
+                continue
+            }
+            if {$left < [$box xMin]} {
+                lappend kept [list $left [$box xMin]]
+            }
+            if {$right > [$box xMax]} {
+                lappend kept [list [$box xMax] $right]
+            }
+        }
+        set spans $kept
+    }
+    foreach span $spans {
+        odb::dbSBox_create $swire $m6 [lindex $span 0] $bottom [lindex $span 1] $top [$sbox getWireShapeType]
+    }
+    odb::dbSBox_destroy $sbox
+    incr split
+}
+puts "Power: $split M6 straps cut at the context SRAMs, one in four kept, $removed_vias M6 vias over them removed"
 save_stage 2_power
