@@ -105,3 +105,57 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold shift data for half a cycle where a chain crosses a partition or clock domain"
+
+# Clock-domain crossings: the handshakes between the core, the ring node and the TAP, each level through a two-flop
+# synchronizer, with the data they carry held until the other side acknowledges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.start_ack", "u_bist_ctrl.status_ack", "u_ring_node.enable_level", "u_ring_node.inv_req", "u_ring_node.snapshot_req", "u_ring_node.u_core.core_idle_level", "u_ring_node.u_core.inv_ack", "u_ring_node.u_core.snapshot_ack", "u_tap.start_req", "u_tap.status_req"]
+reason = "request and acknowledge levels of the four-phase handshakes between the core, the ring node and the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.status_data"]
+to = ["u_tap.status_copy"]
+reason = "MBIST status, held by the core from before it raises status_ack until the request falls; the TAP loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.inv_req_conn", "u_ring_node.inv_req_all"]
+to = ["u_ring_node.u_core.inv_conn", "u_ring_node.u_core.inv_all"]
+reason = "invalidate command, held by the ring side while inv_req is high; the core side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_core.snapshot_hold"]
+to = ["u_ring_node.snapshot"]
+reason = "counter snapshot, held by the core side while snapshot_ack is high; the ring side loads it on the synchronized acknowledge"
+
+# Resets: each raw reset enters its domain's two-flop synchronizer, and the core's synchronized reset reaches the
+# ring node's core-status synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta"]
+reason = "core reset, synchronized on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.meta"]
+reason = "ring reset, synchronized on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.rst_n_out"]
+reason = "the core's synchronized reset, read by the ring node through a two-flop synchronizer as STATUS bit 3"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "asynchronous clear of the TAP's flops as IEEE 1149.1 allows; TCK stands still or TMS is high around it, and its wire is bounded to half a TCK period"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_*"]
+reason = "scan shift from a chain's top segment into a lane's chain through a lockup latch on the falling edge; scan_en holds every scan flop on its D input outside scan_shift, and shift is timed in that mode"

@@ -64,6 +64,30 @@ module fakeram7_256x256 (
       end
    endfunction
 
+   // True when the path ends in one of the suffixes, which are separated by ':', at a hierarchy boundary. A
+   // flattened netlist may spell an instance's name another way, and the plusarg then gives both spellings.
+   function ends_with_any;
+      input [8*NAME_BYTES-1:0] path;
+      input [8*NAME_BYTES-1:0] suffixes;
+      reg   [8*NAME_BYTES-1:0] suffix;
+      integer i;
+      reg   [7:0] c;
+      begin
+         ends_with_any = 1'b0;
+         suffix        = 0;
+         for (i = NAME_BYTES - 1; i >= -1; i = i - 1) begin
+            c = (i >= 0) ? suffixes[8*i +: 8] : ":";
+            if (c == ":") begin
+               if (suffix != 0 && ends_with(path, clean_path(suffix)))
+                  ends_with_any = 1'b1;
+               suffix = 0;
+            end else if (c != 8'h00) begin
+               suffix = {suffix[8*NAME_BYTES-9:0], c};
+            end
+         end
+      end
+   endfunction
+
    // True when the path ends in the suffix at a hierarchy boundary
    function ends_with;
       input [8*NAME_BYTES-1:0] path;
@@ -96,7 +120,7 @@ module fakeram7_256x256 (
       value_arg        = 0;
       if ($value$plusargs("sram_fault=%s", wanted_path)) begin
          $sformat(own_path, "%m");
-         if (ends_with(clean_path(own_path), clean_path(wanted_path))) begin
+         if (ends_with_any(clean_path(own_path), wanted_path)) begin
             if (!$value$plusargs("sram_fault_addr=%d", addr_arg))
                addr_arg = 0;
             if (!$value$plusargs("sram_fault_bit=%d", bit_arg))
