@@ -317,7 +317,10 @@ plus macros over the core, on the routed lane. The planned figure is this.
      - about 12,400 um2, 80 x 158 um
 
 The outline is fixed at RTL freeze from the synthesized and placed area. The trial placement, with 37,631 cells at
-synthesis, gave a core of 89.7 x 179.6 um at 53.8%. All lane pins lie on the north edge, which
+synthesis, gave a core of 89.7 x 179.6 um at 53.8%. At RTL freeze (commit 40ad2a9) the lane's outline is
+91.962 x 181.710 um, a die area of 16,710 um2, with a core of 89.8 x 179.6 um. The routed lane of commit fe44cc3 has
+37,788 cells at synthesis and fills that core to 54.4% as counted above (``make check-layout``), so this outline is
+the one that 54% gives, and it can be locked as the lane's ``die_area_um2`` of 16,710 um2. All lane pins lie on the north edge, which
 faces the shared logic. The ``rec_`` and ``ctx_`` pins lie over the staging SRAMs at the north-west corner (MY, pins
 east), the ``out_`` pins over the plaintext SRAMs at the north-east corner (R0, pins west), and the AES core between
 them. The hash engines and the tail unit take the south half. The lane routes signals on M1 to M6 and brings its
@@ -338,7 +341,17 @@ channel. A band of about 16 um below the SRAMs carries the east-west buses betwe
 merger.
 
 The trial placement's lanes of 91.9 x 181.7 um do not fit that outline with the keep-out and the channels, so the
-floorplan grows the die to 443.7 x 284.0 um until the outline is fixed at RTL freeze.
+floorplan grows the die until the outline is fixed at RTL freeze. The lane row, the keep-out and two channels set the
+width, and the height keeps 3:2. At RTL freeze (commit 40ad2a9) the top's outline is 443.934 x 296.190 um, a die
+area of 131,489 um2 (3:2 within a row), from the floorplan of commit 327e7dd, and it can be locked as the top's
+``die_area_um2``. The strip above the lanes is then 112 um high and the bus band under the SRAMs 28 um.
+
+The first routes of the top changed three things in the strip (run record First routes of the top). The context
+SRAM pairs stand 60 um apart with 28 um channels, and the ``cm_`` pins sit over the gap between the pairs. The
+dispatcher's 1,024-bit context row register stands in that gap with the cache control, the TAP, the BIST control and
+the ring node, so that each pair's read data crosses one SRAM on M6 to reach it and the BIST compare, and the
+dispatcher's lane port drives the lanes' 64-bit bus from beside it. The core's M6 straps keep one strap of each net
+in four over the context SRAMs.
 
 The lanes sit south because the three tight interfaces (530, 590 and 640 ps) then all land on the strip, and only the
 ring, with 3 ns to spare, crosses the lane row. The keep-out then lies under the west end of the lane row, clear of the
