@@ -178,9 +178,9 @@ equiv-lane: $(LANE)/placed.def
 	$(call PROVE_EQUAL,tlsrx_lane,$(LANE)/synth.v,$(LANE)/placed.v,$(LANE)/equiv,$(LANE_RTL),\
 	    $(LAYOUT_CELL_LIBS) $(KIT_LIB)/$(LANE_SRAM).lib)
 
-# Sign-off: the lock, the design descriptions, the bench and its mutants at both levels, the two levels side by
-# side with their own output folders
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+# Sign-off: the lock, the design descriptions, the bench, its coverage and its mutants at both levels, the two levels
+# side by side with their own output folders
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 signoff-quick:
 	signoff run signoff/tlsrx_lane.toml --only $(SIGNOFF_FUNCTION) -j 6 --out $(BUILD)/signoff/tlsrx_lane.quick \
 	    > $(BUILD)/signoff-quick-lane.log 2>&1 & lane=$$!; \
