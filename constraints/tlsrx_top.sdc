@@ -120,6 +120,14 @@ if {!$scan_mode} {
     # No hold relation across the core-to-ring synchronizers
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 }
+# In the scan modes the tester drives clk and ring_clk from one clock, but their trees are built apart, the core's
+# about 200 ps later than the ring's at SS. Shift crosses between them only through lockup latches. A capture into
+# the first stage of a crossing's synchronizer has no hold relation, as in func and mbist, and its captured value is
+# unknown to the pattern generator.
+if {$scan_mode} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}
 # MBIST start request from the TAP into the core, asynchronous in every mode
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk]
 # No hold relation across the TAP-to-core synchronizers

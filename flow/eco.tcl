@@ -119,6 +119,33 @@ while {([llength $misses] || [hold_short]) && $round < 6} {
         puts "ECO round $round: $line"
     }
 }
+# Setup of the BIST paths. The flow times func, where case analysis holds the SRAM wrappers' multiplexers on the
+# functional inputs, so the BIST engine's paths to the SRAMs are timed only by sign-off's mbist mode. With the BIST
+# select free, both inputs of each multiplexer are timed, and a miss on either is repaired.
+set bist_selects [get_pins -quiet {u_march.active*/QN u_bist_ctrl.u_march.active*/QN}]
+if {[llength $bist_selects]} {
+    unset_case_analysis $bist_selects
+    set bist_setup [sta::worst_slack -max -scene ss]
+    puts [format "ECO: setup %.1f ps at SS with the BIST select free" $bist_setup]
+    if {$bist_setup < 0} {
+        foreach inst [$block getInsts] {
+            set before([$inst getName]) [[$inst getMaster] getName]
+        }
+        global_route -start_incremental
+        repair_timing -setup
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental
+        connect_supplies
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $results/reports/9_eco_drc.rpt -verbose 1
+        save_stage 9_eco
+        extract_parasitics -for_timing
+        puts [format "ECO: setup %.1f ps at SS with the BIST select free, after repair" \
+            [sta::worst_slack -max -scene ss]]
+    }
+    set_case_analysis 1 $bist_selects
+}
 puts "Time ECO: [expr {[clock seconds] - $start}] s"
 report_stage_figures 9_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
