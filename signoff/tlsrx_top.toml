@@ -93,9 +93,12 @@ sdc = ["constraints/tlsrx_top_scan_capture.sdc"]
 name = "mbist"
 sdc = ["constraints/tlsrx_top_mbist.sdc"]
 
-# The scan flops come from the swap after the floorplan and the chains from placement
+# The scan flops come from the swap after the floorplan and the chains from placement. The stitch also rewires
+# each lane's scan_in from the top's scan_in ports to a chain segment of the top, and only ports can be listed as
+# rewired, so the comparison holds both at 0: with scan_en low the lane reads no scan_in, as the lane's own sign-off
+# shows with scan_en held
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "scan_in*" = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"

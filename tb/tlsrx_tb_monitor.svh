@@ -27,6 +27,14 @@ always @(posedge clk) begin
   end
 end
 
+// The design's assertions hold from the first core reset on. A gate-level run starts from a random state, and
+// until the reset has passed the core's synchronizer the assertions of the lanes' RTL would judge that state.
+initial begin
+  $assertoff;
+  wait (core_reset_done_once);
+  $asserton;
+end
+
 always @(posedge ring_clk) begin
   ring_sync1 <= ring_rst_n;
   ring_sync2 <= ring_sync1;
