@@ -86,7 +86,9 @@ second reading of the plan and the requirements added the cases R2-1 to R2-5. Ea
      - 1,064 context SRAM inputs needing 50 ps of hold took 11 to 23% of the top's cell area in buffers.
      - medium
      - SRAM clock pins off the macro tree and hung early on the register tree, hold buffers budgeted per level.
-     - Hold repair on the placed top at FF and SS with the hold-buffer count (not run yet).
+     - Hold repair on the routed top at FF and SS with the hold-buffer count: 1,884 hold buffers, 3.63% of the top's
+       cell area, 4 of them (0.29 um2) on context SRAM input nets, none in the lanes (Project checks on the final
+       layouts).
    * - DR-12
      - Each 16 KB record sent as one segment held the stream on one lane for about 12,500 cycles, so the block gave
        8.6 Gb/s.

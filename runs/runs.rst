@@ -119,3 +119,23 @@ routing. The records beside this table give the paths and the reasons.
      - 0 (router)
      - as run D with 5 buffers and 23 larger drivers
      - First routes of the top
+   * - whole sign-off run
+     - lane
+     - GDS
+     - +42.3 (sign-off)
+     - 0
+     - +15.7 at FF
+     - 0
+     - 0 (sign-off)
+     - 5,906 plus 2,809 of SRAM
+     - ``runs/signoff_lane.txt``, SIGNOFF PASS
+   * - project checks on the final layouts
+     - both
+     - GDS
+     - +42.3 (flat)
+     - 0
+     - +14.2 at FF (flat)
+     -
+     -
+     -
+     - Project checks on the final layouts
