@@ -139,3 +139,13 @@ routing. The records beside this table give the paths and the reasons.
      -
      -
      - Project checks on the final layouts
+   * - whole sign-off run
+     - top
+     - GDS
+     - +86.7 (sign-off)
+     - 0
+     - +14.2 at FF
+     - 0
+     - see ``runs/signoff_top.txt``
+     - as the ECO of the slew misses
+     - ``runs/signoff_top.txt``; five slew misses and the lane period goal open
