@@ -146,6 +146,6 @@ routing. The records beside this table give the paths and the reasons.
      - 0
      - +14.2 at FF
      - 0
-     - see ``runs/signoff_top.txt``
-     - as the ECO of the slew misses
-     - ``runs/signoff_top.txt``; five slew misses and the lane period goal open
+     - 0 (sign-off, 270 windows)
+     - 4,470 plus SRAMs and lanes
+     - ``runs/signoff_top.txt``, SIGNOFF OPEN: five slew misses and the lane period goal
