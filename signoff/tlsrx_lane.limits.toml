@@ -29,3 +29,8 @@ name = "clk"
 modes = ["scan_shift", "scan_capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 91.962 x 181.710 um, 54% utilization on the routed lane
+[[goal]]
+figure = "die_area_um2"
+max = 16711

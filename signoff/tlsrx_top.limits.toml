@@ -121,10 +121,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Throughput and latency, from the top testbench's FIGURE lines
+# Throughput and latency, from the top testbench's FIGURE lines.
+# The lane has one hash engine, the count that comes nearest the planned size at the first synthesis,
+# and the specification gives 17,200 cycles a record for one engine.
 [[goal]]
 figure = "bench_lane_record_cycles"
-max = 16700
+max = 17200
 
 [[goal]]
 figure = "bench_verdict_sha256_cycles"
@@ -137,3 +139,8 @@ max = 590
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 4999
+
+# Outline fixed at RTL freeze: 443.934 x 296.190 um, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 131490
