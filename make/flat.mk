@@ -39,3 +39,25 @@ flat-timing:
 	    grep -h "^Flat\|^Error" $(FLAT_FOLDER)/$$corner.log; \
 	done; \
 	exit $$failed
+
+# Clock insertion delay at each clock port, on the routed top with its parasitics and the lanes' own trees from
+# their Liberty views, every mode at each corner
+CLOCK_TOP_NETLIST ?= $(BUILD)/tlsrx_top/final.v
+CLOCK_TOP_PARASITICS ?= $(BUILD)/signoff/tlsrx_top/parasitics
+CLOCK_LANE_VIEWS ?= $(BUILD)/tlsrx_lane
+CLOCK_CORNERS ?= SS FF
+CLOCK_MODES ?= func scan_shift scan_capture mbist
+CLOCK_FOLDER ?= $(BUILD)/clock_latency
+CLOCK_STAGE = CLOCK_CORNER=$(1) CLOCK_RESULTS=$(CLOCK_FOLDER) CLOCK_TOP_NETLIST=$(CLOCK_TOP_NETLIST) \
+    CLOCK_TOP_PARASITICS=$(CLOCK_TOP_PARASITICS) CLOCK_LANE_VIEWS=$(CLOCK_LANE_VIEWS) CLOCK_MODES="$(CLOCK_MODES)" \
+    $(call LAYOUT_STAGE,scripts/clock_latency.tcl,$(CLOCK_FOLDER)/$(1).log)
+
+.PHONY: clock-latency
+clock-latency:
+	@mkdir -p $(CLOCK_FOLDER)
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    ( $(call CLOCK_STAGE,$$corner) ) > /dev/null || failed=1; \
+	    grep -h "^Clock\|^Error" $(CLOCK_FOLDER)/$$corner.log; \
+	done; \
+	exit $$failed
