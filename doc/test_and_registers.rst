@@ -270,6 +270,127 @@ wrappers, which then take the BIST port. The constraints of the ``mbist`` mode h
 ``u_march.active$_SDFFE_PP0P_`` inside ``tlsrx_bist_ctrl``, an ASAP7 flop with a QN output and an inverter to the
 ``cache_bist_active`` port, so the case analysis sets that flop's QN to 0.
 
+Running MBIST through the TAP
+-----------------------------
+
+MBIST runs with ``clk`` at speed, the core and the ring out of reset, no traffic and no valid cache entry. Software
+therefore first clears ``CONTROL`` bit 0 through the ring, waits for ``STATUS`` bit 2 (core idle), writes bit 31 of
+``INVALIDATE`` to flush the cache and waits for ``STATUS`` bit 0 to fall. A start without these steps is refused. The
+tester then uses the TAP as follows. Every register is shifted bit 0 first, and the instruction register captures
+``0001`` at each instruction scan.
+
+#. Reset the TAP with a ``jtag_trst_n`` pulse or five TCK cycles with TMS high, and go to Run-Test/Idle.
+#. Shift ``0x8`` (``MBIST_CTRL``) into the instruction register.
+#. Shift one 1 into ``MBIST_CTRL`` and pass through Update-DR. This Update-DR is the start request.
+#. Shift ``0x9`` (``MBIST_STATUS``) into the instruction register and wait 12 TCK cycles in Run-Test/Idle, so that
+   the TAP's copy of the status has caught up with the core.
+#. Read the 24 status bits. A run that started reads running (bit 23) set and refused (bit 22) clear, that is
+   ``0x800000``. A refused start reads bit 22 set and bit 23 clear.
+#. Read the status again until done (bit 20) is set. Pass (bit 21) then gives the verdict, and bits 19 to 0 name
+   every SRAM that failed. A run that passed reads ``0x300000``, and a run with one failing SRAM reads ``0x1`` in
+   bits 23 to 20 and that SRAM's bit in the fail map.
+
+The run itself ends about 2,600 ``clk`` cycles (3.1 us) after the Update-DR of step 3, and the TAP's copy follows
+within 12 TCK cycles. A tester that reads only once can therefore wait that long and read, and one that polls sees
+done at the first read after that time.
+
+.. list-table:: Fail map, ``MBIST_STATUS`` bits 19 to 0
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Bit
+     - SRAM instance
+     - Use
+   * - ``4k``
+     - ``u_lane<k>.u_stage_lo.u_ram``
+     - lane ``k``, ciphertext staging, low 64 bits of each block
+   * - ``4k+1``
+     - ``u_lane<k>.u_stage_hi.u_ram``
+     - lane ``k``, ciphertext staging, high 64 bits
+   * - ``4k+2``
+     - ``u_lane<k>.u_plain_lo.u_ram``
+     - lane ``k``, plaintext buffer, low 64 bits
+   * - ``4k+3``
+     - ``u_lane<k>.u_plain_hi.u_ram``
+     - lane ``k``, plaintext buffer, high 64 bits
+   * - ``16+k``
+     - ``u_ctx_cache.u_ctx<k>.u_ram``
+     - context SRAM ``k``, bits ``[256k+255:256k]`` of each row
+
+Here ``k`` runs from 0 to 3, so bit 5 is lane 1's ``u_stage_hi`` and bit 18 is context SRAM 2. The instance names are
+those of the RTL. The routed netlists keep them as escaped names under each lane instance and at the top, for
+example ``u_lane1.\u_stage_hi.u_ram`` and ``\u_ctx_cache.u_ctx2.u_ram``.
+
+Cycle counts
+~~~~~~~~~~~~
+
+The figures below were measured on the routed netlists by the gate-level bench, which starts and reads MBIST only
+through the TAP, with TCK at 20 ns, and on the RTL by the block testbench and the unit bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Operations at each SRAM, of which writes
+     - 2,560 and 1,280
+     - ``make gate-mbist``, every SRAM
+   * - Update-DR of the start to the first SRAM operation
+     - 29 ``clk`` cycles
+     - ``make gate-mbist``
+   * - Spread of the first operation over the 20 SRAMs
+     - 1 cycle
+     - ``make gate-mbist``
+   * - First to last SRAM operation
+     - 2,561 cycles
+     - ``make gate-mbist``
+   * - Start pulse to done in the core
+     - 2,567 cycles
+     - unit bench ``tb_tap``
+   * - Update-DR of the start to the Capture-DR of the first status read that shows done
+     - 2,789 ``clk`` cycles (3.28 us, 164 TCK cycles)
+     - ``make gate-mbist``
+   * - Update-DR of the start to the first lookup after the run
+     - 2,592 cycles
+     - testbench ``+test=mbist``
+
+The 2,789 cycles depend on how often the tester reads. The gate-level bench reads the status 408 ``clk`` cycles after
+the Update-DR and then every 28 TCK cycles (476 ``clk`` cycles), so done shows at its sixth read. The limit of the
+specification is 5,000 cycles, and the bench fails a run whose done shows later than that.
+
+Reproducing the runs
+~~~~~~~~~~~~~~~~~~~~
+
+The gate-level targets read the routed netlists of the build folder. ``GATE_TOP_NETLIST`` and ``GATE_LANE_NETLIST``
+point them at other netlists, ``GATE_FOLDER`` sets their output folder, and ``GATE_SEED`` and ``GATE_PLUSARGS`` are
+handed to the simulator. A gate-level run passes only when the bench prints its pass line and no failure, every
+figure is printed, and exactly the named SRAM model took the injected fault (or none did).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Run
+   * - ``make gate-mbist``
+     - MBIST through the TAP on the routed netlists, once without a fault, once with bit 37 of word 201 of
+       ``u_lane1.u_stage_hi.u_ram`` stuck at 0 and once with bit 250 of word 254 of ``u_ctx_cache.u_ctx3.u_ram``
+       stuck at 1
+   * - ``make gate-mbist-each``
+     - One MBIST run for each of the 20 SRAMs with a stuck-at bit in that SRAM alone. The SRAM of fail map bit ``i``
+       gets word ``(97i + 13) mod 256``, bit ``(29i + 5) mod 64``, stuck at ``i mod 2``
+   * - ``make gate-tap``
+     - The TAP's registers on the routed netlists: IDCODE after TRST and after its instruction, the instruction
+       register's capture and length, BYPASS under each of the 13 codes that name no other register, reset by TMS,
+       the lengths and captures of ``MBIST_STATUS`` and ``MBIST_CTRL``, a second start refused during a run, and a
+       new start that clears done, pass and the refusal
+   * - ``make bench BENCH_RUNS="mbist mbist_fault"``
+     - The block testbench on the RTL, section Runs of the verification document
+   * - ``make`` in the testbench tree's ``unit/infra``
+     - The unit benches below
+
 SRAM models and fault injection
 -------------------------------
 
@@ -494,3 +615,173 @@ for an expected fail map that named the wrong lane, for TDO on the rising edge a
 at the end of the command. The march bench failed for element 3 run upwards. A status hold that is not frozen during
 its handshake passed the TAP bench, because a zero-delay simulation cannot show unstable data. That property is left
 to the crossing check of sign-off.
+
+Runs on the routed netlists
+---------------------------
+
+These runs took a copy of the routed netlists of both levels, the same files as the final layouts of the whole
+sign-off runs, with seed 1. ``make gate-tap`` passed. ``make gate-mbist`` passed its three runs: without a fault
+the status read ``0x300000`` at done, and each fault run read done, no pass and the fail map bit of its SRAM alone
+(``0x100020`` and ``0x180000``).
+
+``make gate-mbist-each`` passed for all 20 SRAMs. In every run the status read done with pass clear and exactly the
+bit of the faulty SRAM set in the fail map, every SRAM took 2,560 operations with 1,280 writes and no unknown enable,
+the 20 SRAMs started within one cycle of each other and ran 2,561 cycles, and done showed 2,789 ``clk`` cycles after
+the start's Update-DR. Each run took 3 to 5 s of simulation. The table lists the runs in the order of the fail map.
+
+.. list-table:: ``make gate-mbist-each``, one stuck-at bit in one SRAM a run
+   :header-rows: 1
+   :widths: 8 34 10 8 10 14 16
+
+   * - Bit
+     - SRAM with the fault
+     - Word
+     - Bit
+     - Stuck at
+     - Status at done
+     - Cycles to done
+   * - 0
+     - ``u_lane0.u_stage_lo.u_ram``
+     - 13
+     - 5
+     - 0
+     - ``0x100001``
+     - 2,789
+   * - 1
+     - ``u_lane0.u_stage_hi.u_ram``
+     - 110
+     - 34
+     - 1
+     - ``0x100002``
+     - 2,789
+   * - 2
+     - ``u_lane0.u_plain_lo.u_ram``
+     - 207
+     - 63
+     - 0
+     - ``0x100004``
+     - 2,789
+   * - 3
+     - ``u_lane0.u_plain_hi.u_ram``
+     - 48
+     - 28
+     - 1
+     - ``0x100008``
+     - 2,789
+   * - 4
+     - ``u_lane1.u_stage_lo.u_ram``
+     - 145
+     - 57
+     - 0
+     - ``0x100010``
+     - 2,789
+   * - 5
+     - ``u_lane1.u_stage_hi.u_ram``
+     - 242
+     - 22
+     - 1
+     - ``0x100020``
+     - 2,789
+   * - 6
+     - ``u_lane1.u_plain_lo.u_ram``
+     - 83
+     - 51
+     - 0
+     - ``0x100040``
+     - 2,789
+   * - 7
+     - ``u_lane1.u_plain_hi.u_ram``
+     - 180
+     - 16
+     - 1
+     - ``0x100080``
+     - 2,789
+   * - 8
+     - ``u_lane2.u_stage_lo.u_ram``
+     - 21
+     - 45
+     - 0
+     - ``0x100100``
+     - 2,789
+   * - 9
+     - ``u_lane2.u_stage_hi.u_ram``
+     - 118
+     - 10
+     - 1
+     - ``0x100200``
+     - 2,789
+   * - 10
+     - ``u_lane2.u_plain_lo.u_ram``
+     - 215
+     - 39
+     - 0
+     - ``0x100400``
+     - 2,789
+   * - 11
+     - ``u_lane2.u_plain_hi.u_ram``
+     - 56
+     - 4
+     - 1
+     - ``0x100800``
+     - 2,789
+   * - 12
+     - ``u_lane3.u_stage_lo.u_ram``
+     - 153
+     - 33
+     - 0
+     - ``0x101000``
+     - 2,789
+   * - 13
+     - ``u_lane3.u_stage_hi.u_ram``
+     - 250
+     - 62
+     - 1
+     - ``0x102000``
+     - 2,789
+   * - 14
+     - ``u_lane3.u_plain_lo.u_ram``
+     - 91
+     - 27
+     - 0
+     - ``0x104000``
+     - 2,789
+   * - 15
+     - ``u_lane3.u_plain_hi.u_ram``
+     - 188
+     - 56
+     - 1
+     - ``0x108000``
+     - 2,789
+   * - 16
+     - ``u_ctx_cache.u_ctx0.u_ram``
+     - 29
+     - 21
+     - 0
+     - ``0x110000``
+     - 2,789
+   * - 17
+     - ``u_ctx_cache.u_ctx1.u_ram``
+     - 126
+     - 50
+     - 1
+     - ``0x120000``
+     - 2,789
+   * - 18
+     - ``u_ctx_cache.u_ctx2.u_ram``
+     - 223
+     - 15
+     - 0
+     - ``0x140000``
+     - 2,789
+   * - 19
+     - ``u_ctx_cache.u_ctx3.u_ram``
+     - 64
+     - 44
+     - 1
+     - ``0x180000``
+     - 2,789
+
+The faults of this target lie in the low 64 bits of every word, so in a context SRAM they reach only its first
+quarter of bits. The context SRAM fault of ``make gate-mbist`` sits at bit 250. The check was also seen to fail. A run
+with the fault in ``u_lane2.u_plain_lo.u_ram`` and the bench told to expect it in ``u_lane2.u_plain_hi.u_ram``
+(``GATE_PLUSARGS=+fault_expect=u_lane2.u_plain_hi.u_ram``) failed on the fail map, ``00400`` against ``00800``.
