@@ -1,0 +1,453 @@
+Chip integration notes
+======================
+
+Cedar-TLSRX reaches the chip as one hard block, ``tlsrx_top``, which holds its four lanes (``tlsrx_lane``), its four
+context SRAMs and the lanes' sixteen SRAMs. The chip places the block, feeds it from bumps over its whole area,
+drives three asynchronous clocks and three resets into it, and connects its streams, its register ring node, its TAP
+and its scan ports. These notes give what the chip needs for that. The ports and formats are specified in the
+interface specification, and the clocking, budgets and floorplan are derived in the specification and plan. Every
+figure below names the run that it comes from.
+
+The block is not signed off yet. The section Open items lists what stands between it and sign-off.
+
+Outline and layers
+------------------
+
+The block is a rectangle of 443.934 x 296.190 um (131,489 um2) with its origin at the south-west corner. Its core
+is inset by 1.08 um on every side. The four lanes stand in one row along the south edge, from x = 39.98 um (lane 0)
+to 437.80 um (lane 3), each 91.962 x 181.710 um with channels of 9.99 um between them. The strip above them holds the
+dispatcher at the west end, the egress merger at the east end and the four context SRAMs in two pairs under the
+north edge, with the context cache control, the TAP, the BIST control and the ring node between the pairs.
+
+The block's signals use M1 to M7. M8 and M9 carry only its power mesh, which covers the whole outline, so the chip
+routes no wire of its own over the block. The supply pins are the block's M9 straps.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The pins of the west and east edges are on M4, those of the north and south
+edges on M5. The positions below were read from the final DEF of the routed top (the layout of the whole sign-off
+run). The exact pin shapes are in the block's LEF view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 44 10 28
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span along the edge (um)
+   * - West
+     - M4
+     - ``rx_valid``, ``rx_ready``, ``rx_first``, ``rx_last``, ``rx_data[127:0]``
+     - 132
+     - y 221.10 to 240.30
+   * - East
+     - M4
+     - ``tx_valid``, ``tx_ready``, ``tx_first``, ``tx_last``, ``tx_data[127:0]``
+     - 132
+     - y 184.24 to 209.39
+   * - North
+     - M5
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
+     - 33
+     - x 57.90 to 103.88
+   * - North
+     - M5
+     - ``jtag_tck``, ``jtag_trst_n``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
+     - 5
+     - x 103.98 to 104.36
+   * - North
+     - M5
+     - ``test_mode``, ``clk``, ``rst_n``
+     - 3
+     - x 216.97, 221.58 and 226.67
+   * - North
+     - M5
+     - ``cm_req_*`` (101 pins) and ``cm_rsp_*`` (131 pins)
+     - 232
+     - x 226.19 to 267.76
+   * - South
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[47:0]``, ``ring_out_valid``,
+       ``ring_out_data[47:0]``
+     - 100
+     - x 233.96 to 243.85, in the channel between lanes 1 and 2
+   * - Top
+     - M9
+     - ``VDD``, ``VSS``
+     - 2
+     - vertical straps over the whole height
+
+The ring pins are the only ones on the south edge. They enter between lanes 1 and 2 because the ring's budget of
+2.0 ns is the only one with room to cross the lane row.
+
+Fuse keep-out
+-------------
+
+The square from (0, 0) to (25, 25) um at the south-west corner is kept free for the chip's fuse bank on every layer
+from M1 to M7. The block has no cell, no row and no wire or via of its own there, and the final layout check found no
+signal wire of the routed nets inside it (run record Project checks on the final layouts). The M8 and M9 straps of
+the block's mesh pass over the square, and the block's south-west bump site is centred at (25, 25) um, at its
+north-east corner. Lane 0 starts 15 um east of the keep-out.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and ground, ``VSS``. Timing is closed at SS (0.63 V, 100 C) and FF (0.77 V,
+0 C), and the IR drop is given in percent of the typical 0.7 V. The power document gives the grids of both levels.
+
+The top's mesh is on M8 (horizontal) and M9 (vertical), 2.0 um straps with each net every 10 um and VDD and VSS 5 um
+apart, laid out from the 50 um bump pitch so that the centre line of each bump site lies midway between a VDD and a
+VSS strap. M7 straps take the current down to the top's M5 and M6 straps and to the lanes' M6 supply pins.
+
+The bump sites stand on a 50 um grid that starts 25 um in from the south-west corner, nine columns by six rows.
+VDD and VSS alternate along every row and every column, with VDD on the south-west site, so each net has 27 bumps.
+The sign-off IR check feeds each bump as a 16 um square pad over the M9 straps of its net (the bump feed points,
+``make bump-sources``). The chip must supply:
+
+- bumps on that grid with that assignment of nets, or a new IR run on the chip's own bump plan,
+- a pad of at least the size assumed, since a pad feeds only the straps under it (the grid-only estimate gave 1.22%
+  on VDD with 6 um pads against 0.78% with 16 um pads, Power, section Where the top's drop lies),
+- VDD at 0.7 V nominal, with the drop of its package and bumps on top of the block's own.
+
+At the sustained four-lane AES-256/SHA-256 workload the block draws 221.7 mW, each lane 41.6 mW of it (whole
+sign-off runs of the top and the lane, power check). That is 317 mA on each rail at 0.7 V, and 396 mA at the 1.25
+times the workload power that the IR limit is set at. The figure is an estimate. Its activity comes from a
+simulation without cell delays, and the SRAMs count with the 4 mW and 9 mW that the specification gives them.
+
+.. list-table:: Static IR drop at the workload power, bumps as ideal sources
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - Top
+     - 1.75%
+     - 1.64%
+     - whole sign-off run of the top (ir)
+   * - Lane
+     - 0.23%
+     - 0.20%
+     - whole sign-off run of the lane (ir)
+   * - Both levels added
+     - 1.97%
+     - 1.84%
+     - ``make ir-sum``, recorded with the top's run
+   * - Limit
+     - 2.4%
+     - 2.4%
+     - 3% at 1.25 times the workload power
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - ``func``, ``mbist``
+     - ``scan_shift``, ``scan_capture``
+     - Note
+   * - ``clk``
+     - 850 MHz (1,176 ps)
+     - 100 MHz (10 ns)
+     - core of the top and the lanes
+   * - ``ring_clk``
+     - 200 MHz (5 ns)
+     - 100 MHz (10 ns)
+     - from the same tester source as ``clk`` in the scan modes
+   * - ``jtag_tck``
+     - 50 MHz at most (20 ns)
+     - 50 MHz at most
+     - the TAP, never scanned
+
+The three clocks are asynchronous to each other in ``func`` and ``mbist``. The block's timing takes 35 ps of
+uncertainty for setup and 8 ps for hold on every clock, which the chip's jitter and its skew to the block's ports must
+stay within. Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output with 5 fF of load.
+
+The table gives the insertion delay from each clock port to the block's sinks, measured by ``make clock-latency`` on
+the routed top with its extracted parasitics, the same layout and parasitics as the whole sign-off run. The lanes'
+own trees are taken from their Liberty views at the slew that each lane's clock pin sees. The figures are the
+tree's own, without the 5% derate of on-chip variation. Min and max are the early and late arrivals, and the mean
+is taken midway between them. The four modes gave the same figures at both corners.
+
+.. list-table:: Insertion delay in ps, min / mean / max (clock latency run)
+   :header-rows: 1
+   :widths: 12 30 10 24 24
+
+   * - Clock
+     - Sinks
+     - Count
+     - SS
+     - FF
+   * - ``clk``
+     - top registers, lockup latches included
+     - 5,418
+     - 371.7 / 398.0 / 435.9
+     - 220.3 / 237.6 / 249.9
+   * - ``clk``
+     - context SRAM clock pins
+     - 4
+     - 327.1 / 349.2 / 370.1
+     - 199.8 / 211.7 / 223.0
+   * - ``clk``
+     - lanes' clock pins
+     - 4
+     - 151.9 / 163.0 / 173.0
+     - 86.9 / 95.4 / 102.5
+   * - ``clk``
+     - lanes' registers, through each lane's own tree
+     - 4 lanes
+     - 321.3 to 428.7
+     - 199.4 to 268.4
+   * - ``clk``
+     - every sink
+     -
+     - 321.3 to 435.9
+     - 199.4 to 268.4
+   * - ``ring_clk``
+     - top registers, lockup latches included
+     - 215
+     - 188.7 / 192.7 / 196.5
+     - 112.7 / 115.4 / 120.2
+   * - ``jtag_tck``
+     - top registers
+     - 75
+     - 183.6 / 187.1 / 192.8
+     - 105.5 / 112.1 / 114.5
+
+A lane's own tree adds 168 to 256 ps at SS and 112 to 166 ps at FF behind its clock pin. Its Liberty view gives only
+that range, so the lanes' registers have no mean in the table. The context SRAMs' clock pins hang on the register
+tree about 50 ps ahead of the registers' mean arrival (49 ps at SS), which gives their inputs the hold that they
+need. The slew at the clock ports with
+the assumed driver is 54.3 ps on ``clk``, 114.7 ps on ``ring_clk`` and 42.9 ps on ``jtag_tck`` at SS, and 24.6,
+42.3 and 20.3 ps at FF.
+
+The port budgets count from the mean clock arrival at the registers of each port's domain. The chip therefore
+treats each clock port as a sink whose insertion delay is that mean (398.0 ps on ``clk`` at SS), so that the
+chip's registers that face the block's ports are clocked together with the block's own.
+
+Resets
+------
+
+Each domain has its own reset. ``rst_n`` and ``ring_rst_n`` are synchronized in their own clock for assertion and
+release, two flops deep. ``jtag_trst_n`` clears the TAP asynchronously. While a domain is in reset every valid and
+ready output of its ports is low, so no transfer completes. The interface specification, section Resets, gives the
+full rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Resets the dispatcher, the lanes, the merger, the core counters and the core side of the ring and TAP
+       crossings. Every context cache entry is dropped without a write-back, so the context manager must take each
+       connection's next sequence number from its own copy, and after the reset the cache sends a resync request
+       before any other. A ring command in flight is dropped, and the ring's busy bits read 1 until at most 8 ring
+       cycles after the core leaves reset. An MBIST run stops and its status reads not done. The ring node and the
+       TAP go on running
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Resets the ring node's registers. The node passes no frame while it is in reset, so the chip's ring is open
+       at this node for that time. A ring master sends its first frame no earlier than the third ``ring_clk`` edge
+       after ``ring_rst_n`` rises. A command that the core has already taken runs to its end
+   * - ``jtag_trst_n``
+     - 10 ns
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected and clears its requests and its copy of the status. A
+       running MBIST goes on. The host gives at least two TCK edges after ``jtag_trst_n`` rises before it leaves
+       Test-Logic-Reset
+
+Port budgets by mode
+--------------------
+
+The external delays are the specification's, held in the block's constraints and in the top's sign-off limits.
+The minimum delay is 0 on every input and output, so hold at the boundary is checked with no delay outside the
+block. Every port
+has its register next to its pin, and no output depends combinationally on an input.
+
+.. list-table:: External delay of each port
+   :header-rows: 1
+   :widths: 30 12 22 22 14
+
+   * - Ports
+     - Clock
+     - ``func``, ``mbist``
+     - ``scan_shift``, ``scan_capture``
+     - Direction
+   * - ``rx_*``
+     - ``clk``
+     - 530 ps
+     - 530 ps
+     - in and out
+   * - ``tx_*``
+     - ``clk``
+     - 590 ps
+     - 590 ps
+     - in and out
+   * - ``cm_*``
+     - ``clk``
+     - 640 ps
+     - 640 ps
+     - in and out
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 2.0 ns
+     - 2.0 ns
+     - in and out
+   * - ``jtag_tms``, ``jtag_tdi``
+     - ``jtag_tck``
+     - 10 ns
+     - 10 ns
+     - in, rising edge
+   * - ``jtag_tdo``
+     - ``jtag_tck``
+     - 10 ns
+     - 10 ns
+     - out, falling edge
+   * - ``scan_in[*]``, ``scan_out[*]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 588 ps
+     - 5 ns
+     - in and out
+
+``jtag_tdo`` changes on the falling edge of TCK, and its budget counts from that edge, so the host must sample TDO
+on the next falling edge, one full TCK period after it changes. ``scan_en`` and ``test_mode`` are static within each
+mode, and the constraints set them by case analysis. The three resets are asynchronous, and each wire is bounded to one period of its own
+domain's clock (half a TCK period for ``jtag_trst_n``).
+
+Scan
+----
+
+The block has sixteen scan chains from ``scan_in[i]`` to ``scan_out[i]``, each of 2,071 or 2,072 flops, and each
+runs through chain ``i % 4`` of lane ``i / 4``. Shift runs at 10 ns with ``test_mode`` and ``scan_en`` high, and
+``clk`` and ``ring_clk`` from one tester clock. Capture runs with ``scan_en`` low and ``test_mode`` high. Every
+``scan_out`` is launched on the rising edge by a flop beside its pin. The kit's scan flop feeds the next from its
+inverting output, so a chain inverts once for each flop in it and a chain of odd length delivers its input inverted.
+The TAP's flops are not scanned. The shift check passed on the routed netlists of both levels (run record Project
+checks on the final layouts). The scan chains document gives the order, the lockup latches and the chain order file.
+
+MBIST and the TAP
+-----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``0x1`` selects IDCODE (32 bits, 0x0C5A_1001),
+``0x8`` ``MBIST_CTRL`` (1 bit), ``0x9`` ``MBIST_STATUS`` (24 bits), and every other code BYPASS. ``jtag_tdo`` has no
+output enable and reads 0 outside Shift-IR and Shift-DR. MBIST runs March C- on all 20 SRAMs at once at ``clk``
+speed and is started and read only through the TAP, after the traffic has stopped and the cache has been flushed
+through the ring. On the routed netlists the status showed done 2,789 ``clk`` cycles after the start, with a
+stuck-at bit in each of the 20 SRAMs in turn found and named by its fail map bit. The document Test access, memory
+BIST and the register ring gives the sequence, the fail map's bit order, the cycle counts and the runs.
+
+Register ring node
+------------------
+
+The block is node 5 of the chip's register ring. Frames of 48 bits move on ``ring_clk``, one a cycle at most and
+with no back-pressure. The node passes every frame that is not addressed to it one ring cycle later, unchanged, and
+replaces a request addressed to it by its response, also one ring cycle later. Its registers are ``ID``, ``CONTROL``, ``INVALIDATE``,
+``STATUS``, ``SNAPSHOT`` and four event counters, specified in the interface specification, section Ring node.
+Software uses ``CONTROL`` and ``INVALIDATE`` to stop traffic and flush the cache before a planned core reset and
+before MBIST.
+
+Runs at each corner and mode
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 18 26 20
+
+   * - Check
+     - Corners
+     - Modes
+     - Result
+     - Run
+   * - Setup and hold of the top, with the lanes' views
+     - SS, TT, FF
+     - all four
+     - met, worst setup +86.7 ps, hold +14.2 ps
+     - whole sign-off run of the top (slack)
+   * - Setup and hold of the lane
+     - SS, TT, FF
+     - all four
+     - met, worst setup +42.3 ps, hold +15.7 ps
+     - whole sign-off run of the lane (slack)
+   * - Flat timing of the block, each lane's netlist and parasitics under its instance
+     - SS, FF
+     - all four
+     - met. At SS setup +42.3 ps (``func``, ``mbist``) and +4,551.6 ps (scan modes), hold +39.8 ps. At FF setup
+       +296.5 ps (``func``, ``mbist``), hold +14.2 ps
+     - ``make flat-timing`` (run record Project checks on the final layouts)
+   * - Slew, capacitance and fanout
+     - SS, TT, FF
+     - all four
+     - lane met. Top 5 pins over the 320 ps slew limit at SS and FF and 4 at TT, worst 489 ps (open)
+     - whole sign-off runs (electrical)
+   * - Clock insertion delay
+     - SS, FF
+     - all four
+     - the table under Clocks
+     - ``make clock-latency``
+   * - Static IR drop and power
+     - 0.7 V
+     - the workload
+     - 1.97% and 1.84% for both levels added, 221.7 mW
+     - whole sign-off runs (ir, power), ``make ir-sum``
+   * - MBIST, TAP and four-state reset simulations of the routed netlists
+     - none, without delays
+     - ``mbist``, ``func``
+     - pass
+     - ``make gate-mbist gate-mbist-each gate-tap gate-xcheck``
+   * - Scan shift simulation of the routed netlists
+     - none, without delays
+     - ``scan_shift``
+     - pass
+     - ``make scan-shift SCAN_STAGE=final``
+
+Flat timing was not run at TT. The gate-level simulations check function and connections only, since they run
+without cell delays. Every figure that rests on the SRAMs' views is an estimate, because the kit gives them typical
+timing only and their paths carry a 10% derate at every corner. The DRC of the top's sign-off ran on 270 of the
+die's 1,350 windows, and its LVS traced the metal to the cells' pins without extracting devices, since the kit has
+no LVS deck.
+
+View files
+----------
+
+This section is kept for the list of view files (GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each
+mode) that ``make views`` writes. It is filled in together with that target.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Top slew
+     - Five pins over the 320 ps slew limit after the top's ECO, worst 489 ps at SS. Each net crosses an inner
+       context SRAM, over which no buffer can stand. Listed as pending in the top's sign-off.
+   * - Lane period goal
+     - The recorded top sign-off run held the workload's 16,791 cycles against 16,700, the figure for two hash
+       engines. The limits now give the one-engine figure of 17,200, which 16,791 meets, but the top's sign-off has
+       not been run again since.
+   * - IDCODE manufacturer field
+     - Zero until the chip assigns one. The code is fixed in the RTL.
+   * - Ring node number
+     - Fixed at 5 in the RTL. The chip's ring must address the block as node 5.
+   * - Bumps and package
+     - The IR figures assume 16 um pads on the block's own bump grid and no resistance in the bumps or the package.
+       The chip's pad size and bump plan must replace them.
+   * - SRAM views
+     - Typical timing only, so the SRAM paths and their power are estimates.
+   * - Lane clock tree mean
+     - The lanes' Liberty views give the range of their internal latency, not its mean.
+   * - View files
+     - The list above waits for ``make views``.
