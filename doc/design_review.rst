@@ -133,3 +133,99 @@ second reading of the plan and the requirements added the cases R2-1 to R2-5. Ea
      - The last ciphertext block is also held back until every earlier beat has left the lane, and the merger's
        per-lane buffer keeps ready high until the lane sends.
      - ``stall`` run, ``tx_ready`` low for 1,000 cycles around a record's end.
+
+Coverage at the current names
+-----------------------------
+
+The table below gives, for each finding, the tests and runs that cover it now under the names they have in the
+testbench, the makefiles and the run records, where each was checked to exist. Testbench runs are selected with
+``+test=NAME`` and run together by ``make bench``. The last column gives the result of ``make bench``, ``make
+xcheck``, ``make model`` and the tail unit's bench on the RTL and testbench of commit 0de7304, of the gate-level
+targets on the routed netlists of the final layouts, and otherwise that of the recorded run named. Three rows of the table above name older runs or settings. The core reset after each refill
+beat (DR-6 and R2-1) is now in ``reset_sweep``, not ``resets``, and DR-1 runs with ``HASH_ENGINES`` at 1, the value in
+the RTL, since the bench cannot set it. No separate review of the strip's layout is recorded, so the table holds no
+findings of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 53 40
+
+   * - ID
+     - Covered now by
+     - Last result
+   * - DR-1
+     - Testbench ``short``, in which the bench fails any status whose latency field differs from its suite's fixed
+       count
+     - ``make bench`` passes, 475 and 587 cycles. ``HASH_ENGINES`` at 2 is not run
+   * - DR-2
+     - Testbench ``suites`` (pads 0, 15 and 255 at equal length, good and bad tags) and ``stall``
+     - ``make bench`` passes, every latency 475 (SHA-256) or 587 (SHA-1)
+   * - DR-3
+     - Testbench ``short`` (two suites alternating on one lane, varying pads) and ``workload``
+       (``lane_record_cycles``)
+     - ``make bench`` passes, 16,791 cycles a record
+   * - DR-4
+     - Testbench ``suites`` (a bad padding byte, pads out of range by one and by far) and the tail unit's bench
+       (``run.sh`` in the testbench tree's ``unit/tail``)
+     - ``make bench`` passes. The tail bench passes its 577 cases
+   * - DR-5
+     - Setup in ``scan_shift`` and ``func`` at SS in the sign-off command's slack check (``make early`` on the
+       placed lane and the synthesized top, and the whole sign-off runs), and ``make flat-timing`` in every mode
+     - Met in the whole sign-off runs of both levels and in flat timing, scan setup +4,551.6 ps at SS (run record
+       Project checks on the final layouts)
+   * - DR-6
+     - ``make xcheck`` on the RTL and ``make gate-xcheck`` on the routed netlists, with the SRAM models at X and one
+       record a lane. Testbench ``reset_sweep`` (a core reset after each of the eight refill beats) and
+       ``cache_cases``
+     - ``make xcheck`` passes on the RTL and ``make gate-xcheck`` on the routed netlists. ``make bench`` passes
+   * - DR-7
+     - ``make xcheck`` and ``make gate-xcheck``, with TCK held low through the TRST pulse. Testbench ``resets`` and
+       ``reset_sweep``, whose port monitor fails any handshake while a domain is in reset
+     - As DR-6
+   * - DR-8
+     - Testbench ``mbist`` (starts refused during a record and with entries cached, a start after the flush that
+       passes) and ``mbist_fault``. ``make gate-tap`` (a second start refused during a run, on the routed netlists)
+     - ``make bench`` passes, ``mbist_cycles`` 2,592. ``make gate-tap`` passes on the routed netlists
+   * - DR-9
+     - ``make model``, the Murphi pipeline model ``cache_pipeline`` and its variants without the set stall or the
+       refill hold, each of which must give a counterexample. Testbench ``cache`` (an invalidate swept over 64
+       cycle offsets of a lookup that misses, its refill and a lookup that hits) and ``cache_cases``
+     - ``make model`` passes both models, and each of its 16 variants gives its counterexample. ``make bench`` passes
+   * - DR-10
+     - ``make ir-estimate`` (run records Grid-only IR estimate of the first top floorplan and Dense top mesh), the
+       sign-off command's IR check at both levels and ``make ir-sum``
+     - Top 1.75% and 1.64%, lane 0.23% and 0.20%, together 1.97% and 1.84% against 2.4% (whole sign-off runs)
+   * - DR-11
+     - ``make check-layout``, which counts the hold buffers on SRAM input nets apart from the rest, and hold in the
+       sign-off command's slack check at SS and FF
+     - Top 1,884 hold buffers, 3.63% of cell area, 4 on SRAM input nets. Lane 953, 1.32%, none on SRAM inputs (run
+       record Project checks on the final layouts)
+   * - DR-12
+     - Testbench ``workload`` (1 KB segments, ``lane_record_cycles`` and ``rx_wait_cycles``) and ``protocol`` (a
+       segment of 65 blocks)
+     - ``make bench`` passes, ``rx_wait_cycles`` 33,835
+   * - DR-13
+     - ``make check-floorplan`` on the placed top and ``make check-layout`` on the final one (the gap between the
+       SRAM pairs over the channel between lanes 1 and 2, the units between the pairs, the cells in the bus band),
+       and the overflow of the top's global route (run record First routes of the top)
+     - ``make check-layout`` met them on the final layouts (run record Project checks on the final layouts). No
+       overflow was left after global routing in run D of the first routes
+   * - R2-1
+     - ``make model``, the Murphi message model ``cache_messages`` and its variants without the resync. Testbench
+       ``reset_sweep`` and ``cache_cases`` (the cases ``resets_before_sync``, ``sync_before_resync`` and
+       ``reset_in_refill``)
+     - As DR-9
+   * - R2-2
+     - Testbench ``resets`` (a core reset in mid-segment with the rest of the segment sent after it)
+     - ``make bench`` passes
+   * - R2-3
+     - Testbench ``resets`` and ``reset_sweep`` with the port monitor, and the reset entries of the sign-off
+       command's crossing check
+     - ``make bench`` passes. Crossings 15 of 15 in the top's whole sign-off run
+   * - R2-4
+     - Testbench ``protocol`` (a second first segment on a lane with an open record, from another connection and
+       from the same one)
+     - ``make bench`` passes
+   * - R2-5
+     - Testbench ``stall`` (``tx_ready`` low for 1,000 cycles after a record's released data, four times)
+     - ``make bench`` passes
