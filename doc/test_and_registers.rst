@@ -279,7 +279,8 @@ therefore first clears ``CONTROL`` bit 0 through the ring, waits for ``STATUS`` 
 tester then uses the TAP as follows. Every register is shifted bit 0 first, and the instruction register captures
 ``0001`` at each instruction scan.
 
-#. Reset the TAP with a ``jtag_trst_n`` pulse or five TCK cycles with TMS high, and go to Run-Test/Idle.
+#. Reset the TAP with a ``jtag_trst_n`` pulse or five TCK cycles with TMS high, and go to Run-Test/Idle. After a
+   TRST pulse the TAP stays in Test-Logic-Reset for at least two TCK edges.
 #. Shift ``0x8`` (``MBIST_CTRL``) into the instruction register.
 #. Shift one 1 into ``MBIST_CTRL`` and pass through Update-DR. This Update-DR is the start request.
 #. Shift ``0x9`` (``MBIST_STATUS``) into the instruction register and wait 12 TCK cycles in Run-Test/Idle, so that
@@ -289,6 +290,8 @@ tester then uses the TAP as follows. Every register is shifted bit 0 first, and 
 #. Read the status again until done (bit 20) is set. Pass (bit 21) then gives the verdict, and bits 19 to 0 name
    every SRAM that failed. A run that passed reads ``0x300000``, and a run with one failing SRAM reads ``0x1`` in
    bits 23 to 20 and that SRAM's bit in the fail map.
+#. Set ``CONTROL`` bit 0 again through the ring. The SRAM contents are unknown after the run and every cache entry
+   is invalid, so the first records refill the cache.
 
 The run itself ends about 2,600 ``clk`` cycles (3.1 us) after the Update-DR of step 3, and the TAP's copy follows
 within 12 TCK cycles. A tester that reads only once can therefore wait that long and read, and one that polls sees
