@@ -241,6 +241,8 @@ pictures-final: $(LANE)/final.def $(TOP)/final.def
 	    PICTURE_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	    > $(BUILD)/top_routed_picture.log 2>&1
 
+include make/views.mk
+
 # Shift through every chain of the placed netlists, a flush and a walking pattern in and out
 SCAN_FOLDER ?= $(BUILD)/scan_shift
 SCAN_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \

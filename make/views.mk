@@ -1,0 +1,126 @@
+# Hand-off views and scan chain orders of both levels:
+#   make views ?VIEWS_LANE=FOLDER? ?VIEWS_TOP=FOLDER?
+
+ifndef LAYOUT_STAGE
+$(error make/views.mk needs the main Makefile read first, for the layout command and the level folders)
+endif
+
+# Every view comes from a level's final database (final.odb, and final.def for the parasitics) in these folders. No
+# rule here builds a layout, so a missing final database stops the target.
+VIEWS := $(BUILD)/views
+VIEWS_LANE ?= $(LANE)
+VIEWS_TOP ?= $(TOP)
+VIEWS_MODES := func scan_shift scan_capture mbist
+VIEWS_CORNERS := ss tt ff
+
+lane_views := $(VIEWS)/tlsrx_lane
+top_views := $(VIEWS)/tlsrx_top
+
+# $(call VIEWS_STAGE,level,folder of the final database,log,settings)
+VIEWS_STAGE = FLOW_LEVEL=$(1) FLOW_RESULTS=$(VIEWS)/$(1) VIEWS_DATABASE=$(2)/final.odb $(4) \
+    $(call LAYOUT_STAGE,flow/views.tcl,$(VIEWS)/$(1)/logs/$(3).log)
+# The top reads the lane's views, the SS Liberty beside the FF one for the scenes of the constraints step
+TOP_VIEWS_BLOCK = FLOW_BLOCK_LEFS=$(lane_views)/tlsrx_lane.lef FLOW_BLOCK_LIBS=$(lane_views)/tlsrx_lane_$(1).lib \
+    FLOW_BLOCK_FAST_LIBS=$(lane_views)/tlsrx_lane_ff.lib
+# The parasitics step runs in OpenROAD from the DEF (see flow/views.tcl)
+VIEWS_PARASITICS = FLOW_LEVEL=$(1) FLOW_RESULTS=$(VIEWS)/$(1) VIEWS_STEP=parasitics VIEWS_DEF=$(2)/final.def $(3) \
+    openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl > $(VIEWS)/$(1)/logs/parasitics.log 2>&1 \
+    || { tail -30 $(VIEWS)/$(1)/logs/parasitics.log; exit 1; }
+
+level_views = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v _physical.v _slow.spef _fast.spef \
+    $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) _chain_order.txt)
+
+.PHONY: views views-lane views-top
+views: views-lane views-top
+	@cd $(VIEWS) && ls -l $(foreach level,tlsrx_lane tlsrx_top,$(patsubst $(VIEWS)/%,%,$(call level_views,$(level))))
+views-lane: $(call level_views,tlsrx_lane)
+views-top: $(call level_views,tlsrx_top)
+
+# GDS: the lane's own, and the top's with the cells' and the lanes' GDS merged in, as the finishing stage wrote them
+$(lane_views)/tlsrx_lane.gds: $(VIEWS_LANE)/final.odb
+	@mkdir -p $(@D)
+	cp $(VIEWS_LANE)/final.gds $@
+$(top_views)/tlsrx_top.gds: $(VIEWS_TOP)/final.odb
+	@mkdir -p $(@D)
+	cp $(VIEWS_TOP)/final.gds $@
+
+# Netlists and abstracts. The lane's abstract must be the one that the top was placed with.
+$(lane_views)/tlsrx_lane.lef $(lane_views)/tlsrx_lane.v $(lane_views)/tlsrx_lane_physical.v &: $(VIEWS_LANE)/final.odb \
+    flow/views.tcl
+	@mkdir -p $(lane_views)/logs
+	$(call VIEWS_STAGE,tlsrx_lane,$(VIEWS_LANE),layout,VIEWS_STEP=layout)
+	@grep -h "^Views" $(lane_views)/logs/layout.log
+	@diff -q -I '^#' $(lane_views)/tlsrx_lane.lef $(VIEWS_LANE)/tlsrx_lane.lef || \
+	    { echo "views: the lane's abstract differs from $(VIEWS_LANE)/tlsrx_lane.lef, which the top was placed with"; \
+	      rm -f $(lane_views)/tlsrx_lane.lef; exit 1; }
+$(top_views)/tlsrx_top.lef $(top_views)/tlsrx_top.v $(top_views)/tlsrx_top_physical.v &: $(VIEWS_TOP)/final.odb \
+    $(lane_views)/tlsrx_lane.lef $(lane_views)/tlsrx_lane_ss.lib flow/views.tcl
+	@mkdir -p $(top_views)/logs
+	$(call VIEWS_STAGE,tlsrx_top,$(VIEWS_TOP),layout,VIEWS_STEP=layout $(call TOP_VIEWS_BLOCK,ss))
+	@grep -h "^Views" $(top_views)/logs/layout.log
+
+# Parasitics
+$(lane_views)/tlsrx_lane_slow.spef $(lane_views)/tlsrx_lane_fast.spef &: $(VIEWS_LANE)/final.odb flow/views.tcl
+	@mkdir -p $(lane_views)/logs
+	$(call VIEWS_PARASITICS,tlsrx_lane,$(VIEWS_LANE),)
+	@grep -h "^Views" $(lane_views)/logs/parasitics.log
+$(top_views)/tlsrx_top_slow.spef $(top_views)/tlsrx_top_fast.spef &: $(VIEWS_TOP)/final.odb $(lane_views)/tlsrx_lane.lef \
+    flow/views.tcl
+	@mkdir -p $(top_views)/logs
+	$(call VIEWS_PARASITICS,tlsrx_top,$(VIEWS_TOP),FLOW_BLOCK_LEFS=$(lane_views)/tlsrx_lane.lef)
+	@grep -h "^Views" $(top_views)/logs/parasitics.log
+
+# Constraints, a mode a session
+$(lane_views)/tlsrx_lane_%.sdc: $(VIEWS_LANE)/final.odb $(lane_views)/tlsrx_lane_slow.spef constraints/tlsrx_lane_%.sdc \
+    constraints/tlsrx_lane.sdc flow/views.tcl
+	$(call VIEWS_STAGE,tlsrx_lane,$(VIEWS_LANE),constraints_$*,VIEWS_STEP=constraints VIEWS_MODE=$*)
+	@grep -h "^Views" $(lane_views)/logs/constraints_$*.log
+$(top_views)/tlsrx_top_%.sdc: $(VIEWS_TOP)/final.odb $(top_views)/tlsrx_top_slow.spef constraints/tlsrx_top_%.sdc \
+    constraints/tlsrx_top.sdc $(lane_views)/tlsrx_lane_ss.lib $(lane_views)/tlsrx_lane_ff.lib flow/views.tcl
+	$(call VIEWS_STAGE,tlsrx_top,$(VIEWS_TOP),constraints_$*,VIEWS_STEP=constraints VIEWS_MODE=$* \
+	    $(call TOP_VIEWS_BLOCK,ss))
+	@grep -h "^Views" $(top_views)/logs/constraints_$*.log
+
+# Liberty, a corner a session. The lane's must be the ones that the lane's abstract stage wrote for the top.
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+$(lane_views)/tlsrx_lane_%.lib: $(VIEWS_LANE)/final.odb constraints/tlsrx_lane.sdc flow/views.tcl flow/route_setup.tcl
+	@mkdir -p $(lane_views)/logs
+	$(call VIEWS_STAGE,tlsrx_lane,$(VIEWS_LANE),liberty_$*,VIEWS_STEP=liberty FLOW_CORNER=$(call upper,$*))
+	@grep -h "^Views" $(lane_views)/logs/liberty_$*.log
+	@diff -q -I '^/\*\|^ *date\|generated' $@ $(VIEWS_LANE)/tlsrx_lane_$*.lib || \
+	    { echo "views: the lane's $* model differs from $(VIEWS_LANE)/tlsrx_lane_$*.lib, which the top's stages read"; \
+	      rm -f $@; exit 1; }
+$(top_views)/tlsrx_top_%.lib: $(VIEWS_TOP)/final.odb $(lane_views)/tlsrx_lane_%.lib $(lane_views)/tlsrx_lane.lef \
+    constraints/tlsrx_top.sdc flow/views.tcl flow/route_setup.tcl
+	@mkdir -p $(top_views)/logs
+	$(call VIEWS_STAGE,tlsrx_top,$(VIEWS_TOP),liberty_$*,VIEWS_STEP=liberty FLOW_CORNER=$(call upper,$*) \
+	    $(call TOP_VIEWS_BLOCK,$*))
+	@grep -h "^Views" $(top_views)/logs/liberty_$*.log
+
+# Scan chain orders traced from the final databases, the top's through the lane's
+$(lane_views)/tlsrx_lane_chain_order.txt: $(VIEWS_LANE)/final.odb flow/chain_order.tcl
+	@mkdir -p $(lane_views)/logs
+	FLOW_LEVEL=tlsrx_lane FLOW_RESULTS=$(lane_views) CHAIN_DATABASE=$(VIEWS_LANE)/final.odb CHAIN_ORDER_FILE=$@ \
+	    $(call LAYOUT_STAGE,flow/chain_order.tcl,$(lane_views)/logs/chain_order.log)
+	@grep -h "^Chain order: [0-9]* chains" $(lane_views)/logs/chain_order.log
+$(top_views)/tlsrx_top_chain_order.txt: $(VIEWS_TOP)/final.odb $(lane_views)/tlsrx_lane_chain_order.txt \
+    $(lane_views)/tlsrx_lane.lef flow/chain_order.tcl
+	@mkdir -p $(top_views)/logs
+	FLOW_LEVEL=tlsrx_top FLOW_RESULTS=$(top_views) CHAIN_DATABASE=$(VIEWS_TOP)/final.odb CHAIN_ORDER_FILE=$@ \
+	    FLOW_BLOCK_CHAINS=$(lane_views)/tlsrx_lane_chain_order.txt FLOW_BLOCK_LEFS=$(lane_views)/tlsrx_lane.lef \
+	    $(call LAYOUT_STAGE,flow/chain_order.tcl,$(top_views)/logs/chain_order.log)
+	@grep -h "^Chain order: [0-9]* chains" $(top_views)/logs/chain_order.log
+
+# The same from the placed databases, for the shift check of the placed netlists in CI
+placed_orders := $(VIEWS)/placed
+$(placed_orders)/tlsrx_lane_chain_order.txt: $(LANE)/placed.def flow/chain_order.tcl
+	@mkdir -p $(placed_orders)/logs
+	FLOW_LEVEL=tlsrx_lane FLOW_RESULTS=$(placed_orders) CHAIN_DATABASE=$(LANE)/5_placed.odb CHAIN_ORDER_FILE=$@ \
+	    $(call LAYOUT_STAGE,flow/chain_order.tcl,$(placed_orders)/logs/tlsrx_lane.log)
+	@grep -h "^Chain order: [0-9]* chains" $(placed_orders)/logs/tlsrx_lane.log
+$(placed_orders)/tlsrx_top_chain_order.txt: $(TOP)/placed.def $(placed_orders)/tlsrx_lane_chain_order.txt \
+    flow/chain_order.tcl
+	FLOW_LEVEL=tlsrx_top FLOW_RESULTS=$(placed_orders) CHAIN_DATABASE=$(TOP)/5_placed.odb CHAIN_ORDER_FILE=$@ \
+	    FLOW_BLOCK_CHAINS=$(placed_orders)/tlsrx_lane_chain_order.txt FLOW_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
+	    $(call LAYOUT_STAGE,flow/chain_order.tcl,$(placed_orders)/logs/tlsrx_top.log)
+	@grep -h "^Chain order: [0-9]* chains" $(placed_orders)/logs/tlsrx_top.log
