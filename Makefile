@@ -243,21 +243,36 @@ pictures-final: $(LANE)/final.def $(TOP)/final.def
 
 include make/views.mk
 
-# Shift through every chain of the placed netlists, a flush and a walking pattern in and out
+# Shift through every chain of the placed netlists, a flush and a walking pattern in and out, with every flop and
+# lockup latch checked in its place in the chain order file. The placed stage takes chain orders traced from
+# 5_placed.odb by the same script as the hand-off's, rather than the stitch's scan_chains.txt, so that CI checks the
+# tracer and the file format on every landing. SCAN_STAGE = final takes the routed netlists of the folders that
+# make views reads and the hand-off's chain orders; their chains have hold buffers on some links.
 SCAN_FOLDER ?= $(BUILD)/scan_shift
 SCAN_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
     asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-# SCAN_STAGE = final takes the routed netlists, which have the same chains with hold buffers on some links
 SCAN_STAGE ?= placed
+ifeq ($(SCAN_STAGE),final)
+SCAN_LANE_NETLIST := $(VIEWS_LANE)/final.v
+SCAN_TOP_NETLIST := $(VIEWS_TOP)/final.v
+SCAN_LANE_ORDER := $(VIEWS)/tlsrx_lane/tlsrx_lane_chain_order.txt
+SCAN_TOP_ORDER := $(VIEWS)/tlsrx_top/tlsrx_top_chain_order.txt
+else
+SCAN_LANE_NETLIST := $(LANE)/$(SCAN_STAGE).v
+SCAN_TOP_NETLIST := $(TOP)/$(SCAN_STAGE).v
+SCAN_LANE_ORDER := $(VIEWS)/$(SCAN_STAGE)/tlsrx_lane_chain_order.txt
+SCAN_TOP_ORDER := $(VIEWS)/$(SCAN_STAGE)/tlsrx_top_chain_order.txt
+endif
 .PHONY: scan-shift
-scan-shift: $(LANE)/$(SCAN_STAGE).v $(TOP)/$(SCAN_STAGE).v
-	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_lane -chains $(LANE)/scan_chains.txt -count 4 -spread 1 \
-	    -simulate "$(call FOUR_STATE_SIM,$(SCAN_FOLDER)/tlsrx_lane/files.f,tlsrx_scan_lane_tb,1,,)" \
-	    $(SCAN_CELLS) $(LANE)/$(SCAN_STAGE).v tb/models/$(LANE_SRAM).v tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_lane_tb.sv
-	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_top -chains $(TOP)/scan_chains.txt -count 16 -spread 2 \
-	    -block-chains $(LANE)/scan_chains.txt \
-	    -simulate "$(call FOUR_STATE_SIM,$(SCAN_FOLDER)/tlsrx_top/files.f,tlsrx_scan_top_tb,1,,)" \
-	    $(SCAN_CELLS) $(TOP)/$(SCAN_STAGE).v $(LANE)/$(SCAN_STAGE).v tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
+scan-shift: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_LANE_ORDER) $(SCAN_TOP_ORDER)
+	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_lane -chains $(SCAN_LANE_ORDER) -count 4 -spread 1 \
+	    -bench tlsrx_scan_lane_tb -design u_lane \
+	    -simulate "$(call FOUR_STATE_SIM,$(SCAN_FOLDER)/tlsrx_lane/files.f,tlsrx_scan_order,1,,)" \
+	    $(SCAN_CELLS) $(SCAN_LANE_NETLIST) tb/models/$(LANE_SRAM).v tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_lane_tb.sv
+	tclsh scripts/scan_shift.tcl -folder $(SCAN_FOLDER)/tlsrx_top -chains $(SCAN_TOP_ORDER) -count 16 -spread 2 \
+	    -block-chains $(SCAN_LANE_ORDER) -bench tlsrx_scan_top_tb -design u_top \
+	    -simulate "$(call FOUR_STATE_SIM,$(SCAN_FOLDER)/tlsrx_top/files.f,tlsrx_scan_order,1,,)" \
+	    $(SCAN_CELLS) $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
 	    tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_top_tb.sv
 
 CI_CHECKS := signoff-quick xcheck place-lane equiv-lane early place-top check-floorplan scan-shift
