@@ -90,10 +90,12 @@ module tlsrx_ctx_cache (
   logic [7:0]                hold_tag;
   logic                      retry;
   logic [3:0]                beats;
-  logic [127:0]              low_beat;
+  logic [127:0]              low_beat_lower;
+  logic [127:0]              low_beat_upper;
   logic                      refill_full;
   logic [1:0]                refill_word;
-  logic [127:0]              refill_high;
+  logic [127:0]              refill_high_lower;
+  logic [127:0]              refill_high_upper;
 
   // requests and resync
   logic                      request_valid;
@@ -118,7 +120,8 @@ module tlsrx_ctx_cache (
   logic [3:0]                ram_ce;
   logic [3:0]                ram_we;
   logic [7:0]                ram_addr;
-  logic [255:0]              ram_wdata_refill;
+  logic [255:0]              ram_wdata_lower;
+  logic [255:0]              ram_wdata_upper;
   logic [255:0]              ram_wdata3;
   logic [1023:0]             ram_rdata;
   logic [255:0]              word3;
@@ -163,7 +166,7 @@ module tlsrx_ctx_cache (
     .ce          (ram_ce[0]),
     .we          (ram_we[0]),
     .addr        (ram_addr),
-    .wdata       (ram_wdata_refill),
+    .wdata       (ram_wdata_lower),
     .rdata       (ram_rdata[255:0]),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -177,7 +180,7 @@ module tlsrx_ctx_cache (
     .ce          (ram_ce[1]),
     .we          (ram_we[1]),
     .addr        (ram_addr),
-    .wdata       (ram_wdata_refill),
+    .wdata       (ram_wdata_lower),
     .rdata       (ram_rdata[511:256]),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -191,7 +194,7 @@ module tlsrx_ctx_cache (
     .ce          (ram_ce[2]),
     .we          (ram_we[2]),
     .addr        (ram_addr),
-    .wdata       (ram_wdata_refill),
+    .wdata       (ram_wdata_upper),
     .rdata       (ram_rdata[767:512]),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -252,8 +255,9 @@ module tlsrx_ctx_cache (
     end
   end
 
-  assign ram_wdata_refill = {refill_high, low_beat};
-  assign ram_wdata3 = seq_full ? seq_word : ram_wdata_refill;
+  assign ram_wdata_lower = {refill_high_lower, low_beat_lower};
+  assign ram_wdata_upper = {refill_high_upper, low_beat_upper};
+  assign ram_wdata3 = seq_full ? seq_word : ram_wdata_upper;
 
   // S1 decisions on the read data
   assign set_valid = s1_valid;
@@ -427,12 +431,16 @@ module tlsrx_ctx_cache (
     end
   end
 
+  // The refill word has a copy for SRAMs 0 and 1 and one for SRAMs 2 and 3, so that each can stand beside its pair
+  // of SRAMs and only the 128-bit beat crosses an SRAM to reach it
   always_ff @(posedge clk) begin
     if (take_data && !beats[0]) begin
-      low_beat <= beat_data;
+      low_beat_lower <= beat_data;
+      low_beat_upper <= beat_data;
     end
     if (take_data && beats[0]) begin
-      refill_high <= beat_data;
+      refill_high_lower <= beat_data;
+      refill_high_upper <= beat_data;
     end
   end
 

@@ -399,9 +399,13 @@ module tlsrx_dispatch (
     end
   end
 
+  // Each beat sent moves the row down one word, so that each context SRAM's quarter of the row can stand beside its
+  // SRAM and only the outgoing word and the word entering a quarter cross between them. The top word stays.
   always_ff @(posedge clk) begin
     if (row_capture) begin
       row <= row_data;
+    end else if (state == CONTEXT && push) begin
+      row[959:0] <= row[1023:64];
     end
   end
 
@@ -426,7 +430,7 @@ module tlsrx_dispatch (
       CONTEXT: begin
         push_valid = 1'b1;
         push_context = 1'b1;
-        push_data = row[64*context_count +: 64];
+        push_data = row[63:0];
       end
       BEAT: begin
         if (!descriptor_sent) begin
