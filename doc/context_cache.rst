@@ -293,6 +293,10 @@ that is taken goes one of four ways.
      - data
      - Dropped. With a manager that keeps to the protocol this never happens
 
+The low-beat register and the register that the odd beat loads have two copies, one read by SRAMs 0 and 1 and one
+by SRAMs 2 and 3, so that each copy stands beside its pair of SRAMs (Plan, section Floorplan). Both copies load in
+the same cycle from the beat register.
+
 The tag written with SRAM 3 is the one in the manager's beat 6. The cache does not compare it with the requested
 connection. The valid flop is set in the cycle that SRAM 3 is written, and the retry follows in the next cycle.
 

@@ -347,11 +347,32 @@ area of 131,489 um2 (3:2 within a row), from the floorplan of commit 327e7dd, an
 ``die_area_um2``. The strip above the lanes is then 112 um high and the bus band under the SRAMs 28 um.
 
 The first routes of the top changed three things in the strip (run record First routes of the top). The context
-SRAM pairs stand 60 um apart with 28 um channels, and the ``cm_`` pins sit over the gap between the pairs. The
-dispatcher's 1,024-bit context row register stands in that gap with the cache control, the TAP, the BIST control and
-the ring node, so that each pair's read data crosses one SRAM on M6 to reach it and the BIST compare, and the
-dispatcher's lane port drives the lanes' 64-bit bus from beside it. The core's M6 straps keep one strap of each net
-in four over the context SRAMs.
+SRAM pairs stand 60 um apart with 28 um channels, and the ``cm_`` pins sit over the gap between the pairs. The cache
+control, the TAP, the BIST control, the ring node and the dispatcher's lane port stand in that gap. The core's M6
+straps keep one strap of each net in four over the context SRAMs.
+
+Over an SRAM, which blocks M1 to M4, M6 is the only east-west layer. Each SRAM's pins face its pair's channel, so
+whatever the channel and the gap exchange crosses the pair's inner SRAM. With the dispatcher's 1,024-bit context row
+register and the BIST compare in the gap, every read bit of a pair crossed the inner SRAM, beside the write data,
+about 1,350 nets over the east inner SRAM where M6 has about 1,000 free tracks. The router took the rest round the
+SRAM, and five nets of up to five times their span stayed over the slew limit. The channels therefore hold the
+registers that only their SRAMs' read data feed, with their logic, in a band down the middle, and leave 4 um along
+each pin edge to the SRAM wrappers' multiplexers:
+
+- the quarters of the context row that the pair's SRAMs fill. The row moves down one 64-bit word for each beat that
+  the dispatcher sends, and the lane port takes the lowest word, so only the outgoing word and the word that enters
+  the west pair's quarters from the east pair cross an SRAM;
+- the pair's groups of the BIST compare, a mismatch bit for every 16 read bits, so 16 bits an SRAM cross to the fail
+  map;
+- in the east channel, the sequence word that the cache writes back to SRAM 3, which comes from SRAM 3's read data;
+- the pair's copy of the 256-bit refill word. The cache keeps one copy for SRAMs 0 and 1 and one for SRAMs 2 and 3,
+  both loaded from the 128-bit beat register under the ``cm_`` pins, so that the beat crosses instead of the word,
+  and SRAM 3's write data (the refill word or the sequence word) comes from beside it.
+
+What still crosses each inner SRAM is the 128-bit refill beat, the BIST write pattern, the addresses and strobes, the
+tag and sequence number that the cache control reads from SRAM 3, the row's two 64-bit words and the compare groups,
+the dispatcher's segment and descriptor data on the way to the lane port (west pair), and some of the lanes' buses
+to the merger.
 
 The lanes sit south because the three tight interfaces (530, 590 and 640 ps) then all land on the strip, and only the
 ring, with 3 ns to spare, crosses the lane row. The keep-out then lies under the west end of the lane row, clear of the

@@ -35,6 +35,12 @@ proc pin_arrival {pin scene} {
 # drivers arrive early enough, nearest first, and keeps the one on which the SRAM's clock pin arrives closest to
 # the registers' mean arrival less the advance.
 set target [expr {[mean_clock_arrival clk ss] - $sram_clock_advance}]
+# A level may also bound the advance at the fast corner, where the wire to an SRAM's buffer weighs more against the
+# tree's gates: the SRAM then takes the candidate that is early enough there and closest to the slow target
+set fast_target ""
+if {[info exists sram_clock_advance_fast]} {
+    set fast_target [expr {[mean_clock_arrival clk ff] - $sram_clock_advance_fast}]
+}
 set drivers {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $clock_buffer} {
@@ -83,8 +89,15 @@ foreach iterm $sram_pins {
         [$buffer findITerm A] connect $net
         estimate_parasitics -placement
         set arrival [pin_arrival [get_pins $pin_name] ss]
-        if {abs($arrival - $target) < $best_error} {
-            set best_error [expr {abs($arrival - $target)}]
+        set error [expr {abs($arrival - $target)}]
+        if {$fast_target ne ""} {
+            set late [expr {[pin_arrival [get_pins $pin_name] ff] - $fast_target}]
+            if {$late > 0} {
+                set error [expr {$error + 1000.0 + $late}]
+            }
+        }
+        if {$error < $best_error} {
+            set best_error $error
             set best $net
         }
         [$buffer findITerm A] disconnect
@@ -99,8 +112,8 @@ estimate_parasitics -placement
 foreach iterm $sram_pins buffer $sram_buffers {
     set pin [get_pins [$iterm getName]]
     set buffer_input [$buffer findITerm A]
-    puts [format "SRAM clock %s behind %s: arrival %.1f ps, target %.1f ps" [[$iterm getInst] getName] \
-        [[$buffer_input getNet] getName] [pin_arrival $pin ss] $target]
+    puts [format "SRAM clock %s behind %s: arrival %.1f ps, target %.1f ps, fast corner %.1f ps" \
+        [[$iterm getInst] getName] [[$buffer_input getNet] getName] [pin_arrival $pin ss] $target [pin_arrival $pin ff]]
 }
 puts "Time clock tree: [expr {[clock seconds] - $start}] s"
 report_stage_figures tree

@@ -6,7 +6,8 @@ proc clocked {master} {
 }
 
 # Cells of each unit by instance-name prefix, where a unit is a module instance or one register bus of it
-# (u_dispatch.row takes u_dispatch.row[0] and the rest). Synthesis flattens the logic and keeps names only on
+# (u_dispatch.u_lane_port takes the lane port, u_ctx_cache.seq_word takes seq_word[0] and the rest), or a range of a
+# bus's bits, written BUS@LOW-HIGH (u_dispatch.row@0-511 takes row[0] to row[511]). Synthesis flattens the logic and keeps names only on
 # registers, so a gate joins a unit when the registers that its output reaches through logic all belong to that
 # unit. Gates that also reach another unit, the level's own registers, an output port or a macro's input join none,
 # so that the logic at a lane's or an SRAM's pins stays free to sit beside them. Macros and taps join none either.
@@ -34,8 +35,18 @@ proc unit_cells {units} {
         set name [$inst getName]
         foreach unit $units {
             # A bus's bits, whose brackets the database may keep escaped
-            set bus [expr {[string first "$unit\\\[" $name] == 0 || [string first "$unit\[" $name] == 0}]
-            if {([string match $unit.* $name] || $bus) && [string length $unit] > [string length $owner]} {
+            set base $unit
+            set low ""
+            regexp {^(.*)@([0-9]+)-([0-9]+)$} $unit -> base low high
+            set bus [expr {[string first "$base\\\[" $name] == 0 || [string first "$base\[" $name] == 0}]
+            if {$low ne ""} {
+                set bus [expr {$bus && [regexp {^\\?\[([0-9]+)\\?\]} [string range $name [string length $base] end] -> bit]}]
+                set bus [expr {$bus && $bit >= $low && $bit <= $high}]
+                set prefix 0
+            } else {
+                set prefix [string match $unit.* $name]
+            }
+            if {($prefix || $bus) && [string length $unit] > [string length $owner]} {
                 set owner $unit
             }
         }

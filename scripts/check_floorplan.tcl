@@ -478,9 +478,9 @@ if {$level eq "tlsrx_lane"} {
         set sram_bottom [um [[[lindex $srams 0] getBBox] yMin]]
     }
 
-    # Units: dispatcher and merger at the west and east ends of the strip, the cache control, the dispatcher's row
-    # register, TAP, BIST control and ring node between the SRAM pairs, whose gap stands over the channel between
-    # lanes 1 and 2
+    # Units: dispatcher and merger at the west and east ends of the strip, the cache control, TAP, BIST control and
+    # ring node between the SRAM pairs, whose gap stands over the channel between lanes 1 and 2, and in each pair's
+    # channel the quarters of the dispatcher's row and the groups of the BIST compare that its SRAMs' read data feed
     if {[info exists lane_top] && [info exists sram_left]} {
         set gap [format "the gap between the SRAM pairs (%.1f to %.1f um)" $west_pair_right $east_pair_left]
         if {$lane1_right < $west_pair_right || $lane2_left > $east_pair_left} {
@@ -497,7 +497,12 @@ if {$level eq "tlsrx_lane"} {
             [list u_dispatch "the strip's west end" $left $lane_top $west_pair_left $top] \
             [list u_merge "the strip's east end" $east_pair_right $lane_top $right $top] \
             [list u_ctx_cache $between $west_pair_right $lane_top $east_pair_left $top] \
-            [list u_dispatch.row $between $west_pair_right $lane_top $east_pair_left $top] \
+            [list u_dispatch.row@0-511 "the west pair" $west_pair_left $lane_top $west_pair_right $top] \
+            [list u_dispatch.row@512-1023 "the east pair" $east_pair_left $lane_top $east_pair_right $top] \
+            [list u_bist_ctrl.u_march.group_mismatch@0-31 "the west pair" $west_pair_left $lane_top $west_pair_right $top] \
+            [list u_bist_ctrl.u_march.group_mismatch@32-63 "the east pair" $east_pair_left $lane_top $east_pair_right \
+                $top] \
+            [list u_ctx_cache.seq_word "the east pair" $east_pair_left $lane_top $east_pair_right $top] \
             [list u_tap $between $west_pair_right $lane_top $east_pair_left $top] \
             [list u_bist_ctrl $between $west_pair_right $lane_top $east_pair_left $top] \
             [list u_ring_node $between $west_pair_right $lane_top $east_pair_left $top]]

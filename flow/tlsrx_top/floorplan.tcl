@@ -156,16 +156,15 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -mi
 # Unit regions, each sized for its cells at the region density. The band between the lanes and the SRAMs
 # holds none, to keep room for the buses between the dispatcher, the lanes and the merger.
 source flow/regions.tcl
-set unit_members [unit_cells {u_dispatch.u_rx u_dispatch u_dispatch.row u_dispatch.u_lane_port u_merge u_ctx_cache \
-    u_tap u_bist_ctrl u_ring_node u_core_reset_sync u_ring_reset_sync}]
+set unit_members [unit_cells [concat {u_dispatch.u_rx u_dispatch u_dispatch.u_lane_port u_merge u_ctx_cache u_tap \
+    u_bist_ctrl u_ring_node u_core_reset_sync u_ring_reset_sync} $west_channel_units $east_channel_units]]
 set strip_bottom [expr {$lane_top + $sram_halo}]
 set strip_height [expr {$core_top - $strip_bottom}]
 
 # Dispatcher at the strip's west end and merger at its east end, each the strip's full height. The merger stands
 # against the east edge beside the tx_ pins. Of the dispatcher only the receive stage stands against the west edge
 # beside the rx_ pins, and the rest against the west SRAM pair. The whole dispatcher at the edge took 1,400 more
-# buffers and 8% more wire. The dispatcher's 1,024-bit context row register and its lane port stand between the
-# pairs (below): against the west pair, the row crossed three SRAMs on M6 and the first route left 8,839 faults.
+# buffers and 8% more wire.
 set receive_right [expr {$margin_x + [room_of u_dispatch.u_rx] / $strip_height}]
 set dispatch_right [expr {$strip_left - $sram_halo}]
 set dispatch_left [expr {$dispatch_right - [room_of u_dispatch] / $strip_height}]
@@ -178,9 +177,8 @@ unit_region [list [list $dispatch_left $strip_bottom $dispatch_right $core_top]]
 unit_region [list [list $merge_left $strip_bottom $core_right $core_top]] [units_of u_merge]
 
 # The gap between the SRAM pairs: the context cache control at its north end under the cm_ pins, and the ring
-# node, the dispatcher's row register and lane port, the BIST control and the TAP stacked in that order from its
-# south end, above the channel where the ring pins enter. Each SRAM's read data then crosses one SRAM to reach the
-# row register and the BIST compare, and one 64-bit bus leaves for the lanes.
+# node, the dispatcher's lane port, the BIST control and the TAP stacked in that order from its south end, above the
+# channel where the ring pins enter.
 # The core reset synchronizer gates every port's valid and ready, so it joins the ring node in the middle of the
 # strip, and the ring reset synchronizer with it.
 set gap_left [expr {[lindex $pair_lefts 0] + $pair_width + $sram_halo}]
@@ -189,14 +187,28 @@ set gap_width [expr {$gap_right - $gap_left}]
 set cache_bottom [snap_down [expr {$core_top - [room_of u_ctx_cache] / $gap_width}] $row_height]
 unit_region [list [list $gap_left $cache_bottom $gap_right $core_top]] [units_of u_ctx_cache]
 set y $sram_bottom
-foreach units {{u_ring_node u_core_reset_sync u_ring_reset_sync} {u_dispatch.row u_dispatch.u_lane_port} u_bist_ctrl \
-    u_tap} {
+foreach units {{u_ring_node u_core_reset_sync u_ring_reset_sync} u_dispatch.u_lane_port u_bist_ctrl u_tap} {
     set top [snap_up [expr {$y + [room_of $units] / $gap_width}] $row_height]
     unit_region [list [list $gap_left $y $gap_right $top]] [units_of $units]
     set y $top
 }
 if {$y > $cache_bottom} {
     error "the units between the SRAM pairs do not fit in the gap"
+}
+
+# The channel inside each pair, which both SRAMs' pins face: the registers that only its two SRAMs' read data
+# feed, with their logic, in its middle, and the SRAM wrappers' multiplexers free along both pin edges. The read data
+# then stays in the channel, and of the row only the outgoing word and the word entering the east pair's quarters
+# cross to the gap. With the row register and the BIST compare in the gap, every read bit of a pair crossed its inner
+# SRAM on M6, the only east-west layer over an SRAM, with the write data beside it; the router took the overflow round
+# the SRAM and left nets of up to five times their span over the slew limit.
+foreach units [list $west_channel_units $east_channel_units] pair_left $pair_lefts {
+    set left [expr {$pair_left + $sram_width + $sram_halo + $channel_pin_edge}]
+    set right [expr {$pair_left + $sram_width + $sram_pair_channel - $sram_halo - $channel_pin_edge}]
+    if {[room_of $units] > ($right - $left) * ($core_top - $sram_bottom)} {
+        error "the registers of the SRAMs' read data do not fit in the middle of their pair's channel"
+    }
+    unit_region [list [list $left $sram_bottom $right $core_top]] [units_of $units]
 }
 
 set_routing_layers -signal $signal_layers

@@ -25,6 +25,16 @@ set context_sram_master fakeram7_256x256
 set sram_pair_channel 28.0
 set sram_pair_gap 60.0
 set sram_halo 1.08
+# Each pair's channel holds, in its middle, the registers that its two SRAMs' read data feed: their quarters of the
+# dispatcher's context row (which shifts down a word a beat), their groups of the BIST compare, and for SRAM 3 the
+# sequence word that the cache writes back to it. It also holds the pair's copy of the refill word, which only its
+# SRAMs read. A band of this width along each SRAM's pin edge stays free for the wrappers' multiplexers at the
+# SRAM's inputs.
+set west_channel_units {u_dispatch.row@0-511 u_bist_ctrl.u_march.group_mismatch@0-31 u_ctx_cache.low_beat_lower \
+    u_ctx_cache.refill_high_lower}
+set east_channel_units {u_dispatch.row@512-1023 u_bist_ctrl.u_march.group_mismatch@32-63 u_ctx_cache.seq_word \
+    u_ctx_cache.low_beat_upper u_ctx_cache.refill_high_upper}
+set channel_pin_edge 4.0
 
 # Pins by edge; ring pins at the south end of the channel between lanes 1 and 2
 set west_pins {rx_*}
@@ -49,6 +59,11 @@ set scan_excluded {u_tap.*}
 # SRAM clock pins hang on the register tree this much before the registers' mean arrival, in ps. The SRAM inputs
 # need about 50 ps of hold at every corner, which the early clock gives them without a buffer on each input.
 set sram_clock_advance 50.0
+# The registers of the refill word and the sequence word stand beside the SRAMs' pins, so their short paths need the
+# advance at the fast corner too. At 50 ps at the slow corner alone the wire to the SRAMs' buffers left 17 to 33 ps at
+# the fast corner, against a hold time of 50 ps less a register's clock-to-output and one multiplexer, and global
+# routing's hold repair put 257 buffers on SRAM inputs.
+set sram_clock_advance_fast 45.0
 
 # Placement regions of the units that the plan places. A region holds its unit's cells, counted with their scan
 # twins, at the region density. The strip has room to spare, and at 0.50 the placer buffered the long nets of the
