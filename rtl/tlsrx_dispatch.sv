@@ -400,11 +400,13 @@ module tlsrx_dispatch (
   end
 
   // Each beat sent moves the row down one word, so that each context SRAM's quarter of the row can stand beside its
-  // SRAM and only the outgoing word and the word entering a quarter cross between them. The top word stays.
+  // SRAM and only the outgoing word and the word entering a quarter cross between them. The top word stays. A beat
+  // is always offered in CONTEXT, so the lane port's ready alone enables the shift, not the push logic of the
+  // other states.
   always_ff @(posedge clk) begin
     if (row_capture) begin
       row <= row_data;
-    end else if (state == CONTEXT && push) begin
+    end else if (state == CONTEXT && push_ready) begin
       row[959:0] <= row[1023:64];
     end
   end
