@@ -17,9 +17,11 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage_figures routed
 
-# Pins over the slew or capacitance limit on the extracted wires
+# Pins over the slew or capacitance limit on the extracted wires, with the BIST select free
 proc electrical_misses {} {
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    with_bist_select_free {
+        with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    }
     return [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text]
 }
 
@@ -122,7 +124,7 @@ while {([llength $misses] || [hold_short]) && $round < 6} {
 # Setup of the BIST paths. The flow times func, where case analysis holds the SRAM wrappers' multiplexers on the
 # functional inputs, so the BIST engine's paths to the SRAMs are timed only by sign-off's mbist mode. With the BIST
 # select free, both inputs of each multiplexer are timed, and a miss on either is repaired.
-set bist_selects [get_pins -quiet {u_march.active*/QN u_bist_ctrl.u_march.active*/QN}]
+set bist_selects [bist_select_pins]
 if {[llength $bist_selects]} {
     unset_case_analysis $bist_selects
     set bist_setup [sta::worst_slack -max -scene ss]
@@ -148,4 +150,6 @@ if {[llength $bist_selects]} {
 }
 puts "Time ECO: [expr {[clock seconds] - $start}] s"
 report_stage_figures 9_eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_bist_select_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

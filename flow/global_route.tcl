@@ -13,7 +13,9 @@ report_stage_figures routed
 
 # Repair on the routes' wires
 global_route -start_incremental
-repair_design
+with_bist_select_free {
+    repair_design
+}
 repair_timing -setup
 repair_hold
 detailed_placement
@@ -24,5 +26,7 @@ connect_supplies
 estimate_parasitics -global_routing
 puts "Time global route and repair: [expr {[clock seconds] - $start}] s"
 report_stage_figures 7_groute
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_bist_select_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 save_stage 7_groute

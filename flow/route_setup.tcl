@@ -174,3 +174,22 @@ proc report_stage_figures {stage} {
     puts "Cells $stage: $cells"
     report_hold_buffers
 }
+
+# The BIST select, held by case analysis in func, which the flow times. Slew and capacitance are judged with it
+# free, since sign-off checks them in mbist too, where the select drives the SRAM wrappers' multiplexers, and a net
+# that func holds constant is otherwise never repaired.
+proc bist_select_pins {} {
+    get_pins -quiet {u_march.active*/QN u_bist_ctrl.u_march.active*/QN}
+}
+
+proc with_bist_select_free {body} {
+    set pins [bist_select_pins]
+    if {[llength $pins]} {
+        unset_case_analysis $pins
+    }
+    set code [catch {uplevel 1 $body} result]
+    if {[llength $pins]} {
+        set_case_analysis 1 $pins
+    }
+    return -code $code $result
+}
