@@ -353,9 +353,10 @@ straps keep one strap of each net in four over the context SRAMs.
 
 Over an SRAM, which blocks M1 to M4, M6 is the only east-west layer. Each SRAM's pins face its pair's channel, so
 whatever the channel and the gap exchange crosses the pair's inner SRAM. With the dispatcher's 1,024-bit context row
-register and the BIST compare in the gap, every read bit of a pair crossed the inner SRAM, beside the write data,
-about 1,350 nets over the east inner SRAM where M6 has about 1,000 free tracks. The router took the rest round the
-SRAM, and five nets of up to five times their span stayed over the slew limit. The channels therefore hold the
+register and the BIST compare in the gap, every read bit of a pair crossed the inner SRAM, beside the write data.
+On the routed top 1,069 nets crossed the east inner SRAM on M6, 85% of its 1,264 free tracks, and the router took
+others round it: five pins on four nets, routed 212 to 320 um for spans of 42 to 62 um, stayed over the slew limit
+(run record Strip channels, which gives the figures after the change too). The channels therefore hold the
 registers that only their SRAMs' read data feed, with their logic, in a band down the middle, and leave 4 um along
 each pin edge to the SRAM wrappers' multiplexers:
 
@@ -372,7 +373,7 @@ each pin edge to the SRAM wrappers' multiplexers:
 What still crosses each inner SRAM is the 128-bit refill beat, the BIST write pattern, the addresses and strobes, the
 tag and sequence number that the cache control reads from SRAM 3, the row's two 64-bit words and the compare groups,
 the dispatcher's segment and descriptor data on the way to the lane port (west pair), and some of the lanes' buses
-to the merger.
+to the merger. On the routed top 425 nets cross the east inner SRAM on M6 and 546 the west one.
 
 The lanes sit south because the three tight interfaces (530, 590 and 640 ps) then all land on the strip, and only the
 ring, with 3 ns to spare, crosses the lane row. The keep-out then lies under the west end of the lane row, clear of the

@@ -38,7 +38,7 @@ levels (taps left out), which is 5,791 um2 a lane and 3,875 um2 at the top.
      - 150.0
      - 250.0
 
-The die is now 443.7 x 284.0 um, so the block averages 2.0 W/mm2. A lane is 91.9 x 181.7 um and draws 2.9 W/mm2,
+The die is 443.934 x 296.190 um from RTL freeze, so the block averages 1.9 W/mm2. A lane is 91.962 x 181.710 um and draws 2.9 W/mm2,
 which makes the lane row the hard part of the grid. At 0.7 V the block takes 357 mA on each rail.
 
 Drop limit and its split

@@ -476,6 +476,13 @@ if {$level eq "tlsrx_lane"} {
         lassign [span_of [lindex $pairs 0]] west_pair_left west_pair_right
         lassign [span_of [lindex $pairs 1]] east_pair_left east_pair_right
         set sram_bottom [um [[[lindex $srams 0] getBBox] yMin]]
+        # The middle band of each pair's channel, clear of the band along each SRAM's pin edge
+        set channel_bands {}
+        foreach pair $pairs {
+            lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $pair] west east
+            lappend channel_bands [list [expr {[um [[$west getBBox] xMax]] + $sram_halo + $channel_pin_edge}] \
+                [expr {[um [[$east getBBox] xMin]] - $sram_halo - $channel_pin_edge}]]
+        }
     }
 
     # Units: dispatcher and merger at the west and east ends of the strip, the cache control, TAP, BIST control and
@@ -493,19 +500,22 @@ if {$level eq "tlsrx_lane"} {
         set right [um [$die xMax]]
         set top [um [$die yMax]]
         set between "between the SRAM pairs"
-        check_units [list \
+        set areas [list \
             [list u_dispatch "the strip's west end" $left $lane_top $west_pair_left $top] \
             [list u_merge "the strip's east end" $east_pair_right $lane_top $right $top] \
             [list u_ctx_cache $between $west_pair_right $lane_top $east_pair_left $top] \
-            [list u_dispatch.row@0-511 "the west pair" $west_pair_left $lane_top $west_pair_right $top] \
-            [list u_dispatch.row@512-1023 "the east pair" $east_pair_left $lane_top $east_pair_right $top] \
-            [list u_bist_ctrl.u_march.group_mismatch@0-31 "the west pair" $west_pair_left $lane_top $west_pair_right $top] \
-            [list u_bist_ctrl.u_march.group_mismatch@32-63 "the east pair" $east_pair_left $lane_top $east_pair_right \
-                $top] \
-            [list u_ctx_cache.seq_word "the east pair" $east_pair_left $lane_top $east_pair_right $top] \
             [list u_tap $between $west_pair_right $lane_top $east_pair_left $top] \
             [list u_bist_ctrl $between $west_pair_right $lane_top $east_pair_left $top] \
             [list u_ring_node $between $west_pair_right $lane_top $east_pair_left $top]]
+        # Each register that only a pair's read data feeds, and each pair's refill copy, in its channel's middle band
+        foreach units [list $west_channel_units $east_channel_units] band $channel_bands side {west east} {
+            lassign $band band_left band_right
+            foreach unit $units {
+                lappend areas [list $unit [format "the middle of the %s pair's channel (%.1f to %.1f um)" $side \
+                    $band_left $band_right] $band_left $sram_bottom $band_right $top]
+            }
+        }
+        check_units $areas
 
         # Bus band between the lanes and the SRAMs: cells there take the tracks that the buses need
         set band [odb::Rect]
