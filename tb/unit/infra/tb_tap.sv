@@ -136,6 +136,47 @@ module tb_tap;
     end
   end
 
+  // Status crossing, four-phase handshake
+  // The core raises status_ack only while status_req is high, lowers it only while status_req is low, and holds
+  // status_data while status_ack is high. A reset of either side moves its line on its own, so these rules are not
+  // checked for four core cycles after one.
+  logic        ack_before;
+  logic [23:0] data_before;
+  int          reset_quiet;
+
+  always @(posedge clk) begin
+    if (!core_rst_n || !jtag_trst_n) begin
+      reset_quiet <= 4;
+    end else if (reset_quiet != 0) begin
+      reset_quiet <= reset_quiet - 1;
+    end
+    if (powered_up && reset_quiet == 0) begin
+      if (status_ack && !ack_before && !status_req) begin
+        $display("ERROR: status_ack rose with status_req low at %0t", $time);
+        errors++;
+      end
+      if (!status_ack && ack_before && status_req) begin
+        $display("ERROR: status_ack fell with status_req high at %0t", $time);
+        errors++;
+      end
+    end
+    if (powered_up && reset_quiet == 0 && status_ack && status_data !== data_before) begin
+      $display("ERROR: status_data changed from %h to %h with status_ack high at %0t", data_before, status_data,
+               $time);
+      errors++;
+    end
+    ack_before <= status_ack;
+    data_before <= status_data;
+  end
+
+  // The TAP copies status_data only while the core holds it
+  always @(posedge tck) begin
+    if (powered_up && jtag_trst_n && status_req && u_tap.status_ack_sync && !status_ack) begin
+      $display("ERROR: TAP copied status_data with status_ack low at %0t", $time);
+      errors++;
+    end
+  end
+
   // TDO changes only on the falling edge of TCK
   always @(jtag_tdo) begin
     if (powered_up && jtag_trst_n && tck !== 1'b0) begin
