@@ -9,6 +9,8 @@ GAP ?= 20
 READY_RISE ?= 60
 READY_DROP ?= 10
 RESET_AT ?= 0
+END_STALL ?= 0
+DRAIN ?= 0
 
 export PYTHONDONTWRITEBYTECODE := 1
 
@@ -37,15 +39,24 @@ RTL := \
 BENCH := $(OUT)/engines$(ENGINES)/Vtlsrx_lane_tb
 CASES := $(OUT)/$(MIX)_$(SEED)
 
-.PHONY: sim lint
+.PHONY: sim rules lint
 
 sim: $(BENCH) $(CASES).stimulus
 	$(BENCH) +stimulus=$(CASES).stimulus +expected=$(CASES).expected +gap=$(GAP) \
-	  +ready_rise=$(READY_RISE) +ready_drop=$(READY_DROP) +reset_at=$(RESET_AT) +verilator+seed+$(SEED)
+	  +ready_rise=$(READY_RISE) +ready_drop=$(READY_DROP) +reset_at=$(RESET_AT) +end_stall=$(END_STALL) \
+	  $(if $(filter 1,$(DRAIN)),+drain) +verilator+seed+$(SEED)
 
-$(BENCH): $(RTL) tlsrx_lane_tb.sv
+# The lane section's port and register rules under the stimulus that reaches each: random gaps, egress last of the
+# hold-back conditions, rows that find both slots free, and long records that fill staging
+rules:
+	$(MAKE) sim
+	$(MAKE) sim END_STALL=600 READY_DROP=2
+	$(MAKE) sim DRAIN=1
+	$(MAKE) sim MIX=long
+
+$(BENCH): $(RTL) tlsrx_lane_tb.sv tlsrx_lane_tb_rules.svh
 	mkdir -p $(dir $@)
-	verilator --binary --timing --assert -j 4 --threads 1 --timescale 1ns/1ps -Wno-fatal \
+	verilator --binary --timing --assert -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal -I. \
 	  -GHASH_ENGINES=$(ENGINES) --top-module tlsrx_lane_tb -Mdir $(dir $@) -o Vtlsrx_lane_tb \
 	  $(RTL) tlsrx_lane_tb.sv
 

@@ -59,6 +59,8 @@ module tlsrx_lane_tb;
   int          ready_rise_percent;
   int          ready_drop_percent;
   int          reset_at;
+  int          end_stall;
+  bit          drain;
   string       stimulus_file;
   string       expected_file;
 
@@ -86,6 +88,10 @@ module tlsrx_lane_tb;
     if (!$value$plusargs("reset_at=%d", reset_at)) begin
       reset_at = 0;
     end
+    if (!$value$plusargs("end_stall=%d", end_stall)) begin
+      end_stall = 0;
+    end
+    drain = $test$plusargs("drain");
     $readmemh(stimulus_file, stimulus);
     $readmemh(expected_file, expected);
     beat_count = int'(stimulus[0]);
@@ -134,8 +140,11 @@ module tlsrx_lane_tb;
     end
   end
 
-  // Dispatcher model: context rows and segments in file order, one beat at a time, with random gaps
+  // Dispatcher model: context rows and segments in file order, one beat at a time, with random gaps. With +drain a
+  // row waits until every earlier record has left out_, so that each row finds both slots free.
   int          next_beat;
+  int          context_sent;
+  logic        row_held;
   logic        send_valid;
   logic        send_context;
   logic        send_last;
@@ -152,24 +161,41 @@ module tlsrx_lane_tb;
     if (!rst_n) begin
       send_valid <= 1'b0;
       next_beat <= 1;
-    end else if ((!send_valid || sent) && next_beat <= beat_count && $urandom_range(99) >= gap_percent) begin
+      context_sent <= 0;
+    end else if ((!send_valid || sent) && next_beat <= beat_count && !row_held
+                 && $urandom_range(99) >= gap_percent) begin
       send_valid <= 1'b1;
       {send_context, send_last, send_data} <= stimulus[next_beat];
       next_beat <= next_beat + 1;
+      if (stimulus[next_beat][65]) begin
+        context_sent <= context_sent + 1;
+      end
     end else if (sent) begin
       send_valid <= 1'b0;
     end
   end
 
-  // Merger model: ready, once high, stays high until a beat is taken
+  // Merger model: ready, once high, stays high until a beat is taken. With +end_stall=N it also falls for up to N
+  // cycles when the beat ahead of a record's last released beat is taken, so that egress is often the last of the
+  // hold-back conditions to be met.
+  logic before_last_released;
+  int   stall_left;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       out_ready <= 1'b0;
+      stall_left <= 0;
     end else if (out_ready) begin
-      if (out_valid && $urandom_range(99) < ready_drop_percent) begin
+      if (out_valid && end_stall != 0 && before_last_released) begin
+        out_ready <= 1'b0;
+        stall_left <= $urandom_range(end_stall, 1);
+      end else if (out_valid && $urandom_range(99) < ready_drop_percent) begin
         out_ready <= 1'b0;
       end
-    end else if ($urandom_range(99) < ready_rise_percent) begin
+    end else if (stall_left > 1) begin
+      stall_left <= stall_left - 1;
+    end else if (stall_left == 1 || $urandom_range(99) < ready_rise_percent) begin
+      stall_left <= 0;
       out_ready <= 1'b1;
     end
   end
@@ -355,5 +381,7 @@ module tlsrx_lane_tb;
       end
     end
   end
+
+  `include "tlsrx_lane_tb_rules.svh"
 
 endmodule
