@@ -35,8 +35,9 @@ proc pin_arrival {pin scene} {
 # drivers arrive early enough, nearest first, and keeps the one on which the SRAM's clock pin arrives closest to
 # the registers' mean arrival less the advance.
 set target [expr {[mean_clock_arrival clk ss] - $sram_clock_advance}]
-# A level may also bound the advance at the fast corner, where the wire to an SRAM's buffer weighs more against the
-# tree's gates: the SRAM then takes the candidate that is early enough there and closest to the slow target
+# A level may also set an advance at the fast corner, where the wire to an SRAM's buffer weighs more against the
+# tree's gates. The SRAM then takes the candidate whose larger miss is smallest: its distance from the slow target,
+# which costs setup into the SRAM when early, or its lateness against the fast target, which costs hold.
 set fast_target ""
 if {[info exists sram_clock_advance_fast]} {
     set fast_target [expr {[mean_clock_arrival clk ff] - $sram_clock_advance_fast}]
@@ -92,9 +93,7 @@ foreach iterm $sram_pins {
         set error [expr {abs($arrival - $target)}]
         if {$fast_target ne ""} {
             set late [expr {[pin_arrival [get_pins $pin_name] ff] - $fast_target}]
-            if {$late > 0} {
-                set error [expr {$error + 1000.0 + $late}]
-            }
+            set error [expr {max($error, $late)}]
         }
         if {$error < $best_error} {
             set best_error $error

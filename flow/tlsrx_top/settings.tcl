@@ -62,7 +62,9 @@ set sram_clock_advance 50.0
 # The registers of the refill word and the sequence word stand beside the SRAMs' pins, so their short paths need the
 # advance at the fast corner too. At 50 ps at the slow corner alone the wire to the SRAMs' buffers left 17 to 33 ps at
 # the fast corner, against a hold time of 50 ps less a register's clock-to-output and one multiplexer, and global
-# routing's hold repair put 257 buffers on SRAM inputs.
+# routing's hold repair put 257 buffers on SRAM inputs. Taken as a hard bound, the fast advance clocked one SRAM
+# 44 ps early at the slow corner, and the BIST paths into it missed setup by 73 ps before the ECO's repair, so the
+# two targets are weighed against each other.
 set sram_clock_advance_fast 45.0
 
 # Placement regions of the units that the plan places. A region holds its unit's cells, counted with their scan
