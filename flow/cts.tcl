@@ -117,8 +117,10 @@ foreach iterm $sram_pins buffer $sram_buffers {
 puts "Time clock tree: [expr {[clock seconds] - $start}] s"
 report_stage_figures tree
 
-# Setup and hold repair at both corners
-repair_timing -setup
+# Setup and hold repair at both corners, setup with the BIST select free (route_setup.tcl)
+with_bist_select_free {
+    repair_timing -setup
+}
 file delete [hold_buffer_file]
 repair_hold
 detailed_placement

@@ -15,8 +15,8 @@ report_stage_figures routed
 global_route -start_incremental
 with_bist_select_free {
     repair_design
+    repair_timing -setup
 }
-repair_timing -setup
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -175,9 +175,10 @@ proc report_stage_figures {stage} {
     report_hold_buffers
 }
 
-# The BIST select, held by case analysis in func, which the flow times. Slew and capacitance are judged with it
-# free, since sign-off checks them in mbist too, where the select drives the SRAM wrappers' multiplexers, and a net
-# that func holds constant is otherwise never repaired.
+# The BIST select, held by case analysis in func, which the flow times. Slew, capacitance and setup are judged with
+# it free, since sign-off checks them in mbist too, where the select drives the SRAM wrappers' multiplexers at full
+# speed, and a net that func holds constant is otherwise never repaired. Left to the ECO alone, the select's tree to
+# one SRAM's write data missed setup by 77 ps in mbist.
 proc bist_select_pins {} {
     get_pins -quiet {u_march.active*/QN u_bist_ctrl.u_march.active*/QN}
 }
