@@ -295,11 +295,10 @@ Mutants
 
 The sign-off mutant check runs all twelve runs, with the fault plusargs above, against mutants drawn in the lane's RTL
 (the lane configuration, which the bench meets in all four lanes) and in the whole block (the top configuration). The
-counts of the last runs are in the table below. The timed hold of the ``mbist`` run now catches two former survivors.
-One took the BIST decision in the fourth cycle of the hold instead of the eighth. The other let a lane's March engine
+counts of the last runs are in the table below. The timed hold of the ``mbist`` run catches two former survivors. One
+took the BIST decision in the fourth cycle of the hold instead of the eighth. The other let a lane's March engine
 raise done again two cycles into a second run, so that run ended with the cache engine, 3 cycles before the lanes had
-finished. The other survivors change nothing that the specification defines at the block ports, or change only
-throughput inside its target, for the reasons given after the table.
+finished. The inverted BIST status synchronizer is now caught as well, by ``mbist_fault`` from the start of all ones.
 
 .. list-table::
    :header-rows: 1
@@ -314,50 +313,111 @@ throughput inside its target, for the reasons given after the table.
      - 26 of 30, 14 of 20
    * - Top
      - 28 of 30
-     - 17 of 20
+     - 18 of 20, one other proved equivalent
      - 26 of 30, 14 of 20
 
-.. list-table:: Survivors and why they stay
+The check judges only what this testbench sees, which is the top's ports. It simulates each mutant in a flat copy of
+the design whose inner nets have lost their names, and the sign-off design check refuses a testbench that names
+anything inside ``dut`` or binds a module to one of the design's modules. A trial bench with one hierarchical
+reference and one with a ``bind`` both failed that check. A check of a lane port, a crossing or an inner register
+therefore cannot count in the figures above. Where a survivor's change shows at such a place, we check it in the unit
+bench of that part, where the part is the design under test. The checks and the mutants that fail them are below.
+Each mutant was written by hand into a copy of the RTL, and each check passes on the RTL itself.
+
+.. list-table:: Checks for the survivors in the unit benches
+   :header-rows: 1
+   :widths: 42 24 34
+
+   * - Check
+     - Stated in
+     - Seen to fail on
+   * - ``rec_ready`` is high in the next cycle while two or more beats of the segment are due, or one is due and
+       ``rec_ready`` is low now
+     - Lane partition, Ingress
+     - lane ingress ``rec_ready`` mutant, in the run of 16 KB records (cycle 4,112)
+   * - ``ctx_ready`` stays high while every row finds both slots free
+     - Lane partition, Ingress
+     - lane 3's ``ctx_ready`` mutant, in the drain run (cycle 36)
+   * - Key preparation starts no earlier than two cycles after the row's last beat is taken, when the row is in its
+       slot
+     - Lane partition, Ports and resets, Cipher sequencing
+     - ``ctx_done`` of slot 1 set on row beat 14, in the plain, stall and drain runs
+   * - The last block leaves staging only with ``out_valid`` low in that cycle and the one before, and ``out_ready``
+       high in the one before
+     - Lane partition, Hold-back rule and verdict count
+     - the output stage's ``empty`` without its port register, in the plain and stall runs
+   * - The cipher's count of the AES core's cycles is not zero exactly while the core is busy with a block
+     - AES inverse cipher, Block decryption, and Lane partition, Cipher sequencing
+     - the count running on below zero, in every run (cycle 20)
+   * - The egress pointer never passes the written pointer
+     - Lane partition, Plaintext buffer
+     - a copy in which egress moves to the record's end when it starts to wait for the status, in every run
+   * - No tail read lies behind the free pointer
+     - Lane partition, Plaintext buffer
+     - lane 2's free pointer mutant, in the plain, stall and drain runs
+   * - The core raises ``status_ack`` only with ``status_req`` high and lowers it only with ``status_req`` low, holds
+       ``status_data`` while ``status_ack`` is high, and the TAP copies only while ``status_ack`` is high
+     - Test access, memory BIST and the register ring, Crossings
+     - the inverted status synchronizer, from zero and random starts, and a status hold that follows the live status
+       in every cycle
+
+The first seven checks are in the lane unit bench (tb/unit/lane), whose ``rules`` target runs four settings: random
+gaps and stalls, a merger stall of up to 600 cycles before each record's last released beat (``+end_stall``), rows
+held until every earlier record has left ``out_`` (``+drain``), and four 16 KB records that fill staging. All of them
+pass with one and with two hash engines on seeds 1 to 5, and so do runs with a reset in mid-traffic, with no gaps and
+with gaps in half the cycles. The lane unit bench as it was before these checks passed with each of the seven lane
+mutants. The last check is in the TAP unit bench (``tb_tap``), which passed with the inverted synchronizer before it
+from zero and random starts.
+
+.. list-table:: Survivors of the earlier runs and what covers them
    :header-rows: 1
    :widths: 35 65
 
    * - Mutant
-     - Reason
+     - Cover
    * - Lane egress, the output stage's ``empty`` ignores its port register
-     - The hold-back rule may then read the last block one cycle after the last data beat leaves ``out_`` instead of
-       two. The latency field still reads the fixed count, and the status beat reaches ``tx_`` when the merger and
-       ``tx_ready`` let it, so the one-cycle shift has no fixed relation to any block port.
+     - The hold-back check fails. In the block the last block may then leave staging one cycle after the last data
+       beat leaves ``out_`` instead of two. The latency field still reads the fixed count, and the status beat reaches
+       ``tx_`` when the merger and ``tx_ready`` let it, so the one-cycle shift has no fixed relation to any block port.
    * - Lane ingress, ``rec_ready`` loses its term for one beat due with ready low
-     - The term matters only when nothing arrives on ``rec_`` in the cycle after the low half of a segment's last
-       block. The dispatcher sends the two halves of a block in consecutive cycles, with ``rec_ready`` high for both
-       because it was computed with two beats due, so this never happens in the block. A trial workload with the
-       sender idling 12 cycles before every segment's last beat gave the same figures with and without the mutant.
+     - The ``rec_ready`` check fails. The mutant holds ``rec_ready`` low before a segment's last beat until staging has
+       room for a whole segment, which needs a pause on ``rec_`` after the low half of the segment's last block. The
+       dispatcher sends the two halves of a block in consecutive cycles, so the block never meets this case.
    * - Lane cipher, the AES core's cycle count runs on below zero
-     - The count wraps, so a key start or a block read can wait up to 15 cycles. The verdict count is counted from the
-       last block's read and stays fixed. The workload's period went from 16,791 to 16,793 cycles, inside the
-       one-engine target of 17,200.
+     - The count check fails. In the block the count wraps, so a key start or a block read can wait up to 15 cycles.
+       The verdict count is counted from the last block's read and stays fixed. The workload's period went from 16,791
+       to 16,793 cycles, inside the one-engine target of 17,200.
    * - Lane egress, a segment starts without the sign bit of the written count
-     - Egress moves its pointer to the record's end only at the status, and the status follows the write of the
-       record's last block, aborted records included. The written count is therefore never negative.
+     - Kept on its reason. Egress moves its pointer to the record's end only at the status, and the status follows the
+       write of the record's last block, aborted records included. The written count is therefore never negative. The
+       pointer check stands behind this reading and failed on a copy that breaks it.
    * - Top, ``ctx_done`` of lane 0's second slot set on row beat 14
-     - Beat 15 carries row bits 1023 to 960, which are reserved and zero. The dispatcher sends a row's sixteen beats
-       back to back and the descriptor after them, so nothing reads the slot between the two beats.
+     - The key preparation check fails. Beat 15 carries row bits 1023 to 960, which are reserved and zero. The
+       dispatcher offers a row's sixteen beats back to back, so in the block the mutant only starts key preparation a
+       cycle early.
    * - Top, lane 2's free pointer compared with the tail pointer's bit 6 inverted
-     - While a tail runs, egress waits at the record's first held block, which as we read the RTL lies at or before
-       every block the tail reads, so the egress comparison already stops the free pointer there. Otherwise the
-       mutant can only stop the pointer early, which costs buffer room. No figure of any run changed.
+     - The free pointer check fails. The reason given here before was wrong. The tail reads from its first candidate
+       block, which lies several blocks before the first held block where egress waits (four in the failing run), so
+       only the tail pointer keeps those blocks, and the mutant frees them. A freed block is overwritten only when the
+       cipher writes 256 blocks further on, over 230 blocks past the record's end. The cipher reaches the next record
+       only after this record's last block, and until the tail ends it writes at most one block every 11 cycles, about
+       50 in all, so no data changes in the block.
    * - Top, the first stage of the invalidate synchronizer resets to 0
-     - The command would run after a core reset only if the ring's request were still high two cycles after the
-       core left reset. The ring lowers it within three ring cycles of the acknowledge, which is high from the start
-       of the reset, so this needs a core reset shorter than its 16-cycle minimum. With a 4-cycle reset in the
-       crossing sweep the mutant failed ``reset_sweep`` (busy 52.8 ns after the core left reset).
+     - Kept on its reason. The command would run after a core reset only if the ring's request were still high two
+       cycles after the core left reset. The ring lowers it within three ring cycles of the acknowledge, which is high
+       from the start of the reset, so this needs a core reset shorter than its 16-cycle minimum. The ring unit bench,
+       which resets the core at its minimum length at every cycle of an invalidate, passes with the mutant. With the
+       core reset cut to 4 cycles the mutant carried out commands in flight across the reset (12 times), which the RTL
+       did not, though the RTL then fails other checks of that bench.
    * - Top, the BIST status synchronizer's output inverted
-     - The status handshake then runs as an oscillation that still copies a status value every three TCK cycles,
-       well within the 12-cycle lag. What it loses is the hold of ``status_data`` during the TAP's copy, which only
-       a real crossing with a changing status could show, not a zero-delay simulation.
+     - Caught by ``mbist_fault``, since from the start of all ones the status handshake locks and MBIST never reads
+       done. From zero and random starts the handshake runs as an oscillation that still copies the status, and there
+       the crossing check of the TAP unit bench fails (the acknowledge falls with the request high, and the TAP copies
+       with the acknowledge low).
    * - Top, lane 3's ``ctx_ready`` term for the row's last beat reads the other slot inverted
-     - It matters only if a beat of the next row could follow a row's last beat in the next cycle. The dispatcher
-       sends a record's descriptor and first segment between any two rows for one lane, so that never happens.
+     - The ``ctx_ready`` check fails. In the block, with the other slot free, the mutant only delays a row's last beat
+       by a cycle. With the other slot taken it would let a beat of the next row follow the row's last beat at once,
+       but the dispatcher sends a record's descriptor and first segment between any two rows for one lane.
 
 Reading of the specification
 ----------------------------
@@ -372,4 +432,5 @@ Not covered
 
 The bench cannot set ``HASH_ENGINES``, so DR-1 runs at the parameter's value in the RTL only. The four-state check of
 the reset with TCK stopped and the SRAM models at X belongs to the project's own four-state script. Scan is not
-exercised here.
+exercised here. The unit bench checks of the survivors are not part of sign-off, so its mutant figures still count
+those mutants as survivors.
