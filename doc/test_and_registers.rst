@@ -615,9 +615,10 @@ The ``random`` target runs the TAP and ring benches from five random start state
 the fault cases. Each bench was seen to fail on a wrong expectation or a changed copy of the RTL. The TAP bench failed
 for an expected fail map that named the wrong lane, for TDO on the rising edge and for a refusal rule without
 ``cache_empty``. The ring bench failed for a core-side acknowledge that reset low and for an acknowledge raised only
-at the end of the command. The march bench failed for element 3 run upwards. A status hold that is not frozen during
-its handshake passed the TAP bench, because a zero-delay simulation cannot show unstable data. That property is left
-to the crossing check of sign-off.
+at the end of the command. The march bench failed for element 3 run upwards. The TAP bench also checks the status
+crossing: the core raises the acknowledge only with the request high and lowers it only with the request low, holds
+the status while the acknowledge is high, and the TAP copies it only then. A status hold that is not frozen during its
+handshake, and an inverted request synchronizer, each fail it.
 
 Runs on the routed netlists
 ---------------------------
