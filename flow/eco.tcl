@@ -15,6 +15,9 @@ set start [clock seconds]
 
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
+# The stage's extraction and sign-off's differ by a few percent on a net, so slew is repaired to 5% under the
+# cells' 320 ps limit. The replanned top's worst pin read 319.1 ps at sign-off with no margin here.
+set_max_transition $eco_slew_limit [current_design]
 report_stage_figures routed
 
 # Pins over the slew or capacitance limit on the extracted wires, with the BIST select free

@@ -9,6 +9,8 @@ set clock_wire_layer M5
 set clock_max_skew 30
 # Hold is repaired this far past the uncertainty at both corners, for the change from estimated to extracted wires
 set hold_margin 10
+# Slew limit of the ECO stage, in ps: 5% under the cells' 320 ps
+set eco_slew_limit 304
 # Fillers of each threshold voltage, since a gap takes the implant of its neighbours
 set fill_cells {}
 foreach vt {R L SL} {
