@@ -20,9 +20,9 @@ extract_parasitics -for_timing
 set_max_transition $eco_slew_limit [current_design]
 report_stage_figures routed
 
-# Pins over the slew or capacitance limit on the extracted wires, with the BIST select free
+# Pins over the slew or capacitance limit on the extracted wires, with the BIST select and the test ports free
 proc electrical_misses {} {
-    with_bist_select_free {
+    with_electrical_free {
         with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
     }
     return [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text]
@@ -153,6 +153,6 @@ if {[llength $bist_selects]} {
 }
 puts "Time ECO: [expr {[clock seconds] - $start}] s"
 report_stage_figures 9_eco
-with_bist_select_free {
+with_electrical_free {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

@@ -13,8 +13,10 @@ report_stage_figures routed
 
 # Repair on the routes' wires
 global_route -start_incremental
-with_bist_select_free {
+with_electrical_free {
     repair_design
+}
+with_bist_select_free {
     repair_timing -setup
 }
 repair_hold
@@ -26,7 +28,7 @@ connect_supplies
 estimate_parasitics -global_routing
 puts "Time global route and repair: [expr {[clock seconds] - $start}] s"
 report_stage_figures 7_groute
-with_bist_select_free {
+with_electrical_free {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 save_stage 7_groute

@@ -196,3 +196,18 @@ proc with_bist_select_free {body} {
     }
     return -code $code $result
 }
+
+# Slew and capacitance are judged with the test ports free as well: sign-off checks every net, and scan_en's buffer
+# tree, which func holds at 0, reached 319 ps of the 320 ps limit at sign-off on a branch that the flow never saw.
+# The values put back are func's, the mode that the flow times.
+proc with_electrical_free {body} {
+    set ports [get_ports -quiet {scan_en test_mode}]
+    if {[llength $ports]} {
+        unset_case_analysis $ports
+    }
+    set code [catch {uplevel 1 [list with_bist_select_free $body]} result]
+    if {[llength $ports]} {
+        set_case_analysis 0 $ports
+    }
+    return -code $code $result
+}
