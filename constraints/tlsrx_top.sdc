@@ -108,31 +108,70 @@ set_max_delay [expr {0.5 * $tap_period}] -ignore_clock_latency -from [get_ports 
 # The asynchronous clear has no removal relation with TCK, which may be stopped while TRST is low
 set_false_path -hold -from [get_ports jtag_trst_n]
 
-# Clock domain crossings. Each is a handshake or a pulse through a two-flop synchronizer, so its data path needs
-# only a bound, the shorter period of the two clocks, and has no hold relation.
+# Clock domain crossings. Each is a level or a pulse into a two-flop synchronizer, or a word that a four-phase
+# handshake holds still while the other side loads it. The exceptions name the synchronizers' first stages and the
+# loading registers by their D pins, because shift enters every scan flop on SI and must stay timed across domains.
+set ring_to_core_first [get_pins {u_ring_node.u_core.u_enable_sync.meta*/D u_ring_node.u_core.u_inv_sync.meta*/D
+    u_ring_node.u_core.u_snapshot_sync.meta*/D}]
+set core_to_ring_first [get_pins {u_ring_node.u_inv_ack_sync.meta*/D u_ring_node.u_snapshot_ack_sync.meta*/D
+    u_ring_node.u_core_status_sync.meta*/D}]
+set tap_to_core_first [get_pins {u_bist_ctrl.u_start_sync.meta*/D u_bist_ctrl.u_status_sync.meta*/D}]
+set core_to_tap_first [get_pins {u_tap.u_start_ack_sync.meta*/D u_tap.u_status_ack_sync.meta*/D}]
+set command_copy [get_pins {u_ring_node.u_core.inv_conn*/D u_ring_node.u_core.inv_all*/D}]
+# The counter snapshot's bits share their name's start with the request flop beside them
+set snapshot_copy {}
+foreach pin [get_pins u_ring_node.snapshot*/D] {
+    if {![string match *snapshot_req* [get_full_name $pin]]} {
+        lappend snapshot_copy $pin
+    }
+}
+set status_copy [get_pins {u_tap.status_copy*/D}]
+
 if {!$scan_mode} {
-    # Ring commands into the core, asynchronous in func and mbist only
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-    # No hold relation across the ring-to-core synchronizers
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-    # Busy flags and counter snapshots back to the ring, asynchronous in func and mbist only
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-    # No hold relation across the core-to-ring synchronizers
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    # Ring commands into the core, asynchronous in func and mbist only: the dispatch enable and the invalidate and
+    # snapshot requests through their synchronizers, and the invalidate command word beside them
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] \
+        -to [concat $ring_to_core_first $command_copy]
+    # No hold relation at the first stages of the ring-to-core synchronizers
+    set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_first
+    # Acknowledges, core status and the counter snapshot back to the ring, asynchronous in func and mbist only
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [concat $core_to_ring_first $snapshot_copy]
+    # No hold relation at the first stages of the core-to-ring synchronizers
+    set_false_path -hold -from [get_clocks clk] -to $core_to_ring_first
+
+    # Shift through the lockup latches between the core and ring segments of a chain carries nothing in func and
+    # mbist, where scan_en holds every scan flop on its D input. With the clocks asynchronous it gets the crossings'
+    # bound and no hold relation. A lockup latch takes the launching side's clock, so the core's latches that reach
+    # ring registers and the ring's latches are exactly these. The chains are stitched after global placement, so
+    # earlier stages have no latches.
+    if {[llength [get_cells -quiet scan_lockup_*]]} {
+        set core_latches [all_registers -clock clk -level_sensitive -cells]
+        set ring_latches [all_registers -clock ring_clk -level_sensitive -cells]
+        set_max_delay $core_period -ignore_clock_latency -from $core_latches -to [get_clocks ring_clk]
+        set_max_delay $core_period -ignore_clock_latency -from $ring_latches -to [get_clocks clk]
+        # No hold relation on an idle shift path between asynchronous clocks
+        set_false_path -hold -from $core_latches -to [get_clocks ring_clk]
+        set_false_path -hold -from $ring_latches -to [get_clocks clk]
+    }
 }
 # In the scan modes the tester drives clk and ring_clk from one clock, but their trees are built apart, the core's
-# about 200 ps later than the ring's at SS. Shift crosses between them only through lockup latches. A capture into
-# the first stage of a crossing's synchronizer has no hold relation, as in func and mbist, and its captured value is
-# unknown to the pattern generator.
+# about 200 ps later than the ring's at SS. Shift crosses between them only through lockup latches, and that is
+# timed. A capture into the first stage of a crossing's synchronizer has no hold relation, as in func and mbist, and
+# its captured value is unknown to the pattern generator.
 if {$scan_mode} {
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to $core_to_ring_first
+    set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_first
 }
-# MBIST start request from the TAP into the core, asynchronous in every mode
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk]
-# No hold relation across the TAP-to-core synchronizers
-set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
-# MBIST status back to the TAP, asynchronous in every mode
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks jtag_tck]
-# No hold relation across the core-to-TAP synchronizers
-set_false_path -hold -from [get_clocks clk] -to [get_clocks jtag_tck]
+# The core loads the invalidate command word only on the synchronized request, while the ring holds it still, so
+# the load has no hold relation in func and mbist. In the scan modes the ring's edge comes first and a capture into
+# the word is a race like a first stage's, so its captured value is unknown to the pattern generator as well.
+set_false_path -hold -from [get_clocks ring_clk] -to $command_copy
+
+# MBIST start and status requests from the TAP into the core, asynchronous in every mode
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks jtag_tck] -to $tap_to_core_first
+# No hold relation at the first stages of the TAP-to-core synchronizers
+set_false_path -hold -from [get_clocks jtag_tck] -to $tap_to_core_first
+# MBIST acknowledges and the status word back to the TAP, asynchronous in every mode
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [concat $core_to_tap_first $status_copy]
+# No hold relation at the first stages of the core-to-TAP synchronizers
+set_false_path -hold -from [get_clocks clk] -to $core_to_tap_first
