@@ -149,3 +149,13 @@ routing. The records beside this table give the paths and the reasons.
      - 0 (sign-off, 270 windows)
      - 4,470 plus SRAMs and lanes
      - ``runs/signoff_top.txt``, SIGNOFF OPEN: five slew misses and the lane period goal
+   * - strip channels, routed
+     - top
+     - GDS
+     - +77.7 (sign-off)
+     - 0
+     - +11.9 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 4,389 plus SRAMs and lanes
+     - Strip channels: no slew miss in any mode, 424,334 um of wire against 565,213
