@@ -134,6 +134,63 @@ second reading of the plan and the requirements added the cases R2-1 to R2-5. Ea
        per-lane buffer keeps ready high until the lane sends.
      - ``stall`` run, ``tx_ready`` low for 1,000 cycles around a record's end.
 
+Strip review
+------------
+
+The replanned strip of the top (Plan, section Floorplan, and run record Strip channels) was reviewed before its
+sign-off run by a reader with no part in it, who had the requirements, the plan, the RTL change and the trial
+layouts. The reader worked six cases through it with figures of their own, from the router's timing on the trial
+layouts and a count of the wires over the SRAMs: slack across the strip, routing over the SRAMs, pin access at the
+SRAM edges, the 640 ps ``cm_`` budget, the row's path to the four lanes, and the function of the changed RTL, which
+the reader simulated beside the old RTL on the same random inputs (four runs of 500,000 cycles for the dispatcher,
+two of 300,000 for the cache, no mismatch, and a mismatch within 200 cycles for a copy broken on purpose). The cases
+held on the routed trial except for the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Without a copy of the refill word for each pair, synthesis shared one write-data multiplexer among SRAMs 0 to
+       2 and it stood at SRAM 2's pins. Each refill bit crossed the east inner SRAM twice, 801 to 814 nets crossed it
+       at global route, and BIST setup into SRAMs 0 and 1 missed by 182 and 132 ps.
+     - high
+     - The cache keeps a refill word for SRAMs 0 and 1 and one for SRAMs 2 and 3, each in its pair's channel.
+     - Run record Strip channels (425 nets over the east inner SRAM, BIST setup met) and the sign-off command's
+       slack check in ``mbist``.
+   * - SR-2
+     - The 1,024 row flops shifted on the dispatcher's general push term, 12 gate levels and 4 buffer levels deep,
+       against the RTL's own rule that so wide an enable comes from a register: +68 ps at global route.
+     - low
+     - The shift is enabled by ``state == CONTEXT`` and the lane port's ready, the same function, since a beat is
+       always offered in that state.
+     - Testbench, every run (``make bench``), and the sign-off command's slack check.
+   * - SR-3
+     - The floorplan check passed the trial without naming the refill copies, and held each channel unit only
+       within its whole pair, so cells in the pin bands would not show.
+     - low
+     - The check holds every channel unit of the settings, the refill copies included, in its channel's middle
+       band.
+     - ``make check-floorplan``, seen failing with the band narrowed.
+   * - SR-4
+     - The west inner SRAM's south 20 um stays 80 to 95% full: about 190 nets of the dispatcher's receive queue,
+       segment and descriptor data cross it to the lane port in the gap, as before the change.
+     - low
+     - Left as it is, since detailed routing ends with no fault. Selecting the 64-bit beat before the crossing
+       would leave about 64 nets.
+     - Run record Strip channels, section Left alone.
+   * - SR-5
+     - The plan gave round figures for the nets over the east inner SRAM and its free tracks that no run had
+       measured.
+     - low
+     - The plan gives the measured counts of the routed tops and names the run record.
+     - Plan, section Floorplan, and run record Strip channels.
+
 Coverage at the current names
 -----------------------------
 
@@ -143,8 +200,7 @@ testbench, the makefiles and the run records, where each was checked to exist. T
 xcheck``, ``make model`` and the tail unit's bench on the RTL and testbench of commit 0de7304, of the gate-level
 targets on the routed netlists of the final layouts, and otherwise that of the recorded run named. Three rows of the table above name older runs or settings. The core reset after each refill
 beat (DR-6 and R2-1) is now in ``reset_sweep``, not ``resets``, and DR-1 runs with ``HASH_ENGINES`` at 1, the value in
-the RTL, since the bench cannot set it. No separate review of the strip's layout is recorded, so the table holds no
-findings of one.
+the RTL, since the bench cannot set it. The strip review's findings give their covering runs in their own table above.
 
 .. list-table::
    :header-rows: 1
