@@ -307,14 +307,14 @@ include make/flat.mk make/gate.mk make/phys.mk
 
 # Whole sign-off of both levels from the sources: the lane and the top to GDS with the lane's views, the sign-off
 # command at each level (the lane first, since the top takes the lane's power from its run), then the project's own
-# checks on the final layouts and the hand-off views from them. A failed build stops it. After that every check
-# runs, and the target fails if any did. SIGNOFF OPEN, with every miss on the pending list, exits 0.
+# checks on the final layouts and the hand-off views from them. Each sign-off run writes its figures to
+# runs/signoff.csv. A failed build stops it. After that every check runs, and the target fails if any did. SIGNOFF OPEN, with every miss on the pending list, exits 0.
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-lane abstract-lane finish-top
 	@failed=0; \
-	signoff run signoff/tlsrx_lane.toml -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/tlsrx_top.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/tlsrx_lane.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	signoff run signoff/tlsrx_top.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "make signoff: $$check failed"; failed=1; }; done; \
 	$(MAKE) scan-shift SCAN_STAGE=final || { echo "make signoff: scan-shift on the final netlists failed"; failed=1; }; \
 	$(MAKE) views || { echo "make signoff: the hand-off views failed"; failed=1; }; \
