@@ -61,3 +61,31 @@ clock-latency:
 	    grep -h "^Clock\|^Error" $(CLOCK_FOLDER)/$$corner.log; \
 	done; \
 	exit $$failed
+
+# Hold of the shift paths through the scan chains' lockup latches, in scan_shift and scan_capture, on the same layouts
+# and parasitics as flat timing, with the chain lists that the stitch stage writes:
+#   make lockup-hold
+LOCKUP_TOP_CHAINS ?= $(BUILD)/tlsrx_top/scan_chains.txt
+LOCKUP_LANE_CHAINS ?= $(BUILD)/tlsrx_lane/scan_chains.txt
+# The folder of the mode constraints tlsrx_top_MODE.sdc
+LOCKUP_CONSTRAINTS ?= constraints
+LOCKUP_FOLDER ?= $(BUILD)/lockup_hold
+
+LOCKUP_STAGE = LOCKUP_CORNER=$(1) LOCKUP_RESULTS=$(LOCKUP_FOLDER) LOCKUP_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+    LOCKUP_LANE_NETLIST=$(FLAT_LANE_NETLIST) LOCKUP_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+    LOCKUP_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) LOCKUP_TOP_CHAINS=$(LOCKUP_TOP_CHAINS) \
+    LOCKUP_LANE_CHAINS=$(LOCKUP_LANE_CHAINS) LOCKUP_CONSTRAINTS=$(LOCKUP_CONSTRAINTS) \
+    $(call LAYOUT_STAGE,scripts/lockup_hold.tcl,$(LOCKUP_FOLDER)/$(1).log)
+
+# Each corner in a session of its own, one after the other on four threads. Both corners run even when the first
+# fails, and the target fails if either does.
+.PHONY: lockup-hold
+lockup-hold: override THREADS = 4
+lockup-hold:
+	@mkdir -p $(LOCKUP_FOLDER)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    ( $(call LOCKUP_STAGE,$$corner) ) > /dev/null || failed=1; \
+	    grep -h "^Lockup hold\|^Error" $(LOCKUP_FOLDER)/$$corner.log; \
+	done; \
+	exit $$failed

@@ -1,0 +1,250 @@
+# Hold of the shift paths through the scan chains' lockup latches, flat with the lanes' netlist and parasitics, at one corner
+
+set corner $::env(LOCKUP_CORNER)
+set results $::env(LOCKUP_RESULTS)
+set top_netlist $::env(LOCKUP_TOP_NETLIST)
+set lane_netlist $::env(LOCKUP_LANE_NETLIST)
+set top_parasitics $::env(LOCKUP_TOP_PARASITICS)/$corner.spef
+set lane_parasitics $::env(LOCKUP_LANE_PARASITICS)/$corner.spef
+set top_chains $::env(LOCKUP_TOP_CHAINS)
+set lane_chains $::env(LOCKUP_LANE_CHAINS)
+set constraints $::env(LOCKUP_CONSTRAINTS)
+set modes {scan_shift scan_capture}
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set started [clock seconds]
+set failures {}
+file mkdir $results
+
+proc say {text} {
+    puts "Lockup hold $::corner: $text"
+}
+
+proc fail {text} {
+    lappend ::failures $text
+    say "FAIL $text"
+}
+
+proc finish {} {
+    set seconds [expr {[clock seconds] - $::started}]
+    if {[llength $::failures]} {
+        say "FAIL, [llength $::failures] failures, $seconds s"
+        exit 1
+    }
+    say "PASS, $seconds s"
+    exit 0
+}
+
+proc ps {value} {
+    format %+.1f $value
+}
+
+# Inputs
+if {$corner ni {SS TT FF}} {
+    fail "corner $corner is none of SS, TT and FF"
+    finish
+}
+set role [dict get {SS slow TT typical FF fast} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+    lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+}
+# The SRAMs have a typical view only
+lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x256.lib
+set inputs [concat $libraries [list $top_netlist $lane_netlist $top_parasitics $lane_parasitics $top_chains $lane_chains]]
+foreach mode $modes {
+    lappend inputs $constraints/tlsrx_top_$mode.sdc
+}
+foreach input $inputs {
+    if {![file readable $input]} {
+        fail "missing input $input"
+    }
+}
+if {[llength $failures]} {
+    finish
+}
+
+# Lockup latches that the stitch stage lists. A lane's latches stand once under every lane instance of the top's
+# chains.
+proc listed_lockups {file} {
+    set channel [open $file]
+    set lockups {}
+    set partitions {}
+    foreach line [split [read $channel] \n] {
+        switch -- [lindex $line 0] {
+            lockup {
+                lappend lockups [lindex $line 1]
+            }
+            partition {
+                lappend partitions [lindex $line 1]
+            }
+        }
+    }
+    close $channel
+    list $lockups [lsort -unique $partitions]
+}
+lassign [listed_lockups $top_chains] expected partitions
+lassign [listed_lockups $lane_chains] lane_lockups
+if {$partitions ne $lanes} {
+    fail "the top's chains run through [join $partitions {, }], not through every lane"
+}
+foreach lane $partitions {
+    foreach lockup $lane_lockups {
+        lappend expected $lane/$lockup
+    }
+}
+say "[llength $expected] lockup latches listed in the chains"
+
+# Libraries and netlists
+suppress_message STA 1212
+foreach library $libraries {
+    read_liberty $library
+}
+read_verilog $top_netlist
+read_verilog $lane_netlist
+if {![link_design -hier tlsrx_top]} {
+    fail "tlsrx_top does not link"
+    finish
+}
+
+# Every latch of the design is a listed lockup, and every listed lockup is a latch
+set latches [lsort [lmap cell [all_registers -level_sensitive -cells] {get_full_name $cell}]]
+foreach name $expected {
+    if {$name ni $latches} {
+        fail "lockup $name of the chains is no latch of the netlist"
+    }
+}
+foreach name $latches {
+    if {$name ni $expected} {
+        fail "latch $name is in no chain"
+    }
+}
+if {[llength $failures]} {
+    finish
+}
+
+proc read_parasitics {} {
+    read_spef $::top_parasitics
+    foreach lane $::lanes {
+        read_spef -path $lane $::lane_parasitics
+    }
+}
+
+# One mode's constraints, read as the sign-off command reads them on a finished layout
+proc constrain {mode} {
+    set ::clock_tree_built 1
+    foreach {name value} [list SIGNOFF_CORNER $::corner SIGNOFF_ROLE $::role SIGNOFF_MODE $mode] {
+        set ::$name $value
+        set ::env($name) $value
+    }
+    if {[catch {uplevel #0 [list source $::constraints/tlsrx_top_$mode.sdc]} message]} {
+        error "constraints of mode $mode: $message"
+    }
+    foreach clock [all_clocks] {
+        if {![$clock is_virtual]} {
+            set_propagated_clock $clock
+        }
+    }
+    set_operating_conditions -analysis_type on_chip_variation
+    # The timer keeps the wire models that it made while the constraints asked for arrivals, so the parasitics are
+    # read again
+    read_parasitics
+}
+
+# The worst hold path of a latch's input or output, as {slack start end launch capture}, or the reason it has none
+proc worst_hold {option pin} {
+    set ends [find_timing_paths $option $pin -path_delay min -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return "no constrained hold path"
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e9} {
+        return "no hold requirement"
+    }
+    set launch [get_property $end startpoint_clock]
+    set capture [get_property $end endpoint_clock]
+    list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+        [expr {$launch eq "NULL" ? "none" : [get_name $launch]}] [expr {$capture eq "NULL" ? "none" : [get_name $capture]}]
+}
+
+proc lane_of {name} {
+    foreach lane $::lanes {
+        if {[string match $lane/* $name]} {
+            return $lane
+        }
+    }
+    return top
+}
+
+# One line a latch, worst first, and the full report of every latch's output path
+proc time_mode {mode} {
+    constrain $mode
+    set rows {}
+    foreach latch $::latches {
+        set into [worst_hold -to [get_pins $latch/D]]
+        set out [worst_hold -through [get_pins $latch/Q]]
+        if {[llength $into] != 5} {
+            fail "$mode: $latch D has $into"
+            continue
+        }
+        if {[llength $out] != 5} {
+            fail "$mode: $latch Q has $out"
+            continue
+        }
+        lassign $out out_slack out_start out_end launch capture
+        if {![string match */SI $out_end]} {
+            fail "$mode: $latch leads to $out_end, which is no scan input"
+        }
+        set kinds {}
+        if {$launch ne $capture} {
+            lappend kinds "$launch to $capture"
+        }
+        if {[lane_of $latch] ne [lane_of $out_end]} {
+            lappend kinds "[lane_of $latch] to [lane_of $out_end]"
+        }
+        set slack [expr {min([lindex $into 0], $out_slack)}]
+        lappend rows [list $slack $latch [join $kinds {, }] $into $out]
+    }
+    set ring_core 0
+    foreach row [lsort -real -index 0 $rows] {
+        lassign $row slack latch kind into out
+        if {[string match *ring_clk* $kind]} {
+            incr ring_core
+        }
+        say "$mode: [ps $slack] ps $latch ($kind), in [ps [lindex $into 0]] ps from [lindex $into 1],\
+            out [ps [lindex $out 0]] ps to [lindex $out 2]"
+        if {$slack < 0} {
+            fail "$mode: $latch hold slack [ps $slack] ps"
+        }
+    }
+    say "$mode: [llength $rows] of [llength $::latches] lockup latches timed, $ring_core between clk and ring_clk"
+
+    set file $::results/${mode}_$::corner.rpt
+    set channel [open $file w]
+    puts $channel "Lockup hold $::corner: mode $mode, top $::top_netlist, lane $::lane_netlist"
+    close $channel
+    foreach row [lsort -real -index 0 $rows] {
+        set latch [lindex $row 1]
+        report_checks -to [get_pins $latch/D] -path_delay min -format full_clock_expanded -fields {slew capacitance} \
+            -digits 1 >> $file
+        report_checks -through [get_pins $latch/Q] -path_delay min -format full_clock_expanded \
+            -fields {slew capacitance} -digits 1 >> $file
+    }
+}
+
+# Each mode on a fresh link, since a link clears the constraints of the mode before
+foreach mode $modes {
+    if {$mode ne [lindex $modes 0]} {
+        link_design -hier tlsrx_top
+    }
+    read_parasitics
+    if {[catch {time_mode $mode} message]} {
+        fail $message
+    }
+}
+finish
