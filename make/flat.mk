@@ -63,10 +63,12 @@ clock-latency:
 	exit $$failed
 
 # Hold of the shift paths through the scan chains' lockup latches, in scan_shift and scan_capture, on the same layouts
-# and parasitics as flat timing, with the chain lists that the stitch stage writes:
+# and parasitics as flat timing:
 #   make lockup-hold
-LOCKUP_TOP_CHAINS ?= $(BUILD)/tlsrx_top/scan_chains.txt
-LOCKUP_LANE_CHAINS ?= $(BUILD)/tlsrx_lane/scan_chains.txt
+# The chain order traced from the top's final database lists every latch. A stitch stage's list (scan_chains.txt)
+# serves too, with the lane's own list in LOCKUP_LANE_CHAINS.
+LOCKUP_TOP_CHAINS ?= $(BUILD)/views/tlsrx_top/tlsrx_top_chain_order.txt
+LOCKUP_LANE_CHAINS ?=
 # The folder of the mode constraints tlsrx_top_MODE.sdc
 LOCKUP_CONSTRAINTS ?= constraints
 LOCKUP_FOLDER ?= $(BUILD)/lockup_hold

@@ -55,7 +55,10 @@ foreach vt {RVT LVT SLVT} {
 }
 # The SRAMs have a typical view only
 lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x256.lib
-set inputs [concat $libraries [list $top_netlist $lane_netlist $top_parasitics $lane_parasitics $top_chains $lane_chains]]
+set inputs [concat $libraries [list $top_netlist $lane_netlist $top_parasitics $lane_parasitics $top_chains]]
+if {$lane_chains ne ""} {
+    lappend inputs $lane_chains
+}
 foreach mode $modes {
     lappend inputs $constraints/tlsrx_top_$mode.sdc
 }
@@ -68,33 +71,42 @@ if {[llength $failures]} {
     finish
 }
 
-# Lockup latches that the stitch stage lists. A lane's latches stand once under every lane instance of the top's
-# chains.
+# Lockup latches of the chains. The order traced from the final database names the lanes' latches under each lane
+# instance. The stitch stage's list names a lane's chains by their partition instead, and the lane's own list gives
+# their latches.
 proc listed_lockups {file} {
     set channel [open $file]
     set lockups {}
     set partitions {}
     foreach line [split [read $channel] \n] {
-        switch -- [lindex $line 0] {
-            lockup {
-                lappend lockups [lindex $line 1]
-            }
-            partition {
-                lappend partitions [lindex $line 1]
-            }
+        if {![regexp {^(lockup|partition)\s+(\S+)} $line -> kind name]} {
+            continue
+        }
+        if {$kind eq "lockup"} {
+            lappend lockups $name
+        } else {
+            lappend partitions $name
         }
     }
     close $channel
     list $lockups [lsort -unique $partitions]
 }
 lassign [listed_lockups $top_chains] expected partitions
-lassign [listed_lockups $lane_chains] lane_lockups
-if {$partitions ne $lanes} {
-    fail "the top's chains run through [join $partitions {, }], not through every lane"
+if {[llength $partitions]} {
+    if {$lane_chains eq ""} {
+        fail "$top_chains names the lanes' chains by partition, and no lane chain list is given"
+        finish
+    }
+    lassign [listed_lockups $lane_chains] lane_lockups
+    foreach lane $partitions {
+        foreach lockup $lane_lockups {
+            lappend expected $lane/$lockup
+        }
+    }
 }
-foreach lane $partitions {
-    foreach lockup $lane_lockups {
-        lappend expected $lane/$lockup
+foreach lane $lanes {
+    if {![llength [lsearch -all -glob $expected $lane/*]]} {
+        fail "the chains list no lockup latch in $lane"
     }
 }
 say "[llength $expected] lockup latches listed in the chains"
