@@ -307,7 +307,7 @@ include make/flat.mk make/gate.mk make/phys.mk
 
 # Whole sign-off of both levels from the sources: the lane and the top to GDS with the lane's views, the sign-off
 # command at each level (the lane first, since the top takes the lane's power from its run), then the project's own
-# checks on the final layouts and the hand-off views from them. Each sign-off run writes its figures to
+# checks on the final layouts, after the hand-off views that some of them read. Each sign-off run writes its figures to
 # runs/signoff.csv. A failed build stops it. After that every check runs, and the target fails if any did. SIGNOFF OPEN, with every miss on the pending list, exits 0.
 .PHONY: signoff
 signoff:
@@ -315,13 +315,14 @@ signoff:
 	@failed=0; \
 	signoff run signoff/tlsrx_lane.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	signoff run signoff/tlsrx_top.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(MAKE) views || { echo "make signoff: the hand-off views failed"; failed=1; }; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "make signoff: $$check failed"; failed=1; }; done; \
 	$(MAKE) scan-shift SCAN_STAGE=final || { echo "make signoff: scan-shift on the final netlists failed"; failed=1; }; \
-	$(MAKE) views || { echo "make signoff: the hand-off views failed"; failed=1; }; \
 	exit $$failed
 # Jobs of each whole sign-off run; a run repeats exactly at a fixed count
 SIGNOFF_JOBS ?= 4
-SIGNOFF_SCRIPTS := flat-timing gate-mbist gate-tap gate-xcheck check-layout ir-sum
+# lockup-hold reads the top's chain order from the views
+SIGNOFF_SCRIPTS := flat-timing lockup-hold gate-mbist gate-tap gate-xcheck check-layout ir-sum
 
 # Murphi models of the context cache, run outside CI. The variants each take one protection away and must fail
 # with the counterexample that the specification section Context cache names.
