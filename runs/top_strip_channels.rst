@@ -140,10 +140,66 @@ cells' limit (commit 0a832fa).
 Hold buffers on SRAM inputs
 ---------------------------
 
-Before the change four hold buffers stood on context SRAM input nets. The SRAMs' clocks hung 50 ps before the
-registers' mean arrival at SS, but that advance shrank to 17 to 33 ps at FF, where the wire to the SRAM's clock
-buffer weighs more against the tree's gates, and a path from a register whose clock came early met the SRAM's 50 ps
-hold time only with a buffer. With the fast-corner aim above, the routed runs have no hold buffer on an SRAM input.
+The routed top at 080babc had four hold buffers (BUFx2) on context SRAM inputs, all on the west pair's address pins,
+between the address repair buffer and the pin, from the repair after the clock tree. Timed on that layout with its
+sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Pin
+     - Worst hold path starts at
+     - Slack SS / FF with the buffer
+   * - hold9057
+     - u_ctx0 addr_in[4]
+     - u_ctx_cache.seq_set[4]
+     - +164.6 / +56.9 ps
+   * - hold8750
+     - u_ctx1 addr_in[4]
+     - u_ctx_cache.seq_set[4]
+     - +162.5 / +55.0 ps
+   * - hold9048
+     - u_ctx1 addr_in[5]
+     - u_ctx_cache.seq_set[5]
+     - +166.5 / +58.8 ps
+   * - hold9009
+     - u_ctx1 addr_in[7]
+     - u_ctx_cache.seq_set[7]
+     - +194.7 / +67.3 ps
+
+Each path starts at a core register on ``clk``, the sequence write-back set, which has the highest priority in the
+address multiplexer: an inverter, an AO332 and the AO221 that the two west wrappers share, then a repair buffer,
+about 50 ps after clock-to-output at FF. No path starts at a ring or TAP register or a port, and the launching
+flops clock at the registers' mean arrival. The shortfall is on the capture side (arrivals midway between early and
+late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS
+     - FF
+   * - Top registers, mean
+     - 398.2 ps
+     - 237.7 ps
+   * - seq_set flops
+     - 398.3 to 399.6 ps
+     - 240.6 to 242.1 ps
+   * - u_ctx0 / u_ctx1
+     - 366.0 / 367.0 ps (32 / 31 early)
+     - 220.1 / 221.1 ps (18 / 17 early)
+   * - u_ctx2 / u_ctx3
+     - 330.0 / 334.2 ps (68 / 64 early)
+     - 201.7 / 204.5 ps (36 / 33 early)
+
+The west pair's clocks came only 17 ps ahead at FF, where 50 ps was meant. The tree stage chose each SRAM's tree net
+by its SS arrival alone, on placement estimates, and at FF the wire from that net to the SRAM's clock buffer weighs
+more against the tree's gates. Against a 50 ps hold time and 8 ps of uncertainty the shortest address bits were
+left with tens of picoseconds, under the repair's 10 ps margin. The tree stage now also aims the SRAM clocks at 45
+ps before the registers' mean at FF, weighed against the SS aim (flow/cts.tcl), and the routed runs above have no
+hold buffer on an SRAM input. No constraint change removes the cause, since the SRAMs' hold time is real. The aim
+still rests on placement estimates, and the advance is not read back on the extracted layout.
 
 Left alone
 ----------
