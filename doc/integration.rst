@@ -419,8 +419,36 @@ no LVS deck.
 View files
 ----------
 
-This section is kept for the list of view files (GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each
-mode) that ``make views`` writes. It is filled in together with that target.
+``make views`` writes the hand-off views of each level from its final database into ``build/views/LEVEL/``, where
+LEVEL is ``tlsrx_lane`` or ``tlsrx_top``. ``make signoff`` builds them after its sign-off runs. None is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content and what it leaves out
+   * - ``LEVEL.gds``
+     - The level's layout. The top's has the cells' and the lane's GDS merged in. The SRAM cells are empty, since
+       the kit gives no SRAM layout.
+   * - ``LEVEL.lef``
+     - Abstract with pins, obstructions and the supply pins on their layers (the lane's on M6, the top's on M9). The
+       lane's is the one that the top was placed with, and the target fails if they differ.
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing at the boundary at each corner, each written in a session of its own from the constraints without
+       driving cells, with the router's extraction. Paths through the SRAMs rest on their typical-only views and
+       are estimates.
+   * - ``LEVEL.v``, ``LEVEL_physical.v``
+     - The scan-inserted routed netlist, without and with the physical-only cells (taps, fill).
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the final layout, extracted as the sign-off command extracts them. The kit has one set of
+       extraction rules, so the two files hold the same extraction.
+   * - ``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``, ``LEVEL_scan_capture.sdc``, ``LEVEL_mbist.sdc``
+     - The constraints of each mode as the sign-off command reads them, one file each. They source the sign-off
+       command's SDC helper, which the chip team needs beside them.
+   * - ``LEVEL_chain_order.txt``
+     - Each scan chain's input and output ports, then every scan flop and lockup latch in shift order with its
+       clock domain, traced from the final database (Scan chains, section Chain order file).
 
 Open items
 ----------
@@ -449,5 +477,3 @@ Open items
      - Typical timing only, so the SRAM paths and their power are estimates.
    * - Lane clock tree mean
      - The lanes' Liberty views give the range of their internal latency, not its mean.
-   * - View files
-     - The list above waits for ``make views``.
