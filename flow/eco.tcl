@@ -72,6 +72,8 @@ puts "ECO: [expr {[llength $misses] / 2}] slew and capacitance misses on extract
     [hold_short]"
 if {![llength $misses] && ![hold_short]} {
     file copy -force $results/8_route.odb $results/9_eco.odb
+    # The copy keeps the routed database's time, which make would take for a stale stage
+    file mtime $results/9_eco.odb [clock seconds]
 }
 
 set block [ord::get_db_block]
