@@ -371,24 +371,24 @@ Runs at each corner and mode
    * - Setup and hold of the top, with the lanes' views
      - SS, TT, FF
      - all four
-     - met, worst setup +86.7 ps, hold +14.2 ps
-     - whole sign-off run of the top (slack)
+     - met, worst setup +139.9 ps, hold +15.5 ps
+     - whole sign-off run of the top (slack), run record Clean sign-off run
    * - Setup and hold of the lane
      - SS, TT, FF
      - all four
-     - met, worst setup +42.3 ps, hold +15.7 ps
-     - whole sign-off run of the lane (slack)
+     - met, worst setup +78.9 ps, hold +11.0 ps
+     - whole sign-off run of the lane (slack), run record Clean sign-off run
    * - Flat timing of the block, each lane's netlist and parasitics under its instance
      - SS, FF
      - all four
-     - met. At SS setup +42.3 ps (``func``, ``mbist``) and +4,551.6 ps (scan modes), hold +39.8 ps. At FF setup
-       +296.5 ps (``func``, ``mbist``), hold +14.2 ps
-     - ``make flat-timing`` (run record Project checks on the final layouts)
+     - met. At SS setup +74.0 ps (``func``, ``mbist``) and +4,549.5 ps (scan modes), hold +40.2 ps. At FF setup
+       +284.5 ps (``func``, ``mbist``), hold +11.0 ps
+     - ``make flat-timing`` (run record Clean sign-off run)
    * - Slew, capacitance and fanout
      - SS, TT, FF
      - all four
-     - lane met. Top 5 pins over the 320 ps slew limit at SS and FF and 4 at TT, worst 489 ps (open)
-     - whole sign-off runs (electrical)
+     - met at both levels, worst slew 224 ps in the lane and 230 ps at the top
+     - whole sign-off runs (electrical), run record Clean sign-off run
    * - Clock insertion delay
      - SS, FF
      - all four
@@ -397,8 +397,8 @@ Runs at each corner and mode
    * - Static IR drop and power
      - 0.7 V
      - the workload
-     - 1.97% and 1.84% for both levels added, 221.7 mW
-     - whole sign-off runs (ir, power), ``make ir-sum``
+     - 1.951% and 1.841% for both levels added, 222.3 mW
+     - whole sign-off runs (ir, power), ``make ir-sum``, run record Clean sign-off run
    * - MBIST, TAP and four-state reset simulations of the routed netlists
      - none, without delays
      - ``mbist``, ``func``
@@ -459,13 +459,11 @@ Open items
 
    * - Item
      - State
-   * - Top slew
-     - Five pins over the 320 ps slew limit after the top's ECO, worst 489 ps at SS. Each net crosses an inner
-       context SRAM, over which no buffer can stand. Listed as pending in the top's sign-off.
-   * - Lane period goal
-     - The recorded top sign-off run held the workload's 16,791 cycles against 16,700, the figure for two hash
-       engines. The limits now give the one-engine figure of 17,200, which 16,791 meets, but the top's sign-off has
-       not been run again since.
+   * - Figures of the earlier layout
+     - The clock insertion delays, the pin positions and the gate-level cycle counts in these notes were measured
+       on the routed layout of commit 080babc, before the strip was replanned (run record Strip channels). The
+       replanning moved no pin group and changed no clock port, but the figures are to be measured again on the
+       layout of the clean sign-off run.
    * - IDCODE manufacturer field
      - Zero until the chip assigns one. The code is fixed in the RTL.
    * - Ring node number

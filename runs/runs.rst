@@ -159,3 +159,23 @@ routing. The records beside this table give the paths and the reasons.
      - 0 (router)
      - 4,389 plus SRAMs and lanes
      - Strip channels: no slew miss in any mode, 424,334 um of wire against 565,213
+   * - clean make signoff
+     - lane
+     - GDS
+     - +78.9 (sign-off)
+     - 0
+     - +11.0 at FF
+     - 0
+     - 0 (sign-off, 38 windows)
+     - 5,916 plus 2,809 of SRAM
+     - Clean sign-off run, SIGNOFF PASS
+   * - clean make signoff
+     - top
+     - GDS
+     - +139.9 (sign-off)
+     - 0
+     - +15.5 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,297 plus SRAMs and lanes
+     - Clean sign-off run, SIGNOFF PASS

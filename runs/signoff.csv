@@ -4,33 +4,33 @@ tlsrx_lane,bench_mbist_cycles,2592
 tlsrx_lane,bench_rx_wait_cycles,33835
 tlsrx_lane,bench_verdict_sha1_cycles,587
 tlsrx_lane,bench_verdict_sha256_cycles,475
-tlsrx_lane,cell_area_um2,5905.76
+tlsrx_lane,cell_area_um2,5915.94
 tlsrx_lane,core_area_um2,16123.9
 tlsrx_lane,die_area_um2,16710.4
 tlsrx_lane,excepted_endpoints,8
 tlsrx_lane,exceptions,4
-tlsrx_lane,hold_slack_ns,0.015688
+tlsrx_lane,hold_slack_ns,0.011049
 tlsrx_lane,period_ns,1.176
-tlsrx_lane,power_mw,41.592
-tlsrx_lane,setup_slack_ns,0.042296
+tlsrx_lane,power_mw,41.6546
+tlsrx_lane,setup_slack_ns,0.07891
 tlsrx_lane,synth_cells,37788
 tlsrx_lane,timed_endpoints,56558
-tlsrx_lane,wire_length_um,292601
+tlsrx_lane,wire_length_um,294192
 tlsrx_top,bench_lane_record_cycles,16791
 tlsrx_top,bench_mbist_cycles,2592
 tlsrx_top,bench_rx_wait_cycles,33835
 tlsrx_top,bench_verdict_sha1_cycles,587
 tlsrx_top,bench_verdict_sha256_cycles,475
-tlsrx_top,cell_area_um2,4469.78
+tlsrx_top,cell_area_um2,4296.58
 tlsrx_top,core_area_um2,49142.9
 tlsrx_top,die_area_um2,131489
-tlsrx_top,excepted_endpoints,1816
-tlsrx_top,exceptions,19
-tlsrx_top,hold_slack_ns,0.01415
+tlsrx_top,excepted_endpoints,1152
+tlsrx_top,exceptions,24
+tlsrx_top,hold_slack_ns,0.015475
 tlsrx_top,max_delays_ns,16.176
 tlsrx_top,period_ns,1.176
-tlsrx_top,power_mw,221.66
-tlsrx_top,setup_slack_ns,0.086691
-tlsrx_top,synth_cells,20592
-tlsrx_top,timed_endpoints,53182
-tlsrx_top,wire_length_um,564656
+tlsrx_top,power_mw,222.262
+tlsrx_top,setup_slack_ns,0.139851
+tlsrx_top,synth_cells,22034
+tlsrx_top,timed_endpoints,55218
+tlsrx_top,wire_length_um,418086
