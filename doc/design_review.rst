@@ -86,9 +86,9 @@ second reading of the plan and the requirements added the cases R2-1 to R2-5. Ea
      - 1,064 context SRAM inputs needing 50 ps of hold took 11 to 23% of the top's cell area in buffers.
      - medium
      - SRAM clock pins off the macro tree and hung early on the register tree, hold buffers budgeted per level.
-     - Hold repair on the routed top at FF and SS with the hold-buffer count: 1,884 hold buffers, 3.63% of the top's
-       cell area, 4 of them (0.29 um2) on context SRAM input nets, none in the lanes (Project checks on the final
-       layouts).
+     - Hold repair on the routed top at FF and SS with the hold-buffer count: 1,483 hold buffers, 2.94% of the top's
+       cell area, none on an SRAM input at either level, since the tree stage also aims the SRAM clocks at the fast
+       corner (run records Strip channels and Clean sign-off run).
    * - DR-12
      - Each 16 KB record sent as one segment held the stream on one lane for about 12,500 cycles, so the block gave
        8.6 Gb/s.
@@ -254,8 +254,8 @@ the RTL, since the bench cannot set it. The strip review's findings give their c
    * - DR-11
      - ``make check-layout``, which counts the hold buffers on SRAM input nets apart from the rest, and hold in the
        sign-off command's slack check at SS and FF
-     - Top 1,884 hold buffers, 3.63% of cell area, 4 on SRAM input nets. Lane 953, 1.32%, none on SRAM inputs (run
-       record Project checks on the final layouts)
+     - Top 1,483 hold buffers, 2.94% of cell area, lane 814, 1.18%, none on an SRAM input at either level (run
+       record Clean sign-off run)
    * - DR-12
      - Testbench ``workload`` (1 KB segments, ``lane_record_cycles`` and ``rx_wait_cycles``) and ``protocol`` (a
        segment of 65 blocks)

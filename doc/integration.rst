@@ -460,10 +460,9 @@ Open items
    * - Item
      - State
    * - Figures of the earlier layout
-     - The clock insertion delays, the pin positions and the gate-level cycle counts in these notes were measured
-       on the routed layout of commit 080babc, before the strip was replanned (run record Strip channels). The
-       replanning moved no pin group and changed no clock port, but the figures are to be measured again on the
-       layout of the clean sign-off run.
+     - The clock insertion delays and the pin positions in these notes were measured on the routed layout of
+       commit 080babc, before the strip was replanned (run record Strip channels). The replanning moved no pin group
+       and changed no clock port, but the figures are to be measured again on the layout of the clean sign-off run.
    * - IDCODE manufacturer field
      - Zero until the chip assigns one. The code is fixed in the RTL.
    * - Ring node number
