@@ -313,16 +313,25 @@ include make/flat.mk make/gate.mk make/phys.mk
 signoff:
 	$(MAKE) finish-lane abstract-lane finish-top
 	@failed=0; \
-	signoff run signoff/tlsrx_lane.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
-	signoff run signoff/tlsrx_top.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	signoff run signoff/tlsrx_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/tlsrx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) views || { echo "make signoff: the hand-off views failed"; failed=1; }; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "make signoff: $$check failed"; failed=1; }; done; \
 	$(MAKE) scan-shift SCAN_STAGE=final || { echo "make signoff: scan-shift on the final netlists failed"; failed=1; }; \
 	exit $$failed
 # Jobs of each whole sign-off run; a run repeats exactly at a fixed count
 SIGNOFF_JOBS ?= 4
+# Options of each whole sign-off run. A release run applies the release bars and leaves runs/signoff.csv as committed,
+# so that its record check compares its figures with the committed ones:
+#   make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?= --record
 # lockup-hold reads the top's chain order from the views
 SIGNOFF_SCRIPTS := flat-timing lockup-hold gate-mbist gate-tap gate-xcheck check-layout ir-sum
+
+# Pins of the routed top by port group, edge and layer, for the integration notes
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py $(TOP)/final.def
 
 # Murphi models of the context cache, run outside CI. The variants each take one protection away and must fail
 # with the counterexample that the specification section Context cache names.

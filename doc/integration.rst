@@ -8,7 +8,8 @@ and its scan ports. These notes give what the chip needs for that. The ports and
 interface specification, and the clocking, budgets and floorplan are derived in the specification and plan. Every
 figure below names the run that it comes from.
 
-The block is not signed off yet. The section Open items lists what stands between it and sign-off.
+Both levels are signed off: the clean run of ``make signoff`` at commit a296040 ended in SIGNOFF PASS at the lane
+and at the top (run record Clean sign-off run). The section Open items lists what the chip team still has to settle.
 
 Outline and layers
 ------------------
@@ -26,8 +27,10 @@ Pins
 ----
 
 Every signal pin lies on the die edge. The pins of the west and east edges are on M4, those of the north and south
-edges on M5. The positions below were read from the final DEF of the routed top (the layout of the whole sign-off
-run). The exact pin shapes are in the block's LEF view.
+edges on M5. The positions below were read by ``make pin-table`` from the final DEF of the routed top of the clean
+sign-off run at commit a296040 (run record Release 1.0). The exact pin shapes are in the block's LEF view. The flow
+places the pins in each run within the spans that the floorplan gives each group, so a new layout can move a pin
+along its edge; the LEF view of the delivered layout is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -42,12 +45,12 @@ run). The exact pin shapes are in the block's LEF view.
      - M4
      - ``rx_valid``, ``rx_ready``, ``rx_first``, ``rx_last``, ``rx_data[127:0]``
      - 132
-     - y 221.10 to 240.30
+     - y 194.70 to 207.28
    * - East
      - M4
      - ``tx_valid``, ``tx_ready``, ``tx_first``, ``tx_last``, ``tx_data[127:0]``
      - 132
-     - y 184.24 to 209.39
+     - y 184.24 to 205.16
    * - North
      - M5
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
@@ -60,14 +63,19 @@ run). The exact pin shapes are in the block's LEF view.
      - x 103.98 to 104.36
    * - North
      - M5
-     - ``test_mode``, ``clk``, ``rst_n``
+     - ``test_mode``, ``rst_n``, ``clk``
      - 3
-     - x 216.97, 221.58 and 226.67
+     - x 219.66, 221.20 and 226.96
    * - North
      - M5
-     - ``cm_req_*`` (101 pins) and ``cm_rsp_*`` (131 pins)
-     - 232
-     - x 226.19 to 267.76
+     - ``cm_rsp_*``
+     - 131
+     - x 210.06 to 261.61
+   * - North
+     - M5
+     - ``cm_req_*``
+     - 101
+     - x 228.11 to 267.76
    * - South
      - M5
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[47:0]``, ``ring_out_valid``,
@@ -112,35 +120,49 @@ The sign-off IR check feeds each bump as a 16 um square pad over the M9 straps o
   on VDD with 6 um pads against 0.78% with 16 um pads, Power, section Where the top's drop lies),
 - VDD at 0.7 V nominal, with the drop of its package and bumps on top of the block's own.
 
-At the sustained four-lane AES-256/SHA-256 workload the block draws 221.7 mW, each lane 41.6 mW of it (whole
-sign-off runs of the top and the lane, power check). That is 317 mA on each rail at 0.7 V, and 396 mA at the 1.25
-times the workload power that the IR limit is set at. The figure is an estimate. Its activity comes from a
+At the sustained four-lane AES-256/SHA-256 workload the block draws 222.3 mW, each lane 41.7 mW of it (whole
+sign-off runs of the top and the lane in the clean sign-off run, power check). That is 318 mA on each rail at 0.7 V,
+and 397 mA at the 1.25 times the workload power that the IR limit is set at. The figure is an estimate. Its activity comes from a
 simulation without cell delays, and the SRAMs count with the 4 mW and 9 mW that the specification gives them.
 
-.. list-table:: Static IR drop at the workload power, bumps as ideal sources
+.. list-table:: Static IR drop in percent of 0.7 V, bumps as ideal sources
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 22 13 13 13 13 26
 
    * - Level
-     - VDD
-     - VSS
+     - VDD, workload
+     - VSS, workload
+     - VDD, 1.25 times
+     - VSS, 1.25 times
      - Run
    * - Top
-     - 1.75%
-     - 1.64%
-     - whole sign-off run of the top (ir)
+     - 1.746
+     - 1.633
+     - 2.183
+     - 2.041
+     - whole sign-off run of the top (ir), clean sign-off run
    * - Lane
-     - 0.23%
-     - 0.20%
-     - whole sign-off run of the lane (ir)
+     - 0.205
+     - 0.208
+     - 0.256
+     - 0.260
+     - whole sign-off run of the lane (ir), clean sign-off run
    * - Both levels added
-     - 1.97%
-     - 1.84%
-     - ``make ir-sum``, recorded with the top's run
-   * - Limit
-     - 2.4%
-     - 2.4%
-     - 3% at 1.25 times the workload power
+     - 1.951
+     - 1.841
+     - 2.439
+     - 2.301
+     - ``make ir-sum``, clean sign-off run
+   * - Limit, both levels
+     - 2.4
+     - 2.4
+     - 3.0
+     - 3.0
+     - plan
+
+The sign-off command measures each level at the workload power. The drop of a resistive grid is linear in its
+current, so the columns at 1.25 times are those figures scaled by 1.25, as ``make ir-sum`` scales the sum; no run
+was made at 1.25 times the power.
 
 Clocks
 ------
@@ -171,7 +193,8 @@ uncertainty for setup and 8 ps for hold on every clock, which the chip's jitter 
 stay within. Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output with 5 fF of load.
 
 The table gives the insertion delay from each clock port to the block's sinks, measured by ``make clock-latency`` on
-the routed top with its extracted parasitics, the same layout and parasitics as the whole sign-off run. The lanes'
+the routed top of the clean sign-off run at commit a296040 with the parasitics that its whole sign-off run of the
+top extracted (run record Release 1.0). The lanes'
 own trees are taken from their Liberty views at the slew that each lane's clock pin sees. The figures are the
 tree's own, without the 5% derate of on-chip variation. Min and max are the early and late arrivals, and the mean
 is taken midway between them. The four modes gave the same figures at both corners.
@@ -187,49 +210,48 @@ is taken midway between them. The four modes gave the same figures at both corne
      - FF
    * - ``clk``
      - top registers, lockup latches included
-     - 5,418
-     - 371.7 / 398.0 / 435.9
-     - 220.3 / 237.6 / 249.9
+     - 5,674
+     - 362.4 / 385.7 / 432.8
+     - 213.8 / 228.8 / 257.8
    * - ``clk``
      - context SRAM clock pins
      - 4
-     - 327.1 / 349.2 / 370.1
-     - 199.8 / 211.7 / 223.0
+     - 314.0 / 322.5 / 331.2
+     - 188.0 / 192.5 / 195.7
    * - ``clk``
      - lanes' clock pins
      - 4
-     - 151.9 / 163.0 / 173.0
-     - 86.9 / 95.4 / 102.5
+     - 155.7 / 160.3 / 164.1
+     - 91.2 / 93.6 / 97.7
    * - ``clk``
      - lanes' registers, through each lane's own tree
      - 4 lanes
-     - 321.3 to 428.7
-     - 199.4 to 268.4
+     - 324.5 to 419.1
+     - 203.7 to 263.2
    * - ``clk``
      - every sink
      -
-     - 321.3 to 435.9
-     - 199.4 to 268.4
+     - 314.0 to 432.8
+     - 188.0 to 263.2
    * - ``ring_clk``
      - top registers, lockup latches included
-     - 215
-     - 188.7 / 192.7 / 196.5
-     - 112.7 / 115.4 / 120.2
+     - 212
+     - 184.5 / 188.3 / 193.5
+     - 113.2 / 116.0 / 120.7
    * - ``jtag_tck``
      - top registers
      - 75
-     - 183.6 / 187.1 / 192.8
-     - 105.5 / 112.1 / 114.5
+     - 139.4 / 142.8 / 151.3
+     - 82.0 / 84.9 / 87.5
 
-A lane's own tree adds 168 to 256 ps at SS and 112 to 166 ps at FF behind its clock pin. Its Liberty view gives only
+A lane's own tree adds 168 to 255 ps at SS and 112 to 166 ps at FF behind its clock pin. Its Liberty view gives only
 that range, so the lanes' registers have no mean in the table. The context SRAMs' clock pins hang on the register
-tree about 50 ps ahead of the registers' mean arrival (49 ps at SS), which gives their inputs the hold that they
-need. The slew at the clock ports with
-the assumed driver is 54.3 ps on ``clk``, 114.7 ps on ``ring_clk`` and 42.9 ps on ``jtag_tck`` at SS, and 24.6,
-42.3 and 20.3 ps at FF.
+tree ahead of the registers' mean arrival, 63 ps at SS and 36 ps at FF, which gives their inputs the hold that they
+need. The slew at the clock ports with the assumed driver is 55.4 ps on ``clk``, 108.6 ps on ``ring_clk`` and
+50.1 ps on ``jtag_tck`` at SS, and 24.9, 38.8 and 23.7 ps at FF.
 
 The port budgets count from the mean clock arrival at the registers of each port's domain. The chip therefore
-treats each clock port as a sink whose insertion delay is that mean (398.0 ps on ``clk`` at SS), so that the
+treats each clock port as a sink whose insertion delay is that mean (385.7 ps on ``clk`` at SS), so that the
 chip's registers that face the block's ports are clocked together with the block's own.
 
 Resets
@@ -459,10 +481,6 @@ Open items
 
    * - Item
      - State
-   * - Figures of the earlier layout
-     - The clock insertion delays and the pin positions in these notes were measured on the routed layout of
-       commit 080babc, before the strip was replanned (run record Strip channels). The replanning moved no pin group
-       and changed no clock port, but the figures are to be measured again on the layout of the clean sign-off run.
    * - IDCODE manufacturer field
      - Zero until the chip assigns one. The code is fixed in the RTL.
    * - Ring node number
