@@ -1,0 +1,91 @@
+Release 1.0
+===========
+
+This record holds the runs of the hand-off and release: the clock insertion delays and the pin positions of the
+layout of the clean sign-off run, the DRC runs with further seeds, and the release run.
+
+Clock insertion delays and pins
+-------------------------------
+
+``make clock-latency THREADS=2`` ran on the routed top of the clean sign-off run at commit a296040 (run record Clean
+sign-off run), with the parasitics that its whole sign-off run of the top extracted and the lanes' Liberty views of
+that run, at SS and FF in each of the four modes. Both corners passed, in 13 and 14 s. The four modes gave the same
+figures. The integration notes, section Clocks, give the table. At SS in ``func``::
+
+    clock     sinks                          count       min      mean       max
+    clk       top registers                   5674     362.4     385.7     432.8
+    clk       context SRAM clock pins            4     314.0     322.5     331.2
+    clk       lane clock pins                    4     155.7     160.3     164.1
+    clk       lane registers (Liberty)           4     324.5         -     419.1
+    ring_clk  top registers                    212     184.5     188.3     193.5
+    jtag_tck  top registers                     75     139.4     142.8     151.3
+
+At FF the same rows read 213.8/228.8/257.8, 188.0/192.5/195.7, 91.2/93.6/97.7, 203.7 to 263.2, 113.2/116.0/120.7
+and 82.0/84.9/87.5 ps.
+
+``make pin-table`` on the final DEF of the same top::
+
+    group      edge   layer  pins  span along the edge (um)
+    tx         east   M4      132  y 184.24 to 205.16
+    scan       north  M5       33  x 57.90 to 103.88
+    jtag       north  M5        5  x 103.98 to 104.36
+    cm_rsp     north  M5      131  x 210.06 to 261.61
+    test_mode  north  M5        1  x 219.66 to 219.66
+    rst_n      north  M5        1  x 221.20 to 221.20
+    clk        north  M5        1  x 226.96 to 226.96
+    cm_req     north  M5      101  x 228.11 to 267.76
+    ring       south  M5      100  x 233.96 to 243.85
+    rx         west   M4      132  y 194.70 to 207.28
+
+The integration notes gave pin spans from the layout of commit 080babc until this run. The strip's replanning had
+moved the ``rx`` pins 26 um south on the west edge, the ``tx`` pins' north end 4 um south, and the north edge's
+``test_mode``, ``rst_n``, ``clk`` and ``cm_*`` pins by up to 16 um; the notes had said that no pin group moved,
+which was wrong.
+
+DRC with further seeds
+----------------------
+
+The drc check draws a sample of the die's 10 um windows: 38 of 190 at the lane and 270 of 1,350 at the top. On the
+final GDS of each level of the clean sign-off run it ran again with ``--seed 2`` and ``--seed 3`` (``signoff run
+signoff/NAME.toml --only drc --seed N -j 6``, each into a folder of its own). ``scripts/drc_windows.py`` lists the
+windows that each run drew, read from the clipped GDS of each window, and the markers that each run kept; every
+kept marker lies in a rule that stock blocks break too, which the check counts but does not judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 16 46
+
+   * - Level
+     - Run
+     - Verdict of drc
+     - Windows
+     - Kept markers (stock rules)
+   * - Lane
+     - clean sign-off run (default seed)
+     - pass, 0 violations, 2,003 s
+     - 38 of 190
+     - 26,770: V4.M5.AUX.2 8,984, V5.M6.AUX.2 6,233, V2.M3.AUX.2 4,492, M1.S.2 2,500, LIG.S.4-5 2,497, M4.S.5 1,694,
+       M5.S.5 290, M4.S.3 42, M4.S.4 38
+   * - Lane
+     - ``--seed 2``
+     - pass, 0 violations, 1,368 s
+     - 38 of 190
+     - 26,316: V4.M5.AUX.2 8,942, V5.M6.AUX.2 6,672, V2.M3.AUX.2 4,471, LIG.S.4-5 2,066, M1.S.2 2,065, M4.S.5 1,722,
+       M5.S.5 294, M4.S.3 37, M4.S.4 25, GATE.S.1 22
+   * - Lane
+     - ``--seed 3``
+     - pass, 0 violations, 1,410 s
+     - 38 of 190
+     - 27,408: V4.M5.AUX.2 9,016, V5.M6.AUX.2 7,260, V2.M3.AUX.2 4,431, LIG.S.4-5 2,240, M1.S.2 2,235, M4.S.5 1,769,
+       M5.S.5 401, M4.S.3 30, M4.S.4 26
+
+The three lane runs drew 82 distinct windows of the 190 together. The window lists are in
+``runs/drc_windows_lane.txt``.
+
+The top's runs with ``--seed 2`` and ``--seed 3`` on the clean run's GDS had not ended when the release commit was
+made.
+
+Release run
+-----------
+
+Not yet run at the release commit, which adds this record.
