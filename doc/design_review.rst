@@ -227,8 +227,8 @@ the RTL, since the bench cannot set it. The strip review's findings give their c
    * - DR-5
      - Setup in ``scan_shift`` and ``func`` at SS in the sign-off command's slack check (``make early`` on the
        placed lane and the synthesized top, and the whole sign-off runs), and ``make flat-timing`` in every mode
-     - Met in the whole sign-off runs of both levels and in flat timing, scan setup +4,551.6 ps at SS (run record
-       Project checks on the final layouts)
+     - Met in the whole sign-off runs of both levels and in flat timing, scan setup +4,549.5 ps at SS in flat timing
+       (run record Clean sign-off run)
    * - DR-6
      - ``make xcheck`` on the RTL and ``make gate-xcheck`` on the routed netlists, with the SRAM models at X and one
        record a lane. Testbench ``reset_sweep`` (a core reset after each of the eight refill beats) and
@@ -250,7 +250,8 @@ the RTL, since the bench cannot set it. The strip review's findings give their c
    * - DR-10
      - ``make ir-estimate`` (run records Grid-only IR estimate of the first top floorplan and Dense top mesh), the
        sign-off command's IR check at both levels and ``make ir-sum``
-     - Top 1.75% and 1.64%, lane 0.23% and 0.20%, together 1.97% and 1.84% against 2.4% (whole sign-off runs)
+     - Top 1.746% and 1.633%, lane 0.205% and 0.208%, together 1.951% and 1.841% against 2.4% (whole sign-off runs
+       and ``make ir-sum``, run record Clean sign-off run)
    * - DR-11
      - ``make check-layout``, which counts the hold buffers on SRAM input nets apart from the rest, and hold in the
        sign-off command's slack check at SS and FF
@@ -264,7 +265,7 @@ the RTL, since the bench cannot set it. The strip review's findings give their c
      - ``make check-floorplan`` on the placed top and ``make check-layout`` on the final one (the gap between the
        SRAM pairs over the channel between lanes 1 and 2, the units between the pairs, the cells in the bus band),
        and the overflow of the top's global route (run record First routes of the top)
-     - ``make check-layout`` met them on the final layouts (run record Project checks on the final layouts). No
+     - ``make check-layout`` met them on the final layouts (run record Clean sign-off run). No
        overflow was left after global routing in run D of the first routes
    * - R2-1
      - ``make model``, the Murphi message model ``cache_messages`` and its variants without the resync. Testbench

@@ -96,7 +96,7 @@ Fuse keep-out
 
 The square from (0, 0) to (25, 25) um at the south-west corner is kept free for the chip's fuse bank on every layer
 from M1 to M7. The block has no cell, no row and no wire or via of its own there, and the final layout check found no
-signal wire of the routed nets inside it (run record Project checks on the final layouts). The M8 and M9 straps of
+signal wire of the routed nets inside it (run record Clean sign-off run). The M8 and M9 straps of
 the block's mesh pass over the square, and the block's south-west bump site is centred at (25, 25) um, at its
 north-east corner. Lane 0 starts 15 um east of the keep-out.
 
@@ -354,8 +354,8 @@ runs through chain ``i % 4`` of lane ``i / 4``. Shift runs at 10 ns with ``test_
 ``clk`` and ``ring_clk`` from one tester clock. Capture runs with ``scan_en`` low and ``test_mode`` high. Every
 ``scan_out`` is launched on the rising edge by a flop beside its pin. The kit's scan flop feeds the next from its
 inverting output, so a chain inverts once for each flop in it and a chain of odd length delivers its input inverted.
-The TAP's flops are not scanned. The shift check passed on the routed netlists of both levels (run record Project
-checks on the final layouts). The scan chains document gives the order, the lockup latches and the chain order file.
+The TAP's flops are not scanned. The shift check passed on the routed netlists of both levels against their chain
+order files (run record Clean sign-off run). The scan chains document gives the order, the lockup latches and the chain order file.
 
 MBIST and the TAP
 -----------------
