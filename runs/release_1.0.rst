@@ -79,11 +79,35 @@ kept marker lies in a rule that stock blocks break too, which the check counts b
      - 27,408: V4.M5.AUX.2 9,016, V5.M6.AUX.2 7,260, V2.M3.AUX.2 4,431, LIG.S.4-5 2,240, M1.S.2 2,235, M4.S.5 1,769,
        M5.S.5 401, M4.S.3 30, M4.S.4 26
 
-The three lane runs drew 82 distinct windows of the 190 together. The window lists are in
-``runs/drc_windows_lane.txt``.
+   * - Top
+     - clean sign-off run (default seed)
+     - pass, 0 violations, 3,779 s
+     - 270 of 1,350
+     - 336,020: V7.M8.AUX.2 227,242, V4.M5.AUX.2 39,883, V5.M6.AUX.2 19,637, V2.M3.AUX.2 16,400, V6.M7.AUX.2
+       12,661, LIG.S.4-5 8,065, M1.S.2 8,052, M4.S.5 2,667, M5.S.5 722, GATE.S.1 286, V1.S.4 136, V0.S.1 74,
+       LIG.SDT.S.8 67, M4.S.3 56, M4.S.4 40, LIG.LISD.S.7 32
+   * - Top
+     - ``--seed 2``
+     - pass, 0 violations, 3,009 s
+     - 270 of 1,350
+     - 327,546: V7.M8.AUX.2 220,401, V4.M5.AUX.2 39,068, V5.M6.AUX.2 18,861, V2.M3.AUX.2 16,753, V6.M7.AUX.2
+       12,067, LIG.S.4-5 8,301, M1.S.2 8,302, M4.S.5 2,199, M5.S.5 610, GATE.S.1 517, V1.S.4 146, V0.S.1 80,
+       LIG.SDT.S.8 71, M4.S.3 80, M4.S.4 54, LIG.LISD.S.7 36
+   * - Top
+     - ``--seed 3``
+     - pass, 0 violations, 3,074 s
+     - 270 of 1,350
+     - 339,217: V7.M8.AUX.2 226,745, V4.M5.AUX.2 40,428, V5.M6.AUX.2 20,044, V2.M3.AUX.2 17,503, V6.M7.AUX.2
+       12,642, LIG.S.4-5 8,792, M1.S.2 8,774, M4.S.5 2,780, M5.S.5 728, GATE.S.1 407, V1.S.4 117, V0.S.1 62,
+       LIG.SDT.S.8 57, M4.S.3 68, M4.S.4 42, LIG.LISD.S.7 28
 
-The top's runs with ``--seed 2`` and ``--seed 3`` on the clean run's GDS had not ended when the release commit was
-made.
+Every run also found every wire, via and pin of the database in the GDS and no cell that differed from it. The
+three lane runs drew 82 distinct windows of the 190 together, and the three top runs 499 of the 1,350 (37%). The
+draws overlap more than independent samples would: the top's runs shared 139 to 149 windows pair by pair, where
+about 54 would be expected, so further seeds add fewer new windows than their count. The window lists are in
+``runs/drc_windows_lane.txt`` and ``runs/drc_windows_top.txt``. A window is known there by the centre of its cut
+box. Boxes at the edge of an SRAM reach up to 40 um across, for a cause not looked into, so a box marks the
+window's place and not its exact size. Two thirds of the top's windows were not checked by any run.
 
 Release run
 -----------
