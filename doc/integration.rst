@@ -9,7 +9,8 @@ interface specification, and the clocking, budgets and floorplan are derived in 
 figure below names the run that it comes from.
 
 Both levels are signed off: the clean run of ``make signoff`` at commit a296040 ended in SIGNOFF PASS at the lane
-and at the top (run record Clean sign-off run). The section Open items lists what the chip team still has to settle.
+and at the top (run record Clean sign-off run), and the release run at release 1.0, commit 35fbae0, repeated it
+under the sign-off command's release bars with the same figures and the same layout (run record Release 1.0). The section Open items lists what the chip team still has to settle.
 
 Outline and layers
 ------------------
@@ -435,8 +436,9 @@ Runs at each corner and mode
 Flat timing was not run at TT. The gate-level simulations check function and connections only, since they run
 without cell delays. Every figure that rests on the SRAMs' views is an estimate, because the kit gives them typical
 timing only and their paths carry a 10% derate at every corner. The DRC of the top's sign-off ran on 270 of the
-die's 1,350 windows, and its LVS traced the metal to the cells' pins without extracting devices, since the kit has
-no LVS deck.
+die's 1,350 windows; with two more seeds, 499 distinct windows were checked and clean (run record Release 1.0), and
+the other 851 were not checked; at the lane 38 of 190 windows a run, 82 with the two seeds. The LVS traced the metal
+to the cells' pins without extracting devices, since the kit has no LVS deck.
 
 View files
 ----------

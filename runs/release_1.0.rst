@@ -112,4 +112,67 @@ window's place and not its exact size. Two thirds of the top's windows were not 
 Release run
 -----------
 
-Not yet run at the release commit, which adds this record.
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` ran on a fresh clone of the release commit
+35fbae0, with ``build/`` a link to an empty folder, an empty HOME and only PATH, PDK_ROOT and FLOW_HOME in the
+environment. It started at 12:26 UTC on 2026-12-26 and exited 0 after 119 minutes 59 seconds (604 minutes of CPU),
+while the top's DRC runs with further seeds and a trial of CI shared the machine for its first hour. It rebuilt both
+levels from the RTL to GDS, ran the whole ``signoff run`` with ``--release`` on the lane and then on the top, built
+the hand-off views and ran every project check on the final layouts. Without ``--record``, each sign-off run's
+record check compared its figures with ``runs/signoff.csv`` as committed from the clean run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Level
+     - Verdict
+     - Figures
+   * - Lane
+     - SIGNOFF PASS with the release bars, 29 checks passed, 5 not applicable
+     - record 19 of 19 items passed; setup +78.9 ps (SS), hold +11.0 ps (FF), power 41.65 mW, wire 294,192 um,
+       37,788 cells at synthesis, 56,558 timed endpoints
+   * - Top
+     - SIGNOFF PASS with the release bars, 30 checks passed, 4 not applicable
+     - record 20 of 20 items passed; setup +139.9 ps (SS), hold +15.5 ps (FF), power 222.26 mW, IR drop 1.746% on
+       VDD, wire 418,086 um, 22,034 cells at synthesis, 55,218 timed endpoints, DRC 0 violations on 270 windows, the
+       goals met
+
+Every figure of ``runs/signoff.csv`` came out equal to the clean run's at the file's precision, at both levels. The
+final DEF of the top is the same file as the clean run's, and ``scripts/gds_same.py`` found the final GDS of each
+level the same layout as the clean run's, shape by shape, so the DRC runs with further seeds above ran on the
+release's GDS. The sign-off command's output is in ``runs/release_signoff_lane.txt`` and
+``runs/release_signoff_top.txt``. Excerpt of the top's run::
+
+    PASS  slack        84 of 84 items passed, 1314 s
+    PASS  ir           2 of 2 items passed, 1895 s
+    PASS  drc          3 of 3 items passed, 3569 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tlsrx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks in the same run printed the same lines as in the clean run, but for their times and paths
+(``make lockup-hold``, which the clean run did not include, gave the figures that it gave on the clean run's
+layouts):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Views (``make views``)
+     - built for both levels; the views' own timing of each mode reads top setup +135.4 ps at SS, hold +15.5 ps at
+       FF, lane +74.0 ps and +11.0 ps
+   * - Flat timing (``make flat-timing``)
+     - pass: setup +74.0 ps at SS inside lane 0, hold +11.0 ps at FF; scan modes +4,549.5 ps at SS
+   * - Lockup latches (``make lockup-hold``)
+     - pass: 37 of 37 timed, 10 between ``clk`` and ``ring_clk``, worst +72.7 ps at SS and +28.8 ps at FF
+   * - MBIST, TAP, four-state reset (``make gate-mbist gate-tap gate-xcheck``)
+     - pass: 2,789 cycles, faults in ``u_lane1.u_stage_hi.u_ram`` and ``u_ctx_cache.u_ctx3.u_ram`` found and located
+   * - Final layout check (``make check-layout``)
+     - pass: lane utilization 54.5%, SLVT 2.17% of the top's cells, hold buffers 2.94% at the top with none on an
+       SRAM input
+   * - IR sum (``make ir-sum``)
+     - pass: 1.951% (VDD) and 1.841% (VSS), 2.439% and 2.301% at 1.25 times the power
+   * - Scan shift (``make scan-shift SCAN_STAGE=final``)
+     - pass: 4 lane chains and 16 top chains, every cell in the order of the chain order files

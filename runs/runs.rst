@@ -179,3 +179,23 @@ routing. The records beside this table give the paths and the reasons.
      - 0 (sign-off, 270 windows)
      - 4,297 plus SRAMs and lanes
      - Clean sign-off run, SIGNOFF PASS
+   * - release make signoff (``--release``)
+     - lane
+     - GDS
+     - +78.9 (sign-off)
+     - 0
+     - +11.0 at FF
+     - 0
+     - 0 (sign-off, 38 windows; 82 with seeds 2 and 3)
+     - 5,916 plus 2,809 of SRAM
+     - Release 1.0, SIGNOFF PASS with the release bars
+   * - release make signoff (``--release``)
+     - top
+     - GDS
+     - +139.9 (sign-off)
+     - 0
+     - +15.5 at FF
+     - 0
+     - 0 (sign-off, 270 windows; 499 with seeds 2 and 3)
+     - 4,297 plus SRAMs and lanes
+     - Release 1.0, SIGNOFF PASS with the release bars
