@@ -19,6 +19,7 @@ sim: $(OUT)/Vtlsrx_aes_dec_tb
 	$< +vectors=$(VECTORS) +verilator+seed+$(SEED)
 
 $(OUT)/Vtlsrx_aes_dec_tb: $(RTL) tlsrx_aes_dec_tb.sv
+	mkdir -p $(OUT)
 	verilator --binary --timing --assert -j 2 --timescale 1ns/1ps \
 	  --top-module tlsrx_aes_dec_tb -Mdir $(OUT) -o Vtlsrx_aes_dec_tb $(RTL) tlsrx_aes_dec_tb.sv
 

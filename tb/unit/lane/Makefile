@@ -41,10 +41,13 @@ CASES := $(OUT)/$(MIX)_$(SEED)
 
 .PHONY: sim rules lint
 
+# A run passes only if the bench exits 0 and prints its pass line
 sim: $(BENCH) $(CASES).stimulus
 	$(BENCH) +stimulus=$(CASES).stimulus +expected=$(CASES).expected +gap=$(GAP) \
 	  +ready_rise=$(READY_RISE) +ready_drop=$(READY_DROP) +reset_at=$(RESET_AT) +end_stall=$(END_STALL) \
-	  $(if $(filter 1,$(DRAIN)),+drain) +verilator+seed+$(SEED)
+	  $(if $(filter 1,$(DRAIN)),+drain) +verilator+seed+$(SEED) > $(CASES).log 2>&1; \
+	  status=$$?; cat $(CASES).log; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(CASES).log || { echo "lane unit bench: FAIL"; exit 1; }
 
 # The lane section's port and register rules under the stimulus that reaches each: random gaps, egress last of the
 # hold-back conditions, rows that find both slots free, and long records that fill staging

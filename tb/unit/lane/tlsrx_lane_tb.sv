@@ -127,16 +127,13 @@ module tlsrx_lane_tb;
   always @(posedge clk) begin
     reset_seen <= rst_n;
     if (!reset_seen && (rec_ready || ctx_ready || out_valid)) begin
-      $display("BENCH FAIL cycle %0d: a ready or valid output is high in reset", cycle);
-      $finish;
+      $fatal(1, "BENCH FAIL cycle %0d: a ready or valid output is high in reset", cycle);
     end
     if (reset_seen && cycle > 16 && $isunknown({rec_ready, ctx_ready, out_valid, bist_done, bist_fail, scan_out})) begin
-      $display("BENCH FAIL cycle %0d: a control output is unknown", cycle);
-      $finish;
+      $fatal(1, "BENCH FAIL cycle %0d: a control output is unknown", cycle);
     end
     if (reset_seen && out_valid && $isunknown({out_last, out_data})) begin
-      $display("BENCH FAIL cycle %0d: an egress beat is unknown", cycle);
-      $finish;
+      $fatal(1, "BENCH FAIL cycle %0d: an egress beat is unknown", cycle);
     end
   end
 
@@ -239,8 +236,8 @@ module tlsrx_lane_tb;
   int          period_max;
 
   task automatic fail(input string text);
-    $display("BENCH FAIL record %0d cycle %0d: %s", record, cycle, text);
-    $finish;
+    // A failing run ends with a non-zero exit status, so that make and CI see it
+    $fatal(1, "BENCH FAIL record %0d cycle %0d: %s", record, cycle, text);
   endtask
 
   task automatic open_record();
