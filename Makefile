@@ -275,13 +275,41 @@ scan-shift: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_LANE_ORDER) $(SCAN_T
 	    $(SCAN_CELLS) $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
 	    tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_top_tb.sv
 
-CI_CHECKS := signoff-quick xcheck place-lane equiv-lane early place-top check-floorplan scan-shift
+CI_CHECKS := signoff-quick xcheck unit place-lane equiv-lane early place-top check-floorplan scan-shift
 ci: $(CI_CHECKS)
 ci-checks:
 	@echo $(CI_CHECKS)
 
 clean:
 	rm -rf $(LANE) $(TOP)
+
+# Unit benches, each part as the design under test: the lane (its port and register rules, with one and two hash
+# engines), the TAP, BIST control, ring node and leaf cells, the tail unit, the hash engine, the top's merger,
+# dispatcher and cache, and the AES core. They hold the checks that catch the sign-off mutants surviving at the
+# top's ports (Verification, section Checks for the survivors). Four run side by side; every bench runs, and the
+# target fails if any fails.
+UNIT_BENCHES := unit-lane-2 unit-lane-1 unit-infra unit-tail unit-hash unit-top unit-aes
+.PHONY: unit $(UNIT_BENCHES)
+unit:
+	@mkdir -p $(BUILD); status=0; \
+	$(MAKE) -k -j 4 --no-print-directory $(UNIT_BENCHES) > $(BUILD)/unit.log 2>&1 || status=$$?; \
+	grep -h "^unit:" $(BUILD)/unit.log || true; \
+	[ $$status -eq 0 ] || { tail -n 60 $(BUILD)/unit.log; echo "unit: FAIL, whole output in $(BUILD)/unit.log"; exit 1; }
+UNIT_REPORT = && echo "unit: $(1) pass" || { echo "unit: $(1) FAIL"; exit 1; }
+unit-lane-2:
+	$(MAKE) -C tb/unit/lane rules ENGINES=2 $(call UNIT_REPORT,lane rules with two hash engines)
+unit-lane-1: unit-lane-2
+	$(MAKE) -C tb/unit/lane rules ENGINES=1 $(call UNIT_REPORT,lane rules with one hash engine)
+unit-infra:
+	$(MAKE) -C tb/unit/infra all $(call UNIT_REPORT,TAP BIST control ring node and leaf cells)
+unit-tail:
+	sh tb/unit/tail/run.sh $(call UNIT_REPORT,tail unit)
+unit-hash:
+	sh tb/unit/hash/run.sh $(call UNIT_REPORT,hash engine)
+unit-top:
+	sh tb/unit/top/run.sh $(call UNIT_REPORT,merger dispatcher and cache)
+unit-aes:
+	$(MAKE) -C tb/unit/aes sim $(call UNIT_REPORT,AES core)
 
 # Four-state reset check on the RTL, or with XCHECK_NETLIST on the netlists of the top and the lane
 include tools/sim.mk

@@ -433,4 +433,10 @@ Not covered
 The bench cannot set ``HASH_ENGINES``, so DR-1 runs at the parameter's value in the RTL only. The four-state check of
 the reset with TCK stopped and the SRAM models at X belongs to the project's own four-state script. Scan is not
 exercised here. The unit bench checks of the survivors are not part of sign-off, so its mutant figures still count
-those mutants as survivors.
+those mutants as survivors. They run in CI: ``make unit`` runs every unit bench (the lane's rules with one and with
+two hash engines, the TAP, BIST control, ring node and leaf cells, the tail unit, the hash engine, the top's merger,
+dispatcher and cache, and the AES core), four side by side in about 90 s, and fails if any bench fails. Until then
+the lane unit bench ended a failing run with exit status 0 and only printed its failure, so a script or make could
+not see it; it now stops with a non-zero status, and a lane run passes only if it also prints its pass line. With
+lane 2's free pointer survivor written into the plain buffer, ``make unit`` failed on the lane's rules and passed
+the other benches.
