@@ -402,11 +402,11 @@ Runs at each corner and mode
      - met, worst setup +78.9 ps, hold +11.0 ps
      - whole sign-off run of the lane (slack), run record Clean sign-off run
    * - Flat timing of the block, each lane's netlist and parasitics under its instance
-     - SS, FF
+     - SS, TT, FF
      - all four
-     - met. At SS setup +74.0 ps (``func``, ``mbist``) and +4,549.5 ps (scan modes), hold +40.2 ps. At FF setup
-       +284.5 ps (``func``, ``mbist``), hold +11.0 ps
-     - ``make flat-timing`` (run record Clean sign-off run)
+     - met. At SS setup +74.0 ps (``func``, ``mbist``) and +4,549.5 ps (scan modes), hold +40.2 ps. At TT setup
+       +232.3 ps, hold +23.7 ps. At FF setup +284.5 ps (``func``, ``mbist``), hold +11.0 ps
+     - ``make flat-timing`` (run records Clean sign-off run and, for TT, Release 1.0)
    * - Slew, capacitance and fanout
      - SS, TT, FF
      - all four
@@ -433,7 +433,7 @@ Runs at each corner and mode
      - pass
      - ``make scan-shift SCAN_STAGE=final``
 
-Flat timing was not run at TT. The gate-level simulations check function and connections only, since they run
+The gate-level simulations check function and connections only, since they run
 without cell delays. Every figure that rests on the SRAMs' views is an estimate, because the kit gives them typical
 timing only and their paths carry a 10% derate at every corner. The DRC of the top's sign-off ran on 270 of the
 die's 1,350 windows; with two more seeds, 499 distinct windows were checked and clean (run record Release 1.0), and

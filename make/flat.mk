@@ -13,7 +13,7 @@ FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/tlsrx_top/parasitics
 FLAT_LANE_PARASITICS ?= $(BUILD)/signoff/tlsrx_lane/parasitics
 # The lane's own sign-off report, whose hold figures the lanes' inner hold is set against; empty for none
 FLAT_LANE_REPORT ?= $(wildcard $(BUILD)/signoff/tlsrx_lane/report.json)
-FLAT_CORNERS ?= SS FF
+FLAT_CORNERS ?= SS TT FF
 FLAT_FOLDER ?= $(BUILD)/flat
 # Loaded nets that may lack parasitics, and the paths printed across the lane edges on each side
 FLAT_UNANNOTATED_LIMIT ?= 0

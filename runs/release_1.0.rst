@@ -176,3 +176,12 @@ layouts):
      - pass: 1.951% (VDD) and 1.841% (VSS), 2.439% and 2.301% at 1.25 times the power
    * - Scan shift (``make scan-shift SCAN_STAGE=final``)
      - pass: 4 lane chains and 16 top chains, every cell in the order of the chain order files
+
+Flat timing at TT
+-----------------
+
+Flat timing had run at SS and FF only. ``make flat-timing FLAT_CORNERS=TT`` ran afterwards on the release run's
+layouts and the TT parasitics that its sign-off runs extracted, in 90 s, and passed in every mode: setup +232.3 ps
+(``func`` and ``mbist``, at ``u_ctx_cache.request_head[11]``) and +4,687.4 ps (scan modes), hold +23.7 ps (inside
+lane 1, 3.2 ps better than the lane's own sign-off at TT); across the lanes' edges setup +275.4 ps and hold +73.1 ps.
+``make flat-timing`` now runs SS, TT and FF.
