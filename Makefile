@@ -331,7 +331,7 @@ xcheck:
 
 # Project checks on the layout netlists and final layouts: flat timing, gate-level MBIST, TAP and reset simulations,
 # the final layout check and the IR sum of both levels
-include make/flat.mk make/gate.mk make/phys.mk
+include make/flat.mk make/gate.mk make/phys.mk make/eco.mk
 
 # Whole sign-off of both levels from the sources: the lane and the top to GDS with the lane's views, the sign-off
 # command at each level (the lane first, since the top takes the lane's power from its run), then the project's own
