@@ -1,11 +1,15 @@
 #!/usr/bin/env tclsh
 # Scan shift check of a netlist against its chain order file:
 #   scan_shift.tcl -folder DIR -simulate COMMAND -chains FILE -bench MODULE -design INSTANCE ?-block-chains FILE?
-#       ?-count CHAINS? ?-spread PERCENT? FILE...
+#       ?-count CHAINS? ?-spread PERCENT? ?-sram-hold assert|count? FILE...
 #
-# The command must read DIR/files.f, which lists the files given and then DIR/scan_order.sv, and take
-# tlsrx_scan_order as its top module. That module holds the bench MODULE and checks every cell of INSTANCE in its
-# place in the chain order. The bench reads each chain's length and inversion from DIR/expect.txt through +chains.
+# The command must read DIR/files.f, which lists the SRAM monitor, the files given and then DIR/scan_order.sv, and
+# take tlsrx_scan_order as its top module. That module holds the bench MODULE and checks every cell of INSTANCE in
+# its place in the chain order. The bench reads each chain's length and inversion from DIR/expect.txt through +chains.
+#
+# Every SRAM's ce_in and we_in must stay low through the shift. With -sram-hold count the accesses are counted and
+# printed but do not fail the check, which serves release 1.0's netlists, whose SRAMs the scan modes do not hold.
+# The setting comes from the option, else from SCAN_SRAM_HOLD in the environment, else it is assert.
 
 proc fail {message} {
     puts "scan shift: FAIL, $message"
@@ -19,11 +23,14 @@ proc readable {file} {
 }
 
 # Arguments
-set options [dict create -block-chains "" -count 0 -spread 100]
+set options [dict create -block-chains "" -count 0 -spread 100 -sram-hold assert]
+if {[info exists ::env(SCAN_SRAM_HOLD)] && $::env(SCAN_SRAM_HOLD) ne ""} {
+    dict set options -sram-hold $::env(SCAN_SRAM_HOLD)
+}
 set files {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
-    if {$word in {-folder -simulate -chains -block-chains -count -spread -bench -design}} {
+    if {$word in {-folder -simulate -chains -block-chains -count -spread -bench -design -sram-hold}} {
         dict set options $word [lindex $argv [incr i]]
     } else {
         lappend files $word
@@ -35,6 +42,10 @@ foreach option {-folder -simulate -chains -bench -design} {
     }
 }
 set folder [dict get $options -folder]
+set sram_hold [dict get $options -sram-hold]
+if {$sram_hold ni {assert count}} {
+    fail "-sram-hold is assert or count, not $sram_hold"
+}
 if {![llength $files]} {
     fail "no netlist or bench files given"
 }
@@ -312,8 +323,12 @@ puts $channel "endmodule"
 close $channel
 
 # File list. The kit models only its regular-threshold cells, and the netlists also use the low and super-low
-# threshold ones, so each such file gets two renamed copies without the primitives it already defines.
+# threshold ones, so each such file gets two renamed copies without the primitives it already defines. The SRAM
+# monitor comes first, since the bench reads its package.
+set monitor [file join [file dirname [file dirname [file normalize [info script]]]] tb scan tlsrx_scan_sram_monitor.sv]
+readable $monitor
 set list [open $folder/files.f w]
+puts $list $monitor
 foreach file $files {
     readable $file
     puts $list $file
@@ -359,7 +374,13 @@ close $channel
 set passed 0
 set order_passed 0
 set failures 0
+set sram_counts {}
 foreach line [split $output "\n"] {
+    if {[regexp {^SCAN SRAM (\d+) models of (\d+): (\d+) enabled, (\d+) written, (\d+) unknown} $line -> \
+            models srams enabled written unknown]} {
+        set sram_counts [list $models $srams $enabled $written $unknown]
+        continue
+    }
     if {[regexp {^SCAN ORDER chain (\d+) entry (\d+) } $line -> index entry]} {
         lassign [lindex [dict get $chains $index cells] $entry] kind position name
         append line " ($kind $position $name)"
@@ -377,11 +398,39 @@ foreach line [split $output "\n"] {
         incr failures
     }
 }
-if {$status == 0 && $passed == 1 && $order_passed == 1 && $failures == 0} {
+
+# SRAM accesses while shifting, one line for the level. A count of models other than the bench's fails in either
+# setting, since a model that the monitor missed would pass unseen.
+set sram_failure ""
+if {[llength $sram_counts]} {
+    lassign $sram_counts models srams enabled written unknown
+    set accesses [expr {$enabled + $written + $unknown}]
+    set line [format "Scan shift: SRAM accesses while shifting: %d enabled, %d written, %d unknown" $enabled $written \
+        $unknown]
+    if {$models != $srams || $models == 0} {
+        puts "$line ($models SRAM models found, the level has $srams)"
+        set sram_failure "$models SRAM models found in the netlist, the level has $srams"
+    } elseif {$accesses == 0} {
+        puts "$line ($models SRAMs), held as required"
+    } elseif {$sram_hold eq "assert"} {
+        puts "$line ($models SRAMs), not allowed"
+        set sram_failure "$accesses SRAM accesses while shifting, where every SRAM must be held"
+    } else {
+        puts "$line ($models SRAMs), counted but not asserted, as set for release 1.0's netlists (-sram-hold count)"
+    }
+} elseif {$passed || $failures} {
+    set sram_failure "the bench printed no SRAM count"
+}
+
+if {$status == 0 && $passed == 1 && $order_passed == 1 && $failures == 0 && $sram_failure eq ""} {
     puts [format "scan shift: pass, %d chains in order in %.0f s ($log)" [llength $lengths] $seconds]
     exit 0
+}
+if {$sram_failure ne "" && $status == 0 && $passed == 1 && $order_passed == 1 && $failures == 0} {
+    fail [format "%s, %.0f s ($log)" $sram_failure $seconds]
 }
 if {!$passed && !$failures} {
     puts [join [lrange [split [string trimright $output "\n"] "\n"] end-19 end] "\n"]
 }
-fail [format "simulator exit status %d, %d failure lines, %.0f s ($log)" $status $failures $seconds]
+fail [format "simulator exit status %d, %d failure lines%s, %.0f s ($log)" $status $failures \
+    [expr {$sram_failure eq "" ? "" : ", $sram_failure"}] $seconds]

@@ -5,7 +5,10 @@ module tlsrx_scan_lane_tb;
   logic [3:0] scan_in;
   logic [3:0] scan_out;
 
-  tlsrx_scan_shift #(.CHAINS(4)) u_shift (
+  tlsrx_scan_shift #(
+    .CHAINS (4),
+    .SRAMS  (4)
+  ) u_shift (
     .clk      (clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)
@@ -32,6 +35,13 @@ module tlsrx_scan_lane_tb;
     .bist_start (1'b0),
     .bist_done  (),
     .bist_fail  ()
+  );
+
+  // SRAM enables while shifting
+  bind fakeram_256x64 tlsrx_scan_sram_monitor u_sram_monitor (
+    .clk   (clk),
+    .ce_in (ce_in),
+    .we_in (we_in)
   );
 
 endmodule

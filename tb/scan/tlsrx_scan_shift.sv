@@ -1,9 +1,12 @@
 // Scan shift driver and checker for every chain of a level, at the 10 ns shift clock.
 // Each chain takes a flush of zeros, a flush of ones, a walking one in zeros and a walking zero in ones. Its output
 // must repeat its input one chain length later, inverted when the chain holds an odd number of inverting cells. The
-// walking one also gives the measured length and parity, which are printed beside the expected ones.
+// walking one also gives the measured length and parity, which are printed beside the expected ones. Monitors bound
+// to the SRAM models count the clock edges at which an SRAM's ce_in or we_in is high or unknown, and the totals are
+// printed with the number of models found and the level's SRAMS.
 module tlsrx_scan_shift #(
-  parameter int CHAINS = 4
+  parameter int CHAINS = 4,
+  parameter int SRAMS = 4
 ) (
   output logic              clk,
   output logic [CHAINS-1:0] scan_in,
@@ -149,6 +152,10 @@ module tlsrx_scan_shift #(
     end else begin
       $error("SCAN FAIL %0d of %0d chains", failed, CHAINS);
     end
+
+    $display("SCAN SRAM %0d models of %0d: %0d enabled, %0d written, %0d unknown over %0d cycles",
+             tlsrx_scan_sram_tally::models, SRAMS, tlsrx_scan_sram_tally::enabled, tlsrx_scan_sram_tally::written,
+             tlsrx_scan_sram_tally::unknown, cycles);
   endtask
 
 endmodule

@@ -5,7 +5,10 @@ module tlsrx_scan_top_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  tlsrx_scan_shift #(.CHAINS(16)) u_shift (
+  tlsrx_scan_shift #(
+    .CHAINS (16),
+    .SRAMS  (20)
+  ) u_shift (
     .clk      (clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)
@@ -51,6 +54,19 @@ module tlsrx_scan_top_tb;
     .cm_rsp_ready    (),
     .cm_rsp_sync     (1'b0),
     .cm_rsp_data     (128'd0)
+  );
+
+  // SRAM enables while shifting
+  bind fakeram_256x64 tlsrx_scan_sram_monitor u_sram_monitor (
+    .clk   (clk),
+    .ce_in (ce_in),
+    .we_in (we_in)
+  );
+
+  bind fakeram7_256x256 tlsrx_scan_sram_monitor u_sram_monitor (
+    .clk   (clk),
+    .ce_in (ce_in),
+    .we_in (we_in)
   );
 
 endmodule
