@@ -1,0 +1,58 @@
+# Release 1.1 checks: the SRAMs held in the scan shift check, and the patched RTL proved equal to release 1.0's
+
+ifndef ECO_SRC
+$(error make/eco_checks.mk needs make/eco.mk read first, for the patched sources)
+endif
+
+# Every SRAM's ce_in and we_in must stay low while the scan shift check shifts. The placed netlists that CI shifts
+# are release 1.0's, whose SRAMs the scan modes leave free, as are the final netlists that a sign-off of release 1.0
+# shifts, so there the accesses are counted and printed but not asserted. The final netlists of release 1.1, which
+# are the ECO's, must hold every SRAM.
+SCAN_SRAM_HOLD ?= $(if $(filter placed,$(SCAN_STAGE))$(filter 1.0,$(RELEASE)),count,assert)
+export SCAN_SRAM_HOLD
+
+# Scan shift check of the ECO's routed netlists, with chain orders traced from the ECO's final databases
+.PHONY: eco-scan-shift
+eco-scan-shift:
+	$(MAKE) scan-shift SCAN_STAGE=final SCAN_SRAM_HOLD=assert SCAN_FOLDER=$(BUILD)/eco_checks/scan_shift \
+	    VIEWS_LANE=$(ECO_LANE) VIEWS_TOP=$(ECO_TOP)
+
+# Equivalence of the patched RTL with release 1.0's RTL at both levels, with test_mode held at 0 and the SRAMs
+# compared at their pins. The equivalence check takes no RTL as its candidate, so each level's patched RTL is
+# synthesized as the flow does, with test_mode a free input, and that netlist is proved against release 1.0's RTL.
+# The top's four lanes are black boxes compared at their pins, since the lane has its own proof. Holding test_mode
+# at 1 instead (ECO_EQUIV_TEST_MODE=1) must fail.
+ECO_EQUIV ?= $(BUILD)/eco_checks/equiv
+ECO_EQUIV_SOURCES ?= $(ECO_SRC)
+ECO_EQUIV_TEST_MODE ?= 0
+ECO_EQUIV_TOP_CLOCKS := clk ring_clk jtag_tck
+
+# $(call ECO_SYNTHESIS,level,rtl files,black boxes,SRAM)
+ECO_SYNTHESIS = SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_RTL="$(addprefix $(ECO_EQUIV_SOURCES)/,$(2))" \
+    SYNTH_SDC=constraints/$(1).sdc SYNTH_BLACKBOXES="$(3)" SYNTH_LIBS="$(SYNTH_CELL_LIBS)" \
+    SYNTH_MACRO_LIBS="$(KIT_LIB)/$(4).lib" SYNTH_LEFS="$(CELL_LEFS) $(KIT_LEF)/$(4).lef" \
+    SYNTH_DONT_USE="$(SYNTH_BARRED)" $(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+# A copy that equals release 1.0's RTL would pass and prove nothing
+ECO_EQUIV_CHANGED = if diff -rq rtl $(ECO_EQUIV_SOURCES)/rtl > /dev/null; then \
+    echo "eco-equiv: $(ECO_EQUIV_SOURCES)/rtl is release 1.0's RTL, with no change to prove"; exit 1; fi
+
+$(ECO_EQUIV)/synth/tlsrx_lane/synth.v: $(ECO_EQUIV_SOURCES)/patched constraints/tlsrx_lane.sdc tools/synth.tcl
+	@$(ECO_EQUIV_CHANGED)
+	@mkdir -p $(@D)
+	$(call ECO_SYNTHESIS,tlsrx_lane,$(LANE_RTL),,$(LANE_SRAM))
+$(ECO_EQUIV)/synth/tlsrx_top/synth.v: $(ECO_EQUIV_SOURCES)/patched constraints/tlsrx_top.sdc tools/synth.tcl
+	@$(ECO_EQUIV_CHANGED)
+	@mkdir -p $(@D)
+	$(call ECO_SYNTHESIS,tlsrx_top,$(TOP_RTL),tlsrx_lane,$(TOP_SRAM))
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_EQUIV)/synth/tlsrx_lane/synth.v $(ECO_EQUIV)/synth/tlsrx_top/synth.v
+	@failed=0; \
+	EQUIV_TEST_MODE=$(ECO_EQUIV_TEST_MODE) tools/eco_equiv.sh tlsrx_lane $(ECO_EQUIV)/synth/tlsrx_lane \
+	    $(ECO_EQUIV)/proof/tlsrx_lane "$(LANE_RTL)" "$(SYNTH_CELL_LIBS) $(KIT_LIB)/$(LANE_SRAM).lib" || failed=1; \
+	EQUIV_TEST_MODE=$(ECO_EQUIV_TEST_MODE) EQUIV_CLOCKS="$(ECO_EQUIV_TOP_CLOCKS)" EQUIV_BLACKBOXES=tlsrx_lane \
+	    tools/eco_equiv.sh tlsrx_top $(ECO_EQUIV)/synth/tlsrx_top $(ECO_EQUIV)/proof/tlsrx_top "$(TOP_RTL)" \
+	    "$(SYNTH_CELL_LIBS) $(KIT_LIB)/$(TOP_SRAM).lib" || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "eco-equiv: both levels proved"; else echo "eco-equiv: FAIL"; fi; \
+	exit $$failed
