@@ -1,0 +1,98 @@
+{
+  "top": "tlsrx_lane",
+  "files": [
+    "build/eco/src/rtl/tlsrx_aes_dec.sv",
+    "build/eco/src/rtl/tlsrx_aes_inv_mix_column.sv",
+    "build/eco/src/rtl/tlsrx_aes_inv_sbox.sv",
+    "build/eco/src/rtl/tlsrx_aes_sbox.sv",
+    "build/eco/src/rtl/tlsrx_hash_constants.sv",
+    "build/eco/src/rtl/tlsrx_hash_core.sv",
+    "build/eco/src/rtl/tlsrx_hash_schedule.sv",
+    "build/eco/src/rtl/tlsrx_lane.sv",
+    "build/eco/src/rtl/tlsrx_lane_bulk.sv",
+    "build/eco/src/rtl/tlsrx_lane_cipher.sv",
+    "build/eco/src/rtl/tlsrx_lane_egress.sv",
+    "build/eco/src/rtl/tlsrx_lane_ingress.sv",
+    "build/eco/src/rtl/tlsrx_lane_out_stage.sv",
+    "build/eco/src/rtl/tlsrx_lane_plain.sv",
+    "build/eco/src/rtl/tlsrx_lane_slots.sv",
+    "build/eco/src/rtl/tlsrx_lane_verdict.sv",
+    "build/eco/src/rtl/tlsrx_march.sv",
+    "build/eco/src/rtl/tlsrx_sram_256x64.sv",
+    "build/eco/src/rtl/tlsrx_tail.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tlsrx_tb",
+    "files": [
+      "build/eco/src/rtl/tlsrx_bist_ctrl.sv",
+      "build/eco/src/rtl/tlsrx_ctx_cache.sv",
+      "build/eco/src/rtl/tlsrx_dispatch.sv",
+      "build/eco/src/rtl/tlsrx_dispatch_lane_port.sv",
+      "build/eco/src/rtl/tlsrx_merge.sv",
+      "build/eco/src/rtl/tlsrx_reset_sync.sv",
+      "build/eco/src/rtl/tlsrx_ring_core.sv",
+      "build/eco/src/rtl/tlsrx_ring_node.sv",
+      "build/eco/src/rtl/tlsrx_sram_256x256.sv",
+      "build/eco/src/rtl/tlsrx_sync2.sv",
+      "build/eco/src/rtl/tlsrx_tap.sv",
+      "build/eco/src/rtl/tlsrx_top.sv",
+      "build/eco/src/rtl/tlsrx_top_port_in.sv",
+      "build/eco/src/rtl/tlsrx_top_port_out.sv",
+      "build/eco/src/tb/tlsrx_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=suites",
+      "+test=short",
+      "+test=stall",
+      "+test=cache",
+      "+test=protocol",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=ring",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=u_lane2.u_plain_hi.u_ram:u_lane2.u_u_plain_hi.u_ram +sram_fault_addr=200 +sram_fault_bit=13 +sram_fault_value=1 +fault_map_bit=11",
+      "+test=cache_cases",
+      "+test=scan_hold"
+    ]
+  },
+  "spec": "doc/lane.rst",
+  "model": "model/tlsrx_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tlsrx_lane/settings.tcl",
+    "sdc": [
+      "constraints/tlsrx_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
