@@ -76,41 +76,58 @@ if {$step eq "parasitics"} {
     puts "Views SPEF: [llength [[ord::get_db_block] getNets]] nets, slow and fast RC corner from one extraction"
 }
 
-# Constraints of one mode, as the sign-off command reads them: the mode's file with the level's common file written
-# in where the mode's file sources it. The file is then read back on the final layout with the extraction above, at
-# both corners, and must name nothing that the layout lacks.
+# Constraints of one mode for the hand-off. The mode's file is read on the final layout with the extraction above,
+# at both corners, and must name nothing that the layout lacks. Its port budgets count from the register nearest the
+# mean clock arrival, which the sign-off command's SDC procedures find on the layout. The timer then writes the
+# constraints out again with each budget as a plain delay from that register's clock pin, so the hand-off file
+# sources nothing and reads in a plain timer beside the netlist and parasitics of the views.
 if {$step eq "constraints"} {
     source flow/route_setup.tcl
     set mode $::env(VIEWS_MODE)
-    set mode_file constraints/${level}_$mode.sdc
     set view_file $results/${level}_$mode.sdc
-
-    set lines [list "# Constraints of $level in mode $mode: $mode_file and the files that it sources, written in by flow/views.tcl"]
-    set channel [open $mode_file]
-    foreach line [split [string trimright [read $channel]] "\n"] {
-        if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> sourced]} {
-            set included [open $sourced]
-            lappend lines "" "# From $sourced" [string trimright [read $included]]
-            close $included
-        } else {
-            lappend lines $line
-        }
-    }
-    close $channel
-    set channel [open $view_file w]
-    puts $channel [join $lines "\n"]
-    close $channel
 
     load_design $::env(VIEWS_DATABASE)
     define_corner_scenes
     read_spef $results/${level}_slow.spef
     set ::clock_tree_built 1
-    set mode_sdc [file normalize $view_file]
+    set mode_sdc [file normalize constraints/${level}_$mode.sdc]
     read_mode_constraints $mode
     set_propagated_clock [all_clocks]
-    puts [format "Views SDC %s: setup %.1f ps at SS and %.1f ps at FF, hold %.1f ps at SS and %.1f ps at FF" $mode \
-        [sta::worst_slack -max -scene ss] [sta::worst_slack -max -scene ff] \
-        [sta::worst_slack -min -scene ss] [sta::worst_slack -min -scene ff]]
+
+    # Written constraints, with the units of the session stated ahead of them
+    write_sdc $view_file.written
+    with_output_to_variable units_text {report_units}
+    regexp {time\s+(\S+)} $units_text -> time_unit
+    regexp {capacitance\s+(\S+)} $units_text -> capacitance_unit
+    set channel [open $view_file.written]
+    set written [read $channel]
+    close $channel
+    file delete $view_file.written
+    # The timer names the port driver's library, which is the slow corner's. The mode's file names the cell alone,
+    # so that each corner takes it from its own library, and so does the hand-off file.
+    regsub -all -line {^(set_driving_cell) -library \S+} $written {\1} written
+    set channel [open $view_file w]
+    puts $channel "# Constraints of $level in mode $mode on its final layout, written by flow/views.tcl from constraints/${level}_$mode.sdc"
+    puts $channel "set_units -time $time_unit -capacitance $capacitance_unit"
+    puts -nonewline $channel $written
+    close $channel
+
+    # Reference pins of the port budgets. Without a built clock tree the budgets would count from the clock's edge.
+    set references {}
+    foreach {match clock pin} [regexp -all -inline {(?n)set_(?:in|out)put_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]} $written] {
+        if {"$clock $pin" ni $references} {
+            lappend references "$clock $pin"
+        }
+    }
+    if {![llength $references]} {
+        error "the port budgets of $level in mode $mode have no reference pin"
+    }
+    with_output_to_variable unconstrained_text {check_setup -unconstrained_endpoints}
+    set unconstrained 0
+    regexp {There (?:is|are) (\d+) unconstrained endpoint} $unconstrained_text -> unconstrained
+    puts [format "Views SDC %s: setup %.1f ps at SS and %.1f ps at FF, hold %.1f ps at SS and %.1f ps at FF, %d unconstrained endpoints; budgets from %s" \
+        $mode [sta::worst_slack -max -scene ss] [sta::worst_slack -max -scene ff] [sta::worst_slack -min -scene ss] \
+        [sta::worst_slack -min -scene ff] $unconstrained [join $references ", "]]
 }
 
 # Timing model at one corner, a session a corner: with several corners loaded, the fast model would take the slow

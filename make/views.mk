@@ -1,13 +1,13 @@
 # Hand-off views and scan chain orders of both levels:
-#   make views ?VIEWS_LANE=FOLDER? ?VIEWS_TOP=FOLDER?
+#   make views ?VIEWS_LANE=FOLDER? ?VIEWS_TOP=FOLDER? ?VIEWS=FOLDER?
 
 ifndef LAYOUT_STAGE
 $(error make/views.mk needs the main Makefile read first, for the layout command and the level folders)
 endif
 
 # Every view comes from a level's final database (final.odb, and final.def for the parasitics) in these folders. No
-# rule here builds a layout, so a missing final database stops the target.
-VIEWS := $(BUILD)/views
+# rule here builds a layout, so a missing final database stops the target. The views are written into VIEWS.
+VIEWS ?= $(BUILD)/views
 VIEWS_LANE ?= $(LANE)
 VIEWS_TOP ?= $(TOP)
 VIEWS_MODES := func scan_shift scan_capture mbist
@@ -70,7 +70,7 @@ $(top_views)/tlsrx_top_slow.spef $(top_views)/tlsrx_top_fast.spef &: $(VIEWS_TOP
 	$(call VIEWS_PARASITICS,tlsrx_top,$(VIEWS_TOP),FLOW_BLOCK_LEFS=$(lane_views)/tlsrx_lane.lef)
 	@grep -h "^Views" $(top_views)/logs/parasitics.log
 
-# Constraints, a mode a session
+# Constraints, a mode a session, with every port budget resolved on the layout so that the file stands alone
 $(lane_views)/tlsrx_lane_%.sdc: $(VIEWS_LANE)/final.odb $(lane_views)/tlsrx_lane_slow.spef constraints/tlsrx_lane_%.sdc \
     constraints/tlsrx_lane.sdc flow/views.tcl
 	$(call VIEWS_STAGE,tlsrx_lane,$(VIEWS_LANE),constraints_$*,VIEWS_STEP=constraints VIEWS_MODE=$*)
