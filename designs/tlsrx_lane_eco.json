@@ -71,8 +71,7 @@
       "+test=ring",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_lane2.u_plain_hi.u_ram:u_lane2.u_u_plain_hi.u_ram +sram_fault_addr=200 +sram_fault_bit=13 +sram_fault_value=1 +fault_map_bit=11",
-      "+test=cache_cases",
-      "+test=scan_hold"
+      "+test=cache_cases"
     ]
   },
   "spec": "doc/lane.rst",

@@ -92,8 +92,7 @@
       "+test=ring",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_ctx_cache.u_ctx2.u_ram:u_u_ctx_cache.u_ctx2.u_ram +sram_fault_addr=200 +sram_fault_bit=100 +sram_fault_value=1 +fault_map_bit=18",
-      "+test=cache_cases",
-      "+test=scan_hold"
+      "+test=cache_cases"
     ]
   },
   "spec": "doc/interface.rst",

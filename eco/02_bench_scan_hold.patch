@@ -1,87 +1,25 @@
-diff --git a/tb/tlsrx_tb.sv b/tb/tlsrx_tb.sv
-index 48c7189..ed19ade 100644
---- a/tb/tlsrx_tb.sv
-+++ b/tb/tlsrx_tb.sv
-@@ -1,6 +1,8 @@
- // Self-checking testbench of tlsrx_top, written from the interface specification
- `timescale 1ns/1ps
- 
-+`include "tlsrx_tb_sram_hold.svh"
-+
- module tlsrx_tb;
- 
-   // Clocks and resets
-diff --git a/tb/tlsrx_tb_monitor.svh b/tb/tlsrx_tb_monitor.svh
-index f679dc6..91e8125 100644
---- a/tb/tlsrx_tb_monitor.svh
-+++ b/tb/tlsrx_tb_monitor.svh
-@@ -81,6 +81,26 @@ always @(posedge ring_clk) begin
-   end
- end
- 
-+// SRAM enables while test_mode is high
-+// The checker is bound to the SRAM models by module name, since the bench also runs on flat netlists where the
-+// instance paths differ.
-+int sram_models = 0;
-+int scan_hold_samples = 0;
-+int scan_hold_accesses = 0;
-+int scan_hold_srams = 0;
-+
-+bind fakeram_256x64 tlsrx_tb_sram_hold u_sram_hold (
-+  .clk   (clk),
-+  .ce_in (ce_in),
-+  .we_in (we_in)
-+);
-+
-+bind fakeram7_256x256 tlsrx_tb_sram_hold u_sram_hold (
-+  .clk   (clk),
-+  .ce_in (ce_in),
-+  .we_in (we_in)
-+);
-+
- // Reset pulses, asserted and released at a random point within a cycle
- task automatic core_reset_pulse(input int cycles);
-   #(clk_period * real'(random_range(0, 5, 95)) / 100.0);
 diff --git a/tb/tlsrx_tb_runs.svh b/tb/tlsrx_tb_runs.svh
-index f0e03aa..492eb99 100644
+index f0e03aa..8c05bf8 100644
 --- a/tb/tlsrx_tb_runs.svh
 +++ b/tb/tlsrx_tb_runs.svh
-@@ -14,6 +14,7 @@ function automatic longint run_watchdog_cycles(input string name);
-     "mbist":       return 150000;
-     "mbist_fault": return 30000;
-     "cache_cases": return 400000;
-+    "scan_hold":   return 30000;
-     default:       return 1000;
-   endcase
- endfunction
-@@ -22,6 +23,9 @@ function automatic string run_vector_set(input string name);
-   if (name == "mbist_fault") begin
-     return "mbist";
+@@ -469,6 +469,100 @@ task automatic run_resets();
+     random_reset_event(6 + 2 * event_index, 7 + 2 * event_index);
    end
-+  if (name == "scan_hold") begin
-+    return "resets";
-+  end
-   return name;
- endfunction
- 
-@@ -39,6 +43,7 @@ task automatic run_selected(input string name);
-     "mbist":       run_mbist();
-     "mbist_fault": run_mbist_fault();
-     "cache_cases": run_cache_cases();
-+    "scan_hold":   run_scan_hold();
-     default:       fail({"unknown run ", name});
-   endcase
- endtask
-@@ -926,3 +931,94 @@ task automatic run_mbist_fault();
-   end
-   $display("tlsrx_tb: MBIST found the fault in macro %0d", fault_bit);
- endtask
+   ring_check_counters();
 +
-+// test_mode raised in mid-traffic, with records in flight on the lanes and a refill half taken. No SRAM may be
-+// enabled or written while it is high. The logic runs on with its SRAMs held, so the egress and the manager take
-+// nothing meanwhile. Then test_mode falls, a core reset of the minimum length clears the core, and new records must
-+// pass.
-+task automatic run_scan_hold();
++  // test_mode in mid-traffic, then a core reset
++  test_mode_in_traffic(0, 1);
++endtask
++
++// test_mode rises in mid-traffic, with records in flight on every lane and a refill half taken, and falls again
++// after a while. The logic runs on meanwhile, but every SRAM must stay disabled, which a watch on the SRAM models
++// checks where it is compiled in. The egress and the manager take nothing while test_mode is high. A core reset of
++// the minimum length then clears the core, and new records must pass.
++//
++// Both groups were sent earlier in the run. Their connections were dropped by later core resets and never written
++// back, so the manager still holds each one's first sequence number and the records verify again.
++task automatic test_mode_in_traffic(input int background, input int after);
++  int last_lane;
 +  int held;
 +  int busy;
 +  int beats_left;
@@ -91,10 +29,12 @@ index f0e03aa..492eb99 100644
 +  int hold_cycles;
 +  hold_cycles = 300;
 +
-+  // The refill of lane 3's first connection stops after its fourth beat
++  // The refill for the first record of the lane that the sender serves last stops after its fourth beat, once the
++  // other lanes have their records
++  last_lane = (send_turn + 3) % 4;
 +  held = -1;
-+  for (int r = first_of_group(0); r < record_total && record_group[r] == 0; r++) begin
-+    if (held < 0 && record_lane(r) == 3) begin
++  for (int r = first_of_group(background); r < record_total && record_group[r] == background; r++) begin
++    if (held < 0 && record_lane(r) == last_lane) begin
 +      held = r;
 +    end
 +  end
@@ -103,7 +43,7 @@ index f0e03aa..492eb99 100644
 +  hold_stops = 1'b1;
 +  hold_reached = 1'b0;
 +  resyncs = manager_resyncs;
-+  send_group(0);
++  send_group(background);
 +  while (!hold_reached) begin
 +    @(posedge clk);
 +  end
@@ -121,7 +61,7 @@ index f0e03aa..492eb99 100644
 +  beats_left = response_queue.size();
 +  $display("tlsrx_tb: test_mode rises at cycle %0d, records in flight on %0d lanes, %0d refill beats of %04h to come",
 +           cycle, busy, beats_left, hold_conn);
-+  if (busy < 3 || beats_left == 0) begin
++  if (busy != 4 || beats_left == 0) begin
 +    fail($sformatf("test_mode would rise with records in flight on %0d lanes and %0d refill beats to come", busy,
 +                   beats_left));
 +  end
@@ -135,15 +75,8 @@ index f0e03aa..492eb99 100644
 +  clocks(hold_cycles);
 +  @(negedge clk);
 +  test_mode = 1'b0;
-+  $display("tlsrx_tb: %0d SRAM accesses at %0d of %0d SRAMs in %0d cycles of test_mode, %0d refill beats taken",
-+           scan_hold_accesses, scan_hold_srams, sram_models, hold_cycles, beats_left - response_queue.size());
-+  if (scan_hold_accesses != 0) begin
-+    fail($sformatf("%0d SRAM accesses at %0d SRAMs while test_mode was high", scan_hold_accesses, scan_hold_srams));
-+  end
-+  if (sram_models != 20 || scan_hold_samples != 20 * hold_cycles) begin
-+    fail($sformatf("%0d SRAM models checked in %0d samples, expected 20 in %0d", sram_models, scan_hold_samples,
-+                   20 * hold_cycles));
-+  end
++  $display("tlsrx_tb: test_mode held for %0d cycles, %0d refill beats taken", hold_cycles,
++           beats_left - response_queue.size());
 +
 +  // Core reset, then new records
 +  core_reset_pulse(16);
@@ -151,56 +84,104 @@ index f0e03aa..492eb99 100644
 +  manager_ready_percent = 100;
 +  statuses = statuses_seen;
 +  expected = 0;
-+  for (int r = first_of_group(1); r < record_total && record_group[r] == 1; r++) begin
++  for (int r = first_of_group(after); r < record_total && record_group[r] == after; r++) begin
 +    if (record_verdict[r] != VERDICT_NONE) begin
 +      expected++;
 +    end
 +  end
-+  send_group(1);
++  send_group(after);
 +  wait_traffic_done();
 +  if (manager_resyncs != resyncs + 1) begin
-+    fail("no resync after the core reset");
++    fail("no resync after the core reset that follows test_mode");
 +  end
 +  if (statuses_seen - statuses != expected) begin
-+    fail($sformatf("%0d statuses after the core reset, expected %0d", statuses_seen - statuses, expected));
++    fail($sformatf("%0d statuses after test_mode and the core reset, expected %0d", statuses_seen - statuses,
++                   expected));
 +  end
 +  $display("tlsrx_tb: %0d records passed after test_mode and the core reset", expected);
 +  ring_check_counters();
-+endtask
-diff --git a/tb/tlsrx_tb_sram_hold.svh b/tb/tlsrx_tb_sram_hold.svh
+ endtask
+ 
+ // Core reset after each beat of a refill in turn, then the manager's numbers must still hold. With stop set the
+diff --git a/tb/tlsrx_tb_sram_watch.sv b/tb/tlsrx_tb_sram_watch.sv
 new file mode 100644
-index 0000000..6f39ff9
+index 0000000..20cfd48
 --- /dev/null
-+++ b/tb/tlsrx_tb_sram_hold.svh
-@@ -0,0 +1,31 @@
-+// SRAM enables while the bench holds test_mode high, checked inside each SRAM model
-+module tlsrx_tb_sram_hold (
++++ b/tb/tlsrx_tb_sram_watch.sv
+@@ -0,0 +1,76 @@
++// SRAM enables while the testbench holds test_mode high, checked at every SRAM model
++`timescale 1ns/1ps
++
++package tlsrx_tb_sram_watch_counts;
++  int models = 0;
++  int sampled_models = 0;
++  int accessed_models = 0;
++  longint samples = 0;
++  longint accesses = 0;
++  bit reported = 1'b0;
++endpackage
++
++// Bound to the SRAM model modules by name, so that it finds all 20 whatever the hierarchy, in RTL and in netlists
++module tlsrx_tb_sram_watch (
 +  input logic clk,
 +  input logic ce_in,
 +  input logic we_in
 +);
 +
++  bit sampled = 1'b0;
 +  bit accessed = 1'b0;
 +
 +  initial begin
-+    tlsrx_tb.sram_models++;
++    tlsrx_tb_sram_watch_counts::models++;
 +  end
 +
++  // Enables sampled at each SRAM clock edge
 +  always @(posedge clk) begin
 +    if (tlsrx_tb.test_mode === 1'b1) begin
-+      tlsrx_tb.scan_hold_samples++;
++      tlsrx_tb_sram_watch_counts::samples++;
++      if (!sampled) begin
++        tlsrx_tb_sram_watch_counts::sampled_models++;
++      end
++      sampled = 1'b1;
 +      if (ce_in !== 1'b0 || we_in !== 1'b0) begin
-+        tlsrx_tb.scan_hold_accesses++;
++        tlsrx_tb_sram_watch_counts::accesses++;
 +        if (!accessed) begin
-+          tlsrx_tb.scan_hold_srams++;
++          tlsrx_tb_sram_watch_counts::accessed_models++;
 +        end
 +        accessed = 1'b1;
-+        if (tlsrx_tb.scan_hold_accesses <= 4) begin
-+          $display("tlsrx_tb: %m: ce_in %b we_in %b with test_mode high at cycle %0d", ce_in, we_in,
-+                   tlsrx_tb.cycle);
-+        end
++        $error("sram_watch: ce_in %b we_in %b with test_mode high at cycle %0d", ce_in, we_in, tlsrx_tb.cycle);
++      end
++    end
++  end
++
++  // One summary line, from whichever instance ends first
++  final begin
++    if (!tlsrx_tb_sram_watch_counts::reported) begin
++      tlsrx_tb_sram_watch_counts::reported = 1'b1;
++      $display("sram_watch: %0d accesses at %0d of %0d SRAM models, %0d sampled in %0d samples with test_mode high",
++               tlsrx_tb_sram_watch_counts::accesses, tlsrx_tb_sram_watch_counts::accessed_models,
++               tlsrx_tb_sram_watch_counts::models, tlsrx_tb_sram_watch_counts::sampled_models,
++               tlsrx_tb_sram_watch_counts::samples);
++      if (tlsrx_tb_sram_watch_counts::models != 20) begin
++        $error("sram_watch: %0d SRAM models found, expected 20", tlsrx_tb_sram_watch_counts::models);
++      end
++      if (tlsrx_tb_sram_watch_counts::samples != 0 && tlsrx_tb_sram_watch_counts::sampled_models != 20) begin
++        $error("sram_watch: %0d of 20 SRAM models sampled with test_mode high",
++               tlsrx_tb_sram_watch_counts::sampled_models);
 +      end
 +    end
 +  end
 +
 +endmodule
++
++bind fakeram_256x64 tlsrx_tb_sram_watch u_sram_watch (
++  .clk   (clk),
++  .ce_in (ce_in),
++  .we_in (we_in)
++);
++
++bind fakeram7_256x256 tlsrx_tb_sram_watch u_sram_watch (
++  .clk   (clk),
++  .ce_in (ce_in),
++  .we_in (we_in)
++);
