@@ -56,3 +56,53 @@ eco-equiv: $(ECO_EQUIV)/synth/tlsrx_lane/synth.v $(ECO_EQUIV)/synth/tlsrx_top/sy
 	    "$(SYNTH_CELL_LIBS) $(KIT_LIB)/$(TOP_SRAM).lib" || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "eco-equiv: both levels proved"; else echo "eco-equiv: FAIL"; fi; \
 	exit $$failed
+
+# The release 1.1 testbench with the SRAM watch, which flags any SRAM enabled while test_mode is high, at all 20
+# SRAM models. The watch reaches into the design, so the design descriptions' bench leaves it out and only this
+# target compiles it in. The resets run raises test_mode in mid-traffic and must show all 20 models sampled.
+# ECO_BENCH_RTL=release builds the same patched bench on release 1.0's RTL, whose SRAMs test_mode does not hold, so
+# that the watch can be seen failing. The error limit is raised so that a failing run goes on to print its count.
+ECO_BENCH_RTL ?= patched
+ECO_BENCH_DESIGN := designs/tlsrx_top_eco.json
+ECO_BENCH_DIR = $(BUILD)/eco_checks/bench/$(ECO_BENCH_RTL)
+ECO_BENCH_READ = python3 -c 'import json; design = json.load(open("$(ECO_BENCH_DESIGN)")); print($(1))'
+eco_bench_key = $(shell $(call ECO_BENCH_READ," ".join(design["bench"]["$(1)"])))
+ECO_BENCH_RTL_FILES = $(if $(filter release,$(ECO_BENCH_RTL)),$(TOP_RTL),$(ECO_TOP_RTL))
+ECO_BENCH_FILES = $(ECO_BENCH_RTL_FILES) $(wildcard $(ECO_SRC)/tb/models/*.v) $(call eco_bench_key,files) \
+    $(ECO_SRC)/tb/tlsrx_tb_sram_watch.sv
+ECO_BENCH_TOP = $(shell $(call ECO_BENCH_READ,design["bench"]["top"]))
+ECO_BENCH_PERIOD = $(shell $(call ECO_BENCH_READ,design["clocks"][0]["period_ns"]))
+
+ifeq ($(filter patched release,$(ECO_BENCH_RTL)),)
+$(error ECO_BENCH_RTL is patched or release, not $(ECO_BENCH_RTL))
+endif
+
+$(ECO_BENCH_DIR)/tlsrx_tb: $(ECO_SRC)/patched $(ECO_BENCH_DESIGN) designs/tlsrx_top.json $(wildcard rtl/*.sv)
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(addprefix -I,$(call eco_bench_key,inc)) \
+	    --top-module $(ECO_BENCH_TOP) -Mdir $(@D) -j 2 -o tlsrx_tb $(ECO_BENCH_FILES) \
+	    > $(@D)/verilate.log 2>&1 || { tail -20 $(@D)/verilate.log; exit 1; }
+
+.PHONY: eco-bench
+eco-bench: $(ECO_BENCH_DIR)/tlsrx_tb
+	@$(call ECO_BENCH_READ,"\n".join(design["bench"]["plusargs"])) > $(ECO_BENCH_DIR)/runs.txt
+	@failed=0; while IFS= read -r arguments; do \
+	  run=$$(echo "$$arguments" | sed 's/^+test=\([a-z_]*\).*/\1/'); log=$(ECO_BENCH_DIR)/$$run.log; \
+	  start=$$(date +%s%N); status=0; \
+	  $(ECO_BENCH_DIR)/tlsrx_tb $$arguments +period_ns=$(ECO_BENCH_PERIOD) +verilator+error+limit+100000 \
+	      > $$log 2>&1 < /dev/null || status=$$?; \
+	  errors=$$(grep -c '%Error' $$log || true); \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | head -n 1 || true); \
+	  printf '%-12s %6d ms  %s, %d errors, exit %d\n' $$run $$(( ($$(date +%s%N) - start) / 1000000 )) \
+	      "$${result:-BENCH FAIL no verdict}" $$errors $$status; \
+	  if [ $$status -ne 0 ] || [ $$errors -ne 0 ] || ! grep -q '^BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
+	    grep -m 1 '%Error' $$log || true; failed=1; fi; \
+	  if [ $$run = resets ]; then \
+	    grep '^sram_watch:' $$log || { echo "eco-bench: no count line from the SRAM watch"; failed=1; }; \
+	    grep -q '^sram_watch: .*, 20 sampled in [1-9]' $$log || \
+	      { echo "eco-bench: the resets run did not sample all 20 SRAM models with test_mode high"; failed=1; }; \
+	  fi; \
+	done < $(ECO_BENCH_DIR)/runs.txt; \
+	if [ $$failed -eq 0 ]; then echo "eco-bench: every run passed on the $(ECO_BENCH_RTL) RTL"; \
+	else echo "eco-bench: FAIL on the $(ECO_BENCH_RTL) RTL"; fi; \
+	exit $$failed
