@@ -62,7 +62,8 @@ proc clear_fill_near {x y width} {
         if {$high - $low < $width + 2 * $site} {
             continue
         }
-        set cell_x [expr {min(max($x, $low + $site), $high - $site - $width)}]
+        set sites [expr {min(max(round(double($x - $low) / $site), 1), ($high - $low - $width) / $site - 1)}]
+        set cell_x [expr {$low + $sites * $site}]
         set distance [expr {abs($cell_x - $x) + abs($run_y - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
@@ -92,7 +93,8 @@ proc place_new_cell {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# Inverted test_mode, beside the port's pin
+# Inverted test_mode, beside the port's pin and a few microns in from it along the edge. The lane's pin stands
+# next to a staging SRAM's corner, and a wire that left it downwards ran too close to the SRAM.
 set removed_fill {}
 set touched_nets {}
 set test_mode_port [$block findBTerm test_mode]
@@ -104,7 +106,7 @@ set inverter [odb::dbInst_create $block $inverter_master sram_hold_inverter]
 [$inverter findITerm A] connect $test_mode_net
 [$inverter findITerm Y] connect $hold_net
 set pin_box [$test_mode_port getBBox]
-place_new_cell $inverter [$pin_box xMin] [expr {[$pin_box yMin] - 4 * $row_height}]
+place_new_cell $inverter [expr {[$pin_box xMin] + [dbu 4.0]}] [expr {[$pin_box yMin] - 2 * $row_height}]
 lappend touched_nets $hold_net
 
 # An AND gate on each SRAM enable, beside its pin, on the side of the SRAM where the pin lies
@@ -164,9 +166,166 @@ foreach net $touched_nets {
 }
 global_route -end_incremental
 connect_supplies
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $results/reports/9_eco_drc.rpt -verbose 1
-puts "ECO SRAM hold: [llength $touched_nets] nets routed again: [join [lmap net $touched_nets {$net getName}] { }]"
+
+# The router moves the wires of neighbouring nets to make way for new ones. To hold them, every other routed net
+# whose wire comes near a touched net's guides becomes a special net during the route, with its shapes as special
+# wires, which the router leaves alone; afterwards the special wires go and each held net takes its own wire back.
+# The margin around the guides is wider than any spacing rule of the signal layers.
+set margin [dbu 2.0]
+set regions {}
+foreach net $touched_nets {
+    set region {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {![llength $region]} {
+            set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $region x0 y0 x1 y1
+            set region [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
+    if {[llength $region]} {
+        lassign $region x0 y0 x1 y1
+        lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+}
+set neighbours {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $touched_nets} {
+        continue
+    }
+    set box [[$net getWire] getBBox]
+    foreach region $regions {
+        lassign $region x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            lappend neighbours $net
+            break
+        }
+    }
+}
+
+proc hold_nets {nets} {
+    global held_wires
+    set held_wires [dict create]
+    set count 0
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net $nets {
+        set wire [$net getWire]
+        set special [odb::dbSWire_create $net ROUTED]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set via_box [$via getBBox]
+                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$via_box xMin]}] \
+                    [expr {[$shape yMin] - [$via_box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+                    [$shape yMax] NONE
+            }
+            incr count
+        }
+        $wire detach
+        $net setSpecial
+        dict set held_wires [$net getName] [list $net $wire $special]
+    }
+    return $count
+}
+
+proc release_nets {} {
+    global held_wires
+    dict for {name held} $held_wires {
+        lassign $held net wire special
+        odb::dbSWire_destroy $special
+        $net clearSpecial
+        $wire attach $net
+    }
+    set held_wires [dict create]
+}
+
+# Violations of a router report: {net names} and the box in database units
+proc report_violations {file} {
+    set violations {}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            set nets [regsub -all {net:} [lsearch -all -inline [split [string trim $sources]] net:*] {}]
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend violations [list $nets [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+        }
+    }
+    close $channel
+    return $violations
+}
+
+# Routes the touched nets with every neighbour held but those named free, then checks the rules with the held wires
+# back in place
+proc route_touched {free} {
+    global neighbours touched_nets bottom_layer top_layer results
+    set held [lmap net $neighbours {expr {$net in $free ? [continue] : $net}}]
+    set shapes [hold_nets $held]
+    puts "ECO SRAM hold: [llength $held] neighbouring nets held with $shapes shapes, [llength $free] free"
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $results/reports/9_eco_drc.rpt -verbose 1
+    release_nets
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -check_only \
+        -output_drc $results/reports/9_eco_check.rpt -verbose 1
+    return [report_violations $results/reports/9_eco_check.rpt]
+}
+
+set free {}
+set violations [route_touched $free]
+
+# Where a new wire found no legal way past held wires, the neighbours within a micron of each violation are freed,
+# and the touched nets in it are routed again. The lane's test_mode pin, on M5 at the top edge, sits above a staging
+# SRAM's corner in the margin over the rows, where a lane port net of release 1.0 holds every M4 and M6 track within
+# reach of it, so one of them must make way.
+if {[llength $violations]} {
+    set reach [dbu 1.0]
+    foreach violation $violations {
+        lassign $violation names x0 y0 x1 y1
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net in $touched_nets && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        foreach net $neighbours {
+            if {$net in $free} {
+                continue
+            }
+            set box [[$net getWire] getBBox]
+            if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach || [$box yMax] < $y0 - $reach ||
+                [$box yMin] > $y1 + $reach} {
+                continue
+            }
+            set shape [odb::dbShape]
+            set shapes [odb::dbWireShapeItr]
+            $shapes begin [$net getWire]
+            while {[$shapes next $shape]} {
+                if {[$shape xMax] >= $x0 - $reach && [$shape xMin] <= $x1 + $reach && [$shape yMax] >= $y0 - $reach &&
+                    [$shape yMin] <= $y1 + $reach} {
+                    lappend free $net
+                    break
+                }
+            }
+        }
+    }
+    puts "ECO SRAM hold: [llength $violations] violations after the first route, [llength $free] neighbours freed"
+    global_route -start_incremental
+    global_route -end_incremental
+    set violations [route_touched $free]
+}
+puts "ECO SRAM hold: [llength $violations] violations with every wire in place"
+if {[llength $violations]} {
+    error "the ECO's route leaves [llength $violations] violations, listed in $results/reports/9_eco_check.rpt"
+}
+puts "ECO SRAM hold: [llength $touched_nets] touched nets routed again: [join [lmap net $touched_nets {$net getName}] { }]"
 save_stage 9_eco
 
 # Antennas on the new wires

@@ -15,7 +15,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 is a functional ECO on release 1.0's routed lane: only the gates that hold the SRAM enables in the scan modes are added"
 
 # Targets of the ECO: one AND gate on each of the four SRAMs' two enables and one inverter of test_mode, no start
-# cell moved or removed, and no net routed again but the four enable nets, test_mode and the nine new nets
+# cell moved or removed, and no net routed again but the four enable nets, test_mode and the nine new nets, and one
+# lane port net beside the test_mode pin. That pin, on M5 at the top edge, stood unconnected in release 1.0 in the
+# margin above a staging SRAM's corner, where the port nets routed in release 1.0 hold every M4 and M6 track within
+# reach of it. With every other wire held, the route to it broke the spacing to the SRAM, so the stage frees the
+# neighbours within a micron of that violation and routes again, and one of them (ctx_data[18]) makes way.
 [[goal]]
 figure = "cells_added"
 max = 9
@@ -30,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 15
 
 [[macro]]
 name = "fakeram_256x64"
