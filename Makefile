@@ -331,21 +331,45 @@ xcheck:
 
 # Project checks on the layout netlists and final layouts: flat timing, gate-level MBIST, TAP and reset simulations,
 # the final layout check and the IR sum of both levels
-include make/flat.mk make/gate.mk make/phys.mk make/eco.mk
+include make/flat.mk make/gate.mk make/phys.mk make/eco.mk make/eco_checks.mk
 
-# Whole sign-off of both levels from the sources: the lane and the top to GDS with the lane's views, the sign-off
-# command at each level (the lane first, since the top takes the lane's power from its run), then the project's own
-# checks on the final layouts, after the hand-off views that some of them read. Each sign-off run writes its figures to
-# runs/signoff.csv. A failed build stops it. After that every check runs, and the target fails if any did. SIGNOFF OPEN, with every miss on the pending list, exits 0.
+# Whole sign-off of both levels from the sources. Release 1.1, the default, rebuilds release 1.0's lane and top to GDS
+# with the lane's views, applies the SRAM hold ECO to each level, runs the sign-off command on the ECO's configurations
+# (the lane first, since the top takes the lane's power from its run), builds the hand-off views of the ECO's layouts
+# and runs the project's own checks on them. RELEASE=1.0 signs off release 1.0's layouts with its own configurations:
+#   make signoff RELEASE=1.0
+# A failed build stops it. After that every check runs, and the target fails if any did. SIGNOFF OPEN, with every
+# miss on the pending list, exits 0.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+SIGNOFF_BUILD := finish-lane abstract-lane finish-top
+SIGNOFF_CONFIGS := tlsrx_lane tlsrx_top
+SIGNOFF_LAYOUTS :=
+else ifeq ($(RELEASE),1.1)
+SIGNOFF_BUILD := finish-lane abstract-lane finish-top eco
+SIGNOFF_CONFIGS := tlsrx_lane_eco tlsrx_top_eco
+# The project's checks and the views read the ECO's layouts, and the sign-off runs' parasitics and reports
+SIGNOFF_LAYOUTS := VIEWS_LANE=$(ECO_LANE) VIEWS_TOP=$(ECO_TOP) \
+    FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_LANE_NETLIST=$(ECO_LANE)/final.v \
+    FLAT_TOP_PARASITICS=$(BUILD)/signoff/tlsrx_top_eco/parasitics \
+    FLAT_LANE_PARASITICS=$(BUILD)/signoff/tlsrx_lane_eco/parasitics \
+    FLAT_LANE_REPORT=$(BUILD)/signoff/tlsrx_lane_eco/report.json \
+    GATE_TOP_NETLIST=$(ECO_TOP)/final.v GATE_LANE_NETLIST=$(ECO_LANE)/final.v \
+    LAYOUT_LANE_DEF=$(ECO_LANE)/final.def LAYOUT_TOP_DEF=$(ECO_TOP)/final.def \
+    IR_LANE_REPORT=$(BUILD)/signoff/tlsrx_lane_eco/report.json IR_TOP_REPORT=$(BUILD)/signoff/tlsrx_top_eco/report.json
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
 .PHONY: signoff
 signoff:
-	$(MAKE) finish-lane abstract-lane finish-top
+	$(MAKE) $(SIGNOFF_BUILD)
 	@failed=0; \
-	signoff run signoff/tlsrx_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	signoff run signoff/tlsrx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) views || { echo "make signoff: the hand-off views failed"; failed=1; }; \
-	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "make signoff: $$check failed"; failed=1; }; done; \
-	$(MAKE) scan-shift SCAN_STAGE=final || { echo "make signoff: scan-shift on the final netlists failed"; failed=1; }; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	done; \
+	$(MAKE) views $(SIGNOFF_LAYOUTS) || { echo "make signoff: the hand-off views failed"; failed=1; }; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check $(SIGNOFF_LAYOUTS) || { echo "make signoff: $$check failed"; failed=1; }; done; \
+	$(MAKE) scan-shift SCAN_STAGE=final $(SIGNOFF_LAYOUTS) || { echo "make signoff: scan-shift on the final netlists failed"; failed=1; }; \
 	exit $$failed
 # Jobs of each whole sign-off run; a run repeats exactly at a fixed count
 SIGNOFF_JOBS ?= 4
@@ -353,8 +377,10 @@ SIGNOFF_JOBS ?= 4
 # so that its record check compares its figures with the committed ones:
 #   make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?= --record
-# lockup-hold reads the top's chain order from the views
-SIGNOFF_SCRIPTS := flat-timing lockup-hold gate-mbist gate-tap gate-xcheck check-layout ir-sum
+# lockup-hold reads the top's chain order from the views. Release 1.1 adds the proof of its patched RTL against release
+# 1.0's and the patched testbench with the SRAM watch.
+SIGNOFF_SCRIPTS := flat-timing lockup-hold gate-mbist gate-tap gate-xcheck check-layout ir-sum \
+    $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench)
 
 # Pins of the routed top by port group, edge and layer, for the integration notes
 .PHONY: pin-table
