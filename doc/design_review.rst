@@ -191,6 +191,84 @@ held on the routed trial except for the findings below.
      - The plan gives the measured counts of the routed tops and names the run record.
      - Plan, section Floorplan, and run record Strip channels.
 
+Release 1.1 review
+------------------
+
+The change of release 1.1, which holds every SRAM's chip enable and write enable low while ``test_mode`` is high, was
+reviewed before the ECO stage was written, by a reader with no part in it, who had the requirements, the
+specification's scan, MBIST and SRAM sections, the constraints and the intended change. The reader applied the change
+to a copy of the RTL, added a ``test_mode`` pulse to a copy of the testbench, and swept one pulse of 1, 8 or 64 cycles
+over the ``suites`` run (111 runs), ran ``suites``, ``mbist`` and ``mbist_fault`` with ``test_mode`` at 0, and read
+release 1.0's sign-off timing reports with a timer of its own on release 1.0's routed views. Resets alone with
+``test_mode`` high, the March select loaded to 1 by a pattern, the read data captured in ``scan_capture`` and the
+timing of the new gate in ``func`` held with no fault beyond those below. With ``test_mode`` at 0 the patched RTL
+passed all three runs with release 1.0's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR11-1
+     - A one-cycle ``test_mode`` pulse in mid-traffic drops the SRAM reads and writes of that cycle. At cycle 2,000 of
+       ``suites`` the tail of record 17 was read from the plaintext SRAM in the pulse, and stale data left with a good
+       verdict (byte 64 read 0x77 for 0x27). 58 of the 111 sweep runs failed, 10 of them with a good verdict on wrong
+       data. ``test_mode`` held high through power-up and the first refill made the cache write back connection 0
+       with sequence number 0.
+     - medium
+     - The interface specification (section Resets) states that ``test_mode`` changes only while ``rst_n`` is low,
+       and what a rise in mid-traffic does. The path from ``test_mode`` to the SRAM pins stays untimed, as a static
+       pin's.
+     - Testbench ``resets`` run, last phase: ``test_mode`` raised in mid-traffic, lowered, core reset, traffic passes;
+       ``make eco-bench`` asserts that no SRAM is enabled while it is high and fails on release 1.0's RTL.
+   * - SR11-2
+     - A ``test_mode`` pulse during March C- drops reads that the engine cannot see, since the model keeps its last
+       read data. One pulse reported all four context SRAMs failing where one had a fault, and three pulses hid the
+       fault and named all sixteen lane SRAMs.
+     - low
+     - The specification keeps ``test_mode`` at 0 through functional and MBIST use (same rule as SR11-1).
+     - Specification only. No run pulses ``test_mode`` during MBIST.
+   * - SR11-3
+     - The case analysis that holds the March select's ``QN`` at 1 in both scan modes also holds its scan output, so
+       the shift link to the next flop of its chain is timed in no mode (lane chain 2, flop 8 to 9; top chain 6, flop
+       2,020 to 2,021). With the case analysis lifted the reader measured hold at FF in ``scan_shift`` of +54.1 ps in
+       the lane and +37.3 ps at the top.
+     - medium
+     - The constraints stay release 1.0's, as the ECO requires. ``make lockup-hold`` times the five links with the
+       case analysis lifted, and fails on a missing path or negative slack.
+     - ``make lockup-hold`` in ``make signoff``.
+   * - SR11-4
+     - The scan chains document placed the March select at flop 76 of top chain 5, which holds
+       ``u_ctx_cache.beat_data[64]``. The select is flop 2,020 of chain 6, the top's chains hold 2,087 and 2,088
+       flops, and the lanes' copies differ in inversion.
+     - medium
+     - With the SRAMs held, no pattern needs a 0 there. The scan chains document, section SRAMs, drops the rule and
+       gives the positions of the routed layouts' chain order files, and its tables give the current chain lengths.
+     - Scan chains document against the chain order files of ``make views``.
+   * - SR11-5
+     - The scan chains document, the lane's description and release 1.0's sign-off configuration still said that
+       ``test_mode`` has no load.
+     - low
+     - The documents describe both releases, and the ECO's configuration of the lane drops the unread-input entry.
+     - The sign-off command's structure check on the lane ECO.
+   * - SR11-6
+     - The project's SRAM models keep their read data while ``ce_in`` is low, where the kit's model drives unknown.
+       SR11-2's hidden fault depends on that.
+     - low
+     - None needed. The pattern generator keeps taking SRAM read data as unknown.
+     - None.
+   * - SR11-7
+     - The new gates have no production test: scan cannot observe the SRAM enables, and MBIST runs with
+       ``test_mode`` at 0. A gate stuck so that it passes its enable goes unseen, and shift is then back to release
+       1.0's random SRAM accesses.
+     - low
+     - None needed for function. The integration notes say so.
+     - The shift check on the netlists covers the design, not the silicon.
+
 Coverage at the current names
 -----------------------------
 

@@ -350,9 +350,10 @@ domain's clock (half a TCK period for ``jtag_trst_n``).
 Scan
 ----
 
-The block has sixteen scan chains from ``scan_in[i]`` to ``scan_out[i]``, each of 2,071 or 2,072 flops, and each
+The block has sixteen scan chains from ``scan_in[i]`` to ``scan_out[i]``, each of 2,087 or 2,088 flops, and each
 runs through chain ``i % 4`` of lane ``i / 4``. Shift runs at 10 ns with ``test_mode`` and ``scan_en`` high, and
-``clk`` and ``ring_clk`` from one tester clock. Capture runs with ``scan_en`` low and ``test_mode`` high. Every
+``clk`` and ``ring_clk`` from one tester clock. Capture runs with ``scan_en`` low and ``test_mode`` high. In release 1.1 ``test_mode`` holds every SRAM's enables low in
+both modes, so the SRAMs keep their contents through a scan test, and it changes only while ``rst_n`` is low. Every
 ``scan_out`` is launched on the rising edge by a flop beside its pin. The kit's scan flop feeds the next from its
 inverting output, so a chain inverts once for each flop in it and a chain of odd length delivers its input inverted.
 The TAP's flops are not scanned. The shift check passed on the routed netlists of both levels against their chain

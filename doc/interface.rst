@@ -40,7 +40,8 @@ Top ports
      - in
      - 1
      - static
-     - 0 in functional and MBIST use, 1 in the scan modes
+     - 0 in functional and MBIST use, 1 in the scan modes, where it holds every SRAM's enables low (release 1.1).
+       It changes only while ``rst_n`` is low.
    * - ``rx_valid``, ``rx_ready``
      - in, out
      - 1, 1
@@ -511,6 +512,14 @@ A core or ring reset ends when its synchronizer releases it, on the second edge 
 then the domain is in reset, its valid and ready outputs are low, and the ring passes no frames, so a ring master
 sends its first frame no earlier than the third ``ring_clk`` edge after ``ring_rst_n`` rises. The first access in the
 first cycle after a reset ends is served normally.
+
+``test_mode`` changes only while ``rst_n`` is low, and stays low through the whole of functional and MBIST use. In
+release 1.1 it holds the chip enable and write enable of all 20 SRAMs low while it is high, and nothing else in the
+block reads it. A rise in mid-traffic therefore drops SRAM reads and writes in flight: a record can leave with stale
+data and a good verdict, the cache can mark a half-written row valid and write back a wrong sequence number, and a
+March run can report fault-free SRAMs as failing or miss a fault. A core reset after ``test_mode`` falls clears every
+record and cache entry. The testbench's ``resets`` run raises ``test_mode`` in mid-traffic, lowers it, resets the core
+and checks that traffic passes again. Release 1.0 did not read ``test_mode``.
 
 TAP and MBIST
 -------------

@@ -78,9 +78,10 @@ so they are low whenever the lane's logic is in reset. They fall one cycle after
 port itself would make a path from ``rst_n`` to three outputs, which the lane's port budgets (60% of the period
 outside on each side) cannot meet. In that one cycle the top's port stages, which ``rst_n`` resets, take no beat.
 ``bist_done`` and ``bist_fail`` come from registers. ``scan_out`` is tied low, since the chains are stitched in the
-layout flow, and ``scan_in``, ``scan_en`` and ``test_mode`` have no load in the RTL. The lane has no clock gate and no
-asynchronous reset, so ``test_mode`` has no load in the layout either. It stays on the lane's edge as the plan's lane
-ports give it, and the sign-off configuration lists it as an unread input.
+layout flow, and ``scan_in`` and ``scan_en`` have no load in the RTL. In release 1.1 ``test_mode`` goes to the four
+SRAM wrappers, which hold each SRAM's chip enable and write enable low while it is high. In release 1.0 it had no
+load, since the lane has no clock gate and no asynchronous reset for it to bypass, and release 1.0's sign-off
+configuration lists it as an unread input.
 
 Record slots
 ------------

@@ -128,13 +128,13 @@ the routed layouts (section Test protocol) give the counts of the layouts as the
      - ``tlsrx_top``
    * - Scan flops
      - 6,884
-     - 5,611 (207 on ``ring_clk``, 11 synchronizers)
+     - 5,865 (207 on ``ring_clk``, 11 synchronizers)
    * - Chain lengths
      - 4 x 1,721
-     - 2,071 to 2,072 (0.05%)
+     - 2,087 to 2,088 (0.05%)
    * - Lockup latches
      - 4
-     - 19
+     - 21
    * - Wire between chain neighbours, per chain
      - 2,695 to 2,932 um
      - 899 to 1,385 um
@@ -189,7 +189,7 @@ Pins
    * - ``test_mode``
      - 1
      - 1
-     - The constraints of both scan modes hold it at 1. It has no load in the current netlists.
+     - The constraints of both scan modes hold it at 1. In release 1.1 it holds every SRAM's enables low.
    * - ``scan_en``
      - 1
      - 0
@@ -330,13 +330,13 @@ that pattern. A lockup latch holds no bit of the pattern.
      - 16
    * - Flops a chain
      - 1,721
-     - 2,072 (chains 0 to 8) and 2,071 (9 to 15)
+     - 2,088 (chains 0 to 8) and 2,087 (9 to 15)
    * - Scan flops of the level
      - 6,884
-     - 5,609, of them 207 on ``ring_clk``
+     - 5,865, of them 207 on ``ring_clk``
    * - Lockup latches a chain, the lane's included
      - 1
-     - 2 (chains 0 to 2 and 11 to 15) or 3 (3 to 10)
+     - 2 (chains 0 to 3 and 9 to 15) or 3 (4 to 8)
    * - Chain inversion
      - 1 on every chain
      - 0 on chains 0 to 8, 1 on 9 to 15
@@ -386,16 +386,31 @@ The lanes have no synchronizer.
 SRAMs
 ~~~~~
 
-Nothing holds the SRAMs in the scan modes. ``test_mode`` has no load, and ``scan_en`` reaches only the scan flops. Each
-SRAM takes its enable, write enable, address and data from core registers through the BIST multiplexer in its wrapper.
-During shift those registers carry the patterns, so the SRAMs are read and written at random, and their contents are
-unknown after a scan test. The pattern generator takes each SRAM as a black box whose read data is unknown.
+In release 1.1 every SRAM is held in both scan modes. Each SRAM wrapper gates its chip enable and write enable with
+``test_mode``, so while ``test_mode`` is high neither reaches the SRAM, whatever the flops behind them hold. Address
+and write data still follow those flops, and a disabled SRAM ignores them. The SRAMs are neither read nor written
+during shift or capture, so their contents survive a scan test and their read data stays at the last value read
+before ``test_mode`` rose. The pattern generator still takes each SRAM as a black box whose read data is unknown,
+because that last value depends on what ran before the test. The shift check asserts the hold on the routed netlists
+(section Running).
 
-The select of the BIST multiplexers is the March engine's active register, ``u_march.active`` in each lane and
-``u_bist_ctrl.u_march.active`` at the top. The constraints of both scan modes hold its ``QN`` at 1, so that the SRAM
-inputs come from the functional registers, and every pattern must load 0 into it to be timed as the constraints time
-it. On the routed layouts it is flop 8 of lane chain 2 and flop 76 of top chain 5 (the top's file places the lanes'
-copies too), both with inversion 1, so the tester applies 1 at ``scan_in`` for it.
+``test_mode`` may change only while ``rst_n`` is held low, as the interface specification states. A rise in mid-traffic
+drops the SRAM accesses in flight, so records can leave with stale data and a good verdict, and the cache can hold
+rows that were never written. A core reset after ``test_mode`` falls clears every record and cache entry, and the
+testbench's ``resets`` run checks that traffic then passes.
+
+Release 1.0 had no such gate. Its ``test_mode`` had no load, the SRAMs were read and written at random on every shift
+clock, and every pattern had to load 0 into the March engine's active register to keep the SRAM inputs on the
+functional registers that the constraints time. With the gate that rule is gone. The register still selects the BIST
+multiplexers, ``u_march.active`` in each lane and ``u_bist_ctrl.u_march.active`` at the top, and the constraints of
+both scan modes still hold its ``QN`` at 1, as in release 1.0. A pattern may load either value, since the SRAMs
+ignore their inputs in both scan modes. In the top's chain order file of the routed layouts the top's register is flop
+2,020 of chain 6, and the lanes' copies are flops 191, 235, 190 and 190 of chains 2, 6, 10 and 14. In the lane's own
+file it is flop 8 of chain 2.
+
+The case analysis on ``QN`` also holds the register's own scan output constant, so the sign-off command does not time
+the shift link from it to the next flop of its chain. ``make lockup-hold`` times those five links with the case
+analysis lifted, beside the links through the lockup latches.
 
 Running
 -------
@@ -429,6 +444,27 @@ the ``Q`` of every lockup latch with the bit that the file's order puts there, i
 late in the low phase. The flushes and the walking bits make any two places of a chain differ in some cycle, so a
 file with two flops swapped fails, and the script names the cells of the first mismatches. The check passes only if
 every chain has no mismatch over at least three chain lengths of cycles.
+
+An SRAM monitor is bound to every SRAM model of the netlist, 4 in the lane's run and 20 in the top's. On each SRAM
+clock edge it counts the edges with ``ce_in`` high, with ``we_in`` high and with either unknown, and the script prints
+the totals of each level. Any access fails the check, as does a count of models other than the level's. CI shifts the
+placed netlists of release 1.0, whose SRAMs are free in the scan modes, so there the totals are printed with a note
+that they are not asserted. ``make scan-shift SCAN_STAGE=final`` asserts them, and ``make eco-scan-shift`` runs it on
+the netlists of the release 1.1 ECO.
+
+.. list-table:: SRAM accesses while shifting, routed netlists
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Netlists
+     - Lane (4 SRAMs, 8,609 cycles)
+     - Top (20 SRAMs, 10,444 cycles)
+   * - Release 1.0
+     - 26,152 enabled, 66 written, 64 unknown: fails
+     - 133,431 enabled, 26,593 written, 23,612 unknown: fails
+   * - Release 1.1 ECO
+     - 0: passes
+     - 0: passes
 
 .. list-table:: Shift check runs
    :header-rows: 1

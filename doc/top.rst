@@ -273,9 +273,10 @@ The TAP takes ``jtag_trst_n`` directly as its asynchronous clear. Every valid an
 ports (``rx_ready``, ``tx_valid``, ``cm_req_valid``, ``cm_rsp_ready``) is low while the synchronized core reset is
 asserted.
 
-The lanes are instantiated one by one as ``u_lane0`` to ``u_lane3``. Lane ``k`` takes ``scan_in[4k+3:4k]``,
-``scan_en`` and ``test_mode``, which the lane's RTL does not read, and its ``scan_out`` is left
-open. The top's ``scan_out`` is tied low, because the chains are stitched in the layout flow. The BIST control gets
+The lanes are instantiated one by one as ``u_lane0`` to ``u_lane3``. Lane ``k`` takes ``scan_in[4k+3:4k]`` and
+``scan_en``, which the lane's RTL does not read, and ``test_mode``, which holds its SRAMs in the scan modes in release
+1.1. Its ``scan_out`` is left open. In release 1.1 ``test_mode`` also goes to the cache, whose four SRAM wrappers
+hold the context SRAMs the same way. The top's ``scan_out`` is tied low, because the chains are stitched in the layout flow. The BIST control gets
 the dispatcher's ``idle`` as ``core_idle`` and the inverse of the cache's ``any_valid`` as ``cache_empty``, and its
 ``bist_running`` holds the dispatcher. The ring node gets the same ``core_idle`` for ``STATUS`` bit 2, drives the
 dispatch enable and the cache's invalidate port, and counts the merger's ``record_good`` and ``record_bad``, the
