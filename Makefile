@@ -179,16 +179,24 @@ equiv-lane: $(LANE)/placed.def
 	    $(LAYOUT_CELL_LIBS) $(KIT_LIB)/$(LANE_SRAM).lib)
 
 # Sign-off: the lock, the design descriptions, the bench, its coverage and its mutants at both levels, the two levels
-# side by side with their own output folders
+# side by side with their own output folders. Once the lane's run ends, the release 1.1 configurations of both levels
+# take the lock, design and bench checks on the patched sources, while the top's mutants still run.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
-signoff-quick:
+SIGNOFF_ECO_FUNCTION := lock,design,bench
+signoff-quick: eco-sources
 	signoff run signoff/tlsrx_lane.toml --only $(SIGNOFF_FUNCTION) -j 6 --out $(BUILD)/signoff/tlsrx_lane.quick \
 	    > $(BUILD)/signoff-quick-lane.log 2>&1 & lane=$$!; \
 	signoff run signoff/tlsrx_top.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/tlsrx_top.quick \
 	    > $(BUILD)/signoff-quick-top.log 2>&1 & top=$$!; \
-	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
-	cat $(BUILD)/signoff-quick-lane.log $(BUILD)/signoff-quick-top.log; \
-	test $$lane_status -eq 0 -a $$top_status -eq 0
+	wait $$lane; lane_status=$$?; \
+	signoff run signoff/tlsrx_lane_eco.toml --only $(SIGNOFF_ECO_FUNCTION) -j 3 \
+	    --out $(BUILD)/signoff/tlsrx_lane_eco.quick > $(BUILD)/signoff-quick-lane-eco.log 2>&1 & lane_eco=$$!; \
+	signoff run signoff/tlsrx_top_eco.toml --only $(SIGNOFF_ECO_FUNCTION) -j 3 \
+	    --out $(BUILD)/signoff/tlsrx_top_eco.quick > $(BUILD)/signoff-quick-top-eco.log 2>&1 & top_eco=$$!; \
+	wait $$top; top_status=$$?; wait $$lane_eco; lane_eco_status=$$?; wait $$top_eco; top_eco_status=$$?; \
+	cat $(BUILD)/signoff-quick-lane.log $(BUILD)/signoff-quick-top.log $(BUILD)/signoff-quick-lane-eco.log \
+	    $(BUILD)/signoff-quick-top-eco.log; \
+	test $$lane_status -eq 0 -a $$top_status -eq 0 -a $$lane_eco_status -eq 0 -a $$top_eco_status -eq 0
 
 # Constraints and taps of both levels, the lane on its placed DEF and the top on its synthesized netlist
 early: $(LANE)/placed.def $(LANE)/tlsrx_lane.lef $(TOP)/synth.v
