@@ -1,5 +1,6 @@
-# Hand-off views and scan chain orders of both levels:
+# Hand-off views and scan chain orders of both levels, and the check of their constraints:
 #   make views ?VIEWS_LANE=FOLDER? ?VIEWS_TOP=FOLDER? ?VIEWS=FOLDER?
+#   make views-sdc-check ?SDC_CHECK_SIGNOFF=FOLDER?
 
 ifndef LAYOUT_STAGE
 $(error make/views.mk needs the main Makefile read first, for the layout command and the level folders)
@@ -124,3 +125,41 @@ $(placed_orders)/tlsrx_top_chain_order.txt: $(TOP)/placed.def $(placed_orders)/t
 	    FLOW_BLOCK_CHAINS=$(placed_orders)/tlsrx_lane_chain_order.txt FLOW_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
 	    $(call LAYOUT_STAGE,flow/chain_order.tcl,$(placed_orders)/logs/tlsrx_top.log)
 	@grep -h "^Chain order: [0-9]* chains" $(placed_orders)/logs/tlsrx_top.log
+
+# Each hand-off SDC read alone in OpenSTA with the level's views and the kit's Liberty, in a fresh session for each
+# mode and corner, two sessions at a time on two threads each. The check fails on a command that is not SDC, on a
+# warning or error while the file is read, on a command that the timer does not hold, on an unconstrained endpoint
+# count other than the views stage's, and on a worst slack more than SDC_CHECK_TOLERANCE ps from the sign-off
+# report of the same layouts in SDC_CHECK_SIGNOFF.
+SDC_CHECK_SIGNOFF ?= $(BUILD)/signoff
+# In ps. The sign-off command picks the register that a port budget counts from at each corner alone, and the
+# hand-off file holds one register for both corners. On release 1.0's lane their clock arrivals differ by up to
+# 0.9 ps, which moves the port paths by as much. A lost clock uncertainty moves them by 35 ps at setup and 8 at hold.
+SDC_CHECK_TOLERANCE ?= 2
+SDC_CHECK_FOLDER ?= $(VIEWS)/sdc_check
+SDC_CHECK_LEVELS := tlsrx_lane tlsrx_top
+SDC_CHECK_CORNERS := SS FF
+sdc_check_inputs := $(foreach level,$(SDC_CHECK_LEVELS),$(addprefix $(VIEWS)/$(level)/$(level),.v _slow.spef _fast.spef \
+    $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))) $(lane_views)/tlsrx_lane_ss.lib $(lane_views)/tlsrx_lane_ff.lib
+# One session, with the level, mode and corner as the shell's arguments $$0 to $$2
+SDC_CHECK_SESSION = SDC_CHECK_LEVEL=$$0 SDC_CHECK_MODE=$$1 SDC_CHECK_CORNER=$$2 SDC_CHECK_VIEWS=$(VIEWS) \
+    SDC_CHECK_SIGNOFF=$(SDC_CHECK_SIGNOFF) SDC_CHECK_TOLERANCE=$(SDC_CHECK_TOLERANCE) \
+    SDC_CHECK_RESULTS=$(SDC_CHECK_FOLDER) sta -no_init -no_splash -threads 2 -exit scripts/sdc_check.tcl \
+    > $(SDC_CHECK_FOLDER)/$$0_$$1_$$2.log 2>&1
+
+.PHONY: views-sdc-check
+views-sdc-check: $(sdc_check_inputs) scripts/sdc_check.tcl
+	@rm -rf $(SDC_CHECK_FOLDER)
+	@mkdir -p $(SDC_CHECK_FOLDER)
+	@for level in $(SDC_CHECK_LEVELS); do for mode in $(VIEWS_MODES); do for corner in $(SDC_CHECK_CORNERS); do \
+	    echo $$level $$mode $$corner; \
+	done; done; done | xargs -P 2 -L 1 sh -c '$(SDC_CHECK_SESSION) || true'
+	@passed=0; sessions=0; \
+	for level in $(SDC_CHECK_LEVELS); do for mode in $(VIEWS_MODES); do for corner in $(SDC_CHECK_CORNERS); do \
+	    log=$(SDC_CHECK_FOLDER)/$${level}_$${mode}_$$corner.log; \
+	    sessions=$$((sessions + 1)); \
+	    grep -h "^SDC check" $$log || echo "SDC check $$level $$mode $$corner: FAIL, no verdict in $$log"; \
+	    if grep -q "^SDC check .*: PASS" $$log; then passed=$$((passed + 1)); fi; \
+	done; done; done; \
+	echo "views-sdc-check: $$passed of $$sessions sessions pass"; \
+	test $$passed -eq $$sessions
