@@ -1,4 +1,4 @@
-# Hold of the shift paths through the scan chains' lockup latches, flat with the lanes' netlist and parasitics, at one corner
+# Shift paths through the lockup latches and out of the BIST select registers, flat with the lanes, at one corner
 
 set corner $::env(LOCKUP_CORNER)
 set results $::env(LOCKUP_RESULTS)
@@ -111,6 +111,95 @@ foreach lane $lanes {
 }
 say "[llength $expected] lockup latches listed in the chains"
 
+# Chains in shift order, as a scan output port and a list of {kind name} a chain, with each lane's chain spliced in
+# where a stitch list names it by partition. The traced order gives each flop's position before its name, and the
+# stitch list escapes brackets.
+proc chain_elements {file} {
+    set channel [open $file]
+    set chains {}
+    set outputs {}
+    foreach line [split [read $channel] \n] {
+        set fields [regexp -all -inline {\S+} $line]
+        set kind [lindex $fields 0]
+        if {$kind eq "chain"} {
+            set index [lindex $fields 1]
+            dict set chains $index {}
+            dict set outputs $index [lindex $fields 3]
+            continue
+        }
+        if {$kind ni {flop lockup partition} || ![info exists index]} {
+            continue
+        }
+        set name [lindex $fields 1]
+        if {$kind eq "flop" && [string is integer -strict $name]} {
+            set name [lindex $fields 2]
+        }
+        set element [list $kind [string map {\\[ [ \\] ]} $name]]
+        if {$kind eq "partition"} {
+            lappend element [lindex $fields 2]
+        }
+        dict lappend chains $index $element
+    }
+    close $channel
+    list $outputs $chains
+}
+lassign [chain_elements $top_chains] scan_outputs chains
+if {[llength $partitions]} {
+    set lane_chains_elements [lindex [chain_elements $lane_chains] 1]
+    dict for {index elements} $chains {
+        set spliced {}
+        foreach element $elements {
+            lassign $element kind name lane_chain
+            if {$kind ne "partition"} {
+                lappend spliced $element
+                continue
+            }
+            if {![dict exists $lane_chains_elements $lane_chain]} {
+                fail "chain $index takes lane chain $lane_chain, which $lane_chains does not list"
+                continue
+            }
+            foreach lane_element [dict get $lane_chains_elements $lane_chain] {
+                lappend spliced [list [lindex $lane_element 0] $name/[lindex $lane_element 1]]
+            }
+        }
+        dict set chains $index $spliced
+    }
+}
+
+# BIST select registers and the element after each in its chain, as {register kind name chain}, where the last flop
+# of a chain leads to its scan output port. The patterns are those of the top's and the lane's constraints.
+set select_patterns [list top u_bist_ctrl.u_march.active*]
+foreach lane $lanes {
+    lappend select_patterns $lane $lane/u_march.active*
+}
+set select_links {}
+foreach {instance pattern} $select_patterns {
+    set found 0
+    dict for {index elements} $chains {
+        foreach position [lsearch -all -glob -index 1 $elements $pattern] {
+            set register [lindex $elements $position 1]
+            if {[lindex $elements $position 0] ne "flop"} {
+                continue
+            }
+            incr found
+            if {$position + 1 < [llength $elements]} {
+                lassign [lindex $elements $position+1] kind name
+            } else {
+                set kind port
+                set name [dict get $scan_outputs $index]
+            }
+            lappend select_links [list $register $kind $name $index]
+        }
+    }
+    if {!$found} {
+        fail "no BIST select register of $instance ($pattern) in the chains"
+    }
+}
+say "[llength $select_links] BIST select registers found in the chains"
+if {[llength $failures]} {
+    finish
+}
+
 # Libraries and netlists
 suppress_message STA 1212
 foreach library $libraries {
@@ -133,6 +222,26 @@ foreach name $expected {
 foreach name $latches {
     if {$name ni $expected} {
         fail "latch $name is in no chain"
+    }
+}
+
+# Pins of a select link, found by name since each mode links again
+proc link_pins {register kind name chain} {
+    set end [switch $kind {
+        flop {get_pins -quiet $name/SI}
+        lockup {get_pins -quiet $name/D}
+        port {get_ports -quiet $name}
+    }]
+    list [get_pins -quiet $register/CLK] [get_pins -quiet $register/QN] $end
+}
+
+foreach link $select_links {
+    lassign $link register kind name
+    lassign [link_pins {*}$link] clock output end
+    if {[llength $clock] != 1 || [llength $output] != 1} {
+        fail "BIST select register $register is no flop of the netlist with a CLK and a QN pin"
+    } elseif {[llength $end] != 1} {
+        fail "BIST select register $register leads to $kind $name, which the netlist lacks"
     }
 }
 if {[llength $failures]} {
@@ -249,6 +358,69 @@ proc time_mode {mode} {
     }
 }
 
+proc slack_text {slack} {
+    if {[string is double -strict $slack]} {
+        return "[ps $slack] ps"
+    }
+    return $slack
+}
+
+# The worst slack from a register's clock pin to a pin, or the reason there is none
+proc link_slack {clock end delay} {
+    set paths [find_timing_paths -from $clock -to $end -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return "no path"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e9} {
+        return "no requirement"
+    }
+    return $slack
+}
+
+# Shift out of each BIST select register. The constraints hold its QN pin by case analysis, and with it the
+# register's scan output, so the link to the next element of its chain is timed in no mode of sign-off. Here it is
+# timed with that case analysis lifted, after the figure with it in place that shows the gap.
+proc time_select_links {mode} {
+    set links [lmap link $::select_links {concat $link [link_pins {*}$link]}]
+    # The lane's own constraints hold its select at 1 in both scan modes, which the top's constraints cannot name
+    foreach link $links {
+        lassign $link register kind next chain clock output end
+        if {[lane_of $register] ne "top"} {
+            set_case_analysis 1 $output
+        }
+    }
+    set held {}
+    foreach link $links {
+        lassign $link register kind next chain clock output end
+        lappend held [list [link_slack $clock $end max] [link_slack $clock $end min]]
+    }
+
+    unset_case_analysis [lmap link $links {lindex $link 5}]
+    set file $::results/${mode}_$::corner.rpt
+    foreach link $links figures $held {
+        lassign $link register kind next chain clock output end
+        lassign $figures held_setup held_hold
+        set setup [link_slack $clock $end max]
+        set hold [link_slack $clock $end min]
+        say "$mode: BIST select link $register -> $next (chain $chain): setup [slack_text $setup],\
+            hold [slack_text $hold]"
+        say "$mode: BIST select link $register -> $next with its QN held by case analysis:\
+            setup [slack_text $held_setup], hold [slack_text $held_hold]"
+        foreach check {setup hold} slack [list $setup $hold] {
+            if {![string is double -strict $slack]} {
+                fail "$mode: BIST select link $register -> $next has $slack for $check"
+            } elseif {$slack < 0} {
+                fail "$mode: BIST select link $register -> $next $check slack [ps $slack] ps"
+            }
+        }
+        foreach delay {max min} {
+            report_checks -from $clock -to $end -path_delay $delay -format full_clock_expanded \
+                -fields {slew capacitance} -digits 1 >> $file
+        }
+    }
+}
+
 # Each mode on a fresh link, since a link clears the constraints of the mode before
 foreach mode $modes {
     if {$mode ne [lindex $modes 0]} {
@@ -257,6 +429,10 @@ foreach mode $modes {
     read_parasitics
     if {[catch {time_mode $mode} message]} {
         fail $message
+    }
+    # In scan_capture scan_en keeps every flop on its D pin, so a select link carries nothing there
+    if {$mode eq "scan_shift" && [catch {time_select_links $mode} message]} {
+        fail "$mode: $message"
     }
 }
 finish
