@@ -65,6 +65,8 @@ clock-latency:
 # Hold of the shift paths through the scan chains' lockup latches, in scan_shift and scan_capture, on the same layouts
 # and parasitics as flat timing:
 #   make lockup-hold
+# In scan_shift it also times the link out of each BIST select register, whose scan output the constraints hold
+# constant by case analysis, with that case analysis lifted.
 # The chain order traced from the top's final database lists every latch. A stitch stage's list (scan_chains.txt)
 # serves too, with the lane's own list in LOCKUP_LANE_CHAINS.
 LOCKUP_TOP_CHAINS ?= $(BUILD)/views/tlsrx_top/tlsrx_top_chain_order.txt
@@ -79,8 +81,8 @@ LOCKUP_STAGE = LOCKUP_CORNER=$(1) LOCKUP_RESULTS=$(LOCKUP_FOLDER) LOCKUP_TOP_NET
     LOCKUP_LANE_CHAINS=$(LOCKUP_LANE_CHAINS) LOCKUP_CONSTRAINTS=$(LOCKUP_CONSTRAINTS) \
     $(call LAYOUT_STAGE,scripts/lockup_hold.tcl,$(LOCKUP_FOLDER)/$(1).log)
 
-# Each corner in a session of its own, one after the other on four threads. Both corners run even when the first
-# fails, and the target fails if either does.
+# Each corner in a session of its own, one after the other on four threads. Every corner runs even when one fails,
+# and the target fails if any does.
 .PHONY: lockup-hold
 lockup-hold: override THREADS = 4
 lockup-hold:
