@@ -420,6 +420,13 @@ a balanced top tree would make them. Every line then says ``estimated``.
    * - ``FLAT_UNANNOTATED_LIMIT``, ``FLAT_PATHS``, ``FLAT_LANE_CLOCK_SLEW``
      - 0 nets, 3 paths and 50 ps by default
 
+``make -f Makefile -f make/flat.mk lockup-hold`` reads the same layouts with ``scripts/lockup_hold.tcl`` and times
+the hold of the shift path through every lockup latch in both scan modes at each corner. In ``scan_shift`` it also
+times setup and hold from the BIST select register of the top and of each lane to the next flop of its chain, which it
+finds by name in the chain order file. The constraints hold that register's ``QN`` pin by case analysis, which leaves
+the link with no timed path, so the script lifts the case analysis on those five pins alone and fails on a register
+that it cannot find, on a link without a timed path and on a negative slack.
+
 Runs
 ~~~~
 
