@@ -1,6 +1,6 @@
 # Hand-off views and scan chain orders of both levels, and the check of their constraints:
 #   make views ?VIEWS_LANE=FOLDER? ?VIEWS_TOP=FOLDER? ?VIEWS=FOLDER?
-#   make views-sdc-check ?SDC_CHECK_SIGNOFF=FOLDER?
+#   make views-sdc-check ?SDC_CHECK_LANE_REPORT=FILE? ?SDC_CHECK_TOP_REPORT=FILE?
 
 ifndef LAYOUT_STAGE
 $(error make/views.mk needs the main Makefile read first, for the layout command and the level folders)
@@ -129,9 +129,10 @@ $(placed_orders)/tlsrx_top_chain_order.txt: $(TOP)/placed.def $(placed_orders)/t
 # Each hand-off SDC read alone in OpenSTA with the level's views and the kit's Liberty, in a fresh session for each
 # mode and corner, two sessions at a time on two threads each. The check fails on a command that is not SDC, on a
 # warning or error while the file is read, on a command that the timer does not hold, on an unconstrained endpoint
-# count other than the views stage's, and on a worst slack more than SDC_CHECK_TOLERANCE ps from the sign-off
-# report of the same layouts in SDC_CHECK_SIGNOFF.
-SDC_CHECK_SIGNOFF ?= $(BUILD)/signoff
+# count other than the views stage's, and on a worst slack more than SDC_CHECK_TOLERANCE ps from the figure in the
+# level's sign-off report of the same layouts.
+SDC_CHECK_LANE_REPORT ?= $(BUILD)/signoff/tlsrx_lane/report.json
+SDC_CHECK_TOP_REPORT ?= $(BUILD)/signoff/tlsrx_top/report.json
 # In ps. The sign-off command picks the register that a port budget counts from at each corner alone, and the
 # hand-off file holds one register for both corners. On release 1.0's lane their clock arrivals differ by up to
 # 0.9 ps, which moves the port paths by as much. A lost clock uncertainty moves them by 35 ps at setup and 8 at hold.
@@ -143,8 +144,9 @@ sdc_check_inputs := $(foreach level,$(SDC_CHECK_LEVELS),$(addprefix $(VIEWS)/$(l
     $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))) $(lane_views)/tlsrx_lane_ss.lib $(lane_views)/tlsrx_lane_ff.lib
 # One session, with the level, mode and corner as the shell's arguments $$0 to $$2
 SDC_CHECK_SESSION = SDC_CHECK_LEVEL=$$0 SDC_CHECK_MODE=$$1 SDC_CHECK_CORNER=$$2 SDC_CHECK_VIEWS=$(VIEWS) \
-    SDC_CHECK_SIGNOFF=$(SDC_CHECK_SIGNOFF) SDC_CHECK_TOLERANCE=$(SDC_CHECK_TOLERANCE) \
-    SDC_CHECK_RESULTS=$(SDC_CHECK_FOLDER) sta -no_init -no_splash -threads 2 -exit scripts/sdc_check.tcl \
+    SDC_CHECK_LANE_REPORT=$(SDC_CHECK_LANE_REPORT) SDC_CHECK_TOP_REPORT=$(SDC_CHECK_TOP_REPORT) \
+    SDC_CHECK_TOLERANCE=$(SDC_CHECK_TOLERANCE) SDC_CHECK_RESULTS=$(SDC_CHECK_FOLDER) \
+    sta -no_init -no_splash -threads 2 -exit scripts/sdc_check.tcl \
     > $(SDC_CHECK_FOLDER)/$$0_$$1_$$2.log 2>&1
 
 .PHONY: views-sdc-check

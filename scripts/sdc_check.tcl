@@ -4,7 +4,7 @@ set level $::env(SDC_CHECK_LEVEL)
 set mode $::env(SDC_CHECK_MODE)
 set corner $::env(SDC_CHECK_CORNER)
 set views $::env(SDC_CHECK_VIEWS)
-set signoff_report $::env(SDC_CHECK_SIGNOFF)/$level/report.json
+set signoff_report $::env([dict get {tlsrx_lane SDC_CHECK_LANE_REPORT tlsrx_top SDC_CHECK_TOP_REPORT} $level])
 set tolerance $::env(SDC_CHECK_TOLERANCE)
 set results $::env(SDC_CHECK_RESULTS)
 set sdc_file $views/$level/${level}_$mode.sdc
