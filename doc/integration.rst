@@ -445,7 +445,8 @@ View files
 ----------
 
 ``make views`` writes the hand-off views of each level from its final database into ``build/views/LEVEL/``, where
-LEVEL is ``tlsrx_lane`` or ``tlsrx_top``. ``make signoff`` builds them after its sign-off runs. None is committed.
+LEVEL is ``tlsrx_lane`` or ``tlsrx_top``, or into the folder that ``VIEWS`` names. ``make signoff`` builds them after
+its sign-off runs. None is committed.
 
 .. list-table::
    :header-rows: 1
@@ -469,11 +470,75 @@ LEVEL is ``tlsrx_lane`` or ``tlsrx_top``. ``make signoff`` builds them after its
      - Parasitics of the final layout, extracted as the sign-off command extracts them. The kit has one set of
        extraction rules, so the two files hold the same extraction.
    * - ``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``, ``LEVEL_scan_capture.sdc``, ``LEVEL_mbist.sdc``
-     - The constraints of each mode as the sign-off command reads them, one file each. They source the sign-off
-       command's SDC helper, which the chip team needs beside them.
+     - The constraints of each mode on the final layout, one file each, written by the timer after it has read the
+       mode's constraints on the layout with the parasitics above. Each port budget stands as a delay from the
+       clock pin of the register nearest the mean clock arrival, which the sign-off command finds on the layout.
+       The files hold SDC commands only, state their units (ps and fF) in their first command and source nothing.
    * - ``LEVEL_chain_order.txt``
      - Each scan chain's input and output ports, then every scan flop and lockup latch in shift order with its
        clock domain, traced from the final database (Scan chains, section Chain order file).
+
+The SDC files stand alone. ``make views-sdc-check`` reads each of them in a fresh OpenSTA session for each mode at
+SS and at FF, with nothing beside it but the level's netlist and parasitics from the views, the kit's Liberty files
+of the corner, the SRAMs' typical views and, at the top, the lane's Liberty view of the corner. The check fails on a
+command that is not SDC (a ``source`` or a Tcl variable, for example), on a warning or error while the file is
+read, on a command of the file that the timer does not hold afterwards, on an unconstrained endpoint count other
+than the one that the views stage counted with the mode's own constraints, and on a worst slack more than 2 ps away
+from the figure in the level's sign-off report.
+
+The views stage times the constraints with the router's timer, whose delay calculation puts the lane's worst setup
+at SS 4.9 ps below the sign-off command's (74.0 ps against 78.9 ps), so the check compares the slacks with the
+sign-off report. The sign-off command picks the register that the port budgets count from at each corner on its
+own, while the file holds one register for both corners. On the lane the clock arrivals of the two registers at SS
+differ by 0.9 ps early and 0.5 ps late, and the lane's port paths move by as much. A lost clock uncertainty would move
+a figure by 35 ps at setup or 8 ps at hold, far beyond the tolerance.
+
+On release 1.0's final layouts, with their views built by this flow, all 16 sessions passed without an
+unconstrained endpoint. The table gives the worst slacks of the check in ps with the sign-off figures of the release
+run in parentheses (run record Release 1.0). The two scan modes have the same figures, and so do ``func`` and
+``mbist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 15 15 15 15
+
+   * - Level
+     - Modes
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - ``tlsrx_lane``
+     - ``func``, ``mbist``
+     - 78.9 (78.9)
+     - 29.8 (30.7)
+     - 258.6 (258.6)
+     - 11.0 (11.0)
+   * - ``tlsrx_lane``
+     - ``scan_shift``, ``scan_capture``
+     - 1,822.5 (1,823.0)
+     - 29.8 (30.7)
+     - 1,887.6 (1,887.6)
+     - 11.0 (11.0)
+   * - ``tlsrx_top``
+     - ``func``, ``mbist``
+     - 139.9 (139.9)
+     - 46.6 (46.6)
+     - 290.7 (291.2)
+     - 15.5 (15.5)
+   * - ``tlsrx_top``
+     - ``scan_shift``, ``scan_capture``
+     - 4,551.9 (4,551.9)
+     - 46.6 (46.6)
+     - 4,759.5 (4,759.5)
+     - 15.5 (15.5)
+
+Each file also holds the same commands with the same values as the constraints that the sign-off command timed the
+release layouts with, the register of the port budgets aside. The check failed, as it should, on the lane's
+functional SDC as the views stage wrote it before, which sources the sign-off command's procedures and uses 13 Tcl
+commands beside that. It also failed on a copy of the new file without its clock uncertainty and one output's budget
+and with one case analysis pin misnamed, with five failures at SS, among them the missing pin, one unconstrained
+endpoint and setup 35.0 ps away from the sign-off figure.
 
 Open items
 ----------
