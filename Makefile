@@ -364,7 +364,9 @@ SIGNOFF_LAYOUTS := VIEWS_LANE=$(ECO_LANE) VIEWS_TOP=$(ECO_TOP) \
     FLAT_LANE_REPORT=$(BUILD)/signoff/tlsrx_lane_eco/report.json \
     GATE_TOP_NETLIST=$(ECO_TOP)/final.v GATE_LANE_NETLIST=$(ECO_LANE)/final.v \
     LAYOUT_LANE_DEF=$(ECO_LANE)/final.def LAYOUT_TOP_DEF=$(ECO_TOP)/final.def \
-    IR_LANE_REPORT=$(BUILD)/signoff/tlsrx_lane_eco/report.json IR_TOP_REPORT=$(BUILD)/signoff/tlsrx_top_eco/report.json
+    IR_LANE_REPORT=$(BUILD)/signoff/tlsrx_lane_eco/report.json IR_TOP_REPORT=$(BUILD)/signoff/tlsrx_top_eco/report.json \
+    SDC_CHECK_LANE_REPORT=$(BUILD)/signoff/tlsrx_lane_eco/report.json \
+    SDC_CHECK_TOP_REPORT=$(BUILD)/signoff/tlsrx_top_eco/report.json
 else
 $(error RELEASE is 1.0 or 1.1)
 endif
@@ -385,9 +387,10 @@ SIGNOFF_JOBS ?= 4
 # so that its record check compares its figures with the committed ones:
 #   make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?= --record
-# lockup-hold reads the top's chain order from the views. Release 1.1 adds the proof of its patched RTL against release
-# 1.0's and the patched testbench with the SRAM watch.
-SIGNOFF_SCRIPTS := flat-timing lockup-hold gate-mbist gate-tap gate-xcheck check-layout ir-sum \
+# lockup-hold reads the top's chain order from the views, and views-sdc-check reads the hand-off constraints of every
+# mode in a plain timer with the views alone. Release 1.1 adds the proof of its patched RTL against release 1.0's and
+# the patched testbench with the SRAM watch.
+SIGNOFF_SCRIPTS := flat-timing lockup-hold views-sdc-check gate-mbist gate-tap gate-xcheck check-layout ir-sum \
     $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench)
 
 # Pins of the routed top by port group, edge and layer, for the integration notes
