@@ -76,3 +76,15 @@ $(ECO_TOP)/9_eco.odb: $(TOP)/final.gds $(ECO_LANE)/tlsrx_lane.lef flow/eco_sram_
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds &: $(ECO_TOP)/9_eco.odb $(ECO_LANE)/final.gds flow/finish.tcl
 	FLOW_BLOCK_GDS=$(ECO_LANE)/final.gds $(call ECO_TOP_STAGE,flow/finish.tcl,$(ECO_TOP)/logs/10_finish.log)
 	@grep -h "^Stream:" $(ECO_TOP)/logs/10_finish.log
+
+# Pictures of the ECO's routing: the touched nets' wires alone over the cells, in the part of each level that holds
+# them (the lane's upper half, the top's north edge between the SRAM pairs)
+ECO_TOUCHED = $(shell sed -n 's/^ECO SRAM hold: [0-9]* touched nets routed again: //p' $(1)/logs/9_eco.log)
+ECO_PICTURE = python3 scripts/keep_net_wires.py $(1)/final.def $(1)/touched_nets.def '$(call ECO_TOUCHED,$(1))' && \
+    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/touched_nets.def PICTURE_PNG=$(PICTURES)/$(2).png PICTURE_ROUTING=1 \
+    PICTURE_AREA="$(3)" $(4) openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(1)/logs/picture.log 2>&1
+.PHONY: eco-pictures
+eco-pictures: $(ECO_LANE)/final.def $(ECO_TOP)/final.def
+	@mkdir -p $(PICTURES)
+	$(call ECO_PICTURE,$(ECO_LANE),lane_eco_nets,0 128 92 182,)
+	$(call ECO_PICTURE,$(ECO_TOP),top_eco_nets,140 262 340 296.19,PICTURE_BLOCK_LEFS=$(ECO_LANE)/tlsrx_lane.lef)

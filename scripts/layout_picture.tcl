@@ -26,7 +26,13 @@ read_def $::env(PICTURE_DEF)
 set wires [expr {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING) eq "1"}]
 set die [[ord::get_db_block] getDieArea]
 set width_um [expr {[$die dx] / 1000.0}]
-save_image -width [expr {int(min(1600, 4 * $width_um))}] \
+# PICTURE_AREA, in microns as {x0 y0 x1 y1}, shows a part of the level at 12 pixels a micron
+set area {}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    set area [list -area $::env(PICTURE_AREA)]
+    set width_um [expr {3 * ([lindex $::env(PICTURE_AREA) 2] - [lindex $::env(PICTURE_AREA) 0])}]
+}
+save_image {*}$area -width [expr {int(min(1600, 4 * $width_um))}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option [list Nets/Signal [expr {$wires ? "true" : "false"}]] \
     -display_option [list Nets/Clock [expr {$wires ? "true" : "false"}]] \
