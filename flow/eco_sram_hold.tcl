@@ -1,7 +1,8 @@
-# Release 1.1 ECO: every SRAM's chip enable and write enable held low while test_mode is high
-# It starts from the level's release 1.0 final database. One inverter beside the test_mode pin and one AND gate beside
-# each SRAM enable pin carry the change; every other cell stays where it is, the fill cells under the new gates are
-# taken out, and only the nets whose pins changed are routed again. The finishing stage then fills the gaps.
+# Release 1.1 ECO on a level's release 1.0 final database: the SRAMs' enables held low while test_mode is high
+
+# One inverter beside the test_mode pin and one AND gate beside each SRAM enable pin carry the change. No other cell
+# moves, the new cells take the place of fill cells, and only the nets whose pins changed are routed again. The
+# finishing stage then fills the gaps.
 
 source flow/route_setup.tcl
 load_routed_stage $::env(ECO_START)
@@ -19,9 +20,6 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage_figures release_1.0
-foreach inst [$block getInsts] {
-    set start_cells([$inst getName]) 1
-}
 
 # Runs of abutting fill cells, by row: {y orient start end} in database units
 proc fill_runs {} {
@@ -86,15 +84,13 @@ proc clear_fill_near {x y width} {
 }
 
 proc place_new_cell {inst x y} {
-    global row_height
     lassign [clear_fill_near $x $y [[$inst getMaster] getWidth]] cell_x cell_y orient
     $inst setOrient $orient
     $inst setLocation $cell_x $cell_y
     $inst setPlacementStatus PLACED
 }
 
-# Inverted test_mode, beside the port's pin and a few microns in from it along the edge. The lane's pin stands
-# next to a staging SRAM's corner, and a wire that left it downwards ran too close to the SRAM.
+# Inverted test_mode, a few microns along the edge from the port's pin and two rows in
 set removed_fill {}
 set touched_nets {}
 set test_mode_port [$block findBTerm test_mode]
