@@ -8,9 +8,40 @@ and its scan ports. These notes give what the chip needs for that. The ports and
 interface specification, and the clocking, budgets and floorplan are derived in the specification and plan. Every
 figure below names the run that it comes from.
 
-Both levels are signed off: the clean run of ``make signoff`` at commit a296040 ended in SIGNOFF PASS at the lane
-and at the top (run record Clean sign-off run), and the release run at release 1.0, commit 35fbae0, repeated it
-under the sign-off command's release bars with the same figures and the same layout (run record Release 1.0). The section Open items lists what the chip team still has to settle.
+These notes describe release 1.1, which changes release 1.0 by an ECO that holds the SRAMs in the scan modes
+(section Release 1.1). The sign-off command's whole runs on the ECO's layouts ended in SIGNOFF PASS at the lane
+and at the top, and every project check passed on them (run record SRAM hold ECO). Release 1.0 was signed off at both levels: the clean run of ``make
+signoff`` at commit a296040 and the release run at commit 35fbae0 ended in SIGNOFF PASS at the lane and at the top
+(run records Clean sign-off run and Release 1.0). Figures below that name no release come from release 1.0's runs
+and hold for release 1.1 as well, since the ECO moves no cell, pin or clock tree. The section Open items lists what
+the chip team still has to settle.
+
+Release 1.1
+-----------
+
+In release 1.1 ``test_mode`` holds the chip enable and write enable of all 20 SRAMs low while it is high. For the
+chip team this changes the following.
+
+- ``test_mode`` must change only while ``rst_n`` is low, and must stay low in functional and MBIST use. A rise in
+  mid-traffic drops SRAM accesses in flight and can leave records with stale data and a good verdict, and cache
+  rows marked valid that were never written (interface specification, section Resets).
+- The SRAMs keep their contents through a scan test and are neither read nor written in either scan mode. The
+  pattern generator still treats their read data as unknown. No pattern needs a particular value in the March select
+  registers any more (Scan chains, section SRAMs).
+- ``test_mode`` now has loads. At the top its pin drives an inverter (INVx3) as well as the buffer that feeds the
+  lanes, and in each lane its pin drives one inverter. The outline, every pin, the placement of every release 1.0 cell and the clock
+  trees are those of release 1.0. Each level gained nine cells (eight AND gates and the inverter), and the lane's
+  abstract is the same file as release 1.0's.
+- Every view is issued again from the ECO's layouts (section View files). The hand-off SDC of every mode now stands
+  alone.
+- The new gates have no production test: scan cannot observe the SRAM enables and MBIST runs with ``test_mode`` at
+  0. A gate that fails so as to pass its enable leaves the SRAMs free in the scan modes, as in release 1.0.
+
+The ECO's layouts time as release 1.0's to within 3 ps. Their sign-off runs (run record SRAM hold ECO) give setup
++78.9 ps at SS and hold +11.0 ps at FF in the lane, and setup +137.1 ps at SS and hold +15.5 ps at FF at the top,
+against +139.8 ps before. Power at the workload is 41.66 mW for the lane and 222.28 mW for the block, and the static
+IR drops add up to 1.953% (VDD) and 1.842% (VSS), 2.441% and 2.303% at 1.25 times the power. The sections below give
+release 1.0's measurements where they name its runs; the clock insertion delays and pin positions hold unchanged.
 
 Outline and layers
 ------------------
@@ -532,6 +563,9 @@ run in parentheses (run record Release 1.0). The two scan modes have the same fi
      - 46.6 (46.6)
      - 4,759.5 (4,759.5)
      - 15.5 (15.5)
+
+On release 1.1's final layouts, the ECO's, the same check passed all 16 sessions with no unconstrained endpoint,
+every worst slack within 1.0 ps of the sign-off runs' (run record SRAM hold ECO).
 
 Each file also holds the same commands with the same values as the constraints that the sign-off command timed the
 release layouts with, the register of the port budgets aside. The check failed, as it should, on the lane's

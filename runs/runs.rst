@@ -199,3 +199,23 @@ routing. The records beside this table give the paths and the reasons.
      - 0 (sign-off, 270 windows; 499 with seeds 2 and 3)
      - 4,297 plus SRAMs and lanes
      - Release 1.0, SIGNOFF PASS with the release bars
+   * - SRAM hold ECO (release 1.1), sign-off
+     - lane
+     - GDS, ECO on release 1.0's final lane
+     - +78.9 (sign-off)
+     - 0
+     - +11.0 at FF
+     - 0
+     - 0 (sign-off, 38 windows)
+     - 5,917 plus 2,809 of SRAM; 9 cells added, 15 nets rerouted
+     - SRAM hold ECO, SIGNOFF PASS
+   * - SRAM hold ECO (release 1.1), sign-off
+     - top
+     - GDS, ECO on release 1.0's final top
+     - +137.1 (sign-off)
+     - 0
+     - +15.5 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,297 plus SRAMs and lanes; 9 cells added, 18 nets rerouted
+     - SRAM hold ECO, SIGNOFF PASS

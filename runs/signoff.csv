@@ -16,6 +16,23 @@ tlsrx_lane,setup_slack_ns,0.07891
 tlsrx_lane,synth_cells,37788
 tlsrx_lane,timed_endpoints,56558
 tlsrx_lane,wire_length_um,294192
+tlsrx_lane_eco,bench_lane_record_cycles,16791
+tlsrx_lane_eco,bench_mbist_cycles,2592
+tlsrx_lane_eco,bench_rx_wait_cycles,33835
+tlsrx_lane_eco,bench_verdict_sha1_cycles,587
+tlsrx_lane_eco,bench_verdict_sha256_cycles,475
+tlsrx_lane_eco,cell_area_um2,5916.71
+tlsrx_lane_eco,core_area_um2,16123.9
+tlsrx_lane_eco,die_area_um2,16710.4
+tlsrx_lane_eco,excepted_endpoints,8
+tlsrx_lane_eco,exceptions,4
+tlsrx_lane_eco,hold_slack_ns,0.011047
+tlsrx_lane_eco,period_ns,1.176
+tlsrx_lane_eco,power_mw,41.6576
+tlsrx_lane_eco,setup_slack_ns,0.078884
+tlsrx_lane_eco,synth_cells,37677
+tlsrx_lane_eco,timed_endpoints,56542
+tlsrx_lane_eco,wire_length_um,294357
 tlsrx_top,bench_lane_record_cycles,16791
 tlsrx_top,bench_mbist_cycles,2592
 tlsrx_top,bench_rx_wait_cycles,33835
@@ -34,3 +51,21 @@ tlsrx_top,setup_slack_ns,0.139851
 tlsrx_top,synth_cells,22034
 tlsrx_top,timed_endpoints,55218
 tlsrx_top,wire_length_um,418086
+tlsrx_top_eco,bench_lane_record_cycles,16791
+tlsrx_top_eco,bench_mbist_cycles,2592
+tlsrx_top_eco,bench_rx_wait_cycles,33835
+tlsrx_top_eco,bench_verdict_sha1_cycles,587
+tlsrx_top_eco,bench_verdict_sha256_cycles,475
+tlsrx_top_eco,cell_area_um2,4297.35
+tlsrx_top_eco,core_area_um2,49142.9
+tlsrx_top_eco,die_area_um2,131489
+tlsrx_top_eco,excepted_endpoints,1152
+tlsrx_top_eco,exceptions,24
+tlsrx_top_eco,hold_slack_ns,0.015475
+tlsrx_top_eco,max_delays_ns,16.176
+tlsrx_top_eco,period_ns,1.176
+tlsrx_top_eco,power_mw,222.275
+tlsrx_top_eco,setup_slack_ns,0.137067
+tlsrx_top_eco,synth_cells,22075
+tlsrx_top_eco,timed_endpoints,55202
+tlsrx_top_eco,wire_length_um,418296
