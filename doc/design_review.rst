@@ -278,7 +278,8 @@ testbench, the makefiles and the run records, where each was checked to exist. T
 xcheck``, ``make model`` and the tail unit's bench on the RTL and testbench of commit 0de7304, of the gate-level
 targets on the routed netlists of the final layouts, and otherwise that of the recorded run named. Three rows of the table above name older runs or settings. The core reset after each refill
 beat (DR-6 and R2-1) is now in ``reset_sweep``, not ``resets``, and DR-1 runs with ``HASH_ENGINES`` at 1, the value in
-the RTL, since the bench cannot set it. The strip review's findings give their covering runs in their own table above.
+the RTL, since the bench cannot set it. The strip review's and the release 1.1 review's findings give their covering
+runs in their own tables above.
 
 .. list-table::
    :header-rows: 1
