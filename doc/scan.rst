@@ -452,6 +452,9 @@ placed netlists of release 1.0, whose SRAMs are free in the scan modes, so there
 that they are not asserted. ``make scan-shift SCAN_STAGE=final`` asserts them, and ``make eco-scan-shift`` runs it on
 the netlists of the release 1.1 ECO.
 
+The counts below come from the routed netlists of release 1.0's release run and of the release 1.1 ECO (run record
+SRAM hold ECO).
+
 .. list-table:: SRAM accesses while shifting, routed netlists
    :header-rows: 1
    :widths: 34 33 33

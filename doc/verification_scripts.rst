@@ -36,6 +36,15 @@ passes only when the simulator exits without an error and the bench prints its p
    * - Reset check on the netlists
      - ``gate-xcheck``
      - The four-state reset check with the layout netlists in place of the RTL
+   * - Release 1.1 proof
+     - ``eco-equiv``
+     - The patched RTL of each level, synthesized as the flow does, equals release 1.0's RTL with ``test_mode`` held
+       at 0; the SRAMs are compared at their pins and the top's lanes as black boxes. Held at 1 it fails
+   * - Release 1.1 testbench
+     - ``eco-bench``
+     - The patched testbench with an SRAM watch bound to every SRAM model: in the ``resets`` run no SRAM is enabled
+       while ``test_mode`` is high, and all 20 models are sampled. On release 1.0's RTL (``ECO_BENCH_RTL=release``)
+       it fails with 701 accesses
 
 The last three are targets of a make fragment that is read after the main makefile, for example
 ``make -f Makefile -f make/gate.mk gate-mbist``. The MBIST and TAP bench was written from the interface
