@@ -51,6 +51,9 @@ The last three are targets of a make fragment that is read after the main makefi
 specification, section TAP and MBIST, and from Test access, memory BIST and the register ring, sections TAP and BIST
 control.
 
+The release 1.1 proof is an equivalence check, and the release 1.1 testbench runs in Verilator, as the sign-off
+command's bench does. Both are targets of ``make/eco_checks.mk``, which the main makefile reads.
+
 The layout check and the IR sum are not simulations. They are an OpenROAD script and a Python script that judge
 the final layouts and the sign-off reports, and they are targets of their own fragment, for example
 ``make -f Makefile -f make/phys.mk check-layout``. Neither builds a layout, so a missing final DEF or report fails
