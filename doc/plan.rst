@@ -412,8 +412,8 @@ with their test enable driven by ``scan_en``.
 
 With the planned 5,000 flops a lane, each lane chain holds about 1,250 flops, and with about 2,500 top flops each block
 chain holds about 1,250 + 160 = 1,410. The 1% and 2% limits then allow 12 and 28 flops of difference. As built, the
-lane has 6,884 scan flops in four chains of 1,721, and the top 5,611 (the 75 TAP flops are not scanned), so each block
-chain holds 2,071 or 2,072 flops.
+lane has 6,884 scan flops in four chains of 1,721, and the routed top 5,865 (the 75 TAP flops are not scanned), so
+each block chain holds 2,087 or 2,088 flops.
 
 The SRAM inputs need about 50 ps of hold at every corner, and the top alone has 1,064 of them. Buffering each one
 would break the 8% hold-buffer limit, so the SRAM clock pins are taken off the macro tree and hung on the register tree
