@@ -219,3 +219,23 @@ routing. The records beside this table give the paths and the reasons.
      - 0 (sign-off, 270 windows)
      - 4,297 plus SRAMs and lanes; 9 cells added, 18 nets rerouted
      - SRAM hold ECO, SIGNOFF PASS
+   * - release 1.1 make signoff (``--release``)
+     - lane
+     - GDS, release 1.0 rebuilt and the ECO applied
+     - +78.9 (sign-off)
+     - 0
+     - +11.0 at FF
+     - 0
+     - 0 (sign-off, 38 windows)
+     - 5,917 plus 2,809 of SRAM
+     - Release 1.1, SIGNOFF PASS with the release bars
+   * - release 1.1 make signoff (``--release``)
+     - top
+     - GDS, release 1.0 rebuilt and the ECO applied
+     - +137.1 (sign-off)
+     - 0
+     - +15.5 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,297 plus SRAMs and lanes
+     - Release 1.1, SIGNOFF PASS with the release bars
