@@ -10,7 +10,9 @@ figure below names the run that it comes from.
 
 These notes describe release 1.1, which changes release 1.0 by an ECO that holds the SRAMs in the scan modes
 (section Release 1.1). The sign-off command's whole runs on the ECO's layouts ended in SIGNOFF PASS at the lane
-and at the top, and every project check passed on them (run record SRAM hold ECO). Release 1.0 was signed off at both levels: the clean run of ``make
+and at the top, and every project check passed on them (run record SRAM hold ECO). The release run at release 1.1,
+commit ff319a5, repeated them from a clean checkout under the release bars with the same figures and the same
+layouts (run record Release 1.1). Release 1.0 was signed off at both levels: the clean run of ``make
 signoff`` at commit a296040 and the release run at commit 35fbae0 ended in SIGNOFF PASS at the lane and at the top
 (run records Clean sign-off run and Release 1.0). Figures below that name no release come from release 1.0's runs
 and hold for release 1.1 as well, since the ECO moves no cell, pin or clock tree. The section Open items lists what
