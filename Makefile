@@ -29,13 +29,33 @@ TOP_SRAM := fakeram7_256x256
 # from the scan swap and the RTL's wrappers
 SYNTH_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-# Sources, from the design descriptions
+# Sources, from the design descriptions. Release 1.0's design descriptions name its sources as rebuilt in the build
+# folder from the current ones.
+include make/releases.mk
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
-LANE_RTL := $(call design_files,tlsrx_lane)
-TOP_RTL := $(call design_files,tlsrx_top)
+# Speed grade: the 850 MHz grade of releases 1.0 and 1.1 by default, or with GRADE=1g the 1 GHz grade, whose design
+# descriptions, constraints, settings and sign-off configurations carry the suffix _1g and whose layouts are built
+# in a folder of their own
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+LANE_NAME := tlsrx_lane$(GRADE_SUFFIX)
+TOP_NAME := tlsrx_top$(GRADE_SUFFIX)
+LANE_SDC := constraints/$(LANE_NAME).sdc
+TOP_SDC := constraints/$(TOP_NAME).sdc
+LANE_SETTINGS := flow/$(LANE_NAME)/settings.tcl
+TOP_SETTINGS := flow/$(TOP_NAME)/settings.tcl
+# A grade's floorplan and power grid scripts are the 850 MHz grade's unless it has its own
+grade_script = $(firstword $(wildcard flow/$(1)$(GRADE_SUFFIX)/$(2).tcl) flow/$(1)/$(2).tcl)
+LANE_FLOORPLAN := $(call grade_script,tlsrx_lane,floorplan)
+LANE_POWER := $(call grade_script,tlsrx_lane,power)
+TOP_FLOORPLAN := $(call grade_script,tlsrx_top,floorplan)
+TOP_POWER := $(call grade_script,tlsrx_top,power)
 
-LANE := $(BUILD)/tlsrx_lane
-TOP := $(BUILD)/tlsrx_top
+LANE_RTL := $(call design_files,$(LANE_NAME))
+TOP_RTL := $(call design_files,$(TOP_NAME))
+
+LANE := $(BUILD)/$(if $(GRADE),$(GRADE)/)tlsrx_lane
+TOP := $(BUILD)/$(if $(GRADE),$(GRADE)/)tlsrx_top
 LAYOUT_SCRIPTS := flow/setup.tcl flow/checks.tcl flow/regions.tcl
 
 .PHONY: all lane top synth-lane synth-top place-lane place-top abstract-lane reports equiv-lane \
@@ -48,28 +68,28 @@ synth-lane: $(LANE)/synth.v
 place-lane: $(LANE)/placed.def
 abstract-lane: $(LANE)/tlsrx_lane.lef
 
-$(LANE)/synth.v: $(LANE_RTL) constraints/tlsrx_lane.sdc tools/synth.tcl designs/tlsrx_lane.json
+$(LANE)/synth.v: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl designs/$(LANE_NAME).json
 	@mkdir -p $(LANE)/logs
-	SYNTH_TOP=tlsrx_lane SYNTH_OUT=$(LANE) SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC=constraints/tlsrx_lane.sdc \
+	SYNTH_TOP=tlsrx_lane SYNTH_OUT=$(LANE) SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC=$(LANE_SDC) \
 	SYNTH_BLACKBOXES="" SYNTH_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(KIT_LIB)/$(LANE_SRAM).lib" \
 	SYNTH_LEFS="$(CELL_LEFS) $(KIT_LEF)/$(LANE_SRAM).lef" SYNTH_DONT_USE="$(SYNTH_BARRED)" \
 	$(call SYNTHESIZE,$(LANE)) > $(LANE)/logs/synth.log 2>&1 || { tail -30 $(LANE)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LANE)/logs/synth.log
 
-LANE_STAGE = FLOW_LEVEL=tlsrx_lane FLOW_RESULTS=$(LANE) FLOW_NETLIST=$(LANE)/synth.v $(call LAYOUT_STAGE,$(1),$(2))
+LANE_STAGE = FLOW_LEVEL=tlsrx_lane FLOW_GRADE=$(GRADE) FLOW_RESULTS=$(LANE) FLOW_NETLIST=$(LANE)/synth.v $(call LAYOUT_STAGE,$(1),$(2))
 
-$(LANE)/1_floorplan.odb: $(LANE)/synth.v flow/tlsrx_lane/floorplan.tcl flow/tlsrx_lane/settings.tcl $(LAYOUT_SCRIPTS)
-	$(call LANE_STAGE,flow/tlsrx_lane/floorplan.tcl,$(LANE)/logs/1_floorplan.log)
-$(LANE)/2_power.odb: $(LANE)/1_floorplan.odb flow/tlsrx_lane/power.tcl
-	$(call LANE_STAGE,flow/tlsrx_lane/power.tcl,$(LANE)/logs/2_power.log)
+$(LANE)/1_floorplan.odb: $(LANE)/synth.v $(LANE_FLOORPLAN) $(LANE_SETTINGS) $(LAYOUT_SCRIPTS)
+	$(call LANE_STAGE,$(LANE_FLOORPLAN),$(LANE)/logs/1_floorplan.log)
+$(LANE)/2_power.odb: $(LANE)/1_floorplan.odb $(LANE_POWER)
+	$(call LANE_STAGE,$(LANE_POWER),$(LANE)/logs/2_power.log)
 $(LANE)/3_scan.odb: $(LANE)/2_power.odb flow/scan_swap.tcl
 	$(call LANE_STAGE,flow/scan_swap.tcl,$(LANE)/logs/3_scan.log)
-$(LANE)/4_global.odb: $(LANE)/3_scan.odb flow/global_place.tcl flow/regions.tcl constraints/tlsrx_lane.sdc
+$(LANE)/4_global.odb: $(LANE)/3_scan.odb flow/global_place.tcl flow/regions.tcl $(LANE_SDC)
 	$(call LANE_STAGE,flow/global_place.tcl,$(LANE)/logs/4_global.log)
 $(LANE)/4_stitched.odb $(LANE)/scan_chains.txt &: $(LANE)/4_global.odb flow/scan_stitch.tcl
 	$(call LANE_STAGE,flow/scan_stitch.tcl,$(LANE)/logs/4_stitch.log)
 	@grep -h "^Stitch: [0-9]* chains" $(LANE)/logs/4_stitch.log
-$(LANE)/placed.def $(LANE)/placed.v &: $(LANE)/4_stitched.odb flow/detail_place.tcl constraints/tlsrx_lane.sdc
+$(LANE)/placed.def $(LANE)/placed.v &: $(LANE)/4_stitched.odb flow/detail_place.tcl $(LANE_SDC)
 	FLOW_DETAIL_FROM=4_stitched $(call LANE_STAGE,flow/detail_place.tcl,$(LANE)/logs/5_placed.log)
 	@grep -h "^Check:" $(LANE)/logs/5_placed.log
 $(LANE)/tlsrx_lane.lef: $(LANE)/final.gds flow/abstract.tcl
@@ -85,7 +105,7 @@ cts-lane: $(LANE)/6_cts.odb
 route-lane: $(LANE)/8_route.odb
 finish-lane: $(LANE)/final.gds
 
-$(LANE)/6_cts.odb: $(LANE)/placed.def flow/cts.tcl $(ROUTE_SCRIPTS) constraints/tlsrx_lane.sdc
+$(LANE)/6_cts.odb: $(LANE)/placed.def flow/cts.tcl $(ROUTE_SCRIPTS) $(LANE_SDC)
 	$(call LANE_STAGE,flow/cts.tcl,$(LANE)/logs/6_cts.log)
 	@grep -h "^Slack 6_cts\|^Hold buffers" $(LANE)/logs/6_cts.log
 $(LANE)/7_groute.odb: $(LANE)/6_cts.odb flow/global_route.tcl
@@ -106,30 +126,30 @@ $(LANE)/final.def $(LANE)/final.v $(LANE)/final.gds &: $(LANE)/9_eco.odb flow/fi
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/placed.def
 
-$(TOP)/synth.v: $(TOP_RTL) constraints/tlsrx_top.sdc tools/synth.tcl designs/tlsrx_top.json
+$(TOP)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl designs/$(TOP_NAME).json
 	@mkdir -p $(TOP)/logs
-	SYNTH_TOP=tlsrx_top SYNTH_OUT=$(TOP) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/tlsrx_top.sdc \
+	SYNTH_TOP=tlsrx_top SYNTH_OUT=$(TOP) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_BLACKBOXES="tlsrx_lane" SYNTH_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(KIT_LIB)/$(TOP_SRAM).lib" \
 	SYNTH_LEFS="$(CELL_LEFS) $(KIT_LEF)/$(TOP_SRAM).lef" SYNTH_DONT_USE="$(SYNTH_BARRED)" \
 	$(call SYNTHESIZE,$(TOP)) > $(TOP)/logs/synth.log 2>&1 || { tail -30 $(TOP)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(TOP)/logs/synth.log
 
-TOP_STAGE = FLOW_LEVEL=tlsrx_top FLOW_RESULTS=$(TOP) FLOW_NETLIST=$(TOP)/synth.v FLOW_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
+TOP_STAGE = FLOW_LEVEL=tlsrx_top FLOW_GRADE=$(GRADE) FLOW_RESULTS=$(TOP) FLOW_NETLIST=$(TOP)/synth.v FLOW_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
     FLOW_BLOCK_LIBS=$(LANE)/tlsrx_lane_ss.lib FLOW_BLOCK_FAST_LIBS=$(LANE)/tlsrx_lane_ff.lib $(call LAYOUT_STAGE,$(1),$(2))
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(LANE)/tlsrx_lane.lef flow/tlsrx_top/floorplan.tcl flow/tlsrx_top/settings.tcl \
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(LANE)/tlsrx_lane.lef $(TOP_FLOORPLAN) $(TOP_SETTINGS) \
     $(LAYOUT_SCRIPTS)
-	$(call TOP_STAGE,flow/tlsrx_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
-$(TOP)/2_power.odb: $(TOP)/1_floorplan.odb flow/tlsrx_top/power.tcl
-	$(call TOP_STAGE,flow/tlsrx_top/power.tcl,$(TOP)/logs/2_power.log)
+	$(call TOP_STAGE,$(TOP_FLOORPLAN),$(TOP)/logs/1_floorplan.log)
+$(TOP)/2_power.odb: $(TOP)/1_floorplan.odb $(TOP_POWER)
+	$(call TOP_STAGE,$(TOP_POWER),$(TOP)/logs/2_power.log)
 $(TOP)/3_scan.odb: $(TOP)/2_power.odb flow/scan_swap.tcl
 	$(call TOP_STAGE,flow/scan_swap.tcl,$(TOP)/logs/3_scan.log)
-$(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/global_place.tcl flow/regions.tcl constraints/tlsrx_top.sdc
+$(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/global_place.tcl flow/regions.tcl $(TOP_SDC)
 	$(call TOP_STAGE,flow/global_place.tcl,$(TOP)/logs/4_global.log)
 $(TOP)/4_stitched.odb $(TOP)/scan_chains.txt &: $(TOP)/4_global.odb $(LANE)/scan_chains.txt flow/scan_stitch.tcl
 	FLOW_BLOCK_CHAINS=$(LANE)/scan_chains.txt $(call TOP_STAGE,flow/scan_stitch.tcl,$(TOP)/logs/4_stitch.log)
 	@grep -h "^Stitch: [0-9]* chains" $(TOP)/logs/4_stitch.log
-$(TOP)/placed.def $(TOP)/placed.v &: $(TOP)/4_stitched.odb flow/detail_place.tcl constraints/tlsrx_top.sdc
+$(TOP)/placed.def $(TOP)/placed.v &: $(TOP)/4_stitched.odb flow/detail_place.tcl $(TOP_SDC)
 	FLOW_DETAIL_FROM=4_stitched $(call TOP_STAGE,flow/detail_place.tcl,$(TOP)/logs/5_placed.log)
 	@grep -h "^Check:" $(TOP)/logs/5_placed.log
 
@@ -139,7 +159,7 @@ cts-top: $(TOP)/6_cts.odb
 route-top: $(TOP)/8_route.odb
 finish-top: $(TOP)/final.gds
 
-$(TOP)/6_cts.odb: $(TOP)/placed.def flow/cts.tcl $(ROUTE_SCRIPTS) constraints/tlsrx_top.sdc
+$(TOP)/6_cts.odb: $(TOP)/placed.def flow/cts.tcl $(ROUTE_SCRIPTS) $(TOP_SDC)
 	$(call TOP_STAGE,flow/cts.tcl,$(TOP)/logs/6_cts.log)
 	@grep -h "^Slack 6_cts\|^Hold buffers" $(TOP)/logs/6_cts.log
 $(TOP)/7_groute.odb: $(TOP)/6_cts.odb flow/global_route.tcl
@@ -178,25 +198,30 @@ equiv-lane: $(LANE)/placed.def
 	$(call PROVE_EQUAL,tlsrx_lane,$(LANE)/synth.v,$(LANE)/placed.v,$(LANE)/equiv,$(LANE_RTL),\
 	    $(LAYOUT_CELL_LIBS) $(KIT_LIB)/$(LANE_SRAM).lib)
 
-# Sign-off: the lock, the design descriptions, the bench, its coverage and its mutants at both levels, the two levels
-# side by side with their own output folders. Once the lane's run ends, the release 1.1 configurations of both levels
-# take the lock, design and bench checks on the patched sources, while the top's mutants still run.
+# Sign-off: the lock, the design descriptions, the bench, its coverage and its mutants at both levels of release 1.0,
+# the two levels side by side with their own output folders. Once the lane's run ends, the release 1.1 configurations
+# of both levels take the lock, design and bench checks on the patched sources, and after them the 1 GHz grade's on
+# the current sources, while the top's mutants still run.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_ECO_FUNCTION := lock,design,bench
-signoff-quick: eco-sources
+SIGNOFF_QUICK_PAIR = signoff run signoff/$(1).toml --only $(SIGNOFF_ECO_FUNCTION) -j 3 --out $(BUILD)/signoff/$(1).quick \
+    > $(BUILD)/signoff-quick-$(1).log 2>&1 & first=$$!; \
+    signoff run signoff/$(2).toml --only $(SIGNOFF_ECO_FUNCTION) -j 3 --out $(BUILD)/signoff/$(2).quick \
+    > $(BUILD)/signoff-quick-$(2).log 2>&1 & second=$$!; \
+    wait $$first || status=1; wait $$second || status=1
+signoff-quick: release-sources eco-sources
+	status=0; \
 	signoff run signoff/tlsrx_lane.toml --only $(SIGNOFF_FUNCTION) -j 6 --out $(BUILD)/signoff/tlsrx_lane.quick \
-	    > $(BUILD)/signoff-quick-lane.log 2>&1 & lane=$$!; \
+	    > $(BUILD)/signoff-quick-tlsrx_lane.log 2>&1 & lane=$$!; \
 	signoff run signoff/tlsrx_top.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/tlsrx_top.quick \
-	    > $(BUILD)/signoff-quick-top.log 2>&1 & top=$$!; \
-	wait $$lane; lane_status=$$?; \
-	signoff run signoff/tlsrx_lane_eco.toml --only $(SIGNOFF_ECO_FUNCTION) -j 3 \
-	    --out $(BUILD)/signoff/tlsrx_lane_eco.quick > $(BUILD)/signoff-quick-lane-eco.log 2>&1 & lane_eco=$$!; \
-	signoff run signoff/tlsrx_top_eco.toml --only $(SIGNOFF_ECO_FUNCTION) -j 3 \
-	    --out $(BUILD)/signoff/tlsrx_top_eco.quick > $(BUILD)/signoff-quick-top-eco.log 2>&1 & top_eco=$$!; \
-	wait $$top; top_status=$$?; wait $$lane_eco; lane_eco_status=$$?; wait $$top_eco; top_eco_status=$$?; \
-	cat $(BUILD)/signoff-quick-lane.log $(BUILD)/signoff-quick-top.log $(BUILD)/signoff-quick-lane-eco.log \
-	    $(BUILD)/signoff-quick-top-eco.log; \
-	test $$lane_status -eq 0 -a $$top_status -eq 0 -a $$lane_eco_status -eq 0 -a $$top_eco_status -eq 0
+	    > $(BUILD)/signoff-quick-tlsrx_top.log 2>&1 & top=$$!; \
+	wait $$lane || status=1; \
+	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane_eco,tlsrx_top_eco); \
+	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane_1g,tlsrx_top_1g); \
+	wait $$top || status=1; \
+	for config in tlsrx_lane tlsrx_top tlsrx_lane_eco tlsrx_top_eco tlsrx_lane_1g tlsrx_top_1g; do \
+	    cat $(BUILD)/signoff-quick-$$config.log; done; \
+	exit $$status
 
 # Constraints and taps of both levels, the lane on its placed DEF and the top on its synthesized netlist
 early: $(LANE)/placed.def $(LANE)/tlsrx_lane.lef $(TOP)/synth.v

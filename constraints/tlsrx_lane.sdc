@@ -10,8 +10,12 @@ if {$mode ni {func scan_shift scan_capture mbist}} {
 }
 set scan_mode [expr {$mode in {scan_shift scan_capture}}]
 
-# Core clock
-set period [expr {$scan_mode ? 10000.0 : 1176.0}]
+# Core clock. The 1 GHz grade's constraints set grade_core_period before they read this file.
+set functional_period 1176.0
+if {[info exists grade_core_period]} {
+    set functional_period $grade_core_period
+}
+set period [expr {$scan_mode ? 10000.0 : $functional_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

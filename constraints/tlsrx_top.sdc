@@ -10,8 +10,12 @@ if {$mode ni {func scan_shift scan_capture mbist}} {
 }
 set scan_mode [expr {$mode in {scan_shift scan_capture}}]
 
-# Clocks
-set core_period [expr {$scan_mode ? 10000.0 : 1176.0}]
+# Clocks. The 1 GHz grade's constraints set grade_core_period before they read this file.
+set functional_period 1176.0
+if {[info exists grade_core_period]} {
+    set functional_period $grade_core_period
+}
+set core_period [expr {$scan_mode ? 10000.0 : $functional_period}]
 set ring_period [expr {$scan_mode ? 10000.0 : 5000.0}]
 set tap_period 20000.0
 create_clock -name clk -period $core_period [get_ports clk]

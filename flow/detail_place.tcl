@@ -1,7 +1,7 @@
 # Detailed placement and the stage checks
 
 source flow/setup.tcl
-source flow/$level/settings.tcl
+source $settings
 # The globally placed database, or the stage that FLOW_DETAIL_FROM names after it
 set start 4_global
 if {[info exists ::env(FLOW_DETAIL_FROM)] && $::env(FLOW_DETAIL_FROM) ne ""} {

@@ -1,7 +1,7 @@
 # Global placement, timing-driven, of the scan netlist within the unit regions
 
 source flow/setup.tcl
-source flow/$level/settings.tcl
+source $settings
 load_design $results/3_scan.odb
 source flow/regions.tcl
 refill_unit_groups

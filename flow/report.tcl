@@ -1,7 +1,7 @@
 # Timing and size of a saved stage in one mode, at the slow corner with placement parasitics
 
 source flow/setup.tcl
-source flow/$level/settings.tcl
+source $settings
 set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
 load_design $results/$stage.odb

@@ -1,7 +1,7 @@
 # Settings and procedures of the clock tree, global route, detailed route and finishing stages
 
 source flow/setup.tcl
-source flow/$level/settings.tcl
+source $settings
 
 # Clock tree cells and limits, in ps. The clock wires are estimated on M5, where the router puts the trunks.
 set clock_buffer BUFx12_ASAP7_75t_L

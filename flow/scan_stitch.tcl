@@ -4,7 +4,7 @@
 # latch sits at every partition crossing and clock domain change. scan_en gets a buffer tree of its own.
 
 source flow/setup.tcl
-source flow/$level/settings.tcl
+source $settings
 load_design $results/4_global.odb
 
 set db [ord::get_db]

@@ -1,7 +1,7 @@
 # Scan flop swap after the power grid
 
 source flow/setup.tcl
-source flow/$level/settings.tcl
+source $settings
 load_design $results/2_power.odb
 
 set db [ord::get_db]

@@ -3,7 +3,15 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(FLOW_LEVEL)
 set results $::env(FLOW_RESULTS)
-set mode_sdc [file normalize constraints/$level.sdc]
+
+# Speed grade. The 850 MHz grade reads the level's own settings and constraints, and a grade that FLOW_GRADE names
+# (1g) reads those with its suffix.
+set level_grade $level
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    append level_grade _$::env(FLOW_GRADE)
+}
+set settings flow/$level_grade/settings.tcl
+set mode_sdc [file normalize constraints/$level_grade.sdc]
 file mkdir $results
 
 set_thread_count 4

@@ -4,19 +4,20 @@ ifndef LAYOUT_STAGE
 $(error make/eco.mk needs the main Makefile read first, for the layout command and the level folders)
 endif
 
-# Patched sources: a copy of rtl/ and tb/ with every patch in eco/ applied in name order. The source tree stays
-# release 1.0's.
+# Patched sources: a copy of release 1.0's rtl/ and tb/ with every patch in eco/ applied in name order, which must
+# equal release 1.1's list of checksums
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.svh tb/models/*.v)
+$(ECO_SRC)/patched: $(RELEASE_1_0)/sources $(ECO_PATCHES) releases/1.1.sha256
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r $(RELEASE_1_0)/rtl $(RELEASE_1_0)/tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	scripts/source_checksums.sh -check $(ECO_SRC) releases/1.1.sha256
 	touch $@
 
 # Patched RTL of each level, from its release 1.1 design description, synthesized as release 1.0's for the

@@ -34,20 +34,20 @@ ECO_SYNTHESIS = SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_RTL="$(addprefix $(ECO_EQUI
     SYNTH_DONT_USE="$(SYNTH_BARRED)" $(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
 # A copy that equals release 1.0's RTL would pass and prove nothing
-ECO_EQUIV_CHANGED = if diff -rq rtl $(ECO_EQUIV_SOURCES)/rtl > /dev/null; then \
+ECO_EQUIV_CHANGED = if diff -rq $(RELEASE_1_0)/rtl $(ECO_EQUIV_SOURCES)/rtl > /dev/null; then \
     echo "eco-equiv: $(ECO_EQUIV_SOURCES)/rtl is release 1.0's RTL, with no change to prove"; exit 1; fi
 
 $(ECO_EQUIV)/synth/tlsrx_lane/synth.v: $(ECO_EQUIV_SOURCES)/patched constraints/tlsrx_lane.sdc tools/synth.tcl
 	@$(ECO_EQUIV_CHANGED)
 	@mkdir -p $(@D)
-	$(call ECO_SYNTHESIS,tlsrx_lane,$(LANE_RTL),,$(LANE_SRAM))
+	$(call ECO_SYNTHESIS,tlsrx_lane,$(patsubst $(RELEASE_1_0)/%,%,$(LANE_RTL)),,$(LANE_SRAM))
 $(ECO_EQUIV)/synth/tlsrx_top/synth.v: $(ECO_EQUIV_SOURCES)/patched constraints/tlsrx_top.sdc tools/synth.tcl
 	@$(ECO_EQUIV_CHANGED)
 	@mkdir -p $(@D)
-	$(call ECO_SYNTHESIS,tlsrx_top,$(TOP_RTL),tlsrx_lane,$(TOP_SRAM))
+	$(call ECO_SYNTHESIS,tlsrx_top,$(patsubst $(RELEASE_1_0)/%,%,$(TOP_RTL)),tlsrx_lane,$(TOP_SRAM))
 
 .PHONY: eco-equiv
-eco-equiv: $(ECO_EQUIV)/synth/tlsrx_lane/synth.v $(ECO_EQUIV)/synth/tlsrx_top/synth.v
+eco-equiv: $(ECO_EQUIV)/synth/tlsrx_lane/synth.v $(ECO_EQUIV)/synth/tlsrx_top/synth.v $(RELEASE_1_0)/sources
 	@failed=0; \
 	EQUIV_TEST_MODE=$(ECO_EQUIV_TEST_MODE) tools/eco_equiv.sh tlsrx_lane $(ECO_EQUIV)/synth/tlsrx_lane \
 	    $(ECO_EQUIV)/proof/tlsrx_lane "$(LANE_RTL)" "$(SYNTH_CELL_LIBS) $(KIT_LIB)/$(LANE_SRAM).lib" || failed=1; \
@@ -77,7 +77,7 @@ ifeq ($(filter patched release,$(ECO_BENCH_RTL)),)
 $(error ECO_BENCH_RTL is patched or release, not $(ECO_BENCH_RTL))
 endif
 
-$(ECO_BENCH_DIR)/tlsrx_tb: $(ECO_SRC)/patched $(ECO_BENCH_DESIGN) designs/tlsrx_top.json $(wildcard rtl/*.sv)
+$(ECO_BENCH_DIR)/tlsrx_tb: $(ECO_SRC)/patched $(ECO_BENCH_DESIGN) designs/tlsrx_top.json $(RELEASE_1_0)/sources
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(addprefix -I,$(call eco_bench_key,inc)) \
 	    --top-module $(ECO_BENCH_TOP) -Mdir $(@D) -j 2 -o tlsrx_tb $(ECO_BENCH_FILES) \

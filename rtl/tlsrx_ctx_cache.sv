@@ -7,6 +7,7 @@
 module tlsrx_ctx_cache (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
 
   // dispatcher
   input  logic          lookup_valid,
@@ -172,7 +173,8 @@ module tlsrx_ctx_cache (
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata)
+    .bist_wdata  (bist_wdata),
+    .test_mode   (test_mode)
   );
 
   tlsrx_sram_256x256 u_ctx1 (
@@ -186,7 +188,8 @@ module tlsrx_ctx_cache (
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata)
+    .bist_wdata  (bist_wdata),
+    .test_mode   (test_mode)
   );
 
   tlsrx_sram_256x256 u_ctx2 (
@@ -200,7 +203,8 @@ module tlsrx_ctx_cache (
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata)
+    .bist_wdata  (bist_wdata),
+    .test_mode   (test_mode)
   );
 
   tlsrx_sram_256x256 u_ctx3 (
@@ -214,7 +218,8 @@ module tlsrx_ctx_cache (
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata)
+    .bist_wdata  (bist_wdata),
+    .test_mode   (test_mode)
   );
 
   // S0 stalls

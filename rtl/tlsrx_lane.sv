@@ -284,7 +284,8 @@ module tlsrx_lane #(
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_address),
-    .bist_wdata  (bist_write_data)
+    .bist_wdata  (bist_write_data),
+    .test_mode   (test_mode)
   );
 
   tlsrx_sram_256x64 u_stage_hi (
@@ -298,7 +299,8 @@ module tlsrx_lane #(
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_address),
-    .bist_wdata  (bist_write_data)
+    .bist_wdata  (bist_write_data),
+    .test_mode   (test_mode)
   );
 
   // Cipher and AES core
@@ -628,7 +630,8 @@ module tlsrx_lane #(
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_address),
-    .bist_wdata  (bist_write_data)
+    .bist_wdata  (bist_write_data),
+    .test_mode   (test_mode)
   );
 
   tlsrx_sram_256x64 u_plain_hi (
@@ -642,7 +645,8 @@ module tlsrx_lane #(
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_address),
-    .bist_wdata  (bist_write_data)
+    .bist_wdata  (bist_write_data),
+    .test_mode   (test_mode)
   );
 
   // Egress

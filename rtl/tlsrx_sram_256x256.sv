@@ -10,7 +10,8 @@ module tlsrx_sram_256x256 (
   input  logic         bist_ce,
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
-  input  logic [255:0] bist_wdata
+  input  logic [255:0] bist_wdata,
+  input  logic         test_mode
 );
 
   logic         ram_ce;
@@ -19,8 +20,10 @@ module tlsrx_sram_256x256 (
   logic [255:0] ram_wdata;
 
   // BIST port select
-  assign ram_ce    = bist_active ? bist_ce    : ce;
-  assign ram_we    = bist_active ? bist_we    : we;
+  // Scan shift and capture load test data into the flops behind ce and we, so both are held low while test_mode is
+  // high to keep the SRAM from being read and written at random on every clock.
+  assign ram_ce    = !test_mode && (bist_active ? bist_ce : ce);
+  assign ram_we    = !test_mode && (bist_active ? bist_we : we);
   assign ram_addr  = bist_active ? bist_addr  : addr;
   assign ram_wdata = bist_active ? bist_wdata : wdata;
 

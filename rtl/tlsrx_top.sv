@@ -160,6 +160,7 @@ module tlsrx_top (
   tlsrx_ctx_cache u_ctx_cache (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .lookup_valid    (lookup_valid),
     .lookup_ready    (lookup_ready),
     .lookup_conn     (lookup_conn),

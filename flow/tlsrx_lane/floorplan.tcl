@@ -1,7 +1,7 @@
 # Lane floorplan
 
 source flow/setup.tcl
-source flow/$level/settings.tcl
+source $settings
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $level

@@ -1,7 +1,7 @@
 # Top power grid
 
 source flow/setup.tcl
-source flow/$level/settings.tcl
+source $settings
 load_design $results/1_floorplan.odb
 
 connect_supplies

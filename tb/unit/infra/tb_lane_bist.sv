@@ -55,7 +55,8 @@ module tb_lane_bist (
       .bist_ce     (mem_ce),
       .bist_we     (mem_we),
       .bist_addr   (mem_addr),
-      .bist_wdata  (mem_wdata)
+      .bist_wdata  (mem_wdata),
+      .test_mode   (1'b0)
     );
   end
 

@@ -46,7 +46,8 @@ module tb_leaf;
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata[63:0])
+    .bist_wdata  (bist_wdata[63:0]),
+    .test_mode   (1'b0)
   );
 
   tlsrx_sram_256x256 u_big (
@@ -60,7 +61,8 @@ module tb_leaf;
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata)
+    .bist_wdata  (bist_wdata),
+    .test_mode   (1'b0)
   );
 
   function automatic logic [255:0] pattern(input int seed);

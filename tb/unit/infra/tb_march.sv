@@ -67,7 +67,8 @@ module tb_march;
       .bist_ce     (small_ce),
       .bist_we     (small_we),
       .bist_addr   (small_addr),
-      .bist_wdata  (small_wdata)
+      .bist_wdata  (small_wdata),
+      .test_mode   (1'b0)
     );
   end
 
@@ -83,7 +84,8 @@ module tb_march;
       .bist_ce     (big_ce),
       .bist_we     (big_we),
       .bist_addr   (big_addr),
-      .bist_wdata  (big_wdata)
+      .bist_wdata  (big_wdata),
+      .test_mode   (1'b0)
     );
   end
 

@@ -100,7 +100,8 @@ module tb_tap;
       .bist_ce     (cache_bist_ce),
       .bist_we     (cache_bist_we),
       .bist_addr   (cache_bist_addr),
-      .bist_wdata  (cache_bist_wdata)
+      .bist_wdata  (cache_bist_wdata),
+      .test_mode   (1'b0)
     );
   end
 

@@ -6,6 +6,7 @@ module cache_tb;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
+  logic          test_mode = 1'b0;
   logic          lookup_valid;
   logic          lookup_ready;
   logic [15:0]   lookup_conn;
