@@ -50,6 +50,8 @@ LANE_FLOORPLAN := $(call grade_script,tlsrx_lane,floorplan)
 LANE_POWER := $(call grade_script,tlsrx_lane,power)
 TOP_FLOORPLAN := $(call grade_script,tlsrx_top,floorplan)
 TOP_POWER := $(call grade_script,tlsrx_top,power)
+# The grade's top takes its pins from release 1.1's slot
+TOP_SLOT := $(if $(GRADE),releases/1.1_top_slot.txt)
 
 LANE_RTL := $(call design_files,$(LANE_NAME))
 TOP_RTL := $(call design_files,$(TOP_NAME))
@@ -137,7 +139,7 @@ $(TOP)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl designs/$(TOP_NAME).json
 TOP_STAGE = FLOW_LEVEL=tlsrx_top FLOW_GRADE=$(GRADE) FLOW_RESULTS=$(TOP) FLOW_NETLIST=$(TOP)/synth.v FLOW_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
     FLOW_BLOCK_LIBS=$(LANE)/tlsrx_lane_ss.lib FLOW_BLOCK_FAST_LIBS=$(LANE)/tlsrx_lane_ff.lib $(call LAYOUT_STAGE,$(1),$(2))
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(LANE)/tlsrx_lane.lef $(TOP_FLOORPLAN) $(TOP_SETTINGS) \
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(LANE)/tlsrx_lane.lef $(TOP_FLOORPLAN) $(TOP_SETTINGS) $(TOP_SLOT) \
     $(LAYOUT_SCRIPTS)
 	$(call TOP_STAGE,$(TOP_FLOORPLAN),$(TOP)/logs/1_floorplan.log)
 $(TOP)/2_power.odb: $(TOP)/1_floorplan.odb $(TOP_POWER)
@@ -230,8 +232,9 @@ early: $(LANE)/placed.def $(LANE)/tlsrx_lane.lef $(TOP)/synth.v
 
 # The placed designs and the flow's settings against the floorplan targets
 check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
-	CHECK_LEVEL=tlsrx_lane CHECK_DEF=$(LANE)/placed.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_LEVEL=tlsrx_top CHECK_DEF=$(TOP)/placed.def CHECK_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
+	CHECK_LEVEL=tlsrx_lane CHECK_SETTINGS=$(LANE_SETTINGS) CHECK_DEF=$(LANE)/placed.def \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=tlsrx_top CHECK_SETTINGS=$(TOP_SETTINGS) CHECK_DEF=$(TOP)/placed.def CHECK_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Grid-only static IR estimate of both levels at the workload's estimated power
@@ -364,17 +367,24 @@ xcheck:
 
 # Project checks on the layout netlists and final layouts: flat timing, gate-level MBIST, TAP and reset simulations,
 # the final layout check and the IR sum of both levels
-include make/flat.mk make/gate.mk make/phys.mk make/eco.mk make/eco_checks.mk
+include make/flat.mk make/gate.mk make/phys.mk make/eco.mk make/eco_checks.mk make/slot.mk
 
-# Whole sign-off of both levels from the sources. Release 1.1, the default, rebuilds release 1.0's lane and top to GDS
+# Whole sign-off of both levels from the sources. Release 1.2, the default, is the 1 GHz grade: it builds the grade's
+# lane to GDS with its views, then the top with them, runs the sign-off command on the grade's configurations and the
+# project's checks on its layouts, with the clock insertion delays and the slot check against release 1.1 added.
+# Release 1.1 rebuilds release 1.0's lane and top to GDS
 # with the lane's views, applies the SRAM hold ECO to each level, runs the sign-off command on the ECO's configurations
 # (the lane first, since the top takes the lane's power from its run), builds the hand-off views of the ECO's layouts
 # and runs the project's own checks on them. RELEASE=1.0 signs off release 1.0's layouts with its own configurations:
 #   make signoff RELEASE=1.0
 # A failed build stops it. After that every check runs, and the target fails if any did. SIGNOFF OPEN, with every
 # miss on the pending list, exits 0.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+SIGNOFF_BUILD := finish-lane abstract-lane finish-top
+SIGNOFF_CONFIGS := tlsrx_lane_1g tlsrx_top_1g
+SIGNOFF_LAYOUTS := GRADE=1g
+else ifeq ($(RELEASE),1.0)
 SIGNOFF_BUILD := finish-lane abstract-lane finish-top
 SIGNOFF_CONFIGS := tlsrx_lane tlsrx_top
 SIGNOFF_LAYOUTS :=
@@ -393,11 +403,11 @@ SIGNOFF_LAYOUTS := VIEWS_LANE=$(ECO_LANE) VIEWS_TOP=$(ECO_TOP) \
     SDC_CHECK_LANE_REPORT=$(BUILD)/signoff/tlsrx_lane_eco/report.json \
     SDC_CHECK_TOP_REPORT=$(BUILD)/signoff/tlsrx_top_eco/report.json
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.2, 1.1 or 1.0)
 endif
 .PHONY: signoff
 signoff:
-	$(MAKE) $(SIGNOFF_BUILD)
+	$(MAKE) $(SIGNOFF_BUILD) $(filter GRADE=%,$(SIGNOFF_LAYOUTS))
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
@@ -416,7 +426,7 @@ SIGNOFF_FLAGS ?= --record
 # mode in a plain timer with the views alone. Release 1.1 adds the proof of its patched RTL against release 1.0's and
 # the patched testbench with the SRAM watch.
 SIGNOFF_SCRIPTS := flat-timing lockup-hold views-sdc-check gate-mbist gate-tap gate-xcheck check-layout ir-sum \
-    $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench)
+    $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench) $(if $(filter 1.2,$(RELEASE)),clock-latency slot-check)
 
 # Pins of the routed top by port group, edge and layer, for the integration notes
 .PHONY: pin-table

@@ -269,6 +269,94 @@ passed all three runs with release 1.0's figures.
      - None needed for function. The integration notes say so.
      - The shift check on the netlists covers the design, not the silicon.
 
+1 GHz grade review
+------------------
+
+The plan of the 1 GHz speed grade (release 1.2) was read against the requirements, the plan and the grade's limits
+by one reader, who worked the grade's budgets at 1,000 ps and found four faults, DG-1 to DG-4. The plan and the
+limits were fixed before any work on the grade. A second reader with no part in the grade's plan then got the
+requirements, the plan and the limits, worked the hash and AES rounds, the tail unit's select, the SRAM paths with
+their derate, the top's port paths against their fixed external delays, the lane port budgets, MBIST at speed, hold
+at FF, IR at the grade's power, the SLVT cap and the hold-buffer area, and could show two more faults, DG-5 and DG-6.
+The rest held by that reader's arithmetic, as listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DG-1
+     - The first IR split (lane 0.3%, top 2.1%) left the top 2% of headroom. Scaled by the clock, release 1.1's
+       drops become 0.25% and 2.05%, and the lanes' power flows through the top's grid, so a 3% rise in lane power
+       failed the top's share while the block met 2.4% in all.
+     - high
+     - Limits of 0.26% a lane and 2.14% at the top. The grade's top sets the M7 straps over the lane row three
+       times as dense as the core's (release 1.1: twice), since the lanes own M1 to M6 and M8 and M9 are at full
+       width.
+     - Sign-off IR at both levels of the grade and ``make ir-sum`` at 1.25 times the grade's power, with the SLVT
+       cells' leakage in the workload power.
+   * - DG-2
+     - The plan budgeted only the lane. The top held +137.1 ps at 1,176 ps and the lane-edge crossings +139.9 ps,
+       both about 38 ps short at 1,000 ps. The worst endpoint is the cache's request register behind ``cm_req``,
+       fed from a context SRAM's read word over the inner SRAM.
+     - high
+     - The top is synthesized and placed at 1,000 ps on release 1.1's floorplan. The plan allows a register in the
+       SRAM pair's channel and a select register per pair where a report shows the wire over an SRAM to be the
+       cause. The grade's trial placed the request register at +65 ps and routed the top with positive slack, so
+       no RTL change was made (run record 1 GHz grade trial).
+     - Placed and sign-off timing of the grade's top, and flat timing across the lanes' edges at SS.
+   * - DG-3
+     - The lane keeps its outline at 54.5%, so about 240 um2 of new cell area reaches the layout check's 56%. A speed
+       synthesis of the AES core and hash engine alone adds about 390 um2.
+     - medium
+     - Vt choice first, since SLVT cells keep their footprints. The grade's lane keeps release 1.1's outline by
+       setting it in the grade's settings, whatever its cells take.
+     - ``make check-layout`` on the grade's routed lane (utilization and SLVT share).
+   * - DG-4
+     - "Drop-in" ignored the mean ``clk`` insertion delay (385.7 ps at SS) that the chip balances its registers to.
+       A 40 ps shift in the grade's tree is 12% of the ``cm_`` ports' remaining 325 ps, and the sign-off command
+       counts budgets from the block's own mean, so it cannot see it.
+     - medium
+     - The mean insertion delay stays within 10 ps of release 1.1's at SS and FF, and the grade's top takes its
+       outline and every signal pin from release 1.1's final layout.
+     - ``make clock-latency`` and ``make slot-check`` on the grade's routed top. The slot check was seen to fail on
+       a pin moved by one track, on a pin removed and on a mean shifted by 11 ps.
+   * - DG-5
+     - The SRAM views are typical only (0.7 V, 25 C): 218 ps clock to output and 50 ps setup and hold, which the
+       10% derate times as 240 and 55 ps at SS. The kit's own cells slow 1.34 to 1.58 times from TT to SS, so
+       scaled the same way (an estimate) a read takes 292 to 344 ps and its setup 67 to 79 ps, 52 to 104 ps and 12
+       to 24 ps more than the plan carries. A path fed from SRAM read data with less than about 230 ps of slack at
+       1,176 ps would then fail at 1,000 ps.
+     - high
+     - Not taken into the limits: the specification (section Memories) sets the 10% derate on the typical-only
+       views and the grade keeps it, with every figure that rests on them marked as an estimate. The top already
+       registers each SRAM pair's read word in the channel that its pins face. The run record gives the slack of
+       the endpoints fed from SRAM read data, so the margin left for a slower macro is known.
+     - Sign-off timing of both levels of the grade at SS; run record 1 GHz grade.
+   * - DG-6
+     - The plan closes only the hash round and gives the AES round no budget, though both draw on the lane's SLVT
+       room. Counted in LVT cells without wire (an estimate), the inverse AES round is 672 to 874 ps against the
+       hash round's 655 ps. A second cycle per AES round adds 14 cycles to the verdict, 489 against 480 (SHA-256)
+       and 601 against 590 (SHA-1).
+     - high
+     - Both rounds stay one cycle. The grade's lane is synthesized at 1,000 ps and placement repair may take SLVT
+       cells on either round, within the 28% cap. The verdict counts stay 475 and 587.
+     - Sign-off timing of the grade's lane at SS, with the worst AES and hash paths in run record 1 GHz grade; the
+       testbench's verdict and lane record figures at 1.0 ns.
+
+Checked and found to hold by the second reader, by estimate: the ``rx_``, ``tx_`` and ``cm_`` ports leave 290 to 416
+ps for a register beside the pin; the lane ports keep about 365 ps inside the lane under the 60% outside share; the
+tail unit's select takes about 410 ps before wire; lane SRAM paths that start at the macro pins fit with a 344 ps
+read; the MBIST read compare takes about 710 ps; hold at FF and at the SRAM inputs is met with the SRAM clock about
+25 ps early; one hold buffer on each of the top's 1,064 SRAM inputs would be about 1.8% of its cell area; the SLVT cap
+leaves room for about 9,400 more SLVT cells a lane; IR at the grade's power holds with nothing to spare at the top
+(power grows by 2.4 to 3.9%, against 3.9% of headroom at the top and 5.3% in a lane); and the Liberty views give
+about 4.4 and 3.2 mW for the two SRAMs, under the grade's 10.6 and 4.7 mW.
+
 Coverage at the current names
 -----------------------------
 

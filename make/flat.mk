@@ -5,16 +5,18 @@ ifndef LAYOUT_STAGE
 $(error make/flat.mk needs the main Makefile read first, for the layout command and the kit paths)
 endif
 
-FLAT_TOP_NETLIST ?= $(BUILD)/tlsrx_top/final.v
-FLAT_LANE_NETLIST ?= $(BUILD)/tlsrx_lane/final.v
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_LANE_NETLIST ?= $(LANE)/final.v
 # Folders with one SPEF a corner (SS.spef, FF.spef), as the sign-off command writes them. FLAT_TOP_PARASITICS=estimated
 # times the top without parasitics and with an ideal clock tree, and marks every figure as an estimate.
-FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/tlsrx_top/parasitics
-FLAT_LANE_PARASITICS ?= $(BUILD)/signoff/tlsrx_lane/parasitics
+FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/$(TOP_NAME)/parasitics
+FLAT_LANE_PARASITICS ?= $(BUILD)/signoff/$(LANE_NAME)/parasitics
 # The lane's own sign-off report, whose hold figures the lanes' inner hold is set against; empty for none
-FLAT_LANE_REPORT ?= $(wildcard $(BUILD)/signoff/tlsrx_lane/report.json)
+FLAT_LANE_REPORT ?= $(wildcard $(BUILD)/signoff/$(LANE_NAME)/report.json)
 FLAT_CORNERS ?= SS TT FF
-FLAT_FOLDER ?= $(BUILD)/flat
+FLAT_FOLDER ?= $(BUILD)/$(if $(GRADE),$(GRADE)/)flat
+# The top's mode constraints of the grade, as a prefix of constraints/PREFIX_MODE.sdc
+FLAT_TOP_CONSTRAINTS ?= constraints/$(TOP_NAME)
 # Loaded nets that may lack parasitics, and the paths printed across the lane edges on each side
 FLAT_UNANNOTATED_LIMIT ?= 0
 FLAT_PATHS ?= 3
@@ -25,6 +27,7 @@ FLAT_STAGE = FLAT_CORNER=$(1) FLAT_RESULTS=$(FLAT_FOLDER) FLAT_TOP_NETLIST=$(FLA
     FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
     FLAT_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) FLAT_LANE_REPORT=$(FLAT_LANE_REPORT) \
     FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_PATHS=$(FLAT_PATHS) FLAT_LANE_CLOCK_SLEW=$(FLAT_LANE_CLOCK_SLEW) \
+    FLAT_TOP_CONSTRAINTS=$(FLAT_TOP_CONSTRAINTS) \
     $(call LAYOUT_STAGE,scripts/flat_timing.tcl,$(FLAT_FOLDER)/$(1).log)
 
 # Each corner in a session of its own, one after the other on four threads. Both corners run even when the first
@@ -42,14 +45,15 @@ flat-timing:
 
 # Clock insertion delay at each clock port, on the routed top with its parasitics and the lanes' own trees from
 # their Liberty views, every mode at each corner
-CLOCK_TOP_NETLIST ?= $(BUILD)/tlsrx_top/final.v
-CLOCK_TOP_PARASITICS ?= $(BUILD)/signoff/tlsrx_top/parasitics
-CLOCK_LANE_VIEWS ?= $(BUILD)/tlsrx_lane
+CLOCK_TOP_NETLIST ?= $(TOP)/final.v
+CLOCK_TOP_PARASITICS ?= $(BUILD)/signoff/$(TOP_NAME)/parasitics
+CLOCK_LANE_VIEWS ?= $(LANE)
 CLOCK_CORNERS ?= SS FF
 CLOCK_MODES ?= func scan_shift scan_capture mbist
-CLOCK_FOLDER ?= $(BUILD)/clock_latency
+CLOCK_FOLDER ?= $(BUILD)/$(if $(GRADE),$(GRADE)/)clock_latency
 CLOCK_STAGE = CLOCK_CORNER=$(1) CLOCK_RESULTS=$(CLOCK_FOLDER) CLOCK_TOP_NETLIST=$(CLOCK_TOP_NETLIST) \
     CLOCK_TOP_PARASITICS=$(CLOCK_TOP_PARASITICS) CLOCK_LANE_VIEWS=$(CLOCK_LANE_VIEWS) CLOCK_MODES="$(CLOCK_MODES)" \
+    CLOCK_TOP_CONSTRAINTS=$(FLAT_TOP_CONSTRAINTS) \
     $(call LAYOUT_STAGE,scripts/clock_latency.tcl,$(CLOCK_FOLDER)/$(1).log)
 
 .PHONY: clock-latency
@@ -69,16 +73,16 @@ clock-latency:
 # constant by case analysis, with that case analysis lifted.
 # The chain order traced from the top's final database lists every latch. A stitch stage's list (scan_chains.txt)
 # serves too, with the lane's own list in LOCKUP_LANE_CHAINS.
-LOCKUP_TOP_CHAINS ?= $(BUILD)/views/tlsrx_top/tlsrx_top_chain_order.txt
+LOCKUP_TOP_CHAINS ?= $(VIEWS)/tlsrx_top/tlsrx_top_chain_order.txt
 LOCKUP_LANE_CHAINS ?=
 # The folder of the mode constraints tlsrx_top_MODE.sdc
 LOCKUP_CONSTRAINTS ?= constraints
-LOCKUP_FOLDER ?= $(BUILD)/lockup_hold
+LOCKUP_FOLDER ?= $(BUILD)/$(if $(GRADE),$(GRADE)/)lockup_hold
 
 LOCKUP_STAGE = LOCKUP_CORNER=$(1) LOCKUP_RESULTS=$(LOCKUP_FOLDER) LOCKUP_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
     LOCKUP_LANE_NETLIST=$(FLAT_LANE_NETLIST) LOCKUP_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
     LOCKUP_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) LOCKUP_TOP_CHAINS=$(LOCKUP_TOP_CHAINS) \
-    LOCKUP_LANE_CHAINS=$(LOCKUP_LANE_CHAINS) LOCKUP_CONSTRAINTS=$(LOCKUP_CONSTRAINTS) \
+    LOCKUP_LANE_CHAINS=$(LOCKUP_LANE_CHAINS) LOCKUP_CONSTRAINTS=$(LOCKUP_CONSTRAINTS) LOCKUP_TOP_CONSTRAINTS=$(TOP_NAME) \
     $(call LAYOUT_STAGE,scripts/lockup_hold.tcl,$(LOCKUP_FOLDER)/$(1).log)
 
 # Each corner in a session of its own, one after the other on four threads. Every corner runs even when one fails,

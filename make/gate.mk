@@ -5,9 +5,9 @@ ifndef FOUR_STATE_SIM
 $(error make/gate.mk needs the main Makefile read first, for the simulator command and the kit paths)
 endif
 
-GATE_TOP_NETLIST ?= $(BUILD)/tlsrx_top/final.v
-GATE_LANE_NETLIST ?= $(BUILD)/tlsrx_lane/final.v
-GATE_FOLDER ?= $(BUILD)/gate
+GATE_TOP_NETLIST ?= $(TOP)/final.v
+GATE_LANE_NETLIST ?= $(LANE)/final.v
+GATE_FOLDER ?= $(BUILD)/$(if $(GRADE),$(GRADE)/)gate
 GATE_SEED ?= 1
 GATE_PLUSARGS ?=
 

@@ -8,7 +8,7 @@ endif
 
 # Every view comes from a level's final database (final.odb, and final.def for the parasitics) in these folders. No
 # rule here builds a layout, so a missing final database stops the target. The views are written into VIEWS.
-VIEWS ?= $(BUILD)/views
+VIEWS ?= $(BUILD)/$(if $(GRADE),$(GRADE)/)views
 VIEWS_LANE ?= $(LANE)
 VIEWS_TOP ?= $(TOP)
 VIEWS_MODES := func scan_shift scan_capture mbist
@@ -18,13 +18,13 @@ lane_views := $(VIEWS)/tlsrx_lane
 top_views := $(VIEWS)/tlsrx_top
 
 # $(call VIEWS_STAGE,level,folder of the final database,log,settings)
-VIEWS_STAGE = FLOW_LEVEL=$(1) FLOW_RESULTS=$(VIEWS)/$(1) VIEWS_DATABASE=$(2)/final.odb $(4) \
+VIEWS_STAGE = FLOW_LEVEL=$(1) FLOW_GRADE=$(GRADE) FLOW_RESULTS=$(VIEWS)/$(1) VIEWS_DATABASE=$(2)/final.odb $(4) \
     $(call LAYOUT_STAGE,flow/views.tcl,$(VIEWS)/$(1)/logs/$(3).log)
 # The top reads the lane's views, the SS Liberty beside the FF one for the scenes of the constraints step
 TOP_VIEWS_BLOCK = FLOW_BLOCK_LEFS=$(lane_views)/tlsrx_lane.lef FLOW_BLOCK_LIBS=$(lane_views)/tlsrx_lane_$(1).lib \
     FLOW_BLOCK_FAST_LIBS=$(lane_views)/tlsrx_lane_ff.lib
 # The parasitics step runs in OpenROAD from the DEF (see flow/views.tcl)
-VIEWS_PARASITICS = FLOW_LEVEL=$(1) FLOW_RESULTS=$(VIEWS)/$(1) VIEWS_STEP=parasitics VIEWS_DEF=$(2)/final.def $(3) \
+VIEWS_PARASITICS = FLOW_LEVEL=$(1) FLOW_GRADE=$(GRADE) FLOW_RESULTS=$(VIEWS)/$(1) VIEWS_STEP=parasitics VIEWS_DEF=$(2)/final.def $(3) \
     openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl > $(VIEWS)/$(1)/logs/parasitics.log 2>&1 \
     || { tail -30 $(VIEWS)/$(1)/logs/parasitics.log; exit 1; }
 
@@ -72,19 +72,19 @@ $(top_views)/tlsrx_top_slow.spef $(top_views)/tlsrx_top_fast.spef &: $(VIEWS_TOP
 	@grep -h "^Views" $(top_views)/logs/parasitics.log
 
 # Constraints, a mode a session, with every port budget resolved on the layout so that the file stands alone
-$(lane_views)/tlsrx_lane_%.sdc: $(VIEWS_LANE)/final.odb $(lane_views)/tlsrx_lane_slow.spef constraints/tlsrx_lane_%.sdc \
-    constraints/tlsrx_lane.sdc flow/views.tcl
+$(lane_views)/tlsrx_lane_%.sdc: $(VIEWS_LANE)/final.odb $(lane_views)/tlsrx_lane_slow.spef constraints/$(LANE_NAME)_%.sdc \
+    constraints/tlsrx_lane.sdc $(LANE_SDC) flow/views.tcl
 	$(call VIEWS_STAGE,tlsrx_lane,$(VIEWS_LANE),constraints_$*,VIEWS_STEP=constraints VIEWS_MODE=$*)
 	@grep -h "^Views" $(lane_views)/logs/constraints_$*.log
-$(top_views)/tlsrx_top_%.sdc: $(VIEWS_TOP)/final.odb $(top_views)/tlsrx_top_slow.spef constraints/tlsrx_top_%.sdc \
-    constraints/tlsrx_top.sdc $(lane_views)/tlsrx_lane_ss.lib $(lane_views)/tlsrx_lane_ff.lib flow/views.tcl
+$(top_views)/tlsrx_top_%.sdc: $(VIEWS_TOP)/final.odb $(top_views)/tlsrx_top_slow.spef constraints/$(TOP_NAME)_%.sdc \
+    constraints/tlsrx_top.sdc $(TOP_SDC) $(lane_views)/tlsrx_lane_ss.lib $(lane_views)/tlsrx_lane_ff.lib flow/views.tcl
 	$(call VIEWS_STAGE,tlsrx_top,$(VIEWS_TOP),constraints_$*,VIEWS_STEP=constraints VIEWS_MODE=$* \
 	    $(call TOP_VIEWS_BLOCK,ss))
 	@grep -h "^Views" $(top_views)/logs/constraints_$*.log
 
 # Liberty, a corner a session. The lane's must be the ones that the lane's abstract stage wrote for the top.
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
-$(lane_views)/tlsrx_lane_%.lib: $(VIEWS_LANE)/final.odb constraints/tlsrx_lane.sdc flow/views.tcl flow/route_setup.tcl
+$(lane_views)/tlsrx_lane_%.lib: $(VIEWS_LANE)/final.odb $(LANE_SDC) flow/views.tcl flow/route_setup.tcl
 	@mkdir -p $(lane_views)/logs
 	$(call VIEWS_STAGE,tlsrx_lane,$(VIEWS_LANE),liberty_$*,VIEWS_STEP=liberty FLOW_CORNER=$(call upper,$*))
 	@grep -h "^Views" $(lane_views)/logs/liberty_$*.log
@@ -92,7 +92,7 @@ $(lane_views)/tlsrx_lane_%.lib: $(VIEWS_LANE)/final.odb constraints/tlsrx_lane.s
 	    { echo "views: the lane's $* model differs from $(VIEWS_LANE)/tlsrx_lane_$*.lib, which the top's stages read"; \
 	      rm -f $@; exit 1; }
 $(top_views)/tlsrx_top_%.lib: $(VIEWS_TOP)/final.odb $(lane_views)/tlsrx_lane_%.lib $(lane_views)/tlsrx_lane.lef \
-    constraints/tlsrx_top.sdc flow/views.tcl flow/route_setup.tcl
+    $(TOP_SDC) flow/views.tcl flow/route_setup.tcl
 	@mkdir -p $(top_views)/logs
 	$(call VIEWS_STAGE,tlsrx_top,$(VIEWS_TOP),liberty_$*,VIEWS_STEP=liberty FLOW_CORNER=$(call upper,$*) \
 	    $(call TOP_VIEWS_BLOCK,$*))
@@ -101,13 +101,13 @@ $(top_views)/tlsrx_top_%.lib: $(VIEWS_TOP)/final.odb $(lane_views)/tlsrx_lane_%.
 # Scan chain orders traced from the final databases, the top's through the lane's
 $(lane_views)/tlsrx_lane_chain_order.txt: $(VIEWS_LANE)/final.odb flow/chain_order.tcl
 	@mkdir -p $(lane_views)/logs
-	FLOW_LEVEL=tlsrx_lane FLOW_RESULTS=$(lane_views) CHAIN_DATABASE=$(VIEWS_LANE)/final.odb CHAIN_ORDER_FILE=$@ \
+	FLOW_LEVEL=tlsrx_lane FLOW_GRADE=$(GRADE) FLOW_RESULTS=$(lane_views) CHAIN_DATABASE=$(VIEWS_LANE)/final.odb CHAIN_ORDER_FILE=$@ \
 	    $(call LAYOUT_STAGE,flow/chain_order.tcl,$(lane_views)/logs/chain_order.log)
 	@grep -h "^Chain order: [0-9]* chains" $(lane_views)/logs/chain_order.log
 $(top_views)/tlsrx_top_chain_order.txt: $(VIEWS_TOP)/final.odb $(lane_views)/tlsrx_lane_chain_order.txt \
     $(lane_views)/tlsrx_lane.lef flow/chain_order.tcl
 	@mkdir -p $(top_views)/logs
-	FLOW_LEVEL=tlsrx_top FLOW_RESULTS=$(top_views) CHAIN_DATABASE=$(VIEWS_TOP)/final.odb CHAIN_ORDER_FILE=$@ \
+	FLOW_LEVEL=tlsrx_top FLOW_GRADE=$(GRADE) FLOW_RESULTS=$(top_views) CHAIN_DATABASE=$(VIEWS_TOP)/final.odb CHAIN_ORDER_FILE=$@ \
 	    FLOW_BLOCK_CHAINS=$(lane_views)/tlsrx_lane_chain_order.txt FLOW_BLOCK_LEFS=$(lane_views)/tlsrx_lane.lef \
 	    $(call LAYOUT_STAGE,flow/chain_order.tcl,$(top_views)/logs/chain_order.log)
 	@grep -h "^Chain order: [0-9]* chains" $(top_views)/logs/chain_order.log
@@ -116,12 +116,12 @@ $(top_views)/tlsrx_top_chain_order.txt: $(VIEWS_TOP)/final.odb $(lane_views)/tls
 placed_orders := $(VIEWS)/placed
 $(placed_orders)/tlsrx_lane_chain_order.txt: $(LANE)/placed.def flow/chain_order.tcl
 	@mkdir -p $(placed_orders)/logs
-	FLOW_LEVEL=tlsrx_lane FLOW_RESULTS=$(placed_orders) CHAIN_DATABASE=$(LANE)/5_placed.odb CHAIN_ORDER_FILE=$@ \
+	FLOW_LEVEL=tlsrx_lane FLOW_GRADE=$(GRADE) FLOW_RESULTS=$(placed_orders) CHAIN_DATABASE=$(LANE)/5_placed.odb CHAIN_ORDER_FILE=$@ \
 	    $(call LAYOUT_STAGE,flow/chain_order.tcl,$(placed_orders)/logs/tlsrx_lane.log)
 	@grep -h "^Chain order: [0-9]* chains" $(placed_orders)/logs/tlsrx_lane.log
 $(placed_orders)/tlsrx_top_chain_order.txt: $(TOP)/placed.def $(placed_orders)/tlsrx_lane_chain_order.txt \
     flow/chain_order.tcl
-	FLOW_LEVEL=tlsrx_top FLOW_RESULTS=$(placed_orders) CHAIN_DATABASE=$(TOP)/5_placed.odb CHAIN_ORDER_FILE=$@ \
+	FLOW_LEVEL=tlsrx_top FLOW_GRADE=$(GRADE) FLOW_RESULTS=$(placed_orders) CHAIN_DATABASE=$(TOP)/5_placed.odb CHAIN_ORDER_FILE=$@ \
 	    FLOW_BLOCK_CHAINS=$(placed_orders)/tlsrx_lane_chain_order.txt FLOW_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef \
 	    $(call LAYOUT_STAGE,flow/chain_order.tcl,$(placed_orders)/logs/tlsrx_top.log)
 	@grep -h "^Chain order: [0-9]* chains" $(placed_orders)/logs/tlsrx_top.log
@@ -131,8 +131,8 @@ $(placed_orders)/tlsrx_top_chain_order.txt: $(TOP)/placed.def $(placed_orders)/t
 # warning or error while the file is read, on a command that the timer does not hold, on an unconstrained endpoint
 # count other than the views stage's, and on a worst slack more than SDC_CHECK_TOLERANCE ps from the figure in the
 # level's sign-off report of the same layouts.
-SDC_CHECK_LANE_REPORT ?= $(BUILD)/signoff/tlsrx_lane/report.json
-SDC_CHECK_TOP_REPORT ?= $(BUILD)/signoff/tlsrx_top/report.json
+SDC_CHECK_LANE_REPORT ?= $(BUILD)/signoff/$(LANE_NAME)/report.json
+SDC_CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
 # In ps. The sign-off command picks the register that a port budget counts from at each corner alone, and the
 # hand-off file holds one register for both corners. On release 1.0's lane their clock arrivals differ by up to
 # 0.9 ps, which moves the port paths by as much. A lost clock uncertainty moves them by 35 ps at setup and 8 at hold.

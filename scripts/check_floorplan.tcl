@@ -36,6 +36,10 @@ if {$level ni {tlsrx_lane tlsrx_top}} {
 }
 set def_file $::env(CHECK_DEF)
 set settings_file flow/$level/settings.tcl
+# A speed grade's own settings
+if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
+    set settings_file $::env(CHECK_SETTINGS)
+}
 foreach file [list $def_file $settings_file] {
     if {![file readable $file]} {
         stop "cannot read $file"

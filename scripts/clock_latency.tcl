@@ -6,6 +6,11 @@ set top_netlist $::env(CLOCK_TOP_NETLIST)
 set top_parasitics $::env(CLOCK_TOP_PARASITICS)/$corner.spef
 set lane_library $::env(CLOCK_LANE_VIEWS)/tlsrx_lane_[string tolower $corner].lib
 set modes $::env(CLOCK_MODES)
+# The top's mode constraints, constraints/tlsrx_top_MODE.sdc unless a grade names its own prefix
+set top_constraints constraints/tlsrx_top
+if {[info exists ::env(CLOCK_TOP_CONSTRAINTS)] && $::env(CLOCK_TOP_CONSTRAINTS) ne ""} {
+    set top_constraints $::env(CLOCK_TOP_CONSTRAINTS)
+}
 set clocks {clk ring_clk jtag_tck}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set started [clock seconds]
@@ -58,7 +63,7 @@ foreach input [concat $libraries [list $top_netlist $top_parasitics]] {
     }
 }
 foreach mode $modes {
-    if {![file readable constraints/tlsrx_top_$mode.sdc]} {
+    if {![file readable ${top_constraints}_$mode.sdc]} {
         fail "no constraints for mode $mode"
     }
 }
@@ -176,7 +181,7 @@ proc constrain {mode} {
     link_design tlsrx_top
     read_spef $::top_parasitics
     set ::clock_tree_built 1
-    uplevel #0 [list source constraints/tlsrx_top_$mode.sdc]
+    uplevel #0 [list source ${::top_constraints}_$mode.sdc]
     foreach clock [all_clocks] {
         if {![$clock is_virtual]} {
             set_propagated_clock $clock

@@ -12,6 +12,11 @@ if {[info exists ::env(FLAT_LANE_REPORT)]} {
 }
 set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
 set path_count $::env(FLAT_PATHS)
+# The top's mode constraints, constraints/tlsrx_top_MODE.sdc unless a grade names its own prefix
+set top_constraints constraints/tlsrx_top
+if {[info exists ::env(FLAT_TOP_CONSTRAINTS)] && $::env(FLAT_TOP_CONSTRAINTS) ne ""} {
+    set top_constraints $::env(FLAT_TOP_CONSTRAINTS)
+}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set modes {func scan_shift scan_capture mbist}
 set started [clock seconds]
@@ -77,7 +82,7 @@ if {!$estimated} {
     lappend inputs $top_parasitics
 }
 foreach mode $modes {
-    lappend inputs constraints/tlsrx_top_$mode.sdc
+    lappend inputs ${top_constraints}_$mode.sdc
 }
 if {$lane_report ne ""} {
     lappend inputs $lane_report
@@ -370,7 +375,7 @@ proc constrain {mode} {
     if {$::estimated} {
         estimate_clock_tree
     }
-    set failed [catch {uplevel #0 [list source constraints/tlsrx_top_$mode.sdc]} message]
+    set failed [catch {uplevel #0 [list source ${::top_constraints}_$mode.sdc]} message]
     if {$::estimated} {
         if {$failed} {
             catch end_clock_estimate

@@ -9,6 +9,11 @@ set lane_parasitics $::env(LOCKUP_LANE_PARASITICS)/$corner.spef
 set top_chains $::env(LOCKUP_TOP_CHAINS)
 set lane_chains $::env(LOCKUP_LANE_CHAINS)
 set constraints $::env(LOCKUP_CONSTRAINTS)
+# The top's mode constraints in that folder, tlsrx_top_MODE.sdc unless a grade names its own
+set top_constraints_name tlsrx_top
+if {[info exists ::env(LOCKUP_TOP_CONSTRAINTS)] && $::env(LOCKUP_TOP_CONSTRAINTS) ne ""} {
+    set top_constraints_name $::env(LOCKUP_TOP_CONSTRAINTS)
+}
 set modes {scan_shift scan_capture}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set started [clock seconds]
@@ -60,7 +65,7 @@ if {$lane_chains ne ""} {
     lappend inputs $lane_chains
 }
 foreach mode $modes {
-    lappend inputs $constraints/tlsrx_top_$mode.sdc
+    lappend inputs $constraints/${top_constraints_name}_$mode.sdc
 }
 foreach input $inputs {
     if {![file readable $input]} {
@@ -262,7 +267,7 @@ proc constrain {mode} {
         set ::$name $value
         set ::env($name) $value
     }
-    if {[catch {uplevel #0 [list source $::constraints/tlsrx_top_$mode.sdc]} message]} {
+    if {[catch {uplevel #0 [list source $::constraints/${::top_constraints_name}_$mode.sdc]} message]} {
         error "constraints of mode $mode: $message"
     }
     foreach clock [all_clocks] {

@@ -53,6 +53,12 @@ set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+# A later speed grade keeps an earlier release's outline, whatever its cells take
+if {[info exists fixed_die]} {
+    lassign $fixed_die die_width die_height
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $margin_y}]
+}
 puts [format "Lane outline: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $scan_growth $macro_area $core_width $core_height $die_width $die_height]
 

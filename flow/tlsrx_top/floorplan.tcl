@@ -151,7 +151,39 @@ set_io_pin_constraint -pin_names [port_names $south_pins] -region [format "botto
 foreach name [port_names $north_middle_pins] {
     set_io_pin_constraint -pin_names $name -region [format "top:%.3f-%.3f" [expr {$centre - 5.0}] [expr {$centre + 5.0}]]
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+if {![info exists slot_reference]} {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+} else {
+    # A later speed grade drops into an earlier release's slot: every signal pin on the layer, at the place and of
+    # the size that the slot reference gives, read from that release's final layout
+    set reference [open $slot_reference]
+    set pin_name ""
+    set slot_pins 0
+    while {[gets $reference line] >= 0} {
+        if {[regexp {^diearea 0 0 (\d+) (\d+)$} $line -> width height]} {
+            if {$width != [[$block getDieArea] xMax] || $height != [[$block getDieArea] yMax]} {
+                error "the die is [microns [[$block getDieArea] xMax]] x [microns [[$block getDieArea] yMax]] um,\
+                    not the slot's [microns $width] x [microns $height] um"
+            }
+        } elseif {[regexp {^pin (\S+) direction \S+ use SIGNAL$} $line -> pin_name]} {
+        } elseif {[regexp {^pin } $line]} {
+            set pin_name ""
+        } elseif {$pin_name ne "" && [regexp {^  port \S+ (-?\d+) (-?\d+) N$} $line -> x y]} {
+            set location [list [microns $x] [microns $y]]
+        } elseif {$pin_name ne "" && [regexp {^    layer (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> layer x0 y0 x1 y1]} {
+            place_pin -pin_name $pin_name -layer $layer -location $location \
+                -pin_size [list [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+            incr slot_pins
+            set pin_name ""
+        }
+    }
+    close $reference
+    set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^(VDD|VSS)$}]]
+    if {$slot_pins != $signal_ports} {
+        error "the slot reference places $slot_pins pins, and the top has $signal_ports signal ports"
+    }
+    puts "Slot pins: $slot_pins placed from $slot_reference"
+}
 
 # Unit regions, each sized for its cells at the region density. The band between the lanes and the SRAMs
 # holds none, to keep room for the buses between the dispatcher, the lanes and the merger.

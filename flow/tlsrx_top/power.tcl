@@ -49,7 +49,12 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # The lane row draws about 2.9 W/mm2, against 2.0 for the block as a whole. Of the top's signals only the ring
 # crosses the lane row, in the channel between lanes 1 and 2, so the denser straps take no room that it needs.
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells tlsrx_lane
-set lane_m7_pitch [expr {$m7_pitch / 2.0}]
+# A grade may set the straps' density over the lanes higher, for its own lane power
+set lane_m7_density 2.0
+if {[info exists lane_strap_density]} {
+    set lane_m7_density $lane_strap_density
+}
+set lane_m7_pitch [expr {$m7_pitch / $lane_m7_density}]
 add_pdn_stripe -grid lane -layer M7 -width $m7_width -spacing [expr {$lane_m7_pitch / 2.0 - $m7_width}] \
     -pitch $lane_m7_pitch -offset 0.5
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
