@@ -267,13 +267,13 @@ pictures: $(LANE)/placed.def $(TOP)/placed.def
 	    PICTURE_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	    > $(BUILD)/top_placed_picture.log 2>&1
 
-# Pictures of the routed levels, with their signal and clock wires
+# Pictures of the routed levels, with their signal and clock wires; a grade's carry its suffix
 .PHONY: pictures-final
 pictures-final: $(LANE)/final.def $(TOP)/final.def
 	@mkdir -p $(PICTURES)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=$(PICTURES)/lane_routed.png PICTURE_ROUTING=1 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=$(PICTURES)/lane_routed$(GRADE_SUFFIX).png PICTURE_ROUTING=1 \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/lane_routed_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(PICTURES)/top_routed.png PICTURE_ROUTING=1 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(PICTURES)/top_routed$(GRADE_SUFFIX).png PICTURE_ROUTING=1 \
 	    PICTURE_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	    > $(BUILD)/top_routed_picture.log 2>&1
 
