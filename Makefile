@@ -284,7 +284,7 @@ include make/views.mk
 # 5_placed.odb by the same script as the hand-off's, rather than the stitch's scan_chains.txt, so that CI checks the
 # tracer and the file format on every landing. SCAN_STAGE = final takes the routed netlists of the folders that
 # make views reads and the hand-off's chain orders; their chains have hold buffers on some links.
-SCAN_FOLDER ?= $(BUILD)/scan_shift
+SCAN_FOLDER ?= $(BUILD)/$(if $(GRADE),$(GRADE)/)scan_shift
 SCAN_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
     asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 SCAN_STAGE ?= placed

@@ -421,3 +421,62 @@ a set amount early, and the hold-buffer area is budgeted per level.
 
 MBIST runs March C- on all 20 SRAMs at once at 850 MHz, started and read through the TAP. March C- makes ten passes of
 256 operations, 2,560 cycles for each macro with all engines in parallel, against the limit of 5,000.
+
+Speed grade: 1 GHz
+------------------
+
+Release 1.2 is a faster grade of the same block. It has release 1.1's function, levels, modules, ports, modes,
+memories and chains, and it drops into the chip's slot of the 850 MHz grade: the top's outline, keep-out and pins are
+release 1.1's, and so are the lane's outline and the mean ``clk`` insertion delay at the top's registers, to within
+10 ps at SS and FF. The grade is built from the same sources with its own design descriptions, constraints, settings
+and sign-off configurations, all named with the suffix ``_1g``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz grade
+     - 1 GHz grade
+   * - ``clk`` in func and mbist
+     - 1,176 ps
+     - 1,000 ps
+   * - ``clk`` and ``ring_clk`` in the scan modes, ``ring_clk`` and ``jtag_tck`` otherwise
+     - 10, 5 and 20 ns
+     - the same
+   * - left inside the top after uncertainty, ``rx_``, ``tx_`` and ``cm_``
+     - 611, 551 and 501 ps
+     - 435, 375 and 325 ps
+   * - lane ports, outside and inside after uncertainty
+     - 706 and 435 ps
+     - 600 and 365 ps
+   * - scan ports in func and mbist, half the core period outside
+     - 588 ps
+     - 500 ps
+   * - SRAM power a macro, 256x64 and 256x256
+     - 4 and 9 mW
+     - 4.7 and 10.6 mW
+   * - static IR at the workload power, lane and top
+     - 0.4% and 2.0%
+     - 0.26% and 2.14%
+   * - cycle goals
+     - lane record 17,200, verdict 480 and 590, MBIST under 5,000
+     - the same, in cycles of 1,000 ps
+
+The external delays are the chip's, so each core port of the top loses the whole 176 ps. The tightest is ``cm_``,
+whose 325 ps must hold the clock-to-output or setup of the port register, its pin buffer and the wire to the north
+edge. Every port is registered beside its pin, as in release 1.1.
+
+The lane ports keep 60% of the period outside the lane. Each lane port is registered on both sides, so a crossing path
+is one flop-to-flop path, and the outside share must hold the top's register, its wire to the lane edge and the skew
+between the two trees. In release 1.1's flat timing the crossing paths held +139.9 ps at 1,176 ps, which scales to
+about +100 ps of 1,000 ps with the same wires, so 600 ps outside and 365 ps inside keep both sides' paths with room.
+Flat timing of the grade checks the real paths (run record 1 GHz grade).
+
+The lane keeps release 1.1's outline, 91.962 x 181.710 um, so its cells may grow by about 240 um2 before the layout
+check's 56% (DG-3). SLVT cells have the footprints of their RVT and LVT twins, so Vt choice comes first, then
+placement and sizing. The grade's top takes every signal pin from release 1.1's final layout (``releases/1.1_top_slot.txt``).
+
+The workload power grows with the clock, and the lanes draw about three quarters of it through the top's grid. The
+lanes own M1 to M6 and M8 and M9 already have the widest straps, so the grade's top sets its M7 straps over the lane
+row three times as dense as the core's, where release 1.1 had twice (DG-1). The leakage of the SLVT cells that the
+grade adds counts in the same workload power.
