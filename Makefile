@@ -422,11 +422,13 @@ SIGNOFF_JOBS ?= 4
 # so that its record check compares its figures with the committed ones:
 #   make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?= --record
-# lockup-hold reads the top's chain order from the views, and views-sdc-check reads the hand-off constraints of every
-# mode in a plain timer with the views alone. Release 1.1 adds the proof of its patched RTL against release 1.0's and
-# the patched testbench with the SRAM watch.
-SIGNOFF_SCRIPTS := flat-timing lockup-hold views-sdc-check gate-mbist gate-tap gate-xcheck check-layout ir-sum \
-    $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench) $(if $(filter 1.2,$(RELEASE)),clock-latency slot-check)
+# release-layouts compares the final DEFs with the release's, lockup-hold reads the top's chain order from the views,
+# and views-sdc-check reads the hand-off constraints of every mode in a plain timer with the views alone. Release 1.1
+# adds the proof of its patched RTL against release 1.0's and the patched testbench with the SRAM watch, and release
+# 1.2 the clock insertion delays and the slot check against release 1.1.
+SIGNOFF_SCRIPTS := release-layouts flat-timing lockup-hold views-sdc-check gate-mbist gate-tap gate-xcheck \
+    check-layout ir-sum $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench) \
+    $(if $(filter 1.2,$(RELEASE)),clock-latency slot-check)
 
 # Pins of the routed top by port group, edge and layer, for the integration notes
 .PHONY: pin-table

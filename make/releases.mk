@@ -26,3 +26,11 @@ $(RELEASE_1_0)/rtl/%: $(RELEASE_1_0)/sources
 	@test -f $@
 $(RELEASE_1_0)/tb/%: $(RELEASE_1_0)/sources
 	@test -f $@
+
+# Final DEFs of the released layouts, which make signoff rebuilds at THREADS=8. Each must equal its release's list,
+# written by sha256sum: release 1.0's and 1.1's from a rebuild whose lane and ECO DEFs equal those of their release
+# runs, release 1.2's from the build that its whole sign-off runs read.
+#   make release-layouts RELEASE=1.1
+.PHONY: release-layouts
+release-layouts:
+	sha256sum --check --strict releases/$(RELEASE)_layouts.sha256
