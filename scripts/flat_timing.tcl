@@ -459,6 +459,16 @@ proc worst_endpoint {side} {
     get_full_name [get_property [lindex $ends 0] endpoint]
 }
 
+# Setup groups: endpoint registers (-to) or SRAM read data pins on the way (-through)
+set setup_groups {
+    "AES round" -to {u_lane*/u_aes.state*}
+    "hash round" -to {u_lane*/u_hash*.working*}
+    "tail unit" -to {u_lane*/u_tail.*}
+    "lane SRAM read data" -through {u_lane*/u_*.u_ram/rd_out*}
+    "cache request register" -to {u_ctx_cache.request_head*}
+    "context SRAM read data" -through {u_ctx_cache.u_ctx*.u_ram/rd_out*}
+}
+
 proc time_mode {mode} {
     constrain $mode
     set setup [figure [sta::worst_slack -max] "$mode setup slack"]
@@ -500,6 +510,25 @@ proc time_mode {mode} {
             append line ", no lane sign-off figure given"
         }
         say $line
+    }
+
+    # Setup of the rounds and paths that the plan budgets, in func alone since mbist shares its period
+    if {$mode eq "func"} {
+        foreach {group option pattern} $::setup_groups {
+            set objects [expr {$option eq "-to" ? [get_cells -quiet $pattern] : [get_pins -quiet $pattern]}]
+            if {![llength $objects]} {
+                fail "$mode: $group ($pattern) matches nothing"
+                continue
+            }
+            set ends [find_timing_paths $option $objects -path_delay max -group_path_count 1 -sort_by_slack]
+            if {![llength $ends]} {
+                fail "$mode: no setup path for $group"
+                continue
+            }
+            set end [lindex $ends 0]
+            say "$mode: group $group setup [ps [get_property $end slack]] ps,\
+                [get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+        }
     }
 
     # Reports
