@@ -21,6 +21,43 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $
 read_built_constraints
 estimate_parasitics -placement
 
+# Tree buffers ahead of the root, where a level must match another tree's mean insertion delay. Each one delays
+# every sink of the port's tree alike, so skew and the port budgets, which count from the mean, stay as they were.
+if {[info exists clock_root_buffers] && $clock_root_buffers > 0} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $clock_buffer]
+    set port_net [[$block findBTerm clk] getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "the clk port drives [llength $loads] pins, where the tree's root buffer alone was expected"
+    }
+    set root [[lindex $loads 0] getInst]
+    lassign [$root getLocation] root_x root_y
+    set before [mean_clock_arrival clk ss]
+    set driven $port_net
+    for {set index 0} {$index < $clock_root_buffers} {incr index} {
+        set buffer [odb::dbInst_create $block $buffer_master clock_root_delay_$index]
+        $buffer setLocation $root_x $root_y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clock_root_delay_net_$index]
+        $net setSigType CLOCK
+        [lindex $loads 0] disconnect
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm Y] connect $net
+        [lindex $loads 0] connect $net
+        set_dont_touch [get_cells [$buffer getName]]
+        set driven $net
+    }
+    estimate_parasitics -placement
+    puts [format "Clock root: %d buffers ahead of %s, mean clk arrival at SS %.1f ps, %.1f ps before" \
+        $clock_root_buffers [$root getName] [mean_clock_arrival clk ss] $before]
+}
+
 # Arrival at a pin in one scene, midway between early and late
 proc pin_arrival {pin scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_full_name $pin]]
