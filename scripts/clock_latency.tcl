@@ -365,8 +365,9 @@ proc measure_mode {mode channel} {
 
 set channel [open $report w]
 puts $channel "Clock latency at $corner in ps from each clock port, on $top_netlist with $top_parasitics and the\
-    lanes' view $lane_library, without the derate of on-chip variation. Min and max are the early and late\
-    arrivals, the mean is midway between them."
+    lanes' view $lane_library, without the derate of on-chip variation. Min and max are the earliest early and the\
+    latest late arrival, and the mean is the average over the sinks of each sink's arrival midway between its early\
+    and late one."
 foreach mode $modes {
     if {[catch {measure_mode $mode $channel} message]} {
         fail "$mode: $message"
