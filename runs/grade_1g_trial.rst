@@ -70,7 +70,7 @@ threads.
      - Top
    * - clock tree, setup at SS and hold at FF
      - +34.4 ps, +10.1 ps
-     - see the table of run record 1 GHz grade
+     - +18.5 ps, hold not kept
    * - routed, setup at SS and hold at FF
      - +28.8 ps, +13.0 ps
      - +24.6 ps, +14.3 ps

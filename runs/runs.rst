@@ -239,3 +239,74 @@ routing. The records beside this table give the paths and the reasons.
      - 0 (sign-off, 270 windows)
      - 4,297 plus SRAMs and lanes
      - Release 1.1, SIGNOFF PASS with the release bars
+   * - 1 GHz grade trial, first run
+     - lane
+     - GDS
+     - +43.0
+     - 0
+     - +11.9 at FF
+     - 0
+     - not kept
+     - not kept
+     - 1 GHz grade trial, outline grown by 0.216 x 0.540 um
+   * - 1 GHz grade trial, first run
+     - top
+     - GDS
+     - +16.1
+     - 0
+     - +13.2 at FF
+     - 0
+     - not kept
+     - not kept
+     - 1 GHz grade trial, 638 of 639 pins moved
+   * - 1 GHz grade trial, second run (release 1.1's outline and pins)
+     - lane
+     - GDS
+     - +28.8
+     - 0
+     - +13.0 at FF
+     - 0
+     - 0 (router)
+     - 5,937 plus 2,809 of SRAM
+     - 1 GHz grade trial
+   * - 1 GHz grade trial, second run (release 1.1's outline and pins)
+     - top
+     - GDS
+     - +24.6
+     - 0
+     - +14.3 at FF
+     - 0
+     - 0 (router)
+     - 4,359 plus SRAMs and lanes
+     - 1 GHz grade trial
+   * - 1 GHz grade, sign-off
+     - lane
+     - GDS
+     - +38.8 (sign-off)
+     - 0
+     - +12.9 at FF
+     - 0
+     - 0 (sign-off, 38 windows)
+     - 5,937 plus 2,809 of SRAM
+     - 1 GHz grade, SIGNOFF PASS
+   * - 1 GHz grade, sign-off, first top layout
+     - top
+     - GDS
+     - +18.6 (sign-off)
+     - 0
+     - +14.1 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,359 plus SRAMs and lanes
+     - 1 GHz grade, SIGNOFF PASS; slot check failed, mean ``clk`` arrival 25.3 ps early at SS
+   * - 1 GHz grade, sign-off, second top layout (clock root buffer)
+     - top
+     - GDS
+     - +20.1 (sign-off)
+     - 0
+     - +14.1 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,358 plus SRAMs and lanes
+     - 1 GHz grade, SIGNOFF FAIL on the levels check in its first run (the lane's GDS written anew), SIGNOFF
+       PASS in its second

@@ -16,6 +16,23 @@ tlsrx_lane,setup_slack_ns,0.07891
 tlsrx_lane,synth_cells,37788
 tlsrx_lane,timed_endpoints,56558
 tlsrx_lane,wire_length_um,294192
+tlsrx_lane_1g,bench_lane_record_cycles,16791
+tlsrx_lane_1g,bench_mbist_cycles,2594
+tlsrx_lane_1g,bench_rx_wait_cycles,33835
+tlsrx_lane_1g,bench_verdict_sha1_cycles,587
+tlsrx_lane_1g,bench_verdict_sha256_cycles,475
+tlsrx_lane_1g,cell_area_um2,5936.73
+tlsrx_lane_1g,core_area_um2,16123.9
+tlsrx_lane_1g,die_area_um2,16710.4
+tlsrx_lane_1g,excepted_endpoints,8
+tlsrx_lane_1g,exceptions,4
+tlsrx_lane_1g,hold_slack_ns,0.012929
+tlsrx_lane_1g,period_ns,1
+tlsrx_lane_1g,power_mw,48.9727
+tlsrx_lane_1g,setup_slack_ns,0.038779
+tlsrx_lane_1g,synth_cells,38032
+tlsrx_lane_1g,timed_endpoints,56542
+tlsrx_lane_1g,wire_length_um,297050
 tlsrx_lane_eco,bench_lane_record_cycles,16791
 tlsrx_lane_eco,bench_mbist_cycles,2592
 tlsrx_lane_eco,bench_rx_wait_cycles,33835
@@ -51,6 +68,24 @@ tlsrx_top,setup_slack_ns,0.139851
 tlsrx_top,synth_cells,22034
 tlsrx_top,timed_endpoints,55218
 tlsrx_top,wire_length_um,418086
+tlsrx_top_1g,bench_lane_record_cycles,16791
+tlsrx_top_1g,bench_mbist_cycles,2594
+tlsrx_top_1g,bench_rx_wait_cycles,33835
+tlsrx_top_1g,bench_verdict_sha1_cycles,587
+tlsrx_top_1g,bench_verdict_sha256_cycles,475
+tlsrx_top_1g,cell_area_um2,4358.21
+tlsrx_top_1g,core_area_um2,49142.9
+tlsrx_top_1g,die_area_um2,131489
+tlsrx_top_1g,excepted_endpoints,1152
+tlsrx_top_1g,exceptions,24
+tlsrx_top_1g,hold_slack_ns,0.014117
+tlsrx_top_1g,max_delays_ns,16
+tlsrx_top_1g,period_ns,1
+tlsrx_top_1g,power_mw,261.246
+tlsrx_top_1g,setup_slack_ns,0.020083
+tlsrx_top_1g,synth_cells,21976
+tlsrx_top_1g,timed_endpoints,55202
+tlsrx_top_1g,wire_length_um,429259
 tlsrx_top_eco,bench_lane_record_cycles,16791
 tlsrx_top_eco,bench_mbist_cycles,2592
 tlsrx_top_eco,bench_rx_wait_cycles,33835
