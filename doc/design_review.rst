@@ -308,14 +308,17 @@ The rest held by that reader's arithmetic, as listed after the table.
        SRAM pair's channel and a select register per pair where a report shows the wire over an SRAM to be the
        cause. The grade's trial placed the request register at +65 ps and routed the top with positive slack, so
        no RTL change was made (run record 1 GHz grade trial).
-     - Placed and sign-off timing of the grade's top, and flat timing across the lanes' edges at SS.
+     - Placed and sign-off timing of the grade's top, and flat timing across the lanes' edges at SS. The top signs
+       off at +20.1 ps, and flat timing gives the request register +9.3 ps and the crossings +71.5 ps (run record
+       1 GHz grade).
    * - DG-3
      - The lane keeps its outline at 54.5%, so about 240 um2 of new cell area reaches the layout check's 56%. A speed
        synthesis of the AES core and hash engine alone adds about 390 um2.
      - medium
      - Vt choice first, since SLVT cells keep their footprints. The grade's lane keeps release 1.1's outline by
        setting it in the grade's settings, whatever its cells take.
-     - ``make check-layout`` on the grade's routed lane (utilization and SLVT share).
+     - ``make check-layout`` on the grade's routed lane (utilization and SLVT share): 54.6% and 2.57% (run record
+       1 GHz grade).
    * - DG-4
      - "Drop-in" ignored the mean ``clk`` insertion delay (385.7 ps at SS) that the chip balances its registers to.
        A 40 ps shift in the grade's tree is 12% of the ``cm_`` ports' remaining 325 ps, and the sign-off command
@@ -324,7 +327,9 @@ The rest held by that reader's arithmetic, as listed after the table.
      - The mean insertion delay stays within 10 ps of release 1.1's at SS and FF, and the grade's top takes its
        outline and every signal pin from release 1.1's final layout.
      - ``make clock-latency`` and ``make slot-check`` on the grade's routed top. The slot check was seen to fail on
-       a pin moved by one track, on a pin removed and on a mean shifted by 11 ps.
+       a pin moved by one track, on a pin removed and on a mean shifted by 11 ps. It failed on the grade's first
+       sign-off layout, whose mean was 25.3 ps short at SS, and passed once a tree buffer ahead of the clock root
+       brought it to 385.7 ps at SS and 233.8 ps at FF (run record 1 GHz grade).
    * - DG-5
      - The SRAM views are typical only (0.7 V, 25 C): 218 ps clock to output and 50 ps setup and hold, which the
        10% derate times as 240 and 55 ps at SS. The kit's own cells slow 1.34 to 1.58 times from TT to SS, so
@@ -336,7 +341,8 @@ The rest held by that reader's arithmetic, as listed after the table.
        views and the grade keeps it, with every figure that rests on them marked as an estimate. The top already
        registers each SRAM pair's read word in the channel that its pins face. The run record gives the slack of
        the endpoints fed from SRAM read data, so the margin left for a slower macro is known.
-     - Sign-off timing of both levels of the grade at SS; run record 1 GHz grade.
+     - Sign-off timing of both levels of the grade at SS; run record 1 GHz grade, where flat timing gives the
+       paths from SRAM read data +126.9 ps in the lanes and +147.1 ps from the context SRAMs at SS.
    * - DG-6
      - The plan closes only the hash round and gives the AES round no budget, though both draw on the lane's SLVT
        room. Counted in LVT cells without wire (an estimate), the inverse AES round is 672 to 874 ps against the
@@ -345,8 +351,9 @@ The rest held by that reader's arithmetic, as listed after the table.
      - high
      - Both rounds stay one cycle. The grade's lane is synthesized at 1,000 ps and placement repair may take SLVT
        cells on either round, within the 28% cap. The verdict counts stay 475 and 587.
-     - Sign-off timing of the grade's lane at SS, with the worst AES and hash paths in run record 1 GHz grade; the
-       testbench's verdict and lane record figures at 1.0 ns.
+     - Sign-off timing of the grade's lane at SS, with the worst AES and hash paths in run record 1 GHz grade
+       (+36.8 and +40.3 ps in flat timing); the testbench's verdict and lane record figures at 1.0 ns (475, 587
+       and 16,791 cycles).
 
 Checked and found to hold by the second reader, by estimate: the ``rx_``, ``tx_`` and ``cm_`` ports leave 290 to 416
 ps for a register beside the pin; the lane ports keep about 365 ps inside the lane under the 60% outside share; the

@@ -8,6 +8,9 @@ and its scan ports. These notes give what the chip needs for that. The ports and
 interface specification, and the clocking, budgets and floorplan are derived in the specification and plan. Every
 figure below names the run that it comes from.
 
+Release 1.2 is a second speed grade of the block, at 1 GHz, that drops into the same slot (section Release 1.2:
+the 1 GHz grade). The sections after it describe the 850 MHz grade of releases 1.0 and 1.1.
+
 These notes describe release 1.1, which changes release 1.0 by an ECO that holds the SRAMs in the scan modes
 (section Release 1.1). The sign-off command's whole runs on the ECO's layouts ended in SIGNOFF PASS at the lane
 and at the top, and every project check passed on them (run record SRAM hold ECO). The release run at release 1.1,
@@ -17,6 +20,99 @@ signoff`` at commit a296040 and the release run at commit 35fbae0 ended in SIGNO
 (run records Clean sign-off run and Release 1.0). Figures below that name no release come from release 1.0's runs
 and hold for release 1.1 as well, since the ECO moves no cell, pin or clock tree. The section Open items lists what
 the chip team still has to settle.
+
+Release 1.2: the 1 GHz grade
+-----------------------------
+
+Release 1.2 is the block at a 1,000 ps core period in ``func`` and ``mbist``. Its function, ports, modes,
+memories, resets, scan chains, MBIST and TAP are release 1.1's, and so are the scan, ring and TCK clocks. It is built
+from the same RTL with its own constraints and settings (suffix ``_1g``), and both levels ended in SIGNOFF PASS on
+their grade configurations, with every project check passing (run record 1 GHz grade). For the chip team:
+
+- The slot is release 1.1's. The outline, the fuse keep-out, the layers and every pin (name, side, position and
+  layer) equal release 1.1's final layout, and the mean ``clk`` arrival at the top's registers is 385.7 ps at SS and
+  233.8 ps at FF, against release 1.1's 385.7 and 228.8 ps. ``make slot-check`` compares all three with release
+  1.1 and passed.
+- The chip's ``clk`` must run at 1 GHz with the same 35 ps of setup and 8 ps of hold uncertainty. The external
+  delays are unchanged, so the time inside the block after uncertainty falls to 435 ps on ``rx_``, 375 ps on
+  ``tx_`` and 325 ps on ``cm_``.
+- The block draws 261.2 mW at the sustained four-lane workload, each lane 49.0 mW of it (whole sign-off runs of the
+  grade), 17.5% more than release 1.1's 222.3 mW and 373 mA on each rail at 0.7 V. The IR drops of both levels add
+  up to 2.294% on VDD and 2.158% on VSS, 2.867% and 2.698% at 1.25 times the power, under the 2.4% and 3% limits.
+  The top's own drop, 2.050% on VDD against its 2.14% share, leaves the least room, at context SRAM ``u_ctx1``.
+  The bump plan and the pad size are release 1.1's (section Power).
+- The views are written by ``make views GRADE=1g`` into ``build/1g/views``, with the same file and cell names as
+  the 850 MHz grade's (section View files). The two grades' views must never be mixed in one chip database.
+- The SRAMs' timing views are typical only, as in release 1.1, and the grade keeps their 10% derate. Flat timing
+  at SS leaves +126.9 ps after the lane SRAMs' read data and +147.1 ps after the context SRAMs' (run record 1 GHz
+  grade), the margin left for a read that is slower at SS than the derated view.
+
+.. list-table:: Insertion delay of the grade in ps, min / mean / max (clock latency run of the grade)
+   :header-rows: 1
+   :widths: 12 34 27 27
+
+   * - Clock
+     - Sinks
+     - SS
+     - FF
+   * - ``clk``
+     - top registers (5,674)
+     - 361.3 / 385.7 / 438.6
+     - 217.9 / 233.8 / 260.6
+   * - ``clk``
+     - context SRAM clock pins
+     - 321.1 / 329.9 / 338.1
+     - 199.9 / 202.8 / 205.2
+   * - ``clk``
+     - lanes' clock pins
+     - 174.2 / 182.2 / 190.0
+     - 105.8 / 111.8 / 117.5
+   * - ``clk``
+     - lanes' registers, through each lane's own tree
+     - 317.5 to 427.0
+     - 197.4 to 265.1
+   * - ``ring_clk``
+     - top registers (212)
+     - 181.1 / 185.1 / 189.1
+     - 109.2 / 112.1 / 115.8
+   * - ``jtag_tck``
+     - top registers (75)
+     - 161.4 / 164.5 / 176.0
+     - 95.8 / 98.0 / 100.7
+
+The grade's tree has one more buffer ahead of its root than release 1.1's, which keeps the mean at the registers in
+the slot. Its sinks spread a little more widely than release 1.1's (361.3 to 438.6 ps at SS, against 362.4 to
+432.8). The sign-off runs give setup +38.8 ps at SS and hold +12.9 ps at FF in the lane, and setup +20.1 ps and
+hold +14.1 ps at the top; flat timing of the whole block gives setup +3.8 ps at SS, on a ``cm_rsp_data`` input.
+
+.. list-table:: Static IR drop of the grade in percent of 0.7 V, bumps as ideal sources
+   :header-rows: 1
+   :widths: 22 13 13 13 13 26
+
+   * - Level
+     - VDD, workload
+     - VSS, workload
+     - VDD, 1.25 times
+     - VSS, 1.25 times
+     - Limit
+   * - Top
+     - 2.050
+     - 1.915
+     - 2.563
+     - 2.394
+     - 2.14 at the workload
+   * - Lane
+     - 0.244
+     - 0.243
+     - 0.305
+     - 0.304
+     - 0.26 at the workload
+   * - Both levels added
+     - 2.294
+     - 2.158
+     - 2.867
+     - 2.698
+     - 2.4, and 3.0 at 1.25 times
 
 Release 1.1
 -----------
@@ -230,8 +326,9 @@ The table gives the insertion delay from each clock port to the block's sinks, m
 the routed top of the clean sign-off run at commit a296040 with the parasitics that its whole sign-off run of the
 top extracted (run record Release 1.0). The lanes'
 own trees are taken from their Liberty views at the slew that each lane's clock pin sees. The figures are the
-tree's own, without the 5% derate of on-chip variation. Min and max are the early and late arrivals, and the mean
-is taken midway between them. The four modes gave the same figures at both corners.
+tree's own, without the 5% derate of on-chip variation. Min is the earliest early arrival and max the latest late
+one, and the mean is the average over the sinks of each sink's arrival midway between its early and late one. The
+four modes gave the same figures at both corners.
 
 .. list-table:: Insertion delay in ps, min / mean / max (clock latency run)
    :header-rows: 1

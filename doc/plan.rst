@@ -468,13 +468,18 @@ edge. Every port is registered beside its pin, as in release 1.1.
 
 The lane ports keep 60% of the period outside the lane. Each lane port is registered on both sides, so a crossing path
 is one flop-to-flop path, and the outside share must hold the top's register, its wire to the lane edge and the skew
-between the two trees. In release 1.1's flat timing the crossing paths held +139.9 ps at 1,176 ps, which scales to
-about +100 ps of 1,000 ps with the same wires, so 600 ps outside and 365 ps inside keep both sides' paths with room.
-Flat timing of the grade checks the real paths (run record 1 GHz grade).
+between the two trees. In release 1.1's flat timing the crossing paths held +139.9 ps at 1,176 ps, and the same
+wires at 1,000 ps would miss by about 36 ps (DG-2). The grade's top is synthesized and placed at 1,000 ps, and its
+flat timing gives the crossing paths +71.5 ps of setup and +102.2 ps of hold at SS (run record 1 GHz grade), so
+600 ps outside and 365 ps inside leave both sides' paths room.
 
 The lane keeps release 1.1's outline, 91.962 x 181.710 um, so its cells may grow by about 240 um2 before the layout
 check's 56% (DG-3). SLVT cells have the footprints of their RVT and LVT twins, so Vt choice comes first, then
-placement and sizing. The grade's top takes every signal pin from release 1.1's final layout (``releases/1.1_top_slot.txt``).
+placement and sizing. The grade's top takes every signal pin from release 1.1's final layout
+(``releases/1.1_top_slot.txt``). Its clock tree, built by the same stage, came out 25 ps faster at SS than release
+1.1's, so the grade's top puts one tree buffer between the ``clk`` port and the tree's root. That moves every sink of
+the tree alike and brings the mean arrival at the registers to 385.7 ps at SS and 233.8 ps at FF (release 1.1: 385.7
+and 228.8 ps).
 
 The workload power grows with the clock, and the lanes draw about three quarters of it through the top's grid. The
 lanes own M1 to M6 and M8 and M9 already have the widest straps, so the grade's top sets its M7 straps over the lane
