@@ -27,7 +27,9 @@ Release 1.2: the 1 GHz grade
 Release 1.2 is the block at a 1,000 ps core period in ``func`` and ``mbist``. Its function, ports, modes,
 memories, resets, scan chains, MBIST and TAP are release 1.1's, and so are the scan, ring and TCK clocks. It is built
 from the same RTL with its own constraints and settings (suffix ``_1g``), and both levels ended in SIGNOFF PASS on
-their grade configurations, with every project check passing (run record 1 GHz grade). For the chip team:
+their grade configurations, with every project check passing (run record 1 GHz grade). The release run at commit
+c02ab71 repeated them from a clean checkout under the release bars with the same figures and layouts (run record
+Release 1.2). For the chip team:
 
 - The slot is release 1.1's. The outline, the fuse keep-out, the layers and every pin (name, side, position and
   layer) equal release 1.1's final layout, and the mean ``clk`` arrival at the top's registers is 385.7 ps at SS and

@@ -187,7 +187,8 @@ Paths that the plan budgets
 ---------------------------
 
 Flat timing now reports the worst setup of the groups that the plan and the grade's review name, in ``func`` at each
-corner, with the lanes' netlists and parasitics in place. At SS on the second layout:
+corner, with the lanes' netlists and parasitics in place, and fails where a group's pattern matches nothing. A copy
+of the script with the tail unit's pattern mistyped failed so. At SS on the second layout:
 
 .. list-table:: Worst setup at SS in ``func``, flat timing
    :header-rows: 1
@@ -253,7 +254,8 @@ Project checks
    * - slot check (``make slot-check``)
      - pass: outline and 639 of 639 pins equal to release 1.1's, mean ``clk`` arrival within 10 ps at SS and FF
    * - released layouts (``make release-layouts RELEASE=1.2``)
-     - pass: both final DEFs equal ``releases/1.2_layouts.sha256``
+     - pass: both final DEFs equal ``releases/1.2_layouts.sha256``; the check failed on a copy of release 1.1's list
+       with one digit changed, and releases 1.0 and 1.1, rebuilt after the clock tree stage's change, passed it
 
 Report excerpts
 ---------------
@@ -289,8 +291,8 @@ The whole outputs of both sign-off runs are in ``runs/signoff_lane_1g.txt`` and 
 Not run or not checked
 ----------------------
 
-- The grade's sign-off runs and checks ran in the working build folder, not from a clean checkout. The release run
-  of release 1.2 does that (README, section Release).
+- The grade's sign-off runs and checks above ran in the working build folder. The release run of release 1.2
+  repeated them from a clean checkout with the same figures (run record Release 1.2).
 - The drc check drew 38 of the lane's 190 windows and 270 of 1,350 of the top's; no run with other seeds was made on
   the grade.
 - DG-5 was not taken into the limits. The SRAM views are typical only, and the slack from SRAM read data above is the

@@ -310,3 +310,23 @@ routing. The records beside this table give the paths and the reasons.
      - 4,358 plus SRAMs and lanes
      - 1 GHz grade, SIGNOFF FAIL on the levels check in its first run (the lane's GDS written anew), SIGNOFF
        PASS in its second
+   * - release 1.2 make signoff (``--release``)
+     - lane
+     - GDS, the 1 GHz grade
+     - +38.8 (sign-off)
+     - 0
+     - +12.9 at FF
+     - 0
+     - 0 (sign-off, 38 windows)
+     - 5,937 plus 2,809 of SRAM
+     - Release 1.2, SIGNOFF PASS with the release bars
+   * - release 1.2 make signoff (``--release``)
+     - top
+     - GDS, the 1 GHz grade
+     - +20.1 (sign-off)
+     - 0
+     - +14.1 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,358 plus SRAMs and lanes
+     - Release 1.2, SIGNOFF PASS with the release bars
