@@ -311,7 +311,7 @@ scan-shift: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_LANE_ORDER) $(SCAN_T
 	    $(SCAN_CELLS) $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
 	    tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_top_tb.sv
 
-CI_CHECKS := signoff-quick xcheck unit place-lane equiv-lane early place-top check-floorplan scan-shift
+CI_CHECKS := signoff-quick xcheck unit bench-watch place-lane equiv-lane early place-top check-floorplan scan-shift
 ci: $(CI_CHECKS)
 ci-checks:
 	@echo $(CI_CHECKS)
@@ -321,10 +321,10 @@ clean:
 
 # Unit benches, each part as the design under test: the lane (its port and register rules, with one and two hash
 # engines), the TAP, BIST control, ring node and leaf cells, the tail unit, the hash engine, the top's merger,
-# dispatcher and cache, and the AES core. They hold the checks that catch the sign-off mutants surviving at the
-# top's ports (Verification, section Checks for the survivors). Four run side by side; every bench runs, and the
-# target fails if any fails.
-UNIT_BENCHES := unit-lane-2 unit-lane-1 unit-infra unit-tail unit-hash unit-top unit-aes
+# dispatcher and cache, the AES core, and the SRAM wrappers. They hold the checks that catch the sign-off mutants
+# surviving at the top's ports (Verification, section Checks for the survivors). Four run side by side; every bench
+# runs, and the target fails if any fails.
+UNIT_BENCHES := unit-lane-2 unit-lane-1 unit-infra unit-tail unit-hash unit-top unit-aes unit-sram
 .PHONY: unit $(UNIT_BENCHES)
 unit:
 	@mkdir -p $(BUILD); status=0; \
@@ -346,6 +346,10 @@ unit-top:
 	sh tb/unit/top/run.sh $(call UNIT_REPORT,merger dispatcher and cache)
 unit-aes:
 	$(MAKE) -C tb/unit/aes sim $(call UNIT_REPORT,AES core)
+# The SRAM wrappers' bench in four states, on the RTL and on the two mutant copies that it must catch
+unit-sram:
+	sh scripts/sram_unit.sh $(BUILD)/unit/sram "$(call FOUR_STATE_SIM,@LIST@,tlsrx_sram_hold_tb,1,,)" \
+	    $(call UNIT_REPORT,SRAM wrappers with the SRAM hold)
 
 # Four-state reset check on the RTL, or with XCHECK_NETLIST on the netlists of the top and the lane
 include tools/sim.mk
@@ -425,10 +429,16 @@ SIGNOFF_FLAGS ?= --record
 # release-layouts compares the final DEFs with the release's, lockup-hold reads the top's chain order from the views,
 # and views-sdc-check reads the hand-off constraints of every mode in a plain timer with the views alone. Release 1.1
 # adds the proof of its patched RTL against release 1.0's and the patched testbench with the SRAM watch, and release
-# 1.2 the clock insertion delays and the slot check against release 1.1.
+# 1.2 the clock insertion delays, the slot check against release 1.1 and the testbench with the SRAM watch on the
+# checkout's sources.
 SIGNOFF_SCRIPTS := release-layouts flat-timing lockup-hold views-sdc-check gate-mbist gate-tap gate-xcheck \
     check-layout ir-sum $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench) \
-    $(if $(filter 1.2,$(RELEASE)),clock-latency slot-check)
+    $(if $(filter 1.2,$(RELEASE)),clock-latency slot-check bench-watch)
+
+# The testbench with the SRAM watch on the checkout's sources, the 1 GHz grade's, at its 1.0 ns clock
+.PHONY: bench-watch
+bench-watch:
+	$(MAKE) eco-bench ECO_BENCH_RTL=current
 
 # Pins of the routed top by port group, edge and layer, for the integration notes
 .PHONY: pin-table

@@ -360,14 +360,28 @@ Each mutant was written by hand into a copy of the RTL, and each check passes on
      - Test access, memory BIST and the register ring, Crossings
      - the inverted status synchronizer, from zero and random starts, and a status hold that follows the live status
        in every cycle
+   * - An SRAM wrapper's read data changes only after a request of the port that serves (BIST while
+       ``bist_active`` is high, functional otherwise) and never while ``test_mode`` is high, and every word written
+       before ``test_mode`` rose reads back after it fell
+     - Memories, and Scan and test, section SRAMs
+     - the staging wrapper's chip enable without its ``test_mode`` term (lane survivor 10 of release 1.1 and of the
+       1 GHz grade) and the context wrapper's chip enable stuck at 1 (top survivor 96), each written into a copy of
+       its wrapper
 
 The first seven checks are in the lane unit bench (tb/unit/lane), whose ``rules`` target runs four settings: random
 gaps and stalls, a merger stall of up to 600 cycles before each record's last released beat (``+end_stall``), rows
 held until every earlier record has left ``out_`` (``+drain``), and four 16 KB records that fill staging. All of them
 pass with one and with two hash engines on seeds 1 to 5, and so do runs with a reset in mid-traffic, with no gaps and
 with gaps in half the cycles. The lane unit bench as it was before these checks passed with each of the seven lane
-mutants. The last check is in the TAP unit bench (``tb_tap``), which passed with the inverted synchronizer before it
-from zero and random starts.
+mutants. The eighth check is in the TAP unit bench (``tb_tap``), which passed with the inverted synchronizer before
+it from zero and random starts. The last check is in the SRAM wrappers' unit bench (``tests/unit``), which runs both
+wrappers on the project's SRAM models against a reference of each wrapper, comparing the read data after every
+clock edge: through a fill, random functional and BIST traffic with noise on the other port, phases with
+``test_mode`` high in which both ports ask for random accesses (about 2,100 requests a wrapper), read-backs of
+every word, and idle cycles with the address moving. ``make unit-sram`` writes each of the two survivors into a
+copy of its wrapper and runs the bench on the RTL and on both copies every time: the RTL must pass, and each copy
+must fail with the bench's own failure lines. The staging wrapper's copy fails in the first ``test_mode`` phase,
+the context wrapper's in the first cycles of random functional traffic after the fill.
 
 .. list-table:: Survivors of the earlier runs and what covers them
    :header-rows: 1
@@ -414,6 +428,22 @@ from zero and random starts.
        done. From zero and random starts the handshake runs as an oscillation that still copies the status, and there
        the crossing check of the TAP unit bench fails (the acknowledge falls with the request high, and the TAP copies
        with the acknowledge low).
+   * - Lane, a staging wrapper's chip enable without its ``test_mode`` term (survivor 10 of release 1.1 and of the
+       1 GHz grade)
+     - The SRAM check fails. The sign-off runs' bench raises ``test_mode`` only in the ``resets`` run, with a core
+       reset after it, so the reads that the mutant lets through while ``test_mode`` is high change nothing that the
+       top's ports show; writes stay held by the write enable's own ``test_mode`` term. The testbench with the SRAM
+       watch (``make bench-watch``), which the sign-off command's mutant check cannot run because the watch reaches
+       into the design, fails on a copy of the sources with the same change: 388 accesses at 12 of the 20 SRAM models
+       with ``test_mode`` high.
+   * - Top, the context wrapper ``u_ctx1``'s chip enable stuck at 1 (survivor 96 of release 1.1 and of the 1 GHz
+       grade)
+     - The SRAM check fails. The cache reads the four context SRAMs together and uses their read data only in the
+       cycle after a read: the dispatcher takes the row while its capture flag is set, last in the cycle of the hit,
+       and the BIST compares in the cycle after its read. Extra reads of ``u_ctx1`` therefore change no row, and its
+       write enable still holds the contents while ``test_mode`` is high. The testbench with the SRAM watch fails on a
+       copy of the sources with the change in the context wrapper: 1,200 accesses at the 4 context SRAM models with
+       ``test_mode`` high.
    * - Top, lane 3's ``ctx_ready`` term for the row's last beat reads the other slot inverted
      - The ``ctx_ready`` check fails. In the block, with the other slot free, the mutant only delays a row's last beat
        by a cycle. With the other slot taken it would let a beat of the next row follow the row's last beat at once,
@@ -435,7 +465,8 @@ the reset with TCK stopped and the SRAM models at X belongs to the project's own
 exercised here. The unit bench checks of the survivors are not part of sign-off, so its mutant figures still count
 those mutants as survivors. They run in CI: ``make unit`` runs every unit bench (the lane's rules with one and with
 two hash engines, the TAP, BIST control, ring node and leaf cells, the tail unit, the hash engine, the top's merger,
-dispatcher and cache, and the AES core), four side by side in about 90 s, and fails if any bench fails. Until then
+dispatcher and cache, the AES core, and the SRAM wrappers with their two mutant copies), four side by side in about
+90 s, and fails if any bench fails. Until then
 the lane unit bench ended a failing run with exit status 0 and only printed its failure, so a script or make could
 not see it; it now stops with a non-zero status, and a lane run passes only if it also prints its pass line. With
 lane 2's free pointer survivor written into the plain buffer, ``make unit`` failed on the lane's rules and passed
