@@ -227,8 +227,8 @@ signoff-quick: release-sources eco-sources
 
 # Constraints and taps of both levels, the lane on its placed DEF and the top on its synthesized netlist
 early: $(LANE)/placed.def $(LANE)/tlsrx_lane.lef $(TOP)/synth.v
-	signoff run signoff/tlsrx_lane.toml --early $(LANE)/placed.def
-	signoff run signoff/tlsrx_top.toml --early $(TOP)/synth.v
+	signoff run signoff/$(LANE_NAME).toml --early $(LANE)/placed.def --out $(BUILD)/signoff/$(LANE_NAME).early
+	signoff run signoff/$(TOP_NAME).toml --early $(TOP)/synth.v --out $(BUILD)/signoff/$(TOP_NAME).early
 
 # The placed designs and the flow's settings against the floorplan targets
 check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
