@@ -27,8 +27,12 @@ FLAT_STAGE = FLAT_CORNER=$(1) FLAT_RESULTS=$(FLAT_FOLDER) FLAT_TOP_NETLIST=$(FLA
     FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
     FLAT_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) FLAT_LANE_REPORT=$(FLAT_LANE_REPORT) \
     FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_PATHS=$(FLAT_PATHS) FLAT_LANE_CLOCK_SLEW=$(FLAT_LANE_CLOCK_SLEW) \
-    FLAT_TOP_CONSTRAINTS=$(FLAT_TOP_CONSTRAINTS) \
+    FLAT_TOP_CONSTRAINTS=$(FLAT_TOP_CONSTRAINTS) FLAT_SRAM_SLOWDOWN=$(FLAT_SRAM_SLOWDOWN) \
     $(call LAYOUT_STAGE,scripts/flat_timing.tcl,$(FLAT_FOLDER)/$(1).log)
+
+# Stress factor of the SRAMs' late delays and setup checks at SS (empty: the views as they are); see
+# flat-sram-stress below
+FLAT_SRAM_SLOWDOWN ?=
 
 # Each corner in a session of its own, one after the other on four threads. Both corners run even when the first
 # fails, and the target fails if either does.
@@ -42,6 +46,15 @@ flat-timing:
 	    grep -h "^Flat\|^Error" $(FLAT_FOLDER)/$$corner.log; \
 	done; \
 	exit $$failed
+
+# Stress case of the typical-only SRAM views at SS: flat timing with every SRAM's late delays and setup checks 1.58
+# times the view's (with its 10% derate on top), the largest TT to SS slow-down of the kit's own cells. The factor is
+# an assumption; the target measures the margin left for a slower macro and fails where a mode misses setup or hold.
+SRAM_STRESS_FACTOR ?= 1.58
+.PHONY: flat-sram-stress
+flat-sram-stress:
+	$(MAKE) flat-timing FLAT_CORNERS=SS FLAT_SRAM_SLOWDOWN=$(SRAM_STRESS_FACTOR) \
+	    FLAT_FOLDER=$(BUILD)/$(if $(GRADE),$(GRADE)/)flat_sram_stress
 
 # Clock insertion delay at each clock port, on the routed top with its parasitics and the lanes' own trees from
 # their Liberty views, every mode at each corner

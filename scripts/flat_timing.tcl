@@ -17,6 +17,13 @@ set top_constraints constraints/tlsrx_top
 if {[info exists ::env(FLAT_TOP_CONSTRAINTS)] && $::env(FLAT_TOP_CONSTRAINTS) ne ""} {
     set top_constraints $::env(FLAT_TOP_CONSTRAINTS)
 }
+# A stress case of the typical-only SRAM views (FLAT_SRAM_SLOWDOWN, SS only): every SRAM's late delays, its
+# clock-to-output among them, and its setup checks are taken that many times slower than the view with its 10%
+# derate gives. The factor is an assumption, not a view of the macro, and every line then says so.
+set sram_slowdown 1.0
+if {[info exists ::env(FLAT_SRAM_SLOWDOWN)] && $::env(FLAT_SRAM_SLOWDOWN) ne ""} {
+    set sram_slowdown $::env(FLAT_SRAM_SLOWDOWN)
+}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set modes {func scan_shift scan_capture mbist}
 set started [clock seconds]
@@ -30,6 +37,9 @@ if {!$estimated} {
 set label "Flat $corner"
 if {$estimated} {
     set label "Flat $corner estimated"
+}
+if {$sram_slowdown != 1.0} {
+    append label " SRAM x$sram_slowdown"
 }
 set failures {}
 
@@ -64,6 +74,13 @@ if {$estimated} {
 if {$corner ni {SS TT FF}} {
     fail "corner $corner is none of SS, TT and FF"
     finish
+}
+if {![string is double -strict $sram_slowdown] || $sram_slowdown < 1.0 || ($sram_slowdown != 1.0 && $corner ne "SS")} {
+    fail "FLAT_SRAM_SLOWDOWN is a factor of at least 1 at SS alone, not $sram_slowdown at $corner"
+    finish
+}
+if {$sram_slowdown != 1.0} {
+    say "stress case: SRAM late delays and setup checks $sram_slowdown times the typical view's, an assumed factor"
 }
 set role [dict get {SS slow TT typical FF fast} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -406,6 +423,16 @@ proc constrain {mode} {
         error "constraints of mode $mode: the lanes' BIST select registers are not found"
     }
     set_case_analysis [expr {$mode eq "mbist" ? 0 : 1}] $lane_selects
+    if {$::sram_slowdown != 1.0} {
+        foreach pattern {*/fakeram_256x64 */fakeram7_256x256} {
+            set sram_cells [get_lib_cells $pattern]
+            if {![llength $sram_cells]} {
+                error "constraints of mode $mode: no SRAM view matches $pattern"
+            }
+            set_timing_derate -late [expr {1.10 * $::sram_slowdown}] -cell_delay $sram_cells
+            set_timing_derate -late $::sram_slowdown -cell_check $sram_cells
+        }
+    }
     set_operating_conditions -analysis_type on_chip_variation
     set ::sta_recovery_removal_checks_enabled 1
     set ::sta_gated_clock_checks_enabled 1
