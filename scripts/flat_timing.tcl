@@ -494,6 +494,8 @@ set setup_groups {
     "lane SRAM read data" -through {u_lane*/u_*.u_ram/rd_out*}
     "cache request register" -to {u_ctx_cache.request_head*}
     "context SRAM read data" -through {u_ctx_cache.u_ctx*.u_ram/rd_out*}
+    "lane SRAM inputs" -to {u_lane*/u_*.u_ram}
+    "context SRAM inputs" -to {u_ctx_cache.u_ctx*.u_ram}
 }
 
 proc time_mode {mode} {
