@@ -342,7 +342,11 @@ The rest held by that reader's arithmetic, as listed after the table.
        registers each SRAM pair's read word in the channel that its pins face. The run record gives the slack of
        the endpoints fed from SRAM read data, so the margin left for a slower macro is known.
      - Sign-off timing of both levels of the grade at SS; run record 1 GHz grade, where flat timing gives the
-       paths from SRAM read data +126.9 ps in the lanes and +147.1 ps from the context SRAMs at SS.
+       paths from SRAM read data +126.9 ps in the lanes and +147.1 ps from the context SRAMs at SS. Its SRAM stress
+       case (``make flat-sram-stress``) takes the SRAMs' late delays and setup checks a factor slower than the
+       derated view: setup holds up to 1.52 and misses by 12.2 ps at 1.58, the top of the estimate's range, on the
+       tail unit's pad check after a plaintext SRAM's read. That miss stays open as a risk of the grade, beyond the
+       specification's derate.
    * - DG-6
      - The plan closes only the hash round and gives the AES round no budget, though both draw on the lane's SLVT
        room. Counted in LVT cells without wire (an estimate), the inverse AES round is 672 to 874 ps against the

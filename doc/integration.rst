@@ -47,7 +47,14 @@ Release 1.2). For the chip team:
   the 850 MHz grade's (section View files). The two grades' views must never be mixed in one chip database.
 - The SRAMs' timing views are typical only, as in release 1.1, and the grade keeps their 10% derate. Flat timing
   at SS leaves +126.9 ps after the lane SRAMs' read data and +147.1 ps after the context SRAMs' (run record 1 GHz
-  grade), the margin left for a read that is slower at SS than the derated view.
+  grade), the margin left for a read that is slower at SS than the derated view. In the SRAM stress case (``make
+  flat-sram-stress GRADE=1g``), which takes every SRAM's late delays and setup checks a factor slower than the
+  derated view, the grade met setup in every mode up to a factor of 1.52 (+2.2 ps) and missed at 1.53 (-0.2 ps) and
+  at 1.58 (-12.2 ps), the largest TT to SS slow-down of the kit's own cells, on the tail unit's pad check after a
+  plaintext SRAM's read (``u_lane3/u_plain_hi.u_ram`` to ``u_lane3/u_tail.pad_bad``). A chip that uses the grade
+  needs the SRAMs' slow-corner clock-to-output within about 365 ps (the view's 218 ps with the 10% derate and a
+  factor of 1.52) and their setup checks within 1.52 times the view's, or a timing run with the SRAMs' own slow
+  views.
 
 .. list-table:: Insertion delay of the grade in ps, min / mean / max (clock latency run of the grade)
    :header-rows: 1

@@ -220,6 +220,102 @@ from SRAM read data in a lane keeps +126.9 ps and from a context SRAM +147.1 ps.
 a read at SS that is 52 to 104 ps slower than the derated typical view, the lane's SRAM paths would still close and
 the context SRAMs' would too; both figures are estimates, since the views are typical only.
 
+DRC with further seeds
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the runs, the drc check ran on the same final GDS of each level with ``--seed 2`` and ``--seed 3`` (``signoff
+run signoff/NAME.toml --only drc --seed N -j 3``, each into a folder of its own, the GDS checksums equal to those
+that the whole runs read). ``scripts/drc_windows.py`` listed the windows that each run drew and the markers that it
+kept, in ``runs/drc_windows_lane_1g.txt`` and ``runs/drc_windows_top_1g.txt``. Every kept marker lies in a rule that
+stock blocks break too, which the check counts but does not judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 16 30
+
+   * - Level
+     - Run
+     - Verdict of drc
+     - Windows
+     - Kept markers
+   * - Lane
+     - whole sign-off run (default seed)
+     - pass, 0 violations, 1,271 s
+     - 38 of 190
+     - 27,830 in 9 stock rules
+   * - Lane
+     - ``--seed 2``
+     - pass, 0 violations, 822 s
+     - 38 of 190
+     - 27,780 in 10 stock rules
+   * - Lane
+     - ``--seed 3``
+     - pass, 0 violations, 832 s
+     - 38 of 190
+     - 27,878 in 9 stock rules
+   * - Top
+     - whole sign-off run (default seed)
+     - pass, 0 violations, 2,660 s
+     - 270 of 1,350
+     - 394,446 in 16 stock rules
+   * - Top
+     - ``--seed 2``
+     - pass, 0 violations, 3,650 s
+     - 270 of 1,350
+     - 377,381 in 16 stock rules
+   * - Top
+     - ``--seed 3``
+     - pass, 0 violations, 3,696 s
+     - 270 of 1,350
+     - 394,431 in 16 stock rules
+
+Each run also found every wire, via and pin of the database in the GDS and no cell that differed from it. The
+three lane runs drew 84 distinct windows of the 190 together, and the three top runs 507 of the 1,350 (38%), about
+as many as release 1.0's three runs (82 and 499).
+
+SRAM stress case
+~~~~~~~~~~~~~~~~
+
+After these runs, flat timing at SS got a stress case of the SRAM views (``make flat-sram-stress GRADE=1g
+SRAM_STRESS_FACTOR=F``, on the same netlists and parasitics): every SRAM's late cell delays, clock-to-output among
+them, are derated by 1.10 times F and its setup checks by F. The factor is an assumption standing in for a slow view
+that the kit does not have; DG-5 puts the kit's own cells at 1.34 to 1.58 from TT to SS. Each run took under a
+minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 36 36
+
+   * - F
+     - Worst setup, func and mbist
+     - Worst path from lane SRAM read data
+     - Worst path from context SRAM read data
+   * - 1.34
+     - +3.8 ps, pass (the ``cm_rsp_data`` path above)
+     - +45.3 ps, ``u_lane3/u_plain_hi.u_ram`` to ``u_lane3/u_tail.pad_bad``
+     - +65.5 ps, ``u_ctx_cache.u_ctx3.u_ram`` to ``u_dispatch.row_capture``
+   * - 1.52
+     - +2.2 ps, pass
+     - +2.2 ps, the same path
+     - +22.4 ps, the same path
+   * - 1.53
+     - -0.2 ps, fail (TNS -1.0 ps)
+     - -0.2 ps, the same path
+     - +20.0 ps, the same path
+   * - 1.58
+     - -12.2 ps, fail (TNS -48.9 ps)
+     - -12.2 ps, the same path
+     - +8.0 ps, the same path
+
+Hold, the scan modes and every other group kept their figures. The setup checks at the SRAMs' inputs are derated
+as well: the worst path into a lane SRAM (``u_lane1/u_bulk.bulk_pointer[1]`` to ``u_lane1/u_plain_hi.u_ram``'s
+address) went from +102.6 ps to +73.6 ps at 1.58 and the worst into a context SRAM from +128.2 ps to +99.2 ps, 29
+ps less each, as 0.58 of the views' 50 ps setup gives; flat timing reports both as groups of their own since these
+runs. So the grade holds for SRAMs up to about 1.52
+times slower than the derated typical view at SS, and the tail unit's pad check after a plaintext SRAM's read is
+the first path to fail beyond that. The stress case is not part of ``make signoff``: the specification times the
+SRAMs with the 10% derate on their typical views, which the grade meets, and the factor has no view behind it.
+
 Project checks
 --------------
 
@@ -293,16 +389,28 @@ Not run or not checked
 
 - The grade's sign-off runs and checks above ran in the working build folder. The release run of release 1.2
   repeated them from a clean checkout with the same figures (run record Release 1.2).
-- The drc check drew 38 of the lane's 190 windows and 270 of 1,350 of the top's; no run with other seeds was made on
-  the grade.
+- The drc check drew 38 of the lane's 190 windows and 270 of 1,350 of the top's. After these runs it ran again on
+  the same final GDS of each level with ``--seed 2`` and ``--seed 3`` (section DRC with further seeds), and passed;
+  the two thirds of the top's windows that no run drew stay unchecked.
 - DG-5 was not taken into the limits. The SRAM views are typical only, and the slack from SRAM read data above is the
-  margin left for a slower macro, not a check of one.
+  margin left for a slower macro, not a check of one. The SRAM stress case above measures that margin for an
+  assumed slow-down: the grade meets setup at SS up to 1.52 times the derated view and misses by 12.2 ps at 1.58,
+  the top of DG-5's range, in the lanes' tail unit.
 - The grade's early checks (``make early``, the floorplan check and the placed scan shift check) are not in CI, which
-  runs them on release 1.0's layouts only.
+  runs them on release 1.0's layouts only. Until after these runs ``make early`` ran release 1.0's configurations
+  whatever the grade, into the whole runs' output folders; it now runs the grade's with ``GRADE=1g``, each into a
+  folder of its own. On the placed lane and synthesized top of this build, ``make early GRADE=1g`` ended in SIGNOFF
+  PARTIAL with every check it ran passing (lane: lock, placement, exceptions, constrained, sdc; top: the same, with
+  placement N/A on a netlist), ``make check-floorplan GRADE=1g`` met every target of both levels, and ``make
+  scan-shift GRADE=1g`` shifted the 4 and 16 placed chains in order with no SRAM enabled.
 - The mutants that survive are release 1.1's, by file, line and change: five in the lane's run and five in the
   top's, which stay survivors in the sign-off figures. Two of them belong to release 1.1's SRAM hold, lane survivor
   10 (a wrapper's ``test_mode`` stuck at 0 in the chip enable) and top survivor 96 (a context SRAM's ``ram_ce``
-  stuck at 1). The verification document gives neither a unit bench check nor a reason, and the scan shift check,
-  which asserts the SRAM hold on the netlists, does not run on mutants. Both stay open.
+  stuck at 1). At the time of these runs the verification document gave neither a unit bench check nor a reason,
+  and the scan shift check, which asserts the SRAM hold on the netlists, does not run on mutants. After the runs
+  the SRAM wrappers got a unit bench (``make unit-sram``, in ``make unit``) that fails on a copy of each wrapper
+  with the survivor's change and passes on the RTL, and the testbench with the SRAM watch on the grade's sources
+  (``make bench-watch``) joined CI and the grade's checks; it fails on both changes too (Verification, section
+  Mutants). Both stay survivors in the sign-off figures, which judge the top's ports alone.
 - The finishing stage writes a new GDS each time it runs, with another checksum for the same DEF, so a rebuild of a
   level's last stage needs a new sign-off run of that level before its parent's run can pass the levels check.
