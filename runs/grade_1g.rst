@@ -313,7 +313,12 @@ address) went from +102.6 ps to +73.6 ps at 1.58 and the worst into a context SR
 ps less each, as 0.58 of the views' 50 ps setup gives; flat timing reports both as groups of their own since these
 runs. So the grade holds for SRAMs up to about 1.52
 times slower than the derated typical view at SS, and the tail unit's pad check after a plaintext SRAM's read is
-the first path to fail beyond that. The stress case is not part of ``make signoff``: the specification times the
+the first path to fail beyond that. In the path report at 1.58 (``build/1g/flat_sram_stress/SS/func.rpt``), the
+read word's bit 49 leaves the SRAM at 767.2 ps and crosses to the tail unit through two single-strength inverters
+that repair placed, on 12.1 and 10.9 fF with slews of 153 and 124 ps, which take 150.5 ps; the pad compare after them
+takes 294 ps. The SRAM's clock arrives 17.4 ps after the capturing register's, since SRAM clock pins hang one
+buffer deeper on the register tree. Stronger inverters there would buy back most of the miss, but the released
+layout was not changed for a case beyond the specification. The stress case is not part of ``make signoff``: the specification times the
 SRAMs with the 10% derate on their typical views, which the grade meets, and the factor has no view behind it.
 
 Project checks
