@@ -316,7 +316,7 @@ times slower than the derated typical view at SS, and the tail unit's pad check 
 the first path to fail beyond that. In the path report at 1.58 (``build/1g/flat_sram_stress/SS/func.rpt``), the
 read word's bit 49 leaves the SRAM at 767.2 ps and crosses to the tail unit through two single-strength inverters
 that repair placed, on 12.1 and 10.9 fF with slews of 153 and 124 ps, which take 150.5 ps; the pad compare after them
-takes 294 ps. The SRAM's clock arrives 17.4 ps after the capturing register's, since SRAM clock pins hang one
+takes 444.4 ps in eight cells. The SRAM's clock arrives 17.4 ps after the capturing register's, since SRAM clock pins hang one
 buffer deeper on the register tree. Stronger inverters there would buy back most of the miss, but the released
 layout was not changed for a case beyond the specification. The stress case is not part of ``make signoff``: the specification times the
 SRAMs with the 10% derate on their typical views, which the grade meets, and the factor has no view behind it.
