@@ -317,7 +317,7 @@ routing. The records beside this table give the paths and the reasons.
      - 0
      - +12.9 at FF
      - 0
-     - 0 (sign-off, 38 windows)
+     - 0 (sign-off, 38 windows; 84 with seeds 2 and 3 on the same GDS)
      - 5,937 plus 2,809 of SRAM
      - Release 1.2, SIGNOFF PASS with the release bars
    * - release 1.2 make signoff (``--release``)
@@ -327,6 +327,50 @@ routing. The records beside this table give the paths and the reasons.
      - 0
      - +14.1 at FF
      - 0
-     - 0 (sign-off, 270 windows)
+     - 0 (sign-off, 270 windows; 507 with seeds 2 and 3 on the same GDS)
      - 4,358 plus SRAMs and lanes
      - Release 1.2, SIGNOFF PASS with the release bars
+   * - release 1.1 make signoff (``--release``) at commit e46a5e4
+     - lane
+     - GDS, release 1.0 rebuilt and the ECO applied
+     - +78.9 (sign-off)
+     - 0
+     - +11.0 at FF
+     - 0
+     - 0 (sign-off, 38 windows)
+     - 5,917 plus 2,809 of SRAM
+     - Release runs of releases 1.1 and 1.0 after release 1.2, SIGNOFF PASS with the release bars, figures equal
+       to the release's own run
+   * - release 1.1 make signoff (``--release``) at commit e46a5e4
+     - top
+     - GDS, release 1.0 rebuilt and the ECO applied
+     - +137.1 (sign-off)
+     - 0
+     - +15.5 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,297 plus SRAMs and lanes
+     - Release runs of releases 1.1 and 1.0 after release 1.2, SIGNOFF PASS with the release bars, figures equal
+       to the release's own run
+   * - release 1.0 make signoff (``--release``) at commit e46a5e4
+     - lane
+     - GDS
+     - +78.9 (sign-off)
+     - 0
+     - +11.0 at FF
+     - 0
+     - 0 (sign-off, 38 windows)
+     - 5,916 plus 2,809 of SRAM
+     - Release runs of releases 1.1 and 1.0 after release 1.2, SIGNOFF PASS with the release bars, figures equal
+       to the release's own run
+   * - release 1.0 make signoff (``--release``) at commit e46a5e4
+     - top
+     - GDS
+     - +139.9 (sign-off)
+     - 0
+     - +15.5 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,297 plus SRAMs and lanes
+     - Release runs of releases 1.1 and 1.0 after release 1.2, SIGNOFF PASS with the release bars, figures equal
+       to the release's own run
