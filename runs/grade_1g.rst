@@ -419,3 +419,7 @@ Not run or not checked
   Mutants). Both stay survivors in the sign-off figures, which judge the top's ports alone.
 - The finishing stage writes a new GDS each time it runs, with another checksum for the same DEF, so a rebuild of a
   level's last stage needs a new sign-off run of that level before its parent's run can pass the levels check.
+  The GDS writer puts the time of writing into the file. With its timestamps turned off, two streams of the
+  grade's final lane DEF by a copy of the finishing stage's script gave the same bytes, and the same layout as the
+  signed-off GDS by ``scripts/gds_same.py``. The stage was not changed, since that would give every level's GDS new
+  bytes and need new sign-off runs of all of them.
