@@ -53,4 +53,4 @@ DEFs were rebuilt in the working checkout after the clock tree stage's change an
 (``make release-layouts RELEASE=1.0`` and ``RELEASE=1.1``). Both ran later: the drc check with two more seeds on the
 grade's final GDS (run record 1 GHz grade, section DRC with further seeds), and the release runs of releases 1.1 and
 1.0 on a clean checkout of commit e46a5e4, which passed with their release runs' figures and layouts (run record
-Release runs of releases 1.1 and 1.0 after release 1.2).
+Release runs after release 1.2).

@@ -1,12 +1,13 @@
-Release runs of releases 1.1 and 1.0 after release 1.2
-=======================================================
+Release runs after release 1.2
+==============================
 
 Release 1.2 changed the clock tree stage (a tree buffer option that only the 1 GHz top sets), the way the released
 sources are rebuilt from ``rtl/`` and ``tb/``, and the makefiles. Its own record checked only that the final DEFs of
 releases 1.0 and 1.1 still rebuild to their lists. This record holds the whole release runs of both releases on a
 clean checkout of commit e46a5e4, which is release 1.2 with the SRAM wrappers' unit bench and the testbench with
 the SRAM watch added, so that ``make signoff RELEASE=1.1`` and ``RELEASE=1.0`` are seen to sign off as they did at
-their own release commits.
+their own release commits, and the release run of the 1 GHz grade again on a clean checkout of commit 2ec9c84, so
+that ``make signoff`` is seen to pass with the checks added after release 1.2.
 
 Release 1.1
 -----------
@@ -53,6 +54,23 @@ of the hand-off constraints, MBIST in 2,789 TAP cycles with the faults in ``u_la
 the scan shift check, which counts release 1.0's SRAM accesses while shifting (26,152 and 133,431 enables, as
 release 1.0's SRAMs are not held) without asserting them.
 
-Not run here: the 1 GHz grade's release run, which stands at commit c02ab71 (run record Release 1.2) and has not
-been repeated with the testbench with the SRAM watch that ``make signoff`` now adds; that check passed on its own on
-the grade's sources (``make bench-watch``).
+Release 1.2
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` ran on a clean clone of commit 2ec9c84 with an
+empty build folder and an empty HOME. That commit has release 1.2's RTL, constraints, layout scripts and limits, and
+adds the testbench with the SRAM watch to the grade's project checks. It built the grade's lane and top to GDS, ran
+the sign-off command with the release bars on the grade's configurations, built the views and ran every project
+check. It took 84 minutes and ended with exit status 0::
+
+    SIGNOFF PASS tlsrx_lane_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tlsrx_top_1g: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check passed at both levels, the figures line of each level equals that of release 1.2's release run
+(``runs/release_signoff_lane_1g.txt`` and ``runs/release_signoff_top_1g.txt``), and both final DEFs equal
+``releases/1.2_layouts.sha256``. Every project check passed: flat timing at SS, TT and FF (setup +3.8 ps at SS on
+``u_ctx_cache.beat_data[43]``), the lockup latch and March select link hold, 16 of 16 sessions of the hand-off
+constraints, MBIST with both faults found and located, the TAP and four-state reset check, the layout check, the IR
+sum, the clock insertion delays at SS and FF, the slot check (die area and 639 of 639 pins equal, 8 of 8 ``clk``
+lines within 10 ps), the testbench with the SRAM watch on the grade's sources (every run passed, 20 of 20 SRAM models
+sampled with ``test_mode`` high and none enabled), and the scan shift check with no SRAM enabled, written or unknown.

@@ -339,7 +339,7 @@ routing. The records beside this table give the paths and the reasons.
      - 0
      - 0 (sign-off, 38 windows)
      - 5,917 plus 2,809 of SRAM
-     - Release runs of releases 1.1 and 1.0 after release 1.2, SIGNOFF PASS with the release bars, figures equal
+     - Release runs after release 1.2, SIGNOFF PASS with the release bars, figures equal
        to the release's own run
    * - release 1.1 make signoff (``--release``) at commit e46a5e4
      - top
@@ -350,7 +350,7 @@ routing. The records beside this table give the paths and the reasons.
      - 0
      - 0 (sign-off, 270 windows)
      - 4,297 plus SRAMs and lanes
-     - Release runs of releases 1.1 and 1.0 after release 1.2, SIGNOFF PASS with the release bars, figures equal
+     - Release runs after release 1.2, SIGNOFF PASS with the release bars, figures equal
        to the release's own run
    * - release 1.0 make signoff (``--release``) at commit e46a5e4
      - lane
@@ -361,7 +361,7 @@ routing. The records beside this table give the paths and the reasons.
      - 0
      - 0 (sign-off, 38 windows)
      - 5,916 plus 2,809 of SRAM
-     - Release runs of releases 1.1 and 1.0 after release 1.2, SIGNOFF PASS with the release bars, figures equal
+     - Release runs after release 1.2, SIGNOFF PASS with the release bars, figures equal
        to the release's own run
    * - release 1.0 make signoff (``--release``) at commit e46a5e4
      - top
@@ -372,5 +372,25 @@ routing. The records beside this table give the paths and the reasons.
      - 0
      - 0 (sign-off, 270 windows)
      - 4,297 plus SRAMs and lanes
-     - Release runs of releases 1.1 and 1.0 after release 1.2, SIGNOFF PASS with the release bars, figures equal
+     - Release runs after release 1.2, SIGNOFF PASS with the release bars, figures equal
        to the release's own run
+   * - release 1.2 make signoff (``--release``) at commit 2ec9c84
+     - lane
+     - GDS, the 1 GHz grade
+     - +38.8 (sign-off)
+     - 0
+     - +12.9 at FF
+     - 0
+     - 0 (sign-off, 38 windows)
+     - 5,937 plus 2,809 of SRAM
+     - Release runs after release 1.2, SIGNOFF PASS with the release bars, figures equal to the release's own run
+   * - release 1.2 make signoff (``--release``) at commit 2ec9c84
+     - top
+     - GDS, the 1 GHz grade
+     - +20.1 (sign-off)
+     - 0
+     - +14.1 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,358 plus SRAMs and lanes
+     - Release runs after release 1.2, SIGNOFF PASS with the release bars, figures equal to the release's own run
