@@ -311,7 +311,8 @@ scan-shift: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_LANE_ORDER) $(SCAN_T
 	    $(SCAN_CELLS) $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
 	    tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_top_tb.sv
 
-CI_CHECKS := signoff-quick xcheck unit bench-watch place-lane equiv-lane early place-top check-floorplan scan-shift
+CI_CHECKS := signoff-quick xcheck unit bench-watch place-lane equiv-lane early abstract-corner-check place-top \
+    check-floorplan scan-shift
 ci: $(CI_CHECKS)
 ci-checks:
 	@echo $(CI_CHECKS)
@@ -429,11 +430,11 @@ SIGNOFF_FLAGS ?= --record
 # release-layouts compares the final DEFs with the release's, lockup-hold reads the top's chain order from the views,
 # and views-sdc-check reads the hand-off constraints of every mode in a plain timer with the views alone. Release 1.1
 # adds the proof of its patched RTL against release 1.0's and the patched testbench with the SRAM watch, and release
-# 1.2 the clock insertion delays, the slot check against release 1.1 and the testbench with the SRAM watch on the
-# checkout's sources.
+# 1.2 the clock insertion delays, the slot check against release 1.1, the testbench with the SRAM watch on the
+# checkout's sources and the corner order of the hand-off timing views.
 SIGNOFF_SCRIPTS := release-layouts flat-timing lockup-hold views-sdc-check gate-mbist gate-tap gate-xcheck \
     check-layout ir-sum $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench) \
-    $(if $(filter 1.2,$(RELEASE)),clock-latency slot-check bench-watch)
+    $(if $(filter 1.2,$(RELEASE)),clock-latency slot-check bench-watch views-corner-check)
 
 # The testbench with the SRAM watch on the checkout's sources, the 1 GHz grade's, at its 1.0 ns clock
 .PHONY: bench-watch

@@ -165,3 +165,28 @@ views-sdc-check: $(sdc_check_inputs) scripts/sdc_check.tcl
 	done; done; done; \
 	echo "views-sdc-check: $$passed of $$sessions sessions pass"; \
 	test $$passed -eq $$sessions
+
+# Corner order of the timing views (scripts/views_corner_check.py): every delay and output transition of each level's
+# FF view below its TT view's, and those below the SS view's, so that no view carries another corner's delays. The
+# same run derives four bad fast views from the lane's and fails unless the check fails on each of them.
+#   make views-corner-check       the hand-off views of both levels, in VIEWS
+#   make abstract-corner-check    the lane's abstract views that the top's stages read, in the lane's folder
+VIEWS_CORNER_CHECK = python3 scripts/views_corner_check.py
+views_corner_libs = $(foreach corner,$(VIEWS_CORNERS),$(2)/$(1)_$(corner).lib)
+.PHONY: views-corner-check abstract-corner-check
+views-corner-check: $(call views_corner_libs,tlsrx_lane,$(lane_views)) $(call views_corner_libs,tlsrx_top,$(top_views)) \
+    scripts/views_corner_check.py
+	@failed=0; \
+	$(VIEWS_CORNER_CHECK) --level tlsrx_lane $(call views_corner_libs,tlsrx_lane,$(lane_views)) || failed=1; \
+	$(VIEWS_CORNER_CHECK) --level tlsrx_top $(call views_corner_libs,tlsrx_top,$(top_views)) || failed=1; \
+	$(VIEWS_CORNER_CHECK) --level tlsrx_lane --bad-inputs $(VIEWS)/corner_check_bad \
+	    $(call views_corner_libs,tlsrx_lane,$(lane_views)) > $(VIEWS)/corner_check_bad.log 2>&1 || failed=1; \
+	grep -h "bad inputs" $(VIEWS)/corner_check_bad.log; \
+	exit $$failed
+abstract-corner-check: $(LANE)/tlsrx_lane.lef scripts/views_corner_check.py
+	@failed=0; \
+	$(VIEWS_CORNER_CHECK) --level tlsrx_lane $(call views_corner_libs,tlsrx_lane,$(LANE)) || failed=1; \
+	$(VIEWS_CORNER_CHECK) --level tlsrx_lane --bad-inputs $(LANE)/corner_check_bad \
+	    $(call views_corner_libs,tlsrx_lane,$(LANE)) > $(LANE)/logs/corner_check_bad.log 2>&1 || failed=1; \
+	grep -h "bad inputs" $(LANE)/logs/corner_check_bad.log; \
+	exit $$failed
