@@ -190,3 +190,22 @@ abstract-corner-check: $(LANE)/tlsrx_lane.lef scripts/views_corner_check.py
 	    $(call views_corner_libs,tlsrx_lane,$(LANE)) > $(LANE)/logs/corner_check_bad.log 2>&1 || failed=1; \
 	grep -h "bad inputs" $(LANE)/logs/corner_check_bad.log; \
 	exit $$failed
+
+# Probe of the trap that the check guards against: the lane's FF view written in one session with the SS and FF
+# scenes loaded (scripts/views_corner_probe.tcl), compared with the views stage's and given to the check, which must
+# fail on it. Not part of make signoff, since it judges the timer's behaviour, not the design.
+.PHONY: views-corner-probe
+views-corner-probe: $(VIEWS_LANE)/final.odb $(call views_corner_libs,tlsrx_lane,$(lane_views)) \
+    scripts/views_corner_probe.tcl scripts/views_corner_check.py
+	@mkdir -p $(VIEWS)/corner_probe/logs
+	FLOW_LEVEL=tlsrx_lane FLOW_GRADE=$(GRADE) FLOW_RESULTS=$(VIEWS)/corner_probe FLOW_CORNER=SS \
+	    VIEWS_DATABASE=$(VIEWS_LANE)/final.odb \
+	    $(call LAYOUT_STAGE,scripts/views_corner_probe.tcl,$(VIEWS)/corner_probe/logs/probe.log)
+	@grep -h "^Views corner probe" $(VIEWS)/corner_probe/logs/probe.log
+	@echo "Views corner probe: lines that differ from the views stage's FF view, its header aside:"; \
+	diff <(grep -v '^/\*' $(lane_views)/tlsrx_lane_ff.lib) <(grep -v '^/\*' $(VIEWS)/corner_probe/tlsrx_lane_ff.lib) \
+	    | sed 's/^/    /' || true
+	@if $(VIEWS_CORNER_CHECK) --level tlsrx_lane $(lane_views)/tlsrx_lane_ss.lib $(lane_views)/tlsrx_lane_tt.lib \
+	    $(VIEWS)/corner_probe/tlsrx_lane_ff.lib; then \
+	    echo "views-corner-probe: FAIL, the check passed the FF view of the two-corner session"; exit 1; \
+	else echo "views-corner-probe: PASS, the check failed the FF view of the two-corner session"; fi

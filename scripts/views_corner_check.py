@@ -3,18 +3,20 @@
 
 A timing model written with several corners loaded takes the slow corner's clock-to-output into the fast view, which
 hides hold misses at the parent. Each of the level's views is written in a session of its own; this check reads the
-three Liberty views that result and fails unless, for every delay and output transition table of every arc, the
-value at each compared point is strictly smaller at FF than at TT and at TT than at SS. Setup and hold constraints
-and pulse width limits have no such order and are counted, not judged. The views must hold the same arcs and the
+three Liberty views that result and fails unless, for every delay and output transition table of every arc and
+every minimum pulse width and minimum period of a clock pin, the value at each compared point is strictly smaller
+at FF than at TT and at TT than at SS. Setup and hold constraints at the ports have no such order and are counted,
+not judged. The views must hold the same arcs and the
 nominal voltages must rise from SS to FF. A missing file, a construct that the reader does not know, a table whose
 variables differ between the views, or a point outside a table's range is a failure, never a skip.
 
     views_corner_check.py --level NAME SS.lib TT.lib FF.lib
     views_corner_check.py --level NAME --bad-inputs FOLDER SS.lib TT.lib FF.lib
 
-With --bad-inputs, the check is run on four fast views derived from the given ones and written into FOLDER: the slow
-view named and powered as the fast one (the trap above), the first clock-to-output table of the fast view doubled,
-the fast view without its first clock-to-output arc, and the fast view cut short. It passes only if the check
+With --bad-inputs, the check is run on five fast views derived from the given ones and written into FOLDER: the slow
+view named and powered as the fast one (the trap above), the fast view with the slow view's minimum periods (as a
+session with both corners loaded wrote it on this machine), the first clock-to-output table of the fast view
+doubled, the fast view without its first clock-to-output arc, and the fast view cut short. It passes only if the check
 fails on each of them and passes on the given views.
 """
 
@@ -30,13 +32,15 @@ DELAY_TYPES = {
     "three_state_enable", "three_state_disable", "min_clock_tree_path", "max_clock_tree_path",
 }
 DELAY_TABLES = {"cell_rise", "cell_fall", "rise_transition", "fall_transition"}
-# Arc types counted only
+# Limits of the clock pins, which fall from the slow corner to the fast one too
+LIMIT_TYPES = {"min_pulse_width", "minimum_period"}
+CONSTRAINT_TABLES = {"rise_constraint", "fall_constraint"}
+# Arc types counted only: a setup or hold figure at a port is a data delay less a clock delay, and its corners
+# come in either order
 CONSTRAINT_TYPES = {
     "setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising", "recovery_falling",
-    "removal_rising", "removal_falling", "min_pulse_width", "minimum_period", "skew_rising", "skew_falling",
-    "non_seq_setup_rising", "non_seq_hold_rising",
+    "removal_rising", "removal_falling", "skew_rising", "skew_falling", "non_seq_setup_rising", "non_seq_hold_rising",
 }
-CONSTRAINT_TABLES = {"rise_constraint", "fall_constraint"}
 
 
 class ViewError(Exception):
@@ -288,6 +292,8 @@ def arcs_of(path, level):
             )
             if kind in DELAY_TYPES:
                 target, allowed = delays, DELAY_TABLES
+            elif kind in LIMIT_TYPES:
+                target, allowed = delays, CONSTRAINT_TABLES
             elif kind in CONSTRAINT_TYPES:
                 target, allowed = constraints, CONSTRAINT_TABLES
             else:
@@ -301,11 +307,15 @@ def arcs_of(path, level):
                     raise ViewError("%s: arc %s stands twice" % (where, describe(key)))
                 target[key] = table_of(table, templates, path)
                 tables += 1
-            if tables == 0 and kind not in {"min_pulse_width", "minimum_period"}:
+            if tables == 0:
                 raise ViewError("%s: arc %s %s has no table" % (where, kind, base[:2]))
     if pins == 0 or not delays:
         raise ViewError("%s: cell %s has %d pins and %d delay tables" % (path, level, pins, len(delays)))
     return voltage, delays, constraints
+
+
+def place(point):
+    return ",".join("%g" % value for value in point) if point else "its scalar"
 
 
 def describe(key):
@@ -316,11 +326,14 @@ def describe(key):
     return text
 
 
-CLASSES = ("clock-to-output delay", "clock tree path", "combinational delay", "output transition")
+CLASSES = ("clock-to-output delay", "clock tree path", "combinational delay", "output transition",
+           "pulse width and period limit")
 
 
 def class_of(key):
     kind, table = key[2], key[5]
+    if kind in LIMIT_TYPES:
+        return "pulse width and period limit"
     if table.endswith("transition"):
         return "output transition"
     if kind in {"rising_edge", "falling_edge", "three_state_enable", "three_state_disable"}:
@@ -381,7 +394,7 @@ def check(level, paths):
                 order_failures += 1
                 if order_failures <= 10:
                     failures.append("%s at %s: SS %.2f, TT %.2f, FF %.2f ps not in order" % (
-                        describe(key), ",".join("%g" % value for value in point), slow, typical, fast))
+                        describe(key), place(point), slow, typical, fast))
             if slow > 0:
                 ratio = fast / slow
                 group = class_of(key)
@@ -401,11 +414,11 @@ def check(level, paths):
             continue
         ratio, key, point, slow, fast = worst_ratio[group]
         print("Views corner check %s: %s, largest FF/SS ratio %.3f (%s at %s: SS %.2f, FF %.2f ps)" % (
-            level, group, ratio, describe(key), ",".join("%g" % value for value in point), slow, fast))
+            level, group, ratio, describe(key), place(point), slow, fast))
     if worst_margin:
         margin, key, point = worst_margin
         print("Views corner check %s: smallest step between corners %.2f ps (%s at %s)" % (
-            level, margin, describe(key), ",".join("%g" % value for value in point)))
+            level, margin, describe(key), place(point)))
     for failure in failures:
         print("Views corner check %s: %s" % (level, failure))
     print("Views corner check %s: %s" % (level, "FAIL" if failures else "PASS"))
@@ -463,10 +476,24 @@ def bad_inputs(level, paths, folder):
     except (AttributeError, ViewError) as error:
         print("Views corner check %s bad inputs: FAIL, the fast view cannot be altered (%s)" % (level, error))
         return False
+    period = re.compile(r'(timing_type\s*:\s*"?minimum_period"?\s*;\s*rise_constraint\s*\(\s*scalar\s*\)\s*\{\s*'
+                        r'values\s*\(\s*")([^"]*)("\s*\)\s*;\s*\}\s*fall_constraint\s*\(\s*scalar\s*\)\s*\{\s*'
+                        r'values\s*\(\s*")([^"]*)(")')
+    slow_periods = period.findall(slow)
+    if not slow_periods or len(slow_periods) != len(period.findall(fast)):
+        print("Views corner check %s bad inputs: FAIL, the views' minimum periods cannot be matched" % level)
+        return False
+    periods = iter(slow_periods)
+
+    def slow_period(match):
+        own = next(periods)
+        return match.group(1) + own[1] + match.group(3) + own[3] + match.group(5)
+
     doubled = ",".join("%.2f" % (2 * float(value)) for value in fast[values_start:values_end].split(","))
     cases = {
         "slow_as_fast": re.sub(r"nom_voltage\s*:\s*[0-9.]+", "nom_voltage : " + voltage,
                                re.sub(r"library\s*\(\s*\S+?\s*\)", "library (%s)" % name, slow, count=1), count=1),
+        "period_from_slow": period.sub(slow_period, fast),
         "one_arc_doubled": fast[:values_start] + doubled + fast[values_end:],
         "one_arc_missing": fast[:arc_start] + fast[arc_end:],
         "cut_short": fast[:len(fast) // 2],
@@ -484,7 +511,7 @@ def bad_inputs(level, paths, folder):
             handle.write(text)
         failures = run(level, [paths[0], paths[1], path])
         if failures:
-            print("Views corner check %s bad inputs: %s fails (%d lines of failure, the first: %s)" % (
+            print("Views corner check %s bad inputs: %s fails (lines of failure: %d, the first: %s)" % (
                 level, case, len(failures), failures[0]))
         else:
             print("Views corner check %s bad inputs: FAIL, %s passed" % (level, case))
