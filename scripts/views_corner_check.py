@@ -404,9 +404,20 @@ def check(level, paths):
                 worst_margin = (margin, key, point)
     if order_failures > 10:
         failures.append("%d more points out of order" % (order_failures - 10))
-    constraint_count = len(views["SS"][2])
-    summary = "%d delay and transition tables, %d points compared, %d constraint tables counted, not judged" % (
-        len(common), points, constraint_count)
+    # The setup and hold tables, for the record: how many of their points are out of the corners' order
+    constraint_common = set(views["SS"][2]) & set(views["TT"][2]) & set(views["FF"][2])
+    constraint_points = 0
+    constraint_unordered = 0
+    for key in sorted(constraint_common):
+        tables = [views[corner][2][key] for corner in CORNERS]
+        for point in compared_points(tables, "%s, %s" % (level, describe(key))):
+            slow, typical, fast = (table.at(point) for table in tables)
+            constraint_points += 1
+            if not slow > typical > fast:
+                constraint_unordered += 1
+    summary = ("%d delay and transition tables, %d points compared; %d setup and hold tables counted, not judged, "
+               "%d of their %d points out of the corners' order") % (
+        len(common), points, len(constraint_common), constraint_unordered, constraint_points)
     print("Views corner check %s: %s" % (level, summary))
     print("Views corner check %s: nominal voltages SS %g, TT %g, FF %g V" % ((level,) + tuple(voltages)))
     for group in CLASSES:
