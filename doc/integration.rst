@@ -682,6 +682,18 @@ commands beside that. It also failed on a copy of the new file without its clock
 and with one case analysis pin misnamed, with five failures at SS, among them the missing pin, one unconstrained
 endpoint and setup 35.0 ps away from the sign-off figure.
 
+The Liberty views are checked for their corner order. ``make views-corner-check`` reads the three views of each
+level and fails unless every delay and output transition of every arc, and every minimum period and pulse width of
+a clock pin, is smaller in the FF view than in the TT view and smaller there than in the SS view, at the ends and
+the middle of the ranges that the three tables share; the views must also hold the same arcs. Setup and hold
+figures at the ports are a data delay less a clock delay, come in either order and are counted, not judged. The
+check guards against a view written with several corners loaded, which takes another corner's figures. On this
+machine the router's timer, given both corners in one session and asked for the FF scene, wrote the lane's FF view
+with the delays of the single-corner session and the minimum period of the SS corner (971.2 ps against 579.8 ps);
+the check fails on that view (``make views-corner-probe``), and so it does on the slow view relabelled as the fast
+one, on one clock-to-output table doubled, on a missing arc and on a view cut short. Its figures on the 1 GHz
+grade's views are in run record 1 GHz grade, section Corner order of the views.
+
 Open items
 ----------
 

@@ -321,6 +321,76 @@ buffer deeper on the register tree. Stronger inverters there would buy back most
 layout was not changed for a case beyond the specification. The stress case is not part of ``make signoff``: the specification times the
 SRAMs with the 10% derate on their typical views, which the grade meets, and the factor has no view behind it.
 
+Corner order of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 1.2, the corner order check of the timing views joined the grade's checks (``make
+views-corner-check``, in ``make signoff``) and CI (``make abstract-corner-check``, on the lane's abstract views of
+the 850 MHz build). It reads a level's SS, TT and FF Liberty views and fails unless every delay and output
+transition of every arc, and every minimum period and pulse width of a clock pin, falls strictly from SS to TT to
+FF at the ends and the middle of the ranges that the three tables share, and unless the three views hold the same
+arcs. Setup and hold figures at the ports are counted, not judged, since each is a data delay less a clock delay:
+in the grade's hand-off views 1,750 of the lane's 4,932 points of them and 4,174 of the top's 11,934 are not in that
+order. On the grade's hand-off views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tables compared
+     - Largest FF/SS ratio, clock-to-output delay
+     - Clock tree path
+     - Output transition
+     - Minimum period and pulse width
+   * - lane
+     - 624 (3,716 points)
+     - 0.610 (``clk`` to ``scan_out[1]``, falling edge)
+     - 0.668
+     - 0.645
+     - 0.666
+   * - top
+     - 2,420 (14,424 points)
+     - 0.958 (``ring_clk`` to ``ring_out_data[16]`` at 1,474.56 fF, the table's largest load)
+     - 0.677
+     - 0.991 (the same arc and load)
+     - 0.650
+
+The smallest step between two corners was 1.09 ps at the lane and 0.63 ps at the top, both in output transitions
+at the least load. The same run of the check made five bad FF views from the lane's and failed on each: the SS view
+named and powered as FF, the FF view with the SS view's minimum period, one clock-to-output table doubled, one arc
+left out, and the view cut short. The figures are those of the check in a whole run of ``make signoff`` after
+release 1.2, in this build folder on release 1.2's layouts and views, begun at commit 2fa8584 and with the check as
+committed in 6299065, which was in place before the run reached it. That run's other results were those of release
+1.2's runs: SIGNOFF PASS at the lane (28 checks, setup +38.8 ps, hold +12.9 ps) and at the top (29 checks, setup
++20.1 ps, hold +14.1 ps) with the same 18 figures in ``runs/signoff.csv``, the final DEFs equal to
+``releases/1.2_layouts.sha256``, and every other project check passing.
+
+.. code-block:: text
+
+    Views corner check tlsrx_lane: 624 delay and transition tables, 3716 points compared; 548 setup and hold tables counted, not judged, 1750 of their 4932 points out of the corners' order
+    Views corner check tlsrx_lane: clock-to-output delay, largest FF/SS ratio 0.610 (falling_edge clk -> scan_out[1] cell_rise [sdf_cond 1'b1] at 318.48,0.1408: SS 352.39, FF 215.11 ps)
+    Views corner check tlsrx_lane: PASS
+    Views corner check tlsrx_top: 2420 delay and transition tables, 14424 points compared; 1326 setup and hold tables counted, not judged, 4174 of their 11934 points out of the corners' order
+    Views corner check tlsrx_top: PASS
+    Views corner check tlsrx_lane bad inputs: slow_as_fast fails (lines of failure: 11, the first: rising_edge clk -> bist_done cell_fall at 0,0.3545: SS 364.56, TT 263.50, FF 364.56 ps not in order)
+    Views corner check tlsrx_lane bad inputs: period_from_slow fails (lines of failure: 2, the first: minimum_period clk -> clk fall_constraint at its scalar: SS 971.23, TT 686.17, FF 971.23 ps not in order)
+    Views corner check tlsrx_lane bad inputs: PASS, each bad view failed
+
+On release 1.1's layouts, the ECO's final databases in this build folder (both final DEFs equal to
+``releases/1.1_layouts.sha256``), ``make views-corner-check VIEWS_LANE=build/eco/tlsrx_lane
+VIEWS_TOP=build/eco/tlsrx_top`` built release 1.1's hand-off views and passed at both levels: largest FF/SS ratio of
+a clock-to-output delay 0.630 at the lane and 0.926 at the top (``ring_clk`` to ``ring_out_data[11]`` at 737.28 fF),
+smallest step 1.08 and 0.97 ps, and the five bad views failed. The check is not in ``make signoff RELEASE=1.1`` or
+``RELEASE=1.0``, whose lists stay as released; release 1.0's views were not read by it.
+
+The trap that the check guards against was probed on this machine (``make views-corner-probe GRADE=1g``): the
+lane's FF view written by the router's timer in one session with the SS and FF scenes loaded, asked for the FF
+scene, as the views stage must not write it. It differed from the views stage's FF view in two lines only, the
+clock's minimum period, which carried the SS corner's 971.2 ps for 579.8 ps; every delay was the single-corner
+session's. The check failed on it with those two lines. So on this machine the trap showed in the period, not in
+the clock-to-output delays that would hide hold misses at the top; the views stage writes each corner in a session
+of its own in any case (flow/views.tcl and flow/abstract.tcl).
+
 Project checks
 --------------
 
@@ -354,6 +424,8 @@ Project checks
      - pass; ``clk`` at the top's registers 361.3 / 385.7 / 438.6 ps at SS and 217.9 / 233.8 / 260.6 ps at FF
    * - slot check (``make slot-check``)
      - pass: outline and 639 of 639 pins equal to release 1.1's, mean ``clk`` arrival within 10 ps at SS and FF
+   * - corner order of the hand-off timing views (``make views-corner-check``), after release 1.2
+     - pass at both levels, and failed on each of five bad FF views (section Corner order of the views)
    * - released layouts (``make release-layouts RELEASE=1.2``)
      - pass: both final DEFs equal ``releases/1.2_layouts.sha256``; the check failed on a copy of release 1.1's list
        with one digit changed, and releases 1.0 and 1.1, rebuilt after the clock tree stage's change, passed it
@@ -391,6 +463,12 @@ The whole outputs of both sign-off runs are in ``runs/signoff_lane_1g.txt`` and 
 
 Not run or not checked
 ----------------------
+
+- The corner order check of the timing views came after release 1.2's release runs and ran in one whole run of
+  ``make signoff`` in this build folder, not in a release run from a clean checkout. In CI it reads only the lane's
+  abstract views of the 850 MHz build, since CI builds no top views. It judges the order of the corners, not the
+  size of their steps: a view that mixed corners and still kept every figure in order would pass it. It leaves the
+  setup and hold tables at the ports unjudged.
 
 - The grade's sign-off runs and checks above ran in the working build folder. The release run of release 1.2
   repeated them from a clean checkout with the same figures (run record Release 1.2).
