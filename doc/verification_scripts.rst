@@ -46,6 +46,12 @@ passes only when the simulator exits without an error and the bench prints its p
        while ``test_mode`` is high, and all 20 models are sampled. On release 1.0's RTL (``ECO_BENCH_RTL=release``)
        it fails with 701 accesses
 
+   * - Corner order of the timing views
+     - ``views-corner-check``, ``abstract-corner-check``
+     - Every delay, output transition, minimum period and pulse width of a level's FF Liberty view below its TT
+       view's, and those below the SS view's, with the same arcs in all three; five bad FF views made from the
+       lane's must each fail it
+
 The last three are targets of a make fragment that is read after the main makefile, for example
 ``make -f Makefile -f make/gate.mk gate-mbist``. The MBIST and TAP bench was written from the interface
 specification, section TAP and MBIST, and from Test access, memory BIST and the register ring, sections TAP and BIST
@@ -740,3 +746,29 @@ put the VSS sites of the top row at y = 283.0 um, beyond the end of the VSS stra
 stopped on an error, and that run used the points moved onto the straps. On the current top the straps reach
 295.1 um. Every bump site of the plan's checkerboard (27 VDD and 27 VSS) had at least one full-width strap of its net
 on M8 and on M9 under its pad, on both tops.
+
+Corner order of the timing views
+--------------------------------
+
+A timing view written in a session with several corners loaded can carry another corner's figures, and a fast view
+with slow clock-to-output delays hides hold misses at the parent. ``scripts/views_corner_check.py`` reads a level's
+SS, TT and FF Liberty views with a reader of its own, which fails on any statement it does not know, and judges
+every table of every delay arc (clock-to-output, combinational, clock tree path) and output transition, and each
+minimum period and pulse width of a clock pin. Each table is interpolated at the ends and the middle of the ranges
+that the three views' tables share on each axis, and every value must fall strictly from SS to TT to FF. The three
+views must hold the same arcs, under the same related pin, sense and condition, and their nominal voltages must rise
+from SS to FF. Setup and hold figures at the ports are counted, with how many of their points are out of order, but
+not judged, since each is a data delay less a clock delay. A missing file, a table whose variables differ between
+the views or a point outside a table's range fails the check.
+
+``make views-corner-check`` runs it on the hand-off views of both levels in ``make signoff`` of the 1 GHz grade, and
+``make abstract-corner-check`` on the lane's abstract views that the top's stages read, in CI.
+
+Showing that it fails
+~~~~~~~~~~~~~~~~~~~~~
+
+Each run of either target also writes five bad FF views from the lane's and fails unless the check fails on each and
+passes on the given views: the SS view named and powered as FF, the FF view with the SS view's minimum periods, the
+FF view with its first clock-to-output table doubled, the FF view without its first clock-to-output arc, and the FF
+view cut in half. ``make views-corner-probe`` writes the lane's FF view with both corners loaded in one session of
+the router's timer, and the check fails on it as well (run record 1 GHz grade, section Corner order of the views).
