@@ -752,7 +752,8 @@ Corner order of the timing views
 
 A timing view written in a session with several corners loaded can carry another corner's figures, and a fast view
 with slow clock-to-output delays hides hold misses at the parent. ``scripts/views_corner_check.py`` reads a level's
-SS, TT and FF Liberty views with a reader of its own, which fails on any statement it does not know, and judges
+SS, TT and FF Liberty views with a reader of its own, which fails on a statement that it cannot parse and on an arc
+type or table kind in a pin's timing that it does not know, and judges
 every table of every delay arc (clock-to-output, combinational, clock tree path) and output transition, and each
 minimum period and pulse width of a clock pin. Each table is interpolated at the ends and the middle of the ranges
 that the three views' tables share on each axis, and every value must fall strictly from SS to TT to FF. The three
