@@ -464,8 +464,9 @@ The whole outputs of both sign-off runs are in ``runs/signoff_lane_1g.txt`` and 
 Not run or not checked
 ----------------------
 
-- The corner order check of the timing views came after release 1.2's release runs and ran in one whole run of
-  ``make signoff`` in this build folder, not in a release run from a clean checkout. In CI it reads only the lane's
+- The corner order check of the timing views came after release 1.2's release runs. It ran in one whole run of
+  ``make signoff`` in this build folder and then in a release run of the grade on a clean checkout of commit
+  e02b4c2 (run record Release runs after release 1.2). In CI it reads only the lane's
   abstract views of the 850 MHz build, since CI builds no top views. It judges the order of the corners, not the
   size of their steps: a view that mixed corners and still kept every figure in order would pass it. It leaves the
   setup and hold tables at the ports unjudged.

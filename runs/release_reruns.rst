@@ -6,8 +6,8 @@ sources are rebuilt from ``rtl/`` and ``tb/``, and the makefiles. Its own record
 releases 1.0 and 1.1 still rebuild to their lists. This record holds the whole release runs of both releases on a
 clean checkout of commit e46a5e4, which is release 1.2 with the SRAM wrappers' unit bench and the testbench with
 the SRAM watch added, so that ``make signoff RELEASE=1.1`` and ``RELEASE=1.0`` are seen to sign off as they did at
-their own release commits, and the release run of the 1 GHz grade again on a clean checkout of commit 2ec9c84, so
-that ``make signoff`` is seen to pass with the checks added after release 1.2.
+their own release commits, and the release run of the 1 GHz grade again on clean checkouts of commits 2ec9c84 and
+e02b4c2, so that ``make signoff`` is seen to pass with the checks added after release 1.2.
 
 Release 1.1
 -----------
@@ -74,3 +74,27 @@ constraints, MBIST with both faults found and located, the TAP and four-state re
 sum, the clock insertion delays at SS and FF, the slot check (die area and 639 of 639 pins equal, 8 of 8 ``clk``
 lines within 10 ps), the testbench with the SRAM watch on the grade's sources (every run passed, 20 of 20 SRAM models
 sampled with ``test_mode`` high and none enabled), and the scan shift check with no SRAM enabled, written or unknown.
+
+Release 1.2 with the corner order check
+---------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` ran again on a clean clone of commit e02b4c2 with
+an empty build folder and an empty HOME. That commit adds the corner order check of the timing views (``make
+views-corner-check``) to the grade's project checks; the RTL, constraints, layout scripts and limits are release
+1.2's. It took 84 minutes and ended with exit status 0::
+
+    SIGNOFF PASS tlsrx_lane_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tlsrx_top_1g: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check passed at both levels (19 and 20 items), the figures line of each level equals that of release
+1.2's release run (``runs/release_signoff_lane_1g.txt`` and ``runs/release_signoff_top_1g.txt``), and both final
+DEFs equal ``releases/1.2_layouts.sha256``. Every project check passed, with the same figures as the run at commit
+2ec9c84 where this record gives them, and the corner order check gave, line for line, the output of its first whole
+run in the working build folder (run record 1 GHz grade, section Corner order of the views): both levels pass, and
+each of the five bad FF views made from the lane's fails::
+
+    Views corner check tlsrx_lane: 624 delay and transition tables, 3716 points compared; 548 setup and hold tables counted, not judged, 1750 of their 4932 points out of the corners' order
+    Views corner check tlsrx_lane: PASS
+    Views corner check tlsrx_top: 2420 delay and transition tables, 14424 points compared; 1326 setup and hold tables counted, not judged, 4174 of their 11934 points out of the corners' order
+    Views corner check tlsrx_top: PASS
+    Views corner check tlsrx_lane bad inputs: PASS, each bad view failed
