@@ -1,39 +1,39 @@
 {
   "top": "tlsrx_top",
   "files": [
-    "rtl/tlsrx_aes_dec.sv",
-    "rtl/tlsrx_aes_inv_mix_column.sv",
-    "rtl/tlsrx_aes_inv_sbox.sv",
-    "rtl/tlsrx_aes_sbox.sv",
-    "rtl/tlsrx_bist_ctrl.sv",
-    "rtl/tlsrx_ctx_cache.sv",
-    "rtl/tlsrx_dispatch.sv",
-    "rtl/tlsrx_dispatch_lane_port.sv",
-    "rtl/tlsrx_hash_constants.sv",
-    "rtl/tlsrx_hash_core.sv",
-    "rtl/tlsrx_hash_schedule.sv",
-    "rtl/tlsrx_lane.sv",
-    "rtl/tlsrx_lane_bulk.sv",
-    "rtl/tlsrx_lane_cipher.sv",
-    "rtl/tlsrx_lane_egress.sv",
-    "rtl/tlsrx_lane_ingress.sv",
-    "rtl/tlsrx_lane_out_stage.sv",
-    "rtl/tlsrx_lane_plain.sv",
-    "rtl/tlsrx_lane_slots.sv",
-    "rtl/tlsrx_lane_verdict.sv",
-    "rtl/tlsrx_march.sv",
-    "rtl/tlsrx_merge.sv",
-    "rtl/tlsrx_reset_sync.sv",
-    "rtl/tlsrx_ring_core.sv",
-    "rtl/tlsrx_ring_node.sv",
-    "rtl/tlsrx_sram_256x256.sv",
-    "rtl/tlsrx_sram_256x64.sv",
-    "rtl/tlsrx_sync2.sv",
-    "rtl/tlsrx_tail.sv",
-    "rtl/tlsrx_tap.sv",
-    "rtl/tlsrx_top.sv",
-    "rtl/tlsrx_top_port_in.sv",
-    "rtl/tlsrx_top_port_out.sv"
+    "build/release/1.2/rtl/tlsrx_aes_dec.sv",
+    "build/release/1.2/rtl/tlsrx_aes_inv_mix_column.sv",
+    "build/release/1.2/rtl/tlsrx_aes_inv_sbox.sv",
+    "build/release/1.2/rtl/tlsrx_aes_sbox.sv",
+    "build/release/1.2/rtl/tlsrx_bist_ctrl.sv",
+    "build/release/1.2/rtl/tlsrx_ctx_cache.sv",
+    "build/release/1.2/rtl/tlsrx_dispatch.sv",
+    "build/release/1.2/rtl/tlsrx_dispatch_lane_port.sv",
+    "build/release/1.2/rtl/tlsrx_hash_constants.sv",
+    "build/release/1.2/rtl/tlsrx_hash_core.sv",
+    "build/release/1.2/rtl/tlsrx_hash_schedule.sv",
+    "build/release/1.2/rtl/tlsrx_lane.sv",
+    "build/release/1.2/rtl/tlsrx_lane_bulk.sv",
+    "build/release/1.2/rtl/tlsrx_lane_cipher.sv",
+    "build/release/1.2/rtl/tlsrx_lane_egress.sv",
+    "build/release/1.2/rtl/tlsrx_lane_ingress.sv",
+    "build/release/1.2/rtl/tlsrx_lane_out_stage.sv",
+    "build/release/1.2/rtl/tlsrx_lane_plain.sv",
+    "build/release/1.2/rtl/tlsrx_lane_slots.sv",
+    "build/release/1.2/rtl/tlsrx_lane_verdict.sv",
+    "build/release/1.2/rtl/tlsrx_march.sv",
+    "build/release/1.2/rtl/tlsrx_merge.sv",
+    "build/release/1.2/rtl/tlsrx_reset_sync.sv",
+    "build/release/1.2/rtl/tlsrx_ring_core.sv",
+    "build/release/1.2/rtl/tlsrx_ring_node.sv",
+    "build/release/1.2/rtl/tlsrx_sram_256x256.sv",
+    "build/release/1.2/rtl/tlsrx_sram_256x64.sv",
+    "build/release/1.2/rtl/tlsrx_sync2.sv",
+    "build/release/1.2/rtl/tlsrx_tail.sv",
+    "build/release/1.2/rtl/tlsrx_tap.sv",
+    "build/release/1.2/rtl/tlsrx_top.sv",
+    "build/release/1.2/rtl/tlsrx_top_port_in.sv",
+    "build/release/1.2/rtl/tlsrx_top_port_out.sv"
   ],
   "inc": [],
   "clocks": [

@@ -61,26 +61,29 @@ eco-equiv: $(ECO_EQUIV)/synth/tlsrx_lane/synth.v $(ECO_EQUIV)/synth/tlsrx_top/sy
 # SRAM models. The watch reaches into the design, so the design descriptions' bench leaves it out and only this
 # target compiles it in. The resets run raises test_mode in mid-traffic and must show all 20 models sampled.
 # ECO_BENCH_RTL=patched (the default) builds it on release 1.1's patched sources at 1.176 ns, ECO_BENCH_RTL=current
-# on the checkout's sources (rtl/ and tb/, the 1 GHz grade's) at the grade's 1.0 ns, and ECO_BENCH_RTL=release the
-# patched bench on release 1.0's RTL, whose SRAMs test_mode does not hold, so that the watch can be seen failing.
-# The error limit is raised so that a failing run goes on to print its count.
+# on the checkout's sources (rtl/ and tb/, release 1.3's) and ECO_BENCH_RTL=grade on release 1.2's, both at the
+# 1 GHz grade's 1.0 ns, and ECO_BENCH_RTL=release the patched bench on release 1.0's RTL, whose SRAMs test_mode does
+# not hold, so that the watch can be seen failing. The error limit is raised so that a failing run goes on to print
+# its count.
 ECO_BENCH_RTL ?= patched
-ECO_BENCH_DESIGN := designs/$(if $(filter current,$(ECO_BENCH_RTL)),tlsrx_top_1g,tlsrx_top_eco).json
-ECO_BENCH_TREE := $(if $(filter current,$(ECO_BENCH_RTL)),.,$(ECO_SRC))
+ECO_BENCH_CONFIG := $(if $(filter current,$(ECO_BENCH_RTL)),tlsrx_top_base,$(if $(filter grade,$(ECO_BENCH_RTL)),tlsrx_top_1g,tlsrx_top_eco))
+ECO_BENCH_DESIGN := designs/$(ECO_BENCH_CONFIG).json
+ECO_BENCH_TREE := $(if $(filter current,$(ECO_BENCH_RTL)),.,$(if $(filter grade,$(ECO_BENCH_RTL)),$(RELEASE_1_2),$(ECO_SRC)))
 ECO_BENCH_DIR = $(BUILD)/eco_checks/bench/$(ECO_BENCH_RTL)
 ECO_BENCH_READ = python3 -c 'import json; design = json.load(open("$(ECO_BENCH_DESIGN)")); print($(1))'
 eco_bench_key = $(shell $(call ECO_BENCH_READ," ".join(design["bench"]["$(1)"])))
-ECO_BENCH_RTL_FILES = $(if $(filter release,$(ECO_BENCH_RTL)),$(TOP_RTL),$(if $(filter current,$(ECO_BENCH_RTL)),$(call \
-    design_files,tlsrx_top_1g),$(ECO_TOP_RTL)))
+ECO_BENCH_RTL_FILES = $(if $(filter release,$(ECO_BENCH_RTL)),$(TOP_RTL),$(if $(filter current grade,$(ECO_BENCH_RTL)),$(call \
+    design_files,$(ECO_BENCH_CONFIG)),$(ECO_TOP_RTL)))
 ECO_BENCH_FILES = $(ECO_BENCH_RTL_FILES) $(wildcard $(ECO_BENCH_TREE)/tb/models/*.v) $(call eco_bench_key,files) \
     $(ECO_BENCH_TREE)/tb/tlsrx_tb_sram_watch.sv
 ECO_BENCH_TOP = $(shell $(call ECO_BENCH_READ,design["bench"]["top"]))
 ECO_BENCH_PERIOD = $(shell $(call ECO_BENCH_READ,design["clocks"][0]["period_ns"]))
-ECO_BENCH_INPUTS = $(if $(filter current,$(ECO_BENCH_RTL)),$(ECO_BENCH_FILES) $(wildcard tb/*.svh),$(ECO_SRC)/patched \
-    designs/tlsrx_top.json $(RELEASE_1_0)/sources)
+ECO_BENCH_INPUTS = $(if $(filter current,$(ECO_BENCH_RTL)),$(ECO_BENCH_FILES) $(wildcard tb/*.svh),$(if $(filter \
+    grade,$(ECO_BENCH_RTL)),$(RELEASE_1_2)/sources $(ECO_BENCH_FILES),$(ECO_SRC)/patched designs/tlsrx_top.json \
+    $(RELEASE_1_0)/sources))
 
-ifeq ($(filter patched release current,$(ECO_BENCH_RTL)),)
-$(error ECO_BENCH_RTL is patched, release or current, not $(ECO_BENCH_RTL))
+ifeq ($(filter patched release current grade,$(ECO_BENCH_RTL)),)
+$(error ECO_BENCH_RTL is patched, release, current or grade, not $(ECO_BENCH_RTL))
 endif
 
 $(ECO_BENCH_DIR)/tlsrx_tb: $(ECO_BENCH_DESIGN) $(ECO_BENCH_INPUTS)

@@ -50,6 +50,43 @@ module tlsrx_tap (
   logic        select_idcode;
   logic        select_control;
   logic        select_status;
+  logic [3:0]  idcode_version;
+  logic [10:0] idcode_manufacturer;
+
+  // IDCODE version and manufacturer
+  // Each bit is a TIEHI and TIELO pair whose one via the layout can move, so a metal change sets the field. The
+  // idle cell keeps a stub net, and the cells stay in place whatever the value.
+  for (genvar index = 0; index < 4; index++) begin : g_version
+`ifdef SYNTHESIS
+    logic high;
+    logic low;
+    (* dont_touch = "true" *) TIEHIx1_ASAP7_75t_R u_high (
+      .H (high)
+    );
+    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_R u_low (
+      .L (low)
+    );
+    assign idcode_version[index] = IDCODE_VALUE[28 + index] ? high : low;
+`else
+    assign idcode_version[index] = IDCODE_VALUE[28 + index];
+`endif
+  end
+
+  for (genvar index = 0; index < 11; index++) begin : g_manufacturer
+`ifdef SYNTHESIS
+    logic high;
+    logic low;
+    (* dont_touch = "true" *) TIEHIx1_ASAP7_75t_R u_high (
+      .H (high)
+    );
+    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_R u_low (
+      .L (low)
+    );
+    assign idcode_manufacturer[index] = IDCODE_VALUE[1 + index] ? high : low;
+`else
+    assign idcode_manufacturer[index] = IDCODE_VALUE[1 + index];
+`endif
+  end
 
   // State transitions
   always_comb begin
@@ -114,7 +151,7 @@ module tlsrx_tap (
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       if (select_idcode) begin
-        dr_shift <= IDCODE_VALUE;
+        dr_shift <= {idcode_version, IDCODE_VALUE[27:12], idcode_manufacturer, IDCODE_VALUE[0]};
       end else if (select_status) begin
         dr_shift <= {8'd0, status_copy};
       end else if (select_control) begin
