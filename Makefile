@@ -35,13 +35,18 @@ include make/releases.mk
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 # Speed grade: the 850 MHz grade of releases 1.0 and 1.1 by default, or with GRADE=1g the 1 GHz grade, whose design
 # descriptions, constraints, settings and sign-off configurations carry the suffix _1g and whose layouts are built
-# in a folder of their own
+# in a folder of their own. GRADE=base is the tapeout base of release 1.3: the 1 GHz grade with spare cells and
+# metal-programmable identity bits, with its own design descriptions, settings, sign-off configurations and folder,
+# timed with the 1 GHz grade's constraints.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 LANE_NAME := tlsrx_lane$(GRADE_SUFFIX)
 TOP_NAME := tlsrx_top$(GRADE_SUFFIX)
-LANE_SDC := constraints/$(LANE_NAME).sdc
-TOP_SDC := constraints/$(TOP_NAME).sdc
+CONSTRAINT_SUFFIX := $(if $(filter base,$(GRADE)),_1g,$(GRADE_SUFFIX))
+LANE_CONSTRAINTS := constraints/tlsrx_lane$(CONSTRAINT_SUFFIX)
+TOP_CONSTRAINTS := constraints/tlsrx_top$(CONSTRAINT_SUFFIX)
+LANE_SDC := $(LANE_CONSTRAINTS).sdc
+TOP_SDC := $(TOP_CONSTRAINTS).sdc
 LANE_SETTINGS := flow/$(LANE_NAME)/settings.tcl
 TOP_SETTINGS := flow/$(TOP_NAME)/settings.tcl
 # A grade's floorplan and power grid scripts are the 850 MHz grade's unless it has its own
@@ -59,6 +64,9 @@ TOP_RTL := $(call design_files,$(TOP_NAME))
 LANE := $(BUILD)/$(if $(GRADE),$(GRADE)/)tlsrx_lane
 TOP := $(BUILD)/$(if $(GRADE),$(GRADE)/)tlsrx_top
 LAYOUT_SCRIPTS := flow/setup.tcl flow/checks.tcl flow/regions.tcl
+# The tapeout base gets its spare cells and places the identity bits' tie cells between the scan stitch and
+# detailed placement
+DETAIL_FROM := $(if $(filter base,$(GRADE)),4_spares,4_stitched)
 
 .PHONY: all lane top synth-lane synth-top place-lane place-top abstract-lane reports equiv-lane \
     signoff-quick early check-floorplan ci ci-checks clean
@@ -91,8 +99,11 @@ $(LANE)/4_global.odb: $(LANE)/3_scan.odb flow/global_place.tcl flow/regions.tcl 
 $(LANE)/4_stitched.odb $(LANE)/scan_chains.txt &: $(LANE)/4_global.odb flow/scan_stitch.tcl
 	$(call LANE_STAGE,flow/scan_stitch.tcl,$(LANE)/logs/4_stitch.log)
 	@grep -h "^Stitch: [0-9]* chains" $(LANE)/logs/4_stitch.log
-$(LANE)/placed.def $(LANE)/placed.v &: $(LANE)/4_stitched.odb flow/detail_place.tcl $(LANE_SDC)
-	FLOW_DETAIL_FROM=4_stitched $(call LANE_STAGE,flow/detail_place.tcl,$(LANE)/logs/5_placed.log)
+$(LANE)/4_spares.odb: $(LANE)/4_stitched.odb flow/spares.tcl $(LANE_SETTINGS)
+	$(call LANE_STAGE,flow/spares.tcl,$(LANE)/logs/4_spares.log)
+	@grep -h "^Spares:\|^Identity" $(LANE)/logs/4_spares.log
+$(LANE)/placed.def $(LANE)/placed.v &: $(LANE)/$(DETAIL_FROM).odb flow/detail_place.tcl $(LANE_SDC)
+	FLOW_DETAIL_FROM=$(DETAIL_FROM) $(call LANE_STAGE,flow/detail_place.tcl,$(LANE)/logs/5_placed.log)
 	@grep -h "^Check:" $(LANE)/logs/5_placed.log
 $(LANE)/tlsrx_lane.lef: $(LANE)/final.gds flow/abstract.tcl
 	for corner in SS TT FF; do \
@@ -101,7 +112,7 @@ $(LANE)/tlsrx_lane.lef: $(LANE)/final.gds flow/abstract.tcl
 	done
 
 # Lane clock tree, routing and final views, from the placed lane
-ROUTE_SCRIPTS := flow/route_setup.tcl $(LAYOUT_SCRIPTS)
+ROUTE_SCRIPTS := flow/route_setup.tcl flow/identity_wires.tcl $(LAYOUT_SCRIPTS)
 .PHONY: cts-lane route-lane finish-lane
 cts-lane: $(LANE)/6_cts.odb
 route-lane: $(LANE)/8_route.odb
@@ -151,8 +162,11 @@ $(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/global_place.tcl flow/regions.tcl $(
 $(TOP)/4_stitched.odb $(TOP)/scan_chains.txt &: $(TOP)/4_global.odb $(LANE)/scan_chains.txt flow/scan_stitch.tcl
 	FLOW_BLOCK_CHAINS=$(LANE)/scan_chains.txt $(call TOP_STAGE,flow/scan_stitch.tcl,$(TOP)/logs/4_stitch.log)
 	@grep -h "^Stitch: [0-9]* chains" $(TOP)/logs/4_stitch.log
-$(TOP)/placed.def $(TOP)/placed.v &: $(TOP)/4_stitched.odb flow/detail_place.tcl $(TOP_SDC)
-	FLOW_DETAIL_FROM=4_stitched $(call TOP_STAGE,flow/detail_place.tcl,$(TOP)/logs/5_placed.log)
+$(TOP)/4_spares.odb: $(TOP)/4_stitched.odb flow/spares.tcl $(TOP_SETTINGS)
+	$(call TOP_STAGE,flow/spares.tcl,$(TOP)/logs/4_spares.log)
+	@grep -h "^Spares:\|^Identity" $(TOP)/logs/4_spares.log
+$(TOP)/placed.def $(TOP)/placed.v &: $(TOP)/$(DETAIL_FROM).odb flow/detail_place.tcl $(TOP_SDC)
+	FLOW_DETAIL_FROM=$(DETAIL_FROM) $(call TOP_STAGE,flow/detail_place.tcl,$(TOP)/logs/5_placed.log)
 	@grep -h "^Check:" $(TOP)/logs/5_placed.log
 
 # Top clock tree, routing and final views, from the placed top with the routed lane's abstract
@@ -203,7 +217,7 @@ equiv-lane: $(LANE)/placed.def
 # Sign-off: the lock, the design descriptions, the bench, its coverage and its mutants at both levels of release 1.0,
 # the two levels side by side with their own output folders. Once the lane's run ends, the release 1.1 configurations
 # of both levels take the lock, design and bench checks on the patched sources, and after them the 1 GHz grade's on
-# the current sources, while the top's mutants still run.
+# release 1.2's sources and the tapeout base's on the current sources, while the top's mutants still run.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_ECO_FUNCTION := lock,design,bench
 SIGNOFF_QUICK_PAIR = signoff run signoff/$(1).toml --only $(SIGNOFF_ECO_FUNCTION) -j 3 --out $(BUILD)/signoff/$(1).quick \
@@ -220,8 +234,10 @@ signoff-quick: release-sources eco-sources
 	wait $$lane || status=1; \
 	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane_eco,tlsrx_top_eco); \
 	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane_1g,tlsrx_top_1g); \
+	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane_base,tlsrx_top_base); \
 	wait $$top || status=1; \
-	for config in tlsrx_lane tlsrx_top tlsrx_lane_eco tlsrx_top_eco tlsrx_lane_1g tlsrx_top_1g; do \
+	for config in tlsrx_lane tlsrx_top tlsrx_lane_eco tlsrx_top_eco tlsrx_lane_1g tlsrx_top_1g tlsrx_lane_base \
+	    tlsrx_top_base; do \
 	    cat $(BUILD)/signoff-quick-$$config.log; done; \
 	exit $$status
 
@@ -372,7 +388,7 @@ xcheck:
 
 # Project checks on the layout netlists and final layouts: flat timing, gate-level MBIST, TAP and reset simulations,
 # the final layout check and the IR sum of both levels
-include make/flat.mk make/gate.mk make/phys.mk make/eco.mk make/eco_checks.mk make/slot.mk
+include make/flat.mk make/gate.mk make/phys.mk make/eco.mk make/eco_checks.mk make/slot.mk make/base_equiv.mk
 
 # Whole sign-off of both levels from the sources. Release 1.2, the default, is the 1 GHz grade: it builds the grade's
 # lane to GDS with its views, then the top with them, runs the sign-off command on the grade's configurations and the
@@ -385,7 +401,11 @@ include make/flat.mk make/gate.mk make/phys.mk make/eco.mk make/eco_checks.mk ma
 # A failed build stops it. After that every check runs, and the target fails if any did. SIGNOFF OPEN, with every
 # miss on the pending list, exits 0.
 RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
+ifeq ($(RELEASE),1.3)
+SIGNOFF_BUILD := finish-lane abstract-lane finish-top
+SIGNOFF_CONFIGS := tlsrx_lane_base tlsrx_top_base
+SIGNOFF_LAYOUTS := GRADE=base SRAM_STRESS_FACTOR=1.60
+else ifeq ($(RELEASE),1.2)
 SIGNOFF_BUILD := finish-lane abstract-lane finish-top
 SIGNOFF_CONFIGS := tlsrx_lane_1g tlsrx_top_1g
 SIGNOFF_LAYOUTS := GRADE=1g
@@ -408,7 +428,7 @@ SIGNOFF_LAYOUTS := VIEWS_LANE=$(ECO_LANE) VIEWS_TOP=$(ECO_TOP) \
     SDC_CHECK_LANE_REPORT=$(BUILD)/signoff/tlsrx_lane_eco/report.json \
     SDC_CHECK_TOP_REPORT=$(BUILD)/signoff/tlsrx_top_eco/report.json
 else
-$(error RELEASE is 1.2, 1.1 or 1.0)
+$(error RELEASE is 1.3, 1.2, 1.1 or 1.0)
 endif
 .PHONY: signoff
 signoff:
@@ -430,16 +450,20 @@ SIGNOFF_FLAGS ?= --record
 # release-layouts compares the final DEFs with the release's, lockup-hold reads the top's chain order from the views,
 # and views-sdc-check reads the hand-off constraints of every mode in a plain timer with the views alone. Release 1.1
 # adds the proof of its patched RTL against release 1.0's and the patched testbench with the SRAM watch, and release
-# 1.2 the clock insertion delays, the slot check against release 1.1, the testbench with the SRAM watch on the
-# checkout's sources and the corner order of the hand-off timing views.
-SIGNOFF_SCRIPTS := release-layouts flat-timing lockup-hold views-sdc-check gate-mbist gate-tap gate-xcheck \
-    check-layout ir-sum $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench) \
-    $(if $(filter 1.2,$(RELEASE)),clock-latency slot-check bench-watch views-corner-check)
+# 1.2 the clock insertion delays, the slot check against release 1.1, the testbench with the SRAM watch and the
+# corner order of the hand-off timing views. Release 1.3 has release 1.2's checks, the proof of its RTL against
+# release 1.2's, the spare check, the identity check and the SRAM stress case at 1.60; it compares its final DEFs
+# once its release has a list of them.
+SIGNOFF_SCRIPTS := $(if $(filter 1.3,$(RELEASE)),$(if $(wildcard releases/1.3_layouts.sha256),release-layouts),release-layouts) flat-timing lockup-hold views-sdc-check gate-mbist \
+    gate-tap gate-xcheck check-layout ir-sum $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench) \
+    $(if $(filter 1.2 1.3,$(RELEASE)),clock-latency slot-check bench-watch views-corner-check) \
+    $(if $(filter 1.3,$(RELEASE)),base-equiv spare-check identity-check flat-sram-stress)
 
-# The testbench with the SRAM watch on the checkout's sources, the 1 GHz grade's, at its 1.0 ns clock
+# The testbench with the SRAM watch at the 1 GHz grade's 1.0 ns clock, on release 1.2's sources for a sign-off of
+# release 1.2 and on the checkout's otherwise
 .PHONY: bench-watch
 bench-watch:
-	$(MAKE) eco-bench ECO_BENCH_RTL=current
+	$(MAKE) eco-bench ECO_BENCH_RTL=$(if $(filter 1.2,$(RELEASE)),grade,current)
 
 # Pins of the routed top by port group, edge and layer, for the integration notes
 .PHONY: pin-table

@@ -242,10 +242,31 @@ foreach item $scan_inputs {
     lappend chains [list $index $position $lockups [expr {$inversions % 2}] $cells]
 }
 
-# Every scan flop and lockup latch of the level in some chain
+# Every scan flop and lockup latch of the level in some chain, but spare flops whose clock pin is tied
+proc is_tied_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    set net [pin_net $inst CLK]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [master_name [$iterm getInst]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set strays {}
 set own_cells 0
+set spare_flops 0
 foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && ![dict exists $in_chain [$inst getName]] && [is_tied_spare $inst]} {
+        incr spare_flops
+        continue
+    }
     if {[is_scan_flop $inst] || [is_lockup $inst]} {
         incr own_cells
         if {![dict exists $in_chain [$inst getName]]} {
@@ -281,3 +302,6 @@ foreach chain $chains {
 close $channel
 puts [format "Chain order: %d chains of %d to %d flops, all %d scan flops and lockup latches of %s, written to %s" \
     [llength $chains] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $own_cells $level $output]
+if {$spare_flops} {
+    puts "Chain order: $spare_flops spare flops with a tied clock left out"
+}

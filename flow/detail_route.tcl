@@ -33,4 +33,6 @@ if {[sta::worst_slack -min -scene ff] < $hold_margin || [sta::worst_slack -min -
     extract_parasitics -for_timing
 }
 report_stage_figures 8_route
+source flow/identity_wires.tcl
+check_identity_wires
 report_check_types -max_slew -max_capacitance -max_fanout -violators

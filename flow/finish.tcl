@@ -7,10 +7,29 @@ set start [clock seconds]
 filler_placement $fill_cells
 check_placement -verbose
 connect_supplies
+source flow/identity_wires.tcl
+check_identity_wires
 save_stage final
 write_def $results/final.def
 # The fillers hold no logic, so the netlist leaves them out
 write_verilog -remove_cells $fill_cells $results/final.v
+
+# Spare table for the ECO stage: each spare cell, its master, place in um and orientation
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend spares [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] [microns $x] \
+            [microns $y] [$inst getOrient]]
+    }
+}
+if {[llength $spares]} {
+    set channel [open $results/spares.txt w]
+    puts $channel "# Spare cells of [[ord::get_db_block] getName], written by flow/finish.tcl: instance, master, x and y in um, orientation"
+    puts $channel [join [lsort $spares] \n]
+    close $channel
+    puts "Spares: [llength $spares] cells in $results/spares.txt"
+}
 puts "Time fill and views: [expr {[clock seconds] - $start}] s"
 
 # GDS, streamed by KLayout from the DEF with the platform's layer map and the cells' GDS merged in

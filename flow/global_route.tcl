@@ -5,6 +5,10 @@ load_routed_stage $results/6_cts.odb
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set start [clock seconds]
 
+# Identity bits' bars and vias, ahead of the router
+source flow/identity_wires.tcl
+draw_identity_wires
+
 # Routes without overflow, or the stage fails
 global_route -congestion_iterations 50 -congestion_report_file $results/reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing

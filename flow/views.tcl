@@ -90,7 +90,8 @@ if {$step eq "constraints"} {
     define_corner_scenes
     read_spef $results/${level}_slow.spef
     set ::clock_tree_built 1
-    set mode_sdc [file normalize constraints/${level_grade}_$mode.sdc]
+    set mode_file constraints/[file tail [file rootname $mode_sdc]]_$mode.sdc
+    set mode_sdc [file normalize $mode_file]
     read_mode_constraints $mode
     set_propagated_clock [all_clocks]
 
@@ -107,7 +108,7 @@ if {$step eq "constraints"} {
     # so that each corner takes it from its own library, and so does the hand-off file.
     regsub -all -line {^(set_driving_cell) -library \S+} $written {\1} written
     set channel [open $view_file w]
-    puts $channel "# Constraints of $level in mode $mode on its final layout, written by flow/views.tcl from constraints/${level_grade}_$mode.sdc"
+    puts $channel "# Constraints of $level in mode $mode on its final layout, written by flow/views.tcl from $mode_file"
     puts $channel "set_units -time $time_unit -capacitance $capacitance_unit"
     puts -nonewline $channel $written
     close $channel

@@ -16,7 +16,7 @@ FLAT_LANE_REPORT ?= $(wildcard $(BUILD)/signoff/$(LANE_NAME)/report.json)
 FLAT_CORNERS ?= SS TT FF
 FLAT_FOLDER ?= $(BUILD)/$(if $(GRADE),$(GRADE)/)flat
 # The top's mode constraints of the grade, as a prefix of constraints/PREFIX_MODE.sdc
-FLAT_TOP_CONSTRAINTS ?= constraints/$(TOP_NAME)
+FLAT_TOP_CONSTRAINTS ?= $(TOP_CONSTRAINTS)
 # Loaded nets that may lack parasitics, and the paths printed across the lane edges on each side
 FLAT_UNANNOTATED_LIMIT ?= 0
 FLAT_PATHS ?= 3
@@ -95,7 +95,7 @@ LOCKUP_FOLDER ?= $(BUILD)/$(if $(GRADE),$(GRADE)/)lockup_hold
 LOCKUP_STAGE = LOCKUP_CORNER=$(1) LOCKUP_RESULTS=$(LOCKUP_FOLDER) LOCKUP_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
     LOCKUP_LANE_NETLIST=$(FLAT_LANE_NETLIST) LOCKUP_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
     LOCKUP_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) LOCKUP_TOP_CHAINS=$(LOCKUP_TOP_CHAINS) \
-    LOCKUP_LANE_CHAINS=$(LOCKUP_LANE_CHAINS) LOCKUP_CONSTRAINTS=$(LOCKUP_CONSTRAINTS) LOCKUP_TOP_CONSTRAINTS=$(TOP_NAME) \
+    LOCKUP_LANE_CHAINS=$(LOCKUP_LANE_CHAINS) LOCKUP_CONSTRAINTS=$(LOCKUP_CONSTRAINTS) LOCKUP_TOP_CONSTRAINTS=$(notdir $(TOP_CONSTRAINTS)) \
     $(call LAYOUT_STAGE,scripts/lockup_hold.tcl,$(LOCKUP_FOLDER)/$(1).log)
 
 # Each corner in a session of its own, one after the other on four threads. Every corner runs even when one fails,

@@ -72,11 +72,11 @@ $(top_views)/tlsrx_top_slow.spef $(top_views)/tlsrx_top_fast.spef &: $(VIEWS_TOP
 	@grep -h "^Views" $(top_views)/logs/parasitics.log
 
 # Constraints, a mode a session, with every port budget resolved on the layout so that the file stands alone
-$(lane_views)/tlsrx_lane_%.sdc: $(VIEWS_LANE)/final.odb $(lane_views)/tlsrx_lane_slow.spef constraints/$(LANE_NAME)_%.sdc \
+$(lane_views)/tlsrx_lane_%.sdc: $(VIEWS_LANE)/final.odb $(lane_views)/tlsrx_lane_slow.spef $(LANE_CONSTRAINTS)_%.sdc \
     constraints/tlsrx_lane.sdc $(LANE_SDC) flow/views.tcl
 	$(call VIEWS_STAGE,tlsrx_lane,$(VIEWS_LANE),constraints_$*,VIEWS_STEP=constraints VIEWS_MODE=$*)
 	@grep -h "^Views" $(lane_views)/logs/constraints_$*.log
-$(top_views)/tlsrx_top_%.sdc: $(VIEWS_TOP)/final.odb $(top_views)/tlsrx_top_slow.spef constraints/$(TOP_NAME)_%.sdc \
+$(top_views)/tlsrx_top_%.sdc: $(VIEWS_TOP)/final.odb $(top_views)/tlsrx_top_slow.spef $(TOP_CONSTRAINTS)_%.sdc \
     constraints/tlsrx_top.sdc $(TOP_SDC) $(lane_views)/tlsrx_lane_ss.lib $(lane_views)/tlsrx_lane_ff.lib flow/views.tcl
 	$(call VIEWS_STAGE,tlsrx_top,$(VIEWS_TOP),constraints_$*,VIEWS_STEP=constraints VIEWS_MODE=$* \
 	    $(call TOP_VIEWS_BLOCK,ss))

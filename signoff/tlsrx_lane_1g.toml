@@ -7,8 +7,6 @@ synth = "build/1g/tlsrx_lane/synth.v"
 def = "build/1g/tlsrx_lane/final.def"
 gds = "build/1g/tlsrx_lane/final.gds"
 
-# The ECO starts from release 1.0's final lane and keeps its ports, pins, outline, clock tree and placement. The
-# netlist and logic change by the patch's gates and are left out. Fill cells are taken out where the new gates stand.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

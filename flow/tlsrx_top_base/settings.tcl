@@ -1,0 +1,8 @@
+# Block top, tapeout base: the 1 GHz grade's floorplan, settings and constraints, with spare cells and the identity
+# bits' tie cells placed and wired for a metal change
+source flow/tlsrx_top_1g/settings.tcl
+set mode_sdc [file normalize constraints/tlsrx_top_1g.sdc]
+
+# Spare clusters on a grid over the standard-cell area, the channels between the lanes included, so that every
+# logic cell lies within this many um of one
+set spare_reach 25.0
