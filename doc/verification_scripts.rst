@@ -51,6 +51,20 @@ passes only when the simulator exits without an error and the bench prints its p
      - Every delay, output transition, minimum period and pulse width of a level's FF Liberty view below its TT
        view's, and those below the SS view's, with the same arcs in all three; five bad FF views made from the
        lane's must each fail it
+   * - Spare check
+     - ``spare-check``, ``spare-check-bad``
+     - On the tapeout base's final layouts, every cluster holds each kind once, the spare table matches the DEF,
+       every logic cell lies within the level's reach of a cluster, every unused spare's inputs are on its
+       cluster's tie cells and its outputs open, every tie cell has a load, and no spare is in a chain
+   * - Identity check
+     - ``identity-check``, ``identity-check-bad``
+     - On the base's routed top netlist, each of the 29 identity bits is driven by its tie cell of the expected
+       value, the idle cell drives a stub with no load, and the bit's net reaches its register through
+       combinational cells with no other constant in the register's cone
+   * - Release 1.3 proof
+     - ``base-equiv``, ``base-equiv-bad``
+     - The base's RTL of each level, synthesized by the flow, equals release 1.2's RTL with every identity bit at
+       its tie cell's value; against a copy of release 1.2's RTL with IDCODE bit 1 set the top's proof fails
 
 The last three are targets of a make fragment that is read after the main makefile, for example
 ``make -f Makefile -f make/gate.mk gate-mbist``. The MBIST and TAP bench was written from the interface
@@ -773,3 +787,28 @@ passes on the given views: the SS view named and powered as FF, the FF view with
 FF view with its first clock-to-output table doubled, the FF view without its first clock-to-output arc, and the FF
 view cut in half. ``make views-corner-probe`` writes the lane's FF view with both corners loaded in one session of
 the router's timer, and the check fails on it as well (run record 1 GHz grade, section Corner order of the views).
+
+Spare and identity checks
+-------------------------
+
+``scripts/spare_check.py`` reads a level's final DEF, its spare table, the chain order of the hand-off views and
+the reach of the level's settings (15 um in the lane, 25 um at the top), and fails on any of these: a cluster that
+lacks a kind or holds one twice, a table row whose master, place or orientation differs from the DEF, a spare in the
+DEF that the table lacks, a logic cell whose centre lies beyond the reach of the nearest cluster's centre, an input
+of an unused spare that is not on its own cluster's tie cell with the flow's polarity, an output with a load, a tie
+cell with no load, and a spare in the chain order. It prints the clusters, cells and spare area, its share of the
+standard-cell area, the worst distance and its cell. Spares that a metal change takes are listed with ``--taken``
+and are then exempt from the tie and open-output rules only. ``make spare-check-bad`` writes seven bad copies of each
+level's inputs (a cluster without its NAND2, a spare input on a logic net, a spare output with a load, a tie cell
+with its loads taken, a logic cell moved out of reach, a spare flop in the chain order, a table row with a wrong
+place) and passes only if each fails with its miss and the given inputs pass.
+
+``scripts/identity_check.py`` reads the top's routed netlist, with the lanes and SRAMs as black boxes, and the
+expected IDCODE, node number and ``ID`` value. For each identity bit the net ``<bit>.bit`` must be driven by the
+pair's cell of the expected value alone and have a load, the other cell must drive a stub with no load, a path
+through combinational cells must reach the D pin of the bit's register (``u_tap.dr_shift[k]`` for IDCODE bit k,
+``u_ring_node.ring_out_data[k]`` for revision bit k, some ``u_ring_node.ring_out_data`` flop for each node bit),
+and the register's cone, traced back, must reach the bit's net. An IDCODE bit's capture cone must hold no other tie
+cell, literal or undriven net. ``make identity-check-bad`` writes six bad netlists (a bit's loads moved to a new
+TIELO, to a literal 0 and to a new TIEHI, a bit on the wrong cell, the idle cell with a load, a register fed past
+the bit) and passes only if each fails with its miss and the given netlist passes.
