@@ -12,6 +12,7 @@
     "rtl/tlsrx_hash_constants.sv",
     "rtl/tlsrx_hash_core.sv",
     "rtl/tlsrx_hash_schedule.sv",
+    "rtl/tlsrx_id_field.sv",
     "rtl/tlsrx_lane.sv",
     "rtl/tlsrx_lane_bulk.sv",
     "rtl/tlsrx_lane_cipher.sv",

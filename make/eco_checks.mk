@@ -74,8 +74,10 @@ ECO_BENCH_READ = python3 -c 'import json; design = json.load(open("$(ECO_BENCH_D
 eco_bench_key = $(shell $(call ECO_BENCH_READ," ".join(design["bench"]["$(1)"])))
 ECO_BENCH_RTL_FILES = $(if $(filter release,$(ECO_BENCH_RTL)),$(TOP_RTL),$(if $(filter current grade,$(ECO_BENCH_RTL)),$(call \
     design_files,$(ECO_BENCH_CONFIG)),$(ECO_TOP_RTL)))
-ECO_BENCH_FILES = $(ECO_BENCH_RTL_FILES) $(wildcard $(ECO_BENCH_TREE)/tb/models/*.v) $(call eco_bench_key,files) \
-    $(ECO_BENCH_TREE)/tb/tlsrx_tb_sram_watch.sv
+# Release 1.3's identity fields instantiate the kit's tie cells, whose models come from the kit
+ECO_BENCH_CELLS = $(if $(filter current,$(ECO_BENCH_RTL)),$(PLATFORM)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+ECO_BENCH_FILES = $(ECO_BENCH_RTL_FILES) $(ECO_BENCH_CELLS) $(wildcard $(ECO_BENCH_TREE)/tb/models/*.v) \
+    $(call eco_bench_key,files) $(ECO_BENCH_TREE)/tb/tlsrx_tb_sram_watch.sv
 ECO_BENCH_TOP = $(shell $(call ECO_BENCH_READ,design["bench"]["top"]))
 ECO_BENCH_PERIOD = $(shell $(call ECO_BENCH_READ,design["clocks"][0]["period_ns"]))
 ECO_BENCH_INPUTS = $(if $(filter current,$(ECO_BENCH_RTL)),$(ECO_BENCH_FILES) $(wildcard tb/*.svh),$(if $(filter \

@@ -1,4 +1,4 @@
-// Register ring node 5. A frame passes through one register stage, and a request to this node
+// Register ring node, node 5 unless metal sets another. A frame passes through one register stage, and a request to this node
 // leaves that stage as its response. The registers live in the ring domain, while commands
 // and counters belong to the core side in tlsrx_ring_core.
 module tlsrx_ring_node (
@@ -20,10 +20,12 @@ module tlsrx_ring_node (
   input  logic        count_record_good,
   input  logic        count_record_bad,
   input  logic        count_protocol_error,
-  input  logic        count_cache_miss
+  input  logic        count_cache_miss,
+  // Node number and ID revision field set in metal at the top; the defaults are release 1.3's values
+  input  logic [5:0]  node_number = 6'd5,
+  input  logic [7:0]  id_revision = 8'h01
 );
 
-  localparam logic [5:0]  NODE_VALUE  = 6'd5;
   localparam logic [31:0] ID_VALUE    = 32'h7C5A_0001;
   localparam logic [7:0]  ADDR_ID     = 8'h00;
   localparam logic [7:0]  ADDR_CTRL   = 8'h04;
@@ -35,8 +37,6 @@ module tlsrx_ring_node (
   localparam logic [7:0]  ADDR_PROTO  = 8'h28;
   localparam logic [7:0]  ADDR_MISS   = 8'h2C;
 
-  logic [5:0]        node;
-  logic [7:0]        revision;
   logic              hit;
   logic              write;
   logic [7:0]        address;
@@ -60,49 +60,16 @@ module tlsrx_ring_node (
   logic              core_idle_sync;
   logic              core_running_sync;
 
-  // Node number and the ID register's revision field, set in metal as the TAP's IDCODE fields are
-  for (genvar index = 0; index < 6; index++) begin : g_node
-`ifdef SYNTHESIS
-    logic high;
-    logic low;
-    (* dont_touch = "true" *) TIEHIx1_ASAP7_75t_R u_high (
-      .H (high)
-    );
-    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_R u_low (
-      .L (low)
-    );
-    assign node[index] = NODE_VALUE[index] ? high : low;
-`else
-    assign node[index] = NODE_VALUE[index];
-`endif
-  end
-
-  for (genvar index = 0; index < 8; index++) begin : g_revision
-`ifdef SYNTHESIS
-    logic high;
-    logic low;
-    (* dont_touch = "true" *) TIEHIx1_ASAP7_75t_R u_high (
-      .H (high)
-    );
-    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_R u_low (
-      .L (low)
-    );
-    assign revision[index] = ID_VALUE[index] ? high : low;
-`else
-    assign revision[index] = ID_VALUE[index];
-`endif
-  end
-
   // Frame decode
   assign write      = ring_in_data[46];
   assign address    = ring_in_data[39:32];
   assign write_data = ring_in_data[31:0];
-  assign hit        = ring_in_valid && !ring_in_data[47] && (ring_in_data[45:40] == node);
+  assign hit        = ring_in_valid && !ring_in_data[47] && (ring_in_data[45:40] == node_number);
 
   // Register read
   always_comb begin
     case (address)
-      ADDR_ID:     read_data = {ID_VALUE[31:8], revision};
+      ADDR_ID:     read_data = {ID_VALUE[31:8], id_revision};
       ADDR_CTRL:   read_data = {31'd0, enable_level};
       ADDR_STATUS: read_data = {28'd0, !core_running_sync, core_idle_sync, snapshot_busy, inv_busy};
       ADDR_GOOD:   read_data = snapshot[0];

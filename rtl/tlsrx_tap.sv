@@ -12,7 +12,10 @@ module tlsrx_tap (
   input  logic        start_ack,
   output logic        status_req,
   input  logic        status_ack,
-  input  logic [23:0] status_data
+  input  logic [23:0] status_data,
+  // IDCODE fields set in metal at the top; the defaults are release 1.3's values
+  input  logic [3:0]  idcode_version = 4'h0,
+  input  logic [10:0] idcode_manufacturer = 11'h000
 );
 
   localparam logic [3:0]  IR_IDCODE       = 4'h1;
@@ -50,43 +53,6 @@ module tlsrx_tap (
   logic        select_idcode;
   logic        select_control;
   logic        select_status;
-  logic [3:0]  idcode_version;
-  logic [10:0] idcode_manufacturer;
-
-  // IDCODE version and manufacturer
-  // Each bit is a TIEHI and TIELO pair whose one via the layout can move, so a metal change sets the field. The
-  // idle cell keeps a stub net, and the cells stay in place whatever the value.
-  for (genvar index = 0; index < 4; index++) begin : g_version
-`ifdef SYNTHESIS
-    logic high;
-    logic low;
-    (* dont_touch = "true" *) TIEHIx1_ASAP7_75t_R u_high (
-      .H (high)
-    );
-    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_R u_low (
-      .L (low)
-    );
-    assign idcode_version[index] = IDCODE_VALUE[28 + index] ? high : low;
-`else
-    assign idcode_version[index] = IDCODE_VALUE[28 + index];
-`endif
-  end
-
-  for (genvar index = 0; index < 11; index++) begin : g_manufacturer
-`ifdef SYNTHESIS
-    logic high;
-    logic low;
-    (* dont_touch = "true" *) TIEHIx1_ASAP7_75t_R u_high (
-      .H (high)
-    );
-    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_R u_low (
-      .L (low)
-    );
-    assign idcode_manufacturer[index] = IDCODE_VALUE[1 + index] ? high : low;
-`else
-    assign idcode_manufacturer[index] = IDCODE_VALUE[1 + index];
-`endif
-  end
 
   // State transitions
   always_comb begin

@@ -112,6 +112,12 @@ module tlsrx_top (
   logic          bist_status_ack;
   logic [23:0]   bist_status_data;
 
+  // Identity fields
+  logic [3:0]    idcode_version;
+  logic [10:0]   idcode_manufacturer;
+  logic [5:0]    node_number;
+  logic [7:0]    id_revision;
+
   // Scan chains are stitched in the layout flow.
   assign scan_out = '0;
 
@@ -299,6 +305,35 @@ module tlsrx_top (
     .record_end  (record_end)
   );
 
+  // Identity fields in metal: IDCODE version and manufacturer, ring node number and ID revision
+  tlsrx_id_field #(
+    .WIDTH (4),
+    .VALUE (4'h0)
+  ) u_idcode_version (
+    .value (idcode_version)
+  );
+
+  tlsrx_id_field #(
+    .WIDTH (11),
+    .VALUE (11'h000)
+  ) u_idcode_manufacturer (
+    .value (idcode_manufacturer)
+  );
+
+  tlsrx_id_field #(
+    .WIDTH (6),
+    .VALUE (6'd5)
+  ) u_node_number (
+    .value (node_number)
+  );
+
+  tlsrx_id_field #(
+    .WIDTH (8),
+    .VALUE (8'h01)
+  ) u_id_revision (
+    .value (id_revision)
+  );
+
   // TAP
   tlsrx_tap u_tap (
     .jtag_tck    (jtag_tck),
@@ -310,7 +345,9 @@ module tlsrx_top (
     .start_ack   (bist_start_ack),
     .status_req  (bist_status_req),
     .status_ack  (bist_status_ack),
-    .status_data (bist_status_data)
+    .status_data (bist_status_data),
+    .idcode_version      (idcode_version),
+    .idcode_manufacturer (idcode_manufacturer)
   );
 
   // BIST control
@@ -356,7 +393,9 @@ module tlsrx_top (
     .count_record_good    (record_good),
     .count_record_bad     (record_bad),
     .count_protocol_error (protocol_error),
-    .count_cache_miss     (cache_miss)
+    .count_cache_miss     (cache_miss),
+    .node_number          (node_number),
+    .id_revision          (id_revision)
   );
 
 endmodule

@@ -385,18 +385,18 @@ def fields(idcode, node, identity):
     """(field, bit, value, register pattern) for each of the 29 bits."""
     rows = []
     for index in range(4):
-        rows.append(("IDCODE version [31:28]", "u_tap.g_version[%d]" % index, (idcode >> (28 + index)) & 1,
+        rows.append(("IDCODE version [31:28]", "u_idcode_version.g_bit[%d]" % index, (idcode >> (28 + index)) & 1,
                      r"u_tap\.dr_shift\[%d\]" % (28 + index)))
     for index in range(11):
-        rows.append(("IDCODE manufacturer [11:1]", "u_tap.g_manufacturer[%d]" % index, (idcode >> (1 + index)) & 1,
+        rows.append(("IDCODE manufacturer [11:1]", "u_idcode_manufacturer.g_bit[%d]" % index, (idcode >> (1 + index)) & 1,
                      r"u_tap\.dr_shift\[%d\]" % (1 + index)))
     # The node number enters only the frame's hit, which selects the outgoing frame's data, so its bits are traced to
     # the ring_out_data flops
     for index in range(6):
-        rows.append(("ring node", "u_ring_node.g_node[%d]" % index, (node >> index) & 1,
+        rows.append(("ring node", "u_node_number.g_bit[%d]" % index, (node >> index) & 1,
                      r"u_ring_node\.ring_out_data\[\d+\]"))
     for index in range(8):
-        rows.append(("ID revision [7:0]", "u_ring_node.g_revision[%d]" % index, (identity >> index) & 1,
+        rows.append(("ID revision [7:0]", "u_id_revision.g_bit[%d]" % index, (identity >> index) & 1,
                      r"u_ring_node\.ring_out_data\[%d\]" % index))
     return rows
 
@@ -596,7 +596,7 @@ def bad_inputs(path, top, idcode, node, identity, folder):
     cases = {}
     try:
         # Loads of an IDCODE bit moved to a new TIELO, and to a literal zero
-        bit = "u_tap.g_manufacturer[3]"
+        bit = "u_idcode_manufacturer.g_bit[3]"
         declaration = "\n wire folded_constant;\n TIELOx1_ASAP7_75t_R folded_tie (.L(folded_constant));"
         cases["load_on_new_tie"] = (
             splice(text, load_edits(bit, "folded_constant") + [(header_end, header_end, declaration)]),
@@ -606,7 +606,7 @@ def bad_inputs(path, top, idcode, node, identity, folder):
                                      "holds the constant 1'b0"])
 
         # Loads of a revision bit of value 1 moved to a new TIEHI, which leaves the value as it was
-        bit = "u_ring_node.g_revision[0]"
+        bit = "u_id_revision.g_bit[0]"
         declaration = "\n wire folded_high;\n TIEHIx1_ASAP7_75t_R folded_high_tie (.H(folded_high));"
         cases["load_on_new_tiehi"] = (
             splice(text, load_edits(bit, "folded_high") + [(header_end, header_end, declaration)]),
@@ -614,7 +614,7 @@ def bad_inputs(path, top, idcode, node, identity, folder):
              "%s: no path through combinational cells" % re.escape(bit)])
 
         # A node bit on the wrong cell of its pair
-        bit = "u_ring_node.g_node[0]"
+        bit = "u_node_number.g_bit[0]"
         high, low = instances[bit + ".u_high"], instances[bit + ".u_low"]
         high_span, low_span = connection(netlist, high, "H", text), connection(netlist, low, "L", text)
         cases["value_flipped"] = (
@@ -622,7 +622,7 @@ def bad_inputs(path, top, idcode, node, identity, folder):
             ["ring node reads 0x04 from the cells, not 0x05", "%s: the TIEHI drives net .* with no load" % re.escape(bit)])
 
         # A load on the idle cell of a revision bit
-        bit = "u_ring_node.g_revision[3]"
+        bit = "u_id_revision.g_bit[3]"
         idle = instances[bit + ".u_high"]
         stub = idle.pins.get("H")
         if stub is None:
@@ -633,7 +633,7 @@ def bad_inputs(path, top, idcode, node, identity, folder):
                                      ["%s: the idle TIEHI drives 1 load" % re.escape(bit)])
 
         # The register of a version bit fed from its scan input instead of its capture logic
-        bit = "u_tap.g_version[0]"
+        bit = "u_idcode_version.g_bit[0]"
         register = next(name for name, instance in instances.items()
                         if name.startswith("u_tap.dr_shift[28]") and "D" in instance.pins)
         flop = instances[register]
