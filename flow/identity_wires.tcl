@@ -1,7 +1,8 @@
 # Wiring of the identity bits' tie pairs
 # Each pair's two output pins are vertical M1 bars in one row. One M2 bar on a track that crosses both belongs to the
 # bit's net, and one via joins it to the pin of the bit's value. Moving that via to the other pin, and the two cells
-# between the bit's net and the stub net, changes the bit on the via layer alone.
+# between the bit's net and the stub net, changes the bit. The bar reaches past both pins by the via's M2 enclosure,
+# and the via's M1 enclosure lies inside the pin, so only the V1 cut moves in the drawn layout.
 
 # Identity pairs by the nets that the spares stage named: bit net, stub net, and the cells on each
 proc identity_bits {} {
@@ -74,7 +75,10 @@ proc bar_track {high low} {
 proc draw_identity_wires {} {
     set tech [ord::get_db_tech]
     set m1 [$tech findLayer M1]
+    set m2 [$tech findLayer M2]
     set via [$tech findVia VIA12]
+    # The path's own extension is half its width, and the via's M2 enclosure reaches 5 nm further
+    set bar_overhang 5
     set drawn 0
     foreach entry [identity_bits] {
         lassign $entry bit net stub high low
@@ -89,10 +93,12 @@ proc draw_identity_wires {} {
         set wire [odb::dbWire_create $net]
         set encoder [odb::dbWireEncoder]
         $encoder begin $wire
+        $encoder newPath $m2 FIXED
+        $encoder addPoint [expr {min($active_x, $idle_x) - $bar_overhang}] $y
+        $encoder addPoint [expr {max($active_x, $idle_x) + $bar_overhang}] $y
         $encoder newPath $m1 FIXED
         $encoder addPoint $active_x $y
         $encoder addTechVia $via
-        $encoder addPoint $idle_x $y
         $encoder end
         incr drawn
     }

@@ -43,11 +43,11 @@ foreach blockage [$block getBlockages] {
     lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-proc obstructed {x y} {
+proc obstructed {x y {margin 0}} {
     global obstructions
     foreach box $obstructions {
         lassign $box left bottom right top
-        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+        if {$x >= $left - $margin && $x <= $right + $margin && $y >= $bottom - $margin && $y <= $top + $margin} {
             return 1
         }
     }
@@ -221,9 +221,14 @@ set rows [expr {int(ceil($core_height / $pitch_goal))}]
 set pitch_x [expr {double($core_width) / $columns}]
 set pitch_y [expr {double($core_height) / $rows}]
 
-# A point where a standard cell can stand: on a row and clear of obstructions
+# A point where a cluster can stand: on a row and clear of obstructions. Clusters also keep off the bands beside
+# the macros' halos, where the SRAM wrappers' multiplexers, port buffers and SRAM clock buffers crowd. A cluster
+# dropped beside the lane's staging SRAM pushed two port buffers against an SRAM clock buffer at the top of the
+# die, where the rails reach the nearest strap only past the halo, and the lane's drop rose from 0.244% to 0.272%.
+set spare_margin [dbu 3.0]
 proc placeable {x y} {
-    expr {[row_at $x $y] ne "" && ![obstructed $x $y]}
+    global spare_margin
+    expr {[row_at $x $y] ne "" && ![obstructed $x $y $spare_margin]}
 }
 
 proc free_point {x y left bottom right top} {
@@ -261,7 +266,6 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # Logic cells beyond the reach of every point
-set logic [logic_cells]
 proc nearest_distance {x y} {
     global points
     set best 1e18
@@ -275,10 +279,23 @@ proc nearest_distance {x y} {
     return $best
 }
 set grid_points [llength $points]
-foreach inst $logic {
+
+# Cells that global placement left over a macro are skipped, since legalization moves them to its edge
+foreach inst [logic_cells] {
     lassign [centre $inst] x y
+    if {[obstructed $x $y]} continue
     if {[nearest_distance $x $y] > 0.9 * $reach} {
-        lappend points [list $x $y]
+        set point ""
+        foreach share {0.3 0.6} {
+            set half_window [expr {round($share * $reach)}]
+            set point [free_point $x $y [expr {$x - $half_window}] [expr {$y - $half_window}] \
+                [expr {$x + $half_window}] [expr {$y + $half_window}]]
+            if {$point ne ""} break
+        }
+        if {$point eq ""} {
+            error "no place for a spare cluster near [$inst getName] at [microns $x] [microns $y]"
+        }
+        lappend points $point
     }
 }
 puts "Spares: grid of $columns by $rows at [format %.1f [microns $pitch_x]] by [format %.1f [microns $pitch_y]] um,\
@@ -318,6 +335,9 @@ foreach point $points {
         set row [row_at $x [expr {$y + $row_offset * $row_height}]]
         if {$row eq ""} {
             set row [row_at $x $y]
+        }
+        if {$row eq ""} {
+            error "spare cluster $name at [microns $x] [microns $y] stands on no row"
         }
         foreach inst $part {
             $inst setOrient [cell_orient $row]
