@@ -452,12 +452,12 @@ SIGNOFF_FLAGS ?= --record
 # adds the proof of its patched RTL against release 1.0's and the patched testbench with the SRAM watch, and release
 # 1.2 the clock insertion delays, the slot check against release 1.1, the testbench with the SRAM watch and the
 # corner order of the hand-off timing views. Release 1.3 has release 1.2's checks, the proof of its RTL against
-# release 1.2's, the spare check, the identity check and the SRAM stress case at 1.60; it compares its final DEFs
-# once its release has a list of them.
+# release 1.2's, the spare check, the identity check, the rehearsal of a metal change with every identity bit
+# flipped and the SRAM stress case at 1.60; it compares its final DEFs once its release has a list of them.
 SIGNOFF_SCRIPTS := $(if $(filter 1.3,$(RELEASE)),$(if $(wildcard releases/1.3_layouts.sha256),release-layouts),release-layouts) flat-timing lockup-hold views-sdc-check gate-mbist \
     gate-tap gate-xcheck check-layout ir-sum $(if $(filter 1.1,$(RELEASE)),eco-equiv eco-bench) \
     $(if $(filter 1.2 1.3,$(RELEASE)),clock-latency slot-check bench-watch views-corner-check) \
-    $(if $(filter 1.3,$(RELEASE)),base-equiv spare-check identity-check flat-sram-stress)
+    $(if $(filter 1.3,$(RELEASE)),base-equiv spare-check identity-check identity-rehearsal flat-sram-stress)
 
 # The testbench with the SRAM watch at the 1 GHz grade's 1.0 ns clock, on release 1.2's sources for a sign-off of
 # release 1.2 and on the checkout's otherwise

@@ -41,6 +41,7 @@
       "rtl/tlsrx_ctx_cache.sv",
       "rtl/tlsrx_dispatch.sv",
       "rtl/tlsrx_dispatch_lane_port.sv",
+      "rtl/tlsrx_id_field.sv",
       "rtl/tlsrx_merge.sv",
       "rtl/tlsrx_reset_sync.sv",
       "rtl/tlsrx_ring_core.sv",

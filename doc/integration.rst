@@ -21,6 +21,61 @@ signoff`` at commit a296040 and the release run at commit 35fbae0 ended in SIGNO
 and hold for release 1.1 as well, since the ECO moves no cell, pin or clock tree. The section Open items lists what
 the chip team still has to settle.
 
+Release 1.3: the tapeout base
+------------------------------
+
+Release 1.3 is release 1.2 with spare cells at both levels and with four identity fields that the chip team can set
+in metal. Function, ports, modes, outlines and pins are release 1.2's, and so are the 1 GHz limits and constraints
+(specification and plan, section Tapeout base and first metal revision). Release 1.3 is not cut yet: its candidate
+layouts are in run record Release 1.3 tapeout base, and the chip should take release 1.2 until release 1.3 has
+passed its release run.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level has spare clusters on a grid over its standard-cell area, every logic cell within 15 um of a cluster in
+the lane and within 25 um at the top. A cluster holds two inverters, two buffers, a NAND2, a NOR2, an AOI22, an
+OAI22, an XOR2, an OR4, a scan flop and a TIEHI and TIELO that hold the other cells' inputs. The table of every spare
+cell (instance, master, place in um, orientation) is ``spares.txt`` in each level's build folder. A metal fix takes
+spares from that table, leaves each tie cell at least one load, and ties the flop's clock to a ``clk`` leaf and its
+scan enable to the ``scan_en`` tree before it joins a chain.
+
+Identity in metal
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Release 1.3
+     - Cells, at the top
+   * - IDCODE version
+     - ``[31:28]``
+     - 0
+     - ``u_idcode_version.g_bit[k].u_high`` and ``u_low`` for bit 28 + k
+   * - IDCODE manufacturer
+     - ``[11:1]``
+     - 0
+     - ``u_idcode_manufacturer.g_bit[k].u_high`` and ``u_low`` for bit 1 + k
+   * - ring node number
+     - ``[5:0]``
+     - 5
+     - ``u_node_number.g_bit[k].u_high`` and ``u_low`` for bit k
+   * - ``ID`` revision
+     - ``[7:0]``
+     - 0x01
+     - ``u_id_revision.g_bit[k].u_high`` and ``u_low`` for bit k
+
+Each bit is a TIEHI (``u_high``) abutted to the west of a TIELO (``u_low``). The bit's net, ``<bit>.bit``, has an M2
+bar over both output pins and one V1 via down to the pin of its value, and the other cell drives the stub net
+``<bit>.stub``. To set a bit, the chip team moves that via to the other cell's pin and swaps the two cells' nets in
+the netlist (``scripts/identity_flip.py`` does both on the DEF and the routed netlist). The V1 mask changes and no
+other: the via's M1 landing lies inside the pin and its M2 landing inside the bar, and no cell is added, removed or
+moved. For a manufacturer code, set
+bit ``1 + k`` of the IDCODE for each one in the JEDEC code; for another node number, set the node bits to the
+number that the chip's ring gives the block.
+
 Release 1.2: the 1 GHz grade
 -----------------------------
 
@@ -704,9 +759,11 @@ Open items
    * - Item
      - State
    * - IDCODE manufacturer field
-     - Zero until the chip assigns one. The code is fixed in the RTL.
+     - Zero until the chip assigns one. Fixed in the RTL up to release 1.2; from release 1.3 it is set in metal
+       (section Identity in metal).
    * - Ring node number
-     - Fixed at 5 in the RTL. The chip's ring must address the block as node 5.
+     - 5. Fixed in the RTL up to release 1.2, so the chip's ring must address the block as node 5; from release 1.3
+       it is set in metal.
    * - Bumps and package
      - The IR figures assume 16 um pads on the block's own bump grid and no resistance in the bumps or the package.
        The chip's pad size and bump plan must replace them.

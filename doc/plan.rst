@@ -485,3 +485,168 @@ The workload power grows with the clock, and the lanes draw about three quarters
 lanes own M1 to M6 and M8 and M9 already have the widest straps, so the grade's top sets its M7 straps over the lane
 row three times as dense as the core's, where release 1.1 had twice (DG-1). The leakage of the SLVT cells that the
 grade adds counts in the same workload power.
+
+Tapeout base and first metal revision
+-------------------------------------
+
+Release 1.3 makes the 1 GHz grade a base that a late change can mend in metal alone. It is release 1.2 with spare
+cells at both levels and with the top's identity fields built from tie cells, in the same slot and with the same
+function. Release 1.3.1 is its first metal revision, made on release 1.3's final databases with no cell added,
+removed, resized or moved. The base is built from the checkout's sources with its own design descriptions, settings
+and sign-off configurations, named with the suffix ``_base``, and it times with the 1 GHz grade's constraints and
+limits. Release 1.2's sources are release 1.3's with ``releases/base_1.3.patch`` taken back.
+
+Spare cells
+~~~~~~~~~~~
+
+A late fix mostly needs an inverter or buffer, a two-input gate, a complex gate for a mux or a mask, a parity bit or
+a wide OR, and now and then a register. Each spare cluster holds one cell of each kind below, 13 cells and 104 sites
+(1.52 um2). The gates are LVT, so that a fix does not slow the path it joins, and the flop is the RVT scan flop of the
+chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Inputs tied to
+   * - inverter, two strengths
+     - ``INVx2``, ``INVx4``
+     - TIELO
+   * - buffer, two strengths
+     - ``BUFx2``, ``BUFx4``
+     - TIELO
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - TIEHI (NAND2), TIELO (NOR2)
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - TIELO
+   * - XOR2
+     - ``XOR2x1``
+     - TIELO
+   * - OR of four
+     - ``OR4x1``
+     - TIELO
+   * - scan flop
+     - ``SDFHx1``
+     - ``SE`` to TIEHI, ``CLK``, ``D`` and ``SI`` to TIELO
+   * - tie pair
+     - ``TIEHIx1``, ``TIELOx1``
+     -
+
+The clusters go in after global placement and the scan stitch, in a stage of their own (``flow/spares.tcl``), so no
+chain holds a spare. They stand on a grid over the core whose pitch is 0.9 times the reach times the square root of
+2, so that every point of the core lies within nine tenths of the reach of a grid point. The reach is 15 um in the lane
+and 25 um at the top. A grid point on a macro or where no row runs moves to the nearest free point of its grid square,
+and goes if the square has none. Logic cells still out of reach then get a cluster at their own place. The tenth held
+back covers legalization and the cells that the clock tree and repair add later. The spare check measures the reach
+on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spare area
+   * - lane
+     - 5 by 10 at 18.0 um
+     - 49 (46 on the grid, 3 for cells out of reach)
+     - 74.3 um2, 1.2% of the cell area
+   * - top
+     - 14 by 10 at 31.6 by 29.4 um, of which 56 points fall in the strip
+     - 56
+     - 84.9 um2, 0.6% of the cell area
+
+At the top only the strip has rows: the channels beside the lanes hold no cells, so the grid's points there go. The
+lane's spares add about 0.4 points of utilization, which the layout check's 54% plus or minus 2 and the grade's 56%
+budget hold.
+
+The spare gates and tie cells are ``dont_touch``, so repair neither sizes nor removes them. The flops are left free,
+since the clock tree builder stops at a ``dont_touch`` flop. Each input is tied to its cluster's TIEHI or TIELO as the
+table shows, and each output is left open. A tie cell whose every load a fix took would drop out of the netlist that
+the sign-off command compares, so the ECO stage must leave each tie cell at least one load. The last stage of the flow
+writes the spare table (``spares.txt`` in each level's folder: instance, master, place and orientation), which the
+ECO stage reads. The chain order tracer leaves out spare flops whose clock pin is tied.
+
+Identity bits
+~~~~~~~~~~~~~
+
+Four fields that a chip may need to change late are built from tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Release 1.3
+     - RTL
+   * - IDCODE version
+     - ``[31:28]``
+     - 0
+     - ``u_idcode_version.g_bit[0..3]``
+   * - IDCODE manufacturer
+     - ``[11:1]``
+     - 0
+     - ``u_idcode_manufacturer.g_bit[0..10]``
+   * - ring node number
+     - ``ring_in_data[45:40]``
+     - 5
+     - ``u_node_number.g_bit[0..5]``
+   * - ``ID`` register revision
+     - ``[7:0]``
+     - 0x01
+     - ``u_id_revision.g_bit[0..7]``
+
+Each bit is a ``TIEHIx1`` and a ``TIELOx1`` (``u_high`` and ``u_low``) in ``tlsrx_id_field``, which the top
+instantiates once a field. The TAP and the ring node take the fields as input ports whose defaults are release 1.3's
+values, so their unit benches, which leave the ports open, see the same IDCODE, node and ``ID``. The RTL puts the
+bit's net on the cell of its value. Synthesis keeps both cells, since they are instantiated with ``dont_touch``, and
+folds nothing into the logic behind them, since it does not take a library cell's output as a constant. The spares
+stage renames the bit's net ``<bit>.bit``, gives the idle cell a stub net ``<bit>.stub`` of its own, and places the
+pair abutted and fixed, TIEHI to the west, in the free sites nearest the centre of the bit's loads. Both cells thus
+stay connected whatever the value, and a flip adds and removes no cell.
+
+The output pin of either tie cell is a vertical M1 bar. Before global routing the flow draws, as fixed wiring of the
+bit's net, one M2 bar on the track that crosses both pins and one via from it down to the pin of the bit's value
+(``flow/identity_wires.tcl``). The bar reaches past both pins by the via's M2 enclosure, and the via's M1 enclosure
+lies inside the pin. The router takes the bar as part of the net and connects the loads to it. The detailed route
+and finish stages check that each bit's net still holds the bar and exactly one via inside the pair, on its own pin,
+and that the stub net has no wire. A flip moves that via to the other pin and swaps the two cells' nets
+(``scripts/identity_flip.py``). In the drawn layout only the V1 cut moves. The sign-off command's comparison counts a
+via on its cut and on both its metals, so it sees the flip on V1, M1 and M2 of the bit's net and on no other net or
+layer. A via at either pin keeps its spacing to any other via, since the bar fills its track over the pair and the
+neighbouring tracks are 36 nm away.
+
+SRAM margin
+~~~~~~~~~~~
+
+The grade's SRAM stress case held setup at SS to 1.52 times the derated SRAM views and missed by 12.2 ps at 1.58 in a
+lane's tail unit, after the plaintext SRAM's read data crossed two single-strength inverters. The base is re-laid, so
+its read paths are repaired at their cause until the stress case holds at 1.60 at both levels. The specification's
+limits and derates stay as they are. Release 1.3's sign-off runs the stress case at 1.60.
+
+Release 1.3.1
+~~~~~~~~~~~~~
+
+The revision makes two changes, each a patch in ``eco/`` applied to a copy of the sources, and each made on release
+1.3's final databases with spare and tie cells only.
+
+1. The IDCODE version becomes 1 and the ``ID`` register's revision field 0x02, by moving the vias of four identity
+   bits.
+2. The SRAM enable gates of release 1.1 become testable. In the scan modes ``test_mode`` holds every gated chip
+   enable and write enable low, so a stuck-at-1 on one, or a stuck-at-0 on ``test_mode`` at one gate, is seen neither
+   by scan, to which the SRAMs are black boxes, nor by MBIST, which runs with ``test_mode`` low. At each level the
+   eight gated enables are ORed through spare gates into a spare scan flop on ``clk`` beside them. The revision ties
+   its clock pin to the nearest ``clk`` leaf and its scan enable to the ``scan_en`` tree, and stitches it between two
+   ``clk`` flops of a chain by moving one scan-in link. In capture the flop reads 0, and any such fault makes it read
+   1. The lane's chain then holds 1,722 flops against 1,721.
+
+The revision's sign-off configurations take release 1.3's final DEFs as the ``[frozen]`` start and keep
+``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, with goals of 0
+on cells added, removed, resized and moved. The observe flop, which joins the clock tree, is each level's one
+exception. Tests on the revision's routed netlists are the scan shift check with the new chain lengths, a capture
+with each enable stuck at 1 and ``test_mode`` stuck at 0 at each gate that reads 1 at the observe flop and at
+``scan_out``, IDCODE and ``ID`` read through the TAP and the ring, and a proof against the patched RTL. The revision
+is rehearsed on the candidate base with every identity bit flipped once before release 1.3 is cut.

@@ -70,3 +70,17 @@ identity-check-bad: scripts/identity_check.py
 	@mkdir -p $(BASE_CHECKS)/identity_bad
 	@$(identity_check) --bad-inputs $(BASE_CHECKS)/identity_bad > $(BASE_CHECKS)/identity_bad/identity_bad.log 2>&1; \
 	status=$$?; grep -h "bad inputs" $(BASE_CHECKS)/identity_bad/identity_bad.log; exit $$status
+
+# Rehearsal of the metal revision: every identity bit of the top's final layout flipped once, the flipped netlist
+# read by the identity check with every field inverted, and the flipped DEF held to the base's by the revision's
+# frozen table and checked for opens and shorts
+REHEARSAL := $(BUILD)/base/rehearsal/tlsrx_top
+.PHONY: identity-rehearsal
+identity-rehearsal: scripts/identity_flip.py scripts/identity_check.py
+	@$(base_grade)
+	@mkdir -p $(REHEARSAL)
+	python3 scripts/identity_flip.py --def $(TOP)/final.def --netlist $(TOP)/final.v --out-def $(REHEARSAL)/final.def \
+	    --out-netlist $(REHEARSAL)/final.v > $(REHEARSAL)/flip.log
+	@tail -n 1 $(REHEARSAL)/flip.log
+	$(IDENTITY_CHECK) --netlist $(REHEARSAL)/final.v --idcode 0xFC5A1FFF --node 58 --id 0x7C5A00FE
+	signoff run signoff/tlsrx_top_rehearsal.toml --only frozen,routing -j 2 --out $(BUILD)/signoff/tlsrx_top_rehearsal
