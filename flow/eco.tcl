@@ -153,6 +153,54 @@ if {[llength $bist_selects]} {
     }
     set_case_analysis 1 $bist_selects
 }
+
+# Setup of the SRAM paths with slower SRAMs, where the level's settings give sram_repair_factor. The SRAMs have a
+# typical view only, which the constraints derate by 10%. For this repair alone every SRAM's late delays, its
+# clock-to-output among them, are taken that many times slower than the derated view and its setup checks that many
+# times the view's, as flat timing's SRAM stress case takes them; the constraints' derates are put back after it.
+# The BIST select is free, so that func and mbist are both repaired. It runs on the extracted wires of the routed
+# layout, where the SRAM clocks' arrivals on the register tree are known, and only the touched nets are routed again.
+# With the view's derate alone, the paths from a plaintext SRAM's read data to the tail unit's pad check have over
+# 120 ps of slack, so no earlier repair sees them, and the pad compare keeps RVT gates of single strength.
+if {[info exists sram_repair_factor]} {
+    # The SRAMs that stand in this level, and only those, as the constraints derate them
+    set sram_masters {}
+    foreach iterm [sram_clock_pins] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$master ni $sram_masters} {
+            lappend sram_masters $master
+        }
+    }
+    set sram_cells {}
+    foreach master $sram_masters {
+        lappend sram_cells {*}[get_lib_cells */$master]
+    }
+    set_timing_derate -late [expr {1.10 * $sram_repair_factor}] -cell_delay $sram_cells
+    set_timing_derate -late $sram_repair_factor -cell_check $sram_cells
+    with_bist_select_free {
+        set sram_setup [sta::worst_slack -max -scene ss]
+        puts [format "ECO: setup %.1f ps at SS with the SRAMs %s times slower" $sram_setup $sram_repair_factor]
+        if {$sram_setup < 0} {
+            global_route -start_incremental
+            repair_timing -setup
+            if {[hold_short]} {
+                repair_hold
+            }
+            detailed_placement
+            check_placement -verbose
+            global_route -end_incremental
+            connect_supplies
+            detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+                -output_drc $results/reports/9_eco_drc.rpt -verbose 1
+            save_stage 9_eco
+            extract_parasitics -for_timing
+            puts [format "ECO: setup %.1f ps at SS with the SRAMs %s times slower, after repair" \
+                [sta::worst_slack -max -scene ss] $sram_repair_factor]
+        }
+    }
+    set_timing_derate -late 1.10 -cell_delay $sram_cells
+    set_timing_derate -late 1.0 -cell_check $sram_cells
+}
 puts "Time ECO: [expr {[clock seconds] - $start}] s"
 report_stage_figures 9_eco
 with_electrical_free {
