@@ -368,6 +368,67 @@ leaves room for about 9,400 more SLVT cells a lane; IR at the grade's power hold
 (power grows by 2.4 to 3.9%, against 3.9% of headroom at the top and 5.3% in a lane); and the Liberty views give
 about 4.4 and 3.2 mW for the two SRAMs, under the grade's 10.6 and 4.7 mW.
 
+Tapeout base review
+-------------------
+
+The plan's section Tapeout base and first metal revision was read against the sign-off command's ``[frozen]``
+comparison, the 1 GHz grade's limits and the project's scan, ECO and identity sources. The reading gave four faults,
+DM-1 to DM-4, all taken into the plan before the base was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DM-1
+     - An identity bit as a TIEHI and a TIELO with the bit's net on one of them leaves the other cell with no net,
+       and the netlist that the sign-off command compares lists only connected cells. Flipping IDCODE bit 28 then
+       shows one cell added and one removed although nothing moved, and the revision's goals of 0 fail. A spare
+       cluster's tie cell whose every load a fix takes drops out in the same way.
+     - high
+     - The idle cell of each pair drives a stub net of its own (``<bit>.stub``, ``dont_touch``), which the spares
+       stage creates. The ECO stage leaves each cluster tie cell at least one load, and the spare check fails a tie
+       cell with none.
+     - The rehearsal on the candidate base with every identity bit flipped: cells added, removed, resized and moved
+       all 0. The spare check on each level's final layout.
+   * - DM-2
+     - The revision's ``frozen.except`` named the new clock leaf while ``clock_tree`` was not kept, so the exception
+       matched no compared change and failed, and the one new sink was checked by nothing.
+     - high
+     - Keep ``clock_tree`` and ``placement`` as well, and name each level's observe flop in ``frozen.except`` with
+       its reason.
+     - The revision's sign-off runs, with exactly one ``clock_tree`` change a level, the observe flop.
+   * - DM-3
+     - "One lower-metal edit flips a bit" is false as first planned: an unconnected partner is placed anywhere, cell
+       pins are on M1 and signals start on M2, and another net's M2 over the idle pin makes a flip touch more layers.
+     - medium
+     - Each pair stands abutted and fixed beside its loads, and the flow draws the bit's M2 bar over both output pins
+       with one via to the pin of its value, as fixed wiring ahead of the router. The bar fills its track over the
+       pair, so a flip moves one via and changes the V1 mask alone.
+     - The identity wire check of the detailed route and finish stages; the rehearsal, with every other layer listed
+       in ``frozen.layers``.
+   * - DM-4
+     - Moving only the scan-in link leaves the observe flop's scan enable tied. Tied low, the chain loses everything
+       upstream on every shift; tied high, capture never loads the fault.
+     - medium
+     - The revision also connects the scan enable to the ``scan_en`` tree and the clock pin to a ``clk`` leaf, between
+       two ``clk`` flops of the chain.
+     - The scan shift check on the revision's routed netlists, and a capture with a stuck-at-1 on a gated enable that
+       reads 1 at the observe flop and at ``scan_out``.
+
+Found sound by the same reading: chain balance (lane 1,722 against 1,721), ``base_layers`` with fill unchanged, the
+spare area, spares against the structure and equivalence checks, the detection logic, a false path to the observe flop
+in func and mbist (its output reaches only the next scan input while ``scan_en`` is low), the top's OR route, the SRAM
+margin (about 17 ps needed at 1.60, in the failing path's two single-strength inverters), and the mean clock
+insertion delay. Two points were left to the build. Synthesis keeps instantiated tie cells under ``dont_touch`` and
+folds no constant into the logic behind them: the base's top netlist holds all 58 cells of the 29 bits, and the
+identity check follows each bit's net to its register. Whether a false-pathed register input is listed as
+unconstrained is a point for the revision's sign-off.
+
 Coverage at the current names
 -----------------------------
 

@@ -431,7 +431,7 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x7C5A_0001
+     - 0x7C5A_0001. Bits 7 to 0 are the revision field (0x01), set in metal with the node number
    * - 0x04
      - ``CONTROL``
      - RW
@@ -549,7 +549,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures ``00
      - ``BYPASS``
 
 The IDCODE is 0x0C5A_1001: version 0, part number 0xC5A1, and bit 0 one. The manufacturer field is zero until chip
-integration assigns one.
+integration assigns one. From release 1.3 the version and manufacturer fields, the ring node number and the ``ID``
+register's revision field can be changed in metal alone (integration notes, section Identity in metal).
 
 .. list-table:: MBIST_STATUS, bit 0 shifted out first
    :header-rows: 1
