@@ -16,6 +16,20 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
 
+# and the identity fields' tie cells, which the lane's netlist does not hold: the kit's views of the two cells, and a
+# model of each for the benches
+[[macro]]
+name = "TIEHIx1_ASAP7_75t_R"
+lef = "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz" }
+model = ["model/tlsrx_tie_cells.v"]
+
+[[macro]]
+name = "TIELOx1_ASAP7_75t_R"
+lef = "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz" }
+model = ["model/tlsrx_tie_cells.v"]
+
 # Port budgets: 60% of the period outside the lane, with the top's register and wire behind it, as in the 850 MHz
 # grade. The scan outputs
 # come from the chains' lockup latches on the falling edge and keep 30% outside in the scan modes; this entry comes
