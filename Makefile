@@ -293,6 +293,16 @@ pictures-final: $(LANE)/final.def $(TOP)/final.def
 	    PICTURE_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	    > $(BUILD)/top_routed_picture.log 2>&1
 
+# Pictures of the tapeout base's spare clusters and identity tie pairs over the final layouts
+SPARE_MAP = FLOW_HOME=$(FLOW_HOME) SPARE_MAP_DEF=$(1) SPARE_MAP_BOXES=$(BUILD)/$(2).boxes $(4) \
+    openroad -no_init -no_splash -exit scripts/spare_map.tcl > $(BUILD)/$(2).log 2>&1 && \
+    python3 scripts/unit_map.py $(BUILD)/$(2).boxes $(PICTURES)/$(2).png $(3) && grep -h "^spare_map" $(BUILD)/$(2).log
+.PHONY: pictures-spares
+pictures-spares: $(LANE)/final.def $(TOP)/final.def
+	@mkdir -p $(PICTURES)
+	$(call SPARE_MAP,$(LANE)/final.def,lane_spares,4,)
+	$(call SPARE_MAP,$(TOP)/final.def,top_spares,3,SPARE_MAP_BLOCK_LEFS=$(LANE)/tlsrx_lane.lef)
+
 include make/views.mk
 
 # Shift through every chain of the placed netlists, a flush and a walking pattern in and out, with every flop and
