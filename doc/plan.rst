@@ -538,8 +538,10 @@ chains.
 The clusters go in after global placement and the scan stitch, in a stage of their own (``flow/spares.tcl``), so no
 chain holds a spare. They stand on a grid over the core whose pitch is 0.9 times the reach times the square root of
 2, so that every point of the core lies within nine tenths of the reach of a grid point. The reach is 15 um in the lane
-and 25 um at the top. A grid point on a macro or where no row runs moves to the nearest free point of its grid square,
-and goes if the square has none. Logic cells still out of reach then get a cluster at their own place. The tenth held
+and 25 um at the top. Clusters keep 3 um clear of every macro's halo, where the SRAM wrappers' multiplexers, the
+port buffers and the SRAM clock buffers crowd. A grid point on a macro, in that band or where no row runs moves to
+the nearest free point of its grid square, and goes if the square has none. Logic cells still out of reach then get
+a cluster at the nearest free point. The tenth held
 back covers legalization and the cells that the clock tree and repair add later. The spare check measures the reach
 on the final layout.
 
@@ -551,17 +553,18 @@ on the final layout.
      - Clusters
      - Spare area
    * - lane
-     - 5 by 10 at 18.0 um
-     - 49 (46 on the grid, 3 for cells out of reach)
-     - 74.3 um2, 1.2% of the cell area
+     - 5 by 10 at 18.0 um, 42 points in the standard-cell area
+     - 42
+     - 63.7 um2, 1.05% of the standard-cell area
    * - top
-     - 14 by 10 at 31.6 by 29.4 um, of which 56 points fall in the strip
-     - 56
-     - 84.9 um2, 0.6% of the cell area
+     - 14 by 10 at 31.6 by 29.4 um, 56 points in the strip
+     - 58 (2 for cells out of reach)
+     - 87.9 um2, 1.84% of the standard-cell area
 
-At the top only the strip has rows: the channels beside the lanes hold no cells, so the grid's points there go. The
-lane's spares add about 0.4 points of utilization, which the layout check's 54% plus or minus 2 and the grade's 56%
-budget hold.
+The figures are the signed-off base's (run record Release 1.3 tapeout base). At the top only the strip has rows: the
+channels beside the lanes hold no cells, so the grid's points there go. The top's logic is sparse over the strip,
+so the reach rather than the cell area sets its count, and its share is nearer 2% than 1%. The lane's spares take
+its utilization from 54.6% to 55.0%, inside the layout check's 54% plus or minus 2 and the grade's 56% budget.
 
 The spare gates and tie cells are ``dont_touch``, so repair neither sizes nor removes them. The flops are left free,
 since the clock tree builder stops at a ``dont_touch`` flop. Each input is tied to its cluster's TIEHI or TIELO as the

@@ -394,3 +394,33 @@ routing. The records beside this table give the paths and the reasons.
      - 0 (sign-off, 270 windows)
      - 4,358 plus SRAMs and lanes
      - Release runs after release 1.2, SIGNOFF PASS with the release bars, figures equal to the release's own run
+   * - tapeout base, first candidate (sign-off)
+     - lane
+     - GDS
+     - +8.7 (sign-off)
+     - 0
+     - +10.7 at FF
+     - 0
+     - 0 (sign-off, 38 windows)
+     - 6,018 plus 2,809 of SRAM
+     - Release 1.3 tapeout base, SIGNOFF FAIL on the IR check (0.272% against 0.26%)
+   * - tapeout base, signed-off layout (``make signoff RELEASE=1.3``)
+     - lane
+     - GDS
+     - +48.7 (sign-off)
+     - 0
+     - +13.2 at FF
+     - 0
+     - 0 (sign-off, 38 windows; 93 with seeds 2 to 4 on the same GDS)
+     - 5,994 plus 2,809 of SRAM
+     - Release 1.3 tapeout base, SIGNOFF PASS
+   * - tapeout base, signed-off layout (``make signoff RELEASE=1.3``)
+     - top
+     - GDS
+     - +25.2 (sign-off)
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,600 plus SRAMs and lanes
+     - Release 1.3 tapeout base, SIGNOFF PASS
