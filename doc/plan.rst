@@ -636,8 +636,8 @@ Release 1.3.1
 The revision makes two changes, each a patch in ``eco/`` applied to a copy of the sources, and each made on release
 1.3's final databases with spare and tie cells only.
 
-1. The IDCODE version becomes 1 and the ``ID`` register's revision field 0x02, by moving the vias of four identity
-   bits.
+1. The IDCODE version becomes 1 and the ``ID`` register's revision field 0x02, by moving the vias of three identity
+   bits (IDCODE bit 28 and revision bits 0 and 1).
 2. The SRAM enable gates of release 1.1 become testable. In the scan modes ``test_mode`` holds every gated chip
    enable and write enable low, so a stuck-at-1 on one, or a stuck-at-0 on ``test_mode`` at one gate, is seen neither
    by scan, to which the SRAMs are black boxes, nor by MBIST, which runs with ``test_mode`` low. At each level the

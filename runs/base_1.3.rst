@@ -172,9 +172,11 @@ The drc check ran with seeds 2, 3 and 4 on the lane's final GDS beside the whole
 Release 1.2 after the base
 --------------------------
 
-A checkout of commit de89b39 rebuilt release 1.2's lane and top at eight threads from release 1.2's sources in
-``build/release/1.2``, and both final DEFs equalled ``releases/1.2_layouts.sha256``. Release 1.2's top synthesized
-from that tree equalled the released netlist byte for byte.
+Checkouts of commits de89b39 and 258d626 (the second after the identity wrapper, the spare margin and the SRAM repair)
+rebuilt release 1.2's lane and top at eight threads from release 1.2's sources in ``build/release/1.2``, with
+``make finish-lane abstract-lane finish-top GRADE=1g THREADS=8``, and both final DEFs equalled
+``releases/1.2_layouts.sha256`` each time. Release 1.2's top synthesized from that tree equalled the released netlist
+byte for byte.
 
 Open
 ----
