@@ -394,7 +394,7 @@ DM-1 to DM-4, all taken into the plan before the base was built.
        stage creates. The ECO stage leaves each cluster tie cell at least one load, and the spare check fails a tie
        cell with none.
      - The rehearsal on the candidate base with every identity bit flipped: cells added, removed, resized and moved
-       all 0. The spare check on each level's final layout.
+       all 0, 29 nets rerouted. The spare check on each level's final layout.
    * - DM-2
      - The revision's ``frozen.except`` named the new clock leaf while ``clock_tree`` was not kept, so the exception
        matched no compared change and failed, and the one new sink was checked by nothing.
@@ -409,8 +409,10 @@ DM-1 to DM-4, all taken into the plan before the base was built.
      - Each pair stands abutted and fixed beside its loads, and the flow draws the bit's M2 bar over both output pins
        with one via to the pin of its value, as fixed wiring ahead of the router. The bar fills its track over the
        pair, so a flip moves one via and changes the V1 mask alone.
-     - The identity wire check of the detailed route and finish stages; the rehearsal, with every other layer listed
-       in ``frozen.layers``.
+     - The identity wire check of the detailed route and finish stages; the rehearsal with every bit flipped, in
+       which the sign-off command's frozen check passed with every layer but V1 and the via's two metals, M1 and M2,
+       listed in ``frozen.layers`` (run record Release 1.3 tapeout base). The comparison counts a via on its cut and
+       both metals, and in the drawn layout only the V1 cut moves.
    * - DM-4
      - Moving only the scan-in link leaves the observe flop's scan enable tied. Tied low, the chain loses everything
        upstream on every shift; tied high, capture never loads the fault.

@@ -183,8 +183,13 @@ Open
 
 - The top's hold buffers rose from 1,869 (3.62%) to 3,844 (6.84%), 796 of them on context SRAM inputs, under the
   limit of 8% but twice release 1.2's. The global route stage of the signed-off top found -36.3 ps of hold at FF
-  before its repair, against +0.1 ps on release 1.2's top, -1.1 ps on the first candidate's and -8.8 ps on release
-  1.2's top rebuilt with the repaired 1 GHz lane, after the lane's views changed by the two repaired gates. The cause in the top's placement is not found yet. The top's hold at FF is +6.9 ps (release 1.2: +14.1).
+  after its setup repair, against +0.1 ps on release 1.2's top, -1.1 ps on the first candidate's and -8.8 ps on
+  release 1.2's top rebuilt with the repaired 1 GHz lane, and its hold repair padded 540 endpoints with 2,719
+  buffers to the 10 ps margin. A timing run of the signed-off top's tree stage on global routes alone found 17
+  endpoints below 0 at FF, the worst -19.4 ps on scan links in the dispatcher's lane port, and many more between 0
+  and the margin, chiefly the receive stage's capture registers behind the ``rx_`` inputs. The placement that puts
+  those paths so close to the margin came out of the top's timing-driven global placement after the lane's views
+  changed by the two repaired gates, and is not mended. The top's hold at FF is +6.9 ps (release 1.2: +14.1).
 - The lane's drop is 0.253% against 0.26%, at the same spot as release 1.2's.
 - Release 1.3.1, the metal revision, is not built, and release 1.3 is not cut. Neither has a release run.
 - The drc seeds on the top's final GDS were not run to the end before this record.
