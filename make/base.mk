@@ -72,8 +72,8 @@ identity-check-bad: scripts/identity_check.py
 	status=$$?; grep -h "bad inputs" $(BASE_CHECKS)/identity_bad/identity_bad.log; exit $$status
 
 # Rehearsal of the metal revision: every identity bit of the top's final layout flipped once, the flipped netlist
-# read by the identity check with every field inverted, and the flipped DEF held to the base's by the revision's
-# frozen table and checked for opens and shorts
+# read by the identity check with every field inverted and simulated through the TAP, which must read the inverted
+# IDCODE, and the flipped DEF held to the base's by the revision's frozen table and checked for opens and shorts
 REHEARSAL := $(BUILD)/base/rehearsal/tlsrx_top
 .PHONY: identity-rehearsal
 identity-rehearsal: scripts/identity_flip.py scripts/identity_check.py
@@ -83,4 +83,6 @@ identity-rehearsal: scripts/identity_flip.py scripts/identity_check.py
 	    --out-netlist $(REHEARSAL)/final.v > $(REHEARSAL)/flip.log
 	@tail -n 1 $(REHEARSAL)/flip.log
 	$(IDENTITY_CHECK) --netlist $(REHEARSAL)/final.v --idcode 0xFC5A1FFF --node 58 --id 0x7C5A00FE
+	$(MAKE) --no-print-directory gate-tap GATE_TOP_NETLIST=$(REHEARSAL)/final.v GATE_FOLDER=$(REHEARSAL)/gate \
+	    GATE_PLUSARGS=+idcode=FC5A1FFF
 	signoff run signoff/tlsrx_top_rehearsal.toml --only frozen,routing -j 2 --out $(BUILD)/signoff/tlsrx_top_rehearsal

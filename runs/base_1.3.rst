@@ -135,6 +135,11 @@ short:
     PASS  routing      6 of 6 items passed, 435 s
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=29
 
+After the whole run the rehearsal target gained a simulation of the TAP on the flipped netlist (``make gate-tap``
+with ``+idcode=FC5A1FFF``), which read the inverted IDCODE after TRST, after loading the IDCODE instruction and
+after five TMS-high edges, and passed. With the base's expected IDCODE on the same netlist it failed on all three
+reads (``IDCODE fc5a1fff after TRST, expected 0c5a1001``).
+
 On the first rehearsal, with M1 and M2 listed as well, the frozen check failed on both: it counts a via on its cut
 and on both its metals, so each flip shows on M1, V1 and M2 of the bit's net. In the drawn layout only the V1 cut
 moves, since the via's M1 landing lies inside the tie cell's pin and its M2 landing inside the bar. The mask that a
