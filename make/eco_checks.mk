@@ -66,26 +66,29 @@ eco-equiv: $(ECO_EQUIV)/synth/tlsrx_lane/synth.v $(ECO_EQUIV)/synth/tlsrx_top/sy
 # not hold, so that the watch can be seen failing. The error limit is raised so that a failing run goes on to print
 # its count.
 ECO_BENCH_RTL ?= patched
-ECO_BENCH_CONFIG := $(if $(filter current,$(ECO_BENCH_RTL)),tlsrx_top_base,$(if $(filter grade,$(ECO_BENCH_RTL)),tlsrx_top_1g,tlsrx_top_eco))
+# ECO_BENCH_RTL=revision builds it on release 1.3.1's patched sources (make/revision.mk).
+ECO_BENCH_CONFIG := $(if $(filter current,$(ECO_BENCH_RTL)),tlsrx_top_base,$(if $(filter grade,$(ECO_BENCH_RTL)),tlsrx_top_1g,$(if \
+    $(filter revision,$(ECO_BENCH_RTL)),tlsrx_top_rev1,tlsrx_top_eco)))
 ECO_BENCH_DESIGN := designs/$(ECO_BENCH_CONFIG).json
-ECO_BENCH_TREE := $(if $(filter current,$(ECO_BENCH_RTL)),.,$(if $(filter grade,$(ECO_BENCH_RTL)),$(RELEASE_1_2),$(ECO_SRC)))
+ECO_BENCH_TREE := $(if $(filter current,$(ECO_BENCH_RTL)),.,$(if $(filter grade,$(ECO_BENCH_RTL)),$(RELEASE_1_2),$(if \
+    $(filter revision,$(ECO_BENCH_RTL)),$(BUILD)/revision/src,$(ECO_SRC))))
 ECO_BENCH_DIR = $(BUILD)/eco_checks/bench/$(ECO_BENCH_RTL)
 ECO_BENCH_READ = python3 -c 'import json; design = json.load(open("$(ECO_BENCH_DESIGN)")); print($(1))'
 eco_bench_key = $(shell $(call ECO_BENCH_READ," ".join(design["bench"]["$(1)"])))
-ECO_BENCH_RTL_FILES = $(if $(filter release,$(ECO_BENCH_RTL)),$(TOP_RTL),$(if $(filter current grade,$(ECO_BENCH_RTL)),$(call \
+ECO_BENCH_RTL_FILES = $(if $(filter release,$(ECO_BENCH_RTL)),$(TOP_RTL),$(if $(filter current grade revision,$(ECO_BENCH_RTL)),$(call \
     design_files,$(ECO_BENCH_CONFIG)),$(ECO_TOP_RTL)))
 # Release 1.3's identity fields instantiate the kit's tie cells, whose models come from the kit
-ECO_BENCH_CELLS = $(if $(filter current,$(ECO_BENCH_RTL)),$(PLATFORM)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+ECO_BENCH_CELLS = $(if $(filter current revision,$(ECO_BENCH_RTL)),$(PLATFORM)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 ECO_BENCH_FILES = $(ECO_BENCH_RTL_FILES) $(ECO_BENCH_CELLS) $(wildcard $(ECO_BENCH_TREE)/tb/models/*.v) \
     $(call eco_bench_key,files) $(ECO_BENCH_TREE)/tb/tlsrx_tb_sram_watch.sv
 ECO_BENCH_TOP = $(shell $(call ECO_BENCH_READ,design["bench"]["top"]))
 ECO_BENCH_PERIOD = $(shell $(call ECO_BENCH_READ,design["clocks"][0]["period_ns"]))
 ECO_BENCH_INPUTS = $(if $(filter current,$(ECO_BENCH_RTL)),$(ECO_BENCH_FILES) $(wildcard tb/*.svh),$(if $(filter \
-    grade,$(ECO_BENCH_RTL)),$(RELEASE_1_2)/sources $(ECO_BENCH_FILES),$(ECO_SRC)/patched designs/tlsrx_top.json \
-    $(RELEASE_1_0)/sources))
+    grade,$(ECO_BENCH_RTL)),$(RELEASE_1_2)/sources $(ECO_BENCH_FILES),$(if $(filter revision,$(ECO_BENCH_RTL)),$(BUILD)/revision/src/patched \
+    $(ECO_BENCH_FILES),$(ECO_SRC)/patched designs/tlsrx_top.json $(RELEASE_1_0)/sources)))
 
-ifeq ($(filter patched release current grade,$(ECO_BENCH_RTL)),)
-$(error ECO_BENCH_RTL is patched, release, current or grade, not $(ECO_BENCH_RTL))
+ifeq ($(filter patched release current grade revision,$(ECO_BENCH_RTL)),)
+$(error ECO_BENCH_RTL is patched, release, current, grade or revision, not $(ECO_BENCH_RTL))
 endif
 
 $(ECO_BENCH_DIR)/tlsrx_tb: $(ECO_BENCH_DESIGN) $(ECO_BENCH_INPUTS)

@@ -183,6 +183,18 @@ rebuilt release 1.2's lane and top at eight threads from release 1.2's sources i
 ``releases/1.2_layouts.sha256`` each time. Release 1.2's top synthesized from that tree equalled the released netlist
 byte for byte.
 
+Release 1.3.1, first patch
+--------------------------
+
+The revision's first change is in ``eco/1.3.1/01_revision_identity.patch``: the top's IDCODE version field becomes 1
+and the ``ID`` revision field 0x02, and the testbench expects IDCODE 0x1C5A1001 and ``ID`` 0x7C5A0002. ``make
+revision-bench`` applies it to a copy of the sources (``build/revision/src``) and runs the patched testbench with
+the SRAM watch on the patched RTL, at 1.0 ns: every run passed. The patched testbench built on the base's RTL failed
+its ring run (``ring read of ID gives 7c5a0001``) and its MBIST run (``IDCODE 0c5a1001 after reset, expected
+1c5a1001``). The metal change that gives a layout this function, three identity bits flipped, is what the rehearsal
+did for all 29 bits. The revision's second change, the SRAM enable observe flop, its ECO stage and its sign-off
+configurations are not written yet.
+
 Open
 ----
 
