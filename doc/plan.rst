@@ -541,9 +541,8 @@ chain holds a spare. They stand on a grid over the core whose pitch is 0.9 times
 and 25 um at the top. Clusters keep 3 um clear of every macro's halo, where the SRAM wrappers' multiplexers, the
 port buffers and the SRAM clock buffers crowd. A grid point on a macro, in that band or where no row runs moves to
 the nearest free point of its grid square, and goes if the square has none. Logic cells still out of reach then get
-a cluster at the nearest free point. The tenth held
-back covers legalization and the cells that the clock tree and repair add later. The spare check measures the reach
-on the final layout.
+a cluster at the nearest free point. The tenth held back covers legalization and the cells that the clock tree and
+repair add later. The spare check measures the reach on the final layout.
 
 .. list-table::
    :header-rows: 1
