@@ -26,9 +26,9 @@ Release 1.3: the tapeout base
 
 Release 1.3 is release 1.2 with spare cells at both levels and with four identity fields that the chip team can set
 in metal. Function, ports, modes, outlines and pins are release 1.2's, and so are the 1 GHz limits and constraints
-(specification and plan, section Tapeout base and first metal revision). Release 1.3 is not cut yet: its candidate
-layouts are in run record Release 1.3 tapeout base, and the chip should take release 1.2 until release 1.3 has
-passed its release run.
+(specification and plan, section Tapeout base and first metal revision). Release 1.3 is not cut yet: its layouts,
+signed off at both levels, are in run record Release 1.3 tapeout base, and the chip should take release 1.2 until
+release 1.3 has passed its release run.
 
 Spare cells
 ~~~~~~~~~~~
