@@ -170,9 +170,10 @@ netlists, with no SRAM enabled while the chains shift.
 DRC sampling
 ------------
 
-The drc check ran with seeds 2, 3 and 4 on the lane's final GDS beside the whole run's seed and passed each time:
-38 windows a run, 93 distinct windows over the four runs (``scripts/drc_windows.py``,
-``runs/drc_windows_lane_base.txt``).
+The drc check ran with seeds 2, 3 and 4 on each level's final GDS beside the whole run's seed and passed each time:
+at the lane 38 windows a run and 93 distinct windows over the four runs, at the top 270 a run and 588 distinct of
+the 1,350 (``scripts/drc_windows.py``, ``runs/drc_windows_lane_base.txt`` and ``runs/drc_windows_top_base.txt``).
+Each top run took 36 to 41 minutes at three jobs.
 
 Release 1.2 after the base
 --------------------------
@@ -209,4 +210,3 @@ Open
   changed by the two repaired gates, and is not mended. The top's hold at FF is +6.9 ps (release 1.2: +14.1).
 - The lane's drop is 0.253% against 0.26%, at the same spot as release 1.2's.
 - Release 1.3.1, the metal revision, is not built, and release 1.3 is not cut. Neither has a release run.
-- The drc seeds on the top's final GDS were not run to the end before this record.

@@ -421,6 +421,6 @@ routing. The records beside this table give the paths and the reasons.
      - 0
      - +6.9 at FF
      - 0
-     - 0 (sign-off, 270 windows)
+     - 0 (sign-off, 270 windows; 588 with seeds 2 to 4 on the same GDS)
      - 4,600 plus SRAMs and lanes
      - Release 1.3 tapeout base, SIGNOFF PASS
