@@ -351,7 +351,7 @@ clean:
 # dispatcher and cache, the AES core, and the SRAM wrappers. They hold the checks that catch the sign-off mutants
 # surviving at the top's ports (Verification, section Checks for the survivors). Four run side by side; every bench
 # runs, and the target fails if any fails.
-UNIT_BENCHES := unit-lane-2 unit-lane-1 unit-infra unit-tail unit-hash unit-top unit-aes unit-sram
+UNIT_BENCHES := unit-lane-2 unit-lane-1 unit-infra unit-tail unit-hash unit-top unit-aes unit-sram unit-tap-update
 .PHONY: unit $(UNIT_BENCHES)
 unit:
 	@mkdir -p $(BUILD); status=0; \
@@ -377,6 +377,28 @@ unit-aes:
 unit-sram:
 	sh scripts/sram_unit.sh $(BUILD)/unit/sram "$(call FOUR_STATE_SIM,@LIST@,tlsrx_sram_hold_tb,1,,)" \
 	    $(call UNIT_REPORT,SRAM wrappers with the SRAM hold)
+
+# The block top's RTL with a host that stops TCK low in Update-DR after the MBIST start, in four states. With
+# TAP_UPDATE_RTL=1.2 it runs on release 1.2's sources instead, whose TAP starts the run only when TCK rises again,
+# and must fail there with the bench's own failure line.
+TAP_UPDATE_RTL ?= current
+TAP_UPDATE_DIR = $(BUILD)/unit/tap_update/$(TAP_UPDATE_RTL)
+TAP_UPDATE_FILES = $(if $(filter 1.2,$(TAP_UPDATE_RTL)),$(call design_files,tlsrx_top_1g),$(call \
+    design_files,tlsrx_top_base) model/tlsrx_tie_cells.v) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
+    tests/unit/tlsrx_tap_update_tb.sv
+.PHONY: unit-tap-update
+unit-tap-update: $(if $(filter 1.2,$(TAP_UPDATE_RTL)),$(RELEASE_1_2)/sources)
+	@mkdir -p $(TAP_UPDATE_DIR)
+	@printf '%s\n' $(TAP_UPDATE_FILES) > $(TAP_UPDATE_DIR)/files.f
+	@status=0; $(call FOUR_STATE_SIM,$(TAP_UPDATE_DIR)/files.f,tlsrx_tap_update_tb,1,,) > $(TAP_UPDATE_DIR)/sim.log 2>&1 \
+	    || status=$$?; grep '^tlsrx_tap_update_tb:\|UNIT PASS\|TAP UNIT FAIL' $(TAP_UPDATE_DIR)/sim.log || true; \
+	if [ "$(TAP_UPDATE_RTL)" = 1.2 ]; then \
+	    if [ $$status -ne 0 ] && grep -q '^TAP UNIT FAIL: MBIST_STATUS' $(TAP_UPDATE_DIR)/sim.log; then \
+	        echo "unit: the TAP update bench fails on release 1.2's RTL, as it must"; \
+	    else echo "unit: the TAP update bench did not fail on release 1.2's RTL"; exit 1; fi; \
+	elif [ $$status -eq 0 ] && grep -q '^UNIT PASS' $(TAP_UPDATE_DIR)/sim.log && ! grep -q 'TAP UNIT FAIL' $(TAP_UPDATE_DIR)/sim.log; then \
+	    echo "unit: MBIST start on the falling edge in Update-DR pass"; \
+	else tail -n 20 $(TAP_UPDATE_DIR)/sim.log; echo "unit: MBIST start on the falling edge in Update-DR FAIL"; exit 1; fi
 
 # Four-state reset check on the RTL, or with XCHECK_NETLIST on the netlists of the top and the lane
 include tools/sim.mk

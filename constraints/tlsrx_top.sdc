@@ -34,9 +34,11 @@ set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports scan_en]
 # inverting output, so its QN pin is held at the complement. Synthesis reads these constraints before the flops
 # are mapped, when the register has no QN pin yet.
 set bist_select_register {u_bist_ctrl.u_march.active*}
-if {[llength [get_pins -quiet $bist_select_register/QN]]} {
-    # The SRAM address, data and enable multiplexers follow the BIST engine only in mbist
-    set_case_analysis [expr {$mode eq "mbist" ? 0 : 1}] [get_pins $bist_select_register/QN]
+# In mbist it stays free: the first operation, a write to address 0 whose chip enable is this register, leaves the
+# engine at the edge where the select rises, so every multiplexer must switch within that cycle.
+if {$mode ne "mbist" && [llength [get_pins -quiet $bist_select_register/QN]]} {
+    # The SRAM address, data and enable multiplexers follow the functional inputs outside mbist
+    set_case_analysis 1 [get_pins $bist_select_register/QN]
 }
 
 # On-chip variation

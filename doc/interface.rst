@@ -435,8 +435,9 @@ Registers
    * - 0x04
      - ``CONTROL``
      - RW
-     - Bit 0: dispatch enable, reset value 1. When 0 the dispatcher starts no new segment, and the receive stream
-       stops after at most three beats
+     - Bit 0: dispatch enable, reset value 1. When 0 the dispatcher starts no new record: a descriptor with
+       ``first`` set waits at the head of the receive queue, and the receive stream stops after at most three
+       beats. Later segments of records already started still pass, so those records complete
    * - 0x08
      - ``INVALIDATE``
      - WO
@@ -537,7 +538,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures ``00
      - 32 bits, see below
    * - 0x8
      - ``MBIST_CTRL``
-     - 1 bit. Update-DR with 1 requests a start
+     - 1 bit. Update-DR with 1 requests a start, on the falling edge of TCK in Update-DR
    * - 0x9
      - ``MBIST_STATUS``
      - 24 bits, captured at Capture-DR

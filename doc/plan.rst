@@ -95,9 +95,14 @@ the kit gives them a typical view only.
      - 0
      - running
 
-The constraints hold ``test_mode``, ``scan_en`` and the BIST select of the SRAM wrappers at the mode's values by case
-analysis. The BIST select is the ``active`` register of the March C- engine, ``u_march.active`` in the lane and
-``u_bist_ctrl.u_march.active`` at the top.
+The constraints hold ``test_mode`` and ``scan_en`` at the mode's values by case analysis, and the BIST select of the
+SRAM wrappers at 0 outside ``mbist``. The BIST select is the ``active`` register of the March C- engine,
+``u_march.active`` in the lane and ``u_bist_ctrl.u_march.active`` at the top. In ``mbist`` it is left free. It rises
+at the edge that issues the first operation, a write to address 0 whose chip enable is ``active`` itself, so every
+SRAM's address, data and enable multiplexers must switch within that cycle. A late select would let the first write
+reach the functional inputs, whose chip enable is low, and a good SRAM would then read as failing. Sign-off's
+``mbist`` mode and flat timing time that switch, together with the functional paths through the multiplexers, which
+``func`` times as well.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~

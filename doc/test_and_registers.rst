@@ -210,7 +210,11 @@ the standard. No data register can be captured in between, so the tester sees no
 IDCODE at every rising edge spent there. ``jtag_tdo`` is a falling-edge register that shows bit 0 of the instruction
 or data register in Shift-IR and Shift-DR and is 0 in every other state. The top has no output enable for it.
 
-An Update-DR of ``MBIST_CTRL`` with 1 raises ``start_req``, unless the previous request is still in its handshake.
+An Update-DR of ``MBIST_CTRL`` with 1 raises ``start_req`` on the falling edge of TCK in Update-DR, where IEEE 1149.1
+places the update, unless the previous request is still in its handshake. The request acts in the core, so the run
+starts even if the host stops TCK low in Update-DR, and it ends while TCK stands still. The unit bench
+``tests/unit/tlsrx_tap_update_tb.sv`` (``make unit-tap-update``) stops TCK there for 6,000 ``clk`` cycles and reads
+``0x300000`` once TCK runs again.
 A request is in its handshake for at most 6 TCK cycles, and the shortest path from one Update-DR to the next is 5
 cycles, so a tester that spaces its requests by 8 cycles in Run-Test/Idle never loses one. ``MBIST_CTRL`` captures 1
 in that time.
@@ -265,17 +269,21 @@ fail bit from its groups. From the start pulse to done takes 2,563 cycles. The l
 from the start pulse to the status reading done, well under the 5,000-cycle limit.
 
 ``active`` is a register and is high while operations are issued. It drives ``bist_active`` of the engine's SRAM
-wrappers, which then take the BIST port. The constraints of the ``mbist`` mode hold the cache engine's ``active`` at
-1 by case analysis. Its register is ``u_bist_ctrl.u_march.active`` in the RTL. Synthesis names the flop
-``u_march.active$_SDFFE_PP0P_`` inside ``tlsrx_bist_ctrl``, an ASAP7 flop with a QN output and an inverter to the
-``cache_bist_active`` port, so the case analysis sets that flop's QN to 0.
+wrappers, which then take the BIST port. It rises at the edge that issues the first operation, so the switch of the
+wrappers' multiplexers is a single-cycle path at speed, and the constraints of the ``mbist`` mode leave it free to be
+timed. The other modes hold it at 0 by case analysis. Its register is ``u_bist_ctrl.u_march.active`` in the RTL.
+Synthesis names the flop ``u_march.active$_SDFFE_PP0P_`` inside ``tlsrx_bist_ctrl``, an ASAP7 flop with a QN output
+and an inverter to the ``cache_bist_active`` port, so the case analysis sets that flop's QN to 1.
 
 Running MBIST through the TAP
 -----------------------------
 
 MBIST runs with ``clk`` at speed, the core and the ring out of reset, no traffic and no valid cache entry. Software
 therefore first clears ``CONTROL`` bit 0 through the ring, waits for ``STATUS`` bit 2 (core idle), writes bit 31 of
-``INVALIDATE`` to flush the cache and waits for ``STATUS`` bit 0 to fall. A start without these steps is refused. The
+``INVALIDATE`` to flush the cache and waits for ``STATUS`` bit 0 to fall. A start without these steps is refused.
+Records that have started when bit 0 is cleared still complete, so core idle follows once the sender has sent their
+remaining segments, ahead of any new record's first segment, which would wait at the head of the receive queue and
+hold back every beat behind it. The
 tester then uses the TAP as follows. Every register is shifted bit 0 first, and the instruction register captures
 ``0001`` at each instruction scan.
 

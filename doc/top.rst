@@ -119,8 +119,8 @@ a time.
    * - State
      - Action
    * - ``IDLE``
-     - Drops beats with ``rx_first`` low. Takes a descriptor into the descriptor register when dispatch is enabled
-       and MBIST is not running
+     - Drops beats with ``rx_first`` low. Takes a descriptor into the descriptor register while MBIST is not
+       running, a first segment's only while dispatch is enabled
    * - ``CHECK``
      - Registers the lane's state for the descriptor: its open record and connection, its dropped record, the blocks
        the record owes, and whether the record length is legal
@@ -197,8 +197,12 @@ segment, or the status beat of a bad or aborted record. The ``idle`` output is h
 ``IDLE``, no lane has an open record and every lane's count is zero. It feeds the BIST control's refusal rule and the
 ring's ``STATUS`` bit 2.
 
-While ``bist_running`` is high or ``CONTROL`` bit 0 is low, a descriptor waits at the head of the receive queue.
-Beats already in the queue stay there, and ``rx_ready`` falls once the queue is full.
+While ``bist_running`` is high every descriptor waits at the head of the receive queue. While ``CONTROL`` bit 0 is
+low only a descriptor with ``first`` set waits there, and continuation segments still pass, so that the records
+already started complete and ``idle`` can rise. A descriptor that waits holds back every beat behind it: beats
+already in the queue stay there, and ``rx_ready`` falls once the queue is full. A continuation of an open record
+that the sender offers behind a waiting first segment therefore never arrives, and that record never ends. No record
+is open while MBIST runs, since a run starts only with ``idle`` high.
 
 Context cache
 -------------

@@ -521,8 +521,8 @@ at the write data of the context SRAMs. Both lie inside the top.
 
 Two gaps of the top's constraints show in flat timing. They derate only the context SRAMs by 10%, so the lane
 SRAMs' paths are timed without their derate, which left the paths out of them 10.9 ps better at SS and FF than with
-it. They also hold no lane's BIST select by case analysis, which only adds the other selection's paths. The port
-budgets count from the mean arrival of all registers, lanes included, which on the routed top lay 5.8 ps (SS) and
+it. Outside ``mbist`` they also hold no lane's BIST select by case analysis, which only adds the other selection's
+paths. The port budgets count from the mean arrival of all registers, lanes included, which on the routed top lay 5.8 ps (SS) and
 1.0 ps (FF) before the mean of the top's own registers.
 
 Showing that it fails

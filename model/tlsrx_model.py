@@ -708,6 +708,8 @@ def parse_case(path):
                 continue
             if text[0] == "sweep":
                 sweep = (text[1], int(text[2]), int(text[3]))
+            elif text[0] == "segments":
+                continue
             else:
                 lines.append(text)
     values = [None] if sweep is None else list(range(sweep[1], sweep[2] + 1))
@@ -721,6 +723,17 @@ def parse_case(path):
             steps.append(compile_step(text, path))
         runs.append((value, steps))
     return runs
+
+
+def case_segments(path):
+    """The segment sizes that a case file gives a connection's records, by connection."""
+    shapes = {}
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("#", 1)[0].split()
+            if text and text[0] == "segments":
+                shapes[int(text[1], 16)] = [int(size) for size in text[2:]]
+    return shapes
 
 
 def compile_step(text, path):
@@ -789,11 +802,22 @@ def set_cache_cases():
                 if (step >> 56) & 0xFF == ACTIONS["record"]:
                     conn = (step >> 64) & 0xFFFF
                     needed[conn] = needed.get(conn, 0) + 1
+    # Records are short and in one segment, unless a case gives their connection segment sizes
+    shapes = {}
+    for name in names:
+        for conn, sizes in case_segments(os.path.join(CASE_DIRECTORY, name)).items():
+            if shapes.get(conn, sizes) != sizes:
+                raise ValueError("cases give connection %04x two segment shapes" % conn)
+            shapes[conn] = sizes
     for conn in sorted(needed):
         aes256, sha256 = CASE_SUITES.get(conn, (True, True))
         connection = vectors.connection(conn, aes256, sha256)
         for index in range(needed[conn]):
-            vectors.add(vectors.record(connection, blocks=3), group=40)
+            if conn in shapes:
+                record = vectors.record(connection, blocks=sum(shapes[conn]) - 1)
+                vectors.add(record, receive_segments(record, shapes[conn]), group=40)
+            else:
+                vectors.add(vectors.record(connection, blocks=3), group=40)
     for name, runs in cases:
         label = name.encode()[:16]
         for value, steps in runs:

@@ -58,6 +58,7 @@ module tlsrx_dispatch (
   logic          head_last;
   logic [127:0]  head_data;
   logic          head_pop;
+  logic          take_descriptor;
 
   // control
   state_t        state;
@@ -173,6 +174,9 @@ module tlsrx_dispatch (
   assign abort = check_blocks_bad || check_short;
 
   // Dispatch sequence
+  // With dispatch disabled only a record's first segment waits. Later segments of records in flight still pass, so
+  // that those records end and the core can go idle for a planned reset or an MBIST run.
+  assign take_descriptor = head_valid && head_first && !bist_running && (dispatch_enable || !head_data[16]);
   assign filler_blocks = filler_left > 12'd64 ? 7'd64 : filler_left[6:0];
   assign take_real = segment_real != 7'd0 && !ended;
 
@@ -192,7 +196,7 @@ module tlsrx_dispatch (
       error_pulse <= 1'b0;
       case (state)
         IDLE: begin
-          if (head_valid && head_first && dispatch_enable && !bist_running) begin
+          if (take_descriptor) begin
             ended <= head_last;
             state <= CHECK;
           end
@@ -427,7 +431,7 @@ module tlsrx_dispatch (
     head_pop = 1'b0;
     case (state)
       IDLE: begin
-        head_pop = head_valid && (!head_first || (dispatch_enable && !bist_running));
+        head_pop = head_valid && (!head_first || take_descriptor);
       end
       CONTEXT: begin
         push_valid = 1'b1;

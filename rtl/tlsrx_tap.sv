@@ -159,8 +159,10 @@ module tlsrx_tap (
     .q     (start_ack_sync)
   );
 
-  // A request made while the previous one is still in its handshake is dropped
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  // The request is an update that acts in the core, so it is raised on the falling edge in Update-DR, as the
+  // standard places it, and a host that stops TCK low there still starts the run. A request made while the previous
+  // one is still in its handshake is dropped.
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       start_req <= 1'b0;
     end else if (start_req && start_ack_sync) begin

@@ -415,14 +415,17 @@ proc constrain {mode} {
     }
 
     # What the lane's own constraints add inside it and the top's cannot name, since the top sees the lane as a
-    # block: the 10% derate of the lane's typical-only SRAM views, and the case analysis of its BIST select
+    # block: the 10% derate of the lane's typical-only SRAM views, and the case analysis of its BIST select outside
+    # mbist, where the select's switch is timed
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
     set lane_selects [get_pins -quiet u_lane*/u_march.active*/QN]
     if {![llength $lane_selects]} {
         error "constraints of mode $mode: the lanes' BIST select registers are not found"
     }
-    set_case_analysis [expr {$mode eq "mbist" ? 0 : 1}] $lane_selects
+    if {$mode ne "mbist"} {
+        set_case_analysis 1 $lane_selects
+    }
     if {$::sram_slowdown != 1.0} {
         foreach pattern {*/fakeram_256x64 */fakeram7_256x256} {
             set sram_cells [get_lib_cells $pattern]
