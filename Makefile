@@ -420,7 +420,7 @@ xcheck:
 
 # Project checks on the layout netlists and final layouts: flat timing, gate-level MBIST, TAP and reset simulations,
 # the final layout check and the IR sum of both levels
-include make/flat.mk make/gate.mk make/phys.mk make/eco.mk make/eco_checks.mk make/slot.mk make/base_equiv.mk make/base.mk make/revision.mk
+include make/flat.mk make/gate.mk make/phys.mk make/eco.mk make/eco_checks.mk make/slot.mk make/base_equiv.mk make/base.mk make/revision.mk make/mend.mk
 
 # Whole sign-off of both levels from the sources. Release 1.2, the default, is the 1 GHz grade: it builds the grade's
 # lane to GDS with its views, then the top with them, runs the sign-off command on the grade's configurations and the
