@@ -8,6 +8,21 @@ refill_unit_groups
 set_routing_layers -signal $signal_layers
 read_mode_constraints func
 
+# Identity bits of the tapeout base: each bit's TIEHI and TIELO stay as the netlist has them until the spare stage
+# places the pair beside its loads. The netlist carries no dont_touch, and the repair below otherwise replaced a
+# tie cell whose load lay far off with new ones beside the load and removed the original, leaving the bit's pair
+# broken. The bit nets are held too, so that no buffer stands between the tie cell and its loads.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]] && [regexp {[./]u_(high|low)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+
 # Routability-driven placement swells cells in crowded bins, and inside a region that cannot grow this spread the
 # AES core and the hash engine thin (lane setup 35 to 55 ps worse). Global routing of the unswollen placement left
 # no overflow on either level. A higher net weight keeps the critical nets of the regions short.

@@ -156,8 +156,14 @@ foreach high [$block getInsts] {
     if {$low eq "NULL"} {
         error "identity bit $bit has no TIELO"
     }
+    # Global placement held the pair and its bit net; the pair is moved and rewired here and held again below
     set high_net [[$high findITerm H] getNet]
     set low_net [[$low findITerm L] getNet]
+    foreach object [list $high $low $high_net $low_net] {
+        if {$object ne "NULL"} {
+            $object setDoNotTouch 0
+        }
+    }
     set bit_net ""
     set stub_name $bit.stub
     foreach {cell net} [list $high $high_net $low $low_net] {
