@@ -13,7 +13,8 @@ Conventions
 Every stream is valid/ready: a beat transfers in a cycle of ``clk`` where both are high. Once valid is high, the
 source holds the beat unchanged until it transfers. Ready may change freely. A multi-byte data field carries byte
 ``i`` of the wire at bits ``[8i+7:8i]`` (byte 0 is the first byte on the wire). A numeric field (length, sequence
-number, count) is an ordinary binary number in the bits given. Reserved bits are sent as zero and ignored on receipt.
+number, count) is an ordinary binary number in the bits given, except the descriptor's ``length``, which keeps the
+header's wire order (Descriptor beat). Reserved bits are sent as zero and ignored on receipt.
 
 Top ports
 ---------
@@ -205,7 +206,7 @@ Descriptor beat
      -
 
 The header fields are the record's five header bytes in wire order, so ``[71:32]`` holds them as bytes 4 to 8 of the
-beat. The record length counts the explicit IV and the ciphertext. It must be a multiple of 16, at least 32 and at
+beat. ``type``, ``version`` and ``length`` are read from a record's first segment and ignored on later segments. The record length counts the explicit IV and the ciphertext. It must be a multiple of 16, at least 32 and at
 most 18,432.
 
 A record of length ``L`` has ``n = L/16 - 1`` ciphertext blocks ``C1`` to ``Cn`` after its explicit IV ``C0``.
@@ -232,9 +233,11 @@ Throughput
 The dispatcher passes one 128-bit beat to a lane as two 64-bit ``rec_`` beats, so within a segment ``rx_ready`` is
 high about every other cycle. Its receive register and two-beat queue can take up to three beats ahead of the
 dispatcher, after which ``rx_ready`` stays low while a descriptor waits for its context lookup, for the addressed lane
-to have a whole segment of staging free, for dispatch to be enabled or for MBIST to end. A descriptor taken into
-the queue in such a wait is looked up only when the wait ends. Four lanes together sustain the stated
-27 Gb/s with room to spare.
+to have a whole segment of staging free, for dispatch to be enabled (a first segment only) or for MBIST to end. A descriptor taken into
+the queue in such a wait is looked up only when the wait ends. The requirements ask for 27 Gb/s of 16 KB records with
+two hash engines a lane and accept a lane period of about 17,200 cycles with one. With its one engine a lane takes
+16,791 cycles a record (testbench workload run), so four lanes carry 26.5 Gb/s of 16 KB records at 850 MHz and
+31.2 Gb/s at 1 GHz.
 
 Egress stream
 -------------
@@ -265,6 +268,9 @@ a segment carries zeros past the byte count. The header uses ``tx_data[63:0]``, 
    * - ``[25]``
      - reserved
      - suite uses AES-256
+   * - ``[31:26]``
+     - reserved
+     - reserved
    * - ``[47:32]``
      - byte count of the data beats
      - data length ``d`` of the record in bytes
@@ -273,7 +279,8 @@ a segment carries zeros past the byte count. The header uses ``tx_data[63:0]``, 
      - verdict latency in ``clk`` cycles
 
 A status segment is the header beat alone. A bad MAC, bad padding and an out-of-range pad all give the one verdict
-"bad record". A data segment holds 1 to 64 whole blocks of released plaintext. The tail segment holds the record's
+"bad record". The status's ``d`` is free for an aborted record and for a record whose copy blocks differ from
+``C(n-1)`` and ``Cn``. A data segment holds 1 to 64 whole blocks of released plaintext. The tail segment holds the record's
 data bytes that were not released, possibly none (its byte count is then zero and it has only the header beat).
 After a bad or aborted record no tail segment follows, and the DMA must discard the record's released data.
 
@@ -311,7 +318,7 @@ and it does not depend on the records before it or on ``tx_ready``. The lane hol
 block until (a) its bulk hash is done, (b) a hash engine is free for the candidates and (c) every earlier beat of the
 lane has been accepted at ``out_``, with ``out_ready`` high. The merger keeps a buffer for each lane whose ready, once
 high, stays high until that lane sends a beat, so the status beat is always accepted on time. An aborted record's
-status is not held to ``V``.
+status also leaves ``V`` cycles after its last block, filler included, is read from staging.
 
 Context rows
 ------------
@@ -421,6 +428,8 @@ one cycle later. A frame is this.
 Registers
 ~~~~~~~~~
 
+Bits that the table does not name read 0 (``CONTROL`` bits 31 to 1, ``STATUS`` bits 31 to 4).
+
 .. list-table::
    :header-rows: 1
 
@@ -506,7 +515,8 @@ TAP out of Test-Logic-Reset; the five TMS-high edges of a TAP reset give this. I
 TCK still through the reset, the synchronizers stay unknown and the status handshake with them.
 
 A reset of one domain alone leaves the other domains running. A ring command in flight when the core is reset is
-dropped, and the ring's busy bit falls within 8 ring cycles after the core leaves reset. A core reset while MBIST
+dropped, and the ring's busy bits fall within 8 ring cycles after the core leaves reset. A dropped ``SNAPSHOT``
+leaves the snapshot registers as they were. A core reset while MBIST
 runs stops it, and the status reads not done.
 
 A core or ring reset ends when its synchronizer releases it, on the second edge of its clock after the pin rises. Until
@@ -646,7 +656,8 @@ The dispatcher checks each descriptor. Each of the following is a protocol error
    * - A continuation segment whose connection has no open record on its lane
      - The segment is discarded
    * - A record length that is not a multiple of 16, under 32 or over 18,432
-     - The record is discarded with its later segments
+     - The record is discarded with its later segments, before its lookup, so it sends no fetch and takes no sequence
+       number
    * - ``blocks`` zero or over 64, or more blocks than the record has left
      - The open record is aborted as above, and the segment's surplus beats are discarded
    * - A last segment that leaves the record short of ``n + 1`` blocks
@@ -654,7 +665,8 @@ The dispatcher checks each descriptor. Each of the following is a protocol error
    * - A segment that ends (``rx_last``, or a new descriptor) before the blocks its descriptor counts
      - The missing blocks reach the lane as zero blocks. The record is not aborted, so it fails its MAC check
 
-A first segment whose ``blocks`` field is bad still opens its record, which is then aborted as above. A record ends
+Beats after a segment's counted blocks, up to ``rx_last``, are discarded and not counted. A first segment whose
+``blocks`` field is bad still opens its record, which is then aborted as above. A record ends
 on its lane when its ``n + 1`` blocks have arrived, whatever the ``last`` flag says, so a later segment of that record
 is a continuation with no open record. A non-descriptor beat after a core reset (``rx_first`` low) is discarded until
 the next descriptor.

@@ -369,8 +369,9 @@ Egress handles one record at a time in this order.
    number of blocks and the byte mask of the last block are computed from ``d`` while egress waits for the status.
 
 Reads go through the plaintext port into a queue of two blocks, and the queue feeds the ``out_`` port register one
-beat a cycle. With two queue entries a block is read every two cycles, so a segment leaves at one beat a cycle while
-``out_ready`` is high.
+beat a cycle. The port serves the tail unit's read, the cipher's write and the bulk read ahead of an egress read, and
+the queue needs a read every second cycle, so a segment pauses for a cycle whenever a plaintext write or a bulk read
+takes the port ahead of egress, even with ``out_ready`` high.
 
 Throughput
 ----------

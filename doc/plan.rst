@@ -6,7 +6,9 @@ Cedar-TLSRX decrypts and verifies TLS 1.2 records of the CBC suites on the recei
 mode, checks HMAC-SHA-1 or HMAC-SHA-256 and the padding in constant time, and sends plaintext and a verdict to the
 DMA. It is built in ASAP7 at 850 MHz as the block top ``tlsrx_top`` with four instances of the hardened lane
 partition ``tlsrx_lane``. The planned size is 118,000 cells (top 14,000, each lane 26,000) and 20 SRAMs. Its path
-carries a quarter of a 100 Gb/s port, so the four lanes together must sustain 27 Gb/s of 16 KB records.
+carries a quarter of a 100 Gb/s port. The requirements ask for 27 Gb/s of 16 KB records over the four lanes with two
+hash engines a lane, and accept about 17,200 cycles a record with one. The lane has one engine and takes 16,791
+cycles a record, which is 26.5 Gb/s for the four lanes at 850 MHz.
 
 What is seen at the ports and registers is specified in the interface specification. This document gives the
 structure, the clocking, the budgets and the floorplan, and derives the main sizes and margins. The context cache

@@ -554,8 +554,8 @@ these units.
      - BIST control to idle, not done and not refused, with every engine stopped. Counters to 0. ``inv_valid`` low
        and the command dropped. The acknowledges read 1
      - The TAP's pending start is acknowledged without a run, and its status copy keeps the status from before the
-       reset until the first handshake after it. The ring's busy bits read 1 and fall within 7 ring cycles after
-       the core leaves reset (4 was the most seen)
+       reset until the first handshake after it. The ring's busy bits read 1 and fall within the interface
+       specification's bound after the core leaves reset (4 ring cycles was the most seen)
    * - ``ring_rst_n``
      - Node registers to their reset values, snapshot registers to 0, requests low. No frame passes and
        ``ring_out_valid`` is low from the first edge of the synchronized reset
@@ -577,7 +577,7 @@ cycles cover that with room, and its 16 cycles come from the lanes and the dispa
 for a core reset of any length. If the ring has not seen the reset's acknowledge by the time the core leaves reset,
 the core keeps the acknowledge high because the request is still high, and the ring then drops the request. That
 longest case is 2 to 3 ring cycles to see the acknowledge, 3 ``clk`` cycles to see the request fall, and 2 to 3 ring
-cycles to see the acknowledge fall, within 7 ring cycles. ``jtag_trst_n`` clears the TAP through the flops'
+cycles to see the acknowledge fall, inside the bound of the interface specification, section Resets. ``jtag_trst_n`` clears the TAP through the flops'
 asynchronous clear, which needs only the cell's minimum pulse width, far below the 10 ns of the specification.
 
 Unit benches
