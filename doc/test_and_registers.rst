@@ -227,8 +227,10 @@ request before it reads ``MBIST_STATUS``, and after the run has had time to end.
 BIST control
 ------------
 
-A start request from the TAP raises ``bist_running`` at once, which holds off the dispatcher, and the decision follows
-eight cycles later. The check samples registered copies of ``core_idle`` and ``cache_empty`` in that eighth cycle.
+A start request from the TAP raises ``bist_running`` as soon as it has passed the synchronizer and ``start_req_late``,
+three ``clk`` edges after the falling edge of TCK in Update-DR. That leaves a descriptor offered in the two cycles
+after that edge time to be taken ahead of the hold, so its start is refused. ``bist_running`` holds off the
+dispatcher, and the decision follows eight cycles later. The check samples registered copies of ``core_idle`` and ``cache_empty`` in that eighth cycle.
 The dispatcher may take a descriptor in the cycle before it sees ``bist_running``, so it must lower ``core_idle`` by
 the seventh cycle after taking one.
 
@@ -486,11 +488,12 @@ core for invalidate and snapshot. Two levels cross alone.
    * - ``u_tap.start_req``
      - TCK to core
      - ``u_bist_ctrl.u_start_sync``
-     - start request, a run begins at its rising edge
+     - start request, a run begins at its rising edge. A third register, ``start_req_late``, follows the
+       synchronizer
    * - ``u_bist_ctrl.start_ack``
      - core to TCK
      - ``u_tap.u_start_ack_sync``
-     - follows the synchronized request
+     - follows ``start_req_late``
    * - ``u_tap.status_req``
      - TCK to core
      - ``u_bist_ctrl.u_status_sync``

@@ -5,11 +5,11 @@ $(error make/base_equiv.mk needs make/releases.mk read first, for release 1.2's 
 endif
 
 # Proof of release 1.3's RTL against release 1.2's at both levels, each identity bit at its tie cell's value. The top
-# is proved against release 1.2's RTL with release 1.3's repairs of the dispatcher and the TAP applied, so that the
-# proof covers the identity fields alone. The checker takes no RTL as its candidate, so each level's netlist from the
-# flow's synthesis of the checkout's RTL is proved against the reference RTL, with the top's lanes as black boxes
-# compared at their pins. base-equiv-bad proves the top against a copy of the reference with IDCODE bit 1 set, which
-# must fail.
+# is proved against release 1.2's RTL with release 1.3's repairs of the dispatcher, the TAP and the BIST control
+# applied, so that the proof covers the identity fields alone. The checker takes no RTL as its candidate, so each
+# level's netlist from the flow's synthesis of the checkout's RTL is proved against the reference RTL, with the top's
+# lanes as black boxes compared at their pins. base-equiv-bad proves the top against a copy of the reference with
+# IDCODE bit 1 set, which must fail.
 #   make base-equiv GRADE=base
 BASE_EQUIV := $(BUILD)/base_checks/equiv
 BASE_EQUIV_TOP_CLOCKS := clk ring_clk jtag_tck

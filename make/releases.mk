@@ -1,5 +1,5 @@
 # Sources of the earlier releases, rebuilt from the checkout's. rtl/ and tb/ hold release 1.3's sources. Taking back
-# releases/mend_1.3.patch (the repairs of the dispatcher's stop and the TAP's MBIST update) and then
+# releases/mend_1.3.patch (the repairs of the dispatcher's stop and of the MBIST start's update edge) and then
 # releases/base_1.3.patch (the identity fields) gives release 1.2's, which are release 1.1's since the 1 GHz grade
 # changed no source, and taking back the release 1.1 patches in eco/, last first, gives release 1.0's. Each tree
 # must equal its release's list of checksums file for file, so a change to rtl/ or tb/ that the patches do not

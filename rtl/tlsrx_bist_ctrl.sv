@@ -33,6 +33,7 @@ module tlsrx_bist_ctrl (
   bist_state_t state;
   logic [2:0]  settle;
   logic        start_req_sync;
+  logic        start_req_late;
   logic        status_req_sync;
   logic        start_request;
   logic        core_idle_q;
@@ -51,7 +52,9 @@ module tlsrx_bist_ctrl (
 
   // Start request crossing
   // The synchronizer and the acknowledge reset high, so a request that is in flight across a
-  // core reset is acknowledged without being run.
+  // core reset is acknowledged without being run. The request, which the TAP raises on the
+  // falling edge of TCK, passes a third stage before it holds the dispatcher, so a descriptor
+  // offered in the two cycles after that edge is still taken and its start refused.
   tlsrx_sync2 #(.RESET_VALUE(1'b1)) u_start_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
@@ -61,13 +64,15 @@ module tlsrx_bist_ctrl (
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      start_ack <= 1'b1;
+      start_req_late <= 1'b1;
+      start_ack      <= 1'b1;
     end else begin
-      start_ack <= start_req_sync;
+      start_req_late <= start_req_sync;
+      start_ack      <= start_req_late;
     end
   end
 
-  assign start_request = start_req_sync && !start_ack;
+  assign start_request = start_req_late && !start_ack;
 
   // Engine inputs
   always_ff @(posedge clk) begin
