@@ -110,3 +110,22 @@ lockup-hold:
 	    grep -h "^Lockup hold\|^Error" $(LOCKUP_FOLDER)/$$corner.log; \
 	done; \
 	exit $$failed
+
+# Flat timing on a bad input that makes the lanes' BIST select switch late: the lane's netlist with the select
+# register's first inverter and buffer swapped for the kit's weakest of their kind (scripts/select_bad_netlist.py),
+# on the same parasitics, at SS. It must fail in mbist at a lane SRAM pin, where the select is timed, and pass setup
+# in func, where case analysis holds the select.
+FLAT_SELECT_BAD := $(BUILD)/$(if $(GRADE),$(GRADE)/)flat_select_bad
+.PHONY: flat-select-bad
+flat-select-bad: $(LANE)/final.v scripts/select_bad_netlist.py
+	@mkdir -p $(FLAT_SELECT_BAD)
+	python3 scripts/select_bad_netlist.py $(LANE)/final.v $(FLAT_SELECT_BAD)/lane.v
+	@status=0; $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_LANE_NETLIST=$(FLAT_SELECT_BAD)/lane.v \
+	    FLAT_FOLDER=$(FLAT_SELECT_BAD) || status=$$?; \
+	log=$(FLAT_SELECT_BAD)/SS.log; \
+	mbist=$$(grep -h '^Flat.* mbist: setup ' $$log | head -n 1); func=$$(grep -h '^Flat.* func: setup ' $$log | head -n 1); \
+	echo "flat-select-bad: $$mbist"; echo "flat-select-bad: $$func"; \
+	if [ $$status -ne 0 ] && echo "$$mbist" | grep -q 'setup -[0-9.]* ps .* at u_lane[0-3]/u_\(stage\|plain\)_\(lo\|hi\)\.u_ram/' \
+	    && echo "$$func" | grep -q 'setup +[0-9.]* ps'; then \
+	    echo "flat-select-bad: flat timing fails in mbist at a lane SRAM on the slowed select, and func meets setup, as it must"; \
+	else echo "flat-select-bad: flat timing did not fail in mbist at a lane SRAM on the slowed select"; exit 1; fi
