@@ -6,3 +6,7 @@ set mode_sdc [file normalize constraints/tlsrx_top_1g.sdc]
 # Spare clusters on a grid over the standard-cell area, the channels between the lanes included, so that every
 # logic cell lies within this many um of one
 set spare_reach 25.0
+
+# The ECO stage repairs setup once more with the context SRAMs' late delays and setup checks this many times their
+# derated typical view's, the factor at which flat timing's SRAM stress case must hold
+set sram_repair_factor 1.60
