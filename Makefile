@@ -214,30 +214,31 @@ equiv-lane: $(LANE)/placed.def
 	$(call PROVE_EQUAL,tlsrx_lane,$(LANE)/synth.v,$(LANE)/placed.v,$(LANE)/equiv,$(LANE_RTL),\
 	    $(LAYOUT_CELL_LIBS) $(KIT_LIB)/$(LANE_SRAM).lib)
 
-# Sign-off: the lock, the design descriptions, the bench, its coverage and its mutants at both levels of release 1.0,
-# the two levels side by side with their own output folders. Once the lane's run ends, the release 1.1 configurations
-# of both levels take the lock, design and bench checks on the patched sources, and after them the 1 GHz grade's on
-# release 1.2's sources and the tapeout base's on the current sources, while the top's mutants still run.
+# Sign-off: the lock, the design descriptions, the bench, its coverage and its mutants at both levels of the tapeout
+# base on the current sources, the two levels side by side with their own output folders, and the lock and design
+# checks of the earlier releases' configurations on their rebuilt sources while the top's mutants still run. The
+# earlier releases' benches are left out: the testbench's cases now hold the stop begun inside a record, which their
+# RTL fails (make mend-tests-1.2), as the README says.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
-SIGNOFF_ECO_FUNCTION := lock,design,bench
-SIGNOFF_QUICK_PAIR = signoff run signoff/$(1).toml --only $(SIGNOFF_ECO_FUNCTION) -j 3 --out $(BUILD)/signoff/$(1).quick \
+SIGNOFF_EARLIER_FUNCTION := lock,design
+SIGNOFF_QUICK_PAIR = signoff run signoff/$(1).toml --only $(SIGNOFF_EARLIER_FUNCTION) -j 2 --out $(BUILD)/signoff/$(1).quick \
     > $(BUILD)/signoff-quick-$(1).log 2>&1 & first=$$!; \
-    signoff run signoff/$(2).toml --only $(SIGNOFF_ECO_FUNCTION) -j 3 --out $(BUILD)/signoff/$(2).quick \
+    signoff run signoff/$(2).toml --only $(SIGNOFF_EARLIER_FUNCTION) -j 2 --out $(BUILD)/signoff/$(2).quick \
     > $(BUILD)/signoff-quick-$(2).log 2>&1 & second=$$!; \
     wait $$first || status=1; wait $$second || status=1
 signoff-quick: release-sources eco-sources
 	status=0; \
-	signoff run signoff/tlsrx_lane.toml --only $(SIGNOFF_FUNCTION) -j 6 --out $(BUILD)/signoff/tlsrx_lane.quick \
-	    > $(BUILD)/signoff-quick-tlsrx_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/tlsrx_top.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/tlsrx_top.quick \
-	    > $(BUILD)/signoff-quick-tlsrx_top.log 2>&1 & top=$$!; \
+	signoff run signoff/tlsrx_lane_base.toml --only $(SIGNOFF_FUNCTION) -j 6 --out $(BUILD)/signoff/tlsrx_lane_base.quick \
+	    > $(BUILD)/signoff-quick-tlsrx_lane_base.log 2>&1 & lane=$$!; \
+	signoff run signoff/tlsrx_top_base.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/tlsrx_top_base.quick \
+	    > $(BUILD)/signoff-quick-tlsrx_top_base.log 2>&1 & top=$$!; \
 	wait $$lane || status=1; \
+	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane,tlsrx_top); \
 	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane_eco,tlsrx_top_eco); \
 	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane_1g,tlsrx_top_1g); \
-	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane_base,tlsrx_top_base); \
 	wait $$top || status=1; \
-	for config in tlsrx_lane tlsrx_top tlsrx_lane_eco tlsrx_top_eco tlsrx_lane_1g tlsrx_top_1g tlsrx_lane_base \
-	    tlsrx_top_base; do \
+	for config in tlsrx_lane_base tlsrx_top_base tlsrx_lane tlsrx_top tlsrx_lane_eco tlsrx_top_eco tlsrx_lane_1g \
+	    tlsrx_top_1g; do \
 	    cat $(BUILD)/signoff-quick-$$config.log; done; \
 	exit $$status
 
@@ -422,17 +423,19 @@ xcheck:
 # the final layout check and the IR sum of both levels
 include make/flat.mk make/gate.mk make/phys.mk make/eco.mk make/eco_checks.mk make/slot.mk make/base_equiv.mk make/base.mk make/revision.mk make/mend.mk
 
-# Whole sign-off of both levels from the sources. Release 1.2, the default, is the 1 GHz grade: it builds the grade's
-# lane to GDS with its views, then the top with them, runs the sign-off command on the grade's configurations and the
-# project's checks on its layouts, with the clock insertion delays and the slot check against release 1.1 added.
-# Release 1.1 rebuilds release 1.0's lane and top to GDS
+# Whole sign-off of both levels from the sources. Release 1.3, the default, is the tapeout base of the 1 GHz grade,
+# built from the checkout's sources in build/base, with release 1.2's checks and the base's own. Release 1.2 is the
+# 1 GHz grade: it builds the grade's lane to GDS with its views, then the top with them, runs the sign-off command on
+# the grade's configurations and the project's checks on its layouts, with the clock insertion delays and the slot
+# check against release 1.1 added. Releases 1.0 to 1.2 have the faults that release 1.3 repairs, and their benches
+# fail the testbench's stop case. Release 1.1 rebuilds release 1.0's lane and top to GDS
 # with the lane's views, applies the SRAM hold ECO to each level, runs the sign-off command on the ECO's configurations
 # (the lane first, since the top takes the lane's power from its run), builds the hand-off views of the ECO's layouts
 # and runs the project's own checks on them. RELEASE=1.0 signs off release 1.0's layouts with its own configurations:
 #   make signoff RELEASE=1.0
 # A failed build stops it. After that every check runs, and the target fails if any did. SIGNOFF OPEN, with every
 # miss on the pending list, exits 0.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.3)
 SIGNOFF_BUILD := finish-lane abstract-lane finish-top
 SIGNOFF_CONFIGS := tlsrx_lane_base tlsrx_top_base
