@@ -25,10 +25,16 @@ Release 1.3: the tapeout base
 ------------------------------
 
 Release 1.3 is release 1.2 with spare cells at both levels and with four identity fields that the chip team can set
-in metal. Function, ports, modes, outlines and pins are release 1.2's, and so are the 1 GHz limits and constraints
-(specification and plan, section Tapeout base and first metal revision). Release 1.3 is not cut yet: its layouts,
-signed off at both levels, are in run record Release 1.3 tapeout base, and the chip should take release 1.2 until
-release 1.3 has passed its release run.
+in metal. Ports, modes, outlines and pins are release 1.2's, and so are the 1 GHz limits (specification and plan,
+section Tapeout base and first metal revision). Its function is release 1.2's with three repairs: a stop begun
+during traffic completes the records in flight, the TAP takes an MBIST start on the falling edge of TCK in
+Update-DR, and the mbist constraints time the BIST select, so the hand-off SDC of mbist holds no case analysis on it.
+Releases 1.0 to 1.2 have these faults. Release 1.3 is not cut yet: its layouts, signed off at both levels, are in run
+record Release 1.3 base: three repairs, and the chip should take release 1.2 until release 1.3 has passed its
+release run. With release 1.2, software clears ``CONTROL`` bit 0 only once the sender has stopped at a record
+boundary, since an open record's later segments are held, and the tester keeps TCK running after the Update-DR of
+an MBIST start. Its mbist timing at speed leaves the BIST select untimed, so MBIST at the rated clock rests on the
+flow's repair of that path, which printed its slack and could not fail.
 
 Spare cells
 ~~~~~~~~~~~
@@ -560,7 +566,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``0x1`` selects I
 ``0x8`` ``MBIST_CTRL`` (1 bit), ``0x9`` ``MBIST_STATUS`` (24 bits), and every other code BYPASS. ``jtag_tdo`` has no
 output enable and reads 0 outside Shift-IR and Shift-DR. MBIST runs March C- on all 20 SRAMs at once at ``clk``
 speed and is started and read only through the TAP, after the traffic has stopped and the cache has been flushed
-through the ring. On the routed netlists the status showed done 2,789 ``clk`` cycles after the start, with a
+through the ring. The start takes effect on the falling edge of TCK in Update-DR, so a tester may stop TCK low
+there and the run still starts and ends. On the routed netlists the status showed done 2,789 ``clk`` cycles after the start, with a
 stuck-at bit in each of the 20 SRAMs in turn found and named by its fail map bit. The document Test access, memory
 BIST and the register ring gives the sequence, the fail map's bit order, the cycle counts and the runs.
 
@@ -572,7 +579,10 @@ with no back-pressure. The node passes every frame that is not addressed to it o
 replaces a request addressed to it by its response, also one ring cycle later. Its registers are ``ID``, ``CONTROL``, ``INVALIDATE``,
 ``STATUS``, ``SNAPSHOT`` and four event counters, specified in the interface specification, section Ring node.
 Software uses ``CONTROL`` and ``INVALIDATE`` to stop traffic and flush the cache before a planned core reset and
-before MBIST.
+before MBIST. With ``CONTROL`` bit 0 clear the block starts no new record but finishes the records it has started,
+so the chip must let the sender deliver the remaining segments of those records before the first segment of a new
+one: a first segment that waits at the head of the receive stream holds back every beat behind it, and core idle
+(``STATUS`` bit 2) then never comes.
 
 Runs at each corner and mode
 ----------------------------

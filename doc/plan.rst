@@ -497,11 +497,13 @@ Tapeout base and first metal revision
 -------------------------------------
 
 Release 1.3 makes the 1 GHz grade a base that a late change can mend in metal alone. It is release 1.2 with spare
-cells at both levels and with the top's identity fields built from tie cells, in the same slot and with the same
-function. Release 1.3.1 is its first metal revision, made on release 1.3's final databases with no cell added,
+cells at both levels and with the top's identity fields built from tie cells, in the same slot, with release 1.2's
+function and the repairs of three of its faults: the stop of dispatch inside a record, the edge of the MBIST start's
+update and the untimed MBIST select. Release 1.3.1 is its first metal revision, made on release 1.3's final databases with no cell added,
 removed, resized or moved. The base is built from the checkout's sources with its own design descriptions, settings
 and sign-off configurations, named with the suffix ``_base``, and it times with the 1 GHz grade's constraints and
-limits. Release 1.2's sources are release 1.3's with ``releases/base_1.3.patch`` taken back.
+limits. Release 1.2's sources are release 1.3's with ``releases/mend_1.3.patch`` (the repairs) and then
+``releases/base_1.3.patch`` (the identity fields) taken back.
 
 Spare cells
 ~~~~~~~~~~~
@@ -564,10 +566,11 @@ repair add later. The spare check measures the reach on the final layout.
      - 63.7 um2, 1.05% of the standard-cell area
    * - top
      - 14 by 10 at 31.6 by 29.4 um, 56 points in the strip
-     - 58 (2 for cells out of reach)
-     - 87.9 um2, 1.84% of the standard-cell area
+     - 57 (1 for cells out of reach)
+     - 86.4 um2, 1.89% of the standard-cell area
 
-The figures are the signed-off base's (run record Release 1.3 tapeout base). At the top only the strip has rows: the
+The figures are those of the base with its repairs (run record Release 1.3 base: three repairs). The first base
+layouts, before the repairs, had 58 clusters and 87.9 um2 at the top. At the top only the strip has rows: the
 channels beside the lanes hold no cells, so the grid's points there go. The top's logic is sparse over the strip,
 so the reach rather than the cell area sets its count, and its share is nearer 2% than 1%. The lane's spares take
 its utilization from 54.6% to 55.0%, inside the layout check's 54% plus or minus 2 and the grade's 56% budget.

@@ -183,14 +183,20 @@ no command busy.
 
 The directed cache cases are written by hand in a small language of timed port events, described at the top of each
 file. ``make vectors`` compiles them with the model into step words, expanding the sweeps, and gives each connection
-one short record for every number it may need. The bench carries out the steps and keeps the log of port events
-that they wait on.
+one short record for every number it may need, unless a ``segments`` line gives the connection's records their
+segment sizes. The bench carries out the steps and keeps the log of port events that they wait on. The case
+``stop_in_record`` sends a record of 121 blocks in segments of 40, 40 and 41 and clears ``CONTROL`` bit 0 while the
+first passes, then flushes and resets the core as a planned reset does. The record must end with dispatch disabled.
+On release 1.2's RTL, whose dispatcher held every descriptor then, the case fails with the record still open after
+20,000 cycles (``make mend-tests-1.2``).
 
 Results
 -------
 
-These are the figures and times of one pass with seed 1 at 1.176 ns, on the RTL of this commit. The times are wall
-clock on the shared machine, including the start of the simulator.
+The cycle counts and figures are those of one pass with seed 1 at 1.176 ns in Verilator, on release 1.3's RTL with
+its repairs of the dispatcher's stop and the MBIST start. The times are wall clock on the shared machine, including
+the start of the simulator, from an earlier pass on the RTL before those repairs, when ``protocol``, ``resets``,
+``mbist`` and ``cache_cases`` ran 11,300, 35,300, 70,400 and 246,600 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -201,62 +207,62 @@ clock on the shared machine, including the start of the simulator.
      - Four-state simulator, s
      - Figures
    * - ``workload``
-     - 51,300
+     - 51,342
      - 0.7
      - 1.7
      - ``lane_record_cycles`` 16,791, ``verdict_sha256_cycles`` 475
    * - ``suites``
-     - 9,800
+     - 9,841
      - 0.1
      - 0.7
      - ``verdict_sha1_cycles`` 587, ``verdict_sha256_cycles`` 475
    * - ``short``
-     - 40,400
+     - 40,386
      - 0.5
      - 1.2
      -
    * - ``stall``
-     - 14,800
+     - 14,761
      - 0.2
      - 0.8
      -
    * - ``cache``
-     - 41,200
+     - 41,155
      - 0.5
      - 1.1
      -
    * - ``protocol``
-     - 11,300
+     - 14,178
      - 0.2
      - 0.6
      -
    * - ``resets``
-     - 35,300
+     - 37,728
      - 0.4
      - 1.1
      -
    * - ``reset_sweep``
-     - 35,900
+     - 35,934
      - 0.4
      - 1.0
      -
    * - ``ring``
-     - 5,800
+     - 5,794
      - 0.1
      - 0.5
      -
    * - ``mbist``
-     - 70,400
+     - 96,636
      - 0.7
      - 1.3
-     - ``mbist_cycles`` 2,592
+     - ``mbist_cycles`` 2,585
    * - ``mbist_fault``
-     - 3,900
+     - 3,949
      - 0.1
      - 0.4
      -
    * - ``cache_cases``
-     - 246,600
+     - 252,456
      - 2.1
      - 2.4
      -
@@ -265,7 +271,7 @@ All twelve runs pass in both simulators, and in Verilator also on seeds 2 and 3 
 whole set takes about 6 s in Verilator. The lane period of 16,791 cycles is that of one hash engine, which is what
 the RTL's ``HASH_ENGINES`` is set to, and it is over the 16,700 of the two-engine target that the sign-off limits
 hold. With pads drawn at random up to 255, which lengthen a record by up to 14 blocks, the period was 16,986. In the
-start race of the ``mbist`` run, 10 of the 16 starts were refused and 6 ran.
+start race of the ``mbist`` run, 2 of the 16 starts were refused and 14 ran.
 
 The start race also times the hold. A descriptor offered one cycle later than the last one taken ahead of a start
 reaches the dispatcher with ``bist_running`` already high. The BIST control decides eight cycles after the hold begins
@@ -382,6 +388,12 @@ every word, and idle cycles with the address moving. ``make unit-sram`` writes e
 copy of its wrapper and runs the bench on the RTL and on both copies every time: the RTL must pass, and each copy
 must fail with the bench's own failure lines. The staging wrapper's copy fails in the first ``test_mode`` phase,
 the context wrapper's in the first cycles of random functional traffic after the fill.
+
+The TAP update bench (``tests/unit/tlsrx_tap_update_tb.sv``, ``make unit-tap-update``) runs the block top's RTL in
+four states with no traffic. It starts MBIST through the TAP, stops TCK low for 6,000 ``clk`` cycles after the
+falling edge in Update-DR, then lets TCK run and reads the status, which must be ``0x300000`` (done and pass). On
+release 1.2's RTL, whose TAP raised the request on the rising edge that leaves Update-DR, the run starts only when TCK
+runs again and the read gives ``0x800000`` (``make unit-tap-update TAP_UPDATE_RTL=1.2``).
 
 .. list-table:: Survivors of the earlier runs and what covers them
    :header-rows: 1

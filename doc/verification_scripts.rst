@@ -64,7 +64,13 @@ passes only when the simulator exits without an error and the bench prints its p
    * - Release 1.3 proof
      - ``base-equiv``, ``base-equiv-bad``
      - The base's RTL of each level, synthesized by the flow, equals release 1.2's RTL with every identity bit at
-       its tie cell's value; against a copy of release 1.2's RTL with IDCODE bit 1 set the top's proof fails
+       its tie cell's value, the top's with release 1.3's repairs of the dispatcher, the TAP and the BIST control
+       applied to it (``releases/mend_1.3.patch``); against a copy of that reference with IDCODE bit 1 set the top's
+       proof fails
+   * - Tests of the repairs on release 1.2
+     - ``mend-tests-1.2``
+     - The TAP update bench and the top testbench's cache case ``stop_in_record`` each fail on release 1.2's RTL,
+       which has both faults, with their own failure lines
 
 The last three are targets of a make fragment that is read after the main makefile, for example
 ``make -f Makefile -f make/gate.mk gate-mbist``. The MBIST and TAP bench was written from the interface
@@ -545,6 +551,10 @@ Showing that it fails
      - ``FAIL ... holds no parasitics of tlsrx_top``, before any timing
    * - The testbench's sign-off report as ``FLAT_LANE_REPORT``
      - ``FAIL ... gives no hold figure of mode func at SS``, and the same for the other modes
+   * - The base lane's final netlist with the BIST select register's first inverter and buffer swapped for INVxp33
+       and HB1xp67 (``make flat-select-bad GRADE=base``)
+     - ``FAIL`` in mbist at SS, setup -408.9 ps at ``u_lane1/u_stage_hi.u_ram/wd_in[4]``. func meets setup
+       (+30.0 ps), since case analysis holds the select there
 
 Layout check
 ------------
