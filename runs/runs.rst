@@ -424,3 +424,33 @@ routing. The records beside this table give the paths and the reasons.
      - 0 (sign-off, 270 windows; 588 with seeds 2 to 4 on the same GDS)
      - 4,600 plus SRAMs and lanes
      - Release 1.3 tapeout base, SIGNOFF PASS
+   * - tapeout base with the repairs, first top (``make signoff RELEASE=1.3``)
+     - top
+     - GDS
+     - +49.4 (sign-off)
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,398 plus SRAMs and lanes
+     - Release 1.3 base: three repairs, SIGNOFF PASS; flat timing's SRAM stress case at 1.60 failed (-19.7 ps)
+   * - tapeout base with the repairs, signed-off layout (``make signoff RELEASE=1.3``)
+     - lane
+     - GDS
+     - +48.7 (sign-off)
+     - 0
+     - +13.2 at FF
+     - 0
+     - 0 (sign-off, 38 windows; 93 with seeds 2 to 4 on the same GDS)
+     - 5,994 plus 2,809 of SRAM
+     - Release 1.3 base: three repairs, SIGNOFF PASS
+   * - tapeout base with the repairs, signed-off layout (``make signoff RELEASE=1.3``)
+     - top
+     - GDS
+     - +49.4 (sign-off)
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,398 plus SRAMs and lanes
+     - Release 1.3 base: three repairs, SIGNOFF PASS, every project check passed

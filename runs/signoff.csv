@@ -34,7 +34,7 @@ tlsrx_lane_1g,synth_cells,38032
 tlsrx_lane_1g,timed_endpoints,56542
 tlsrx_lane_1g,wire_length_um,297050
 tlsrx_lane_base,bench_lane_record_cycles,16791
-tlsrx_lane_base,bench_mbist_cycles,2594
+tlsrx_lane_base,bench_mbist_cycles,2585
 tlsrx_lane_base,bench_rx_wait_cycles,33835
 tlsrx_lane_base,bench_verdict_sha1_cycles,587
 tlsrx_lane_base,bench_verdict_sha256_cycles,475
@@ -48,7 +48,7 @@ tlsrx_lane_base,period_ns,1
 tlsrx_lane_base,power_mw,49.0283
 tlsrx_lane_base,setup_slack_ns,0.04872
 tlsrx_lane_base,synth_cells,38032
-tlsrx_lane_base,timed_endpoints,56542
+tlsrx_lane_base,timed_endpoints,56547
 tlsrx_lane_base,wire_length_um,296938
 tlsrx_lane_eco,bench_lane_record_cycles,16791
 tlsrx_lane_eco,bench_mbist_cycles,2592
@@ -104,23 +104,23 @@ tlsrx_top_1g,synth_cells,21976
 tlsrx_top_1g,timed_endpoints,55202
 tlsrx_top_1g,wire_length_um,429259
 tlsrx_top_base,bench_lane_record_cycles,16791
-tlsrx_top_base,bench_mbist_cycles,2594
+tlsrx_top_base,bench_mbist_cycles,2585
 tlsrx_top_base,bench_rx_wait_cycles,33835
 tlsrx_top_base,bench_verdict_sha1_cycles,587
 tlsrx_top_base,bench_verdict_sha256_cycles,475
-tlsrx_top_base,cell_area_um2,4599.83
+tlsrx_top_base,cell_area_um2,4397.9
 tlsrx_top_base,core_area_um2,49142.9
 tlsrx_top_base,die_area_um2,131489
 tlsrx_top_base,excepted_endpoints,1152
 tlsrx_top_base,exceptions,24
-tlsrx_top_base,hold_slack_ns,0.00692
+tlsrx_top_base,hold_slack_ns,0.00749
 tlsrx_top_base,max_delays_ns,16
 tlsrx_top_base,period_ns,1
-tlsrx_top_base,power_mw,261.529
-tlsrx_top_base,setup_slack_ns,0.025228
-tlsrx_top_base,synth_cells,21981
-tlsrx_top_base,timed_endpoints,55202
-tlsrx_top_base,wire_length_um,431409
+tlsrx_top_base,power_mw,261.542
+tlsrx_top_base,setup_slack_ns,0.049409
+tlsrx_top_base,synth_cells,22061
+tlsrx_top_base,timed_endpoints,55215
+tlsrx_top_base,wire_length_um,422688
 tlsrx_top_eco,bench_lane_record_cycles,16791
 tlsrx_top_eco,bench_mbist_cycles,2592
 tlsrx_top_eco,bench_rx_wait_cycles,33835
