@@ -186,8 +186,10 @@ What was not run
 ----------------
 
 - Releases 1.0, 1.1 and 1.2 have the three faults. Their sources and layouts are unchanged, but their sign-off
-  configurations read the same constraint files, so their mbist mode now times the select too. Their whole sign-off
-  runs were not repeated with the changed constraints.
+  configurations read the same constraint files, so their mbist mode now times the select too, and the same
+  testbench cases, whose stop case their RTL fails, so their benches fail on this checkout. CI now runs only their
+  lock and design checks, and the base's bench, coverage and mutants. Their whole sign-off runs were not repeated.
 - The drc check ran with further seeds on the lane's GDS only, not on the top's.
-- Release 1.3.1's identity patch (``eco/1.3.1``) still applies to the repaired sources and was not run again on
-  them. No ECO of the metal revision was built on the new base.
+- Release 1.3.1's identity patch (``eco/1.3.1``) applies to the repaired sources (``make revision-sources``), but
+  its testbench run (``make revision-bench``) was not repeated on them. No ECO of the metal revision was built on the
+  new base.
