@@ -92,9 +92,8 @@ Layout
 
 The repaired top's netlist placed differently, and the setup repair after global placement replaced six of the
 manufacturer field's TIELO cells, whose load in the TAP lay far off, with new tie cells beside the load and removed
-the originals (``RSZ-9912 ... added 22, moved 0, removed 6``). The spare stage then stopped::
-
-    Error: spares.tcl, 207 identity bit u_idcode_manufacturer.g_bit\[0\] has no TIELO
+the originals (22 tie cells added, 6 removed). The spare stage then stopped on its own check that every identity bit
+has both cells, at ``u_idcode_manufacturer.g_bit[0]``: no TIELO.
 
 The synthesized netlist carries no ``dont_touch``, so global placement now sets it on every identity tie cell and its
 loaded net, and the spare stage clears it while it places and rewires each pair. The lane has no identity cells.
