@@ -7,7 +7,7 @@ only on the rising edge that leaves Update-DR, and no mode timed the switch of t
 of the top and one a fault of both levels' constraints, and the repairs change the top's netlist, so both levels were
 laid out again from the repaired sources by the base's flow, not mended by an ECO. The lane's RTL did not change and
 its layout was rebuilt unchanged in content. The run that signs the result off is ``make signoff RELEASE=1.3
-THREADS=8 SIGNOFF_JOBS=8`` at commit 6f93529, whose later commits change CI, defaults and documents only
+THREADS=8 SIGNOFF_JOBS=8`` at commit c27a6d6, whose later commits change CI, defaults and documents only
 (section Sign-off).
 
 Stop inside a record
@@ -112,7 +112,7 @@ does: -15.9 ps before and +21.6 ps after the repair on the router's extraction, 
 Sign-off
 --------
 
-``make signoff RELEASE=1.3 THREADS=8 SIGNOFF_JOBS=8`` ran at commit 6f93529 in the main checkout, from a build
+``make signoff RELEASE=1.3 THREADS=8 SIGNOFF_JOBS=8`` ran at commit c27a6d6 in the main checkout, from a build
 that held the re-laid layouts. It ended in SIGNOFF PASS at the lane and at the top, and every project check of
 release 1.3 passed, in 120 minutes::
 
