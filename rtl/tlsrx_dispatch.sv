@@ -174,9 +174,12 @@ module tlsrx_dispatch (
   assign abort = check_blocks_bad || check_short;
 
   // Dispatch sequence
-  // With dispatch disabled only a record's first segment waits. Later segments of records in flight still pass, so
-  // that those records end and the core can go idle for a planned reset or an MBIST run.
-  assign take_descriptor = head_valid && head_first && !bist_running && (dispatch_enable || !head_data[16]);
+  // With dispatch disabled, later segments of records in flight still pass, so that those records end and the core
+  // can go idle for a planned reset or an MBIST run. A first segment waits only while no record is open: with lanes
+  // interleaved the sender may have put it on the port ahead of an open record's remaining segments, and holding it
+  // would hold those too.
+  assign take_descriptor = head_valid && head_first && !bist_running && (dispatch_enable || !head_data[16]
+                                                                          || open != '0);
   assign filler_blocks = filler_left > 12'd64 ? 7'd64 : filler_left[6:0];
   assign take_real = segment_real != 7'd0 && !ended;
 
