@@ -352,7 +352,8 @@ clean:
 # dispatcher and cache, the AES core, and the SRAM wrappers. They hold the checks that catch the sign-off mutants
 # surviving at the top's ports (Verification, section Checks for the survivors). Four run side by side; every bench
 # runs, and the target fails if any fails.
-UNIT_BENCHES := unit-lane-2 unit-lane-1 unit-infra unit-tail unit-hash unit-top unit-aes unit-sram unit-tap-update
+UNIT_BENCHES := unit-lane-2 unit-lane-1 unit-infra unit-tail unit-hash unit-top unit-aes unit-sram unit-tap-update \
+    unit-stop-interleave
 .PHONY: unit $(UNIT_BENCHES)
 unit:
 	@mkdir -p $(BUILD); status=0; \
@@ -400,6 +401,28 @@ unit-tap-update: $(if $(filter 1.2,$(TAP_UPDATE_RTL)),$(RELEASE_1_2)/sources)
 	elif [ $$status -eq 0 ] && grep -q '^UNIT PASS' $(TAP_UPDATE_DIR)/sim.log && ! grep -q 'TAP UNIT FAIL' $(TAP_UPDATE_DIR)/sim.log; then \
 	    echo "unit: MBIST start on the falling edge in Update-DR pass"; \
 	else tail -n 20 $(TAP_UPDATE_DIR)/sim.log; echo "unit: MBIST start on the falling edge in Update-DR FAIL"; exit 1; fi
+
+# The block top's RTL with a sender that interleaves two lanes' records while a stop begins, in four states. With
+# STOP_RTL=1.2 it runs on release 1.2's sources instead, whose dispatcher holds the records' later segments behind a
+# waiting first segment, and must fail there with the bench's own failure line.
+STOP_RTL ?= current
+STOP_DIR = $(BUILD)/unit/stop_interleave/$(STOP_RTL)
+STOP_FILES = $(if $(filter 1.2,$(STOP_RTL)),$(call design_files,tlsrx_top_1g),$(call \
+    design_files,tlsrx_top_base) model/tlsrx_tie_cells.v) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
+    tests/unit/tlsrx_stop_interleave_tb.sv
+.PHONY: unit-stop-interleave
+unit-stop-interleave: $(if $(filter 1.2,$(STOP_RTL)),$(RELEASE_1_2)/sources)
+	@mkdir -p $(STOP_DIR)
+	@printf '%s\n' $(STOP_FILES) > $(STOP_DIR)/files.f
+	@status=0; $(call FOUR_STATE_SIM,$(STOP_DIR)/files.f,tlsrx_stop_interleave_tb,1,,) > $(STOP_DIR)/sim.log 2>&1 \
+	    || status=$$?; grep '^tlsrx_stop_interleave_tb:\|UNIT PASS\|STOP UNIT FAIL' $(STOP_DIR)/sim.log || true; \
+	if [ "$(STOP_RTL)" = 1.2 ]; then \
+	    if [ $$status -ne 0 ] && grep -q '^STOP UNIT FAIL: beats' $(STOP_DIR)/sim.log; then \
+	        echo "unit: the interleaved stop bench fails on release 1.2's RTL, as it must"; \
+	    else echo "unit: the interleaved stop bench did not fail on release 1.2's RTL"; exit 1; fi; \
+	elif [ $$status -eq 0 ] && grep -q '^UNIT PASS' $(STOP_DIR)/sim.log && ! grep -q 'STOP UNIT FAIL' $(STOP_DIR)/sim.log; then \
+	    echo "unit: stop with interleaved lanes pass"; \
+	else tail -n 20 $(STOP_DIR)/sim.log; echo "unit: stop with interleaved lanes FAIL"; exit 1; fi
 
 # Four-state reset check on the RTL, or with XCHECK_NETLIST on the netlists of the top and the lane
 include tools/sim.mk

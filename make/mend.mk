@@ -1,10 +1,11 @@
-# The tests of release 1.3's repairs on release 1.2's sources, which have both faults: the TAP update bench, and the
-# top testbench's cache cases with the case of a stop begun inside a record. Each must fail there with its own
-# failure line.
+# The tests of release 1.3's repairs on release 1.2's sources, which have both faults: the TAP update bench, the
+# stop bench with interleaved lanes, and the top testbench's cache cases with the case of a stop begun inside a
+# record. Each must fail there with its own failure line.
 #   make mend-tests-1.2
 .PHONY: mend-tests-1.2
 mend-tests-1.2:
 	$(MAKE) unit-tap-update TAP_UPDATE_RTL=1.2
+	$(MAKE) unit-stop-interleave STOP_RTL=1.2
 	$(MAKE) $(BUILD)/eco_checks/bench/grade/tlsrx_tb ECO_BENCH_RTL=grade
 	@status=0; $(BUILD)/eco_checks/bench/grade/tlsrx_tb +test=cache_cases +seed=1 +period_ns=1.0 \
 	    > $(BUILD)/eco_checks/bench/grade/cache_cases_stop.log 2>&1 < /dev/null || status=$$?; \
