@@ -369,10 +369,9 @@ it must take its own copy as the next number. Software renegotiates those connec
 clears ``CONTROL`` bit 0, waits for ``STATUS`` bit 2 (core idle), flushes, waits for ``STATUS`` bit 0 to clear and
 then resets the core. Nothing is lost then. The dispatcher counts a record from the moment its first segment is
 accepted, before the lookup, so core idle also means that no lookup is outstanding. With ``CONTROL`` bit 0 low the
-dispatcher still passes the later segments of records that have started, so core idle follows once the sender has
-sent their remaining segments. The sender must send those before the first segment of a new record, because a first
-segment that waits at the head of the receive queue holds back every beat behind it (interface specification,
-section Registers).
+dispatcher still passes the later segments of records that have started, and a first segment while any record is
+open, so core idle follows once the sender has sent the remaining segments of the records it began. The procedure
+needs only that the sender starts no new record once it has begun (interface specification, section Registers).
 
 Resync across repeated resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

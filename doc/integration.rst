@@ -24,17 +24,17 @@ the chip team still has to settle.
 Release 1.3: the tapeout base
 ------------------------------
 
-Release 1.3 is release 1.2 with spare cells at both levels and with four identity fields that the chip team can set
-in metal. Ports, modes, outlines and pins are release 1.2's, and so are the 1 GHz limits (specification and plan,
-section Tapeout base and first metal revision). Its function is release 1.2's with three repairs: a stop begun
-during traffic completes the records in flight, the TAP takes an MBIST start on the falling edge of TCK in
-Update-DR, and the mbist constraints time the BIST select, so the hand-off SDC of mbist holds no case analysis on it.
-Releases 1.0 to 1.2 have these faults. Release 1.3 is not cut yet: its layouts, signed off at both levels, are in run
-record Release 1.3 base: three repairs, and the chip should take release 1.2 until release 1.3 has passed its
-release run. With release 1.2, software clears ``CONTROL`` bit 0 only once the sender has stopped at a record
-boundary, since an open record's later segments are held, and the tester keeps TCK running after the Update-DR of
-an MBIST start. Its mbist timing at speed leaves the BIST select untimed, so MBIST at the rated clock rests on the
-flow's repair of that path, which printed its slack and could not fail.
+Release 1.3 is release 1.2 with spare cells at both levels and with four identity fields that the chip team can set in
+metal. Ports, modes, outlines and pins are release 1.2's, and so are the 1 GHz limits (specification and plan, section
+Tapeout base and first metal revision). Its function is release 1.2's with three repairs: a stop begun during traffic
+completes the records in flight, however the sender interleaves the lanes, the TAP takes an MBIST start on the falling
+edge of TCK in Update-DR, and the mbist constraints time the BIST select, so the hand-off SDC of mbist holds no case
+analysis on it. Releases 1.0 to 1.2 have these faults. Release 1.3 is not cut yet: its layouts, signed off at both
+levels, are in run record Release 1.3 base: stop with interleaved lanes, and the chip should take release 1.2 until
+release 1.3 has passed its release run. With release 1.2, software clears ``CONTROL`` bit 0 only once the sender has
+stopped at a record boundary, since an open record's later segments are held, and the tester keeps TCK running after the
+Update-DR of an MBIST start. Its mbist timing at speed leaves the BIST select untimed, so MBIST at the rated clock rests
+on the flow's repair of that path, which printed its slack and could not fail.
 
 Spare cells
 ~~~~~~~~~~~
@@ -579,10 +579,11 @@ with no back-pressure. The node passes every frame that is not addressed to it o
 replaces a request addressed to it by its response, also one ring cycle later. Its registers are ``ID``, ``CONTROL``, ``INVALIDATE``,
 ``STATUS``, ``SNAPSHOT`` and four event counters, specified in the interface specification, section Ring node.
 Software uses ``CONTROL`` and ``INVALIDATE`` to stop traffic and flush the cache before a planned core reset and
-before MBIST. With ``CONTROL`` bit 0 clear the block starts no new record but finishes the records it has started,
-so the chip must let the sender deliver the remaining segments of those records before the first segment of a new
-one: a first segment that waits at the head of the receive stream holds back every beat behind it, and core idle
-(``STATUS`` bit 2) then never comes.
+before MBIST. With ``CONTROL`` bit 0 clear the block finishes the records it has started and starts no new record
+once none is open. A first segment that reaches it while another record is open still passes, because the sender may
+have offered it ahead of that record's remaining segments. The chip must therefore stop the sender from starting
+records once it has cleared the bit, and let it deliver the remaining segments of the records it began. Core idle
+(``STATUS`` bit 2) follows when those have ended.
 
 Runs at each corner and mode
 ----------------------------

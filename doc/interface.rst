@@ -230,14 +230,14 @@ Protocol errors. The receive stream never deadlocks on a protocol error.
 Throughput
 ~~~~~~~~~~
 
-The dispatcher passes one 128-bit beat to a lane as two 64-bit ``rec_`` beats, so within a segment ``rx_ready`` is
-high about every other cycle. Its receive register and two-beat queue can take up to three beats ahead of the
-dispatcher, after which ``rx_ready`` stays low while a descriptor waits for its context lookup, for the addressed lane
-to have a whole segment of staging free, for dispatch to be enabled (a first segment only) or for MBIST to end. A descriptor taken into
-the queue in such a wait is looked up only when the wait ends. The requirements ask for 27 Gb/s of 16 KB records with
-two hash engines a lane and accept a lane period of about 17,200 cycles with one. With its one engine a lane takes
-16,791 cycles a record (testbench workload run), so four lanes carry 26.5 Gb/s of 16 KB records at 850 MHz and
-31.2 Gb/s at 1 GHz.
+The dispatcher passes one 128-bit beat to a lane as two 64-bit ``rec_`` beats, so within a segment ``rx_ready`` is high
+about every other cycle. Its receive register and two-beat queue can take up to three beats ahead of the dispatcher,
+after which ``rx_ready`` stays low while a descriptor waits for its context lookup, for the addressed lane to have a
+whole segment of staging free, for dispatch to be enabled (a first segment while no record is open) or for MBIST to end.
+A descriptor taken into the queue in such a wait is looked up only when the wait ends. The requirements ask for 27 Gb/s
+of 16 KB records with two hash engines a lane and accept a lane period of about 17,200 cycles with one. With its one
+engine a lane takes 16,791 cycles a record (testbench workload run), so four lanes carry 26.5 Gb/s of 16 KB records at
+850 MHz and 31.2 Gb/s at 1 GHz.
 
 Egress stream
 -------------
@@ -444,9 +444,10 @@ Bits that the table does not name read 0 (``CONTROL`` bits 31 to 1, ``STATUS`` b
    * - 0x04
      - ``CONTROL``
      - RW
-     - Bit 0: dispatch enable, reset value 1. When 0 the dispatcher starts no new record: a descriptor with
-       ``first`` set waits at the head of the receive queue, and the receive stream stops after at most three
-       beats. Later segments of records already started still pass, so those records complete
+     - Bit 0: dispatch enable, reset value 1. When 0, later segments of records already started still pass, so
+       those records complete. A descriptor with ``first`` set still passes while a record is open on any lane,
+       and waits at the head of the receive queue once none is. The receive stream then stops within three beats.
+       Once it has cleared the bit, software must keep the sender from starting new records until core idle
    * - 0x08
      - ``INVALIDATE``
      - WO

@@ -283,11 +283,10 @@ Running MBIST through the TAP
 MBIST runs with ``clk`` at speed, the core and the ring out of reset, no traffic and no valid cache entry. Software
 therefore first clears ``CONTROL`` bit 0 through the ring, waits for ``STATUS`` bit 2 (core idle), writes bit 31 of
 ``INVALIDATE`` to flush the cache and waits for ``STATUS`` bit 0 to fall. A start without these steps is refused.
-Records that have started when bit 0 is cleared still complete, so core idle follows once the sender has sent their
-remaining segments, ahead of any new record's first segment, which would wait at the head of the receive queue and
-hold back every beat behind it. The
-tester then uses the TAP as follows. Every register is shifted bit 0 first, and the instruction register captures
-``0001`` at each instruction scan.
+Records that have started when bit 0 is cleared still complete, and so does a record whose first segment reaches the
+dispatcher while another is open, so core idle follows once the sender has sent the remaining segments of the records it
+began. The sender must start no new record from then on. The tester then uses the TAP as follows. Every register is
+shifted bit 0 first, and the instruction register captures ``0001`` at each instruction scan.
 
 #. Reset the TAP with a ``jtag_trst_n`` pulse or five TCK cycles with TMS high, and go to Run-Test/Idle. After a
    TRST pulse the TAP stays in Test-Logic-Reset for at least two TCK edges.

@@ -120,7 +120,7 @@ a time.
      - Action
    * - ``IDLE``
      - Drops beats with ``rx_first`` low. Takes a descriptor into the descriptor register while MBIST is not
-       running, a first segment's only while dispatch is enabled
+       running, a first segment's only while dispatch is enabled or a record is open on some lane
    * - ``CHECK``
      - Registers the lane's state for the descriptor: its open record and connection, its dropped record, the blocks
        the record owes, and whether the record length is legal
@@ -197,12 +197,16 @@ segment, or the status beat of a bad or aborted record. The ``idle`` output is h
 ``IDLE``, no lane has an open record and every lane's count is zero. It feeds the BIST control's refusal rule and the
 ring's ``STATUS`` bit 2.
 
-While ``bist_running`` is high every descriptor waits at the head of the receive queue. While ``CONTROL`` bit 0 is
-low only a descriptor with ``first`` set waits there, and continuation segments still pass, so that the records
-already started complete and ``idle`` can rise. A descriptor that waits holds back every beat behind it: beats
-already in the queue stay there, and ``rx_ready`` falls once the queue is full. A continuation of an open record
-that the sender offers behind a waiting first segment therefore never arrives, and that record never ends. No record
-is open while MBIST runs, since a run starts only with ``idle`` high.
+While ``bist_running`` is high every descriptor waits at the head of the receive queue. While ``CONTROL`` bit 0 is low,
+continuation segments still pass, and a descriptor with ``first`` set waits there only while no lane has an open record.
+A descriptor that waits holds back every beat behind it: beats already in the queue stay there, and ``rx_ready`` falls
+once the queue is full. With lanes interleaved, the sender may already have put a first segment on the port ahead of the
+remaining segments of a record in flight, and it must hold that beat until it transfers. Holding the first segment would
+then hold those segments too, and the record would never end. Letting it pass while any record is open keeps the stream
+moving. Once the sender starts no new record, the open records end and ``idle`` rises. For example, lane 0's record A
+waits for staging space with its later segments still to come when the first segment of record B for lane 1 reaches the
+head of the queue. B passes because A is open, and A's remaining segments follow it. No record is open while MBIST runs,
+since a run starts only with ``idle`` high.
 
 Context cache
 -------------

@@ -69,8 +69,8 @@ passes only when the simulator exits without an error and the bench prints its p
        proof fails
    * - Tests of the repairs on release 1.2
      - ``mend-tests-1.2``
-     - The TAP update bench and the top testbench's cache case ``stop_in_record`` each fail on release 1.2's RTL,
-       which has both faults, with their own failure lines
+     - The TAP update bench, the stop bench with interleaved lanes and the top testbench's cache case
+       ``stop_in_record`` each fail on release 1.2's RTL, which has the faults, with their own failure lines
 
 The last three are targets of a make fragment that is read after the main makefile, for example
 ``make -f Makefile -f make/gate.mk gate-mbist``. The MBIST and TAP bench was written from the interface
