@@ -154,6 +154,51 @@ if {[llength $bist_selects]} {
     set_case_analysis 1 $bist_selects
 }
 
+# Setup margin for flat timing, where the level's settings give eco_setup_margin. Flat timing counts the port budgets
+# from the mean clock arrival over every register, the lanes' included, which lies later than the top's own mean, so
+# the top's input paths read worse there than at the top's sign-off (17 ps on the first layout of the stop rule).
+# Hold buffers that an earlier stage put on such paths for hold misses of its estimated wires are taken out first,
+# where the extracted wires leave hold more than eco_hold_room ps past the hold margin at both corners. Setup is then
+# repaired to the margin with the BIST select free, and hold again where a removal left it short.
+if {[info exists eco_setup_margin]} {
+    with_bist_select_free {
+        puts [format "ECO: setup %.1f ps at SS before the margin of %s ps" [sta::worst_slack -max -scene ss] \
+            $eco_setup_margin]
+        set channel [open [hold_buffer_file]]
+        set listed [split [string trim [read $channel]] "\n"]
+        close $channel
+        global_route -start_incremental
+        set removed 0
+        foreach name $listed {
+            if {![llength [get_cells -quiet $name]]} {
+                continue
+            }
+            set output [get_pins $name/Y]
+            if {[get_property $output slack_max] < $eco_setup_margin
+                && [get_property $output slack_min] > $hold_margin + $eco_hold_room} {
+                remove_buffers $name
+                incr removed
+            }
+        }
+        puts [format "ECO: %d hold buffers taken off paths under the margin, hold %.1f ps at FF and %.1f ps at SS" \
+            $removed [sta::worst_slack -min -scene ff] [sta::worst_slack -min -scene ss]]
+        repair_timing -setup -setup_margin $eco_setup_margin
+        if {[hold_short]} {
+            repair_hold
+        }
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental
+        connect_supplies
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $results/reports/9_eco_drc.rpt -verbose 1
+        save_stage 9_eco
+        extract_parasitics -for_timing
+        puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS, after the margin repair" \
+            [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] [sta::worst_slack -min -scene ss]]
+    }
+}
+
 # Setup of the SRAM paths with slower SRAMs, where the level's settings give sram_repair_factor. The SRAMs have a
 # typical view only, which the constraints derate by 10%. For this repair alone every SRAM's late delays, its
 # clock-to-output among them, are taken that many times slower than the derated view and its setup checks that many
