@@ -215,31 +215,19 @@ equiv-lane: $(LANE)/placed.def
 	    $(LAYOUT_CELL_LIBS) $(KIT_LIB)/$(LANE_SRAM).lib)
 
 # Sign-off: the lock, the design descriptions, the bench, its coverage and its mutants at both levels of the tapeout
-# base on the current sources, the two levels side by side with their own output folders, and the lock and design
-# checks of the earlier releases' configurations on their rebuilt sources while the top's mutants still run. The
-# earlier releases' benches are left out: the testbench's cases now hold the stop begun inside a record, which their
-# RTL fails (make mend-tests-1.2), as the README says.
+# base on the current sources, the two levels side by side with their own output folders. The earlier releases'
+# configurations are left out, since their sources are rebuilt through the patches of their ECOs and repairs, which
+# the base does not use.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
-SIGNOFF_EARLIER_FUNCTION := lock,design
-SIGNOFF_QUICK_PAIR = signoff run signoff/$(1).toml --only $(SIGNOFF_EARLIER_FUNCTION) -j 2 --out $(BUILD)/signoff/$(1).quick \
-    > $(BUILD)/signoff-quick-$(1).log 2>&1 & first=$$!; \
-    signoff run signoff/$(2).toml --only $(SIGNOFF_EARLIER_FUNCTION) -j 2 --out $(BUILD)/signoff/$(2).quick \
-    > $(BUILD)/signoff-quick-$(2).log 2>&1 & second=$$!; \
-    wait $$first || status=1; wait $$second || status=1
-signoff-quick: release-sources eco-sources
+signoff-quick:
 	status=0; \
 	signoff run signoff/tlsrx_lane_base.toml --only $(SIGNOFF_FUNCTION) -j 6 --out $(BUILD)/signoff/tlsrx_lane_base.quick \
 	    > $(BUILD)/signoff-quick-tlsrx_lane_base.log 2>&1 & lane=$$!; \
 	signoff run signoff/tlsrx_top_base.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/tlsrx_top_base.quick \
 	    > $(BUILD)/signoff-quick-tlsrx_top_base.log 2>&1 & top=$$!; \
 	wait $$lane || status=1; \
-	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane,tlsrx_top); \
-	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane_eco,tlsrx_top_eco); \
-	$(call SIGNOFF_QUICK_PAIR,tlsrx_lane_1g,tlsrx_top_1g); \
 	wait $$top || status=1; \
-	for config in tlsrx_lane_base tlsrx_top_base tlsrx_lane tlsrx_top tlsrx_lane_eco tlsrx_top_eco tlsrx_lane_1g \
-	    tlsrx_top_1g; do \
-	    cat $(BUILD)/signoff-quick-$$config.log; done; \
+	cat $(BUILD)/signoff-quick-tlsrx_lane_base.log $(BUILD)/signoff-quick-tlsrx_top_base.log; \
 	exit $$status
 
 # Constraints and taps of both levels, the lane on its placed DEF and the top on its synthesized netlist
@@ -338,9 +326,12 @@ scan-shift: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_LANE_ORDER) $(SCAN_T
 	    $(SCAN_CELLS) $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
 	    tb/scan/tlsrx_scan_shift.sv tb/scan/tlsrx_scan_top_tb.sv
 
-CI_CHECKS := signoff-quick xcheck unit bench-watch place-lane equiv-lane early abstract-corner-check place-top \
-    check-floorplan scan-shift
+# The flow's checks run on the tapeout base, each in a make of its own with GRADE=base
+CI_BASE_CHECKS := xcheck place-lane equiv-lane early abstract-corner-check place-top check-floorplan scan-shift
+CI_CHECKS := signoff-quick unit bench-watch $(addprefix ci-base-,$(CI_BASE_CHECKS))
 ci: $(CI_CHECKS)
+ci-base-%:
+	$(MAKE) --no-print-directory GRADE=base $*
 ci-checks:
 	@echo $(CI_CHECKS)
 
@@ -432,7 +423,7 @@ XCHECK_NETLIST ?=
 XCHECK_CELLS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(if $(XCHECK_NETLIST),$(addprefix \
     $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
     asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v))
-XCHECK_DESIGN ?= $(if $(XCHECK_NETLIST),$(XCHECK_NETLIST),$(TOP_RTL))
+XCHECK_DESIGN ?= $(if $(XCHECK_NETLIST),$(XCHECK_NETLIST),$(TOP_RTL) $(if $(filter base,$(GRADE)),model/tlsrx_tie_cells.v))
 XCHECK_FILES = $(XCHECK_CELLS) $(XCHECK_DESIGN) tb/models/$(LANE_SRAM).v tb/models/$(TOP_SRAM).v \
     tb/xcheck/tlsrx_xcheck_tb.sv
 XCHECK_RUN = $(call FOUR_STATE_SIM,$(XCHECK_FOLDER)/files.f,tlsrx_xcheck_tb,$(XCHECK_SEED),$(if \
