@@ -566,14 +566,16 @@ repair add later. The spare check measures the reach on the final layout.
      - 63.7 um2, 1.05% of the standard-cell area
    * - top
      - 14 by 10 at 31.6 by 29.4 um, 56 points in the strip
-     - 57 (1 for cells out of reach)
-     - 86.4 um2, 1.89% of the standard-cell area
+     - 56
+     - 84.9 um2, 1.84% of the standard-cell area
 
-The figures are those of the base with its repairs (run record Release 1.3 base: three repairs). The first base
-layouts, before the repairs, had 58 clusters and 87.9 um2 at the top. At the top only the strip has rows: the
-channels beside the lanes hold no cells, so the grid's points there go. The top's logic is sparse over the strip,
-so the reach rather than the cell area sets its count, and its share is nearer 2% than 1%. The lane's spares take
-its utilization from 54.6% to 55.0%, inside the layout check's 54% plus or minus 2 and the grade's 56% budget.
+The figures are those of the base's signed-off layouts (run record Release 1.3 base: stop with interleaved lanes), where
+no logic cell of the top lay out of the grid's reach. The base's earlier top layouts had 57 clusters and 86.4 um2 (the
+first stop rule) and 58 clusters and 87.9 um2 (before the repairs), with one and two clusters for cells out of reach. At
+the top only the strip has rows: the channels beside the lanes hold no cells, so the grid's points there go. The top's
+logic is sparse over the strip, so the reach rather than the cell area sets its count, and its share is nearer 2% than
+1%. The lane's spares take its utilization from 54.6% to 55.0%, inside the layout check's 54% plus or minus 2 and the
+grade's 56% budget.
 
 The spare gates and tie cells are ``dont_touch``, so repair neither sizes nor removes them. The flops are left free,
 since the clock tree builder stops at a ``dont_touch`` flop. Each input is tied to its cluster's TIEHI or TIELO as the

@@ -301,10 +301,11 @@ Mutants
 
 The sign-off mutant check runs all twelve runs, with the fault plusargs above, against mutants drawn in the lane's RTL
 (the lane configuration, which the bench meets in all four lanes) and in the whole block (the top configuration). The
-counts of the last runs are in the table below. The timed hold of the ``mbist`` run catches two former survivors. One
-took the BIST decision in the fourth cycle of the hold instead of the eighth. The other let a lane's March engine
-raise done again two cycles into a second run, so that run ended with the cache engine, 3 cycles before the lanes had
-finished. The inverted BIST status synchronizer is now caught as well, by ``mbist_fault`` from the start of all ones.
+counts of the tapeout base's sign-off runs at commit 615efca are in the table below. The timed hold of the ``mbist`` run
+catches two former survivors. One took the BIST decision in the fourth cycle of the hold instead of the eighth. The
+other let a lane's March engine raise done again two cycles into a second run, so that run ended with the cache engine,
+3 cycles before the lanes had finished. The inverted BIST status synchronizer is now caught as well, by ``mbist_fault``
+from the start of all ones.
 
 .. list-table::
    :header-rows: 1
@@ -314,12 +315,12 @@ finished. The inverted BIST status synchronizer is now caught as well, by ``mbis
      - Control logic
      - Bar
    * - Lane
-     - 27 of 30
-     - 19 of 20
+     - 26 of 30
+     - 19 of 20, one other proved equivalent
      - 26 of 30, 14 of 20
    * - Top
      - 28 of 30
-     - 18 of 20, one other proved equivalent
+     - 17 of 20, one other proved equivalent
      - 26 of 30, 14 of 20
 
 The check judges only what this testbench sees, which is the top's ports. It simulates each mutant in a flat copy of

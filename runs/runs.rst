@@ -454,3 +454,33 @@ routing. The records beside this table give the paths and the reasons.
      - 0 (sign-off, 270 windows)
      - 4,398 plus SRAMs and lanes
      - Release 1.3 base: three repairs, SIGNOFF PASS, every project check passed
+   * - stop with interleaved lanes, first top (``signoff run --only parasitics,slack``)
+     - top
+     - GDS
+     - +1.2 (sign-off)
+     - 0
+     - +9.9 at FF
+     - 0
+     - not run
+     - 4,448 plus SRAMs and lanes
+     - Release 1.3 base: stop with interleaved lanes; flat timing missed setup at SS (-16.0 ps)
+   * - stop with interleaved lanes, lane unchanged (``make signoff RELEASE=1.3``)
+     - lane
+     - GDS
+     - +48.7 (sign-off)
+     - 0
+     - +13.2 at FF
+     - 0
+     - 0 (sign-off, 38 windows)
+     - 5,994 plus 2,809 of SRAM
+     - Release 1.3 base: stop with interleaved lanes, SIGNOFF PASS
+   * - stop with interleaved lanes, ECO margin of 30 ps (``make signoff RELEASE=1.3``)
+     - top
+     - GDS
+     - +30.0 (sign-off)
+     - 0
+     - +9.9 at FF
+     - 0
+     - 0 (sign-off, 270 windows)
+     - 4,442 plus SRAMs and lanes
+     - Release 1.3 base: stop with interleaved lanes, SIGNOFF PASS, every project check passed

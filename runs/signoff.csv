@@ -108,19 +108,19 @@ tlsrx_top_base,bench_mbist_cycles,2585
 tlsrx_top_base,bench_rx_wait_cycles,33835
 tlsrx_top_base,bench_verdict_sha1_cycles,587
 tlsrx_top_base,bench_verdict_sha256_cycles,475
-tlsrx_top_base,cell_area_um2,4397.9
+tlsrx_top_base,cell_area_um2,4441.93
 tlsrx_top_base,core_area_um2,49142.9
 tlsrx_top_base,die_area_um2,131489
 tlsrx_top_base,excepted_endpoints,1152
 tlsrx_top_base,exceptions,24
-tlsrx_top_base,hold_slack_ns,0.00749
+tlsrx_top_base,hold_slack_ns,0.009926
 tlsrx_top_base,max_delays_ns,16
 tlsrx_top_base,period_ns,1
-tlsrx_top_base,power_mw,261.542
-tlsrx_top_base,setup_slack_ns,0.049409
-tlsrx_top_base,synth_cells,22061
+tlsrx_top_base,power_mw,261.483
+tlsrx_top_base,setup_slack_ns,0.029984
+tlsrx_top_base,synth_cells,22105
 tlsrx_top_base,timed_endpoints,55215
-tlsrx_top_base,wire_length_um,422688
+tlsrx_top_base,wire_length_um,429618
 tlsrx_top_eco,bench_lane_record_cycles,16791
 tlsrx_top_eco,bench_mbist_cycles,2592
 tlsrx_top_eco,bench_rx_wait_cycles,33835
