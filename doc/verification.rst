@@ -396,16 +396,16 @@ falling edge in Update-DR, then lets TCK run and reads the status, which must be
 release 1.2's RTL, whose TAP raised the request on the rising edge that leaves Update-DR, the run starts only when TCK
 runs again and the read gives ``0x800000`` (``make unit-tap-update TAP_UPDATE_RTL=1.2``).
 
-The stop bench (``tests/unit/tlsrx_stop_interleave_tb.sv``, ``make unit-stop-interleave``) runs the block top's RTL
-in four states with a sender that interleaves two lanes. Record A (601 blocks, lane 0) goes in segments of 64, 64, 64,
-64, 1, 64, 64, 64, 64, 64 and 24 blocks, and record B (60 blocks, lane 1) in two of 30. The first four segments of A
-fill lane 0's staging, so its one-block segment waits, and the descriptor of B's first segment is taken behind it.
-The bench then clears ``CONTROL`` bit 0 through the ring, fails unless no further beat was taken before the write's
-response, and sends the rest of both records. Every beat must be taken, both records must leave one status segment,
-and a ``STATUS`` read within 3,000 must show core idle. The bench then flushes, checks the write-backs, resets the
-core and reads the registers again. The repaired RTL reaches core idle at cycle 10,012 after 628 reads. Release 1.2's
-RTL, and release 1.3's before this repair, which held a first segment whenever dispatch was disabled, leave 412 of
-the 678 beats untaken with ``STATUS`` bits 3 to 0 at 0000 (``make unit-stop-interleave STOP_RTL=1.2``).
+The stop bench (``tests/unit/tlsrx_stop_interleave_tb.sv``, ``make unit-stop-interleave``) runs the block top's RTL in
+four states with a sender that interleaves two lanes. Record A (601 blocks, lane 0) goes in segments of 64, 64, 64, 64,
+1, 64, 64, 64, 64, 64 and 24 blocks, and record B (60 blocks, lane 1) in two of 30. The first four segments of A fill
+lane 0's staging, so its one-block segment waits, and the descriptor of B's first segment is taken behind it. The bench
+then clears ``CONTROL`` bit 0 through the ring, fails unless no further beat was taken before the write's response, and
+sends the rest of both records. Every beat must be taken, both records must leave one status segment, and a ``STATUS``
+read within 3,000 must show core idle. The bench then flushes, checks the write-backs, resets the core and reads the
+registers again. The RTL reaches core idle at cycle 10,012 after 628 reads. A dispatcher that holds every first segment
+while dispatch is disabled, as release 1.2's does, leaves 412 of the 678 beats untaken with ``STATUS`` bits 3 to 0 at
+0000 (``make unit-stop-interleave STOP_RTL=1.2``; run record Release 1.3 base: stop with interleaved lanes).
 
 .. list-table:: Survivors of the earlier runs and what covers them
    :header-rows: 1
